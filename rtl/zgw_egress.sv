@@ -1,0 +1,574 @@
+// ============================================================================
+// zgw_egress.sv
+// Egress rewrite unit: counter, rows, trailer CRC
+// ============================================================================
+
+module zgw_egress #(
+  parameter int BUS = 1
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clk_en,
+  output logic         busy,
+  input  logic         init_active,
+
+  // bus queue in verify
+  input  logic         q_valid,
+  output logic         q_ready,
+  input  logic [4:0]   q_slot,
+  input  logic [7:0]   q_pdu,
+  input  logic [8:0]   q_length,
+  input  logic [1:0]   q_profile,
+  input  logic         q_empty,
+  output logic         done_valid,
+  input  logic         done_ready,
+  output logic [4:0]   done_slot,
+  input  logic         wake,
+
+  // counter port
+  output logic         ctr_req,
+  output logic [7:0]   ctr_pdu,
+  input  logic         ctr_gnt,
+  input  logic [7:0]   ctr_next,
+
+  // row arbiter
+  output logic         row_req,
+  output logic [8:0]   row_addr,
+  input  logic         row_gnt,
+  input  logic [127:0] row_data,
+
+  // egress FIFO write side
+  output logic         fifo_wr_valid,
+  input  logic         fifo_wr_ready,
+  output logic [43:0]  fifo_wr_data,
+  input  logic         fifo_peer_reset,
+
+  // bus state and settings
+  input  logic         bus_stall,
+  input  logic [15:0]  egress_timeout,
+
+  // statistics
+  output logic         stat_sent,
+  output logic         stat_timeout_drop
+);
+
+  localparam bit IS_CAN = (BUS == 3);
+
+  // ---------------------------------------------------------------- CRC steps
+  function automatic logic [31:0] crc32_byte(input logic [31:0] state, input logic [7:0] data);
+    logic [31:0] next;
+    next = state;
+    for (int i = 0; i < 8; i++) begin
+      if (next[0] ^ data[i]) begin
+        next = (next >> 1) ^ 32'hEDB8_8320;
+      end else begin
+        next = next >> 1;
+      end
+    end
+    return next;
+  endfunction
+
+  function automatic logic [15:0] crc16_byte(input logic [15:0] state, input logic [7:0] data);
+    logic [15:0] next;
+    next = state ^ {data, 8'h00};
+    for (int i = 0; i < 8; i++) begin
+      if (next[15]) begin
+        next = (next << 1) ^ 16'h1021;
+      end else begin
+        next = next << 1;
+      end
+    end
+    return next;
+  endfunction
+
+  function automatic logic [7:0] crc8_byte(input logic [7:0] state, input logic [7:0] data);
+    logic [7:0] next;
+    next = state ^ data;
+    for (int i = 0; i < 8; i++) begin
+      if (next[7]) begin
+        next = (next << 1) ^ 8'h1D;
+      end else begin
+        next = next << 1;
+      end
+    end
+    return next;
+  endfunction
+
+  logic started;
+
+  // ---------------------------------------------------------------- PDU entries
+  // Two PDUs are held: the one being sent and the next, whose counter and
+  // rows are fetched while the first is still going out.
+  logic [4:0]  entry_slot    [2];
+  logic [7:0]  entry_pdu     [2];
+  logic [8:0]  entry_length  [2];
+  logic [1:0]  entry_profile [2];
+  logic [7:0]  entry_next    [2];
+  logic [1:0]  entry_next_ok;
+  logic [1:0]  entry_fetched;
+  logic        head;
+  logic [1:0]  count;
+  logic        tail;
+
+  assign tail = head ^ count[0];
+
+  // ---------------------------------------------------------------- control signals
+  logic        ctr_wait;
+  logic        ctr_1;
+  logic        ctr_2;
+  logic        ctr_entry;
+  logic        row_1;
+  logic        row_2;
+  logic [3:0]  fetch_row;
+  logic [1:0]  row_held;
+  logic        rb_wr;
+  logic        rb_rd;
+  logic [127:0] rb_data [2];
+  logic [1:0]  start_wait;
+  logic [5:0]  word;
+  logic [31:0] crc;
+  logic [4:0]  done_store_slot [2];
+  logic        done_head;
+  logic [1:0]  done_count;
+  logic        flushing;
+  logic [3:0]  stall_prescale;
+  logic [15:0] stall_units;
+
+  logic        pop_ok;
+  logic        pop;
+  logic        flush_ok;
+  logic        flush_pop;
+  logic        drop_go;
+  logic        emit_ok;
+  logic        emit;
+  logic        emit_last;
+  logic        done_push;
+  logic [4:0]  done_push_slot;
+  logic        done_take;
+
+  // ---------------------------------------------------------------- queue pop
+  assign pop_ok  = started && !init_active && clk_en && (count != 2'd2)
+                && !ctr_wait && !ctr_1 && !ctr_2 && !flushing && !fifo_peer_reset;
+  assign pop     = q_valid && pop_ok;
+  assign q_ready = pop_ok || flush_ok;
+
+  // ---------------------------------------------------------------- counter advance
+  // The first read is issued in the pop cycle from the queue head, so an
+  // idle unit has T' before its first word is due.
+  assign ctr_req = (pop || ctr_wait) && clk_en;
+  assign ctr_pdu = ctr_wait ? entry_pdu[ctr_entry] : q_pdu;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctr_wait  <= 1'b0;
+      ctr_1     <= 1'b0;
+      ctr_2     <= 1'b0;
+      ctr_entry <= 1'b0;
+    end else begin
+      if (pop) begin
+        ctr_entry <= tail;
+      end
+      ctr_wait <= ctr_req ? !ctr_gnt : ctr_wait;
+      ctr_1    <= ctr_req && ctr_gnt;
+      ctr_2    <= ctr_1;
+    end
+  end
+
+  // ---------------------------------------------------------------- row fetch
+  logic        fetch_entry_valid;
+  logic        fetch_entry;
+  logic        fetch_from_queue;
+  logic        fetch_target;
+  logic [3:0]  fetch_row_now;
+  logic [3:0]  fetch_row_last;
+  logic [4:0]  fetch_slot;
+  logic [8:0]  fetch_length;
+  logic        row_space;
+
+  always_comb begin
+    fetch_entry_valid = 1'b0;
+    fetch_entry       = head;
+    if ((count != 2'd0) && !entry_fetched[head]) begin
+      fetch_entry_valid = 1'b1;
+      fetch_entry       = head;
+    end else if ((count == 2'd2) && !entry_fetched[!head]) begin
+      fetch_entry_valid = 1'b1;
+      fetch_entry       = !head;
+    end
+  end
+
+  assign fetch_from_queue = pop && !fetch_entry_valid;
+  assign fetch_target     = fetch_entry_valid ? fetch_entry : tail;
+  assign fetch_slot       = fetch_entry_valid ? entry_slot[fetch_entry] : q_slot;
+  assign fetch_length     = fetch_entry_valid ? entry_length[fetch_entry] : q_length;
+  assign fetch_row_now    = fetch_entry_valid ? fetch_row : 4'd0;
+  assign fetch_row_last   = 4'((fetch_length - 9'd1) >> 4);
+  assign row_space        = ({1'b0, row_held[0]} + {1'b0, row_held[1]} + {1'b0, row_1} + {1'b0, row_2}) < 2'd2;
+  assign row_req          = (fetch_entry_valid || fetch_from_queue) && row_space && !fifo_peer_reset && clk_en;
+  assign row_addr         = {fetch_slot, fetch_row_now};
+
+  // ---------------------------------------------------------------- word in hand
+  logic [8:0]  head_length;
+  logic [1:0]  head_profile;
+  logic [5:0]  word_last;
+  logic        arriving;
+  logic        word_ok;
+  logic [127:0] row_now;
+  logic [31:0] word_in;
+  logic        is_last;
+  logic        row_end;
+
+  assign head_length  = entry_length[head];
+  assign head_profile = entry_profile[head];
+  assign word_last    = 6'((head_length - 9'd1) >> 2);
+  assign arriving     = row_2 && (rb_wr == rb_rd) && !row_held[rb_rd];
+  assign word_ok      = row_held[rb_rd] || arriving;
+  assign row_now      = row_held[rb_rd] ? rb_data[rb_rd] : row_data;
+  assign word_in      = row_now[32*word[1:0] +: 32];
+  assign is_last      = (word == word_last);
+  assign row_end      = (word[1:0] == 2'd3) || is_last;
+
+  // ---------------------------------------------------------------- rewrite
+  // Lane k holds byte 4*word + k. Bytes below N-4 are payload and enter the
+  // CRC, bytes N-4 to N-1 take the trailer. The trailer may start inside a
+  // word, so the CRC after this word's payload bytes is formed here and
+  // its bytes are placed in the same cycle.
+  logic [9:0]  base;
+  logic [3:0]  payload;
+  logic [3:0]  trailer;
+  logic [1:0]  trailer_index [4];
+  logic [7:0]  byte_in [4];
+  logic [31:0] crc32_step [5];
+  logic [15:0] crc16_step [5];
+  logic [7:0]  crc8_step  [5];
+  logic [31:0] crc_after;
+  logic [7:0]  trailer_byte [4];
+  logic [31:0] data_out;
+
+  assign base = {2'b00, word, 2'b00};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [9:0] position;
+      position         = base + 10'(k) + 10'd4;
+      payload[k]       = (position < {1'b0, head_length});
+      trailer[k]       = !payload[k] && ((base + 10'(k)) < {1'b0, head_length});
+      trailer_index[k] = position[1:0] - head_length[1:0];
+      byte_in[k]       = word_in[8*k +: 8];
+    end
+    if (word == 6'd0) begin
+      byte_in[0] = entry_next[head];
+    end
+  end
+
+  always_comb begin
+    crc32_step[0] = crc;
+    crc16_step[0] = crc[15:0];
+    crc8_step[0]  = crc[7:0];
+    for (int k = 0; k < 4; k++) begin
+      crc32_step[k+1] = crc32_byte(crc32_step[k], byte_in[k]);
+      crc16_step[k+1] = crc16_byte(crc16_step[k], byte_in[k]);
+      crc8_step[k+1]  = crc8_byte(crc8_step[k], byte_in[k]);
+    end
+  end
+
+  always_comb begin
+    logic [2:0] n;
+    n = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (payload[k]) begin
+        n = 3'(k + 1);
+      end
+    end
+    case (head_profile)
+      2'd1:    crc_after = {16'h0000, crc16_step[n]};
+      2'd2:    crc_after = {24'h00_0000, crc8_step[n]};
+      default: crc_after = crc32_step[n];
+    endcase
+  end
+
+  always_comb begin
+    case (head_profile)
+      2'd1: begin
+        trailer_byte[0] = crc_after[15:8];
+        trailer_byte[1] = crc_after[7:0];
+        trailer_byte[2] = 8'h00;
+        trailer_byte[3] = 8'h00;
+      end
+      2'd2: begin
+        trailer_byte[0] = crc_after[7:0] ^ 8'hFF;
+        trailer_byte[1] = 8'h00;
+        trailer_byte[2] = 8'h00;
+        trailer_byte[3] = 8'h00;
+      end
+      default: begin
+        trailer_byte[0] = ~crc_after[7:0];
+        trailer_byte[1] = ~crc_after[15:8];
+        trailer_byte[2] = ~crc_after[23:16];
+        trailer_byte[3] = ~crc_after[31:24];
+      end
+    endcase
+    for (int k = 0; k < 4; k++) begin
+      if (payload[k]) begin
+        data_out[8*k +: 8] = byte_in[k];
+      end else if (trailer[k]) begin
+        data_out[8*k +: 8] = trailer_byte[trailer_index[k]];
+      end else begin
+        data_out[8*k +: 8] = 8'h00;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- FIFO write
+  assign emit_ok = started && (count != 2'd0) && entry_next_ok[head] && (start_wait == 2'd0)
+                && word_ok && !fifo_peer_reset && (done_count != 2'd2);
+  assign fifo_wr_valid = emit_ok && clk_en;
+  assign emit          = fifo_wr_valid && fifo_wr_ready;
+  assign emit_last     = emit && is_last;
+  assign fifo_wr_data  = {entry_pdu[head], (is_last ? head_length[1:0] : 2'b00), is_last, (word == 6'd0), data_out};
+
+  // ---------------------------------------------------------------- drops
+  // A CAN-FD reset drops every PDU held here once no counter or row read
+  // is still in flight for it.
+  assign drop_go = fifo_peer_reset && (count != 2'd0) && !ctr_wait && !ctr_1 && !ctr_2
+                && !row_1 && !row_2 && (done_count != 2'd2) && started && clk_en;
+
+  assign flush_ok  = flushing && started && clk_en && (done_count != 2'd2) && !emit_last && !drop_go;
+  assign flush_pop = q_valid && flush_ok;
+
+  // ---------------------------------------------------------------- entries and emission state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started       <= 1'b0;
+      head          <= 1'b0;
+      count         <= 2'd0;
+      entry_next_ok <= 2'b00;
+      entry_fetched <= 2'b00;
+      fetch_row     <= 4'd0;
+      row_1         <= 1'b0;
+      row_2         <= 1'b0;
+      row_held      <= 2'b00;
+      rb_wr         <= 1'b0;
+      rb_rd         <= 1'b0;
+      start_wait    <= 2'd0;
+      word          <= 6'd0;
+      crc           <= 32'hFFFF_FFFF;
+      for (int e = 0; e < 2; e++) begin
+        entry_slot[e]    <= '0;
+        entry_pdu[e]     <= '0;
+        entry_length[e]  <= '0;
+        entry_profile[e] <= '0;
+        entry_next[e]    <= '0;
+      end
+    end else begin
+      started <= 1'b1;
+
+      // entry bookkeeping
+      if (pop) begin
+        entry_slot[tail]    <= q_slot;
+        entry_pdu[tail]     <= q_pdu;
+        entry_length[tail]  <= q_length;
+        entry_profile[tail] <= q_profile;
+        entry_next_ok[tail] <= 1'b0;
+      end
+      if (ctr_2) begin
+        entry_next[ctr_entry]    <= ctr_next;
+        entry_next_ok[ctr_entry] <= 1'b1;
+      end
+      if (emit_last || drop_go) begin
+        head <= !head;
+      end
+      if (pop && !(emit_last || drop_go)) begin
+        count <= count + 1'b1;
+      end else if (!pop && (emit_last || drop_go)) begin
+        count <= count - 1'b1;
+      end
+      if (pop && (count == 2'd0)) begin
+        start_wait <= 2'd3;
+      end else if (start_wait != 2'd0) begin
+        start_wait <= start_wait - 1'b1;
+      end
+
+      // row requests
+      row_1 <= row_req && row_gnt;
+      row_2 <= row_1;
+      if (pop) begin
+        entry_fetched[tail] <= fetch_from_queue && row_gnt && (fetch_row_last == 4'd0);
+      end
+      if (row_req && row_gnt) begin
+        if (fetch_row_now == fetch_row_last) begin
+          fetch_row <= 4'd0;
+          if (fetch_entry_valid) begin
+            entry_fetched[fetch_target] <= 1'b1;
+          end
+        end else begin
+          fetch_row <= fetch_row_now + 1'b1;
+        end
+      end
+
+      // row buffers
+      if (row_2) begin
+        rb_wr <= !rb_wr;
+        if (!(arriving && emit && row_end)) begin
+          row_held[rb_wr] <= 1'b1;
+        end
+      end
+      if (emit && row_end) begin
+        rb_rd <= !rb_rd;
+        if (row_held[rb_rd]) begin
+          row_held[rb_rd] <= 1'b0;
+        end
+      end
+
+      // words and CRC
+      if (emit) begin
+        if (is_last) begin
+          word <= 6'd0;
+          crc  <= 32'hFFFF_FFFF;
+        end else begin
+          word <= word + 1'b1;
+          crc  <= crc_after;
+        end
+      end
+
+      // CAN-FD reset restarts the row pipeline from the next PDU held
+      if (drop_go) begin
+        word          <= 6'd0;
+        crc           <= 32'hFFFF_FFFF;
+        row_held      <= 2'b00;
+        rb_wr         <= 1'b0;
+        rb_rd         <= 1'b0;
+        fetch_row     <= 4'd0;
+        entry_fetched <= 2'b00;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_2) begin
+      rb_data[rb_wr] <= row_data;
+    end
+  end
+
+  // ---------------------------------------------------------------- slot returns
+  assign done_push      = emit_last || drop_go || flush_pop;
+  assign done_push_slot = flush_pop ? q_slot : entry_slot[head];
+  assign done_valid     = (done_count != 2'd0) && clk_en;
+  assign done_slot      = done_store_slot[done_head];
+  assign done_take      = done_valid && done_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_head  <= 1'b0;
+      done_count <= 2'd0;
+      for (int e = 0; e < 2; e++) begin
+        done_store_slot[e] <= '0;
+      end
+    end else begin
+      if (done_push) begin
+        done_store_slot[done_head ^ done_count[0]] <= done_push_slot;
+      end
+      if (done_take) begin
+        done_head <= !done_head;
+      end
+      if (done_push && !done_take) begin
+        done_count <= done_count + 1'b1;
+      end else if (done_take && !done_push) begin
+        done_count <= done_count - 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- time-out
+  // The stall is the port's valid without ready. The CAN-FD port is on
+  // can_clk, so a full crossing FIFO stands for it there.
+  logic stalled;
+
+  assign stalled = bus_stall || (IS_CAN && emit_ok && !fifo_wr_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushing       <= 1'b0;
+      stall_prescale <= 4'd0;
+      stall_units    <= 16'd0;
+    end else begin
+      if (flushing) begin
+        if (q_empty && !q_valid) begin
+          flushing <= 1'b0;
+        end
+      end else if (!stalled || (egress_timeout == 16'd0)) begin
+        stall_prescale <= 4'd0;
+        stall_units    <= 16'd0;
+      end else begin
+        stall_prescale <= stall_prescale + 1'b1;
+        if (stall_prescale == 4'hF) begin
+          if (stall_units == (egress_timeout - 16'd1)) begin
+            flushing       <= 1'b1;
+            stall_units    <= 16'd0;
+          end else begin
+            stall_units <= stall_units + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- statistics
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_sent         <= 1'b0;
+      stat_timeout_drop <= 1'b0;
+    end else begin
+      stat_sent         <= emit_last;
+      stat_timeout_drop <= drop_go || flush_pop;
+    end
+  end
+
+  assign busy = q_valid || (count != 2'd0) || ctr_wait || ctr_1 || ctr_2 || row_1 || row_2
+             || (row_held != 2'b00) || (done_count != 2'd0) || flushing || wake
+             || (bus_stall && (egress_timeout != 16'd0)) || stat_sent || stat_timeout_drop;
+
+  // ---------------------------------------------------------------- checks
+  // An idle unit writes the first word exactly four cycles after its pop,
+  // provided its counter read is granted within one cycle and its first row
+  // within two. With the queue push, FIFO and port register around it this
+  // gives the six cycles from decision to egress valid.
+  logic [2:0] watch_age;
+  logic       watch_counter;
+  logic       watch_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watch_age     <= 3'd0;
+      watch_counter <= 1'b0;
+      watch_row     <= 1'b0;
+    end else begin
+      if (pop && (count == 2'd0) && (done_count == 2'd0)) begin
+        watch_age     <= 3'd1;
+        watch_counter <= ctr_req && ctr_gnt;
+        watch_row     <= row_req && row_gnt;
+      end else if (watch_age != 3'd0) begin
+        watch_age <= (watch_age == 3'd4) ? 3'd0 : watch_age + 1'b1;
+        if (watch_age == 3'd1) begin
+          watch_counter <= watch_counter || (ctr_req && ctr_gnt);
+        end
+        if (watch_age <= 3'd2) begin
+          watch_row <= watch_row || (row_req && row_gnt);
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (started) begin
+      assert (!((watch_age != 3'd0) && (watch_age < 3'd4) && emit))
+        else $error("zgw_egress: first word before its fixed start");
+      assert (!((watch_age == 3'd4) && watch_counter && watch_row && clk_en && fifo_wr_ready
+                && !fifo_peer_reset && !(emit && (word == 6'd0))))
+        else $error("zgw_egress: first word not written four cycles after the pop");
+      assert (!(row_2 && (row_held == 2'b11)))
+        else $error("zgw_egress: row arrived with both row buffers full");
+    end
+  end
+
+endmodule
