@@ -1,0 +1,77 @@
+// ============================================================================
+// sky130_sram_1kbyte_1rw1r_8x1024_8.v
+// Behavioural model of the 1 KB 8x1024 SRAM macro
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module sky130_sram_1kbyte_1rw1r_8x1024_8 (
+  input              clk0,
+  input              csb0,
+  input              web0,
+  input              wmask0,
+  input  [9:0]       addr0,
+  input  [7:0]       din0,
+  output reg [7:0]   dout0,
+  input              clk1,
+  input              csb1,
+  input  [9:0]       addr1,
+  output reg [7:0]   dout1
+);
+
+  localparam real READ_DELAY = 3.0;
+  localparam real HOLD_DELAY = 1.0;
+
+  reg [7:0]  memory [0:1023];
+
+  reg              select0_q;
+  reg              write0_q;
+  reg              mask0_q;
+  reg [9:0]        addr0_q;
+  reg [7:0]        data0_q;
+  reg              select1_q;
+  reg [9:0]        addr1_q;
+
+  // ---------------------------------------------------------------- input registers
+  // The output goes unknown shortly after every rising edge, as on the
+  // macro, so logic that samples it outside the read window sees X.
+  always @(posedge clk0) begin
+    select0_q <= !csb0;
+    write0_q  <= !web0;
+    mask0_q   <= wmask0;
+    addr0_q   <= addr0;
+    data0_q   <= din0;
+    dout0     <= #(HOLD_DELAY) {8{1'bx}};
+  end
+
+  always @(posedge clk1) begin
+    select1_q <= !csb1;
+    addr1_q   <= addr1;
+    dout1     <= #(HOLD_DELAY) {8{1'bx}};
+  end
+
+  // ---------------------------------------------------------------- port 0
+  always @(negedge clk0) begin
+    if (select0_q && write0_q) begin
+      if (mask0_q) begin
+        memory[addr0_q] <= data0_q;
+      end
+    end
+    if (select0_q && !write0_q) begin
+      dout0 <= #(READ_DELAY) memory[addr0_q];
+    end
+  end
+
+  // ---------------------------------------------------------------- port 1
+  // A read of the word that port 0 writes in the same cycle returns X.
+  always @(negedge clk1) begin
+    if (select1_q) begin
+      if (select0_q && write0_q && (addr0_q == addr1_q)) begin
+        dout1 <= #(READ_DELAY) {8{1'bx}};
+      end else begin
+        dout1 <= #(READ_DELAY) memory[addr1_q];
+      end
+    end
+  end
+
+endmodule
