@@ -1,0 +1,38 @@
+# ============================================================================
+# Makefile
+# Sukhona-ZGW build, test and sign-off targets
+# ============================================================================
+
+SHELL      := /bin/bash
+TOP        := sukhona_zgw
+CONFIG     := signoff/$(TOP).toml
+BUILD      := build
+PYTHON     ?= python3
+THREADS    ?= 4
+
+.PHONY: all test model-test lint bench function early flow-ci floorplan-check model signoff clean
+
+all: test
+
+# ---------------------------------------------------------------- tests run by CI
+test: model-test lint function flow-ci early floorplan-check
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module $(TOP) \
+	  -y $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog \
+	  $(shell $(PYTHON) scripts/design_files.py rtl)
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+early: flow-ci
+	signoff run $(CONFIG) --early $(BUILD)/flow/results/sky130hd/$(TOP)/base/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
+
+include flow/flow.mk
+include model/model.mk
+
+clean:
+	rm -rf $(BUILD)/*
