@@ -504,14 +504,14 @@ module zgw_slot_table
   assign sw_end_complete  = end_complete[0];
   assign sw_end_last      = word_last[0];
   assign sw_end_pdu       = seg_pdu_next[0];
-  assign sw_end_counter   = counter[word_slot[0]];
+  assign sw_end_counter   = (b_index[0] == 7'd0) ? b_byte0[0] : counter[word_slot[0]];
   assign can_end_valid    = end_valid[1];
   assign can_end_slot     = word_slot[1];
   assign can_end_first    = word_new[1] || !has_end[word_slot[1]];
   assign can_end_complete = end_complete[1];
   assign can_end_last     = word_last[1];
   assign can_end_pdu      = seg_pdu_next[1];
-  assign can_end_counter  = counter[word_slot[1]];
+  assign can_end_counter  = (b_index[1] == 7'd0) ? b_byte0[1] : counter[word_slot[1]];
 
   // ---------------------------------------------------------------- stream state update
   always_ff @(posedge clk or negedge rst_n) begin
