@@ -94,6 +94,67 @@ module zgw_egress #(
     return next;
   endfunction
 
+  // Each CRC after k bytes is linear in the state and the data, so its
+  // bits are built as parity trees over constant masks rather than as k
+  // chained byte steps, which keeps the trailer path short.
+  function automatic logic [4*32*64-1:0] crc32_masks();
+    logic [4*32*64-1:0] masks;
+    masks = '0;
+    for (int p = 0; p < 64; p++) begin
+      logic [31:0] state;
+      logic [31:0] data;
+      state = (p < 32) ? (32'd1 << p) : 32'd0;
+      data  = (p < 32) ? 32'd0 : (32'd1 << (p - 32));
+      for (int k = 0; k < 4; k++) begin
+        state = crc32_byte(state, data[8*k +: 8]);
+        for (int i = 0; i < 32; i++) begin
+          masks[(k*32 + i)*64 + p] = state[i];
+        end
+      end
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [4*16*48-1:0] crc16_masks();
+    logic [4*16*48-1:0] masks;
+    masks = '0;
+    for (int p = 0; p < 48; p++) begin
+      logic [15:0] state;
+      logic [31:0] data;
+      state = (p < 16) ? (16'd1 << p) : 16'd0;
+      data  = (p < 16) ? 32'd0 : (32'd1 << (p - 16));
+      for (int k = 0; k < 4; k++) begin
+        state = crc16_byte(state, data[8*k +: 8]);
+        for (int i = 0; i < 16; i++) begin
+          masks[(k*16 + i)*48 + p] = state[i];
+        end
+      end
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [4*8*40-1:0] crc8_masks();
+    logic [4*8*40-1:0] masks;
+    masks = '0;
+    for (int p = 0; p < 40; p++) begin
+      logic [7:0]  state;
+      logic [31:0] data;
+      state = (p < 8) ? (8'd1 << p) : 8'd0;
+      data  = (p < 8) ? 32'd0 : (32'd1 << (p - 8));
+      for (int k = 0; k < 4; k++) begin
+        state = crc8_byte(state, data[8*k +: 8]);
+        for (int i = 0; i < 8; i++) begin
+          masks[(k*8 + i)*40 + p] = state[i];
+        end
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [4*32*64-1:0] CRC32_MASKS = crc32_masks();
+  localparam logic [4*16*48-1:0] CRC16_MASKS = crc16_masks();
+  localparam logic [4*8*40-1:0]  CRC8_MASKS  = crc8_masks();
+
   logic started;
 
   // ---------------------------------------------------------------- PDU entries
@@ -262,13 +323,21 @@ module zgw_egress #(
   end
 
   always_comb begin
+    logic [31:0] data;
+    data = {byte_in[3], byte_in[2], byte_in[1], byte_in[0]};
     crc32_step[0] = crc;
     crc16_step[0] = crc[15:0];
     crc8_step[0]  = crc[7:0];
     for (int k = 0; k < 4; k++) begin
-      crc32_step[k+1] = crc32_byte(crc32_step[k], byte_in[k]);
-      crc16_step[k+1] = crc16_byte(crc16_step[k], byte_in[k]);
-      crc8_step[k+1]  = crc8_byte(crc8_step[k], byte_in[k]);
+      for (int i = 0; i < 32; i++) begin
+        crc32_step[k+1][i] = ^({data, crc} & CRC32_MASKS[(k*32 + i)*64 +: 64]);
+      end
+      for (int i = 0; i < 16; i++) begin
+        crc16_step[k+1][i] = ^({data, crc[15:0]} & CRC16_MASKS[(k*16 + i)*48 +: 48]);
+      end
+      for (int i = 0; i < 8; i++) begin
+        crc8_step[k+1][i] = ^({data, crc[7:0]} & CRC8_MASKS[(k*8 + i)*40 +: 40]);
+      end
     end
   end
 

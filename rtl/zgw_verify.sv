@@ -190,18 +190,26 @@ module zgw_verify (
   assign done_ready = {3{started && clk_en}};
   assign done_take  = done_valid & done_ready;
 
+  // A push is counted one cycle late to keep the adder off the decision
+  // path, and the limit compare allows for the push not yet counted.
+  logic [2:0]  push_counted;
+
   for (genvar b = 0; b < 3; b++) begin : g_limit
     assign want[b]     = stage_2_valid && pass && route_mask[b];
-    assign at_limit[b] = (bus_count[b] >= bus_limit[b]);
+    assign at_limit[b] = push_counted[b] ? ((bus_count[b] + 6'd1) >= bus_limit[b]) : (bus_count[b] >= bus_limit[b]);
     assign push[b]     = want[b] && !at_limit[b];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        bus_count[b] <= '0;
-      end else if (push[b] && !done_take[b]) begin
-        bus_count[b] <= bus_count[b] + 1'b1;
-      end else if (done_take[b] && !push[b]) begin
-        bus_count[b] <= bus_count[b] - 1'b1;
+        bus_count[b]    <= '0;
+        push_counted[b] <= 1'b0;
+      end else begin
+        push_counted[b] <= push[b];
+        if (push_counted[b] && !done_take[b]) begin
+          bus_count[b] <= bus_count[b] + 1'b1;
+        end else if (done_take[b] && !push_counted[b]) begin
+          bus_count[b] <= bus_count[b] - 1'b1;
+        end
       end
     end
   end
@@ -239,11 +247,42 @@ module zgw_verify (
   assign decided = stage_2_valid && (push != 3'b000);
   assign dropped = stage_2_valid && (push == 3'b000);
 
+  // The slot table is written one cycle after the decision, to keep its
+  // write enables off the decision path. A slot is read back no earlier
+  // than two cycles after its push.
+  logic        record_valid;
+  logic        record_dropped;
+  logic [4:0]  record_slot;
+  logic [7:0]  record_pdu;
+  logic [8:0]  record_length;
+  logic [5:0]  record_profile;
+  logic [2:0]  record_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid   <= 1'b0;
+      record_dropped <= 1'b0;
+      record_slot    <= '0;
+      record_pdu     <= '0;
+      record_length  <= '0;
+      record_profile <= '0;
+      record_pending <= '0;
+    end else begin
+      record_valid   <= decided;
+      record_dropped <= dropped;
+      record_slot    <= decided_slot;
+      record_pdu     <= stage_2_pdu;
+      record_length  <= desc[DESC_LENGTH_LSB +: 9];
+      record_profile <= route_rd_data[9:4];
+      record_pending <= push;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (decided) begin
-      slot_pdu[decided_slot]     <= stage_2_pdu;
-      slot_length[decided_slot]  <= desc[DESC_LENGTH_LSB +: 9];
-      slot_profile[decided_slot] <= route_rd_data[9:4];
+    if (record_valid) begin
+      slot_pdu[record_slot]     <= record_pdu;
+      slot_length[record_slot]  <= record_length;
+      slot_profile[record_slot] <= record_profile;
     end
   end
 
@@ -254,8 +293,8 @@ module zgw_verify (
       end
     end else begin
       for (int i = 0; i < 32; i++) begin
-        if (decided && (decided_slot == 5'(i))) begin
-          slot_pending[i] <= push;
+        if (record_valid && (record_slot == 5'(i))) begin
+          slot_pending[i] <= record_pending;
         end else begin
           for (int b = 0; b < 3; b++) begin
             if (done_take[b] && (done_slot[5*b +: 5] == 5'(i))) begin
@@ -274,7 +313,7 @@ module zgw_verify (
         cleared[b] = done_take[b] && (done_slot[5*b +: 5] == 5'(i));
       end
       release_set[i] = ((slot_pending[i] != 3'b000) && ((slot_pending[i] & ~cleared) == 3'b000))
-                    || (dropped && (decided_slot == 5'(i)));
+                    || (record_dropped && (record_slot == 5'(i)));
     end
   end
 
@@ -324,7 +363,8 @@ module zgw_verify (
   // Each bus keeps slot numbers in a 32-entry queue. The head register also
   // holds the slot's results: a push into an empty queue loads it from the
   // decision, a queued slot reaches it through a refill register that reads
-  // them from the slot table.
+  // them from the slot table. A push into the queue memory is written one
+  // cycle late through store_slot to keep the pointers off the decision path.
   logic        head_valid   [3];
   logic [4:0]  head_slot    [3];
   logic [7:0]  head_pdu     [3];
@@ -336,6 +376,8 @@ module zgw_verify (
   logic [4:0]  queue_wr     [3];
   logic [4:0]  queue_rd     [3];
   logic [5:0]  queue_count  [3];
+  logic        store_valid  [3];
+  logic [4:0]  store_slot   [3];
 
   for (genvar b = 0; b < 3; b++) begin : g_queue
     logic pop;
@@ -348,7 +390,7 @@ module zgw_verify (
     assign pop         = q_valid[b] && q_ready[b];
     assign head_free   = !head_valid[b] || pop;
     assign refill_move = refill_valid[b] && head_free;
-    assign push_head   = push[b] && head_free && !refill_valid[b] && (queue_count[b] == 6'd0);
+    assign push_head   = push[b] && head_free && !refill_valid[b] && !store_valid[b] && (queue_count[b] == 6'd0);
     assign push_store  = push[b] && !push_head;
     assign refill_load = (queue_count[b] != 6'd0) && (!refill_valid[b] || refill_move);
 
@@ -364,7 +406,12 @@ module zgw_verify (
         queue_wr[b]     <= '0;
         queue_rd[b]     <= '0;
         queue_count[b]  <= '0;
+        store_valid[b]  <= 1'b0;
+        store_slot[b]   <= '0;
       end else begin
+        store_valid[b] <= push_store;
+        store_slot[b]  <= decided_slot;
+
         if (push_head) begin
           head_valid[b]   <= 1'b1;
           head_slot[b]    <= decided_slot;
@@ -389,20 +436,20 @@ module zgw_verify (
           refill_valid[b] <= 1'b0;
         end
 
-        if (push_store) begin
+        if (store_valid[b]) begin
           queue_wr[b] <= queue_wr[b] + 1'b1;
         end
-        if (push_store && !refill_load) begin
+        if (store_valid[b] && !refill_load) begin
           queue_count[b] <= queue_count[b] + 1'b1;
-        end else if (refill_load && !push_store) begin
+        end else if (refill_load && !store_valid[b]) begin
           queue_count[b] <= queue_count[b] - 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (push_store) begin
-        queue_slot[b][queue_wr[b]] <= decided_slot;
+      if (store_valid[b]) begin
+        queue_slot[b][queue_wr[b]] <= store_slot[b];
       end
     end
 
@@ -411,7 +458,7 @@ module zgw_verify (
     assign q_pdu[8*b +: 8]      = head_pdu[b];
     assign q_length[9*b +: 9]   = head_length[b];
     assign q_profile[2*b +: 2]  = head_profile[b];
-    assign q_empty[b]           = !head_valid[b] && !refill_valid[b] && (queue_count[b] == 6'd0);
+    assign q_empty[b]           = !head_valid[b] && !refill_valid[b] && !store_valid[b] && (queue_count[b] == 6'd0);
   end
 
   // ---------------------------------------------------------------- activity
