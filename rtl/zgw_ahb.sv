@@ -81,11 +81,12 @@ module zgw_ahb (
   assign pending = (resp_seen != req_toggle);
 
   // ---------------------------------------------------------------- toggle start-up
-  // The toggle keeps its value through an AHB reset alone, so a request
-  // already passed completes and is never repeated. It is cleared only in an
+  // The toggle has no reset, so a request already passed survives an AHB
+  // reset alone and is never repeated. It gets a defined value only in an
   // AHB reset during which the core has been seen in reset for six hclk
-  // cycles. By then the core has taken any earlier toggle as seen, and
-  // req_tag, which keeps its value, makes the core ignore this change.
+  // cycles, which at the specified clock periods is long enough for the core
+  // to have taken any earlier toggle as seen. The core ignores the change,
+  // because req_tag keeps its value.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       reset_seen <= 1'b1;

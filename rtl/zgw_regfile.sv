@@ -62,13 +62,13 @@ module zgw_regfile (
   input  logic [7:0]  ctr_ahb_rdata
 );
 
-  localparam logic [31:0] BLOCK_ID          = 32'h5A47_5701;
-  localparam logic [15:0] AGE_LIMIT_RESET   = 16'h0040;
-  localparam logic [5:0]  BUS_LIMIT_BB_RESET  = 6'd32;
-  localparam logic [5:0]  BUS_LIMIT_LOC_RESET = 6'd32;
-  localparam logic [5:0]  BUS_LIMIT_CAN_RESET = 6'd16;
+  localparam logic [31:0] BLOCK_ID             = 32'h5A47_5701;
+  localparam logic [15:0] AGE_LIMIT_RESET      = 16'h0040;
+  localparam logic [5:0]  BUS_LIMIT_BB_RESET   = 6'd32;
+  localparam logic [5:0]  BUS_LIMIT_LOC_RESET  = 6'd32;
+  localparam logic [5:0]  BUS_LIMIT_CAN_RESET  = 6'd16;
   localparam logic [15:0] EGRESS_TIMEOUT_RESET = 16'h0400;
-  localparam int          STATISTICS        = 17;
+  localparam int          STATISTICS           = 17;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -158,6 +158,10 @@ module zgw_regfile (
   assign register_rdata = space_control ? control_rdata : {16'd0, statistics[statistic_index]};
 
   // ---------------------------------------------------------------- bridge
+  // In reset, a request that arrives is answered with ERROR, the response
+  // one cycle ahead of resp_toggle. A toggle whose req_tag disagrees comes
+  // from the toggle start-up in zgw_ahb and is taken as seen without a
+  // response.
   always_ff @(posedge clk) begin
     if (in_reset) begin
       state       <= IDLE;
