@@ -1,0 +1,102 @@
+# ============================================================================
+# flow.mk
+# Physical flow targets through placement
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_WORK  ?= $(CURDIR)/build/flow
+FLOW_CORES ?= 4
+PYTHON_EXE ?= python3
+
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/sukhona_zgw/base
+FLOW_LOGS    = $(FLOW_WORK)/logs/sky130hd/sukhona_zgw/base
+FLOW_CONFIG  = $(CURDIR)/flow/config.mk
+FLOW_SCRIPTS = $(CURDIR)/flow/scripts
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+       WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+OPENROAD = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
+
+# ---------------------------------------------------------------- SRAM views
+SRAM_KIT   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+FLOW_VIEWS = $(CURDIR)/build/flow/views
+SRAMS      = sky130_sram_2kbyte_1rw1r_32x512_8 \
+             sky130_sram_1kbyte_1rw1r_32x256_8 \
+             sky130_sram_1kbyte_1rw1r_8x1024_8
+VIEW_FILES = $(foreach m,$(SRAMS),$(FLOW_VIEWS)/$(m).lef $(FLOW_VIEWS)/$(m)_TT_1p8V_25C.lib)
+
+# The kit's LEFs carry no antenna area, so nets into the SRAMs could break
+# the antenna rule in the GDS while check_antennas passes.
+$(FLOW_VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# The kit's 0.04 ns limit on every SRAM pin stops repair_design at the slow
+# corner. The SDC's max transition holds these pins instead.
+$(FLOW_VIEWS)/%.lib: $(SRAM_KIT)/lib/%.lib
+	mkdir -p $(@D)
+	sed '/^ *max_transition *: *0.04 *;/d' $< > $@
+
+.PHONY: flow-views
+flow-views: $(VIEW_FILES)
+
+# ---------------------------------------------------------------- stages
+ZGW_RTL   ?= rtl/zgw_pkg.sv $(filter-out rtl/zgw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC   = $(wildcard flow/constraints/*.sdc)
+
+$(FLOW_RESULTS)/1_synth.odb: $(ZGW_RTL) $(FLOW_SDC) flow/config.mk flow/scripts/synth.tcl | $(VIEW_FILES)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/scripts/floorplan.tcl \
+		flow/scripts/post_floorplan.tcl flow/scripts/macros.tcl flow/scripts/scan_swap.tcl \
+		flow/scripts/pins.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl \
+		flow/scripts/cell_padding.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place
+flow-synth:        $(FLOW_RESULTS)/1_synth.odb
+flow-floorplan:    $(FLOW_RESULTS)/2_floorplan.odb
+flow-global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+flow-place:        $(FLOW_RESULTS)/3_place.odb
+
+# ---------------------------------------------------------------- checks
+# Each check reads one database; FLOW_STAGE picks it (3_3_place_gp or 3_place).
+FLOW_STAGE ?= 3_place
+FLOW_CHECK  = $(FLOW_WORK)/checks/$(FLOW_STAGE)
+
+.PHONY: flow-reports flow-check flow-floorplan-check flow-early flow-image
+flow-reports: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
+	rm -rf $(FLOW_CHECK)
+	mkdir -p $(FLOW_CHECK)
+	for mode in flow func shift; do \
+	  FLOW_MODE=$$mode FLOW_ODB=$< FLOW_REPORT_DIR=$(FLOW_CHECK) \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/flow_reports.tcl RUN_LOG_NAME_STEM=reports_$$mode \
+	    > $(FLOW_CHECK)/$$mode.log 2>&1 || { tail -20 $(FLOW_CHECK)/$$mode.log; exit 1; }; \
+	done
+
+flow-check: flow-reports
+	$(PYTHON_EXE) scripts/check_flow_reports.py $(FLOW_CHECK)
+
+flow-floorplan-check: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  --odb $< --config flow/config.mk --lef-dir $(FLOW_VIEWS)
+
+flow-early: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
+	signoff run signoff/sukhona_zgw.toml --early $< --out $(FLOW_WORK)/early
+
+flow-image: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p runs
+	FLOW_ODB=$< FLOW_IMAGE=$(CURDIR)/runs/placed.png \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/save_image.tcl > $(FLOW_WORK)/save_image.log 2>&1
+
+# CI: the flow through global placement, then every check on that database
+.PHONY: flow-ci
+flow-ci:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_STAGE=3_3_place_gp \
+	  flow-global-place flow-check flow-floorplan-check flow-early

@@ -1,0 +1,7 @@
+# ============================================================================
+# cell_padding.tcl
+# Padding for tie cells before legalisation
+# ============================================================================
+
+# conb_1 abutting some cells (o21ai_0, and3_1) breaks npc.2 in the DRC deck.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

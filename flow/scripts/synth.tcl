@@ -1,0 +1,61 @@
+# ============================================================================
+# synth.tcl
+# Yosys synthesis with leaf clock gates
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+
+set top $::env(DESIGN_NAME)
+
+# ---------------------------------------------------------------- elaborate
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $top
+
+synth -top $top -flatten -run :fine {*}$::env(SYNTH_ARGS)
+synth -top $top -run fine: {*}$::env(SYNTH_ARGS)
+
+chformal -remove
+delete t:\$print
+opt -purge
+
+# ---------------------------------------------------------------- leaf clock gates
+# Every enable that loads at least CLOCK_GATE_MIN flops gets its own gate.
+# The gate's test enable is tied low by clockgate and then moved to
+# test_mode, so a chain behind a leaf gate still shifts.
+set gate_cell $::env(CLOCK_GATE_CELL)
+clockgate -pos $gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN)
+
+yosys cd $top
+foreach gate [tee -q -s result.string select -list t:$gate_cell] {
+  set gate [lindex [split $gate /] end]
+  connect -port $gate SCE test_mode
+}
+yosys cd ..
+tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:$gate_cell
+
+# ---------------------------------------------------------------- flops
+# Flops keep their register names, which the equivalence check matches on.
+splitnets
+yosys rename -wire t:*DFF*
+
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+
+# ---------------------------------------------------------------- logic
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# ---------------------------------------------------------------- reports
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
