@@ -362,7 +362,7 @@ module zgw_context
   // ---------------------------------------------------------------- checks
   term_in_step : assert property (
     @(posedge clk)
-    merge_valid |-> term_out_valid
+    !merge_valid || term_out_valid
   );
 
   sw_end_not_lost : assert property (

@@ -100,8 +100,7 @@ module zgw_slot_table
   logic [SLOTS-1:0]           last_seen;
   logic [SLOTS-1:0]           has_end;
   logic [SLOTS-1:0][7:0]      counter;
-  logic [SLOTS-1:0][15:0]     age;
-  logic [SLOTS-1:0]           age_due;
+  logic [SLOTS-1:0][16:0]     age_stamp;
 
   // ---------------------------------------------------------------- first stage inputs
   logic [STREAMS-1:0]                a_valid;
@@ -251,15 +250,20 @@ module zgw_slot_table
   end
 
   // ---------------------------------------------------------------- ageing
+  // Each slot keeps the tick count of its allocation. One slot a cycle is
+  // compared with the age limit, so a whole scan takes 32 of the 256 cycles
+  // between ticks and no slot needs its own counter.
   logic [7:0]           age_prescale;
-  logic                 age_tick;
+  logic [16:0]          age_ticks;
+  logic [SLOT_BITS-1:0] scan_slot;
+  logic [16:0]          scan_age;
   logic                 pick_valid;
   logic [SLOT_BITS-1:0] pick_slot;
   logic                 pick_busy;
   logic                 age_apply;
   logic [SLOTS-1:0]     age_drop;
 
-  assign age_tick = (age_prescale == 8'hFF);
+  assign scan_age = age_ticks - age_stamp[scan_slot];
 
   // The picked slot is dropped only in a cycle where no word refers to it,
   // so a completion or error in that cycle is never overridden.
@@ -280,6 +284,79 @@ module zgw_slot_table
     if (age_apply) begin
       age_drop[pick_slot] = 1'b1;
     end
+  end
+
+  // ---------------------------------------------------------------- owner of a _sop, resolved
+  logic [STREAMS-1:0]                cand_lookup;
+  logic [STREAMS-1:0]                cand_own;
+  logic [STREAMS-1:0]                cand_other;
+  logic [STREAMS-1:0]                exists;
+  logic [STREAMS-1:0][SLOT_BITS-1:0] exist_slot;
+  logic [STREAMS-1:0]                exist_stream;
+  logic [STREAMS-1:0][SLOT_BITS-1:0] read_slot;
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      cand_lookup[p]  = b_hit[p] && mapped[b_hit_slot[p]]
+                     && !((mode[p] == MODE_OPEN) && (b_hit_slot[p] == cur_slot[p]));
+      cand_own[p]     = b_fresh_own[p] && alloc_done[p] && mapped[alloc_slot[p]]
+                     && !((mode[p] == MODE_OPEN) && (alloc_slot[p] == cur_slot[p]));
+      cand_other[p]   = b_fresh_other[p] && alloc_done[1-p] && mapped[alloc_slot[1-p]];
+      exists[p]       = cand_lookup[p] || cand_own[p] || cand_other[p];
+      exist_slot[p]   = b_hit_slot[p];
+      exist_stream[p] = owner_stream[b_hit_slot[p]];
+      if (cand_own[p]) begin
+        exist_slot[p]   = alloc_slot[p];
+        exist_stream[p] = 1'(p);
+      end else if (cand_other[p]) begin
+        exist_slot[p]   = alloc_slot[1-p];
+        exist_stream[p] = 1'(1-p);
+      end
+      read_slot[p] = b_sop[p] ? exist_slot[p] : cur_slot[p];
+    end
+  end
+
+  // ---------------------------------------------------------------- per-slot reads
+  // One table read for each stream, at the slot of its open segment or of
+  // the owner found for its _sop. A newly allocated slot reads as empty.
+  logic [SLOTS-1:0][31:0]            slot_fields;
+  logic [STREAMS-1:0][31:0]          read_fields;
+  logic [STREAMS-1:0]                map_read;
+  logic [STREAMS-1:0][6:0]           read_received;
+  logic [STREAMS-1:0][6:0]           read_top;
+  logic [STREAMS-1:0][6:0]           read_need;
+  logic [STREAMS-1:0][7:0]           read_counter;
+  logic [STREAMS-1:0]                read_known;
+  logic [STREAMS-1:0]                read_last_seen;
+  logic [STREAMS-1:0]                read_has_end;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_fields[s] = {received[s], top[s], need[s], counter[s], length_known[s], last_seen[s], has_end[s]};
+    end
+  end
+
+  for (genvar p = 0; p < STREAMS; p++) begin : g_read
+    zgw_select #(
+      .WIDTH       (1),
+      .SELECT_BITS (SLOT_BITS + 6)
+    ) u_map (
+      .values (word_map),
+      .select ({read_slot[p], b_index[p][5:0]}),
+      .value  (map_read[p])
+    );
+
+    zgw_select #(
+      .WIDTH       (32),
+      .SELECT_BITS (SLOT_BITS)
+    ) u_fields (
+      .values (slot_fields),
+      .select (read_slot[p]),
+      .value  (read_fields[p])
+    );
+
+    assign {read_received[p], read_top[p], read_need[p], read_counter[p],
+            read_known[p], read_last_seen[p], read_has_end[p]} = read_fields[p];
   end
 
   // ---------------------------------------------------------------- second stage decisions
@@ -304,12 +381,6 @@ module zgw_slot_table
   logic [STREAMS-1:0]                end_complete;
   logic [STREAMS-1:0]                set_length;
 
-  logic                              cand_lookup;
-  logic                              cand_own;
-  logic                              cand_other;
-  logic                              exists;
-  logic [SLOT_BITS-1:0]              exist_slot;
-  logic                              exist_stream;
   logic                              other_stream;
   logic                              map_bit;
   logic [6:0]                        words_before;
@@ -342,12 +413,6 @@ module zgw_slot_table
       end_complete[p]  = 1'b0;
       set_length[p]    = 1'b0;
 
-      cand_lookup  = 1'b0;
-      cand_own     = 1'b0;
-      cand_other   = 1'b0;
-      exists       = 1'b0;
-      exist_slot   = b_hit_slot[p];
-      exist_stream = owner_stream[b_hit_slot[p]];
       other_stream = 1'b0;
       map_bit      = 1'b0;
       words_before = '0;
@@ -372,33 +437,19 @@ module zgw_slot_table
         end
         seg_hold_next[p] = 1'b0;
 
-        // existing owner of the PDU ID
-        cand_lookup = b_hit[p] && mapped[b_hit_slot[p]]
-                   && !((mode[p] == MODE_OPEN) && (b_hit_slot[p] == cur_slot[p]));
-        cand_own    = b_fresh_own[p] && alloc_done[p] && mapped[alloc_slot[p]]
-                   && !((mode[p] == MODE_OPEN) && (alloc_slot[p] == cur_slot[p]));
-        cand_other  = b_fresh_other[p] && alloc_done[1-p] && mapped[alloc_slot[1-p]];
-        exists      = cand_lookup || cand_own || cand_other;
-        if (cand_own) begin
-          exist_slot   = alloc_slot[p];
-          exist_stream = 1'(p);
-        end else if (cand_other) begin
-          exist_slot   = alloc_slot[1-p];
-          exist_stream = 1'(1-p);
-        end
-        other_stream = (exists && (exist_stream != 1'(p))) || ((p == 1) && b_twin && !exists);
+        other_stream = (exists[p] && (exist_stream[p] != 1'(p))) || ((p == 1) && b_twin && !exists[p]);
 
         if (other_stream) begin
           errors[p]    = errors[p] + 2'd1;
           mode_next[p] = b_eop[p] ? MODE_IDLE : MODE_DISCARD;
         end else if (b_misaligned[p]) begin
           errors[p]        = errors[p] + 2'd1;
-          word_drop[p]     = exists;
-          word_slot[p]     = exist_slot;
-          seg_hold_next[p] = exists && !b_eop[p];
-          cur_slot_next[p] = exist_slot;
+          word_drop[p]     = exists[p];
+          word_slot[p]     = exist_slot[p];
+          seg_hold_next[p] = exists[p] && !b_eop[p];
+          cur_slot_next[p] = exist_slot[p];
           mode_next[p]     = b_eop[p] ? MODE_IDLE : MODE_DISCARD;
-        end else if (!exists) begin
+        end else if (!exists[p]) begin
           if ((p == 0) ? |free_pool : (|free_pool && !(alloc[0] && (lowest_slot == highest_slot)))) begin
             alloc[p]     = 1'b1;
             word_new[p]  = 1'b1;
@@ -408,15 +459,15 @@ module zgw_slot_table
             no_slot[p]   = 1'b1;
             mode_next[p] = b_eop[p] ? MODE_IDLE : MODE_DISCARD;
           end
-        end else if (b_last[p] && last_seen[exist_slot]) begin
+        end else if (b_last[p] && read_last_seen[p]) begin
           errors[p]        = errors[p] + 2'd1;
           word_drop[p]     = 1'b1;
-          word_slot[p]     = exist_slot;
+          word_slot[p]     = exist_slot[p];
           seg_hold_next[p] = !b_eop[p];
-          cur_slot_next[p] = exist_slot;
+          cur_slot_next[p] = exist_slot[p];
           mode_next[p]     = b_eop[p] ? MODE_IDLE : MODE_DISCARD;
         end else begin
-          word_slot[p] = exist_slot;
+          word_slot[p] = exist_slot[p];
           word_go[p]   = 1'b1;
         end
 
@@ -445,14 +496,14 @@ module zgw_slot_table
 
       // ------------------------------------------------------------ word checks
       if (word_go[p]) begin
-        map_bit      = !word_new[p] && word_map[word_slot[p]][b_index[p][5:0]];
-        words_before = word_new[p] ? 7'd0 : received[word_slot[p]];
-        slot_top     = word_new[p] ? 7'd0 : top[word_slot[p]];
-        slot_known   = !word_new[p] && length_known[word_slot[p]];
+        map_bit      = !word_new[p] && map_read[p];
+        words_before = word_new[p] ? 7'd0 : read_received[p];
+        slot_top     = word_new[p] ? 7'd0 : read_top[p];
+        slot_known   = !word_new[p] && read_known[p];
         end_offset   = {b_index[p][5:0], 2'b00} + ((b_bytes[p] == 2'd0) ? 9'd4 : {7'd0, b_bytes[p]});
 
         bad_word = b_index[p][6] || map_bit
-                || (slot_known && (b_index[p] >= need[word_slot[p]]))
+                || (slot_known && (b_index[p] >= read_need[p]))
                 || (b_eop[p] && (b_bytes[p] != 2'd0) && !word_last[p]);
 
         cur_slot_next[p] = word_slot[p];
@@ -477,7 +528,7 @@ module zgw_slot_table
                 end_complete[p] = (words_before == b_index[p]);
               end
             end else begin
-              end_complete[p] = slot_known && ((words_before + 7'd1) == need[word_slot[p]]);
+              end_complete[p] = slot_known && ((words_before + 7'd1) == read_need[p]);
             end
           end else begin
             mode_next[p] = MODE_OPEN;
@@ -500,18 +551,18 @@ module zgw_slot_table
 
   assign sw_end_valid     = end_valid[0];
   assign sw_end_slot      = word_slot[0];
-  assign sw_end_first     = word_new[0] || !has_end[word_slot[0]];
+  assign sw_end_first     = word_new[0] || !read_has_end[0];
   assign sw_end_complete  = end_complete[0];
   assign sw_end_last      = word_last[0];
   assign sw_end_pdu       = seg_pdu_next[0];
-  assign sw_end_counter   = (b_index[0] == 7'd0) ? b_byte0[0] : counter[word_slot[0]];
+  assign sw_end_counter   = (b_index[0] == 7'd0) ? b_byte0[0] : read_counter[0];
   assign can_end_valid    = end_valid[1];
   assign can_end_slot     = word_slot[1];
-  assign can_end_first    = word_new[1] || !has_end[word_slot[1]];
+  assign can_end_first    = word_new[1] || !read_has_end[1];
   assign can_end_complete = end_complete[1];
   assign can_end_last     = word_last[1];
   assign can_end_pdu      = seg_pdu_next[1];
-  assign can_end_counter  = (b_index[1] == 7'd0) ? b_byte0[1] : counter[word_slot[1]];
+  assign can_end_counter  = (b_index[1] == 7'd0) ? b_byte0[1] : read_counter[1];
 
   // ---------------------------------------------------------------- stream state update
   always_ff @(posedge clk or negedge rst_n) begin
@@ -602,99 +653,91 @@ module zgw_slot_table
     end
   end
 
-  // Word map, counts and flags are cleared when the slot returns to the pool,
-  // so an allocation only writes the owner fields.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_map     <= '0;
-      received     <= '0;
-      top          <= '0;
-      length_known <= '0;
-      last_seen    <= '0;
-      has_end      <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (free_now[s]) begin
-          word_map[s]     <= '0;
-          received[s]     <= '0;
-          top[s]          <= '0;
-          length_known[s] <= 1'b0;
-          last_seen[s]    <= 1'b0;
-          has_end[s]      <= 1'b0;
-        end
-        for (int p = 0; p < STREAMS; p++) begin
-          if (word_slot[p] == SLOT_BITS'(s)) begin
-            if (accept[p]) begin
-              word_map[s][b_index[p][5:0]] <= 1'b1;
-              received[s] <= (free_now[s] ? 7'd0 : received[s]) + 7'd1;
-              if (free_now[s] || (top[s] <= b_index[p])) begin
-                top[s] <= b_index[p] + 7'd1;
-              end
-            end
-            if (start_last[p]) begin
-              last_seen[s] <= 1'b1;
-            end
-            if (set_length[p]) begin
-              length_known[s] <= 1'b1;
-            end
-            if (end_valid[p]) begin
-              has_end[s] <= 1'b1;
-            end
-          end
-        end
+  // Word map, counts and flags are cleared by the allocation, in the same
+  // edge that records the first word of the new PDU.
+  logic [SLOTS-1:0]               alloc_hit;
+  logic [STREAMS-1:0][SLOTS-1:0]  slot_hit;
+  logic [STREAMS-1:0][63:0]       word_hit;
+  logic [STREAMS-1:0][6:0]        received_next;
+  logic [STREAMS-1:0][6:0]        top_next;
+
+  always_comb begin
+    alloc_hit = '0;
+    for (int p = 0; p < STREAMS; p++) begin
+      if (alloc[p]) begin
+        alloc_hit[alloc_pick[p]] = 1'b1;
       end
+      slot_hit[p] = '0;
+      slot_hit[p][word_slot[p]] = 1'b1;
+      word_hit[p] = '0;
+      word_hit[p][b_index[p][5:0]] = accept[p];
+      received_next[p] = (word_new[p] ? 7'd0 : read_received[p]) + 7'd1;
+      top_next[p]      = (!word_new[p] && (read_top[p] > b_index[p])) ? read_top[p] : b_index[p] + 7'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
+      for (int w = 0; w < 64; w++) begin
+        if (alloc_hit[s] || (slot_hit[0][s] && word_hit[0][w]) || (slot_hit[1][s] && word_hit[1][w])) begin
+          word_map[s][w] <= (slot_hit[0][s] && word_hit[0][w]) || (slot_hit[1][s] && word_hit[1][w]);
+        end
+      end
+
+      if (alloc_hit[s]) begin
+        received[s]     <= '0;
+        top[s]          <= '0;
+        length_known[s] <= 1'b0;
+        last_seen[s]    <= 1'b0;
+        has_end[s]      <= 1'b0;
+      end
+
       for (int p = 0; p < STREAMS; p++) begin
+        if (slot_hit[p][s]) begin
+          if (accept[p]) begin
+            received[s] <= received_next[p];
+            top[s]      <= top_next[p];
+            if (b_index[p] == 7'd0) begin
+              counter[s] <= b_byte0[p];
+            end
+          end
+          if (start_last[p]) begin
+            last_seen[s] <= 1'b1;
+          end
+          if (set_length[p]) begin
+            length_known[s] <= 1'b1;
+            need[s]         <= b_index[p] + 7'd1;
+          end
+          if (end_valid[p]) begin
+            has_end[s] <= 1'b1;
+          end
+        end
         if (alloc[p] && (alloc_pick[p] == SLOT_BITS'(s))) begin
           owner_pdu[s]    <= b_pdu[p];
           owner_stream[s] <= 1'(p);
-        end
-        if ((word_slot[p] == SLOT_BITS'(s)) && accept[p] && (b_index[p] == 7'd0)) begin
-          counter[s] <= b_byte0[p];
-        end
-        if ((word_slot[p] == SLOT_BITS'(s)) && set_length[p]) begin
-          need[s] <= b_index[p] + 7'd1;
+          age_stamp[s]    <= age_ticks;
         end
       end
     end
   end
 
-  // ---------------------------------------------------------------- age counters
+  // ---------------------------------------------------------------- age scan
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       age_prescale <= '0;
-      age          <= '0;
-      age_due      <= '0;
+      age_ticks    <= '0;
+      scan_slot    <= '0;
       pick_valid   <= 1'b0;
       pick_slot    <= '0;
     end else begin
       age_prescale <= age_prescale + 8'd1;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (!mapped[s] || free_now[s]) begin
-          age[s]     <= '0;
-          age_due[s] <= 1'b0;
-        end else if (age_tick && (age_limit != 16'd0)) begin
-          if (age[s] >= age_limit) begin
-            age_due[s] <= 1'b1;
-          end else begin
-            age[s] <= age[s] + 16'd1;
-          end
-        end
+      if (age_prescale == 8'hFF) begin
+        age_ticks <= age_ticks + 17'd1;
       end
-
-      if (!pick_valid || age_apply || !mapped[pick_slot]) begin
-        pick_valid <= 1'b0;
-        for (int s = SLOTS - 1; s >= 0; s--) begin
-          if (age_due[s] && mapped[s] && !age_drop[s]) begin
-            pick_valid <= 1'b1;
-            pick_slot  <= SLOT_BITS'(s);
-          end
-        end
-      end
+      scan_slot  <= scan_slot + SLOT_BITS'(1);
+      pick_valid <= mapped[scan_slot] && !age_drop[scan_slot] && (age_limit != 16'd0)
+                 && (scan_age > {1'b0, age_limit});
+      pick_slot  <= scan_slot;
     end
   end
 
@@ -737,7 +780,7 @@ module zgw_slot_table
 
   assign busy = (|a_valid) | (|a_abort) | (|b_valid) | (|b_abort) | (|error_pending)
               | (stat_seg_errors != 2'd0) | (stat_no_slot != 2'd0) | stat_aged
-              | pick_valid | (|age_due) | (|dropped) | release_valid
+              | pick_valid | (|dropped) | release_valid
               | ((|mapped) && (age_limit != 16'd0));
 
 endmodule
