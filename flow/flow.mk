@@ -67,10 +67,10 @@ flow-place:        $(FLOW_RESULTS)/3_place.odb
 
 # ---------------------------------------------------------------- checks
 # Each check reads one database; FLOW_STAGE picks it (3_3_place_gp or 3_place).
-FLOW_STAGE ?= 3_place
+FLOW_STAGE ?= 3_3_place_gp
 FLOW_CHECK  = $(FLOW_WORK)/checks/$(FLOW_STAGE)
 
-.PHONY: flow-reports flow-check flow-floorplan-check flow-early flow-image
+.PHONY: flow-reports flow-check flow-floorplan-check flow-check-cases floorplan-check flow-early flow-image
 flow-reports: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 	rm -rf $(FLOW_CHECK)
 	mkdir -p $(FLOW_CHECK)
@@ -84,8 +84,25 @@ flow-check: flow-reports
 	$(PYTHON_EXE) scripts/check_flow_reports.py $(FLOW_CHECK)
 
 flow-floorplan-check: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
-	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --odb $< --config flow/config.mk --lef-dir $(FLOW_VIEWS)
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --odb $< --config flow/config.mk
+
+# Both checks must reject their bad inputs, and with a verdict, not a crash.
+CASE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+            $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+            $(filter %.lef,$(VIEW_FILES))
+
+flow-check-cases: $(VIEW_FILES)
+	mkdir -p $(FLOW_WORK)/cases
+	! $(PYTHON_EXE) scripts/check_flow_reports.py tests/cases/flow_reports_bad \
+	  > $(FLOW_WORK)/cases/flow_reports_bad.log 2>&1
+	grep -Eq "^flow reports: [0-9]+ passed, [1-9][0-9]* failed" $(FLOW_WORK)/cases/flow_reports_bad.log
+	! openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  --def tests/cases/floorplan_bad/floorplan_bad.def $(addprefix --lef ,$(CASE_LEFS)) \
+	  --config flow/config.mk > $(FLOW_WORK)/cases/floorplan_bad.log 2>&1
+	grep -Eq "^floorplan check: [0-9]+ passed, [1-9][0-9]* failed" $(FLOW_WORK)/cases/floorplan_bad.log
+	! grep -q Traceback $(FLOW_WORK)/cases/*.log
+
+floorplan-check: flow-check-cases flow-floorplan-check
 
 flow-early: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 	signoff run signoff/sukhona_zgw.toml --early $< --out $(FLOW_WORK)/early
@@ -99,4 +116,4 @@ flow-image: $(FLOW_RESULTS)/3_place.odb
 .PHONY: flow-ci
 flow-ci:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_STAGE=3_3_place_gp \
-	  flow-global-place flow-check flow-floorplan-check flow-early
+	  flow-global-place flow-check flow-check-cases flow-floorplan-check flow-early

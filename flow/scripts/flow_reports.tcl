@@ -22,6 +22,31 @@ puts "read_sdc $sdc done"
 
 estimate_parasitics -placement
 check_setup -verbose > $report_dir/${mode}_check_setup.rpt
+
+# The start points of every endpoint that check_setup calls unconstrained,
+# so that those bounded only by a set_max_delay from a port can be told apart
+set listed [open $report_dir/${mode}_check_setup.rpt]
+set out    [open $report_dir/${mode}_unconstrained.rpt w]
+set inside 0
+foreach line [split [read $listed] "\n"] {
+  if {[regexp {^Warning: There (are|is) \d+ unconstrained endpoint} $line]} {
+    set inside 1
+  } elseif {[string match Warning:* $line]} {
+    set inside 0
+  } elseif {$inside && [string trim $line] ne ""} {
+    set endpoint [string trim $line]
+    set pins [get_pins -quiet $endpoint]
+    if {$pins eq ""} { set pins [get_ports -quiet $endpoint] }
+    set starts {}
+    foreach start [get_fanin -to $pins -flat -startpoints_only -trace_arcs enabled] {
+      lappend starts [get_full_name $start]
+    }
+    puts $out "$endpoint from [join [lsort -unique $starts] { }]"
+  }
+}
+puts $out "end"
+close $listed
+close $out
 report_checks -path_delay max -group_path_count 5 -format end > $report_dir/${mode}_setup.rpt
 report_worst_slack -max > $report_dir/${mode}_wns.rpt
 report_tns >> $report_dir/${mode}_wns.rpt
