@@ -21,8 +21,9 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module $(TOP) \
-	  -y $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog \
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module $(TOP) rtl/lint.vlt \
+	  $(foreach model,$(wildcard tb/models/*.v),-v $(model)) \
+	  -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v \
 	  $(shell $(PYTHON) scripts/design_files.py rtl)
 
 function:

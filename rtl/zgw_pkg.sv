@@ -10,7 +10,6 @@ package zgw_pkg;
   localparam int SLOT_BITS     = 5;
   localparam int PDU_BITS      = 8;
   localparam int LENGTH_BITS   = 9;
-  localparam int WORDS_PER_PDU = 64;
   localparam int SCAN_CHAINS   = 10;
 
   // ---------------------------------------------------------------- segment word
@@ -35,20 +34,12 @@ package zgw_pkg;
   localparam int DESC_LENGTH_LSB  = 13;
   localparam int DESC_COUNTER_LSB = 22;
   localparam int DESC_CRC_OK      = 30;
-  localparam int DESC_STREAM      = 31;
 
   // ---------------------------------------------------------------- counters
   localparam logic [7:0] COUNTER_UNSEEN = 8'hFF;
-  localparam int BUS_RECEIVE  = 0;
-  localparam int BUS_BACKBONE = 1;
-  localparam int BUS_LOCAL    = 2;
-  localparam int BUS_CAN      = 3;
 
   // ---------------------------------------------------------------- CRC-32
   localparam logic [31:0] CRC32_INIT    = 32'hFFFF_FFFF;
   localparam logic [31:0] CRC32_RESIDUE = 32'hDEBB_20E3;
-
-  // ---------------------------------------------------------------- initialisation
-  localparam int INIT_CYCLES = 1024;
 
 endpackage
