@@ -33,7 +33,7 @@ early: flow-ci
 	signoff run $(CONFIG) --early $(BUILD)/flow/results/sky130hd/$(TOP)/base/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
 
 include flow/flow.mk
-include model/model.mk
+-include model/model.mk
 
 clean:
 	rm -rf $(BUILD)/*
