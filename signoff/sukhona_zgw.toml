@@ -29,18 +29,21 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 gds  = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 lib  = { typical = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 gds  = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
 lib  = { typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 gds  = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds"
 lib  = { typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[timing.macro_pin]]
 name   = ["*.u_sram/*"]
