@@ -109,8 +109,8 @@ flow-early: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 
 flow-image: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p runs
-	FLOW_ODB=$< FLOW_IMAGE=$(CURDIR)/runs/placed.png \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/save_image.tcl > $(FLOW_WORK)/save_image.log 2>&1
+	FLOW_ODB=$< FLOW_IMAGE=$(CURDIR)/runs/placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/save_image.tcl > $(FLOW_WORK)/save_image.log 2>&1
 
 # CI: the flow through global placement, then every check on that database
 .PHONY: flow-ci
