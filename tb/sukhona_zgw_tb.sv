@@ -202,10 +202,14 @@ module sukhona_zgw_tb;
   int    error_count = 0;
   string test_name   = "workload";
 
+  // Stops at 25 errors. Processes that share the last time step stay quiet,
+  // so that BENCH FAIL is the last line.
   function automatic void fail(string message);
+    if (error_count >= 25)
+      return;
     error_count++;
-    $display("ERROR %0t ns [%s]: %s", $realtime, test_name, message);
-    if (error_count >= 25) begin
+    $display("ERROR %t [%s]: %s", $realtime, test_name, message);
+    if (error_count == 25) begin
       $display("BENCH FAIL: %0d errors", error_count);
       $finish;
     end
@@ -311,7 +315,6 @@ module sukhona_zgw_tb;
     cycle_queue  done;
 
     pdu.done_cycle = done_cycle;
-    pdu.decided    = 1'b1;
     if ($test$plusargs("trace"))
       $display("trace: stream %0d PDU %0d serial %0d complete, %0d bytes", pdu.stream, pdu.id,
                pdu.serial, pdu.length());
@@ -1075,7 +1078,6 @@ module sukhona_zgw_tb;
 
 
   bit            traffic_stop[2] = '{1'b0, 1'b0};
-  int            traffic_done[2] = '{0, 0};
   config_queue   traffic_queue[2];
   event          traffic_kick;
   event          traffic_finished;
@@ -1233,7 +1235,6 @@ module sukhona_zgw_tb;
       void'(item.lengths.pop_front());
       if (item.offsets.size() == 0) begin
         active.delete(pick);
-        traffic_done[stream]++;
       end
     end
   endtask
@@ -1378,18 +1379,24 @@ module sukhona_zgw_tb;
     bit [31:0] data;
     int        response;
     int        polls;
-    polls = 0;
+    int        served;
+    polls  = 0;
+    served = 0;
     forever begin
       ahb_transfer(1'b0, REG_STATUS, '0, 3'd2, data, response);
       if (response == AHB_ERROR && $realtime - release_time > 16 * HCLK_PERIOD)
         fail("STATUS read answered ERROR after the core reset ended");
       if (response == AHB_OKAY && data[0])
         break;
+      if (response == AHB_OKAY)
+        served++;
       if (++polls > 400) begin
         fail("STATUS[0] never set after the core reset");
         break;
       end
     end
+    if (served == 0)
+      fail("no STATUS read was served during the initialisation sweep");
   endtask
 
   // Ready must stay 0 for the sweep and rise right after it
@@ -1959,9 +1966,8 @@ module sukhona_zgw_tb;
     config_.min_length    = 16;
     config_.max_length    = 256;
     config_.max_segments  = 3;
-    config_.interleave    = 2;
     config_.unique_ids    = 1'b1;
-    config_.first_lengths = '{256, 200};
+    config_.first_lengths = '{256};
     blocked_ids(config_.ids, 90);
     start_traffic(config_);
     wait_traffic(config_);

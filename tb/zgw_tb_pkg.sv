@@ -51,7 +51,7 @@ package zgw_tb_pkg;
   localparam int ST_BB_TIMEOUT_DROPS  = 14;
   localparam int ST_LOC_TIMEOUT_DROPS = 15;
   localparam int ST_CAN_TIMEOUT_DROPS = 16;
-  localparam int STAT_COUNT          = 17;
+  localparam int STAT_COUNT           = 17;
 
   function automatic string stat_name(int index);
     case (index)
@@ -231,7 +231,6 @@ package zgw_tb_pkg;
     bit [7:0]  id;
     bit [7:0]  data[$];
     longint    done_cycle = -1;
-    bit        decided;
 
     function new(int serial, int stream, bit [7:0] id);
       this.serial = serial;
