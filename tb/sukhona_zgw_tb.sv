@@ -1104,7 +1104,8 @@ module sukhona_zgw_tb;
 
   // Queues the words of one segment (offset and length in bytes)
   function automatic void push_segment(int stream, pdu_record pdu, int offset, int length,
-                                       bit last, int gap, bit completes, int max_words = 64);
+                                       bit last, int gap, bit completes, int max_words = 64,
+                                       int word_gap = 0);
     stream_word word;
     word_queue  queue;
     int         words;
@@ -1122,7 +1123,7 @@ module sukhona_zgw_tb;
       word.pdu    = pdu.id;
       word.offset = 8'(offset);
       word.last   = last;
-      word.gap    = (w == 0) ? gap : 0;
+      word.gap    = (w == 0) ? gap : word_gap;
       if (completes && w == words - 1)
         word.done_pdu = pdu;
       queue = in_queue[stream];
@@ -2188,7 +2189,7 @@ module sukhona_zgw_tb;
     write_route(21, route_entry(MASK_BB, 0, 0, 0, 3));
     write_route(22, route_entry(MASK_BB, 3, 0, 0, 0));
     write_route(23, route_entry(MASK_LOC, 0, 1, 0, 2));
-    id_range(ids, 30, 12);
+    id_range(ids, 30, 25);
     route_ids(ids, route_entry(MASK_BB, 0, 0, 0, 4));
     id_range(ids, 200, 33);
     route_ids(ids, route_entry(MASK_BB | MASK_LOC, 0, 0, 0, 4));
@@ -2315,6 +2316,23 @@ module sukhona_zgw_tb;
 
     // Wait for the open PDU to age out
     while (core_cycle - aged_start < 2400)
+      @(negedge core_clk);
+    wait_drained("ageing");
+    check_idle_status("after ageing");
+
+    // A PDU that ages out while a slow CAN-FD segment of it is still open
+    // keeps its slot until that segment ends, so new PDUs never share it.
+    pdu = new_pdu(STREAM_CAN, 8'd42, 200, 8'd0);
+    push_segment(STREAM_CAN, pdu, 0, 8, 1'b0, 0, 1'b0);
+    stat_model[ST_AGED]++;
+    aged_start = core_cycle;
+    settle(300);
+    push_segment(STREAM_CAN, pdu, 8, 96, 1'b0, 0, 1'b0, 64, 30);
+    for (int id = 43; id < 55; id++) begin
+      repeat (150) @(negedge core_clk);
+      send_pdu(STREAM_SW, 8'(id), $urandom_range(128, 16), 2, other);
+    end
+    while (!stream_idle(STREAM_CAN) || core_cycle - aged_start < 2400)
       @(negedge core_clk);
     wait_drained("errors");
     check_statistics("errors");
