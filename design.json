@@ -75,7 +75,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_can",
+      "+test=reset_ahb",
+      "+test=isolated",
+      "+test=can_block",
+      "+test=short",
+      "+test=random_ready",
+      "+test=errors",
+      "+test=same_id",
+      "+test=ahb"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/zgw_model.py",

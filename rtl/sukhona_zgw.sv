@@ -341,6 +341,7 @@ module sukhona_zgw
     .rd_ready      (can_fifo_ready),
     .rd_data       (can_fifo_word),
     .rd_peer_reset (can_fifo_peer_reset),
+    .rd_hold       (init_active),
     .rd_busy       (can_in_fifo_rd_busy)
   );
 
@@ -995,6 +996,7 @@ module sukhona_zgw
     .rd_ready      (can_out_fifo_rd_ready),
     .rd_data       (can_out_fifo_rd_data),
     .rd_peer_reset (),
+    .rd_hold       (1'b0),
     .rd_busy       ()
   );
 

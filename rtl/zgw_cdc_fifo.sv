@@ -23,6 +23,7 @@ module zgw_cdc_fifo #(
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_peer_reset,
+  input  logic             rd_hold,
   output logic             rd_busy
 );
 
@@ -67,6 +68,7 @@ module zgw_cdc_fifo #(
 
   // views of the other side
   logic     rd_request_at_wr;
+  logic     rd_hold_at_wr;
   logic     rd_request_early_at_wr;
   logic     rd_acknowledge_at_wr;
   pointer_t rd_gray_at_wr;
@@ -122,6 +124,18 @@ module zgw_cdc_fifo #(
       .q     (rd_gray_at_wr[bit_index])
     );
   end
+
+  // The reader's hold (the core's initialisation sweep) keeps the writer not
+  // ready. It resets to 1 so the writer stays not ready until the first
+  // synchronised value arrives.
+  zgw_sync2 #(
+    .RESET_VALUE (1'b1)
+  ) u_rd_hold_at_wr (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_hold),
+    .q     (rd_hold_at_wr)
+  );
 
   // ---------------------------------------------------------------- crossings into the read side
   zgw_sync2 #(
@@ -221,7 +235,7 @@ module zgw_cdc_fifo #(
     if (!wr_ready_rst_n) begin
       wr_ready <= 1'b0;
     end else begin
-      wr_ready <= wr_running && !rd_request_early_at_wr && !wr_full_next;
+      wr_ready <= wr_running && !rd_request_early_at_wr && !rd_hold_at_wr && !wr_full_next;
     end
   end
 
