@@ -72,8 +72,9 @@ module zgw_context
   output logic [7:0]             done_counter,
   output logic                   done_stream,
 
-  // slots referred to by a segment end still in the loop
-  output logic [SLOTS-1:0]       end_slots
+  // slots referred to by a segment end still in the loop, and dropped slots
+  output logic [SLOTS-1:0]       end_slots,
+  input  logic [SLOTS-1:0]       dropped_slots
 );
 
   // ---------------------------------------------------------------- segment end record
@@ -326,7 +327,8 @@ module zgw_context
   assign ctx_state_wr_data = init_active ? 32'h0 : new_state;
 
   // ---------------------------------------------------------------- completion
-  assign done_valid   = merge_valid && merge_entry.complete;
+  // A completion is cancelled when its last word turned out to overlap.
+  assign done_valid   = merge_valid && merge_entry.complete && !dropped_slots[merge_entry.slot];
   assign done_sum     = new_crc;
   assign done_length  = new_state.length;
   assign done_slot    = merge_entry.slot;

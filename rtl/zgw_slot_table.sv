@@ -58,6 +58,7 @@ module zgw_slot_table
 
   // slots still referred to downstream
   input  logic [SLOTS-1:0]       end_slots,
+  output logic [SLOTS-1:0]       dropped_slots,
   input  logic [SLOTS-1:0]       sw_write_slots,
   input  logic [SLOTS-1:0]       can_write_slots,
 
@@ -286,6 +287,25 @@ module zgw_slot_table
     end
   end
 
+  // ---------------------------------------------------------------- late overlap check
+  // The word map bit of each accepted word is registered and checked one
+  // cycle later, which keeps the 2,048-input read out of the decision path.
+  // An overlap then drops the PDU (a completion in the same word becomes a
+  // drop) and the rest of the segment is discarded.
+  logic [STREAMS-1:0]                check_valid;
+  logic [STREAMS-1:0]                check_map;
+  logic [STREAMS-1:0]                check_eop;
+  logic [STREAMS-1:0][SLOT_BITS-1:0] overlap_slot;
+  logic [STREAMS-1:0]                overlap;
+  logic [STREAMS-1:0][1:0]           mode_effective;
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      overlap[p]        = check_valid[p] && check_map[p];
+      mode_effective[p] = (overlap[p] && !check_eop[p]) ? MODE_DISCARD : mode[p];
+    end
+  end
+
   // ---------------------------------------------------------------- owner of a _sop, resolved
   logic [STREAMS-1:0]                cand_lookup;
   logic [STREAMS-1:0]                cand_own;
@@ -298,9 +318,12 @@ module zgw_slot_table
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
       cand_lookup[p]  = b_hit[p] && mapped[b_hit_slot[p]]
-                     && !((mode[p] == MODE_OPEN) && (b_hit_slot[p] == cur_slot[p]));
+                     && !((mode_effective[p] == MODE_OPEN) && (b_hit_slot[p] == cur_slot[p]))
+                     && !(overlap[0] && (b_hit_slot[p] == overlap_slot[0]))
+                     && !(overlap[1] && (b_hit_slot[p] == overlap_slot[1]));
       cand_own[p]     = b_fresh_own[p] && alloc_done[p] && mapped[alloc_slot[p]]
-                     && !((mode[p] == MODE_OPEN) && (alloc_slot[p] == cur_slot[p]));
+                     && !((mode_effective[p] == MODE_OPEN) && (alloc_slot[p] == cur_slot[p]))
+                     && !(overlap[p] && (alloc_slot[p] == overlap_slot[p]));
       cand_other[p]   = b_fresh_other[p] && alloc_done[1-p] && mapped[alloc_slot[1-p]];
       exists[p]       = cand_lookup[p] || cand_own[p] || cand_other[p];
       exist_slot[p]   = b_hit_slot[p];
@@ -312,7 +335,15 @@ module zgw_slot_table
         exist_slot[p]   = alloc_slot[1-p];
         exist_stream[p] = 1'(1-p);
       end
-      read_slot[p] = b_sop[p] ? exist_slot[p] : cur_slot[p];
+      // From registers only: a fresh allocation by the previous word is the
+      // only possible owner when that word allocated, otherwise the lookup.
+      if (!b_sop[p]) begin
+        read_slot[p] = cur_slot[p];
+      end else if (b_fresh_own[p] && alloc_done[p]) begin
+        read_slot[p] = alloc_slot[p];
+      end else begin
+        read_slot[p] = b_hit_slot[p];
+      end
     end
   end
 
@@ -382,7 +413,6 @@ module zgw_slot_table
   logic [STREAMS-1:0]                set_length;
 
   logic                              other_stream;
-  logic                              map_bit;
   logic [6:0]                        words_before;
   logic [6:0]                        slot_top;
   logic                              slot_known;
@@ -392,12 +422,12 @@ module zgw_slot_table
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
-      mode_next[p]     = mode[p];
+      mode_next[p]     = mode_effective[p];
       cur_slot_next[p] = cur_slot[p];
       seg_hold_next[p] = seg_hold[p];
       seg_last_next[p] = seg_last[p];
       seg_pdu_next[p]  = seg_pdu[p];
-      errors[p]        = 2'd0;
+      errors[p]        = {1'b0, overlap[p]};
       no_slot[p]       = 1'b0;
       alloc[p]         = 1'b0;
       alloc_pick[p]    = (p == 0) ? lowest_slot : highest_slot;
@@ -414,7 +444,6 @@ module zgw_slot_table
       set_length[p]    = 1'b0;
 
       other_stream = 1'b0;
-      map_bit      = 1'b0;
       words_before = '0;
       slot_top     = '0;
       slot_known   = 1'b0;
@@ -424,15 +453,15 @@ module zgw_slot_table
 
       // CAN-FD reset: end the open segment as an error, discard to _sop
       if (b_abort[p]) begin
-        if (mode[p] == MODE_OPEN) begin
-          errors[p]    = 2'd1;
+        if (mode_effective[p] == MODE_OPEN) begin
+          errors[p]    = errors[p] + 2'd1;
           open_drop[p] = mapped[cur_slot[p]];
         end
         mode_next[p]     = MODE_DISCARD;
         seg_hold_next[p] = 1'b0;
       end else if (b_valid[p] && b_sop[p]) begin
-        if (mode[p] == MODE_OPEN) begin
-          errors[p]    = 2'd1;
+        if (mode_effective[p] == MODE_OPEN) begin
+          errors[p]    = errors[p] + 2'd1;
           open_drop[p] = mapped[cur_slot[p]];
         end
         seg_hold_next[p] = 1'b0;
@@ -478,7 +507,7 @@ module zgw_slot_table
           seg_pdu_next[p]  = b_pdu[p];
         end
       end else if (b_valid[p]) begin
-        case (mode[p])
+        case (mode_effective[p])
           MODE_OPEN: begin
             word_go[p] = 1'b1;
           end
@@ -489,20 +518,19 @@ module zgw_slot_table
             end
           end
           default: begin
-            errors[p] = 2'd1;
+            errors[p] = errors[p] + 2'd1;
           end
         endcase
       end
 
       // ------------------------------------------------------------ word checks
       if (word_go[p]) begin
-        map_bit      = !word_new[p] && map_read[p];
         words_before = word_new[p] ? 7'd0 : read_received[p];
         slot_top     = word_new[p] ? 7'd0 : read_top[p];
         slot_known   = !word_new[p] && read_known[p];
         end_offset   = {b_index[p][5:0], 2'b00} + ((b_bytes[p] == 2'd0) ? 9'd4 : {7'd0, b_bytes[p]});
 
-        bad_word = b_index[p][6] || map_bit
+        bad_word = b_index[p][6]
                 || (slot_known && (b_index[p] >= read_need[p]))
                 || (b_eop[p] && (b_bytes[p] != 2'd0) && !word_last[p]);
 
@@ -544,6 +572,8 @@ module zgw_slot_table
   end
 
   // ---------------------------------------------------------------- outputs toward ingress and context
+  assign dropped_slots = dropped;
+
   assign sw_write  = accept[0];
   assign sw_slot   = word_slot[0];
   assign can_write = accept[1];
@@ -592,6 +622,22 @@ module zgw_slot_table
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= '0;
+    end else begin
+      for (int p = 0; p < STREAMS; p++) begin
+        check_valid[p] <= accept[p] && !word_new[p] && !word_drop[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_map    <= map_read;
+    check_eop    <= b_eop;
+    overlap_slot <= word_slot;
+  end
+
   // ---------------------------------------------------------------- slot update
   logic [SLOTS-1:0] held;
   logic [SLOTS-1:0] free_drop;
@@ -616,6 +662,9 @@ module zgw_slot_table
       if (end_complete[p]) begin
         complete_now[word_slot[p]] = 1'b1;
       end
+      if (overlap[p] && (mapped[overlap_slot[p]] || completed[overlap_slot[p]])) begin
+        drop_now[overlap_slot[p]] = 1'b1;
+      end
     end
     free_drop = dropped & ~held & ~end_slots & ~sw_write_slots & ~can_write_slots;
     free_now  = release_hit | free_drop;
@@ -635,8 +684,9 @@ module zgw_slot_table
           completed[s] <= 1'b0;
         end
         if (drop_now[s]) begin
-          mapped[s]  <= 1'b0;
-          dropped[s] <= 1'b1;
+          mapped[s]    <= 1'b0;
+          dropped[s]   <= 1'b1;
+          completed[s] <= 1'b0;
         end else if (complete_now[s]) begin
           mapped[s]    <= 1'b0;
           completed[s] <= 1'b1;
@@ -778,7 +828,7 @@ module zgw_slot_table
     end
   end
 
-  assign busy = (|a_valid) | (|a_abort) | (|b_valid) | (|b_abort) | (|error_pending)
+  assign busy = (|a_valid) | (|a_abort) | (|b_valid) | (|b_abort) | (|check_valid) | (|error_pending)
               | (stat_seg_errors != 2'd0) | (stat_no_slot != 2'd0) | stat_aged
               | pick_valid | (|dropped) | release_valid
               | ((|mapped) && (age_limit != 16'd0));
