@@ -128,7 +128,7 @@ module zgw_ingress
 
     // The switch core has no peer reset and its segment ends never queue.
     logic unused_inputs;
-    assign unused_inputs = ^{peer_reset, end_queue_count, b_eop};
+    assign unused_inputs = ^{peer_reset, b_eop};
   end else begin : g_fifo
     // The FIFO read side is the intake register. A word is taken only while
     // both write and segment-end queues have room for everything in flight.
@@ -333,6 +333,9 @@ module zgw_ingress
     end
   end
 
-  assign busy = head_valid | abort_pending | a_valid | a_abort | b_valid | (write_count != 3'd0);
+  // Queued CAN-FD segment ends wait for the term engine in this region, so
+  // they keep it clocked.
+  assign busy = head_valid | abort_pending | a_valid | a_abort | b_valid | (write_count != 3'd0)
+              | (end_queue_count != 3'd0);
 
 endmodule
