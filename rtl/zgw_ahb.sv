@@ -151,7 +151,7 @@ module zgw_ahb (
           if (!core_running) begin
             state <= ERROR_FIRST;
             hresp <= 1'b1;
-          end else if (!pending) begin
+          end else if (!pending && !in_reset) begin
             state <= WAIT;
           end
         end

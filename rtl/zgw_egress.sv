@@ -571,7 +571,7 @@ module zgw_egress #(
       end else begin
         stall_prescale <= stall_prescale + 1'b1;
         if (stall_prescale == 4'hF) begin
-          if (stall_units == (egress_timeout - 16'd1)) begin
+          if (stall_units >= (egress_timeout - 16'd1)) begin
             flushing       <= 1'b1;
             stall_units    <= 16'd0;
           end else begin
