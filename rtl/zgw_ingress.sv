@@ -80,13 +80,14 @@ module zgw_ingress
   logic [2:0]               write_count;
 
   if (STREAM == 0) begin : g_port
-    // Port register and two-entry skid on the always-on clock. The skid holds
+    // Port register and three-entry skid on the always-on clock. The skid holds
     // the words that arrive while the ingress region wakes.
     logic                     port_valid;
     logic [SEG_WORD_BITS-1:0] port_word;
-    logic [SEG_WORD_BITS-1:0] skid_word [2];
+    logic [SEG_WORD_BITS-1:0] skid_word [3];
     logic [1:0]               skid_count;
-    logic                     skid_head;
+    logic [1:0]               skid_head;
+    logic [1:0]               skid_tail;
     logic                     skid_push;
     logic                     skid_pop;
     logic [1:0]               skid_next;
@@ -98,18 +99,25 @@ module zgw_ingress
     assign skid_push  = port_valid && !(take && (skid_count == 2'd0));
     assign skid_next  = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
+    // Ready stays 1 with one word held, because the region then clocks in
+    // every cycle and takes a word each time. The third entry covers the
+    // two words still arriving behind the ready.
     always_ff @(posedge clk_on or negedge rst_n) begin
       if (!rst_n) begin
         port_valid   <= 1'b0;
         stream_ready <= 1'b0;
         skid_count   <= '0;
-        skid_head    <= 1'b0;
+        skid_head    <= '0;
+        skid_tail    <= '0;
       end else begin
         port_valid   <= stream_valid && stream_ready;
-        stream_ready <= !init_active && !front_hold && (skid_next == 2'd0);
+        stream_ready <= !init_active && !front_hold && (skid_next <= 2'd1);
         skid_count   <= skid_next;
         if (skid_pop) begin
-          skid_head <= !skid_head;
+          skid_head <= (skid_head == 2'd2) ? 2'd0 : skid_head + 2'd1;
+        end
+        if (skid_push) begin
+          skid_tail <= (skid_tail == 2'd2) ? 2'd0 : skid_tail + 2'd1;
         end
       end
     end
@@ -119,7 +127,7 @@ module zgw_ingress
         port_word <= stream_word;
       end
       if (skid_push) begin
-        skid_word[skid_head ^ skid_count[0]] <= port_word;
+        skid_word[skid_tail] <= port_word;
       end
     end
 
