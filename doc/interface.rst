@@ -160,7 +160,7 @@ are accepted at a lower rate by back-pressure on ``_ready``, and none is lost.
 ------------------
 
 The following table lists the error cases and their outcome. A dropped PDU
-releases its slot as section 5.4 states. Every case is counted in the
+releases its slot as section 6.4 states. Every case is counted in the
 statistic named.
 
 ============================================= ======================================== ================
@@ -204,7 +204,9 @@ dropped and counted, the CRC first, then the route, then the counter
 (``CRC_ERRORS``, ``NO_ROUTE``, ``CTR_ERRORS``). A failed PDU leaves its stored
 counter unchanged, so a replay of an accepted PDU is dropped. A counter read
 for the decision always returns the newest value written, or waiting to be
-written, for that entry.
+written, for that entry. The same holds for the counter read by each egress unit, so
+two PDUs of one ID sent back to back on one bus never carry one counter value
+twice.
 
 The decision is made at most 16 core cycles after the last word of the PDU
 enters, with no contention and each PDU after an idle gap. For ``sw_in_``
@@ -247,9 +249,11 @@ reflection and no final XOR (check value 0x29B1). CRC-8/SAE-J1850 uses
 polynomial 0x1D, initial value 0xFF, no reflection and final XOR 0xFF (check
 value 0x4B). Both process each byte most significant bit first.
 
-An egress bus whose ``_valid`` has been 1 without a transfer for
-``EGRESS_TIMEOUT`` x 16 core cycles (or can_clk cycles on ``can_out_``,
-counted in the core domain as core cycles) flushes its queue. Each flushed PDU
+An Ethernet egress bus whose ``_valid`` has been 1 without a transfer for
+``EGRESS_TIMEOUT`` x 16 core cycles flushes its queue. On ``can_out_`` the
+core domain cannot see the port, so the count is of core cycles in which the
+CAN-FD egress FIFO is full while a word waits to enter it. The time-out then
+starts up to ``FIFO_DEPTH`` words later than at the port. Each flushed PDU
 is counted in ``TIMEOUT_DROPS`` of that bus. The PDU already being sent and
 the words in the egress FIFO are still sent. A value of 0 turns the time-out
 off.
@@ -381,7 +385,10 @@ pointers until the core side has acknowledged.
 6.3 AHB reset
 -------------
 
-``hresetn`` resets the AHB side of the bridge. A request already passed to
+``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
+requires of the system's reset controller, so the slave takes it from the
+pin without a synchroniser and serves a transfer in the first cycle after
+the release. ``hresetn`` resets the AHB side of the bridge. A request already passed to
 the core domain completes there, and its response is discarded. The core
 domain is not otherwise disturbed. The first transfer after ``hresetn`` is
 served normally.

@@ -91,8 +91,12 @@ Only three kinds of crossing exist.
   two-flop synchronisers, storage written in the writer's domain.
 * The AHB bridge: one request at a time by a toggle handshake, with address
   and data held stable while the toggle crosses.
-* ``zgw_reset_sync``: each reset has its own synchroniser, whose output
-  selects the raw reset pin while ``test_mode`` is 1.
+* ``zgw_reset_sync``: ``core_rst_n`` and ``can_rst_n`` have their own
+  synchronisers, whose outputs select the raw reset pin while ``test_mode``
+  is 1. ``hresetn`` is released synchronously to ``hclk`` by the system, as
+  AHB-Lite requires, and the slave takes it from the pin. A synchroniser
+  there would hold the slave in reset for two cycles after the release and
+  drop a transfer started at once.
 
 A reset of one domain alone is carried into the other side of every crossing
 that it touches. Each FIFO side sends its reset state to the other side
@@ -173,8 +177,10 @@ replaces the stored values instead of adding to them.
 
 The context loop issues its read when the segment end leaves the ingress, in
 parallel with the term engine, and writes back one cycle after the term is
-ready. Every update of the same slot that is still between its read and its
-write-back is forwarded, newest first. The compares that select the
+ready. Every update of the same slot made in the cycle of the read and in
+the two cycles after it is forwarded, the newest last, so three updates can
+be in flight (two segment ends of one slot exactly three cycles apart need
+the one written back at the edge of the read). The compares that select the
 forwarded value are registered ahead of the SRAM data, so only one mux
 follows the falling-edge read.
 
@@ -320,3 +326,29 @@ loads the sender's enable. The verify enable loads the context enable (for
 ``early_valid`` and the statistics pulses of completion), and the host enable
 loads all four other enables. Every other signal between regions is a level
 or a valid/ready pair under the rules of section 2.2.
+
+7. Rules fixed in modelling and design
+======================================
+
+The following rules were fixed while the models and the RTL were written.
+They complete sections 3 and 6 and the interface manual.
+
+===== ======================================================================
+Rule  Statement
+===== ======================================================================
+D1    At ``_sop`` the checks are made in this order, and the first that fails decides the outcome: ID open on the other stream, misaligned offset, no free slot, second segment with ``_last``. A segment counts at most one error.
+D2    After a PDU is dropped within a segment, the rest of that segment is discarded without further counts. A word with no open segment counts one error per word.
+D3    Age counts periods of a free-running 256-cycle tick while the ID is mapped. A PDU is dropped after more than ``AGE_LIMIT`` x 256 and at most (``AGE_LIMIT`` + 1) x 256 core cycles.
+D4    A PDU dropped with a segment open keeps its slot until that segment ends, then the slot is freed once no segment end of it is in flight.
+D5    A bus holds a slot against ``BUS_LIMIT`` from the time verify queues it until it is sent or flushed. A slot returned in the cycle of a decision is counted one cycle late.
+D6    The protection profile and the route are those read by verify, even if software changes the routing entry before the PDU is sent.
+D7    The end offset e of a segment runs from 1 to 256, and the x^(-8e) table is indexed by e mod 256.
+D8    The first segment end of a slot starts from zero and takes no forwarded value.
+D9    Context forwarding takes every update of the same slot made in the cycle of the read and in the two cycles after it, the newest last.
+D10   A CAN-FD segment end waits in a four-entry queue. While the queue is full, the CAN-FD ingress takes no word from the crossing FIFO.
+D11   On ``u_counter`` port 1, verify reads before the egress units, which go backbone, local, then CAN-FD, with CAN-FD first once it has waited 3 cycles. An egress unit reads, advances and writes back its counter in one operation, and every read forwards the writes still in flight.
+D12   An AHB counter access runs when no update is between its read and its write-back. After 8 cycles of waiting it holds new verify and egress reads until the pipeline drains, so an AHB write falls wholly before or after each update of the same entry, and the access ends within about 18 core cycles.
+D13   A PDU that ages out leaves its later segments to start a new PDU with that ID. If those meet the next PDU with the same ID, the mixed PDU fails its CRC and is counted in ``CRC_ERRORS``, not ``AGED``.
+D14   A PDU ID that moves to the other stream while its previous PDU is still open on the first stream has its new segments discarded until the old PDU completes, is dropped or ages out.
+D15   The egress counter is advanced when it is read, so a PDU dropped later by a CAN-FD reset still consumed a counter value.
+===== ======================================================================
