@@ -453,8 +453,12 @@ module sukhona_zgw_tb;
     end
 
     set_stream_pins(stream, in_driving[stream], in_current[stream]);
-    if (in_driving[stream] && !ready_now && stall_watch[stream])
+    if (in_driving[stream] && !ready_now && stall_watch[stream]) begin
       in_stall_cycles[stream]++;
+      if (in_stall_cycles[stream] <= 3)
+        $display("note: %s_ready 0 with a word offered at %t", (stream == STREAM_SW) ? "sw_in" : "can_in",
+                 $realtime);
+    end
     in_ready_seen[stream] = ready_now;
   endfunction
 
@@ -495,7 +499,22 @@ module sukhona_zgw_tb;
     int        ready_mode;
     int        ready_percent;
     int        low_burst;
+    int        window_idle;
+    int        window_starved;
   endclass
+
+  bit rate_window = 1'b0;
+
+  // A PDU whose last word entered 22 or more cycles ago should be leaving
+  function automatic bit work_waiting(int bus, longint cycle);
+    entry_queue queue;
+    for (int stream = 0; stream < 2; stream++) begin
+      queue = expect_q[queue_index(bus, stream)];
+      if (queue.items.size() > 0 && queue.items[0].pdu.done_cycle + 22 <= cycle)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -768,6 +787,11 @@ module sukhona_zgw_tb;
     if (valid && ready)
       take_word(bus, word);
     state.idle_cycles = valid ? 0 : state.idle_cycles + 1;
+    if (rate_window && !valid) begin
+      state.window_idle++;
+      if (work_waiting(bus, cycle))
+        state.window_starved++;
+    end
 
     state.prev_valid = valid;
     state.prev_taken = valid && ready;
@@ -1493,8 +1517,13 @@ module sukhona_zgw_tb;
     start_words[0] = in_words_taken[STREAM_SW];
     start_words[1] = monitor[BUS_BB].words_taken;
     start_words[2] = monitor[BUS_LOC].words_taken;
+    rate_window    = 1'b1;
     repeat (4096) @(negedge core_clk);
-    window_cycles = core_cycle - window_start;
+    rate_window    = 1'b0;
+    window_cycles  = core_cycle - window_start;
+    for (int bus = BUS_BB; bus <= BUS_LOC; bus++)
+      $display("note: %s idle in %0d cycles of the window, %0d of them with a PDU complete for 22 cycles",
+               bus_name(bus), monitor[bus].window_idle, monitor[bus].window_starved);
     full_end      = $realtime;
     $display("FIGURE sw_in_words_per_cycle %0.4f",
              real'(in_words_taken[STREAM_SW] - start_words[0]) / real'(window_cycles));
