@@ -1666,6 +1666,7 @@ module sukhona_zgw_tb;
     #($urandom_range(900, 100) / 100.0);
 
     core_rst_n   = 1'b0;
+    $display("note: core_rst_n asserted at %t", $realtime);
     core_quiet   = 1'b1;
     assert_cycle = core_cycle;
     traffic_stop = '{1'b1, 1'b1};
@@ -1692,6 +1693,7 @@ module sukhona_zgw_tb;
     first_can_words = in_words_taken[STREAM_CAN];
     #($urandom_range(900, 100) / 100.0);
     core_rst_n   = 1'b1;
+    $display("note: core_rst_n released at %t", $realtime);
     release_time = $realtime;
 
     fork
@@ -1787,6 +1789,7 @@ module sukhona_zgw_tb;
 
     // PDUs that may still be in a crossing FIFO become optional
     can_rst_n    = 1'b0;
+    $display("note: can_rst_n asserted at %t", $realtime);
     can_quiet    = 1'b1;
     assert_cycle = core_cycle;
     traffic_stop[STREAM_CAN] = 1'b1;
@@ -1817,6 +1820,7 @@ module sukhona_zgw_tb;
     words_before = in_words_taken[STREAM_CAN];
     @(negedge can_clk);
     can_rst_n = 1'b1;
+    $display("note: can_rst_n released at %t", $realtime);
     can_quiet = 1'b0;
     can_config.count = 60;
     start_traffic(can_config);
@@ -1889,12 +1893,14 @@ module sukhona_zgw_tb;
     repeat (3) @(negedge hclk);
     #($urandom_range(900, 100) / 100.0);
     hresetn = 1'b0;
+    $display("note: hresetn asserted at %t", $realtime);
     repeat (5) @(negedge hclk);
     while (ahb_busy)
       @(negedge hclk);
 
     // First transfer in the first cycle after the release
     hresetn = 1'b1;
+    $display("note: hresetn released at %t", $realtime);
     ahb_transfer(1'b0, route_address(101), '0, 3'd2, data, response, 1'b1);
     if (response != AHB_OKAY || data != other_entry)
       fail($sformatf("first AHB read after hresetn: response %0d data %08x, expected OKAY %08x",
