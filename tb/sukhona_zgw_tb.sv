@@ -237,7 +237,7 @@ module sukhona_zgw_tb;
   route_choice choices[$];
   int          pdu_serial = 0;
 
-  bit          can_optional_mode = 1'b0;
+  bit          optional_bus[4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   bit          record_latency = 1'b0;
   int          latency_worst[2] = '{-1000, -1000};
   int          latency_count[2] = '{0, 0};
@@ -298,7 +298,7 @@ module sukhona_zgw_tb;
     entry.pdu           = pdu;
     entry.bus           = bus;
     entry.profile       = profile;
-    entry.optional      = optional || (bus == BUS_CAN && can_optional_mode);
+    entry.optional      = optional || optional_bus[bus];
     entry.choice        = choice;
     entry.decided_cycle = core_cycle;
     queue = expect_q[queue_index(bus, pdu.stream)];
@@ -1795,7 +1795,7 @@ module sukhona_zgw_tb;
     traffic_stop[STREAM_CAN] = 1'b1;
     flush_stream(STREAM_CAN);
     discard_frame(BUS_CAN);
-    can_optional_mode = 1'b1;
+    optional_bus[BUS_CAN] = 1'b1;
     for (int stream = 0; stream < 2; stream++) begin
       queue = expect_q[queue_index(BUS_CAN, stream)];
       foreach (queue.items[i])
@@ -1832,7 +1832,7 @@ module sukhona_zgw_tb;
       end
       begin
         repeat (60) @(negedge core_clk);
-        can_optional_mode = 1'b0;
+        optional_bus[BUS_CAN] = 1'b0;
       end
     join
 
@@ -2022,7 +2022,7 @@ module sukhona_zgw_tb;
     foreach (queue.items[i])
       if (i > 0)
         queue.items[i].optional = 1'b1;
-    can_optional_mode = 1'b1;
+    optional_bus[BUS_CAN] = 1'b1;
     stat_exact[ST_CAN_SENT]          = 1'b0;
     stat_exact[ST_CAN_LIMIT_DROPS]   = 1'b0;
     stat_exact[ST_CAN_TIMEOUT_DROPS] = 1'b0;
@@ -2042,7 +2042,7 @@ module sukhona_zgw_tb;
     // Release the bus
     ahb_write(REG_EGRESS_TIMEOUT, EGRESS_TIMEOUT_RESET);
     monitor[BUS_CAN].ready_mode = READY_ALWAYS;
-    can_optional_mode = 1'b0;
+    optional_bus[BUS_CAN] = 1'b0;
     wait_drained("CAN-FD block");
     stall_watch[STREAM_SW] = 1'b0;
     if (in_stall_cycles[STREAM_SW] != 0)
@@ -2061,6 +2061,34 @@ module sukhona_zgw_tb;
       fail($sformatf("CAN_TIMEOUT_DROPS is %0d, expected at least 15", stat_read[ST_CAN_TIMEOUT_DROPS]));
     check_idle_status("CAN-FD block");
     check_counters({8'd0, 8'd9, 8'd32, 8'd40});
+
+    // eth_loc held low with a short time-out flushes its queue, eth_bb goes on
+    stat_exact[ST_LOC_SENT]          = 1'b0;
+    stat_exact[ST_LOC_TIMEOUT_DROPS] = 1'b0;
+    optional_bus[BUS_LOC]            = 1'b1;
+    monitor[BUS_LOC].ready_mode      = READY_LOW;
+    ahb_write(REG_EGRESS_TIMEOUT, 32'h0000_0002);
+    id_range(ids, 0, 32);
+    config_ = moderate_traffic(STREAM_SW, 40, ids, 1'b0);
+    start_traffic(config_);
+    wait_traffic(config_);
+    wait_streams_idle();
+    repeat (300) @(negedge core_clk);
+    ahb_write(REG_EGRESS_TIMEOUT, EGRESS_TIMEOUT_RESET);
+    monitor[BUS_LOC].ready_mode = READY_ALWAYS;
+    optional_bus[BUS_LOC]       = 1'b0;
+    wait_drained("eth_loc time-out");
+
+    check_statistics("eth_loc time-out");
+    if (stat_read[ST_LOC_SENT] != delivered[BUS_LOC][STREAM_SW])
+      fail($sformatf("LOC_SENT is %0d, but %0d PDUs left on eth_loc", stat_read[ST_LOC_SENT],
+                     delivered[BUS_LOC][STREAM_SW]));
+    if (stat_read[ST_LOC_SENT] + stat_read[ST_LOC_TIMEOUT_DROPS] != routed_count[BUS_LOC])
+      fail($sformatf("LOC_SENT %0d + LOC_TIMEOUT_DROPS %0d differ from the %0d PDUs routed to eth_loc",
+                     stat_read[ST_LOC_SENT], stat_read[ST_LOC_TIMEOUT_DROPS], routed_count[BUS_LOC]));
+    if (stat_read[ST_LOC_TIMEOUT_DROPS] == 0)
+      fail("LOC_TIMEOUT_DROPS is 0 after eth_loc was held low past its time-out");
+    check_idle_status("eth_loc time-out");
   endtask
 
   // ==========================================================================
