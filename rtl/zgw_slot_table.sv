@@ -347,6 +347,19 @@ module zgw_slot_table
     end
   end
 
+  // ---------------------------------------------------------------- per-slot writes, one cycle late
+  logic [STREAMS-1:0]                record_valid;
+  logic [STREAMS-1:0][SLOT_BITS-1:0] record_slot;
+  logic [STREAMS-1:0]                record_clear;
+  logic [STREAMS-1:0]                record_accept;
+  logic [STREAMS-1:0][5:0]           record_index;
+  logic [STREAMS-1:0][7:0]           record_byte0;
+  logic [STREAMS-1:0][6:0]           record_received;
+  logic [STREAMS-1:0][6:0]           record_top;
+  logic [STREAMS-1:0]                record_last;
+  logic [STREAMS-1:0]                record_length;
+  logic [STREAMS-1:0]                record_end;
+
   // ---------------------------------------------------------------- per-slot reads
   // One table read for each stream, at the slot of its open segment or of
   // the owner found for its _sop. A newly allocated slot reads as empty.
@@ -360,6 +373,16 @@ module zgw_slot_table
   logic [STREAMS-1:0]                read_known;
   logic [STREAMS-1:0]                read_last_seen;
   logic [STREAMS-1:0]                read_has_end;
+  logic [STREAMS-1:0][6:0]           table_received;
+  logic [STREAMS-1:0][6:0]           table_top;
+  logic [STREAMS-1:0][6:0]           table_need;
+  logic [STREAMS-1:0][7:0]           table_counter;
+  logic [STREAMS-1:0]                table_known;
+  logic [STREAMS-1:0]                table_last_seen;
+  logic [STREAMS-1:0]                table_has_end;
+  logic [STREAMS-1:0]                record_match;
+  logic [STREAMS-1:0]                record_wipe;
+  logic [STREAMS-1:0]                map_forward;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -386,8 +409,28 @@ module zgw_slot_table
       .value  (read_fields[p])
     );
 
-    assign {read_received[p], read_top[p], read_need[p], read_counter[p],
-            read_known[p], read_last_seen[p], read_has_end[p]} = read_fields[p];
+    assign {table_received[p], table_top[p], table_need[p], table_counter[p],
+            table_known[p], table_last_seen[p], table_has_end[p]} = read_fields[p];
+  end
+
+  // the stream's own write record, not yet in the table
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      record_match[p]   = record_valid[p] && (record_slot[p] == read_slot[p]);
+      record_wipe[p]    = record_match[p] && record_clear[p];
+      map_forward[p]    = (map_read[p] && !record_wipe[p])
+                       || (record_match[p] && record_accept[p] && (record_index[p] == b_index[p][5:0]));
+      read_received[p]  = (record_match[p] && record_accept[p]) ? record_received[p]
+                        : (record_wipe[p] ? 7'd0 : table_received[p]);
+      read_top[p]       = (record_match[p] && record_accept[p]) ? record_top[p]
+                        : (record_wipe[p] ? 7'd0 : table_top[p]);
+      read_need[p]      = (record_match[p] && record_length[p]) ? {1'b0, record_index[p]} + 7'd1 : table_need[p];
+      read_counter[p]   = (record_match[p] && record_accept[p] && (record_index[p] == 6'd0)) ? record_byte0[p]
+                        : table_counter[p];
+      read_known[p]     = (record_match[p] && record_length[p]) || (!record_wipe[p] && table_known[p]);
+      read_last_seen[p] = (record_match[p] && record_last[p]) || (!record_wipe[p] && table_last_seen[p]);
+      read_has_end[p]   = (record_match[p] && record_end[p]) || (!record_wipe[p] && table_has_end[p]);
+    end
   end
 
   // ---------------------------------------------------------------- second stage decisions
@@ -633,7 +676,7 @@ module zgw_slot_table
   end
 
   always_ff @(posedge clk) begin
-    check_map    <= map_read;
+    check_map    <= map_forward;
     check_eop    <= b_eop;
     overlap_slot <= word_slot;
   end
@@ -703,65 +746,96 @@ module zgw_slot_table
     end
   end
 
-  // Word map, counts and flags are cleared by the allocation, in the same
-  // edge that records the first word of the new PDU.
-  logic [SLOTS-1:0]               alloc_hit;
-  logic [STREAMS-1:0][SLOTS-1:0]  slot_hit;
-  logic [STREAMS-1:0][63:0]       word_hit;
-  logic [STREAMS-1:0][6:0]        received_next;
-  logic [STREAMS-1:0][6:0]        top_next;
+  // Word map, counts and flags are written one cycle after the decision,
+  // from a record per stream, so the decision logic does not fan out to
+  // 2,048 load enables. The next word of the stream reads through the
+  // record. An allocation clears the slot in the same write.
+  logic [STREAMS-1:0][6:0]           received_next;
+  logic [STREAMS-1:0][6:0]           top_next;
 
   always_comb begin
-    alloc_hit = '0;
     for (int p = 0; p < STREAMS; p++) begin
-      if (alloc[p]) begin
-        alloc_hit[alloc_pick[p]] = 1'b1;
-      end
-      slot_hit[p] = '0;
-      slot_hit[p][word_slot[p]] = 1'b1;
-      word_hit[p] = '0;
-      word_hit[p][b_index[p][5:0]] = accept[p];
       received_next[p] = (word_new[p] ? 7'd0 : read_received[p]) + 7'd1;
       top_next[p]      = (!word_new[p] && (read_top[p] > b_index[p])) ? read_top[p] : b_index[p] + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+    end else begin
+      for (int p = 0; p < STREAMS; p++) begin
+        record_valid[p] <= alloc[p] || accept[p] || start_last[p] || set_length[p] || end_valid[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_slot     <= word_slot;
+    record_clear    <= alloc;
+    record_accept   <= accept;
+    record_byte0    <= b_byte0;
+    record_received <= received_next;
+    record_top      <= top_next;
+    record_last     <= start_last;
+    record_length   <= set_length;
+    record_end      <= end_valid;
+    for (int p = 0; p < STREAMS; p++) begin
+      record_index[p] <= b_index[p][5:0];
+    end
+  end
+
+  logic [STREAMS-1:0][SLOTS-1:0] record_hit;
+  logic [STREAMS-1:0][63:0]      record_word;
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      record_hit[p] = '0;
+      record_hit[p][record_slot[p]] = record_valid[p];
+      record_word[p] = '0;
+      record_word[p][record_index[p]] = record_accept[p];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int w = 0; w < 64; w++) begin
-        if (alloc_hit[s] || (slot_hit[0][s] && word_hit[0][w]) || (slot_hit[1][s] && word_hit[1][w])) begin
-          word_map[s][w] <= (slot_hit[0][s] && word_hit[0][w]) || (slot_hit[1][s] && word_hit[1][w]);
+        if ((record_hit[0][s] && (record_clear[0] || record_word[0][w]))
+            || (record_hit[1][s] && (record_clear[1] || record_word[1][w]))) begin
+          word_map[s][w] <= (record_hit[0][s] && record_word[0][w]) || (record_hit[1][s] && record_word[1][w]);
         end
-      end
-
-      if (alloc_hit[s]) begin
-        received[s]     <= '0;
-        top[s]          <= '0;
-        length_known[s] <= 1'b0;
-        last_seen[s]    <= 1'b0;
-        has_end[s]      <= 1'b0;
       end
 
       for (int p = 0; p < STREAMS; p++) begin
-        if (slot_hit[p][s]) begin
-          if (accept[p]) begin
-            received[s] <= received_next[p];
-            top[s]      <= top_next[p];
-            if (b_index[p] == 7'd0) begin
-              counter[s] <= b_byte0[p];
+        if (record_hit[p][s]) begin
+          if (record_clear[p]) begin
+            received[s]     <= '0;
+            top[s]          <= '0;
+            length_known[s] <= 1'b0;
+            last_seen[s]    <= 1'b0;
+            has_end[s]      <= 1'b0;
+          end
+          if (record_accept[p]) begin
+            received[s] <= record_received[p];
+            top[s]      <= record_top[p];
+            if (record_index[p] == 6'd0) begin
+              counter[s] <= record_byte0[p];
             end
           end
-          if (start_last[p]) begin
+          if (record_last[p]) begin
             last_seen[s] <= 1'b1;
           end
-          if (set_length[p]) begin
+          if (record_length[p]) begin
             length_known[s] <= 1'b1;
-            need[s]         <= b_index[p] + 7'd1;
+            need[s]         <= {1'b0, record_index[p]} + 7'd1;
           end
-          if (end_valid[p]) begin
+          if (record_end[p]) begin
             has_end[s] <= 1'b1;
           end
         end
+      end
+
+      for (int p = 0; p < STREAMS; p++) begin
         if (alloc[p] && (alloc_pick[p] == SLOT_BITS'(s))) begin
           owner_pdu[s]    <= b_pdu[p];
           owner_stream[s] <= 1'(p);
