@@ -642,7 +642,6 @@ module sukhona_zgw_tb;
                                       longint start_cycle);
     int          found_stream;
     int          found_index;
-    int          index;
     expect_entry entry;
     int          latency;
     string       heads;
@@ -1425,7 +1424,7 @@ module sukhona_zgw_tb;
   endtask
 
   // Ready must stay 0 for the sweep and rise right after it
-  task automatic watch_ready_rise(realtime release_time);
+  task automatic watch_ready_rise();
     longint release_cycle;
     longint cycles;
     release_cycle = core_cycle;
@@ -1460,7 +1459,7 @@ module sukhona_zgw_tb;
     release_time = $realtime;
     reset_model();
     fork
-      watch_ready_rise(release_time);
+      watch_ready_rise();
       wait_initialised(release_time);
     join
   endtask
@@ -1697,7 +1696,7 @@ module sukhona_zgw_tb;
     release_time = $realtime;
 
     fork
-      watch_ready_rise(release_time);
+      watch_ready_rise();
       wait_initialised(release_time);
       begin
         repeat (40) @(negedge hclk);
