@@ -34,20 +34,20 @@ module zgw_complete
   localparam logic [31:0] POLY_REFLECTED = 32'hEDB8_8320;
 
   // x^(8N) for N = 1 to 256, indexed by N mod 256
-  function automatic logic [255:0][31:0] shift_table();
-    logic [255:0][31:0] table_value;
+  function automatic logic [8191:0] shift_table();
+    logic [8191:0] table_value;
     logic [31:0]        value;
     value = 32'h8000_0000;
     for (int n = 1; n <= 256; n++) begin
       for (int step = 0; step < 8; step++) begin
         value = (value >> 1) ^ (value[0] ? POLY_REFLECTED : 32'h0);
       end
-      table_value[n%256] = value;
+      table_value[(n%256)*32 +: 32] = value;
     end
     return table_value;
   endfunction
 
-  localparam logic [255:0][31:0] SHIFT = shift_table();
+  localparam logic [8191:0] SHIFT = shift_table();
 
   // ---------------------------------------------------------------- stage 1: init and constant
   logic                   stage1_valid;
@@ -70,7 +70,7 @@ module zgw_complete
   always_ff @(posedge clk) begin
     if (in_valid) begin
       stage1_sum     <= in_sum ^ CRC32_INIT;
-      stage1_factor  <= SHIFT[in_length[7:0]];
+      stage1_factor  <= SHIFT[{in_length[7:0], 5'b00000} +: 32];
       stage1_length  <= in_length;
       stage1_slot    <= in_slot;
       stage1_pdu     <= in_pdu;
@@ -181,9 +181,8 @@ module zgw_complete
               | stat_sw_pdu | stat_can_pdu;
 
   // ---------------------------------------------------------------- checks
-  descriptor_not_lost : assert property (
-    @(posedge clk)
-    !(stage2_valid && spare_valid && !output_free)
-  );
+  always @(posedge clk) begin
+    descriptor_not_lost : assert (!(stage2_valid && spare_valid && !output_free));
+  end
 
 endmodule

@@ -128,7 +128,12 @@ module zgw_context
   end_record_t sw_entry;
 
   // ---------------------------------------------------------------- CAN-FD end queue
-  end_record_t              queue [QUEUE_DEPTH];
+  // The slot is held apart from the rest of each entry, so the reference
+  // vector below reads it without the whole record.
+  localparam int BODY_BITS = $bits(end_record_t) - SLOT_BITS;
+
+  logic [SLOT_BITS-1:0]     queue_slot [QUEUE_DEPTH];
+  logic [BODY_BITS-1:0]     queue_body [QUEUE_DEPTH];
   logic [1:0]               queue_head;
   logic [1:0]               queue_tail;
   logic [2:0]               queue_count;
@@ -147,7 +152,7 @@ module zgw_context
   assign issue_sw    = sw_held && issue_ready;
   assign issue_can   = !sw_held && (queue_count != 3'd0) && issue_ready;
   assign issue       = issue_sw || issue_can;
-  assign issue_entry = sw_held ? sw_entry : queue[queue_head];
+  assign issue_entry = sw_held ? sw_entry : end_record_t'({queue_slot[queue_head], queue_body[queue_head]});
   assign issue_tag   = '{issue_entry.slot, issue_entry.first, issue_entry.complete, issue_entry.last,
                          issue_entry.pdu, issue_entry.counter, issue_entry.stream, issue_entry.offset,
                          issue_entry.length};
@@ -184,7 +189,7 @@ module zgw_context
 
   always_ff @(posedge clk) begin
     if (can_end_valid) begin
-      queue[queue_tail] <= can_record;
+      {queue_slot[queue_tail], queue_body[queue_tail]} <= can_record;
     end
   end
 
@@ -344,7 +349,7 @@ module zgw_context
     end
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       if (3'(entry) < queue_count) begin
-        end_slots[queue[2'(queue_head + 2'(entry))].slot] = 1'b1;
+        end_slots[queue_slot[2'(queue_head + 2'(entry))]] = 1'b1;
       end
     end
     if (data_valid) begin
@@ -362,19 +367,10 @@ module zgw_context
               | data_valid | hold_valid | merge_valid | last_valid | init_active;
 
   // ---------------------------------------------------------------- checks
-  term_in_step : assert property (
-    @(posedge clk)
-    !merge_valid || term_out_valid
-  );
-
-  sw_end_not_lost : assert property (
-    @(posedge clk)
-    !(sw_end_valid && sw_held && !issue_sw)
-  );
-
-  queue_not_full : assert property (
-    @(posedge clk)
-    !(can_end_valid && (queue_count == 3'(QUEUE_DEPTH)) && !issue_can)
-  );
+  always @(posedge clk) begin
+    term_in_step    : assert (!merge_valid || term_out_valid);
+    sw_end_not_lost : assert (!(sw_end_valid && sw_held && !issue_sw));
+    queue_not_full  : assert (!(can_end_valid && (queue_count == 3'(QUEUE_DEPTH)) && !issue_can));
+  end
 
 endmodule

@@ -12,18 +12,23 @@ module zgw_select #(
   output logic [WIDTH-1:0]                       value
 );
 
-  // Written as a tree of 2:1 muxes, one level per select bit, because a
-  // variable part-select of a wide vector synthesises to a shifter.
-  logic [(1<<SELECT_BITS)-1:0][WIDTH-1:0] level;
+  localparam int ENTRIES = 1 << SELECT_BITS;
 
-  always_comb begin
-    level = values;
-    for (int k = 0; k < SELECT_BITS; k++) begin
-      for (int i = 0; i < ((1 << SELECT_BITS) >> (k + 1)); i++) begin
-        level[i] = select[k] ? level[2*i+1] : level[2*i];
-      end
-    end
-    value = level[0];
+  // Written as a tree of 2:1 muxes in heap order, the root at node 0 and
+  // entry j at node ENTRIES-1+j, because a variable part-select of a wide
+  // vector synthesises to a shifter.
+  logic [WIDTH-1:0] node [2*ENTRIES-1];
+
+  for (genvar j = 0; j < ENTRIES; j++) begin : g_leaf
+    assign node[ENTRIES-1+j] = values[j];
   end
+
+  for (genvar i = 0; i < ENTRIES - 1; i++) begin : g_node
+    localparam int DEPTH = $clog2(i + 2) - 1;
+
+    assign node[i] = select[SELECT_BITS-1-DEPTH] ? node[2*i+2] : node[2*i+1];
+  end
+
+  assign value = node[0];
 
 endmodule

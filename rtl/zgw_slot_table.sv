@@ -92,16 +92,16 @@ module zgw_slot_table
   logic [SLOTS-1:0]           dropped;
   logic [SLOTS-1:0]           completed;
   logic [SLOTS-1:0]           owner_stream;
-  logic [SLOTS-1:0][7:0]      owner_pdu;
-  logic [SLOTS-1:0][63:0]     word_map;
-  logic [SLOTS-1:0][6:0]      received;
-  logic [SLOTS-1:0][6:0]      top;
-  logic [SLOTS-1:0][6:0]      need;
+  logic [7:0]      owner_pdu [SLOTS];
+  logic [63:0]     word_map [SLOTS];
+  logic [6:0]      received [SLOTS];
+  logic [6:0]      top [SLOTS];
+  logic [6:0]      need [SLOTS];
   logic [SLOTS-1:0]           length_known;
   logic [SLOTS-1:0]           last_seen;
   logic [SLOTS-1:0]           has_end;
-  logic [SLOTS-1:0][7:0]      counter;
-  logic [SLOTS-1:0][16:0]     age_stamp;
+  logic [7:0]      counter [SLOTS];
+  logic [16:0]     age_stamp [SLOTS];
 
   // ---------------------------------------------------------------- first stage inputs
   logic [STREAMS-1:0]                a_valid;
@@ -109,22 +109,26 @@ module zgw_slot_table
   logic [STREAMS-1:0]                a_sop;
   logic [STREAMS-1:0]                a_eop;
   logic [STREAMS-1:0]                a_last;
-  logic [STREAMS-1:0][PDU_BITS-1:0]  a_pdu;
-  logic [STREAMS-1:0][6:0]           a_index;
-  logic [STREAMS-1:0][1:0]           a_bytes;
+  logic [PDU_BITS-1:0]  a_pdu [STREAMS];
+  logic [6:0]           a_index [STREAMS];
+  logic [1:0]           a_bytes [STREAMS];
   logic [STREAMS-1:0]                a_misaligned;
-  logic [STREAMS-1:0][7:0]           a_byte0;
+  logic [7:0]           a_byte0 [STREAMS];
 
   assign a_valid      = {can_word_valid, sw_word_valid};
   assign a_abort      = {can_word_abort, 1'b0};
   assign a_sop        = {can_word_sop, sw_word_sop};
   assign a_eop        = {can_word_eop, sw_word_eop};
   assign a_last       = {can_word_last, sw_word_last};
-  assign a_pdu        = {can_word_pdu, sw_word_pdu};
-  assign a_index      = {can_word_index, sw_word_index};
-  assign a_bytes      = {can_word_bytes, sw_word_bytes};
+  assign a_pdu[0]     = sw_word_pdu;
+  assign a_pdu[1]     = can_word_pdu;
+  assign a_index[0]   = sw_word_index;
+  assign a_index[1]   = can_word_index;
+  assign a_bytes[0]   = sw_word_bytes;
+  assign a_bytes[1]   = can_word_bytes;
   assign a_misaligned = {can_word_misaligned, sw_word_misaligned};
-  assign a_byte0      = {can_word_byte0, sw_word_byte0};
+  assign a_byte0[0]   = sw_word_byte0;
+  assign a_byte0[1]   = can_word_byte0;
 
   // ---------------------------------------------------------------- second stage registers
   logic [STREAMS-1:0]                b_valid;
@@ -132,31 +136,31 @@ module zgw_slot_table
   logic [STREAMS-1:0]                b_sop;
   logic [STREAMS-1:0]                b_eop;
   logic [STREAMS-1:0]                b_last;
-  logic [STREAMS-1:0][PDU_BITS-1:0]  b_pdu;
-  logic [STREAMS-1:0][6:0]           b_index;
-  logic [STREAMS-1:0][1:0]           b_bytes;
+  logic [PDU_BITS-1:0]  b_pdu [STREAMS];
+  logic [6:0]           b_index [STREAMS];
+  logic [1:0]           b_bytes [STREAMS];
   logic [STREAMS-1:0]                b_misaligned;
-  logic [STREAMS-1:0][7:0]           b_byte0;
+  logic [7:0]           b_byte0 [STREAMS];
   logic [STREAMS-1:0]                b_hit;
-  logic [STREAMS-1:0][SLOT_BITS-1:0] b_hit_slot;
+  logic [SLOT_BITS-1:0] b_hit_slot [STREAMS];
   logic [STREAMS-1:0]                b_fresh_own;
   logic [STREAMS-1:0]                b_fresh_other;
   logic                              b_twin;
 
   // ---------------------------------------------------------------- stream state
-  logic [STREAMS-1:0][1:0]           mode;
-  logic [STREAMS-1:0][SLOT_BITS-1:0] cur_slot;
+  logic [1:0]           mode [STREAMS];
+  logic [SLOT_BITS-1:0] cur_slot [STREAMS];
   logic [STREAMS-1:0]                seg_hold;
   logic [STREAMS-1:0]                seg_last;
-  logic [STREAMS-1:0][PDU_BITS-1:0]  seg_pdu;
+  logic [PDU_BITS-1:0]  seg_pdu [STREAMS];
   logic [STREAMS-1:0]                alloc_done;
-  logic [STREAMS-1:0][SLOT_BITS-1:0] alloc_slot;
+  logic [SLOT_BITS-1:0] alloc_slot [STREAMS];
   logic [STREAMS-1:0]                error_pending;
 
   // ---------------------------------------------------------------- owner lookup at _sop
-  logic [STREAMS-1:0][SLOTS-1:0]     match;
+  logic [SLOTS-1:0]     match [STREAMS];
   logic [STREAMS-1:0]                hit;
-  logic [STREAMS-1:0][SLOT_BITS-1:0] hit_slot;
+  logic [SLOT_BITS-1:0] hit_slot [STREAMS];
   logic [STREAMS-1:0]                fresh_own;
   logic [STREAMS-1:0]                fresh_other;
   logic                              twin;
@@ -194,16 +198,18 @@ module zgw_slot_table
     b_sop         <= a_sop;
     b_eop         <= a_eop;
     b_last        <= a_last;
-    b_pdu         <= a_pdu;
-    b_index       <= a_index;
-    b_bytes       <= a_bytes;
     b_misaligned  <= a_misaligned;
-    b_byte0       <= a_byte0;
     b_hit         <= hit;
-    b_hit_slot    <= hit_slot;
     b_fresh_own   <= fresh_own;
     b_fresh_other <= fresh_other;
     b_twin        <= twin;
+    for (int p = 0; p < STREAMS; p++) begin
+      b_pdu[p]      <= a_pdu[p];
+      b_index[p]    <= a_index[p];
+      b_bytes[p]    <= a_bytes[p];
+      b_byte0[p]    <= a_byte0[p];
+      b_hit_slot[p] <= hit_slot[p];
+    end
   end
 
   // ---------------------------------------------------------------- free pool
@@ -295,9 +301,9 @@ module zgw_slot_table
   logic [STREAMS-1:0]                check_valid;
   logic [STREAMS-1:0]                check_map;
   logic [STREAMS-1:0]                check_eop;
-  logic [STREAMS-1:0][SLOT_BITS-1:0] overlap_slot;
+  logic [SLOT_BITS-1:0] overlap_slot [STREAMS];
   logic [STREAMS-1:0]                overlap;
-  logic [STREAMS-1:0][1:0]           mode_effective;
+  logic [1:0]           mode_effective [STREAMS];
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
@@ -311,9 +317,9 @@ module zgw_slot_table
   logic [STREAMS-1:0]                cand_own;
   logic [STREAMS-1:0]                cand_other;
   logic [STREAMS-1:0]                exists;
-  logic [STREAMS-1:0][SLOT_BITS-1:0] exist_slot;
+  logic [SLOT_BITS-1:0] exist_slot [STREAMS];
   logic [STREAMS-1:0]                exist_stream;
-  logic [STREAMS-1:0][SLOT_BITS-1:0] read_slot;
+  logic [SLOT_BITS-1:0] read_slot [STREAMS];
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
@@ -349,13 +355,13 @@ module zgw_slot_table
 
   // ---------------------------------------------------------------- per-slot writes, one cycle late
   logic [STREAMS-1:0]                record_valid;
-  logic [STREAMS-1:0][SLOT_BITS-1:0] record_slot;
+  logic [SLOT_BITS-1:0] record_slot [STREAMS];
   logic [STREAMS-1:0]                record_clear;
   logic [STREAMS-1:0]                record_accept;
-  logic [STREAMS-1:0][5:0]           record_index;
-  logic [STREAMS-1:0][7:0]           record_byte0;
-  logic [STREAMS-1:0][6:0]           record_received;
-  logic [STREAMS-1:0][6:0]           record_top;
+  logic [5:0]           record_index [STREAMS];
+  logic [7:0]           record_byte0 [STREAMS];
+  logic [6:0]           record_received [STREAMS];
+  logic [6:0]           record_top [STREAMS];
   logic [STREAMS-1:0]                record_last;
   logic [STREAMS-1:0]                record_length;
   logic [STREAMS-1:0]                record_end;
@@ -364,19 +370,19 @@ module zgw_slot_table
   // One table read for each stream, at the slot of its open segment or of
   // the owner found for its _sop. A newly allocated slot reads as empty.
   logic [SLOTS-1:0][31:0]            slot_fields;
-  logic [STREAMS-1:0][31:0]          read_fields;
+  logic [31:0]          read_fields [STREAMS];
   logic [STREAMS-1:0]                map_read;
-  logic [STREAMS-1:0][6:0]           read_received;
-  logic [STREAMS-1:0][6:0]           read_top;
-  logic [STREAMS-1:0][6:0]           read_need;
-  logic [STREAMS-1:0][7:0]           read_counter;
+  logic [6:0]           read_received [STREAMS];
+  logic [6:0]           read_top [STREAMS];
+  logic [6:0]           read_need [STREAMS];
+  logic [7:0]           read_counter [STREAMS];
   logic [STREAMS-1:0]                read_known;
   logic [STREAMS-1:0]                read_last_seen;
   logic [STREAMS-1:0]                read_has_end;
-  logic [STREAMS-1:0][6:0]           table_received;
-  logic [STREAMS-1:0][6:0]           table_top;
-  logic [STREAMS-1:0][6:0]           table_need;
-  logic [STREAMS-1:0][7:0]           table_counter;
+  logic [6:0]           table_received [STREAMS];
+  logic [6:0]           table_top [STREAMS];
+  logic [6:0]           table_need [STREAMS];
+  logic [7:0]           table_counter [STREAMS];
   logic [STREAMS-1:0]                table_known;
   logic [STREAMS-1:0]                table_last_seen;
   logic [STREAMS-1:0]                table_has_end;
@@ -390,12 +396,18 @@ module zgw_slot_table
     end
   end
 
+  logic [SLOTS*64-1:0] map_table;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_map_table
+    assign map_table[s*64 +: 64] = word_map[s];
+  end
+
   for (genvar p = 0; p < STREAMS; p++) begin : g_read
     zgw_select #(
       .WIDTH       (1),
       .SELECT_BITS (SLOT_BITS + 6)
     ) u_map (
-      .values (word_map),
+      .values (map_table),
       .select ({read_slot[p], b_index[p][5:0]}),
       .value  (map_read[p])
     );
@@ -434,20 +446,20 @@ module zgw_slot_table
   end
 
   // ---------------------------------------------------------------- second stage decisions
-  logic [STREAMS-1:0][1:0]           mode_next;
-  logic [STREAMS-1:0][SLOT_BITS-1:0] cur_slot_next;
+  logic [1:0]           mode_next [STREAMS];
+  logic [SLOT_BITS-1:0] cur_slot_next [STREAMS];
   logic [STREAMS-1:0]                seg_hold_next;
   logic [STREAMS-1:0]                seg_last_next;
-  logic [STREAMS-1:0][PDU_BITS-1:0]  seg_pdu_next;
-  logic [STREAMS-1:0][1:0]           errors;
+  logic [PDU_BITS-1:0]  seg_pdu_next [STREAMS];
+  logic [1:0]           errors [STREAMS];
   logic [STREAMS-1:0]                no_slot;
   logic [STREAMS-1:0]                alloc;
-  logic [STREAMS-1:0][SLOT_BITS-1:0] alloc_pick;
+  logic [SLOT_BITS-1:0] alloc_pick [STREAMS];
   logic [STREAMS-1:0]                open_drop;
   logic [STREAMS-1:0]                word_drop;
   logic [STREAMS-1:0]                word_go;
   logic [STREAMS-1:0]                word_new;
-  logic [STREAMS-1:0][SLOT_BITS-1:0] word_slot;
+  logic [SLOT_BITS-1:0] word_slot [STREAMS];
   logic [STREAMS-1:0]                word_last;
   logic [STREAMS-1:0]                start_last;
   logic [STREAMS-1:0]                accept;
@@ -640,25 +652,27 @@ module zgw_slot_table
   // ---------------------------------------------------------------- stream state update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode          <= '0;
       seg_hold      <= '0;
       alloc_done    <= '0;
       error_pending <= '0;
+      for (int p = 0; p < STREAMS; p++) begin
+        mode[p] <= MODE_IDLE;
+      end
     end else begin
-      mode          <= mode_next;
       seg_hold      <= seg_hold_next;
       alloc_done    <= alloc;
       for (int p = 0; p < STREAMS; p++) begin
+        mode[p]          <= mode_next[p];
         error_pending[p] <= (errors[p] != 2'd0) && ((errors[p] + {1'b0, error_pending[p]}) > 2'd1);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    cur_slot <= cur_slot_next;
     seg_last <= seg_last_next;
-    seg_pdu  <= seg_pdu_next;
     for (int p = 0; p < STREAMS; p++) begin
+      cur_slot[p] <= cur_slot_next[p];
+      seg_pdu[p]  <= seg_pdu_next[p];
       if (alloc[p]) begin
         alloc_slot[p] <= alloc_pick[p];
       end
@@ -676,9 +690,11 @@ module zgw_slot_table
   end
 
   always_ff @(posedge clk) begin
-    check_map    <= map_forward;
-    check_eop    <= b_eop;
-    overlap_slot <= word_slot;
+    check_map <= map_forward;
+    check_eop <= b_eop;
+    for (int p = 0; p < STREAMS; p++) begin
+      overlap_slot[p] <= word_slot[p];
+    end
   end
 
   // ---------------------------------------------------------------- slot update
@@ -750,8 +766,8 @@ module zgw_slot_table
   // from a record per stream, so the decision logic does not fan out to
   // 2,048 load enables. The next word of the stream reads through the
   // record. An allocation clears the slot in the same write.
-  logic [STREAMS-1:0][6:0]           received_next;
-  logic [STREAMS-1:0][6:0]           top_next;
+  logic [6:0]           received_next [STREAMS];
+  logic [6:0]           top_next [STREAMS];
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
@@ -771,22 +787,22 @@ module zgw_slot_table
   end
 
   always_ff @(posedge clk) begin
-    record_slot     <= word_slot;
-    record_clear    <= alloc;
-    record_accept   <= accept;
-    record_byte0    <= b_byte0;
-    record_received <= received_next;
-    record_top      <= top_next;
-    record_last     <= start_last;
-    record_length   <= set_length;
-    record_end      <= end_valid;
+    record_clear  <= alloc;
+    record_accept <= accept;
+    record_last   <= start_last;
+    record_length <= set_length;
+    record_end    <= end_valid;
     for (int p = 0; p < STREAMS; p++) begin
-      record_index[p] <= b_index[p][5:0];
+      record_slot[p]     <= word_slot[p];
+      record_index[p]    <= b_index[p][5:0];
+      record_byte0[p]    <= b_byte0[p];
+      record_received[p] <= received_next[p];
+      record_top[p]      <= top_next[p];
     end
   end
 
-  logic [STREAMS-1:0][SLOTS-1:0] record_hit;
-  logic [STREAMS-1:0][63:0]      record_word;
+  logic [SLOTS-1:0] record_hit [STREAMS];
+  logic [63:0]      record_word [STREAMS];
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin

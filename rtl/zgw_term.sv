@@ -18,8 +18,8 @@ module zgw_term (
   localparam logic [31:0] POLY_REFLECTED = 32'hEDB8_8320;
 
   // x^(-8e) for e = 1 to 256, indexed by e mod 256
-  function automatic logic [255:0][31:0] inverse_table();
-    logic [255:0][31:0] table_value;
+  function automatic logic [8191:0] inverse_table();
+    logic [8191:0] table_value;
     logic [31:0]        value;
     value = 32'h8000_0000;
     for (int e = 1; e <= 256; e++) begin
@@ -30,12 +30,12 @@ module zgw_term (
           value = {value[30:0], 1'b0};
         end
       end
-      table_value[e%256] = value;
+      table_value[(e%256)*32 +: 32] = value;
     end
     return table_value;
   endfunction
 
-  localparam logic [255:0][31:0] INVERSE = inverse_table();
+  localparam logic [8191:0] INVERSE = inverse_table();
 
   // ---------------------------------------------------------------- stage 1: constant
   logic        stage1_valid;
@@ -53,7 +53,7 @@ module zgw_term (
   always_ff @(posedge clk) begin
     if (in_valid) begin
       stage1_crc    <= in_crc;
-      stage1_factor <= INVERSE[in_end];
+      stage1_factor <= INVERSE[{in_end, 5'b00000} +: 32];
     end
   end
 
