@@ -1100,7 +1100,8 @@ module sukhona_zgw_tb;
   // ==========================================================================
 
 
-  bit            traffic_stop[2] = '{1'b0, 1'b0};
+  bit            traffic_stop[2]   = '{1'b0, 1'b0};
+  bit            traffic_finish[2] = '{1'b0, 1'b0};
   config_queue   traffic_queue[2];
   event          traffic_kick;
   event          traffic_finished;
@@ -1221,8 +1222,9 @@ module sukhona_zgw_tb;
     stream   = config_.stream;
     made     = 0;
     id_index = 0;
-    while ((made < config_.count || active.size() > 0) && !traffic_stop[stream]) begin
-      while (active.size() < config_.interleave && made < config_.count) begin
+    while (((made < config_.count && !traffic_finish[stream]) || active.size() > 0)
+           && !traffic_stop[stream]) begin
+      while (active.size() < config_.interleave && made < config_.count && !traffic_finish[stream]) begin
         if (config_.unique_ids) begin
           if (config_.ids.size() == 0) begin
             fail("traffic: PDU IDs used up");
@@ -1533,8 +1535,10 @@ module sukhona_zgw_tb;
     $display("FIGURE full_start_ns %0.1f", full_start);
     $display("FIGURE full_end_ns %0.1f", full_end);
 
+    // Open PDUs are completed, so that none holds a slot afterwards
     repeat (800) @(negedge core_clk);
-    traffic_stop[STREAM_SW] = 1'b1;
+    traffic_finish[STREAM_SW] = 1'b1;
+    wait_traffic(config_);
     wait_streams_idle();
     stall_watch[STREAM_SW] = 1'b0;
     if (in_stall_cycles[STREAM_SW] != 0)
