@@ -1997,6 +1997,7 @@ module sukhona_zgw_tb;
     // can_out_ready held low. The first CAN-FD PDU is longer than any egress
     // FIFO, so it holds its slot and the bus holds BUS_LIMIT slots in all.
     monitor[BUS_CAN].ready_mode = READY_LOW;
+    $display("note: can_out_ready held low from %t", $realtime);
     can_limit_model = 16;
     stall_watch[STREAM_SW] = 1'b1;
     config_ = new();
@@ -2030,6 +2031,7 @@ module sukhona_zgw_tb;
     stat_exact[ST_CAN_LIMIT_DROPS]   = 1'b0;
     stat_exact[ST_CAN_TIMEOUT_DROPS] = 1'b0;
     ahb_write(REG_EGRESS_TIMEOUT, 32'h0000_0004);
+    $display("note: EGRESS_TIMEOUT 4 from %t", $realtime);
     config_.count = 40;
     config_.first_lengths.delete();
     blocked_ids(config_.ids, 40);
@@ -2045,6 +2047,7 @@ module sukhona_zgw_tb;
     // Release the bus
     ahb_write(REG_EGRESS_TIMEOUT, EGRESS_TIMEOUT_RESET);
     monitor[BUS_CAN].ready_mode = READY_ALWAYS;
+    $display("note: can_out_ready 1 from %t", $realtime);
     optional_bus[BUS_CAN] = 1'b0;
     wait_drained("CAN-FD block");
     stall_watch[STREAM_SW] = 1'b0;
