@@ -139,7 +139,7 @@ The following table lists the units and their regions.
 ==================== ============ =========================================================
 Unit                 Region       Function
 ==================== ============ =========================================================
-``zgw_ingress`` x2   ingress      port register and skid (always-on part), segment checks, segment CRC-32, buffer write
+``zgw_ingress`` x2   ingress      port register and three-entry skid (always-on part), segment checks, segment CRC-32, buffer write
 ``zgw_slot_table``   context      32 slots: owner ID lookup at ``_sop``, word maps, free pool, age
 ``zgw_term``         ingress      r * x^(-8e) mod P, three stages
 ``zgw_context``      context      read-modify-write of ``u_ctx_crc`` and ``u_ctx_state`` per segment end, with forwarding
@@ -187,27 +187,33 @@ follows the falling-edge read.
 3.4 Latency
 -----------
 
-The following table gives the planned latency from the last word to the
-verify decision, in core cycles, uncontended and after an idle gap.
+The following table gives the front-end pipeline for the last word of a
+``sw_in_`` PDU after an idle gap, by the core edge at which each stage is
+registered. Edge 0 takes the word into the port register.
 
-==================================================== =========== =========
-Stage                                                switch core CAN-FD
-==================================================== =========== =========
-port register, or FIFO write and two-flop synchroniser 1          5
-region wake                                          1           1
-CRC of the last word                                 1           1
-term engine, context read in parallel                3           3
-context update and completion                        1           1
-completion engine, route and counter reads in parallel 3         3
-residue compare and decision                         1           1
-total                                                11          15
-==================================================== =========== =========
+==== ==================================================================
+Edge Stage
+==== ==================================================================
+0    port register takes the last word
+1    region wake
+2    intake register
+3    segment CRC done, slot lookup registered
+4    segment end registered, context read issued
+5    SRAM samples the read, term stage 1
+6    term stage 2
+7    term stage 3, merge, write-back and completion input
+8    completion stage 1, ``early_valid`` (route and counter reads issued)
+9    completion stage 2
+10   ``desc_valid``
+11   verify decision registered
+==== ==================================================================
 
-The route and counter reads are issued by PDU ID from the first stage of the
-completion engine, and a descriptor passes straight to verify when the ring
-is empty (it is still written to the ring). From the decision to the first
-word on an idle Ethernet egress takes exactly 6 cycles: queue pop, counter
-read, row read request, row data, rewrite and FIFO write, output register.
+A ``can_in_`` PDU adds the FIFO write and the two-flop synchroniser, so its
+count starts at the edge at which the crossing FIFO presents the word. The
+descriptor passes straight to verify when the ring is empty (it is still
+written to the ring). From the decision to the first word on an idle Ethernet
+egress takes exactly 6 cycles: queue pop, counter read, row read request,
+row data, rewrite and FIFO write, output register.
 
 3.5 Memories
 ------------
@@ -272,7 +278,13 @@ the RTL with the outputs tied low.
 
 Every unit has ``clk`` (its region's gated clock), ``rst_n`` (the
 synchronised core reset), ``clk_en`` (its region's enable, for qualifying the
-readies it drives toward other regions) and ``busy``. Units with port
+readies it drives toward other regions) and ``busy``. Units that drive no
+ready (``zgw_term``, ``zgw_complete``) have no ``clk_en``. The signals
+between the front-end units (``word_*``, ``end_*``, ``write_slots``,
+``end_slots``, ``dropped_slots``, ``front_hold``, ``can_queue_count``) run
+between the ingress and context regions, which clock together whenever a
+front-end item is in flight, because every front-end ``busy`` counts the
+items that its unit holds or receives. Units with port
 registers also have ``clk_on`` (the always-on branch). Valid/ready pairs
 transfer on a rising edge where both are 1. The SRAM wrappers sample
 ``en``, ``we`` and ``addr`` at the rising edge that ends cycle t, give
@@ -351,4 +363,9 @@ D12   An AHB counter access runs when no update is between its read and its writ
 D13   A PDU that ages out leaves its later segments to start a new PDU with that ID. If those meet the next PDU with the same ID, the mixed PDU fails its CRC and is counted in ``CRC_ERRORS``, not ``AGED``.
 D14   A PDU ID that moves to the other stream while its previous PDU is still open on the first stream has its new segments discarded until the old PDU completes, is dropped or ages out.
 D15   The egress counter is advanced when it is read, so a PDU dropped later by a CAN-FD reset still consumed a counter value.
+D16   ``sw_in_`` takes the lowest free slot and ``can_in_`` the highest. When one slot is free and both need it, ``can_in_`` gets ``NO_SLOT``.
+D17   Both streams are held not ready while 24 or more complete slots wait for release. This paces short PDUs by back-pressure instead of ``NO_SLOT`` losses.
+D18   The age tick runs only while the context region is clocked, and one slot per cycle is compared with the limit, so a drop lands up to 32 cycles after its tick.
+D19   The ``sw_in_`` port register is followed by a three-entry skid, so ``sw_in_ready`` stays 1 while a burst wakes the ingress region.
+D20   An overlap found one cycle after the word drops the PDU and turns a completion by that word into a drop, which the context loop cancels.
 ===== ======================================================================
