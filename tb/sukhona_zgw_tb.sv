@@ -243,7 +243,7 @@ module sukhona_zgw_tb;
   int          latency_count[2] = '{0, 0};
   int          delivered[4][2];
   int          routed_count[4];
-  int          can_limit_model = 0;
+  int          limit_model[4] = '{-1, -1, -1, -1};
   cycle_queue  done_cycles[2];
 
   function automatic int queue_index(int bus, int stream);
@@ -284,11 +284,12 @@ module sukhona_zgw_tb;
     entry_queue  queue;
     int          held;
     routed_count[bus]++;
-    if (bus == BUS_CAN && can_limit_model > 0) begin
-      held = expect_q[queue_index(BUS_CAN, STREAM_SW)].items.size()
-           + expect_q[queue_index(BUS_CAN, STREAM_CAN)].items.size();
-      if (held >= can_limit_model) begin
-        stat_model[ST_CAN_LIMIT_DROPS]++;
+    // Slots held by a bus are modelled only where no PDU can leave it
+    if (limit_model[bus] >= 0) begin
+      held = expect_q[queue_index(bus, STREAM_SW)].items.size()
+           + expect_q[queue_index(bus, STREAM_CAN)].items.size();
+      if (held >= limit_model[bus]) begin
+        stat_model[ST_BB_LIMIT_DROPS + bus - 1]++;
         return;
       end
     end
@@ -1998,7 +1999,7 @@ module sukhona_zgw_tb;
     // FIFO, so it holds its slot and the bus holds BUS_LIMIT slots in all.
     monitor[BUS_CAN].ready_mode = READY_LOW;
     $display("note: can_out_ready held low from %t", $realtime);
-    can_limit_model = 16;
+    limit_model[BUS_CAN] = 16;
     stall_watch[STREAM_SW] = 1'b1;
     config_ = new();
     config_.stream        = STREAM_SW;
@@ -2021,7 +2022,7 @@ module sukhona_zgw_tb;
     check_statistics("CAN-FD bus at its limit");
 
     // Time-out on: the queue is flushed, the PDU being sent stays
-    can_limit_model = 0;
+    limit_model[BUS_CAN] = -1;
     queue = expect_q[queue_index(BUS_CAN, STREAM_SW)];
     foreach (queue.items[i])
       if (i > 0)
@@ -2258,7 +2259,7 @@ module sukhona_zgw_tb;
     write_route(21, route_entry(MASK_BB, 0, 0, 0, 3));
     write_route(22, route_entry(MASK_BB, 3, 0, 0, 0));
     write_route(23, route_entry(MASK_LOC, 0, 1, 0, 2));
-    id_range(ids, 30, 25);
+    id_range(ids, 30, 26);
     route_ids(ids, route_entry(MASK_BB, 0, 0, 0, 4));
     id_range(ids, 200, 33);
     route_ids(ids, route_entry(MASK_BB | MASK_LOC, 0, 0, 0, 4));
@@ -2403,6 +2404,15 @@ module sukhona_zgw_tb;
     end
     while (!stream_idle(STREAM_CAN) || core_cycle - aged_start < 2400)
       @(negedge core_clk);
+    wait_drained("ageing under an open segment");
+
+    // AGE_LIMIT 0 turns ageing off
+    ahb_write(REG_AGE_LIMIT, 32'h0000_0000);
+    pdu = new_pdu(STREAM_SW, 8'd55, 24, choose_counter(8'd55));
+    push_segment(STREAM_SW, pdu, 0, 8, 1'b0, 0, 1'b0);
+    settle(1500);
+    ahb_expect(REG_STATUS, 32'h0000_1F01, 32'h0000_3F01, "STATUS with one PDU open and ageing off");
+    push_segment(STREAM_SW, pdu, 8, 16, 1'b1, 0, 1'b1);
     wait_drained("errors");
     check_statistics("errors");
     check_idle_status("errors");
@@ -2531,6 +2541,7 @@ module sukhona_zgw_tb;
     longint        start_cycle;
     traffic_config sw_config;
     traffic_config can_config;
+    pdu_record     first_pdu;
     int            sample_ids[5] = '{0, 1, 77, 128, 255};
     bit [15:0]     unmapped[8] = '{16'h0084, 16'h0100, 16'h03FC, 16'h0800, 16'h0FFC, 16'h2000,
                                    16'h8000, 16'hFFFC};
@@ -2712,6 +2723,17 @@ module sukhona_zgw_tb;
                      worst_cycles, allowed, idle_cycles));
 
     wait_drained("AHB under traffic");
+
+    // A BUS_LIMIT field of 0 drops every PDU for its bus, one above 32 acts as 32
+    ahb_write(REG_BUS_LIMIT, 32'h0010_3F00);
+    limit_model[BUS_BB] = 0;
+    for (int id = 16; id < 22; id++) begin
+      send_pdu(STREAM_SW, 8'(id), $urandom_range(96, 16), 2, first_pdu);
+      settle(60);
+    end
+    wait_drained("backbone limit 0");
+    limit_model[BUS_BB] = -1;
+    ahb_write(REG_BUS_LIMIT, BUS_LIMIT_RESET);
     check_statistics("AHB");
     check_idle_status("AHB");
     ids = '{8'd5, 8'd6, 8'd16, 8'd64, 8'd241, 8'd242, 8'd243};
