@@ -1562,31 +1562,38 @@ module sukhona_zgw_tb;
   endtask
 
   // ==========================================================================
-  // Test: uncontended latency
+  // Test: uncontended latency and isolated PDUs
   // ==========================================================================
 
+  // Isolated PDUs, each alone on the block and to eth_bb only, with idle
+  // gaps far longer than a region takes to stop. Some have an idle gap
+  // between their segments as well.
   task automatic test_latency();
     bit [7:0]  sw_ids[$];
     bit [7:0]  can_ids[$];
     pdu_record pdu;
     int        lengths[8] = '{8, 16, 36, 64, 100, 128, 200, 256};
     int        stream;
+    int        length;
     int        worst;
 
-    id_range(sw_ids, 0, 8);
-    id_range(can_ids, 64, 8);
+    id_range(sw_ids, 0, 24);
+    id_range(can_ids, 100, 24);
     foreach (sw_ids[i])
       write_route(sw_ids[i], route_entry(MASK_BB, i % 4, 0, 0, 4));
     foreach (can_ids[i])
       write_route(can_ids[i], route_entry(MASK_BB, (i + 1) % 4, 0, 0, 4));
 
     record_latency = 1'b1;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 48; i++) begin
       stream = i % 2;
+      length = (i < 16) ? lengths[(i / 2 + 3 * stream) % 8] : $urandom_range(256, 8);
       repeat (220) @(negedge core_clk);
-      send_pdu(stream, (stream == STREAM_SW) ? sw_ids[i/2] : can_ids[i/2],
-               lengths[(i / 2 + 3 * stream) % 8], 3, pdu);
-      wait_drained("latency", 3000);
+      send_pdu(stream, (stream == STREAM_SW) ? sw_ids[i/2] : can_ids[i/2], length, 3, pdu,
+               (i % 3 == 2) ? 60 : 0);
+      wait_drained("isolated PDUs", 4000);
+      if (i % 8 == 7)
+        check_idle_status($sformatf("after %0d isolated PDUs", i + 1));
     end
     record_latency = 1'b0;
 
@@ -1594,14 +1601,15 @@ module sukhona_zgw_tb;
     $display("FIGURE verify_latency_cycles %0d", worst);
     $display("FIGURE verify_latency_sw_cycles %0d", latency_worst[0]);
     $display("FIGURE verify_latency_can_cycles %0d", latency_worst[1]);
-    if (latency_count[0] != 8 || latency_count[1] != 8)
-      fail($sformatf("latency measured on %0d and %0d PDUs, expected 8 of each", latency_count[0],
+    if (latency_count[0] != 24 || latency_count[1] != 24)
+      fail($sformatf("latency measured on %0d and %0d PDUs, expected 24 of each", latency_count[0],
                      latency_count[1]));
     if (worst > 16)
       fail($sformatf("verify decision %0d cycles after the last word, limit 16", worst));
 
-    check_statistics("latency");
-    check_idle_status("latency");
+    check_statistics("isolated PDUs");
+    check_idle_status("isolated PDUs");
+    check_counters({8'd0, 8'd23, 8'd100, 8'd123});
   endtask
 
   // ==========================================================================
@@ -1928,38 +1936,6 @@ module sukhona_zgw_tb;
     check_statistics("AHB reset");
     check_idle_status("AHB reset");
     check_counters({8'd0, 8'd13, 8'd35, 8'd130});
-  endtask
-
-  // ==========================================================================
-  // Test: isolated PDUs
-  // ==========================================================================
-
-  task automatic test_isolated();
-    bit [7:0]  sw_ids[$];
-    bit [7:0]  can_ids[$];
-    pdu_record pdu;
-    int        stream;
-
-    id_range(sw_ids, 0, 24);
-    id_range(can_ids, 100, 24);
-    foreach (sw_ids[i])
-      write_route(sw_ids[i], route_entry(MASK_BB, i % 4, 0, 0, 4));
-    foreach (can_ids[i])
-      write_route(can_ids[i], route_entry(MASK_BB, (i + 2) % 4, 0, 0, 4));
-
-    for (int i = 0; i < 48; i++) begin
-      stream = i % 2;
-      send_pdu(stream, (stream == STREAM_SW) ? sw_ids[i/2] : can_ids[i/2], $urandom_range(256, 8), 3,
-               pdu, (i % 3 == 0) ? 60 : 0);
-      wait_drained("isolated", 4000);
-      repeat (150) @(negedge core_clk);
-      if (i % 8 == 7)
-        check_idle_status($sformatf("after %0d isolated PDUs", i + 1));
-    end
-
-    check_statistics("isolated");
-    check_idle_status("isolated");
-    check_counters({8'd0, 8'd23, 8'd100, 8'd123});
   endtask
 
   // ==========================================================================
@@ -2790,7 +2766,7 @@ module sukhona_zgw_tb;
 
   initial begin
     wait (initialised);
-    if (test_name == "latency") begin
+    if (test_name == "latency" || test_name == "isolated") begin
       test_latency();
       test_done = 1'b1;
     end
@@ -2816,14 +2792,6 @@ module sukhona_zgw_tb;
     wait (initialised);
     if (test_name == "reset_ahb") begin
       test_reset_ahb();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (initialised);
-    if (test_name == "isolated") begin
-      test_isolated();
       test_done = 1'b1;
     end
   end
