@@ -500,6 +500,7 @@ module sukhona_zgw_tb;
     int        ready_mode;
     int        ready_percent;
     int        low_burst;
+    int        hold_cycles;
     int        window_idle;
     int        window_starved;
   endclass
@@ -539,14 +540,20 @@ module sukhona_zgw_tb;
     endcase
   endfunction
 
-  function automatic bit choose_ready(bus_monitor state);
+  // A one-shot hold takes ready low for some cycles from the first word
+  // that appears after it is armed, whatever the mode.
+  function automatic bit choose_ready(bus_monitor state, bit valid);
+    if (state.hold_cycles > 0 && valid) begin
+      state.low_burst   = state.hold_cycles;
+      state.hold_cycles = 0;
+    end
+    if (state.low_burst > 0) begin
+      state.low_burst--;
+      return 1'b0;
+    end
     case (state.ready_mode)
       READY_LOW: return 1'b0;
       READY_RANDOM: begin
-        if (state.low_burst > 0) begin
-          state.low_burst--;
-          return 1'b0;
-        end
         if ($urandom_range(99) < 3) begin
           state.low_burst = $urandom_range(40, 1);
           return 1'b0;
@@ -761,7 +768,7 @@ module sukhona_zgw_tb;
     bit         ready;
 
     state = monitor[bus];
-    ready = choose_ready(state);
+    ready = choose_ready(state, valid && state.enabled);
     case (bus)
       BUS_BB:  eth_bb_ready  = ready;
       BUS_LOC: eth_loc_ready = ready;
@@ -2717,6 +2724,89 @@ module sukhona_zgw_tb;
   endtask
 
   // ==========================================================================
+  // Test: cases from the model-checking counterexamples
+  // ==========================================================================
+
+  // A 12-byte PDU as three one-word segments at offsets 0, 4 and 8, the
+  // second after a gap
+  function automatic pdu_record push_three_words(int stream, bit [7:0] id, bit [7:0] counter,
+                                                 int gap, bit [7:0] copy[$]);
+    pdu_record pdu;
+    pdu = new_pdu(stream, id, 12, counter);
+    if (copy.size() == 12)
+      pdu.data = copy;
+    push_segment(stream, pdu, 0, 4, 1'b0, 0, 1'b0);
+    push_segment(stream, pdu, 4, 4, 1'b0, gap, 1'b0);
+    push_segment(stream, pdu, 8, 4, 1'b1, 0, 1'b1);
+    return pdu;
+  endfunction
+
+  task automatic test_murphi_cases();
+    bit [7:0]  none[$];
+    bit [7:0]  ids[$];
+    pdu_record first;
+    pdu_record second;
+    int        gaps[4] = '{0, 1, 3, 4};
+
+    ids = {8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h21, 8'h30, 8'h40};
+    route_ids(ids, route_entry(MASK_BB, 0, 0, 0, 1));
+
+    // Context back to back: one PDU on each stream in the same cycles
+    write_counter(8'h10, BUS_RX, 8'd19);
+    write_counter(8'h11, BUS_RX, 8'd19);
+    first  = push_three_words(STREAM_SW, 8'h10, 8'd20, 0, none);
+    second = push_three_words(STREAM_CAN, 8'h11, 8'd20, 0, none);
+    settle(80);
+
+    // Context read edge: an idle gap after the first segment
+    write_counter(8'h12, BUS_RX, 8'd29);
+    first = push_three_words(STREAM_SW, 8'h12, 8'd30, 2, none);
+    settle();
+    foreach (gaps[i]) begin
+      write_counter(8'h13 + i, BUS_RX, 8'd29);
+      first = push_three_words(STREAM_SW, 8'(8'h13 + i), 8'd30, gaps[i], none);
+      settle();
+    end
+
+    // Same ID back to back on each stream
+    write_counter(8'h21, BUS_RX, 8'd9);
+    first  = push_three_words(STREAM_SW, 8'h21, 8'd10, 0, none);
+    second = push_three_words(STREAM_SW, 8'h21, 8'd11, 0, none);
+    settle(60);
+    first  = push_three_words(STREAM_CAN, 8'h21, 8'd12, 0, none);
+    second = push_three_words(STREAM_CAN, 8'h21, 8'd13, 0, none);
+    settle(80);
+
+    // Replay and counter back to back on each stream
+    for (int stream = 0; stream < 2; stream++) begin
+      write_counter(8'h30, BUS_RX, 8'd4);
+      first  = push_three_words(stream, 8'h30, 8'd5, 0, none);
+      second = push_three_words(stream, 8'h30, 8'd5, 0, first.data);
+      settle(80);
+      ahb_expect(counter_address(8'h30, BUS_RX), 32'd5, 32'hFF, "receive counter after a replay");
+      write_counter(8'h30, BUS_RX, 8'd4);
+      first  = push_three_words(stream, 8'h30, 8'd5, 0, none);
+      second = push_three_words(stream, 8'h30, 8'd6, 0, none);
+      settle(80);
+      ahb_expect(counter_address(8'h30, BUS_RX), 32'd6, 32'hFF, "receive counter after two PDUs");
+    end
+
+    // Bus counter back to back with eth_bb_ready low for 4 cycles
+    write_counter(8'h40, BUS_BB, 8'd7);
+    write_counter(8'h40, BUS_RX, 8'd0);
+    monitor[BUS_BB].hold_cycles = 4;
+    first  = new_pdu(STREAM_SW, 8'h40, 8, 8'd1);
+    second = new_pdu(STREAM_SW, 8'h40, 8, 8'd2);
+    push_segment(STREAM_SW, first, 0, 8, 1'b1, 0, 1'b1);
+    push_segment(STREAM_SW, second, 0, 8, 1'b1, 0, 1'b1);
+    wait_drained("model-checking cases");
+
+    check_statistics("model-checking cases");
+    check_idle_status("model-checking cases");
+    check_counters(ids);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -2742,7 +2832,7 @@ module sukhona_zgw_tb;
     initialised = 1'b1;
     case (test_name)
       "workload", "latency", "reset_core", "reset_can", "reset_ahb", "isolated", "can_block",
-      "short", "random_ready", "errors", "same_id", "ahb": wait (test_done);
+      "short", "random_ready", "errors", "same_id", "ahb", "murphi_cases": wait (test_done);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2840,6 +2930,14 @@ module sukhona_zgw_tb;
     wait (initialised);
     if (test_name == "ahb") begin
       test_ahb();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (initialised);
+    if (test_name == "murphi_cases") begin
+      test_murphi_cases();
       test_done = 1'b1;
     end
   end
