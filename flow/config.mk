@@ -62,8 +62,10 @@ export IO_CONSTRAINTS     = $(ZGW_SCRIPTS)/pins.tcl
 export TAPCELL_TCL        = $(ZGW_SCRIPTS)/tapcell.tcl
 export PDN_TCL            = $(ZGW_SCRIPTS)/pdn.tcl
 
+# Placement repair grew the scan-swapped cell area by 15% in run R2.
 export CORE_UTILIZATION_TARGET = 46
 export CORE_ASPECT             = 1.5
+export CELL_GROWTH             = 1.15
 export IO_PLACER_H             = met3
 export IO_PLACER_V             = met2
 export MIN_ROUTING_LAYER       = met1

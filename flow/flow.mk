@@ -44,8 +44,11 @@ flow-views: $(VIEW_FILES)
 ZGW_RTL   ?= rtl/zgw_pkg.sv $(filter-out rtl/zgw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC   = $(wildcard flow/constraints/*.sdc)
 
-$(FLOW_RESULTS)/1_synth.odb: $(ZGW_RTL) $(FLOW_SDC) flow/config.mk flow/scripts/synth.tcl | $(VIEW_FILES)
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+$(FLOW_RESULTS)/1_2_yosys.v: $(ZGW_RTL) flow/config.mk flow/scripts/synth.tcl | $(VIEW_FILES)
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SDC)
+	$(ORFS) do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/scripts/floorplan.tcl \
 		flow/scripts/post_floorplan.tcl flow/scripts/macros.tcl flow/scripts/scan_swap.tcl \
@@ -66,16 +69,20 @@ flow-global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-place:        $(FLOW_RESULTS)/3_place.odb
 
 # ---------------------------------------------------------------- checks
-# Each check reads one database; FLOW_STAGE picks it (3_3_place_gp or 3_place).
+# Each check reads one database as it stands; FLOW_STAGE picks it
+# (3_3_place_gp or 3_place). The checks never rebuild it.
 FLOW_STAGE ?= 3_3_place_gp
+FLOW_DB     = $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 FLOW_CHECK  = $(FLOW_WORK)/checks/$(FLOW_STAGE)
+HAVE_DB     = test -f $(FLOW_DB) || { echo "no database $(FLOW_DB)"; exit 1; }
 
 .PHONY: flow-reports flow-check flow-floorplan-check flow-check-cases floorplan-check flow-early flow-image
-flow-reports: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
+flow-reports:
+	@$(HAVE_DB)
 	rm -rf $(FLOW_CHECK)
 	mkdir -p $(FLOW_CHECK)
 	for mode in flow func shift; do \
-	  FLOW_MODE=$$mode FLOW_ODB=$< FLOW_REPORT_DIR=$(FLOW_CHECK) \
+	  FLOW_MODE=$$mode FLOW_ODB=$(FLOW_DB) FLOW_REPORT_DIR=$(FLOW_CHECK) \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/flow_reports.tcl RUN_LOG_NAME_STEM=reports_$$mode \
 	    > $(FLOW_CHECK)/$$mode.log 2>&1 || { tail -20 $(FLOW_CHECK)/$$mode.log; exit 1; }; \
 	done
@@ -83,8 +90,9 @@ flow-reports: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 flow-check: flow-reports
 	$(PYTHON_EXE) scripts/check_flow_reports.py $(FLOW_CHECK)
 
-flow-floorplan-check: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
-	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --odb $< --config flow/config.mk
+flow-floorplan-check:
+	@$(HAVE_DB)
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --odb $(FLOW_DB) --config flow/config.mk
 
 # Both checks must reject their bad inputs, and with a verdict, not a crash.
 CASE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -104,16 +112,18 @@ flow-check-cases: $(VIEW_FILES)
 
 floorplan-check: flow-check-cases flow-floorplan-check
 
-flow-early: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
-	signoff run signoff/sukhona_zgw.toml --early $< --out $(FLOW_WORK)/early
+flow-early:
+	@$(HAVE_DB)
+	signoff run signoff/sukhona_zgw.toml --early $(FLOW_DB) --out $(FLOW_WORK)/early
 
-flow-image: $(FLOW_RESULTS)/3_place.odb
-	mkdir -p runs
-	FLOW_ODB=$< FLOW_IMAGE=$(CURDIR)/runs/placed.png QT_QPA_PLATFORM=offscreen \
+flow-image:
+	test -f $(FLOW_RESULTS)/3_place.odb
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(CURDIR)/runs/placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/save_image.tcl > $(FLOW_WORK)/save_image.log 2>&1
 
 # CI: the flow through global placement, then every check on that database
 .PHONY: flow-ci
 flow-ci:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-global-place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_STAGE=3_3_place_gp \
-	  flow-global-place flow-check flow-check-cases flow-floorplan-check flow-early
+	  flow-check flow-check-cases flow-floorplan-check flow-early

@@ -7,9 +7,13 @@ include  = "signoff/sukhona_zgw.limits.toml"
 design   = "design.json"
 patience = 3
 
+# A run on an earlier database: -D stage=3_place
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/sky130hd/sukhona_zgw/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/sukhona_zgw/base/6_final.odb"
+odb   = "build/flow/results/sky130hd/sukhona_zgw/base/$stage.odb"
 gds   = "build/flow/results/sky130hd/sukhona_zgw/base/6_final.gds"
 
 # ---------------------------------------------------------------- modes
@@ -25,24 +29,24 @@ sdc  = ["flow/constraints/sukhona_zgw_shift.sdc"]
 # Run-time copies made by flow/flow.mk: antenna gate areas in the LEF, the
 # 0.04 ns pin slew limit out of the Liberty.
 [[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-gds  = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
-lib  = { typical = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+lib   = { typical = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-gds  = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
-lib  = { typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+lib   = { typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
-name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-gds  = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds"
-lib  = { typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
+name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds"
+lib   = { typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[timing.macro_pin]]
@@ -55,6 +59,50 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
+
+# ---------------------------------------------------------------- crossings
+# CAN-FD FIFOs: Gray pointers and the reset handshake through two-flop
+# synchronisers, words held in storage written in the writer's domain.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_can_in_fifo.wr_gray", "u_can_in_fifo.rd_gray",
+          "u_can_in_fifo.wr_request", "u_can_in_fifo.rd_request",
+          "u_can_in_fifo.wr_acknowledge", "u_can_in_fifo.rd_acknowledge",
+          "u_can_out_fifo.wr_gray", "u_can_out_fifo.rd_gray",
+          "u_can_out_fifo.wr_request", "u_can_out_fifo.rd_request",
+          "u_can_out_fifo.wr_acknowledge", "u_can_out_fifo.rd_acknowledge"]
+reason = "Gray pointers change one bit at a time; request and acknowledge are levels held until seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_can_in_fifo.storage", "u_can_out_fifo.storage"]
+reason = "a word is read only after the Gray write pointer that covers it has passed the reader's synchroniser"
+
+# AHB bridge: one request at a time by toggles, fields held while it crosses.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.req_toggle", "u_regfile.resp_toggle", "u_core_reset.u_sync.q"]
+reason = "request and response toggles, and the core reset state seen from hclk, are levels"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.req_tag", "u_ahb.req_write", "u_ahb.req_addr", "u_ahb.req_wdata",
+          "u_regfile.resp_rdata", "u_regfile.resp_error"]
+reason = "held from the toggle that announces them until the next request"
+
+# Reset synchronisers. In shift mode test_mode selects the pins, which the
+# tester holds high, so each pin then drives its domain directly.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "can_rst_n"]
+modes  = ["func"]
+reason = "each pin is released through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "can_rst_n"]
+modes  = ["shift"]
+reason = "the synchroniser is bypassed while test_mode is 1 and the tester holds the reset inactive"
 
 # ---------------------------------------------------------------- power
 [power]

@@ -63,9 +63,10 @@ set_input_delay  {*}$can_edge -min  0.0 $can_in
 set_output_delay {*}$can_edge -max 10.0 $can_out
 set_output_delay {*}$can_edge -min  0.0 $can_out
 
-# hclk: AHB-Lite slave, 9 ns outside
+# hclk: AHB-Lite slave, 9 ns outside. The fabric releases hresetn
+# synchronously to hclk, as AHB-Lite requires, so it is timed as an input.
 set ahb_edge   [at_mean_arrival hclk]
-set ahb_in     [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*]}]
+set ahb_in     [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*] hresetn}]
 set ahb_out    [get_ports {hrdata[*] hreadyout hresp}]
 set_input_delay  {*}$ahb_edge -max 9.0 $ahb_in
 set_input_delay  {*}$ahb_edge -min 0.0 $ahb_in
@@ -83,14 +84,14 @@ set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to   [get_ports scan_out*]
 
 # ---------------------------------------------------------------- resets
-# Each raw reset reaches only the two flops of its own synchroniser, which
-# resolve the release. The bound is one period of that clock, so every
-# synchroniser that takes the pin sees the release in the same cycle.
+# core_rst_n and can_rst_n reach only the two flops of their own
+# synchronisers, which resolve the release. The bound is one period of that
+# clock, so every first stage that takes the pin sees the release in the
+# same cycle.
 set_max_delay 12.8 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports can_rst_n]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn]
 # The release is asynchronous to every clock, so it has no hold check.
-set_false_path -hold -from [get_ports {core_rst_n can_rst_n hresetn}]
+set_false_path -hold -from [get_ports {core_rst_n can_rst_n}]
 
 # ---------------------------------------------------------------- crossings
 # core_clk with can_clk (CAN-FD FIFOs) and with hclk (AHB bridge). Every

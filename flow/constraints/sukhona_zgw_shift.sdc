@@ -69,7 +69,7 @@ set_output_delay {*}$can_edge -max 20.0 $can_out
 set_output_delay {*}$can_edge -min  0.0 $can_out
 
 set ahb_edge  [at_mean_arrival hclk]
-set ahb_in    [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*] scan_in[9]}]
+set ahb_in    [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*] hresetn scan_in[9]}]
 set ahb_out   [get_ports {hrdata[*] hreadyout hresp scan_out[9]}]
 set_input_delay  {*}$ahb_edge -max 20.0 $ahb_in
 set_input_delay  {*}$ahb_edge -min  0.0 $ahb_in
@@ -77,13 +77,13 @@ set_output_delay {*}$ahb_edge -max 20.0 $ahb_out
 set_output_delay {*}$ahb_edge -min  0.0 $ahb_out
 
 # ---------------------------------------------------------------- resets
-# With the synchronisers bypassed, each reset pin reaches every flop of its
-# domain. The tester holds it high through the shift, so it is bounded as an
-# asynchronous input by the 30 ns left inside the period after the 20 ns
-# outside.
-set_max_delay 30.0 -ignore_clock_latency -from [get_ports {core_rst_n can_rst_n hresetn}]
+# With the synchronisers bypassed, core_rst_n and can_rst_n reach every flop
+# of their domains. The tester holds them high through the shift, so they
+# are bounded as asynchronous inputs by the 30 ns left inside the period
+# after the 20 ns outside. hresetn is timed with the AHB inputs above.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports {core_rst_n can_rst_n}]
 # The release is asynchronous to every clock, so it has no hold check.
-set_false_path -hold -from [get_ports {core_rst_n can_rst_n hresetn}]
+set_false_path -hold -from [get_ports {core_rst_n can_rst_n}]
 
 # ---------------------------------------------------------------- crossings
 # A chain never crosses, but the scan flops' D arcs stay live under case

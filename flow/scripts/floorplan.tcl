@@ -34,11 +34,13 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- outline
 # Utilization counts cells, taps and macros over the core. Taps stand one
 # site wide every 28 um of row (tapcell -distance 14 in alternate rows), so
-# they take a fixed share of the rows outside the macros:
-#   U * A = cells + macros + t * (A - macros)
+# they take a fixed share of the rows outside the macros. Cells are counted
+# with the growth that placement repair gives them (CELL_GROWTH):
+#   U * A = g * cells + macros + t * (A - macros)
 set target      [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set tap_share   [expr {0.46 / 28.0}]
-set fixed_area  [expr {$cell_area + $scan_area + $macro_area * (1.0 - $tap_share)}]
+set growth      $::env(CELL_GROWTH)
+set fixed_area  [expr {$growth * ($cell_area + $scan_area) + $macro_area * (1.0 - $tap_share)}]
 set core_area   [expr {$fixed_area / ($target - $tap_share)}]
 
 set site_width  0.46
@@ -58,10 +60,10 @@ set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
                         [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 # ---------------------------------------------------------------- report
-puts [format "outline: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" \
-        $cell_area $scan_area $macro_area]
+puts [format "outline: cells %.0f um2, scan growth %.0f um2, macros %.0f um2, cell growth %.2f" \
+        $cell_area $scan_area $macro_area $growth]
 puts [format "outline: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
         $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
-puts [format "outline: expected utilization %.2f%% with taps" \
+puts [format "outline: expected utilization %.2f%% with taps after placement" \
         [expr {100.0 * ($fixed_area + $tap_share * $core_width * $core_height) \
                      / ($core_width * $core_height)}]]

@@ -21,10 +21,13 @@ set min_channel    60.0
 set min_south      200.0
 
 # ---------------------------------------------------------------- macros by query
+# Names are matched without the escapes that OpenROAD keeps in front of
+# brackets. A bank is u_buf_bank<k> or g_bank[<k>].u_buf_bank.
 proc find_sram {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] isBlock] && [regexp $pattern $name]} {
       lappend found $inst
     }
   }
@@ -34,21 +37,25 @@ proc find_sram {pattern} {
   return [lindex $found 0]
 }
 
+proc bank_pattern {index} {
+  return "(^|\\.)(u_buf_bank$index|g_bank\\\[$index\\\]\\.u_buf_bank)\\.u_sram\$"
+}
+
 proc size_of {inst} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-set bank0   [find_sram *u_buf_bank0*]
-set bank1   [find_sram *u_buf_bank1*]
-set bank2   [find_sram *u_buf_bank2*]
-set bank3   [find_sram *u_buf_bank3*]
-set ctx_crc [find_sram *u_ctx_crc*]
-set ctx_st  [find_sram *u_ctx_state*]
-set ring    [find_sram *u_desc_ring*]
-set route   [find_sram *u_route_table*]
-set counter [find_sram *u_counter*]
+set bank0   [find_sram [bank_pattern 0]]
+set bank1   [find_sram [bank_pattern 1]]
+set bank2   [find_sram [bank_pattern 2]]
+set bank3   [find_sram [bank_pattern 3]]
+set ctx_crc [find_sram {(^|\.)u_ctx_crc\.u_sram$}]
+set ctx_st  [find_sram {(^|\.)u_ctx_state\.u_sram$}]
+set ring    [find_sram {(^|\.)u_desc_ring\.u_sram$}]
+set route   [find_sram {(^|\.)u_route_table\.u_sram$}]
+set counter [find_sram {(^|\.)u_counter\.u_sram$}]
 
 lassign [size_of $bank0]   bank_w bank_h
 lassign [size_of $ctx_crc] ctx_w  ctx_h

@@ -24,7 +24,8 @@ proc ports_like {args} {
 
 proc sram_box {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] isBlock] && [regexp $pattern $name]} {
       set box [$inst getBBox]
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
@@ -41,15 +42,20 @@ proc span {edge low high} {
 # ---------------------------------------------------------------- west
 # Switch-core ingress enters the corridor between the context SRAMs, which
 # leads to the write channel.
-lassign [sram_box *u_ctx_state*] - - - corridor_lo
-lassign [sram_box *u_ctx_crc*]   - corridor_hi - -
+lassign [sram_box {u_ctx_state\.u_sram$}] - - - corridor_lo
+lassign [sram_box {u_ctx_crc\.u_sram$}]   - corridor_hi - -
 set_io_pin_constraint -region [span left $corridor_lo $corridor_hi] -pin_names [ports_like sw_in_*]
 
 # ---------------------------------------------------------------- east
 # Ethernet egress between the bank block's south edge and the counter SRAM,
 # backbone above local.
-lassign [sram_box *u_buf_bank1*] - east_lo - -
-lassign [sram_box *u_counter*]   - counter_lo - -
+set east_lo $die_h
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+    set east_lo [expr {min($east_lo, [[$inst getBBox] yMin] / double($dbu))}]
+  }
+}
+lassign [sram_box {u_counter\.u_sram$}] - counter_lo - -
 set east_mid [expr {($east_lo + $counter_lo) / 2}]
 set_io_pin_constraint -region [span right $east_mid [expr {$counter_lo - 20}]] -pin_names [ports_like eth_bb_*]
 set_io_pin_constraint -region [span right $east_lo $east_mid] -pin_names [ports_like eth_loc_*]
@@ -70,8 +76,8 @@ set_io_pin_constraint -region [span bottom [expr {$mid_x + 60}] [expr {0.75 * $d
 # ---------------------------------------------------------------- north
 # AHB in the middle, between the ring and the routing table, with hclk and
 # hresetn at its centre. Scan pins take the rest of the edge.
-lassign [sram_box *u_desc_ring*]   - - ahb_lo -
-lassign [sram_box *u_route_table*] ahb_hi - - -
+lassign [sram_box {u_desc_ring\.u_sram$}]   - - ahb_lo -
+lassign [sram_box {u_route_table\.u_sram$}] ahb_hi - - -
 set_io_pin_constraint -region [span top [expr {$mid_x - 6}] [expr {$mid_x + 6}]] \
   -pin_names {hclk hresetn}
 set_io_pin_constraint -region [span top $ahb_lo $ahb_hi] \

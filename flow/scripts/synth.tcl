@@ -11,11 +11,17 @@ set top $::env(DESIGN_NAME)
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $top
 
-synth -top $top -flatten -run :fine {*}$::env(SYNTH_ARGS)
-synth -top $top -run fine: {*}$::env(SYNTH_ARGS)
-
 chformal -remove
 delete t:\$print
+
+# Each module is mapped on its own and its flops are named after the
+# registers they hold there. Named after flattening, a flop takes the name
+# of an outer wire that its output drives (ctr_ahb_write for u_ahb's
+# req_write), which the crossing list and the equivalence checks cannot find.
+synth -top $top -run :check {*}$::env(SYNTH_ARGS)
+splitnets
+yosys rename -wire t:*DFF*
+flatten
 opt -purge
 
 # ---------------------------------------------------------------- leaf clock gates
@@ -34,10 +40,6 @@ yosys cd ..
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:$gate_cell
 
 # ---------------------------------------------------------------- flops
-# Flops keep their register names, which the equivalence check matches on.
-splitnets
-yosys rename -wire t:*DFF*
-
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 
