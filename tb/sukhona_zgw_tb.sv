@@ -1640,7 +1640,7 @@ module sukhona_zgw_tb;
       config_.gap_max      = 10;
     end else begin
       config_.min_length   = 16;
-      config_.max_length   = 64;
+      config_.max_length   = 160;
       config_.max_segments = 1;
       config_.gap_max      = 6;
     end
@@ -2052,33 +2052,68 @@ module sukhona_zgw_tb;
     check_idle_status("CAN-FD block");
     check_counters({8'd0, 8'd9, 8'd32, 8'd40});
 
-    // eth_loc held low with a short time-out flushes its queue, eth_bb goes on
-    stat_exact[ST_LOC_SENT]          = 1'b0;
-    stat_exact[ST_LOC_TIMEOUT_DROPS] = 1'b0;
-    optional_bus[BUS_LOC]            = 1'b1;
-    monitor[BUS_LOC].ready_mode      = READY_LOW;
-    ahb_write(REG_EGRESS_TIMEOUT, 32'h0000_0002);
-    id_range(ids, 0, 32);
-    config_ = moderate_traffic(STREAM_SW, 40, ids, 1'b0);
-    start_traffic(config_);
-    wait_traffic(config_);
-    wait_streams_idle();
-    repeat (300) @(negedge core_clk);
-    ahb_write(REG_EGRESS_TIMEOUT, EGRESS_TIMEOUT_RESET);
-    monitor[BUS_LOC].ready_mode = READY_ALWAYS;
-    optional_bus[BUS_LOC]       = 1'b0;
-    wait_drained("eth_loc time-out");
+    // Counts from here on are exact again
+    foreach (stat_exact[i])
+      if (!stat_exact[i]) begin
+        stat_model[i] = stat_read[i];
+        stat_exact[i] = 1'b1;
+      end
 
-    check_statistics("eth_loc time-out");
-    if (stat_read[ST_LOC_SENT] != delivered[BUS_LOC][STREAM_SW])
-      fail($sformatf("LOC_SENT is %0d, but %0d PDUs left on eth_loc", stat_read[ST_LOC_SENT],
-                     delivered[BUS_LOC][STREAM_SW]));
-    if (stat_read[ST_LOC_SENT] + stat_read[ST_LOC_TIMEOUT_DROPS] != routed_count[BUS_LOC])
-      fail($sformatf("LOC_SENT %0d + LOC_TIMEOUT_DROPS %0d differ from the %0d PDUs routed to eth_loc",
-                     stat_read[ST_LOC_SENT], stat_read[ST_LOC_TIMEOUT_DROPS], routed_count[BUS_LOC]));
-    if (stat_read[ST_LOC_TIMEOUT_DROPS] == 0)
-      fail("LOC_TIMEOUT_DROPS is 0 after eth_loc was held low past its time-out");
-    check_idle_status("eth_loc time-out");
+    // Stalls shorter than the time-out flush nothing
+    ahb_write(REG_EGRESS_TIMEOUT, 32'h0000_0010);
+    ids.delete();
+    for (int i = 0; i < 64; i++)
+      ids.push_back(8'((i % 4 == 3) ? 32 + i % 32 : i % 32));
+    config_ = moderate_traffic(STREAM_SW, 60, ids, 1'b0);
+    start_traffic(config_);
+    for (int round = 0; round < 4; round++) begin
+      repeat (150) @(negedge core_clk);
+      for (int bus = BUS_BB; bus <= BUS_CAN; bus++)
+        monitor[bus].ready_mode = READY_LOW;
+      repeat (200) @(negedge core_clk);
+      for (int bus = BUS_BB; bus <= BUS_CAN; bus++)
+        monitor[bus].ready_mode = READY_ALWAYS;
+    end
+    wait_traffic(config_);
+    wait_drained("stalls shorter than the time-out");
+    check_statistics("stalls shorter than the time-out");
+
+    // A bus held low past a short time-out flushes its queue, the other goes on
+    ahb_write(REG_EGRESS_TIMEOUT, 32'h0000_0002);
+    for (int bus = BUS_BB; bus <= BUS_LOC; bus++) begin
+      stat_exact[ST_BB_SENT + bus - 1]          = 1'b0;
+      stat_exact[ST_BB_TIMEOUT_DROPS + bus - 1] = 1'b0;
+      optional_bus[bus]                         = 1'b1;
+      monitor[bus].ready_mode                   = READY_LOW;
+      id_range(ids, 0, 32);
+      config_ = moderate_traffic(STREAM_SW, 30, ids, 1'b0);
+      start_traffic(config_);
+      wait_traffic(config_);
+      wait_streams_idle();
+      repeat (300) @(negedge core_clk);
+      monitor[bus].ready_mode = READY_ALWAYS;
+      optional_bus[bus]       = 1'b0;
+      wait_drained($sformatf("%s time-out", bus_name(bus)));
+
+      check_statistics($sformatf("%s time-out", bus_name(bus)));
+      if (stat_read[ST_BB_SENT + bus - 1] != delivered[bus][STREAM_SW])
+        fail($sformatf("%s sent count is %0d, but %0d PDUs left on it", bus_name(bus),
+                       stat_read[ST_BB_SENT + bus - 1], delivered[bus][STREAM_SW]));
+      if (stat_read[ST_BB_SENT + bus - 1] + stat_read[ST_BB_TIMEOUT_DROPS + bus - 1]
+          != routed_count[bus])
+        fail($sformatf("%s sent %0d plus time-out drops %0d differ from the %0d PDUs routed to it",
+                       bus_name(bus), stat_read[ST_BB_SENT + bus - 1],
+                       stat_read[ST_BB_TIMEOUT_DROPS + bus - 1], routed_count[bus]));
+      if (stat_read[ST_BB_TIMEOUT_DROPS + bus - 1] == 0)
+        fail($sformatf("no time-out drop on %s after it was held low past its time-out",
+                       bus_name(bus)));
+      stat_model[ST_BB_SENT + bus - 1]          = stat_read[ST_BB_SENT + bus - 1];
+      stat_model[ST_BB_TIMEOUT_DROPS + bus - 1] = stat_read[ST_BB_TIMEOUT_DROPS + bus - 1];
+      stat_exact[ST_BB_SENT + bus - 1]          = 1'b1;
+      stat_exact[ST_BB_TIMEOUT_DROPS + bus - 1] = 1'b1;
+    end
+    ahb_write(REG_EGRESS_TIMEOUT, EGRESS_TIMEOUT_RESET);
+    check_idle_status("Ethernet time-out");
   endtask
 
   // ==========================================================================
@@ -2165,7 +2200,7 @@ module sukhona_zgw_tb;
     can_config.stream       = STREAM_CAN;
     can_config.count        = 60;
     can_config.min_length   = 8;
-    can_config.max_length   = 96;
+    can_config.max_length   = 200;
     can_config.max_segments = 2;
     can_config.gap_percent  = 100;
     can_config.gap_max      = 16;
@@ -2228,6 +2263,7 @@ module sukhona_zgw_tb;
     pdu_record open_pdus[$];
     pdu_record pdu;
     pdu_record other;
+    pdu_record filler;
     longint    aged_start;
     bit [7:0]  counters_20[7] = '{102, 102, 106, 105, 105, 255, 107};
     bit [7:0]  counters_21[3] = '{1, 2, 6};
@@ -2242,25 +2278,28 @@ module sukhona_zgw_tb;
     write_route(21, route_entry(MASK_BB, 0, 0, 0, 3));
     write_route(22, route_entry(MASK_BB, 3, 0, 0, 0));
     write_route(23, route_entry(MASK_LOC, 0, 1, 0, 2));
-    id_range(ids, 30, 26);
+    id_range(ids, 30, 29);
     route_ids(ids, route_entry(MASK_BB, 0, 0, 0, 4));
     id_range(ids, 200, 33);
     route_ids(ids, route_entry(MASK_BB | MASK_LOC, 0, 0, 0, 4));
     ahb_write(REG_AGE_LIMIT, 32'h0000_0004);
 
-    // No free slot: 32 PDUs open, then a new one
+    // No free slot: 32 PDUs open, the last four from CAN-FD, then a new one
     for (int i = 0; i < 32; i++) begin
-      open_pdus.push_back(new_pdu(STREAM_SW, 8'(200 + i), 16, choose_counter(8'(200 + i))));
-      push_segment(STREAM_SW, open_pdus[i], 0, 8, 1'b0, 0, 1'b0);
+      open_pdus.push_back(new_pdu((i < 28) ? STREAM_SW : STREAM_CAN, 8'(200 + i), 40,
+                                  choose_counter(8'(200 + i))));
+      push_segment(open_pdus[i].stream, open_pdus[i], 0, 16, 1'b0, 0, 1'b0);
+      if (i == 27)
+        settle();
     end
-    settle();
+    settle(80);
     ahb_expect(REG_STATUS, 32'h0000_0001, 32'h0000_3F01, "STATUS with 32 PDUs open");
     pdu = new_pdu(STREAM_SW, 8'd232, 16, 8'd0);
     push_segment(STREAM_SW, pdu, 0, 8, 1'b0, 0, 1'b0);
     stat_model[ST_NO_SLOT]++;
     settle();
     foreach (open_pdus[i])
-      push_segment(STREAM_SW, open_pdus[i], 8, 8, 1'b1, 0, 1'b1);
+      push_segment(open_pdus[i].stream, open_pdus[i], 16, 24, 1'b1, 0, 1'b1);
     wait_drained("no free slot");
     check_idle_status("after the no-slot case");
 
@@ -2359,12 +2398,25 @@ module sukhona_zgw_tb;
     stat_model[ST_SEG_ERRORS]++;
     settle(60);
 
-    // A new _sop while a segment is open drops the open PDU
+    // A new _sop while a segment is open drops the open PDU, whose slot may
+    // be taken at once. The second time a PDU held open moves it up a slot.
     pdu = new_pdu(STREAM_SW, 8'd39, 16, 8'd0);
     push_segment(STREAM_SW, pdu, 0, 12, 1'b0, 0, 1'b0, 1);
     other = new_pdu(STREAM_SW, 8'd40, 16, choose_counter(8'd40));
     push_segment(STREAM_SW, other, 0, 16, 1'b1, 0, 1'b1);
     stat_model[ST_SEG_ERRORS]++;
+    settle();
+    wait_drained("a new _sop in an open segment");
+    filler = new_pdu(STREAM_SW, 8'd56, 16, choose_counter(8'd56));
+    push_segment(STREAM_SW, filler, 0, 8, 1'b0, 0, 1'b0);
+    settle();
+    pdu = new_pdu(STREAM_SW, 8'd57, 16, 8'd0);
+    push_segment(STREAM_SW, pdu, 0, 12, 1'b0, 0, 1'b0, 2);
+    other = new_pdu(STREAM_SW, 8'd58, 32, choose_counter(8'd58));
+    push_segment(STREAM_SW, other, 0, 32, 1'b1, 0, 1'b1);
+    stat_model[ST_SEG_ERRORS]++;
+    settle();
+    push_segment(STREAM_SW, filler, 8, 8, 1'b1, 0, 1'b1);
     settle();
 
     // Wait for the open PDU to age out
@@ -2441,15 +2493,14 @@ module sukhona_zgw_tb;
     wait_traffic(can_config);
     wait_drained("same ID back to back");
 
-    // One-word segments on both streams, so that segment ends meet
+    // One-word segments on both streams, so that segment ends meet and
+    // CAN-FD words queue up behind the switch-core ends
     sw_config = new();
     sw_config.stream       = STREAM_SW;
     sw_config.count        = 80;
     sw_config.min_length   = 8;
     sw_config.max_length   = 8;
     sw_config.max_segments = 2;
-    sw_config.gap_percent  = 30;
-    sw_config.gap_max      = 3;
     id_range(sw_config.ids, 0, 8);
     can_config.count = 60;
     can_config.max_length = 8;
