@@ -54,6 +54,11 @@ module zgw_egress #(
 
   localparam bit IS_CAN = (BUS == 3);
 
+  // An Ethernet unit keeps three rows, so that the first row of the next
+  // PDU is already on its way while a short last row goes out. The CAN-FD
+  // unit drains at can_clk and needs two.
+  localparam int ROWS = IS_CAN ? 2 : 3;
+
   // ---------------------------------------------------------------- CRC steps
   function automatic logic [31:0] crc32_byte(input logic [31:0] state, input logic [7:0] data);
     logic [31:0] next;
@@ -181,10 +186,11 @@ module zgw_egress #(
   logic        row_1;
   logic        row_2;
   logic [3:0]  fetch_row;
-  logic [1:0]  row_held;
-  logic        rb_wr;
-  logic        rb_rd;
-  logic [127:0] rb_data [2];
+  logic [ROWS-1:0] row_held;
+  logic [ROWS-1:0] write_at;
+  logic [ROWS-1:0] read_at;
+  logic        read_held;
+  logic [127:0] rb_data [ROWS];
   logic [1:0]  start_wait;
   logic [5:0]  word;
   logic [31:0] crc;
@@ -244,6 +250,7 @@ module zgw_egress #(
   logic [3:0]  fetch_row_last;
   logic [4:0]  fetch_slot;
   logic [8:0]  fetch_length;
+  logic [2:0]  rows_taken;
   logic        row_space;
 
   always_comb begin
@@ -264,7 +271,14 @@ module zgw_egress #(
   assign fetch_length     = fetch_entry_valid ? entry_length[fetch_entry] : q_length;
   assign fetch_row_now    = fetch_entry_valid ? fetch_row : 4'd0;
   assign fetch_row_last   = 4'((fetch_length - 9'd1) >> 4);
-  assign row_space        = ({1'b0, row_held[0]} + {1'b0, row_held[1]} + {1'b0, row_1} + {1'b0, row_2}) < 2'd2;
+  always_comb begin
+    rows_taken = {2'b00, row_1} + {2'b00, row_2};
+    for (int r = 0; r < ROWS; r++) begin
+      rows_taken = rows_taken + {2'b00, row_held[r]};
+    end
+  end
+
+  assign row_space        = (rows_taken < 3'(ROWS));
   assign row_req          = (fetch_entry_valid || fetch_from_queue) && row_space && !fifo_peer_reset && clk_en;
   assign row_addr         = {fetch_slot, fetch_row_now};
 
@@ -274,17 +288,25 @@ module zgw_egress #(
   logic [5:0]  word_last;
   logic        arriving;
   logic        word_ok;
+  logic [127:0] row_kept;
   logic [127:0] row_now;
   logic [31:0] word_in;
   logic        is_last;
   logic        row_end;
 
+  always_comb begin
+    row_kept = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      row_kept = row_kept | (rb_data[r] & {128{read_at[r]}});
+    end
+  end
+
   assign head_length  = entry_length[head];
   assign head_profile = entry_profile[head];
   assign word_last    = 6'((head_length - 9'd1) >> 2);
-  assign arriving     = row_2 && (rb_wr == rb_rd) && !row_held[rb_rd];
-  assign word_ok      = row_held[rb_rd] || arriving;
-  assign row_now      = row_held[rb_rd] ? rb_data[rb_rd] : row_data;
+  assign arriving     = row_2 && !read_held;
+  assign word_ok      = read_held || row_2;
+  assign row_now      = read_held ? row_kept : row_data;
   assign word_in      = row_now[32*word[1:0] +: 32];
   assign is_last      = (word == word_last);
   assign row_end      = (word[1:0] == 2'd3) || is_last;
@@ -405,6 +427,31 @@ module zgw_egress #(
   assign flush_ok  = flushing && started && clk_en && (done_count != 2'd2) && !emit_last && !drop_go;
   assign flush_pop = q_valid && flush_ok;
 
+  // ---------------------------------------------------------------- row buffers
+  // Rows are written and read in turn through one-hot pointers. The read
+  // pointer and read_held are registered for the next cycle, so the word
+  // select sees flops and not the emit logic. A row that is used up in the
+  // cycle it arrives is not kept.
+  logic            row_done;
+  logic [ROWS-1:0] held_next;
+  logic [ROWS-1:0] write_next;
+  logic [ROWS-1:0] read_next;
+
+  assign row_done = emit && row_end;
+
+  always_comb begin
+    held_next = row_held;
+    if (row_2 && !(arriving && row_done)) begin
+      held_next = held_next | write_at;
+    end
+    if (row_done) begin
+      held_next = held_next & ~read_at;
+    end
+  end
+
+  assign write_next = row_2 ? {write_at[ROWS-2:0], write_at[ROWS-1]} : write_at;
+  assign read_next  = row_done ? {read_at[ROWS-2:0], read_at[ROWS-1]} : read_at;
+
   // ---------------------------------------------------------------- entries and emission state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -416,9 +463,10 @@ module zgw_egress #(
       fetch_row     <= 4'd0;
       row_1         <= 1'b0;
       row_2         <= 1'b0;
-      row_held      <= 2'b00;
-      rb_wr         <= 1'b0;
-      rb_rd         <= 1'b0;
+      row_held      <= '0;
+      write_at      <= ROWS'(1);
+      read_at       <= ROWS'(1);
+      read_held     <= 1'b0;
       start_wait    <= 2'd0;
       word          <= 6'd0;
       crc           <= 32'hFFFF_FFFF;
@@ -476,18 +524,10 @@ module zgw_egress #(
       end
 
       // row buffers
-      if (row_2) begin
-        rb_wr <= !rb_wr;
-        if (!(arriving && emit && row_end)) begin
-          row_held[rb_wr] <= 1'b1;
-        end
-      end
-      if (emit && row_end) begin
-        rb_rd <= !rb_rd;
-        if (row_held[rb_rd]) begin
-          row_held[rb_rd] <= 1'b0;
-        end
-      end
+      row_held  <= held_next;
+      write_at  <= write_next;
+      read_at   <= read_next;
+      read_held <= ((held_next & read_next) != '0);
 
       // words and CRC
       if (emit) begin
@@ -504,9 +544,10 @@ module zgw_egress #(
       if (drop_go) begin
         word          <= 6'd0;
         crc           <= 32'hFFFF_FFFF;
-        row_held      <= 2'b00;
-        rb_wr         <= 1'b0;
-        rb_rd         <= 1'b0;
+        row_held      <= '0;
+        write_at      <= ROWS'(1);
+        read_at       <= ROWS'(1);
+        read_held     <= 1'b0;
         fetch_row     <= 4'd0;
         entry_fetched <= 2'b00;
       end
@@ -514,8 +555,10 @@ module zgw_egress #(
   end
 
   always_ff @(posedge clk) begin
-    if (row_2) begin
-      rb_data[rb_wr] <= row_data;
+    for (int r = 0; r < ROWS; r++) begin
+      if (row_2 && write_at[r]) begin
+        rb_data[r] <= row_data;
+      end
     end
   end
 
@@ -594,7 +637,7 @@ module zgw_egress #(
   end
 
   assign busy = q_valid || (count != 2'd0) || ctr_wait || ctr_1 || ctr_2 || row_1 || row_2
-             || (row_held != 2'b00) || (done_count != 2'd0) || flushing || wake
+             || (row_held != '0) || (done_count != 2'd0) || flushing || wake
              || (bus_stall && (egress_timeout != 16'd0)) || stat_sent || stat_timeout_drop;
 
   // ---------------------------------------------------------------- checks
@@ -635,8 +678,8 @@ module zgw_egress #(
       assert (!((watch_age == 3'd4) && watch_counter && watch_row && clk_en && fifo_wr_ready
                 && !fifo_peer_reset && !(emit && (word == 6'd0))))
         else $error("zgw_egress: first word not written four cycles after the pop");
-      assert (!(row_2 && (row_held == 2'b11)))
-        else $error("zgw_egress: row arrived with both row buffers full");
+      assert (!(row_2 && ((row_held & write_at) != '0)))
+        else $error("zgw_egress: row arrived with every row buffer full");
     end
   end
 
