@@ -1000,11 +1000,18 @@ module sukhona_zgw
     .rd_busy       ()
   );
 
+  // The port register clears at once on a core reset too, so can_out_valid
+  // is 0 throughout it. Its input, the FIFO's read valid, is 0 whenever
+  // either reset releases, so the asynchronous release is safe.
+  logic can_out_reset_n;
+
+  assign can_out_reset_n = can_reset_n && core_reset_n;
+
   zgw_egress_port #(
     .WIDTH (OUT_WORD_BITS)
   ) u_can_out_port (
     .clk       (can_clk),
-    .rst_n     (can_reset_n),
+    .rst_n     (can_out_reset_n),
     .in_valid  (can_out_fifo_rd_valid),
     .in_ready  (can_out_fifo_rd_ready),
     .in_data   (can_out_fifo_rd_data),
