@@ -2269,6 +2269,7 @@ module sukhona_zgw_tb;
     bit [7:0]  counters_21[3] = '{1, 2, 6};
     bit [7:0]  counters_22[4] = '{50, 50, 255, 7};
     bit [7:0]  counters_23[6] = '{255, 254, 0, 0, 2, 5};
+    int        overlap_words[8] = '{0, 17, 30, 46, 62, 5, 30, 61};
 
     write_route(10, route_entry(MASK_BB, 0, 0, 0, 4));
     write_route(11, route_entry(MASK_BB, 1, 0, 0, 4));
@@ -2278,7 +2279,7 @@ module sukhona_zgw_tb;
     write_route(21, route_entry(MASK_BB, 0, 0, 0, 3));
     write_route(22, route_entry(MASK_BB, 3, 0, 0, 0));
     write_route(23, route_entry(MASK_LOC, 0, 1, 0, 2));
-    id_range(ids, 30, 29);
+    id_range(ids, 30, 39);
     route_ids(ids, route_entry(MASK_BB, 0, 0, 0, 4));
     id_range(ids, 200, 33);
     route_ids(ids, route_entry(MASK_BB | MASK_LOC, 0, 0, 0, 4));
@@ -2418,6 +2419,36 @@ module sukhona_zgw_tb;
     settle();
     push_segment(STREAM_SW, filler, 8, 8, 1'b1, 0, 1'b1);
     settle();
+
+    // The same again with the new segment of the open PDU's own ID, which
+    // then starts a new PDU, once in slot 0 and once in slot 1
+    for (int variant = 0; variant < 2; variant++) begin
+      wait_drained("a new _sop of the same ID");
+      if (variant == 1) begin
+        filler = new_pdu(STREAM_SW, 8'd59, 16, choose_counter(8'd59));
+        push_segment(STREAM_SW, filler, 0, 8, 1'b0, 0, 1'b0);
+        settle();
+      end
+      pdu = new_pdu(STREAM_SW, 8'd60, 16, 8'd0);
+      push_segment(STREAM_SW, pdu, 0, 12, 1'b0, 0, 1'b0, 1);
+      other = new_pdu(STREAM_SW, 8'd60, 24, choose_counter(8'd60));
+      push_segment(STREAM_SW, other, 0, 24, 1'b1, 0, 1'b1);
+      stat_model[ST_SEG_ERRORS]++;
+      settle();
+      if (variant == 1) begin
+        push_segment(STREAM_SW, filler, 8, 8, 1'b1, 0, 1'b1);
+        settle();
+      end
+    end
+
+    // Overlaps on words across the whole word map of each stream
+    foreach (overlap_words[i]) begin
+      pdu = new_pdu((i < 5) ? STREAM_SW : STREAM_CAN, 8'(61 + i), 256, 8'd0);
+      push_segment(pdu.stream, pdu, 0, 252, 1'b0, 0, 1'b0);
+      push_segment(pdu.stream, pdu, 4 * overlap_words[i], 4, 1'b0, 0, 1'b0);
+      stat_model[ST_SEG_ERRORS]++;
+      settle(60);
+    end
 
     // Wait for the open PDU to age out
     while (core_cycle - aged_start < 2400)
