@@ -1503,21 +1503,23 @@ module sukhona_zgw_tb;
     id_range(ids, 0, 48);
     route_ids(ids, route_entry(MASK_BB | MASK_LOC, 0, 0, 0, 4));
 
-    config_              = new();
-    config_.stream       = STREAM_SW;
-    config_.count        = 1000;
-    config_.min_length   = 16;
-    config_.max_length   = 256;
-    config_.max_segments = 4;
-    config_.interleave   = 2;
-    config_.ids          = ids;
-    config_.first_lengths = '{256, 256};
+    // PDUs follow one another, each in shuffled segments, so a PDU completes
+    // as its own last word enters. The first is the longest and the rest are
+    // at most 240 bytes, so an egress that starts each PDU within the port
+    // latency never waits for the next one.
+    config_               = new();
+    config_.stream        = STREAM_SW;
+    config_.count         = 1000;
+    config_.min_length    = 16;
+    config_.max_length    = 240;
+    config_.max_segments  = 4;
+    config_.ids           = ids;
+    config_.first_lengths = '{256};
     stall_watch[STREAM_SW] = 1'b1;
     start_traffic(config_);
 
     // Steady window of 4,096 cycles that starts 600 cycles after the first
-    // word, once the egress backlog covers the completion spacing, and ends
-    // while the input still runs.
+    // word and ends while the input still runs
     while (in_words_taken[STREAM_SW] == 0)
       @(negedge core_clk);
     repeat (600) @(negedge core_clk);
