@@ -372,6 +372,7 @@ module sukhona_zgw_tb;
   longint     in_words_taken[2]  = '{0, 0};
   longint     in_stall_cycles[2] = '{0, 0};
   bit         stall_watch[2]     = '{1'b0, 1'b0};
+  longint     in_last_cycle      = 0;
 
   function automatic void set_stream_pins(int stream, bit valid, stream_word word);
     bit [31:0] data;
@@ -428,6 +429,7 @@ module sukhona_zgw_tb;
     longint done_cycle;
     word.taken_time = $realtime;
     in_words_taken[stream]++;
+    in_last_cycle = core_cycle;
     if (word.done_pdu != null) begin
       done_cycle = (stream == STREAM_SW) ? core_cycle : core_edge_after_can_edge();
       complete_pdu(word.done_pdu, done_cycle);
@@ -1089,8 +1091,25 @@ module sukhona_zgw_tb;
                        stat_model[i] & 16'hFFFF));
   endtask
 
+  // Dropped PDUs may return their slots some time after the buses fall
+  // idle, so STATUS is read until it shows 32 free slots, for at most
+  // 2,000 cycles, far less than any age limit in use.
   task automatic check_idle_status(string when);
-    ahb_expect(REG_STATUS, 32'h0000_2001, 32'h0000_3F01, {when, " STATUS (done, 32 free slots)"});
+    bit [31:0] data;
+    longint    start;
+    start = core_cycle;
+    forever begin
+      ahb_read(REG_STATUS, data);
+      if (data[0] && data[13:8] == 6'd32)
+        break;
+      if (core_cycle - start > 2000) begin
+        fail($sformatf("%s: STATUS is %08x after 2,000 idle cycles, expected done and 32 free slots",
+                       when, data));
+        break;
+      end
+    end
+    if (core_cycle - start > 100)
+      $display("note: %s: 32 free slots %0d cycles after the drain", when, core_cycle - start);
   endtask
 
   task automatic check_counters(bit [7:0] ids[$]);
@@ -1373,7 +1392,8 @@ module sukhona_zgw_tb;
     start = core_cycle;
     forever begin
       @(negedge core_clk);
-      quiet = stream_idle(STREAM_SW) && stream_idle(STREAM_CAN) && mandatory_pending() == 0;
+      quiet = stream_idle(STREAM_SW) && stream_idle(STREAM_CAN) && mandatory_pending() == 0
+              && core_cycle - in_last_cycle >= 48;
       for (int bus = BUS_BB; bus <= BUS_CAN; bus++)
         quiet &= !monitor[bus].frame_open && monitor[bus].idle_cycles >= 48;
       if (quiet)
@@ -2247,6 +2267,19 @@ module sukhona_zgw_tb;
     push_segment(stream, pdu, 0, length, 1'b1, 0, 1'b1);
   endtask
 
+  // Opens 32 PDUs of 40 bytes one after another, so that PDU i takes slot
+  // i, each with a first segment of 16 bytes
+  task automatic open_slots(bit [7:0] first_id, int even_stream, int odd_stream,
+                            ref pdu_record pdus[$]);
+    pdus.delete();
+    for (int i = 0; i < 32; i++) begin
+      pdus.push_back(new_pdu((i % 2 == 0) ? even_stream : odd_stream, 8'(first_id + i), 40,
+                             choose_counter(8'(first_id + i))));
+      push_segment(pdus[i].stream, pdus[i], 0, 16, 1'b0, 0, 1'b0);
+      settle((pdus[i].stream == STREAM_CAN) ? 40 : 8);
+    end
+  endtask
+
   function automatic void push_stray_word(int stream);
     stream_word word;
     word_queue  queue;
@@ -2283,28 +2316,37 @@ module sukhona_zgw_tb;
     write_route(23, route_entry(MASK_LOC, 0, 1, 0, 2));
     id_range(ids, 30, 39);
     route_ids(ids, route_entry(MASK_BB, 0, 0, 0, 4));
-    id_range(ids, 200, 33);
+    id_range(ids, 128, 105);
     route_ids(ids, route_entry(MASK_BB | MASK_LOC, 0, 0, 0, 4));
     ahb_write(REG_AGE_LIMIT, 32'h0000_0004);
 
-    // No free slot: 32 PDUs open, the last four from CAN-FD, then a new one
-    for (int i = 0; i < 32; i++) begin
-      open_pdus.push_back(new_pdu((i < 28) ? STREAM_SW : STREAM_CAN, 8'(200 + i), 40,
-                                  choose_counter(8'(200 + i))));
-      push_segment(open_pdus[i].stream, open_pdus[i], 0, 16, 1'b0, 0, 1'b0);
-      if (i == 27)
-        settle();
-    end
-    settle(80);
+    // No free slot: 32 PDUs open, then a new one
+    open_slots(8'd200, STREAM_SW, STREAM_SW, open_pdus);
     ahb_expect(REG_STATUS, 32'h0000_0001, 32'h0000_3F01, "STATUS with 32 PDUs open");
     pdu = new_pdu(STREAM_SW, 8'd232, 16, 8'd0);
     push_segment(STREAM_SW, pdu, 0, 8, 1'b0, 0, 1'b0);
     stat_model[ST_NO_SLOT]++;
     settle();
     foreach (open_pdus[i])
-      push_segment(open_pdus[i].stream, open_pdus[i], 16, 24, 1'b1, 0, 1'b1);
+      push_segment(STREAM_SW, open_pdus[i], 16, 24, 1'b1, 0, 1'b1);
     wait_drained("no free slot");
     check_idle_status("after the no-slot case");
+
+    // Every slot again, odd ones from CAN-FD, each with an overlap
+    open_slots(8'd160, STREAM_SW, STREAM_CAN, open_pdus);
+    foreach (open_pdus[i]) begin
+      push_segment(open_pdus[i].stream, open_pdus[i], 8, 4, 1'b0, 0, 1'b0);
+      stat_model[ST_SEG_ERRORS]++;
+    end
+    wait_drained("an overlap in every slot");
+    check_idle_status("after an overlap in every slot");
+
+    // Every slot once more, even ones from CAN-FD, completed
+    open_slots(8'd128, STREAM_CAN, STREAM_SW, open_pdus);
+    foreach (open_pdus[i])
+      push_segment(open_pdus[i].stream, open_pdus[i], 16, 24, 1'b1, 0, 1'b1);
+    wait_drained("every slot from both streams");
+    check_idle_status("after every slot from both streams");
 
     // A PDU that never completes ages out
     pdu = new_pdu(STREAM_SW, 8'd41, 16, 8'd0);
