@@ -59,6 +59,12 @@ module zgw_egress #(
   // unit drains at can_clk and needs two.
   localparam int ROWS = IS_CAN ? 2 : 3;
 
+  // An Ethernet unit also takes a third PDU from its queue into a look-ahead
+  // register while both entries are in use, so its counter is read a whole
+  // PDU earlier. A 16-byte PDU lasts four cycles, which is less than a
+  // counter read that waits for verify and the other Ethernet unit.
+  localparam bit AHEAD = !IS_CAN;
+
   // ---------------------------------------------------------------- CRC steps
   function automatic logic [31:0] crc32_byte(input logic [31:0] state, input logic [7:0] data);
     logic [31:0] next;
@@ -178,11 +184,21 @@ module zgw_egress #(
 
   assign tail = head ^ count[0];
 
+  // ---------------------------------------------------------------- look-ahead entry
+  logic        ahead_valid;
+  logic [4:0]  ahead_slot;
+  logic [7:0]  ahead_pdu;
+  logic [8:0]  ahead_length;
+  logic [1:0]  ahead_profile;
+  logic [7:0]  ahead_next;
+  logic        ahead_next_ok;
+  logic        ahead_move;
+  logic        ahead_free;
+
   // ---------------------------------------------------------------- control signals
   logic        ctr_wait;
   logic        ctr_1;
   logic        ctr_2;
-  logic        ctr_entry;
   logic        row_1;
   logic        row_2;
   logic [3:0]  fetch_row;
@@ -214,37 +230,93 @@ module zgw_egress #(
   logic        done_take;
 
   // ---------------------------------------------------------------- queue pop
-  assign pop_ok  = started && !init_active && clk_en && (count != 2'd2)
-                && !ctr_wait && !ctr_1 && !ctr_2 && !flushing && !fifo_peer_reset;
-  assign pop     = q_valid && pop_ok;
-  assign q_ready = pop_ok || flush_ok;
+  // A pop goes to the entries while one is free and nothing waits ahead,
+  // else to the look-ahead register, which moves into the next free entry.
+  // A new pop waits only until the previous counter read has been granted
+  // and has left its first stage.
+  logic        pop_entry;
+  logic        pop_ahead;
+  logic        load;
+
+  assign ahead_move = AHEAD && ahead_valid && (count != 2'd2) && clk_en;
+  assign ahead_free = AHEAD ? (!ahead_valid || ahead_move) : (count != 2'd2);
+
+  assign pop_ok    = started && !init_active && clk_en && ahead_free
+                  && !ctr_wait && !ctr_1 && !flushing && !fifo_peer_reset;
+  assign pop       = q_valid && pop_ok;
+  assign pop_entry = pop && !ahead_valid && (count != 2'd2);
+  assign pop_ahead = pop && !pop_entry;
+  assign load      = pop_entry || ahead_move;
+  assign q_ready   = pop_ok || flush_ok;
 
   // ---------------------------------------------------------------- counter advance
   // The first read is issued in the pop cycle from the queue head, so an
   // idle unit has T' before its first word is due.
   assign ctr_req = (pop || ctr_wait) && clk_en;
-  assign ctr_pdu = ctr_wait ? entry_pdu[ctr_entry] : q_pdu;
+
+  // Each read stage keeps where its result goes: the look-ahead register or
+  // an entry. A target in the look-ahead follows it when it moves.
+  logic        wait_ahead;
+  logic        wait_entry;
+  logic        one_ahead;
+  logic        one_entry;
+  logic        two_ahead;
+  logic        two_entry;
+  logic [7:0]  wait_pdu;
+  logic        wait_ahead_now;
+  logic        wait_entry_now;
+  logic        one_ahead_now;
+  logic        one_entry_now;
+
+  assign wait_ahead_now = wait_ahead && !ahead_move;
+  assign wait_entry_now = (wait_ahead && ahead_move) ? tail : wait_entry;
+  assign one_ahead_now  = one_ahead && !ahead_move;
+  assign one_entry_now  = (one_ahead && ahead_move) ? tail : one_entry;
+
+  assign ctr_pdu = ctr_wait ? wait_pdu : q_pdu;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctr_wait  <= 1'b0;
-      ctr_1     <= 1'b0;
-      ctr_2     <= 1'b0;
-      ctr_entry <= 1'b0;
+      ctr_wait   <= 1'b0;
+      ctr_1      <= 1'b0;
+      ctr_2      <= 1'b0;
+      wait_ahead <= 1'b0;
+      wait_entry <= 1'b0;
+      wait_pdu   <= '0;
+      one_ahead  <= 1'b0;
+      one_entry  <= 1'b0;
+      two_ahead  <= 1'b0;
+      two_entry  <= 1'b0;
     end else begin
-      if (pop) begin
-        ctr_entry <= tail;
-      end
       ctr_wait <= ctr_req ? !ctr_gnt : ctr_wait;
       ctr_1    <= ctr_req && ctr_gnt;
       ctr_2    <= ctr_1;
+
+      if (pop) begin
+        wait_ahead <= pop_ahead;
+        wait_entry <= tail;
+        wait_pdu   <= q_pdu;
+      end else begin
+        wait_ahead <= wait_ahead_now;
+        wait_entry <= wait_entry_now;
+      end
+
+      if (pop) begin
+        one_ahead <= pop_ahead;
+        one_entry <= tail;
+      end else begin
+        one_ahead <= wait_ahead_now;
+        one_entry <= wait_entry_now;
+      end
+      two_ahead <= one_ahead_now;
+      two_entry <= one_entry_now;
     end
   end
 
   // ---------------------------------------------------------------- row fetch
   logic        fetch_entry_valid;
   logic        fetch_entry;
-  logic        fetch_from_queue;
+  logic        fetch_on_load;
   logic        fetch_target;
   logic [3:0]  fetch_row_now;
   logic [3:0]  fetch_row_last;
@@ -265,10 +337,18 @@ module zgw_egress #(
     end
   end
 
-  assign fetch_from_queue = pop && !fetch_entry_valid;
+  // A PDU that enters an entry with every held row fetched has its first
+  // row requested in the same cycle, from the queue or the look-ahead.
+  logic [4:0]  load_slot;
+  logic [8:0]  load_length;
+
+  assign load_slot   = ahead_valid ? ahead_slot : q_slot;
+  assign load_length = ahead_valid ? ahead_length : q_length;
+
+  assign fetch_on_load = load && !fetch_entry_valid;
   assign fetch_target     = fetch_entry_valid ? fetch_entry : tail;
-  assign fetch_slot       = fetch_entry_valid ? entry_slot[fetch_entry] : q_slot;
-  assign fetch_length     = fetch_entry_valid ? entry_length[fetch_entry] : q_length;
+  assign fetch_slot       = fetch_entry_valid ? entry_slot[fetch_entry] : load_slot;
+  assign fetch_length     = fetch_entry_valid ? entry_length[fetch_entry] : load_length;
   assign fetch_row_now    = fetch_entry_valid ? fetch_row : 4'd0;
   assign fetch_row_last   = 4'((fetch_length - 9'd1) >> 4);
   always_comb begin
@@ -279,7 +359,7 @@ module zgw_egress #(
   end
 
   assign row_space        = (rows_taken < 3'(ROWS));
-  assign row_req          = (fetch_entry_valid || fetch_from_queue) && row_space && !fifo_peer_reset && clk_en;
+  assign row_req          = (fetch_entry_valid || fetch_on_load) && row_space && !fifo_peer_reset && clk_en;
   assign row_addr         = {fetch_slot, fetch_row_now};
 
   // ---------------------------------------------------------------- word in hand
@@ -481,26 +561,34 @@ module zgw_egress #(
       started <= 1'b1;
 
       // entry bookkeeping
-      if (pop) begin
+      if (pop_entry) begin
         entry_slot[tail]    <= q_slot;
         entry_pdu[tail]     <= q_pdu;
         entry_length[tail]  <= q_length;
         entry_profile[tail] <= q_profile;
         entry_next_ok[tail] <= 1'b0;
       end
-      if (ctr_2) begin
-        entry_next[ctr_entry]    <= ctr_next;
-        entry_next_ok[ctr_entry] <= 1'b1;
+      if (ahead_move) begin
+        entry_slot[tail]    <= ahead_slot;
+        entry_pdu[tail]     <= ahead_pdu;
+        entry_length[tail]  <= ahead_length;
+        entry_profile[tail] <= ahead_profile;
+        entry_next[tail]    <= (ctr_2 && two_ahead) ? ctr_next : ahead_next;
+        entry_next_ok[tail] <= ahead_next_ok || (ctr_2 && two_ahead);
+      end
+      if (ctr_2 && !two_ahead) begin
+        entry_next[two_entry]    <= ctr_next;
+        entry_next_ok[two_entry] <= 1'b1;
       end
       if (emit_last || drop_go) begin
         head <= !head;
       end
-      if (pop && !(emit_last || drop_go)) begin
+      if (load && !(emit_last || drop_go)) begin
         count <= count + 1'b1;
-      end else if (!pop && (emit_last || drop_go)) begin
+      end else if (!load && (emit_last || drop_go)) begin
         count <= count - 1'b1;
       end
-      if (pop && (count == 2'd0)) begin
+      if (pop_entry && (count == 2'd0)) begin
         start_wait <= 2'd3;
       end else if (start_wait != 2'd0) begin
         start_wait <= start_wait - 1'b1;
@@ -509,8 +597,8 @@ module zgw_egress #(
       // row requests
       row_1 <= row_req && row_gnt;
       row_2 <= row_1;
-      if (pop) begin
-        entry_fetched[tail] <= fetch_from_queue && row_gnt && (fetch_row_last == 4'd0);
+      if (load) begin
+        entry_fetched[tail] <= fetch_on_load && row_gnt && (fetch_row_last == 4'd0);
       end
       if (row_req && row_gnt) begin
         if (fetch_row_now == fetch_row_last) begin
@@ -560,6 +648,44 @@ module zgw_egress #(
         rb_data[r] <= row_data;
       end
     end
+  end
+
+  // ---------------------------------------------------------------- look-ahead register
+  if (AHEAD) begin : g_ahead
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ahead_valid   <= 1'b0;
+        ahead_slot    <= '0;
+        ahead_pdu     <= '0;
+        ahead_length  <= '0;
+        ahead_profile <= '0;
+        ahead_next    <= '0;
+        ahead_next_ok <= 1'b0;
+      end else begin
+        if (ctr_2 && two_ahead) begin
+          ahead_next    <= ctr_next;
+          ahead_next_ok <= 1'b1;
+        end
+        if (pop_ahead) begin
+          ahead_valid   <= 1'b1;
+          ahead_slot    <= q_slot;
+          ahead_pdu     <= q_pdu;
+          ahead_length  <= q_length;
+          ahead_profile <= q_profile;
+          ahead_next_ok <= 1'b0;
+        end else if (ahead_move) begin
+          ahead_valid   <= 1'b0;
+        end
+      end
+    end
+  end else begin : g_no_ahead
+    assign ahead_valid   = 1'b0;
+    assign ahead_slot    = '0;
+    assign ahead_pdu     = '0;
+    assign ahead_length  = '0;
+    assign ahead_profile = '0;
+    assign ahead_next    = '0;
+    assign ahead_next_ok = 1'b0;
   end
 
   // ---------------------------------------------------------------- slot returns
@@ -636,7 +762,7 @@ module zgw_egress #(
     end
   end
 
-  assign busy = q_valid || (count != 2'd0) || ctr_wait || ctr_1 || ctr_2 || row_1 || row_2
+  assign busy = q_valid || (count != 2'd0) || ahead_valid || ctr_wait || ctr_1 || ctr_2 || row_1 || row_2
              || (row_held != '0) || (done_count != 2'd0) || flushing || wake
              || (bus_stall && (egress_timeout != 16'd0)) || stat_sent || stat_timeout_drop;
 
@@ -655,7 +781,7 @@ module zgw_egress #(
       watch_counter <= 1'b0;
       watch_row     <= 1'b0;
     end else begin
-      if (pop && (count == 2'd0) && (done_count == 2'd0)) begin
+      if (pop_entry && (count == 2'd0) && (done_count == 2'd0)) begin
         watch_age     <= 3'd1;
         watch_counter <= ctr_req && ctr_gnt;
         watch_row     <= row_req && row_gnt;
