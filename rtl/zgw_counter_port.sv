@@ -92,13 +92,22 @@ module zgw_counter_port #(
   logic        hit_late;
   logic [7:0]  hit_late_data;
   logic        direct_rmw;
+  logic        wb_free;
+  logic        p0_taken;
 
   assign vfy_rd_addr = {ctr_vfy_rd_pdu, 2'd0};
   assign vfy_wr_addr = {ctr_vfy_wr_pdu, 2'd0};
 
+  // A unit may be granted again in the cycle its last advance is written,
+  // directly or from its buffer. An AHB write on port 0 is left out of
+  // p0_taken because it also holds every egress grant.
+  assign p0_taken = init_active || ctr_vfy_wr;
+
   for (genvar b = 0; b < 3; b++) begin : g_egress_addr
     assign eg_addr[b] = {ctr_eg_pdu[8*b +: 8], 2'(b + 1)};
-    assign eg_busy[b] = (read_1_valid && read_1_egress[b]) || (read_2_valid && read_2_egress[b]) || wb_valid[b];
+    assign eg_busy[b] = (read_1_valid && read_1_egress[b])
+                     || (read_2_valid && read_2_egress[b] && (p0_taken || (wb_valid != 3'b000)))
+                     || (wb_valid[b] && (p0_taken || !wb_pick[b]));
   end
 
   // ---------------------------------------------------------------- AHB access
@@ -144,7 +153,7 @@ module zgw_counter_port #(
   // Verify reads first and is never refused, because it issues none while
   // ctr_hold is set. Egress units then share the remaining cycles, the two
   // Ethernet units in turn ahead of CAN-FD unless CAN-FD has waited three
-  // cycles. A unit gets a new read only when its last advance is written.
+  // cycles.
   always_comb begin
     for (int b = 0; b < 3; b++) begin
       eg_eligible[b] = ctr_eg_req[b] && !eg_busy[b] && !ctr_hold && !ctr_vfy_rd && !ahb_go;
@@ -284,6 +293,8 @@ module zgw_counter_port #(
     endcase
   end
 
+  assign wb_free = !p0_taken && !ahb_go_write;
+
   always_comb begin
     ctr_p0_en    = 1'b1;
     ctr_p0_we    = 1'b1;
@@ -332,11 +343,11 @@ module zgw_counter_port #(
           wb_valid[b] <= 1'b1;
           wb_addr[b]  <= read_2_addr;
           wb_data[b]  <= ctr_eg_next;
-        end else if (wb_pick[b] && !init_active && !ahb_go_write && !ctr_vfy_wr) begin
+        end else if (wb_pick[b] && wb_free) begin
           wb_valid[b] <= 1'b0;
         end
       end
-      if (!init_active && !ahb_go_write && !ctr_vfy_wr) begin
+      if (wb_free) begin
         if (wb_pick[0]) begin
           wb_last <= 2'd0;
         end else if (wb_pick[1]) begin
