@@ -1981,6 +1981,7 @@ module sukhona_zgw_tb;
     bit [7:0]      ids[$];
     traffic_config config_;
     entry_queue    queue;
+    pdu_record     pdu;
 
     id_range(ids, 0, 32);
     route_ids(ids, route_entry(MASK_BB | MASK_LOC, 0, 0, 0, 4));
@@ -2081,22 +2082,20 @@ module sukhona_zgw_tb;
         stat_exact[i] = 1'b1;
       end
 
-    // Stalls shorter than the time-out flush nothing
+    // Stalls shorter than the time-out flush nothing. Each stall begins with
+    // a burst of short PDUs, so that PDUs wait in every bus queue behind
+    // the one that fills the egress FIFO.
     ahb_write(REG_EGRESS_TIMEOUT, 32'h0000_0010);
-    ids.delete();
-    for (int i = 0; i < 64; i++)
-      ids.push_back(8'((i % 4 == 3) ? 32 + i % 32 : i % 32));
-    config_ = moderate_traffic(STREAM_SW, 60, ids, 1'b0);
-    start_traffic(config_);
-    for (int round = 0; round < 4; round++) begin
-      repeat (150) @(negedge core_clk);
+    for (int round = 0; round < 6; round++) begin
       for (int bus = BUS_BB; bus <= BUS_CAN; bus++)
         monitor[bus].ready_mode = READY_LOW;
+      for (int i = 0; i < 8; i++)
+        send_pdu(STREAM_SW, 8'(32 + 8 * (round % 4) + i), $urandom_range(40, 16), 2, pdu);
       repeat (200) @(negedge core_clk);
       for (int bus = BUS_BB; bus <= BUS_CAN; bus++)
         monitor[bus].ready_mode = READY_ALWAYS;
+      repeat (250) @(negedge core_clk);
     end
-    wait_traffic(config_);
     wait_drained("stalls shorter than the time-out");
     check_statistics("stalls shorter than the time-out");
 
