@@ -99,15 +99,19 @@ module zgw_counter_port #(
   assign vfy_wr_addr = {ctr_vfy_wr_pdu, 2'd0};
 
   // A unit may be granted again in the cycle its last advance is written,
-  // directly or from its buffer. An AHB write on port 0 is left out of
-  // p0_taken because it also holds every egress grant.
+  // directly or as the only buffered write. The buffer round robin is left
+  // out to keep the grant short, and an AHB write is left out of p0_taken
+  // because it holds every egress grant anyway.
   assign p0_taken = init_active || ctr_vfy_wr;
 
   for (genvar b = 0; b < 3; b++) begin : g_egress_addr
+    logic others_buffered;
+
+    assign others_buffered = ((wb_valid & ~(3'b001 << b)) != 3'b000);
     assign eg_addr[b] = {ctr_eg_pdu[8*b +: 8], 2'(b + 1)};
     assign eg_busy[b] = (read_1_valid && read_1_egress[b])
                      || (read_2_valid && read_2_egress[b] && (p0_taken || (wb_valid != 3'b000)))
-                     || (wb_valid[b] && (p0_taken || !wb_pick[b]));
+                     || (wb_valid[b] && (p0_taken || others_buffered));
   end
 
   // ---------------------------------------------------------------- AHB access
