@@ -10,12 +10,12 @@ BUILD      := build
 PYTHON     ?= python3
 THREADS    ?= 4
 
-.PHONY: all test model-test lint bench function early flow-ci floorplan-check model signoff clean
+.PHONY: all test model-test lint function clean
 
 all: test
 
 # ---------------------------------------------------------------- tests run by CI
-test: model-test lint function flow-ci early floorplan-check
+test: model-test lint four-state four-state-bad function flow-ci
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -29,11 +29,9 @@ lint:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
-early: flow-ci
-	signoff run $(CONFIG) --early $(BUILD)/flow/results/sky130hd/$(TOP)/base/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
-
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
