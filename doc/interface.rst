@@ -254,8 +254,9 @@ An Ethernet egress bus whose ``_valid`` has been 1 without a transfer for
 core domain cannot see the port, so the count is of core cycles in which the
 CAN-FD egress FIFO is full while a word waits to enter it. The time-out then
 starts up to ``FIFO_DEPTH`` words later than at the port. Each flushed PDU
-is counted in ``TIMEOUT_DROPS`` of that bus. The PDU already being sent and
-the words in the egress FIFO are still sent. A value of 0 turns the time-out
+is counted in ``TIMEOUT_DROPS`` of that bus. The PDUs already taken by the
+egress unit (at most three on an Ethernet bus, two on CAN-FD) and the words
+in the egress FIFO are still sent. A value of 0 turns the time-out
 off.
 
 5. Registers
