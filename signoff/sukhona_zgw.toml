@@ -78,6 +78,25 @@ scheme = "qualified"
 from   = ["u_can_in_fifo.storage", "u_can_out_fifo.storage"]
 reason = "a word is read only after the Gray write pointer that covers it has passed the reader's synchroniser"
 
+# Each FIFO side's synchronised reset clears the other side's ready or valid
+# flop and sets its early request synchroniser at once.
+[[crossing]]
+scheme = "other"
+from   = ["u_core_reset.u_sync.q", "u_can_reset.u_sync.q"]
+to     = ["u_can_in_fifo.wr_ready", "u_can_in_fifo.rd_valid",
+          "u_can_out_fifo.wr_ready", "u_can_out_fifo.rd_valid",
+          "u_can_in_fifo.u_rd_request_early_at_wr.first_stage", "u_can_in_fifo.u_rd_request_early_at_wr.q",
+          "u_can_in_fifo.u_wr_request_early_at_rd.first_stage", "u_can_in_fifo.u_wr_request_early_at_rd.q",
+          "u_can_out_fifo.u_rd_request_early_at_wr.first_stage", "u_can_out_fifo.u_rd_request_early_at_wr.q",
+          "u_can_out_fifo.u_wr_request_early_at_rd.first_stage", "u_can_out_fifo.u_wr_request_early_at_rd.q"]
+reason = "assertion is asynchronous on purpose; at the release the ready or valid flop takes 0 while the early copy of the request still reads 1 for two cycles, so no flop resolves a changing value"
+
+# The initialisation sweep holds the CAN-FD writer not ready.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_init_sweep.init_active"]
+reason = "a level that lasts 1,024 core cycles"
+
 # AHB bridge: one request at a time by toggles, fields held while it crosses.
 [[crossing]]
 scheme = "synchroniser"
@@ -103,6 +122,12 @@ scheme = "other"
 from   = ["core_rst_n", "can_rst_n"]
 modes  = ["shift"]
 reason = "the synchroniser is bypassed while test_mode is 1 and the tester holds the reset inactive"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "NONSEQ (10) and SEQ (11) are both transfers and IDLE (00) and BUSY (01) are not, so the slave reads htrans[1] only"
 
 # ---------------------------------------------------------------- power
 [power]
