@@ -2266,15 +2266,15 @@ module sukhona_zgw_tb;
     push_segment(stream, pdu, 0, length, 1'b1, 0, 1'b1);
   endtask
 
-  // Opens 32 PDUs of 40 bytes one after another, so that PDU i takes slot
-  // i, each with a first segment of 16 bytes
+  // Opens 32 PDUs of 256 bytes one after another, so that PDU i takes slot
+  // i, each with every word but the last
   task automatic open_slots(bit [7:0] first_id, int even_stream, int odd_stream,
                             ref pdu_record pdus[$]);
     pdus.delete();
     for (int i = 0; i < 32; i++) begin
-      pdus.push_back(new_pdu((i % 2 == 0) ? even_stream : odd_stream, 8'(first_id + i), 40,
+      pdus.push_back(new_pdu((i % 2 == 0) ? even_stream : odd_stream, 8'(first_id + i), 256,
                              choose_counter(8'(first_id + i))));
-      push_segment(pdus[i].stream, pdus[i], 0, 16, 1'b0, 0, 1'b0);
+      push_segment(pdus[i].stream, pdus[i], 0, 252, 1'b0, 0, 1'b0);
       settle((pdus[i].stream == STREAM_CAN) ? 40 : 8);
     end
   endtask
@@ -2317,7 +2317,7 @@ module sukhona_zgw_tb;
     route_ids(ids, route_entry(MASK_BB, 0, 0, 0, 4));
     id_range(ids, 128, 105);
     route_ids(ids, route_entry(MASK_BB | MASK_LOC, 0, 0, 0, 4));
-    ahb_write(REG_AGE_LIMIT, 32'h0000_0004);
+    ahb_write(REG_AGE_LIMIT, 32'h0000_0040);
 
     // No free slot: 32 PDUs open, then a new one
     open_slots(8'd200, STREAM_SW, STREAM_SW, open_pdus);
@@ -2327,14 +2327,16 @@ module sukhona_zgw_tb;
     stat_model[ST_NO_SLOT]++;
     settle();
     foreach (open_pdus[i])
-      push_segment(STREAM_SW, open_pdus[i], 16, 24, 1'b1, 0, 1'b1);
+      push_segment(STREAM_SW, open_pdus[i], 252, 4, 1'b1, 0, 1'b1);
     wait_drained("no free slot");
     check_idle_status("after the no-slot case");
 
-    // Every slot again, odd ones from CAN-FD, each with an overlap
+    // Every slot and word again, odd slots from CAN-FD, each with an
+    // overlap. A word map bit left over from one stream shows as a false
+    // overlap when the other stream fills the slot next.
     open_slots(8'd160, STREAM_SW, STREAM_CAN, open_pdus);
     foreach (open_pdus[i]) begin
-      push_segment(open_pdus[i].stream, open_pdus[i], 8, 4, 1'b0, 0, 1'b0);
+      push_segment(open_pdus[i].stream, open_pdus[i], 4 * ((7 * i + 3) % 63), 4, 1'b0, 0, 1'b0);
       stat_model[ST_SEG_ERRORS]++;
     end
     wait_drained("an overlap in every slot");
@@ -2343,11 +2345,12 @@ module sukhona_zgw_tb;
     // Every slot once more, even ones from CAN-FD, completed
     open_slots(8'd128, STREAM_CAN, STREAM_SW, open_pdus);
     foreach (open_pdus[i])
-      push_segment(open_pdus[i].stream, open_pdus[i], 16, 24, 1'b1, 0, 1'b1);
+      push_segment(open_pdus[i].stream, open_pdus[i], 252, 4, 1'b1, 0, 1'b1);
     wait_drained("every slot from both streams");
     check_idle_status("after every slot from both streams");
 
     // A PDU that never completes ages out
+    ahb_write(REG_AGE_LIMIT, 32'h0000_0004);
     pdu = new_pdu(STREAM_SW, 8'd41, 16, 8'd0);
     push_segment(STREAM_SW, pdu, 0, 8, 1'b0, 0, 1'b0);
     stat_model[ST_AGED]++;
