@@ -13,7 +13,9 @@ FLOW_LOGS    = $(FLOW_WORK)/logs/sky130hd/sukhona_zgw/base
 FLOW_CONFIG  = $(CURDIR)/flow/config.mk
 FLOW_SCRIPTS = $(CURDIR)/flow/scripts
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+# ORFS steps run one after another: its do- targets name no order between
+# them, so a parallel make would start a step before the one it reads.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
