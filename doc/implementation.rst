@@ -74,18 +74,16 @@ the period less the outside budget and the setup uncertainty. The minimum
 delay is 0 ns everywhere, because a neighbour's register launches no
 earlier than the mean arrival at ours.
 
-============================== ========= ======== ============ =============
-Ports                          Clock     Outside  Inside func  Shift outside
-============================== ========= ======== ============ =============
-``sw_in_*``, ``eth_bb_*``,     core_clk  5.8 ns   6.6 ns       20 ns
-``eth_loc_*``
-``can_in_*``, ``can_out_*``    can_clk   10 ns    14.2 ns      20 ns
-AHB ``h*`` and ``hresetn``     hclk      9 ns     10.4 ns      20 ns
-``scan_in[7:0]``, ``[7:0]`` of core_clk  none     30 ns bound  20 ns
-``scan_out``
-``scan_in[8]``, ``scan_out[8]`` can_clk  none     30 ns bound  20 ns
-``scan_in[9]``, ``scan_out[9]`` hclk     none     30 ns bound  20 ns
-============================== ========= ======== ============ =============
+========================================== ========= ======== ============ =============
+Ports                                      Clock     Outside  Inside func  Shift outside
+========================================== ========= ======== ============ =============
+``sw_in_*``, ``eth_bb_*``, ``eth_loc_*``   core_clk  5.8 ns   6.6 ns       20 ns
+``can_in_*``, ``can_out_*``                can_clk   10 ns    14.2 ns      20 ns
+AHB ``h*`` and ``hresetn``                 hclk      9 ns     10.4 ns      20 ns
+``scan_in[7:0]``, ``scan_out[7:0]``        core_clk  none     30 ns bound  20 ns
+``scan_in[8]``, ``scan_out[8]``            can_clk   none     30 ns bound  20 ns
+``scan_in[9]``, ``scan_out[9]``            hclk      none     30 ns bound  20 ns
+========================================== ========= ======== ============ =============
 
 In shift mode every port has 20 ns outside (40% of the 50 ns period) on the
 clock of its interface or chain. In func mode the scan ports carry no data
@@ -114,8 +112,9 @@ Exception                             Bound   Derivation
 ``core_rst_n``, ``can_rst_n``, shift  30 ns   The synchroniser is bypassed and the pin reaches every flop
                                               of its domain. The bound is the 50 ns period less the
                                               20 ns outside.
-``core_clk`` with ``can_clk``, with   10 ns   A Gray pointer must settle within the shorter period of
-``hclk``, both ways, both modes               its pair (12.8 ns), so that a synchroniser samples at most
+Crossings, both ways, both modes      10 ns   ``core_clk`` with ``can_clk`` and with ``hclk``. A Gray
+                                              pointer must settle within the shorter period of
+                                              its pair (12.8 ns), so that a synchroniser samples at most
                                               one changing bit. The words behind a toggle or pointer
                                               must arrive before the toggle has passed two synchroniser
                                               stages (25.6 ns at least). 10 ns meets the tighter rule and
@@ -199,8 +198,8 @@ Channel between left and right     60 um   minimum channel
 banks
 Write channel, north read channel  80 um   the bank write and read buses run along them
 Ingress corridor                   240 um  ingress, term and context logic of both streams
-Top edge                           6.9 k + SRAM top edges on this grid routed to their pins, others
-                                   0.8 um  overflowed
+Top edge                           6.9 k + the offset at which these SRAMs route to their pins
+                                   0.8 um  (``signoff help closing``)
 Row keep-out                       4 um    rows stop short of every SRAM, clear of its pins
 Channel mouth blockage             soft    one channel width deep at both ends of every channel
 ================================== ======= =========================================================
@@ -317,29 +316,30 @@ channel and which stops ``repair_design`` at the slow corner.
 The following table gives the settings that differ from the platform's, by
 stage.
 
-============ ===================================== =======================================================
+============ ===================================== ====================================================
 Stage        Setting                               Reason
-============ ===================================== =======================================================
-synthesis    flat (``SYNTH_HIERARCHICAL`` 0)        sign-off reads the layout flat; flop names keep their
-                                                   hierarchy
-synthesis    ``ABC_AREA`` 1, no adder map,         the mapping for delay; about 9% more area and 1.8 times
-             ``-noabc``                            the cells
-synthesis    leaf gates, ``sdlclkp_4``, 8 flops    Yosys ``clockgate`` on every enable of 8 flops or more;
-             at least                              ``SCE`` moved to ``test_mode``
-synthesis    ``edfxtp`` not used                   its scan twin ``sedfxtp`` costs 0.2 ns more than a mux
+============ ===================================== ====================================================
+synthesis    flat (``SYNTH_HIERARCHICAL`` 0)       sign-off reads the layout flat, and flop names
+                                                   keep their hierarchy
+synthesis    ``ABC_AREA`` 1, no adder map,         maps for delay, for about 9% more area and
+             ``-noabc``                            1.8 times the cells
+synthesis    leaf gates, ``sdlclkp_4``, 8 flops    Yosys ``clockgate`` on every enable of 8 flops
+             at least                              or more, with ``SCE`` on ``test_mode``
+synthesis    ``edfxtp`` not used                   its scan twin ``sedfxtp`` costs about 0.2 ns
+                                                   more than a mux and ``sdfxtp``
 floorplan    own outline, macros, pins             sections 3.1 to 3.3
 floorplan    scan swap                             section 5
-placement    ``PLACE_DENSITY`` 0.50, routability   cells stay near their pins and SRAMs; routability mode
-             mode off, timing mode on              inflated cells on a flat block with SRAMs
+placement    ``PLACE_DENSITY`` 0.50, routability   keeps cells near their pins and SRAMs, where
+             mode off, timing mode on              routability mode inflated them
 placement    scan stitch after global placement    section 5
 placement    ``global_connect`` after each step    buffers from placement and repair join the grid
              that adds cells
 placement    ``repair_timing`` after               setup repair at placement
              ``repair_design``
 placement    ``conb_1`` padding of one site        a tie abutting some cells breaks npc.2
-routing      ``MAX_ROUTING_LAYER`` met4             signals on met1 to met4
+routing      ``MAX_ROUTING_LAYER`` met4            signals on met1 to met4
 clock tree   ``HOLD_SLACK_MARGIN`` 0.03 ns         hold repair margin at both corners
-============ ===================================== =======================================================
+============ ===================================== ====================================================
 
 7. Checks
 =========
