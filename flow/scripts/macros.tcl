@@ -62,9 +62,9 @@ lassign [size_of $ctx_crc] ctx_w  ctx_h
 lassign [size_of $counter] ctr_w  ctr_h
 
 # ---------------------------------------------------------------- grid snapping
-# An SRAM whose top edge is 0.8 um above a multiple of 6.9 um routes to its
-# pins; other offsets overflowed. Edges move only away from their
-# neighbours, so no channel shrinks below its nominal width.
+# Top edges go 0.8 um above a multiple of 6.9 um, the offset at which these
+# SRAMs route to their pins (signoff help closing). Edges move only away
+# from their neighbours, so no channel shrinks below its nominal width.
 proc snap_top_down {y height} {
   set top [expr {$::core_y0 + $y + $height}]
   set top [expr {floor(($top - 0.8) / 6.9) * 6.9 + 0.8}]
