@@ -4,7 +4,6 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- tracing
 proc driver_of {net} {
