@@ -51,7 +51,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[timing.macro_pin]]
 name   = ["*.u_sram/*"]
-reason = "the kit's SRAM views limit every pin to 0.04 ns of slew, which no driver meets over a channel; the SDC's 1.0 ns holds them instead"
+reason = "the kit's SRAM views limit every pin to 0.04 ns of slew, which no driver meets over a channel, so the SDC's 1.0 ns holds them instead"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
@@ -71,7 +71,7 @@ from   = ["u_can_in_fifo.wr_gray", "u_can_in_fifo.rd_gray",
           "u_can_out_fifo.wr_gray", "u_can_out_fifo.rd_gray",
           "u_can_out_fifo.wr_request", "u_can_out_fifo.rd_request",
           "u_can_out_fifo.wr_acknowledge", "u_can_out_fifo.rd_acknowledge"]
-reason = "Gray pointers change one bit at a time; request and acknowledge are levels held until seen"
+reason = "Gray pointers change one bit at a time, and request and acknowledge are levels held until seen"
 
 [[crossing]]
 scheme = "qualified"
@@ -89,7 +89,7 @@ to     = ["u_can_in_fifo.wr_ready", "u_can_in_fifo.rd_valid",
           "u_can_in_fifo.u_wr_request_early_at_rd.first_stage", "u_can_in_fifo.u_wr_request_early_at_rd.q",
           "u_can_out_fifo.u_rd_request_early_at_wr.first_stage", "u_can_out_fifo.u_rd_request_early_at_wr.q",
           "u_can_out_fifo.u_wr_request_early_at_rd.first_stage", "u_can_out_fifo.u_wr_request_early_at_rd.q"]
-reason = "assertion is asynchronous on purpose; at the release the ready or valid flop takes 0 while the early copy of the request still reads 1 for two cycles, so no flop resolves a changing value"
+reason = "assertion is asynchronous on purpose, and at the release the ready or valid flop takes 0 while the early copy of the request still reads 1 for two cycles, so no flop resolves a changing value"
 
 # The initialisation sweep holds the CAN-FD writer not ready.
 [[crossing]]
