@@ -341,6 +341,34 @@ routing      ``MAX_ROUTING_LAYER`` met4            signals on met1 to met4
 clock tree   ``HOLD_SLACK_MARGIN`` 0.03 ns         hold repair margin at both corners
 ============ ===================================== ====================================================
 
+6.3 Targets
+-----------
+
+The flow runs from ``flow/flow.mk``, which the top Makefile includes. Each
+stage writes its database under ``build/flow/results`` and the next stage
+starts from it. The following table lists the targets.
+
+========================= =========================================================
+Target                    Result
+========================= =========================================================
+``flow-views``            run-time SRAM views under ``build/flow/views``
+``flow-synth``            ``1_synth.odb`` and the netlist ``1_2_yosys.v``
+``flow-floorplan``        ``2_floorplan.odb``: outline, macros, scan flops, pins
+                          constraints, taps and grid
+``flow-global-place``     ``3_3_place_gp.odb``: chains stitched, globally placed
+``flow-place``            ``3_place.odb``: repaired and legally placed
+``flow-check``            the reports and ``check_flow_reports.py`` (section 7)
+``flow-floorplan-check``  ``check_floorplan.py`` (section 7)
+``flow-check-cases``      both checks on their bad inputs
+``flow-early``            the early sign-off run
+``flow-image``            ``runs/placed.png`` from ``3_place.odb``
+``flow-ci``               ``flow-global-place``, then every check above on it
+========================= =========================================================
+
+The checks read the database named by ``FLOW_STAGE`` (``3_3_place_gp`` by
+default, ``3_place`` for the placed design) as it stands, and never rebuild
+it.
+
 7. Checks
 =========
 
