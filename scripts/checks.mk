@@ -3,22 +3,67 @@
 # Four-state reset and scan shift simulations
 # ============================================================================
 
+PYTHON         ?= python3
 CHECKS_WORK    ?= $(CURDIR)/build/checks
-CHECKS_PYTHON  ?= python3
-CHECKS_TIMEOUT ?= 300
+CHECKS_RESULTS ?= $(CURDIR)/build/flow/results/sky130hd/sukhona_zgw/base
+CHECKS_THREADS ?= 4
 
 .PHONY: four-state four-state-bad scan-shift scan-shift-bad
 
 # ---------------------------------------------------------------- four-state reset
 four-state:
-	$(CHECKS_PYTHON) scripts/four_state.py --out $(CHECKS_WORK)/four_state --timeout $(CHECKS_TIMEOUT)
+	$(PYTHON) scripts/four_state.py --out $(CHECKS_WORK)/four_state --timeout 300
 
 # The AHB slave without the reset of hreadyout must fail on that output.
 FOUR_STATE_BAD = tests/cases/four_state_ahb_no_reset.patch
 
 four-state-bad:
 	mkdir -p $(CHECKS_WORK)
-	! $(CHECKS_PYTHON) scripts/four_state.py --patch $(FOUR_STATE_BAD) --out $(CHECKS_WORK)/four_state_bad \
-	  --timeout $(CHECKS_TIMEOUT) > $(CHECKS_WORK)/four_state_bad.log 2>&1
+	! $(PYTHON) scripts/four_state.py --patch $(FOUR_STATE_BAD) --out $(CHECKS_WORK)/four_state_bad \
+	  --timeout 300 > $(CHECKS_WORK)/four_state_bad.log 2>&1
 	grep -q "^four-state: FAIL: hreadyout unknown" $(CHECKS_WORK)/four_state_bad.log
 	@echo "four-state-bad: $(FOUR_STATE_BAD) rejected"
+
+# ---------------------------------------------------------------- scan shift
+# The final netlist once the flow has written it, else one written here
+# from the placed database. SCAN_NETLIST=path picks any other. Nothing here
+# may depend on a flow result as a make target, or make would rebuild the
+# flow to bring it up to date.
+SCAN_ODB      = $(CHECKS_RESULTS)/3_place.odb
+SCAN_PLACED   = $(CHECKS_WORK)/scan_netlist/3_place.v
+SCAN_NETLIST ?= $(or $(wildcard $(CHECKS_RESULTS)/6_final.v),$(SCAN_PLACED))
+
+.PHONY: scan-netlist
+scan-netlist:
+	@if [ "$(SCAN_NETLIST)" = "$(SCAN_PLACED)" ]; then \
+	  test -f $(SCAN_ODB) || { echo "no database $(SCAN_ODB)"; exit 1; }; \
+	  mkdir -p $(dir $(SCAN_PLACED)); \
+	  echo "read_db $(SCAN_ODB); write_verilog $(SCAN_PLACED)" > $(dir $(SCAN_PLACED))write_netlist.tcl; \
+	  echo "writing $(SCAN_PLACED) from $(SCAN_ODB)"; \
+	  openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(dir $(SCAN_PLACED))write_netlist.tcl \
+	    > $(dir $(SCAN_PLACED))write_netlist.log 2>&1 && test -s $(SCAN_PLACED) \
+	    || { tail -20 $(dir $(SCAN_PLACED))write_netlist.log; rm -f $(SCAN_PLACED); exit 1; }; \
+	else \
+	  test -f $(SCAN_NETLIST) || { echo "no netlist $(SCAN_NETLIST)"; exit 1; }; \
+	fi
+
+scan-shift: scan-netlist
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --out $(CHECKS_WORK)/scan_shift --timeout 600
+
+# A clock gate with its test enable tied low must fail in the simulation,
+# and a scan input cut from its chain when the chains are read.
+SCAN_BAD      = $(CHECKS_WORK)/scan_shift_bad
+SCAN_BAD_MAKE = $(PYTHON) tests/cases/scan_shift_bad_netlist.py $(SCAN_NETLIST)
+
+scan-shift-bad: scan-netlist
+	mkdir -p $(SCAN_BAD)
+	$(SCAN_BAD_MAKE) $(SCAN_BAD)/tie_sce.v --fault tie-sce
+	! $(PYTHON) scripts/scan_shift.py $(SCAN_BAD)/tie_sce.v --out $(SCAN_BAD)/tie_sce --timeout 600 \
+	  > $(SCAN_BAD)/tie_sce.log 2>&1
+	grep -Eq "^scan-shift: FAIL: chain [0-9]+ (shifts|changed)" $(SCAN_BAD)/tie_sce.log
+	$(SCAN_BAD_MAKE) $(SCAN_BAD)/cut.v --fault cut
+	! $(PYTHON) scripts/scan_shift.py $(SCAN_BAD)/cut.v --out $(SCAN_BAD)/cut --timeout 600 \
+	  > $(SCAN_BAD)/cut.log 2>&1
+	grep -Eq "^scan-shift: FAIL: chain [0-9]+ after [0-9]+ flops: .* reaches nothing" $(SCAN_BAD)/cut.log
+	! grep -q Traceback $(SCAN_BAD)/*.log
+	@echo "scan-shift-bad: both netlist faults rejected"
