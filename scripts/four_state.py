@@ -78,7 +78,7 @@ if args.patch:
     rtl = [copy / path.relative_to(ROOT) for path in rtl]
 
 # ---------------------------------------------------------------- compile
-# The bench goes first, so that its timescale covers the RTL, which has none.
+# The testbench goes first, so that its timescale covers the RTL, which has none.
 start = time.monotonic()
 image = out / "four_state.vvp"
 command = ["iverilog", "-g2012", "-s", BENCH_TOP, "-o", str(image),
