@@ -182,7 +182,7 @@ module zgw_complete
 
   // ---------------------------------------------------------------- checks
   always @(posedge clk) begin
-    descriptor_not_lost : assert (!(stage2_valid && spare_valid && !output_free));
+    descriptor_not_lost : assert (!rst_n || !(stage2_valid && spare_valid && !output_free));
   end
 
 endmodule

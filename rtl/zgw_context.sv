@@ -368,9 +368,9 @@ module zgw_context
 
   // ---------------------------------------------------------------- checks
   always @(posedge clk) begin
-    term_in_step    : assert (!merge_valid || term_out_valid);
-    sw_end_not_lost : assert (!(sw_end_valid && sw_held && !issue_sw));
-    queue_not_full  : assert (!(can_end_valid && (queue_count == 3'(QUEUE_DEPTH)) && !issue_can));
+    term_in_step    : assert (!rst_n || !merge_valid || term_out_valid);
+    sw_end_not_lost : assert (!rst_n || !(sw_end_valid && sw_held && !issue_sw));
+    queue_not_full  : assert (!rst_n || !(can_end_valid && (queue_count == 3'(QUEUE_DEPTH)) && !issue_can));
   end
 
 endmodule
