@@ -2786,14 +2786,14 @@ module sukhona_zgw_tb;
     route_ids(ids, route_entry(MASK_BB | MASK_LOC, 1, 2, 0, 4));
     sw_config = new();
     sw_config.stream       = STREAM_SW;
-    sw_config.count        = 300;
+    sw_config.count        = 600;
     sw_config.min_length   = 8;
     sw_config.max_length   = 8;
     sw_config.max_segments = 2;
     id_range(sw_config.ids, 16, 16);
     can_config = new();
     can_config.stream     = STREAM_CAN;
-    can_config.count      = 120;
+    can_config.count      = 240;
     can_config.min_length = 8;
     can_config.max_length = 8;
     id_range(can_config.ids, 64, 16);
@@ -2804,13 +2804,15 @@ module sukhona_zgw_tb;
     fork
       begin
         repeat (60) @(negedge core_clk);
-        for (int i = 0; i < 12; i++) begin
+        for (int i = 0; i < 48; i++) begin
           if (i % 2 == 0)
             ahb_read(counter_address(242, i % 4), data);
           else
             write_counter(243, i % 4, 8'(i * 19));
           if (ahb_last_cycles > worst_cycles)
             worst_cycles = ahb_last_cycles;
+          if (i % 4 != 3)
+            continue;
 
           start_cycle = core_cycle;
           ahb_read(REG_STATS + 16'(4 * ST_SW_PDUS), data);
