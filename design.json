@@ -81,13 +81,13 @@
       "+test=reset_core",
       "+test=reset_can",
       "+test=reset_ahb",
-      "+test=isolated",
       "+test=can_block",
       "+test=short",
       "+test=random_ready",
       "+test=errors",
       "+test=same_id",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=murphi_cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -32,8 +32,8 @@ Case Failing case                                                 Severity Fix  
 R1   ``core_rst_n`` alone during CAN-FD traffic clears one FIFO    high     Each reset is carried into the other side of every crossing. Bench runs ``reset_core``,
      pointer only, so words are replayed, and the AHB bridge                Both pointers clear and the writer's ready is 0 while either ``reset_can``, ``reset_ahb``
      stalls or repeats an access                                            side is in reset. AHB answers ERROR during core reset.
-R2   A slot release pulse into a stopped region is lost, and after high     Events between regions are valid/ready pairs or levels,      Bench run ``isolated``
-     32 isolated PDUs every PDU is dropped                                  pulses only into regions that follow the sender's enable
+R2   A slot release pulse into a stopped region is lost, and after high     Events between regions are valid/ready pairs or levels,      Bench run ``latency``
+     32 isolated PDUs every PDU is dropped                                  pulses only into regions that follow the sender's enable     (isolated PDUs with free-slot checks)
 R3   In shift mode a leaf clock gate with its test pin tied low    high     Every gate's test enable is ``test_mode``. Reset             Scan shift simulation of every
      stops a chain, and a shifted 0 resets a domain                         synchronisers select the raw pin while ``test_mode`` is 1.   chain (open until scan is stitched)
 R4   ``can_out_ready`` held low: a shared ring pointer stalls, the high     Per-bus 32-entry slot queues, a per-bus slot limit, an       Bench run ``can_block``

@@ -40,7 +40,10 @@ Port            Dir   Width   Description
 =============== ===== ======= ==========================================================
 
 Each clock must run while its reset is asserted, for at least 4 cycles of
-that clock, so that the synchronous clean-up of section 6 can complete.
+that clock, so that the synchronous clean-up of section 6 can complete. At
+power-up, ``hresetn`` and ``core_rst_n`` must be asserted together for at
+least 8 ``hclk`` cycles, because the bridge's request toggle has no reset
+and takes a defined value only in that overlap.
 
 2.2 Segment streams
 -------------------
@@ -362,8 +365,8 @@ writes 255 (unseen) into every entry. Software may write any value.
 
 ``core_rst_n`` resets every core-domain register. While the core domain is
 in reset, and for the initialisation sweep after it, ``sw_in_ready`` and
-``can_in_ready`` are 0, every egress ``_valid`` is 0, and the AHB slave
-answers every transfer with ERROR. The CAN-FD FIFOs are emptied on both
+``can_in_ready`` are 0 and every egress ``_valid`` is 0. The AHB slave
+answers every transfer with ERROR while the core domain is in reset. The CAN-FD FIFOs are emptied on both
 sides. The sweep writes all 1,024 counter entries, all 256 routing entries
 and the context memories in 1,024 core cycles, then sets ``STATUS[0]``.
 AHB transfers to the registers are served during the sweep. Transfers to the
