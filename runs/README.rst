@@ -8,7 +8,9 @@ threads, with the RTL of the commit named. Timing is at the slow corner
 (``ss_100C_1v60``) in func mode, with ideal clocks and placement
 parasitics, so it is an estimate until the clock tree and routing exist.
 Hold is the worst hold or removal slack at the fast corner under the same
-conditions. The following table lists the runs.
+conditions. R4 stopped at global placement, before ``repair_timing``, and
+its slack is the worst over both corners. The following table lists the
+runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -16,6 +18,7 @@ Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC  
 R1    1f0c118   synthesis     not timed  not timed  not timed  not run     not run   626,104          ``r1_first_synthesis``
 R2    1f0c118   placement     -0.05      -0.05      -0.05      not run     not run   815,472          ``r2_first_placement``
 R3    357f720   placement     -0.01      -0.03      -0.01      not run     not run   822,718          ``r3_sized_placement``
+R4    7efd466   global place  -0.89      -55.77     not timed  not run     not run   not measured     ``r4_ci_clean_clone``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by
