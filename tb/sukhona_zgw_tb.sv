@@ -374,6 +374,10 @@ module sukhona_zgw_tb;
   bit         stall_watch[2]     = '{1'b0, 1'b0};
   longint     in_last_cycle      = 0;
 
+  function automatic string stream_name(int stream);
+    return (stream == STREAM_SW) ? "sw_in_" : "can_in_";
+  endfunction
+
   function automatic void set_stream_pins(int stream, bit valid, stream_word word);
     bit [31:0] data;
     bit        sop;
@@ -2279,6 +2283,26 @@ module sukhona_zgw_tb;
     end
   endtask
 
+  // Every word of every slot from one stream: each round opens 32 PDUs
+  // on one word, which fills every slot, then sends that word again to
+  // each. The repeat comes 32 segments later, so the overlap is found in
+  // the word map and not in the write record still in flight.
+  task automatic sweep_overlaps(int stream, bit [7:0] first_id);
+    pdu_record pdus[$];
+    for (int word = 0; word < 64; word++) begin
+      pdus.delete();
+      for (int i = 0; i < 32; i++) begin
+        pdus.push_back(new_pdu(stream, 8'(first_id + i), 8, 8'd0));
+        push_segment(stream, pdus[i], 4 * word, 4, 1'b0, 0, 1'b0);
+      end
+      foreach (pdus[i]) begin
+        push_segment(stream, pdus[i], 4 * word, 4, 1'b0, 0, 1'b0);
+        stat_model[ST_SEG_ERRORS]++;
+      end
+      settle(16);
+    end
+  endtask
+
   function automatic void push_stray_word(int stream);
     stream_word word;
     word_queue  queue;
@@ -2348,6 +2372,14 @@ module sukhona_zgw_tb;
       push_segment(open_pdus[i].stream, open_pdus[i], 252, 4, 1'b1, 0, 1'b1);
     wait_drained("every slot from both streams");
     check_idle_status("after every slot from both streams");
+
+    // Overlap on every word of every slot, from each stream
+    for (int stream = 0; stream < 2; stream++) begin
+      sweep_overlaps(stream, 8'd70);
+      wait_drained("overlap sweep");
+      check_statistics({"overlap sweep of ", stream_name(stream)});
+      check_idle_status({"after the overlap sweep of ", stream_name(stream)});
+    end
 
     // A PDU that never completes ages out
     ahb_write(REG_AGE_LIMIT, 32'h0000_0004);
