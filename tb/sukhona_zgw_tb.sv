@@ -2859,6 +2859,34 @@ module sukhona_zgw_tb;
     join
     wait_traffic(sw_config);
     wait_traffic(can_config);
+    wait_drained("AHB under traffic");
+
+    // Counter accesses against 16-byte PDUs at one word per cycle. A PDU
+    // completes every 4 cycles, so once a held access has sent one
+    // descriptor through the ring, the ones after it follow through the
+    // ring too, and the next held access stops verify with ring reads in
+    // flight.
+    id_range(ids, 32, 16);
+    route_ids(ids, route_entry(MASK_BB | MASK_LOC, 0, 1, 0, 4));
+    sw_config = new();
+    sw_config.stream       = STREAM_SW;
+    sw_config.count        = 500;
+    sw_config.min_length   = 16;
+    sw_config.max_length   = 16;
+    sw_config.max_segments = 4;
+    sw_config.ids          = ids;
+    start_traffic(sw_config);
+    repeat (100) @(negedge core_clk);
+    for (int i = 0; i < 32; i++) begin
+      if (i % 2 == 0)
+        ahb_read(counter_address(244, i % 4), data);
+      else
+        write_counter(244, i % 4, 8'(i * 23));
+      if (ahb_last_cycles > worst_cycles)
+        worst_cycles = ahb_last_cycles;
+    end
+    wait_traffic(sw_config);
+    wait_drained("AHB under 16-byte PDUs");
 
     allowed = idle_cycles + int'($ceil(32.0 * core_period / HCLK_PERIOD)) + 2;
     $display("FIGURE ahb_counter_idle_hclk %0d", idle_cycles);
@@ -2866,8 +2894,6 @@ module sukhona_zgw_tb;
     if (worst_cycles > allowed)
       fail($sformatf("AHB counter access took %0d hclk cycles under traffic, bound %0d (idle %0d plus 32 core cycles)",
                      worst_cycles, allowed, idle_cycles));
-
-    wait_drained("AHB under traffic");
 
     // A BUS_LIMIT field of 0 drops every PDU for its bus, one above 32 acts as 32
     ahb_write(REG_BUS_LIMIT, 32'h0010_3F00);
@@ -2881,7 +2907,7 @@ module sukhona_zgw_tb;
     ahb_write(REG_BUS_LIMIT, BUS_LIMIT_RESET);
     check_statistics("AHB");
     check_idle_status("AHB");
-    ids = '{8'd5, 8'd6, 8'd16, 8'd64, 8'd241, 8'd242, 8'd243};
+    ids = '{8'd5, 8'd6, 8'd16, 8'd32, 8'd47, 8'd64, 8'd241, 8'd242, 8'd243, 8'd244};
     check_counters(ids);
   endtask
 
