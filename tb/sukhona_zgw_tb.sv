@@ -1514,11 +1514,44 @@ module sukhona_zgw_tb;
       ids.push_back(8'(i));
   endfunction
 
+  // Words per cycle on sw_in_, eth_bb_ and eth_loc_ over a window that
+  // opens now, printed as figures with the name part given. Each must be
+  // one word per cycle.
+  task automatic measure_rates(string infix, string what, int cycles);
+    longint start_cycle;
+    longint start_words[3];
+    real    rates[3];
+    string  names[3] = '{"sw_in", "eth_bb", "eth_loc"};
+
+    start_cycle    = core_cycle;
+    start_words[0] = in_words_taken[STREAM_SW];
+    start_words[1] = monitor[BUS_BB].words_taken;
+    start_words[2] = monitor[BUS_LOC].words_taken;
+    for (int bus = BUS_BB; bus <= BUS_LOC; bus++) begin
+      monitor[bus].window_idle    = 0;
+      monitor[bus].window_starved = 0;
+    end
+    rate_window = 1'b1;
+    repeat (cycles) @(negedge core_clk);
+    rate_window = 1'b0;
+
+    for (int bus = BUS_BB; bus <= BUS_LOC; bus++)
+      $display("note: %s idle in %0d cycles of the window, %0d of them with a PDU complete for 22 cycles",
+               bus_name(bus), monitor[bus].window_idle, monitor[bus].window_starved);
+    rates[0] = real'(in_words_taken[STREAM_SW] - start_words[0]) / real'(core_cycle - start_cycle);
+    rates[1] = real'(monitor[BUS_BB].words_taken - start_words[1]) / real'(core_cycle - start_cycle);
+    rates[2] = real'(monitor[BUS_LOC].words_taken - start_words[2]) / real'(core_cycle - start_cycle);
+    foreach (rates[i])
+      $display("FIGURE %s%s_words_per_cycle %0.4f", names[i], infix, rates[i]);
+    foreach (rates[i])
+      if (rates[i] < 1.0)
+        fail($sformatf("%s carried %0.4f words per cycle with %s, expected 1.0", names[i], rates[i],
+                       what));
+  endtask
+
   task automatic test_workload();
     traffic_config config_;
-    longint        window_start;
-    longint        window_cycles;
-    longint        start_words[4];
+    longint        idle_words;
     realtime       full_start;
     realtime       full_end;
     realtime       idle_start;
@@ -1547,25 +1580,9 @@ module sukhona_zgw_tb;
     while (in_words_taken[STREAM_SW] == 0)
       @(negedge core_clk);
     repeat (600) @(negedge core_clk);
-    window_start   = core_cycle;
-    full_start     = $realtime;
-    start_words[0] = in_words_taken[STREAM_SW];
-    start_words[1] = monitor[BUS_BB].words_taken;
-    start_words[2] = monitor[BUS_LOC].words_taken;
-    rate_window    = 1'b1;
-    repeat (4096) @(negedge core_clk);
-    rate_window    = 1'b0;
-    window_cycles  = core_cycle - window_start;
-    for (int bus = BUS_BB; bus <= BUS_LOC; bus++)
-      $display("note: %s idle in %0d cycles of the window, %0d of them with a PDU complete for 22 cycles",
-               bus_name(bus), monitor[bus].window_idle, monitor[bus].window_starved);
-    full_end      = $realtime;
-    $display("FIGURE sw_in_words_per_cycle %0.4f",
-             real'(in_words_taken[STREAM_SW] - start_words[0]) / real'(window_cycles));
-    $display("FIGURE eth_bb_words_per_cycle %0.4f",
-             real'(monitor[BUS_BB].words_taken - start_words[1]) / real'(window_cycles));
-    $display("FIGURE eth_loc_words_per_cycle %0.4f",
-             real'(monitor[BUS_LOC].words_taken - start_words[2]) / real'(window_cycles));
+    full_start = $realtime;
+    measure_rates("", "the workload", 4096);
+    full_end   = $realtime;
     $display("FIGURE full_start_ns %0.1f", full_start);
     $display("FIGURE full_end_ns %0.1f", full_end);
 
@@ -1582,11 +1599,11 @@ module sukhona_zgw_tb;
 
     // Idle window with no port or bus activity
     idle_start     = $realtime;
-    start_words[1] = monitor[BUS_BB].words_taken + monitor[BUS_LOC].words_taken;
+    idle_words     = monitor[BUS_BB].words_taken + monitor[BUS_LOC].words_taken;
     repeat (2500) @(negedge core_clk);
     $display("FIGURE idle_start_ns %0.1f", idle_start);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
-    if (monitor[BUS_BB].words_taken + monitor[BUS_LOC].words_taken != start_words[1])
+    if (monitor[BUS_BB].words_taken + monitor[BUS_LOC].words_taken != idle_words)
       fail("egress words in the idle window");
 
     check_statistics("workload");
@@ -2186,6 +2203,30 @@ module sukhona_zgw_tb;
     check_statistics("short PDUs");
     check_idle_status("short PDUs");
     check_counters({8'd0, 8'd5, 8'd31, 8'd64, 8'd95});
+
+    // 16-byte PDUs at one word per cycle to both Ethernet buses. The
+    // 8,000 words take about 8,000 cycles, and the window closes some
+    // 1,300 cycles before the last of them.
+    id_range(ids, 96, 32);
+    route_ids(ids, route_entry(MASK_BB | MASK_LOC, 2, 1, 0, 4));
+    sw_config = new();
+    sw_config.stream       = STREAM_SW;
+    sw_config.count        = 2000;
+    sw_config.min_length   = 16;
+    sw_config.max_length   = 16;
+    sw_config.max_segments = 4;
+    sw_config.ids          = ids;
+    words_before = in_words_taken[STREAM_SW];
+    start_traffic(sw_config);
+    while (in_words_taken[STREAM_SW] == words_before)
+      @(negedge core_clk);
+    repeat (512) @(negedge core_clk);
+    measure_rates("_16b", "16-byte PDUs", 6144);
+    wait_traffic(sw_config);
+    wait_drained("16-byte PDUs");
+    check_statistics("16-byte PDUs");
+    check_idle_status("16-byte PDUs");
+    check_counters({8'd96, 8'd127});
   endtask
 
   // ==========================================================================
