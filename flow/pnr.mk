@@ -1,0 +1,76 @@
+# ============================================================================
+# pnr.mk
+# Clock tree, routing and clock report targets
+# ============================================================================
+
+PNR_WORK    ?= $(CURDIR)/build/pnr
+PNR_CONFIG   = $(CURDIR)/flow/pnr_config.mk
+PNR_RESULTS  = $(PNR_WORK)/results/sky130hd/sukhona_zgw/base
+PNR_LOGS     = $(PNR_WORK)/logs/sky130hd/sukhona_zgw/base
+PNR_REPORTS  = $(PNR_WORK)/reports
+PNR_SCRIPTS  = $(CURDIR)/flow/scripts
+PLACED_DB    = $(CURDIR)/build/flow/results/sky130hd/sukhona_zgw/base/3_place
+
+# Routing runs on 8 threads, every other step on 4.
+PNR_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PNR_CONFIG) \
+           WORK_HOME=$(PNR_WORK)
+PNR_ORFS_4 = $(PNR_ORFS) NUM_CORES=4
+PNR_ORFS_8 = $(PNR_ORFS) NUM_CORES=8
+
+# ---------------------------------------------------------------- placed input
+# The placed database is copied, never written in place. The copy names no
+# prerequisite, because a rule on the placed database would rebuild the
+# flow up to placement; pnr-input takes a fresh copy.
+$(PNR_RESULTS)/3_place.odb:
+	test -f $(PLACED_DB).odb || { echo "no placed database $(PLACED_DB).odb"; exit 1; }
+	mkdir -p $(@D)
+	cp $(PLACED_DB).odb $(PLACED_DB).sdc $(@D)/
+
+.PHONY: pnr-input
+pnr-input:
+	rm -f $(PNR_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(PNR_RESULTS)/3_place.odb
+
+# ---------------------------------------------------------------- stages
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/pnr_config.mk \
+		flow/scripts/cts_trunk.tcl flow/scripts/cts_balance.tcl flow/scripts/cts_repair.tcl \
+		flow/scripts/clock_sinks.tcl
+	$(PNR_ORFS_4) do-4_1_cts do-4_cts
+
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/scripts/grt_layers.tcl flow/scripts/grt_antennas.tcl
+	$(PNR_ORFS_8) do-5_1_grt
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+	$(PNR_ORFS_8) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: pnr-cts pnr-grt pnr-route
+pnr-cts:   $(PNR_RESULTS)/4_cts.odb
+pnr-grt:   $(PNR_RESULTS)/5_1_grt.odb
+pnr-route: $(PNR_RESULTS)/5_route.odb
+
+# ---------------------------------------------------------------- clock report
+# The report reads one database as it stands; PNR_STAGE picks it. It exits
+# non-zero when a target is missed or a figure can't be computed.
+PNR_STAGE ?= 4_cts
+PNR_DB     = $(PNR_RESULTS)/$(PNR_STAGE).odb
+
+CLOCK_REPORT = $(PNR_ORFS_4) run RUN_SCRIPT=$(PNR_SCRIPTS)/clock_report.tcl
+
+.PHONY: clock-report clock-report-case
+clock-report:
+	test -f $(PNR_DB) || { echo "no database $(PNR_DB)"; exit 1; }
+	mkdir -p $(PNR_REPORTS)
+	CLOCK_REPORT_ODB=$(PNR_DB) CLOCK_REPORT_FILE=$(PNR_REPORTS)/clock_report.txt \
+	  $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report
+
+# The report must reject a tree with the padding of one branch removed.
+clock-report-case:
+	test -f $(PNR_RESULTS)/4_cts.odb || { echo "no database $(PNR_RESULTS)/4_cts.odb"; exit 1; }
+	mkdir -p $(PNR_WORK)/cases
+	CASE_ODB=$(PNR_RESULTS)/4_cts.odb CASE_OUT=$(PNR_WORK)/cases/unpadded.odb \
+	  openroad -no_init -no_splash -threads 4 -exit tests/cases/clock_report_unpadded.tcl \
+	  > $(PNR_WORK)/cases/unpadded.log 2>&1
+	! env CLOCK_REPORT_ODB=$(PNR_WORK)/cases/unpadded.odb \
+	  CLOCK_REPORT_FILE=$(PNR_WORK)/cases/clock_report_unpadded.txt \
+	  $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_unpadded > $(PNR_WORK)/cases/report.log 2>&1
+	grep -q "^clock report: [0-9]* passed, [1-9][0-9]* failed" $(PNR_WORK)/cases/clock_report_unpadded.txt

@@ -1,0 +1,28 @@
+# ============================================================================
+# pnr_config.mk
+# ORFS settings from clock tree to routing
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export ZGW_FLOW_SDC = $(CONSTRAINTS_DIR)/sukhona_zgw_flow.sdc
+
+# ---------------------------------------------------------------- clock tree
+# The trunk and the tree arguments come from cts_trunk.tcl, which sets
+# CTS_ARGS itself. Repair runs in cts_repair.tcl once the SDC has been read
+# against the built tree.
+export PRE_CTS_TCL            = $(ZGW_SCRIPTS)/cts_trunk.tcl
+export POST_CTS_TCL           = $(ZGW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export ZGW_CLOCK_TARGET_NS    = 3.49
+
+# ---------------------------------------------------------------- global route
+export PRE_GLOBAL_ROUTE_TCL  = $(ZGW_SCRIPTS)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ZGW_SCRIPTS)/grt_antennas.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# ---------------------------------------------------------------- reports
+# The stock metrics reports took minutes a stage here; the clock report and
+# the repair's own slack lines stand in for them.
+export SKIP_REPORT_METRICS = 1
