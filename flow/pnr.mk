@@ -63,7 +63,8 @@ clock-report:
 	CLOCK_REPORT_ODB=$(PNR_DB) CLOCK_REPORT_FILE=$(PNR_REPORTS)/clock_report.txt \
 	  $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report
 
-# The report must reject a tree with the padding of one branch removed.
+# The report must reject a tree with the padding of the host branch
+# removed, and name the host branch's early latency as the cause.
 clock-report-case:
 	test -f $(PNR_RESULTS)/4_cts.odb || { echo "no database $(PNR_RESULTS)/4_cts.odb"; exit 1; }
 	mkdir -p $(PNR_WORK)/cases
@@ -74,3 +75,4 @@ clock-report-case:
 	  CLOCK_REPORT_FILE=$(PNR_WORK)/cases/clock_report_unpadded.txt \
 	  $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_unpadded > $(PNR_WORK)/cases/report.log 2>&1
 	grep -q "^clock report: [0-9]* passed, [1-9][0-9]* failed" $(PNR_WORK)/cases/clock_report_unpadded.txt
+	grep -q "^FAIL  core_clk host      early" $(PNR_WORK)/cases/clock_report_unpadded.txt
