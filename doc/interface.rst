@@ -377,7 +377,10 @@ tables wait until it ends. The first word offered after the sweep is taken.
 
 ``can_rst_n`` resets the CAN-FD domain. While it is asserted, and until the
 core side has cleared its side of both crossing FIFOs, ``can_in_ready`` and
-``can_out_valid`` are 0. Words in the FIFOs are lost. On the core side, an
+``can_out_valid`` are 0. With the core domain out of reset,
+``can_in_ready`` stays 0 through at least the 8th rising ``can_clk`` edge
+after ``can_rst_n`` rises, because the release passes the CAN-FD reset
+synchroniser and the FIFO handshake. Words in the FIFOs are lost. On the core side, an
 open ``can_in_`` segment is ended as an error and its PDU dropped (counted
 in ``SEG_ERRORS``), and words are discarded up to the next ``_sop``. The
 PDU being sent on ``can_out_`` is dropped and counted in

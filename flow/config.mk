@@ -11,7 +11,7 @@ export PLATFORM        = sky130hd
 export DESIGN_NAME     = sukhona_zgw
 export DESIGN_NICKNAME = sukhona_zgw
 
-FIFO_DEPTH ?= 16
+FIFO_DEPTH ?= 8
 ZGW_RTL    ?= $(PROJECT_DIR)/rtl/zgw_pkg.sv \
               $(filter-out %/zgw_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 

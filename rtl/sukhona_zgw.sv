@@ -6,7 +6,7 @@
 module sukhona_zgw
   import zgw_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 8
 ) (
   // ---------------------------------------------------------------- clocks, resets, test
   input  logic                   core_clk,

@@ -1893,6 +1893,16 @@ module sukhona_zgw_tb;
           fail("can_in_ word offered at the end of the CAN-FD reset not taken in 40 cycles");
       end
       begin
+        // Release synchroniser and FIFO handshake (interface manual 6.2)
+        for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+          @(posedge can_clk);
+          #1.0;
+          if (can_in_ready === 1'b1)
+            fail($sformatf("can_in_ready is 1 after rising can_clk edge %0d of the CAN-FD reset release, expected 0 through the 8th",
+                           edge_count));
+        end
+      end
+      begin
         repeat (60) @(negedge core_clk);
         optional_bus[BUS_CAN] = 1'b0;
       end
