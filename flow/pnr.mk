@@ -48,11 +48,27 @@ pnr-cts:   $(PNR_RESULTS)/4_cts.odb
 pnr-grt:   $(PNR_RESULTS)/5_1_grt.odb
 pnr-route: $(PNR_RESULTS)/5_route.odb
 
-# ---------------------------------------------------------------- clock report
-# The report reads one database as it stands; PNR_STAGE picks it. It exits
-# non-zero when a target is missed or a figure can't be computed.
+# ---------------------------------------------------------------- reports
+# The reports read one database as it stands; PNR_STAGE picks it.
 PNR_STAGE ?= 4_cts
 PNR_DB     = $(PNR_RESULTS)/$(PNR_STAGE).odb
+
+# ---------------------------------------------------------------- timing
+# Setup and hold of each sign-off mode at both corners, on the built tree
+# with the mode's own SDC.
+.PHONY: pnr-timing
+pnr-timing:
+	test -f $(PNR_DB) || { echo "no database $(PNR_DB)"; exit 1; }
+	mkdir -p $(PNR_REPORTS)
+	for mode in func shift; do \
+	  PNR_MODE=$$mode PNR_TIMING_ODB=$(PNR_DB) PNR_TIMING_FILE=$(PNR_REPORTS)/timing_$(PNR_STAGE)_$$mode.txt \
+	    $(PNR_ORFS_4) run RUN_SCRIPT=$(PNR_SCRIPTS)/pnr_timing.tcl RUN_LOG_NAME_STEM=timing_$$mode \
+	    > $(PNR_REPORTS)/timing_$(PNR_STAGE)_$$mode.log 2>&1 || { tail -20 $(PNR_REPORTS)/timing_$(PNR_STAGE)_$$mode.log; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------- clock report
+# The report reads one database as it stands. It exits non-zero when a
+# target is missed or a figure can't be computed.
 
 CLOCK_REPORT = $(PNR_ORFS_4) run RUN_SCRIPT=$(PNR_SCRIPTS)/clock_report.tcl
 
