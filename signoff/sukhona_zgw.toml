@@ -79,7 +79,8 @@ from   = ["u_can_in_fifo.storage", "u_can_out_fifo.storage"]
 reason = "a word is read only after the Gray write pointer that covers it has passed the reader's synchroniser"
 
 # Each FIFO side's synchronised reset clears the other side's ready or valid
-# flop and sets its early request synchroniser at once.
+# flop and sets its early request synchroniser at once. The core reset also
+# clears the can_out port register.
 [[crossing]]
 scheme = "other"
 from   = ["u_core_reset.u_sync.q", "u_can_reset.u_sync.q"]
@@ -88,8 +89,9 @@ to     = ["u_can_in_fifo.wr_ready", "u_can_in_fifo.rd_valid",
           "u_can_in_fifo.u_rd_request_early_at_wr.first_stage", "u_can_in_fifo.u_rd_request_early_at_wr.q",
           "u_can_in_fifo.u_wr_request_early_at_rd.first_stage", "u_can_in_fifo.u_wr_request_early_at_rd.q",
           "u_can_out_fifo.u_rd_request_early_at_wr.first_stage", "u_can_out_fifo.u_rd_request_early_at_wr.q",
-          "u_can_out_fifo.u_wr_request_early_at_rd.first_stage", "u_can_out_fifo.u_wr_request_early_at_rd.q"]
-reason = "assertion is asynchronous on purpose, and at the release the ready or valid flop takes 0 while the early copy of the request still reads 1 for two cycles, so no flop resolves a changing value"
+          "u_can_out_fifo.u_wr_request_early_at_rd.first_stage", "u_can_out_fifo.u_wr_request_early_at_rd.q",
+          "u_can_out_port.out_valid", "u_can_out_port.out_data"]
+reason = "assertion is asynchronous on purpose, and at the release each ready or valid flop takes 0 while the early copy of the request still reads 1 for two cycles, so no valid flop resolves a changing value and no data is used before its valid rises"
 
 # The initialisation sweep holds the CAN-FD writer not ready.
 [[crossing]]
