@@ -8,9 +8,10 @@ threads, with the RTL of the commit named. Timing is at the slow corner
 (``ss_100C_1v60``) in func mode, with ideal clocks and placement
 parasitics, so it is an estimate until the clock tree and routing exist.
 Hold is the worst hold or removal slack at the fast corner under the same
-conditions. R4 stopped at global placement, before ``repair_timing``, and
-its slack is the worst over both corners. The following table lists the
-runs.
+conditions. R6 stopped at global placement, before ``repair_timing``, and
+its slack is the worst over both corners. R7 misses at one endpoint by
+less than 5 ps (``u_slot_table.completed[20]``). Runs R4 and R5 are those of
+the clock tree and routing stage. The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -18,7 +19,8 @@ Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC  
 R1    1f0c118   synthesis     not timed  not timed  not timed  not run     not run   626,104          ``r1_first_synthesis``
 R2    1f0c118   placement     -0.05      -0.05      -0.05      not run     not run   815,472          ``r2_first_placement``
 R3    357f720   placement     -0.01      -0.03      -0.01      not run     not run   822,718          ``r3_sized_placement``
-R4    7efd466   global place  -0.89      -55.77     not timed  not run     not run   not measured     ``r4_ci_clean_clone``
+R6    7efd466   global place  -0.89      -55.77     not timed  not run     not run   not measured     ``r6_ci_clean_clone``
+R7    41ab491   placement     -0.00      -0.00      -0.04      not run     not run   836,461          none
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by

@@ -1,8 +1,8 @@
 ======================================
-R4: CI target from a clean checkout
+R6: CI target from a clean checkout
 ======================================
 
-Run R4 ran ``make -j3 flow-ci`` in a fresh clone of commit 7efd466, the way
+Run R6 ran ``make -j3 flow-ci`` in a fresh clone of commit 7efd466, the way
 CI runs it, with nothing built beforehand. It passed and took 49 minutes
 50 seconds.
 
