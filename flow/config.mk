@@ -12,7 +12,9 @@ export DESIGN_NAME     = sukhona_zgw
 export DESIGN_NICKNAME = sukhona_zgw
 
 # The RTL's own default, so that the netlist matches the RTL the bench runs
-FIFO_DEPTH ?= $(shell sed -n 's/^ *parameter int FIFO_DEPTH *= *\([0-9]*\).*/\1/p' $(PROJECT_DIR)/rtl/sukhona_zgw.sv)
+ifeq ($(origin FIFO_DEPTH),undefined)
+FIFO_DEPTH := $(shell sed -n 's/^ *parameter int FIFO_DEPTH *= *\([0-9]*\).*/\1/p' $(PROJECT_DIR)/rtl/sukhona_zgw.sv)
+endif
 ZGW_RTL    ?= $(PROJECT_DIR)/rtl/zgw_pkg.sv \
               $(filter-out %/zgw_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 
