@@ -67,9 +67,8 @@ pnr-timing:
 	done
 
 # ---------------------------------------------------------------- clock report
-# The report reads one database as it stands. It exits non-zero when a
-# target is missed or a figure can't be computed.
-
+# The report exits non-zero when a target is missed or a figure can't be
+# computed.
 CLOCK_REPORT = $(PNR_ORFS_4) run RUN_SCRIPT=$(PNR_SCRIPTS)/clock_report.tcl
 
 .PHONY: clock-report clock-report-case
