@@ -139,9 +139,12 @@ the cell area, without taps and macros, grew from 822,782 to 896,417 um2.
 =======
 
 * The late side of the window (3.8 ns) is missed in every region, by up to
-  1.6 ns in egress, and the skew with it. Padding cannot fix it. The tree
-  below each region must get shallower: leaf gates cloned per cluster of
-  their flops, or the leaf gates' trees built with the region's.
+  1.6 ns in egress, and the skew with it. Padding cannot fix it, and
+  smaller or closer leaf clusters did not change the worst sink (two trial
+  trees with ``-sink_clustering_size 12 -sink_clustering_max_diameter 60``
+  and with ``-distance_between_buffers 100``, 5.133 and 6.547 ns). The
+  tree below each region must get shallower, for example by cloning each
+  leaf gate for every cluster of its flops, which run R5 also calls for.
 * The always-on branch has sinks at 3.166 ns early, below the 3.2 ns floor.
 * ``can_clk`` reaches 3.545 ns late, against 3.0 ns.
 * Not run on this tree: extraction after routing, and sign-off timing.
