@@ -30,6 +30,7 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 include flow/flow.mk
+include flow/pnr.mk
 include model/model.mk
 include scripts/checks.mk
 
