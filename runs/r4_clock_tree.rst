@@ -139,12 +139,24 @@ the cell area, without taps and macros, grew from 822,782 to 896,417 um2.
 =======
 
 * The late side of the window (3.8 ns) is missed in every region, by up to
-  1.6 ns in egress, and the skew with it. Padding cannot fix it, and
-  smaller or closer leaf clusters did not change the worst sink (two trial
-  trees with ``-sink_clustering_size 12 -sink_clustering_max_diameter 60``
-  and with ``-distance_between_buffers 100``, 5.133 and 6.547 ns). The
-  tree below each region must get shallower, for example by cloning each
-  leaf gate for every cluster of its flops, which run R5 also calls for.
+  1.6 ns in egress, and the skew with it. Padding cannot fix it. Three
+  trial trees were built without padding or repair and compared with the
+  latest sink of the R4 tree before padding (5.133 ns). None came near
+  3.62 ns, as the following table gives. Cloning, done by a trial script that is not part of the
+  flow, gave each leaf gate one copy for every 300 um square of its flops.
+
+  ============================================================= ================
+  Trial tree                                                    Latest (ns)
+  ============================================================= ================
+  ``-sink_clustering_size 12 -sink_clustering_max_diameter 60`` 5.133
+  ``-distance_between_buffers 100``                             6.547
+  leaf gates cloned, 431 copies                                 4.897
+  ============================================================= ================
+
+  The region trees' own top levels, at 0.66 to 0.79 ns a stage at the slow
+  corner, take most of the latency, so a faster trunk below each gate
+  (larger drivers and fewer, shorter stages to the leaf clusters) must come
+  before the window can be met.
 * The always-on branch has sinks at 3.166 ns early, below the 3.2 ns floor.
 * ``can_clk`` reaches 3.545 ns late, against 3.0 ns.
 * Not run on this tree: extraction after routing, and sign-off timing.

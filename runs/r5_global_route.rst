@@ -92,7 +92,6 @@ spans y = 1,152 to 1,580 um and crosses 122 GCells).
 * Global routing does not converge, so it was stopped after the second
   attempt. The nets that cross ``g_bank[3]`` and ``u_route_table`` must be
   found a way round. Leaf gates cloned for each side of a bank, so that no
-  clock tree spans an SRAM, are the next step, and they also shorten the
-  late clock paths of run R4.
+  clock tree spans an SRAM, are the next step.
 * Detailed routing, fill, GDS, antenna repair and timing after routing
   were not run.
