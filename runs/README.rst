@@ -11,7 +11,11 @@ Hold is the worst hold or removal slack at the fast corner under the same
 conditions. R6 stopped at global placement, before ``repair_timing``, and
 its slack is the worst over both corners. R7 misses at one endpoint by
 less than 5 ps (``u_slot_table.completed[20]``). Runs R4 and R5 are those of
-the clock tree and routing stage. The following table lists the runs.
+the clock tree and routing stage (``flow/pnr.mk``), with propagated clocks
+and placement parasitics. R4's WNS and TNS are func at ss and its hold is
+shift at ff (func at ff is +0.028 ns). R5's overflow is with 0.45 and 0.35
+adjustments on met1 and met2, and 10,000 with 0.20 on both. The following
+table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -19,6 +23,8 @@ Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC  
 R1    1f0c118   synthesis     not timed  not timed  not timed  not run     not run   626,104          ``r1_first_synthesis``
 R2    1f0c118   placement     -0.05      -0.05      -0.05      not run     not run   815,472          ``r2_first_placement``
 R3    357f720   placement     -0.01      -0.03      -0.01      not run     not run   822,718          ``r3_sized_placement``
+R4    357f720   clock tree    -0.45      -1.78      -0.03      not run     not run   896,417          ``r4_clock_tree``
+R5    357f720   global route  not timed  not timed  not timed  29,032      not run   896,417          ``r5_global_route``
 R6    7efd466   global place  -0.89      -55.77     not timed  not run     not run   not measured     ``r6_ci_clean_clone``
 R7    41ab491   placement     -0.00      -0.00      -0.04      not run     not run   836,461          none
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
