@@ -1,0 +1,121 @@
+# Sukhona-ZGW
+
+Sukhona-ZGW is the routing-and-protection slice of a zonal gateway SoC, one
+flat block on sky130hd. It reassembles segmented PDUs from the Ethernet
+switch core (`sw_in_`, 32 bits at 78.125 MHz) and the CAN-FD cluster
+(`can_in_`, on `can_clk`), combines each segment's CRC-32 into the whole-PDU
+CRC by a shift-by-length term so segments may arrive in any order, checks
+the end-to-end CRC and counter, and forwards each PDU to up to three egress
+buses (backbone Ethernet, local Ethernet, CAN-FD) with a new counter and a
+CRC-8, CRC-16 or CRC-32 trailer. An AHB-Lite slave on `hclk` holds the
+routing table, counters, control registers and statistics. Nine SRAM macros
+hold the payload buffer, the per-PDU contexts, the completion ring, the
+routing table and the counters, and the core clock reaches five regions
+through regional clock gates.
+
+<img src="runs/placed.png" width="420" alt="Placed layout">
+
+## Status
+
+The block is **not signed off**. The RTL, the testbench, the reference
+model, the model checks, the constraints of both modes and the flow through
+placement are in place, and the function checks of sign-off (design,
+bench, coverage, mutants) pass. The clock tree is built (run R4) but misses
+the insertion window, the skew limit and the `can_clk` ceiling, and global
+routing overflows over the bank block (run R5), so there is no routed
+database, GDS or sign-off timing, layout or deck result yet. The design is
+one flat level, so its sign-off timing is also its flat timing. Every open
+item is listed in `signoff/pending` with its figure. The RTL is not frozen.
+
+Runs R3 to R5 were made at `FIFO_DEPTH` 16, before the default moved to 8
+(the depth nearest the planned cell count). The CI run places the design
+at 8.
+
+## Targets and results
+
+The following table gives each target of the specification beside the
+latest measured figure. Bench figures come from `signoff run --only
+lock,design,bench,coverage,mutants` on commit 660d76b (FIFO_DEPTH 8);
+physical figures from the runs in `runs/README.rst`. Timing before routing
+uses placement parasitics and the typical-only SRAM view, so it is an
+estimate.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| `sw_in_` words per cycle, 16 to 240-byte PDUs | at least 1.0 | 1.0000 | bench `workload`, 660d76b | met |
+| `eth_bb_`, `eth_loc_` words per cycle | at least 1.0 | 1.0000, 1.0000 | bench `workload`, 660d76b | met |
+| Full rate at 16-byte PDUs (`sw_in_`, `eth_bb_`, `eth_loc_`) | at least 1.0 | 1.0000 each | bench `short`, 660d76b | met |
+| Verify decision after the last word, uncontended | at most 16 core cycles | 13 (11 `sw_in_`, 13 `can_in_`) | bench `latency`, 660d76b | met |
+| RTL line and branch coverage | at least 90% | 98.8%, 96.9% | sign-off coverage, 660d76b | met |
+| Mutants caught (all, control) | 85%, 70% | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, 660d76b | met |
+| `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | -0.01 ns placed with ideal clocks (R3); -0.45 ns after the clock tree (R4) | runs R3, R4 | missed, estimate |
+| `can_clk` and `hclk` setup at ss | slack at least 0 | +7.87 ns, +7.70 ns placed, ideal clocks | run R3 | estimate |
+| Hold at ff (func, shift) | slack at least 0 | +0.028 ns, -0.029 ns (`scan_out[3]`) after the clock tree | run R4 | missed in shift, estimate |
+| `core_clk` insertion at every sink, derated | 3.2 to 3.8 ns | early 3.166 ns (always-on), late 5.392 ns (egress) | run R4 clock report | missed |
+| `core_clk` skew | at most 0.6 ns | 2.226 ns at ss, 0.919 ns at ff (latest late less earliest early) | run R4 clock report | missed |
+| `can_clk`, `hclk` insertion | at most 3.0 ns | 3.545 ns, 1.764 ns | run R4 clock report | `can_clk` missed |
+| `core_clk` flops behind a regional gate | at least 85% | 96.0% (12,101 of 12,602) | run R4 clock report | met |
+| Outline and utilization | 3:2 at 46% | 3,137.2 x 2,091.7 um core, 45.73% placed | run R3 | met at placement |
+| Signal layers | met1 to met4 | met1 to met4 set; global route overflows (29,032) | run R5 | open |
+| Idle standard-cell power | at most 15% of full load | not measured | | open |
+| Static IR drop per rail | at most 3% | not measured | | open |
+| Placed cells (plan about 39,000; ceiling 78,000 in the limits) | | 75,365 synthesized at FIFO_DEPTH 8; 89,157 placed at 16 | runs R1, R3 | over the plan |
+
+## Known weaknesses
+
+The following weaknesses were found by the runs and checks and are not yet
+closed.
+
+| Weakness | Found by |
+|---|---|
+| The design has about twice the planned cell count (75,365 synthesized at `FIFO_DEPTH` 8 against 39,000), mostly in the slot table's word maps (about 21,000 cells) | run R1 |
+| Mutants that change only clock gating (a busy term, the host enable, a gate's test pin in functional mode) and one reset value of the CAN-FD egress FIFO's acknowledge survive, because no port shows them | sign-off mutants |
+| Full rate is not specified for PDUs whose segments interleave; such a stream gave 0.9993 to 0.9998 words per cycle on the Ethernet buses | bench probe, not part of the bench |
+| The bench does not check the AHB minimum of 4 wait states, the exact 6 cycles from decision to first word, the cap of `BUS_LIMIT` at 32, the exact time a time-out fires, or the 16-bit wrap of the statistics | bench review |
+| The regional clock gates' enable paths cross half the die to the gates at the south pin and are the worst `core_clk` paths after the clock tree | run R4 |
+| `hresetn` has no synchroniser in the block, because AHB-Lite releases it synchronously and a synchroniser would drop a transfer started in the first cycle | specification 2.3 |
+| The CI flow takes about 50 minutes, 42 of them in timing-driven global placement, against the 20 minutes CI aims at | run R6 |
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make test
+
+It runs the reference model's tests, lints the RTL, runs `signoff run
+--only lock,design,bench,mutants`, takes the design through synthesis,
+floorplan and placement, checks the placed design's constraints, macros,
+supplies, floorplan and scan targets, and runs `signoff run --early` on the
+placed database. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make model` | Murphi models of the slot messages and the context pipeline (needs the Debian package `rumur`; about six minutes, outside CI) |
+| `make four-state` | Icarus four-state simulation: no control output unknown after reset |
+| `make scan-shift` | Shift simulation of every scan chain on the stitched netlist |
+| `make flow-place` | The physical flow through placement into `build/flow/` |
+
+Build output goes to `build/`, which may be a link to a cache folder.
+
+## Tools
+
+The project needs the tools of this machine: the `signoff` command (the
+project's sign-off, which `make test` calls), OpenROAD-flow-scripts
+(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout, Python 3 with pytest (installed by `.ci/run` from Debian's
+`python3-pytest`), and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and
+sky130_sram_macros). `make model` also needs Rumur.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `sukhona_zgw` |
+| `tb/` | Self-checking top-level testbench and behavioural SRAM models |
+| `model/` | Python reference model and Murphi models |
+| `tests/` | Model tests, the four-state testbench, and the project's own test cases |
+| `flow/` | Constraints by mode, ORFS configuration and the project's flow hooks |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `scripts/` | The project's own checks and helpers |
+| `doc/` | Specification, interface manual, implementation, verification, review record |
+| `runs/` | Run table, run records and layout pictures |
