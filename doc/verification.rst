@@ -202,3 +202,61 @@ Not covered here: capture cycles, and shifting each clock on its own. All
 three clocks run together, so a flop on the wrong clock is found by the
 clock trace, not by the simulation. No bad input seeds a reset that fires
 during shift.
+
+3. Testbench, coverage and mutants
+==================================
+
+3.1 Runs
+--------
+
+The self-checking testbench (``tb/``) was written from the interface
+manual, not from the RTL. It holds its own scoreboard of the three CRCs,
+the counter rules, the trailer replacement, the per-bus order and the
+statistics, and checks every output word and ready/valid rule that the
+manual states. ``signoff run --only lock,design,bench,coverage,mutants`` runs
+its twelve runs on the RTL. The following table gives them, with the
+figures of that run on commit 660d76b (``FIFO_DEPTH`` 8, seed 1).
+
+================ ======================================================= ==================================
+Run              Content                                                 Figures
+================ ======================================================= ==================================
+``workload``     ``sw_in_`` at one word per cycle, 16 to 240-byte PDUs    1.0000 words per cycle in, 1.0000
+                 in shuffled segments, both Ethernet buses, idle window   on each Ethernet bus
+``latency``      isolated PDUs from both streams, free-slot checks        13 cycles (11 ``sw_in_``, 13 ``can_in_``)
+``reset_core``   core reset in mid-traffic, access after the sweep        pass
+``reset_can``    CAN-FD reset in mid-traffic, release held 8 edges        pass
+``reset_ahb``    ``hresetn`` during a write, read in the first cycle      pass
+``can_block``    ``can_out_ready`` low, bus limit and time-outs           pass
+``short``        8-byte PDUs back to back, then 16-byte PDUs at full rate 0.46 words per cycle at 8 bytes, 1.0000
+                                                                          in and out at 16 bytes
+``random_ready`` random readies on all three egress buses                 pass
+``errors``       CRC, counter and route errors, every segment error,      pass
+                 an overlap sweep over every slot and word
+``same_id``      same ID back to back, ends of both streams in one cycle, pass
+                 a replay two cycles behind
+``ahb``          registers, tables, counter accesses under 8-byte and     worst counter access 17 ``hclk``
+                 16-byte floods, ERROR responses                          cycles against 33
+``murphi_cases`` the model-checking cases of ``doc/model_checking.rst``   pass
+================ ======================================================= ==================================
+
+All twelve runs took 10.6 s together, against 40 s.
+
+3.2 Coverage and mutants
+------------------------
+
+Line coverage was 98.8% (1,659 of 1,679) and branch coverage 96.9% (726 of
+749), against 90%. Of the 30 mutants drawn over all modules, 26 were
+caught (86.7%, against 85%), and 18 of 20 in control logic (90%, against
+70%). The surviving mutants of the first draw are listed in the following
+table. No test can show the first three at a port, because they change only
+when a region's clock runs.
+
+====== ========================================================================
+Number Change
+====== ========================================================================
+0      a busy term of the slot table stuck at 0
+12     the host region's enable stuck at 1
+25     a clock gate's test pin inverted in functional mode
+10     the CAN-FD egress FIFO's acknowledge flag without its reset, whose old
+       value lasts less than one core cycle in a core reset
+====== ========================================================================
