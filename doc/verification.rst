@@ -227,13 +227,13 @@ Run              Content                                                 Figures
 ``reset_can``    CAN-FD reset in mid-traffic, release held 8 edges        pass
 ``reset_ahb``    ``hresetn`` during a write, read in the first cycle      pass
 ``can_block``    ``can_out_ready`` low, bus limit and time-outs           pass
-``short``        8-byte PDUs back to back, then 16-byte PDUs at full rate 0.46 words per cycle at 8 bytes, 1.0000
-                                                                          in and out at 16 bytes
+``short``        8-byte PDUs back to back, then 16-byte PDUs at full      0.46 words per cycle at 8 bytes, 1.0000
+                 rate                                                     in and out at 16 bytes
 ``random_ready`` random readies on all three egress buses                 pass
 ``errors``       CRC, counter and route errors, every segment error,      pass
                  an overlap sweep over every slot and word
-``same_id``      same ID back to back, ends of both streams in one cycle, pass
-                 a replay two cycles behind
+``same_id``      same ID back to back, ends of both streams in one        pass
+                 cycle, a replay two cycles behind
 ``ahb``          registers, tables, counter accesses under 8-byte and     worst counter access 17 ``hclk``
                  16-byte floods, ERROR responses                          cycles against 33
 ``murphi_cases`` the model-checking cases of ``doc/model_checking.rst``   pass
