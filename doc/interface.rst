@@ -286,15 +286,15 @@ Range           Content                                      Access
 The following table lists the control and status registers. Reset values
 hold after ``core_rst_n``.
 
-======= ================ ====== =========== ===============================================
-Offset  Name             Access Reset       Fields
-======= ================ ====== =========== ===============================================
-0x000   ``ID``           RO     0x5A475701  Block identifier
-0x004   ``STATUS``       RO     \-          [0] initialisation done, [13:8] free slots
-0x008   ``AGE_LIMIT``    RW     0x00000040  [15:0] age limit in units of 256 core cycles, 0 = off
-0x00C   ``BUS_LIMIT``    RW     0x00102020  [5:0] backbone, [13:8] local, [21:16] CAN-FD, slots (0 to 32)
-0x010   ``EGRESS_TIMEOUT`` RW   0x00000400  [15:0] time-out in units of 16 core cycles, 0 = off
-======= ================ ====== =========== ===============================================
+====== ================== ====== ========== =============================================================
+Offset Name               Access Reset      Fields
+====== ================== ====== ========== =============================================================
+0x000  ``ID``             RO     0x5A475701 Block identifier
+0x004  ``STATUS``         RO     \-         [0] initialisation done, [13:8] free slots
+0x008  ``AGE_LIMIT``      RW     0x00000040 [15:0] age limit in units of 256 core cycles, 0 = off
+0x00C  ``BUS_LIMIT``      RW     0x00102020 [5:0] backbone, [13:8] local, [21:16] CAN-FD, slots (0 to 32)
+0x010  ``EGRESS_TIMEOUT`` RW     0x00000400 [15:0] time-out in units of 16 core cycles, 0 = off
+====== ================== ====== ========== =============================================================
 
 A ``BUS_LIMIT`` field of 0 drops every PDU for that bus. Values above 32 act
 as 32.
@@ -305,27 +305,27 @@ as 32.
 Statistics are 16-bit counters in bits [15:0], read-only, wrapping, and
 cleared by ``core_rst_n``. The following table lists them.
 
-======= =================== ==================================================
-Offset  Name                Counts
-======= =================== ==================================================
-0x040   ``SW_PDUS``         PDUs completed from ``sw_in_``
-0x044   ``CAN_PDUS``        PDUs completed from ``can_in_``
-0x048   ``CRC_ERRORS``      PDUs dropped for CRC
-0x04C   ``NO_ROUTE``        PDUs dropped for an invalid route or empty mask
-0x050   ``CTR_ERRORS``      PDUs dropped for the counter
-0x054   ``SEG_ERRORS``      segment errors of section 3.3
-0x058   ``NO_SLOT``         segments discarded for want of a slot
-0x05C   ``AGED``            PDUs dropped by age
-0x060   ``BB_SENT``         PDUs sent on ``eth_bb_``
-0x064   ``LOC_SENT``        PDUs sent on ``eth_loc_``
-0x068   ``CAN_SENT``        PDUs sent on ``can_out_``
-0x06C   ``BB_LIMIT_DROPS``  PDUs dropped for the backbone bus limit
-0x070   ``LOC_LIMIT_DROPS`` PDUs dropped for the local bus limit
-0x074   ``CAN_LIMIT_DROPS`` PDUs dropped for the CAN-FD bus limit
-0x078   ``BB_TIMEOUT_DROPS`` PDUs flushed by the backbone time-out
-0x07C   ``LOC_TIMEOUT_DROPS`` PDUs flushed by the local time-out
-0x080   ``CAN_TIMEOUT_DROPS`` PDUs flushed by the CAN-FD time-out
-======= =================== ==================================================
+====== ===================== ===============================================
+Offset Name                  Counts
+====== ===================== ===============================================
+0x040  ``SW_PDUS``           PDUs completed from ``sw_in_``
+0x044  ``CAN_PDUS``          PDUs completed from ``can_in_``
+0x048  ``CRC_ERRORS``        PDUs dropped for CRC
+0x04C  ``NO_ROUTE``          PDUs dropped for an invalid route or empty mask
+0x050  ``CTR_ERRORS``        PDUs dropped for the counter
+0x054  ``SEG_ERRORS``        segment errors of section 3.3
+0x058  ``NO_SLOT``           segments discarded for want of a slot
+0x05C  ``AGED``              PDUs dropped by age
+0x060  ``BB_SENT``           PDUs sent on ``eth_bb_``
+0x064  ``LOC_SENT``          PDUs sent on ``eth_loc_``
+0x068  ``CAN_SENT``          PDUs sent on ``can_out_``
+0x06C  ``BB_LIMIT_DROPS``    PDUs dropped for the backbone bus limit
+0x070  ``LOC_LIMIT_DROPS``   PDUs dropped for the local bus limit
+0x074  ``CAN_LIMIT_DROPS``   PDUs dropped for the CAN-FD bus limit
+0x078  ``BB_TIMEOUT_DROPS``  PDUs flushed by the backbone time-out
+0x07C  ``LOC_TIMEOUT_DROPS`` PDUs flushed by the local time-out
+0x080  ``CAN_TIMEOUT_DROPS`` PDUs flushed by the CAN-FD time-out
+====== ===================== ===============================================
 
 A PDU is counted as sent when its last word enters the egress FIFO. A PDU
 dropped at the CAN-FD egress by a CAN-FD reset (section 6) is counted in

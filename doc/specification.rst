@@ -136,25 +136,25 @@ reference model (``model/``) fixes the bit order of every constant.
 
 The following table lists the units and their regions.
 
-==================== ============ =========================================================
-Unit                 Region       Function
-==================== ============ =========================================================
-``zgw_ingress`` x2   ingress      port register and three-entry skid (always-on part), segment checks, segment CRC-32, buffer write
-``zgw_slot_table``   context      32 slots: owner ID lookup at ``_sop``, word maps, free pool, age
-``zgw_term``         ingress      r * x^(-8e) mod P, three stages
-``zgw_context``      context      read-modify-write of ``u_ctx_crc`` and ``u_ctx_state`` per segment end, with forwarding
-``zgw_complete``     context      (sum + I) * x^(8N) mod P, residue compare, descriptor, three stages
-``zgw_desc_ring``    verify       descriptor ring in ``u_desc_ring``, with bypass when empty
-``zgw_verify``       verify       route and receive-counter reads, decision, bus queues, slot pending masks
-``zgw_counter_port`` always-on    both ports of ``u_counter``: arbitration, forwarding, AHB bound
-``zgw_row_arbiter``  egress       port 1 of the buffer banks, row turns among egress units
-``zgw_egress`` x3    egress       counter update, header rewrite, trailer CRC, egress FIFO
-``zgw_cdc_fifo`` x2  crossing     CAN-FD ingress and egress FIFOs
-``zgw_ahb``          hclk         AHB-Lite slave and request toggle
-``zgw_regfile``      host         core side of the bridge, registers, statistics, table access
-``zgw_init_sweep``   always-on    initialisation of counters, routes and contexts
-``zgw_clock_control`` always-on   region enables and gates
-==================== ============ =========================================================
+===================== ========= =================================================================================================
+Unit                  Region    Function
+===================== ========= =================================================================================================
+``zgw_ingress`` x2    ingress   port register and three-entry skid (always-on part), segment checks, segment CRC-32, buffer write
+``zgw_slot_table``    context   32 slots: owner ID lookup at ``_sop``, word maps, free pool, age
+``zgw_term``          ingress   r * x^(-8e) mod P, three stages
+``zgw_context``       context   read-modify-write of ``u_ctx_crc`` and ``u_ctx_state`` per segment end, with forwarding
+``zgw_complete``      context   (sum + I) * x^(8N) mod P, residue compare, descriptor, three stages
+``zgw_desc_ring``     verify    descriptor ring in ``u_desc_ring``, with bypass when empty
+``zgw_verify``        verify    route and receive-counter reads, decision, bus queues, slot pending masks
+``zgw_counter_port``  always-on both ports of ``u_counter``: arbitration, forwarding, AHB bound
+``zgw_row_arbiter``   egress    port 1 of the buffer banks, row turns among egress units
+``zgw_egress`` x3     egress    counter update, header rewrite, trailer CRC, egress FIFO
+``zgw_cdc_fifo`` x2   crossing  CAN-FD ingress and egress FIFOs
+``zgw_ahb``           hclk      AHB-Lite slave and request toggle
+``zgw_regfile``       host      core side of the bridge, registers, statistics, table access
+``zgw_init_sweep``    always-on initialisation of counters, routes and contexts
+``zgw_clock_control`` always-on region enables and gates
+===================== ========= =================================================================================================
 
 3.3 Slots and contexts
 ----------------------
@@ -221,16 +221,16 @@ row data, rewrite and FIFO write, output register.
 The following table lists the nine macros. Port 0 is read/write and port 1
 read-only.
 
-================= ================================== ===================================== =========================== ==================
-Instance          Macro                              Contents                              Port 0                      Port 1
-================= ================================== ===================================== =========================== ==================
-``u_buf_bank0..3`` sky130_sram_2kbyte_1rw1r_32x512_8 payload, bank = word[1:0], address = {slot, word[5:2]} ingress writes, switch core first egress row reads
-``u_ctx_crc``     sky130_sram_1kbyte_1rw1r_32x256_8  sum of terms, by slot                 context write-back          context read
-``u_ctx_state``   sky130_sram_1kbyte_1rw1r_32x256_8  byte count, length, segments, by slot context write-back          context read
-``u_desc_ring``   sky130_sram_1kbyte_1rw1r_32x256_8  completion ring                       completion writes           verify reads
-``u_route_table`` sky130_sram_1kbyte_1rw1r_32x256_8  routing entry, by PDU ID              AHB, initialisation         verify reads
-``u_counter``     sky130_sram_1kbyte_1rw1r_8x1024_8  counter, by {PDU ID, bus}             write-backs, initialisation, AHB writes  reads: verify, egress, AHB
-================= ================================== ===================================== =========================== ==================
+================== ================================= ====================================================== ======================================= ==========================
+Instance           Macro                             Contents                                               Port 0                                  Port 1
+================== ================================= ====================================================== ======================================= ==========================
+``u_buf_bank0..3`` sky130_sram_2kbyte_1rw1r_32x512_8 payload, bank = word[1:0], address = {slot, word[5:2]} ingress writes, switch core first       egress row reads
+``u_ctx_crc``      sky130_sram_1kbyte_1rw1r_32x256_8 sum of terms, by slot                                  context write-back                      context read
+``u_ctx_state``    sky130_sram_1kbyte_1rw1r_32x256_8 byte count, length, segments, by slot                  context write-back                      context read
+``u_desc_ring``    sky130_sram_1kbyte_1rw1r_32x256_8 completion ring                                        completion writes                       verify reads
+``u_route_table``  sky130_sram_1kbyte_1rw1r_32x256_8 routing entry, by PDU ID                               AHB, initialisation                     verify reads
+``u_counter``      sky130_sram_1kbyte_1rw1r_8x1024_8 counter, by {PDU ID, bus}                              write-backs, initialisation, AHB writes reads: verify, egress, AHB
+================== ================================= ====================================================== ======================================= ==========================
 
 Every macro sits behind a wrapper (``zgw_sram_*``). The macro samples its
 inputs at the rising edge and gives read data after the falling edge. The
@@ -297,36 +297,36 @@ edge that ends cycle t+1), and ``rdata`` from a register loaded at that edge.
 The following table lists the signals that pass between units of different
 groups. Widths are in brackets.
 
-=========================== ====================== ====================== =======================================================
-Signal                      From                   To                     Meaning
-=========================== ====================== ====================== =======================================================
-``can_fifo_valid/ready``    CAN-FD ingress FIFO    ``zgw_ingress`` (CAN)  segment word from can_clk, handshake
-``can_fifo_word[52:0]``     CAN-FD ingress FIFO    ``zgw_ingress`` (CAN)  {last, offset[7:0], pdu[7:0], bytes[1:0], eop, sop, data[31:0]}
-``can_fifo_peer_reset``     CAN-FD ingress FIFO    ``zgw_ingress`` (CAN)  level, core side: the CAN-FD side is in reset or flushing
-``buf_wr_*``                ``zgw_ingress``        bank port 0            per bank: en, addr[8:0], wdata[31:0] (always a full-word write)
-``buf_rd_*``                ``zgw_row_arbiter``    bank port 1            en, addr[8:0] (same on all four banks), rdata[31:0] x4
-``desc_valid/ready``        ``zgw_complete``       ``zgw_desc_ring``      descriptor handshake
-``desc_data[31:0]``         ``zgw_complete``       ``zgw_desc_ring``      {stream, crc_ok, counter[7:0], length[8:0], pdu[7:0], slot[4:0]}
-``early_valid``             ``zgw_complete``       ``zgw_verify``         one-cycle pulse exactly 2 cycles before the desc_valid of the same descriptor
-``early_pdu[7:0]``          ``zgw_complete``       ``zgw_verify``         PDU ID of that descriptor
-``release_valid/ready``     ``zgw_verify``         ``zgw_slot_table``     slot release handshake
-``release_slot[4:0]``       ``zgw_verify``         ``zgw_slot_table``     slot to return to the free pool
-``free_slots[5:0]``         ``zgw_slot_table``     ``zgw_regfile``        free slot count, for STATUS
-``age_limit[15:0]``         ``zgw_regfile``        ``zgw_slot_table``     AGE_LIMIT register
-``init_active``             ``zgw_init_sweep``     all                    level, 1 for 1,024 cycles after core reset
-``init_addr[9:0]``          ``zgw_init_sweep``     memory owners          sweep address, 0 to 1,023
-``stat_sw_pdu``             ``zgw_complete``       ``zgw_regfile``        pulse: PDU completed from sw_in
-``stat_can_pdu``            ``zgw_complete``       ``zgw_regfile``        pulse: PDU completed from can_in
-``stat_seg_errors[1:0]``    ``zgw_slot_table``     ``zgw_regfile``        number of segment errors this cycle (0 to 2)
-``stat_no_slot[1:0]``       ``zgw_slot_table``     ``zgw_regfile``        number of NO_SLOT discards this cycle (0 to 2)
-``stat_aged``               ``zgw_slot_table``     ``zgw_regfile``        pulse: one PDU dropped by age
-``stat_*`` (verify, egress) ``zgw_verify``, ``zgw_egress`` ``zgw_regfile`` pulses: CRC, route, counter, sent, limit, time-out
-``ctr_ahb_req``             ``zgw_regfile``        ``zgw_counter_port``   level, held until ``ctr_ahb_done``
-``ctr_ahb_write``, ``ctr_ahb_addr[9:0]``, ``ctr_ahb_wdata[7:0]`` ``zgw_regfile`` ``zgw_counter_port`` the access, stable while requested
-``ctr_ahb_done``, ``ctr_ahb_rdata[7:0]`` ``zgw_counter_port`` ``zgw_regfile``  pulse and read data
-``bus_limit``, ``egress_timeout`` ``zgw_regfile``  ``zgw_verify``, ``zgw_egress`` register values
-``front_wake``              ingress port register, CAN-FD FIFO ``zgw_clock_control`` wake of ingress, context and verify
-=========================== ====================== ====================== =======================================================
+================================================================ ================================== ============================== =============================================================================
+Signal                                                           From                               To                             Meaning
+================================================================ ================================== ============================== =============================================================================
+``can_fifo_valid/ready``                                         CAN-FD ingress FIFO                ``zgw_ingress`` (CAN)          segment word from can_clk, handshake
+``can_fifo_word[52:0]``                                          CAN-FD ingress FIFO                ``zgw_ingress`` (CAN)          {last, offset[7:0], pdu[7:0], bytes[1:0], eop, sop, data[31:0]}
+``can_fifo_peer_reset``                                          CAN-FD ingress FIFO                ``zgw_ingress`` (CAN)          level, core side: the CAN-FD side is in reset or flushing
+``buf_wr_*``                                                     ``zgw_ingress``                    bank port 0                    per bank: en, addr[8:0], wdata[31:0] (always a full-word write)
+``buf_rd_*``                                                     ``zgw_row_arbiter``                bank port 1                    en, addr[8:0] (same on all four banks), rdata[31:0] x4
+``desc_valid/ready``                                             ``zgw_complete``                   ``zgw_desc_ring``              descriptor handshake
+``desc_data[31:0]``                                              ``zgw_complete``                   ``zgw_desc_ring``              {stream, crc_ok, counter[7:0], length[8:0], pdu[7:0], slot[4:0]}
+``early_valid``                                                  ``zgw_complete``                   ``zgw_verify``                 one-cycle pulse exactly 2 cycles before the desc_valid of the same descriptor
+``early_pdu[7:0]``                                               ``zgw_complete``                   ``zgw_verify``                 PDU ID of that descriptor
+``release_valid/ready``                                          ``zgw_verify``                     ``zgw_slot_table``             slot release handshake
+``release_slot[4:0]``                                            ``zgw_verify``                     ``zgw_slot_table``             slot to return to the free pool
+``free_slots[5:0]``                                              ``zgw_slot_table``                 ``zgw_regfile``                free slot count, for STATUS
+``age_limit[15:0]``                                              ``zgw_regfile``                    ``zgw_slot_table``             AGE_LIMIT register
+``init_active``                                                  ``zgw_init_sweep``                 all                            level, 1 for 1,024 cycles after core reset
+``init_addr[9:0]``                                               ``zgw_init_sweep``                 memory owners                  sweep address, 0 to 1,023
+``stat_sw_pdu``                                                  ``zgw_complete``                   ``zgw_regfile``                pulse: PDU completed from sw_in
+``stat_can_pdu``                                                 ``zgw_complete``                   ``zgw_regfile``                pulse: PDU completed from can_in
+``stat_seg_errors[1:0]``                                         ``zgw_slot_table``                 ``zgw_regfile``                number of segment errors this cycle (0 to 2)
+``stat_no_slot[1:0]``                                            ``zgw_slot_table``                 ``zgw_regfile``                number of NO_SLOT discards this cycle (0 to 2)
+``stat_aged``                                                    ``zgw_slot_table``                 ``zgw_regfile``                pulse: one PDU dropped by age
+``stat_*`` (verify, egress)                                      ``zgw_verify``, ``zgw_egress``     ``zgw_regfile``                pulses: CRC, route, counter, sent, limit, time-out
+``ctr_ahb_req``                                                  ``zgw_regfile``                    ``zgw_counter_port``           level, held until ``ctr_ahb_done``
+``ctr_ahb_write``, ``ctr_ahb_addr[9:0]``, ``ctr_ahb_wdata[7:0]`` ``zgw_regfile``                    ``zgw_counter_port``           the access, stable while requested
+``ctr_ahb_done``, ``ctr_ahb_rdata[7:0]``                         ``zgw_counter_port``               ``zgw_regfile``                pulse and read data
+``bus_limit``, ``egress_timeout``                                ``zgw_regfile``                    ``zgw_verify``, ``zgw_egress`` register values
+``front_wake``                                                   ingress port register, CAN-FD FIFO ``zgw_clock_control``          wake of ingress, context and verify
+================================================================ ================================== ============================== =============================================================================
 
 The ``desc_data`` word is also the descriptor stored in ``u_desc_ring``.
 
