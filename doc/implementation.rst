@@ -158,18 +158,18 @@ macros:
 The height is rounded to whole rows (2.72 um) and the width to whole sites.
 The die adds 14.72 um (32 sites) at each side and 10.88 um (4 rows) at the
 top and bottom for the pins, so the rows stay on the routing tracks. The
-following table gives the figures of run R3.
+following table gives the figures of run R8.
 
 =================================== ========================
-Quantity                            R3 (FIFO_DEPTH 16)
+Quantity                            R8 (FIFO_DEPTH 8)
 =================================== ========================
-Cells C                             646,900 um2
-Scan growth S                       84,569 um2
+Cells C                             609,505 um2
+Scan growth S                       75,804 um2
 Macros M                            2,104,277 um2
-Core area A                         6,562,018 um2
-Core                                3,137.20 x 2,091.68 um
-Die                                 3,166.64 x 2,113.44 um
-Taps                                58,809 (73,582 um2)
+Core area A                         6,443,175 um2
+Core                                3,108.68 x 2,072.64 um
+Die                                 3,138.12 x 2,094.40 um
+Taps                                57,209 (71,580 um2)
 =================================== ========================
 
 3.2 Macros
@@ -204,21 +204,21 @@ Row keep-out                       4 um    rows stop short of every SRAM, clear 
 Channel mouth blockage             soft    one channel width deep at both ends of every channel
 ================================== ======= =========================================================
 
-The following table gives the placement of run R3. Coordinates are those
+The following table gives the placement of run R8. Coordinates are those
 of the die, in um.
 
 ============================ ====== ===================== =====================
 Instance                     Orient Lower left            Upper right
 ============================ ====== ===================== =====================
-``g_bank[0].u_buf_bank``     MX     (869.86, 660.66)      (1,552.96, 1,077.20)
-``g_bank[1].u_buf_bank``     MX     (1,613.22, 660.66)    (2,296.32, 1,077.20)
-``g_bank[2].u_buf_bank``     R0     (869.86, 1,157.46)    (1,552.96, 1,574.00)
-``g_bank[3].u_buf_bank``     R0     (1,613.22, 1,157.46)  (2,296.32, 1,574.00)
-``u_ctx_crc``                R180   (54.72, 1,231.70)     (534.50, 1,629.20)
-``u_ctx_state``              MY     (54.72, 596.90)       (534.50, 994.40)
-``u_desc_ring``              MX     (869.86, 1,659.50)    (1,349.64, 2,057.00)
-``u_route_table``            MX     (1,816.54, 1,659.50)  (2,296.32, 2,057.00)
-``u_counter``                MX     (2,656.50, 1,610.54)  (3,111.80, 2,057.00)
+``g_bank[0].u_buf_bank``     MX     (855.60, 646.86)      (1,538.70, 1,063.40)
+``g_bank[1].u_buf_bank``     MX     (1,598.96, 646.86)    (2,282.06, 1,063.40)
+``g_bank[2].u_buf_bank``     R0     (855.60, 1,143.66)    (1,538.70, 1,560.20)
+``g_bank[3].u_buf_bank``     R0     (1,598.96, 1,143.66)  (2,282.06, 1,560.20)
+``u_ctx_crc``                R180   (54.72, 1,217.90)     (534.50, 1,615.40)
+``u_ctx_state``              MY     (54.72, 583.10)       (534.50, 980.60)
+``u_desc_ring``              MX     (855.60, 1,645.70)    (1,335.38, 2,043.20)
+``u_route_table``            MX     (1,802.28, 1,645.70)  (2,282.06, 2,043.20)
+``u_counter``                MX     (2,627.98, 1,596.74)  (3,083.28, 2,043.20)
 ============================ ====== ===================== =====================
 
 The specification names the banks ``u_buf_bank0`` to ``u_buf_bank3``. The
@@ -255,7 +255,7 @@ The grid has met1 rails, met4 vertical straps and met5 horizontal straps
 block's supply pins. Each SRAM joins the grid where the met5 straps cross
 the met4 sides of its ``vccd1`` and ``vssd1`` rings. Signals use met1 to met4
 only. The following table gives the layers, with positions in die
-coordinates from run R3.
+coordinates from run R8.
 
 ======= =========== ======= ======== ============================================
 Layer   Direction   Width   Pitch    First strap centre
@@ -283,13 +283,13 @@ chain runs down the west half of its strip and back up the east half, so
 both ends lie near the north edge, where the scan pins are. A chain never
 ends on a synchroniser's first stage (a flop whose D comes from another
 clock's flop or from a tie cell). The tie that holds each ``scan_out`` low in
-the RTL is removed. The following table gives the chains of run R3.
+the RTL is removed. The following table gives the chains of run R8.
 
 ========== ========== ===============
 Chain      Clock      Flops
 ========== ========== ===============
-0 to 7     core_clk   1,552 or 1,553
-8          can_clk    955
+0 to 7     core_clk   1,431 or 1,432
+8          can_clk    523
 9          hclk       115
 ========== ========== ===============
 
@@ -400,25 +400,24 @@ verdict and not a crash.
 8. Placed results
 =================
 
-The following table gives the placed figures of run R3 (RTL of commit
-357f720, ``FIFO_DEPTH`` 16). Timing is at the slow corner with ideal clocks
+The following table gives the placed figures of run R8 (RTL of commit
+660d76b, ``FIFO_DEPTH`` 8). Timing is at the slow corner with ideal clocks
 and placement parasitics, so it is an estimate, and the SRAM arcs rest on
 the typical view with the 10% derate.
 
 ============================== ======================== ==================
 Figure                         func                     shift
 ============================== ======================== ==================
-core_clk WNS / TNS             -0.01 / -0.03 ns         20.12 / 0 ns
-can_clk WNS                    7.87 ns                  22.87 ns
-hclk WNS                       7.70 ns                  26.70 ns
-Crossings (10 ns bound)        2.81 ns                  2.81 ns
-Recovery                       4.24 ns                  28.05 ns
-Worst hold or removal (ff)     -0.01 ns                 -0.01 ns
-Placed cells, without taps     89,157                   \-
-Utilization                    45.73%                   \-
+core_clk WNS / TNS             -0.01 / -0.01 ns         19.88 / 0 ns
+can_clk WNS                    8.89 ns                  23.89 ns
+hclk WNS                       7.42 ns                  26.42 ns
+Crossings (10 ns bound)        2.65 ns                  2.65 ns
+Recovery                       3.68 ns                  28.28 ns
+Worst hold or removal (ff)     -0.03 ns                 -0.03 ns
+Placed cells, without taps     86,269                   \-
+Utilization                    45.82%                   \-
 ============================== ======================== ==================
 
-The three failing ``core_clk`` endpoints are in the slot table, and the
-worst removal checks are ``hresetn`` to the AHB read data flops
-(``runs/r3_sized_placement.rst``). The placed layout is in
-``runs/placed.png``.
+The failing ``core_clk`` endpoint is in the slot table, and the worst
+removal checks are ``hresetn`` to the AHB read data flops
+(``runs/r8_depth_eight.rst``). The placed layout is in ``runs/placed.png``.

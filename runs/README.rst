@@ -27,6 +27,7 @@ R4    357f720   clock tree    -0.45      -1.78      -0.03      not run     not r
 R5    357f720   global route  not timed  not timed  not timed  29,032      not run   896,417          ``r5_global_route``
 R6    7efd466   global place  -0.89      -55.77     not timed  not run     not run   not measured     ``r6_ci_clean_clone``
 R7    41ab491   placement     -0.00      -0.00      -0.04      not run     not run   836,461          none
+R8    660d76b   placement     -0.01      -0.01      -0.03      not run     not run   776,198          ``r8_depth_eight``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by
