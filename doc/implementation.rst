@@ -393,6 +393,9 @@ these checks on that database.
   the ``core_clk`` chains within 5% of each other.
 * ``signoff run signoff/sukhona_zgw.toml --early`` on the same database.
 
+From a clean checkout the CI target took 50 minutes in run R6, 42 of them
+in timing-driven global placement.
+
 ``flow-check-cases`` shows that both scripts reject their bad inputs in
 ``tests/cases/flow_reports_bad`` and ``tests/cases/floorplan_bad`` with a
 verdict and not a crash.
