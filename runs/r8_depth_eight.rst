@@ -45,7 +45,7 @@ Placement grew the cells by 13.3% over the scan-swapped netlist, so the
 
 The one failing endpoint is ``u_slot_table.mapped[28]``, reached from
 ``u_slot_table.alloc_done[0]`` through 34 cells (11.75 ns against
-11.73 ns). The slot table is placed in two parts. About 950 of its cells sit
+11.73 ns). The slot table is placed in two parts. About 950 of its flops sit
 with the CAN-FD ingress FIFO in the south-west cluster near the
 ``can_in_`` pins, and about 1,000 in the band between the context SRAMs and
 the bank block, so its allocation paths cross some 500 um with buffers.
