@@ -221,16 +221,16 @@ row data, rewrite and FIFO write, output register.
 The following table lists the nine macros. Port 0 is read/write and port 1
 read-only.
 
-================== ================================= ====================================================== ======================================= ==========================
-Instance           Macro                             Contents                                               Port 0                                  Port 1
-================== ================================= ====================================================== ======================================= ==========================
-``u_buf_bank0..3`` sky130_sram_2kbyte_1rw1r_32x512_8 payload, bank = word[1:0], address = {slot, word[5:2]} ingress writes, switch core first       egress row reads
-``u_ctx_crc``      sky130_sram_1kbyte_1rw1r_32x256_8 sum of terms, by slot                                  context write-back                      context read
-``u_ctx_state``    sky130_sram_1kbyte_1rw1r_32x256_8 byte count, length, segments, by slot                  context write-back                      context read
-``u_desc_ring``    sky130_sram_1kbyte_1rw1r_32x256_8 completion ring                                        completion writes                       verify reads
-``u_route_table``  sky130_sram_1kbyte_1rw1r_32x256_8 routing entry, by PDU ID                               AHB, initialisation                     verify reads
-``u_counter``      sky130_sram_1kbyte_1rw1r_8x1024_8 counter, by {PDU ID, bus}                              write-backs, initialisation, AHB writes reads: verify, egress, AHB
-================== ================================= ====================================================== ======================================= ==========================
+=========================== ================================= ====================================================== ======================================= ==========================
+Instance                    Macro                             Contents                                               Port 0                                  Port 1
+=========================== ================================= ====================================================== ======================================= ==========================
+``g_bank[0..3].u_buf_bank`` sky130_sram_2kbyte_1rw1r_32x512_8 payload, bank = word[1:0], address = {slot, word[5:2]} ingress writes, switch core first       egress row reads
+``u_ctx_crc``               sky130_sram_1kbyte_1rw1r_32x256_8 sum of terms, by slot                                  context write-back                      context read
+``u_ctx_state``             sky130_sram_1kbyte_1rw1r_32x256_8 byte count, length, segments, by slot                  context write-back                      context read
+``u_desc_ring``             sky130_sram_1kbyte_1rw1r_32x256_8 completion ring                                        completion writes                       verify reads
+``u_route_table``           sky130_sram_1kbyte_1rw1r_32x256_8 routing entry, by PDU ID                               AHB, initialisation                     verify reads
+``u_counter``               sky130_sram_1kbyte_1rw1r_8x1024_8 counter, by {PDU ID, bus}                              write-backs, initialisation, AHB writes reads: verify, egress, AHB
+=========================== ================================= ====================================================== ======================================= ==========================
 
 Every macro sits behind a wrapper (``zgw_sram_*``). The macro samples its
 inputs at the rising edge and gives read data after the falling edge. The

@@ -27,9 +27,10 @@ database, GDS or sign-off timing, layout or deck result yet. The design is
 one flat level, so its sign-off timing is also its flat timing. Every open
 item is listed in `signoff/pending` with its figure. The RTL is not frozen.
 
-Runs R3 to R5 were made at `FIFO_DEPTH` 16, before the default moved to 8
-(the depth nearest the planned cell count). The CI run places the design
-at 8.
+Runs R1 to R7 were made at `FIFO_DEPTH` 16, before the default moved to 8
+(the depth nearest the planned cell count, run R1). Run R8 and CI place the
+design at 8. The clock tree and routing runs (R4, R5) still start from the
+depth-16 placement of run R3.
 
 ## Targets and results
 
@@ -48,18 +49,18 @@ estimate.
 | Verify decision after the last word, uncontended | at most 16 core cycles | 13 (11 `sw_in_`, 13 `can_in_`) | bench `latency`, 660d76b | met |
 | RTL line and branch coverage | at least 90% | 98.8%, 96.9% | sign-off coverage, 660d76b | met |
 | Mutants caught (all, control) | 85%, 70% | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, 660d76b | met |
-| `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | -0.01 ns placed with ideal clocks (R3); -0.45 ns after the clock tree (R4) | runs R3, R4 | missed, estimate |
-| `can_clk` and `hclk` setup at ss | slack at least 0 | +7.87 ns, +7.70 ns placed, ideal clocks | run R3 | estimate |
+| `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | -0.01 ns placed with ideal clocks (R8); -0.45 ns after the clock tree (R4, at `FIFO_DEPTH` 16) | runs R8, R4 | missed, estimate |
+| `can_clk` and `hclk` setup at ss | slack at least 0 | +8.89 ns, +7.42 ns placed, ideal clocks | run R8 | met, estimate |
 | Hold at ff (func, shift) | slack at least 0 | +0.028 ns, -0.029 ns (`scan_out[3]`) after the clock tree | run R4 | missed in shift, estimate |
 | `core_clk` insertion at every sink, derated | 3.2 to 3.8 ns | early 3.166 ns (always-on), late 5.392 ns (egress) | run R4 clock report | missed |
 | `core_clk` skew | at most 0.6 ns | 2.226 ns at ss, 0.919 ns at ff (latest late less earliest early) | run R4 clock report | missed |
 | `can_clk`, `hclk` insertion | at most 3.0 ns | 3.545 ns, 1.764 ns | run R4 clock report | `can_clk` missed |
 | `core_clk` flops behind a regional gate | at least 85% | 96.0% (12,101 of 12,602) | run R4 clock report | met |
-| Outline and utilization | 3:2 at 46% | 3,137.2 x 2,091.7 um core, 45.73% placed | run R3 | met at placement |
+| Outline and utilization | 3:2 at 46% | 3,108.68 x 2,072.64 um core, 45.82% placed | run R8 | met at placement |
 | Signal layers | met1 to met4 | met1 to met4 set; global route overflows (29,032) | run R5 | open |
 | Idle standard-cell power | at most 15% of full load | not measured | | open |
 | Static IR drop per rail | at most 3% | not measured | | open |
-| Placed cells (plan about 39,000; ceiling 78,000 in the limits) | | 75,365 synthesized at FIFO_DEPTH 8; 89,157 placed at 16 | runs R1, R3 | over the plan |
+| Cells (plan about 39,000; ceiling 78,000 in the limits) | | 78,336 synthesized, 86,269 placed without taps, at `FIFO_DEPTH` 8 | run R8 | over the plan |
 
 ## Known weaknesses
 
@@ -68,7 +69,7 @@ closed.
 
 | Weakness | Found by |
 |---|---|
-| The design has about twice the planned cell count (75,365 synthesized at `FIFO_DEPTH` 8 against 39,000), mostly in the slot table's word maps (about 21,000 cells) | run R1 |
+| The design has about twice the planned cell count (78,336 synthesized at `FIFO_DEPTH` 8 against 39,000), from the mapping for delay (about 1.8 times the cells) and the slot table's word maps (about 21,000 cells) | runs R1, R8 |
 | Mutants that change only clock gating (a busy term, the host enable, a gate's test pin in functional mode) and one reset value of the CAN-FD egress FIFO's acknowledge survive, because no port shows them | sign-off mutants |
 | Full rate is not specified for PDUs whose segments interleave; such a stream gave 0.9993 to 0.9998 words per cycle on the Ethernet buses | bench probe, not part of the bench |
 | The bench does not check the AHB minimum of 4 wait states, the exact 6 cycles from decision to first word, the cap of `BUS_LIMIT` at 32, the exact time a time-out fires, or the 16-bit wrap of the statistics | bench review |
