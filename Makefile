@@ -33,6 +33,7 @@ include flow/flow.mk
 include flow/pnr.mk
 include model/model.mk
 include scripts/checks.mk
+-include scripts/power.mk
 
 clean:
 	rm -rf $(BUILD)/*

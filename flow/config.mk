@@ -56,7 +56,11 @@ export ABC_AREA           = 1
 export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 export CLOCK_GATE_CELL    = sky130_fd_sc_hd__sdlclkp_4
-export CLOCK_GATE_MIN     = 8
+# No leaf gates. With a gate for every enable of 8 flops or more (run R4),
+# each leaf gate and its own tree came below a region's tree, put sinks up
+# to 5.1 ns late against the 3.62 ns nominal ceiling of the insertion
+# window, and their trees crossed the banks in global routing (run R5).
+export CLOCK_GATE_MIN     = 0
 
 # ---------------------------------------------------------------- floorplan
 export PRE_FLOORPLAN_TCL  = $(ZGW_SCRIPTS)/floorplan.tcl

@@ -43,10 +43,20 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/scripts/grt_layers.tcl
 $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
 	$(PNR_ORFS_8) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-.PHONY: pnr-cts pnr-grt pnr-route
+# Final report, netlist and DEF (6_final), then the GDS with the SRAMs'
+# own layouts merged by KLayout.
+$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb
+	$(PNR_ORFS_8) do-finish
+
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.odb
+	$(PNR_ORFS_4) do-gds
+
+.PHONY: pnr-cts pnr-grt pnr-route pnr-final pnr-gds
 pnr-cts:   $(PNR_RESULTS)/4_cts.odb
 pnr-grt:   $(PNR_RESULTS)/5_1_grt.odb
 pnr-route: $(PNR_RESULTS)/5_route.odb
+pnr-final: $(PNR_RESULTS)/6_final.odb
+pnr-gds:   $(PNR_RESULTS)/6_final.gds
 
 # ---------------------------------------------------------------- reports
 # The reports read one database as it stands; PNR_STAGE picks it.

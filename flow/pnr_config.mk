@@ -17,6 +17,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 export ZGW_CLOCK_TARGET_NS    = 3.49
 
+# Largest branch group under one root buffer (cts_trunk.tcl)
+export ZGW_CLOCK_GROUP_SINKS   ?= 1500
+export ZGW_CLOCK_GROUP_SPAN_UM ?= 1500
+
 # ---------------------------------------------------------------- global route
 export PRE_GLOBAL_ROUTE_TCL  = $(ZGW_SCRIPTS)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ZGW_SCRIPTS)/grt_antennas.tcl

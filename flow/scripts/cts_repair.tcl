@@ -22,9 +22,42 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
-# The enable flops moved beside their gates at the south edge, so their D
-# nets now cross half the die; repair_design buffers them first.
 repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+
+# repair_timing strung up to 26 rebuffer cells in a row on side paths of
+# the slot table, 6 ns of delay that it then could not repair (run R9).
+# Such chains are taken out and the repair is run again.
+proc rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        lappend chained [$inst getName] [[$iterm getInst] getName]
+      }
+    }
+  }
+  return [lsort -unique $chained]
+}
+set chained [rebuffer_chains]
+puts "cts_repair: [llength $chained] rebuffer cells in chains"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing_helper
+}
+
+# ---------------------------------------------------------------- padding again
+# Repair resized flops and legalisation moved cells, which shifted sinks
+# by up to 0.1 ns. The padding runs once more on the repaired tree, and a
+# last repair follows.
+source [file join [file dirname [info script]] cts_balance.tcl]
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
@@ -32,7 +65,7 @@ repair_timing_helper
 # The trunk cells were FIRM only for the tree builder. The legaliser now
 # gives them the placement padding that check_placement expects.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^u_clock_control\.|_root$} [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^u_clock_control\.|_root(_\d+)?$} [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }

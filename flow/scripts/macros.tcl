@@ -13,9 +13,12 @@ set core_h  [expr {[$core dy] / double($dbu)}]
 
 # ---------------------------------------------------------------- spacing
 set edge_gap       40.0
-set bank_gap       60.0
-set write_channel  80.0
-set read_channel   80.0
+# Run R5 overflowed in the 80 um channels at the bank block, whose
+# SRAMs block met1 to met4: the write channel carries four write ports from
+# the west and the north read channel four read ports to the east.
+set bank_gap       120.0
+set write_channel  160.0
+set read_channel   150.0
 set ingress_height 240.0
 set min_channel    60.0
 set min_south      200.0

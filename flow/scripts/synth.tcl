@@ -1,6 +1,6 @@
 # ============================================================================
 # synth.tcl
-# Yosys synthesis with leaf clock gates
+# Yosys synthesis, with leaf clock gates when asked for
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
@@ -25,18 +25,21 @@ flatten
 opt -purge
 
 # ---------------------------------------------------------------- leaf clock gates
-# Every enable that loads at least CLOCK_GATE_MIN flops gets its own gate.
-# The gate's test enable is tied low by clockgate and then moved to
-# test_mode, so a chain behind a leaf gate still shifts.
+# With CLOCK_GATE_MIN above 0, every enable that loads at least that many
+# flops gets its own gate, whose test enable is tied low by clockgate and
+# then moved to test_mode. With 0 there are no leaf gates and the enables
+# stay as multiplexers in front of the flops (see flow/config.mk).
 set gate_cell $::env(CLOCK_GATE_CELL)
-clockgate -pos $gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN)
+if {$::env(CLOCK_GATE_MIN) > 0} {
+  clockgate -pos $gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN)
 
-yosys cd $top
-foreach gate [tee -q -s result.string select -list t:$gate_cell] {
-  set gate [lindex [split $gate /] end]
-  connect -port $gate SCE test_mode
+  yosys cd $top
+  foreach gate [tee -q -s result.string select -list t:$gate_cell] {
+    set gate [lindex [split $gate /] end]
+    connect -port $gate SCE test_mode
+  }
+  yosys cd ..
 }
-yosys cd ..
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:$gate_cell
 
 # ---------------------------------------------------------------- flops
