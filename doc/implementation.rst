@@ -323,8 +323,8 @@ synthesis    flat (``SYNTH_HIERARCHICAL`` 0)       sign-off reads the layout fla
                                                    keep their hierarchy
 synthesis    ``ABC_AREA`` 1, no adder map,         maps for delay, for about 9% more area and
              ``-noabc``                            1.8 times the cells
-synthesis    leaf gates, ``sdlclkp_4``, 8 flops    Yosys ``clockgate`` on every enable of 8 flops
-             at least                              or more, with ``SCE`` on ``test_mode``
+synthesis    no leaf gates (``CLOCK_GATE_MIN`` 0)  leaf-gate trees missed the insertion window
+                                                   by 1.6 ns (run R4)
 synthesis    ``edfxtp`` not used                   its scan twin ``sedfxtp`` costs about 0.2 ns
                                                    more than a mux and ``sdfxtp``
 floorplan    own outline, macros, pins             sections 3.1 to 3.3

@@ -78,8 +78,9 @@ taken twice while a region is stopped.
 * A one-cycle pulse may cross only into the host region (statistics), whose
   enable follows every other region's.
 
-Registers that load rarely get leaf clock gates from synthesis (Yosys
-``clockgate`` with ``sky130_fd_sc_hd__sdlclkp_4``).
+Synthesis adds no leaf clock gates. The flow can add them (Yosys
+``clockgate`` with ``sky130_fd_sc_hd__sdlclkp_4``), but their trees put
+sinks up to 5.1 ns late in run R4, outside the insertion window.
 
 2.3 Clock-domain crossings
 --------------------------

@@ -14,7 +14,9 @@ less than 5 ps (``u_slot_table.completed[20]``). Runs R4 and R5 are those of
 the clock tree and routing stage (``flow/pnr.mk``), with propagated clocks
 and placement parasitics. R4's WNS and TNS are func at ss and its hold is
 shift at ff (func at ff is +0.028 ns). R5's overflow is with 0.45 and 0.35
-adjustments on met1 and met2, and 10,000 with 0.20 on both. The following
+adjustments on met1 and met2, and 10,000 with 0.20 on both. R9 to R10 use
+the synthesis and floorplan scripts of commit c0b4bbf and later (no leaf
+gates), and R9a's overflow is its global route. The following
 table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
@@ -28,6 +30,10 @@ R5    357f720   global route  not timed  not timed  not timed  29,032      not r
 R6    7efd466   global place  -0.89      -55.77     not timed  not run     not run   not measured     ``r6_ci_clean_clone``
 R7    41ab491   placement     -0.00      -0.00      -0.04      not run     not run   836,461          none
 R8    660d76b   placement     -0.01      -0.01      -0.03      not run     not run   776,198          ``r8_depth_eight``
+R9    97e68e9   placement     +0.01      0.00       not timed  not run     not run   not measured     ``r9_clock_groups``
+R9a   97e68e9   clock tree    -1.27      -618.16    +0.03      28,805      not run   not measured     ``r9_clock_groups``
+R9b   97e68e9   clock tree    -0.12      -1.87      +0.03      not run     not run   not measured     ``r9_clock_groups``
+R10   97e68e9   placement     0.00       0.00       not timed  not run     not run   not measured     ``r9_clock_groups``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by

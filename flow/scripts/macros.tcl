@@ -133,12 +133,17 @@ set ctr_x [snap_site [expr {$core_w - $edge_gap - $ctr_w}] down]
 set ctr_y [snap_top_down [expr {$core_h - $edge_gap - $ctr_h}] $ctr_h]
 place_sram $counter $ctr_x $ctr_y MX
 
-# ---------------------------------------------------------------- channel mouths
-# The placer fills channels between SRAMs with logic and global routing then
-# overflows at their mouths. Each narrow channel gets soft blockages at both
-# ends, one channel width deep.
+# ---------------------------------------------------------------- channels
+# The placer fills the channels between SRAMs with logic, and global
+# routing then overflows there: in run R9 slot-table logic sat both in the
+# write channel and south of bank 0, and 20,000 GCells of its wiring went
+# over the SRAMs, which block met1 to met4. Every channel between two
+# SRAMs that face each other across less than channel_limit is covered by
+# a soft blockage over its whole length, so it keeps its tracks for the
+# port wiring; repair buffers may still go there.
+set channel_limit 200.0
 set srams [list $bank0 $bank1 $bank2 $bank3 $ctx_crc $ctx_st $ring $route $counter]
-set mouths 0
+set channels 0
 foreach a $srams {
   foreach b $srams {
     if {[$a getId] >= [$b getId]} continue
@@ -148,22 +153,17 @@ foreach a $srams {
     set x_hi [expr {min([$box_a xMax], [$box_b xMax])}]
     set y_lo [expr {max([$box_a yMin], [$box_b yMin])}]
     set y_hi [expr {min([$box_a yMax], [$box_b yMax])}]
-    set narrow [expr {round(2.5 * $min_channel * $dbu)}]
+    set limit [expr {round($channel_limit * $dbu)}]
 
-    if {$x_hi > $x_lo && $y_lo > $y_hi && $y_lo - $y_hi < $narrow} {
-      set depth [expr {min($y_lo - $y_hi, ($x_hi - $x_lo) / 2)}]
-      set first [odb::dbBlockage_create $block $x_lo $y_hi [expr {$x_lo + $depth}] $y_lo]
-      set last  [odb::dbBlockage_create $block [expr {$x_hi - $depth}] $y_hi $x_hi $y_lo]
-    } elseif {$y_hi > $y_lo && $x_lo > $x_hi && $x_lo - $x_hi < $narrow} {
-      set depth [expr {min($x_lo - $x_hi, ($y_hi - $y_lo) / 2)}]
-      set first [odb::dbBlockage_create $block $x_hi $y_lo $x_lo [expr {$y_lo + $depth}]]
-      set last  [odb::dbBlockage_create $block $x_hi [expr {$y_hi - $depth}] $x_lo $y_hi]
+    if {$x_hi > $x_lo && $y_lo > $y_hi && $y_lo - $y_hi < $limit} {
+      set blockage [odb::dbBlockage_create $block $x_lo $y_hi $x_hi $y_lo]
+    } elseif {$y_hi > $y_lo && $x_lo > $x_hi && $x_lo - $x_hi < $limit} {
+      set blockage [odb::dbBlockage_create $block $x_hi $y_lo $x_lo $y_hi]
     } else {
       continue
     }
-    $first setSoft
-    $last setSoft
-    incr mouths 2
+    $blockage setSoft
+    incr channels
   }
 }
-puts "macro channel mouths with soft blockages: $mouths"
+puts "macro channels with soft blockages: $channels"

@@ -19,18 +19,21 @@ through regional clock gates.
 
 The block is **not signed off**. The RTL, the testbench, the reference
 model, the model checks, the constraints of both modes and the flow through
-placement are in place, and the function checks of sign-off (design,
-bench, coverage, mutants) pass. The clock tree is built (run R4) but misses
-the insertion window, the skew limit and the `can_clk` ceiling, and global
-routing overflows over the bank block (run R5), so there is no routed
-database, GDS or sign-off timing, layout or deck result yet. The design is
-one flat level, so its sign-off timing is also its flat timing. Every open
-item is listed in `signoff/pending` with its figure. The RTL is not frozen.
+the clock tree are in place, and the function checks of sign-off (design,
+bench, coverage, mutants) pass. Synthesis adds no leaf clock gates, because
+their trees put sinks 1.6 ns past the insertion window (run R4). The clock
+tree of run R9b comes within 0.08 ns of the window at both ends and meets
+the `can_clk` and `hclk` ceilings, with setup at -0.12 ns after repair.
+Global routing of run R9a overflowed over the SRAMs, because the placer
+filled the bank channels; run R10 blocks them and is placed, but its clock
+tree and route have no figures yet. There is no routed database, GDS or
+sign-off timing, layout or deck result yet. The design is one flat level,
+so its sign-off timing is also its flat timing. Every open item is listed
+in `signoff/pending` with its figure. The RTL is not frozen.
 
 Runs R1 to R7 were made at `FIFO_DEPTH` 16, before the default moved to 8
-(the depth nearest the planned cell count, run R1). Run R8 and CI place the
-design at 8. The clock tree and routing runs (R4, R5) still start from the
-depth-16 placement of run R3.
+(the depth nearest the planned cell count, run R1). Runs R8 to R10 and CI
+place the design at 8.
 
 ## Targets and results
 
@@ -49,18 +52,18 @@ estimate.
 | Verify decision after the last word, uncontended | at most 16 core cycles | 13 (11 `sw_in_`, 13 `can_in_`) | bench `latency`, 660d76b | met |
 | RTL line and branch coverage | at least 90% | 98.8%, 96.9% | sign-off coverage, 660d76b | met |
 | Mutants caught (all, control) | 85%, 70% | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, 660d76b | met |
-| `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | -0.01 ns placed with ideal clocks (R8); -0.45 ns after the clock tree (R4, at `FIFO_DEPTH` 16) | runs R8, R4 | missed, estimate |
+| `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | 0.00 ns placed with ideal clocks (R10); -0.12 ns after the clock tree (R9b) | runs R10, R9b | missed, estimate |
 | `can_clk` and `hclk` setup at ss | slack at least 0 | +8.89 ns, +7.42 ns placed, ideal clocks | run R8 | met, estimate |
-| Hold at ff (func, shift) | slack at least 0 | +0.028 ns, -0.029 ns (`scan_out[3]`) after the clock tree | run R4 | missed in shift, estimate |
-| `core_clk` insertion at every sink, derated | 3.2 to 3.8 ns | early 3.166 ns (always-on), late 5.392 ns (egress) | run R4 clock report | missed |
-| `core_clk` skew | at most 0.6 ns | 2.226 ns at ss, 0.919 ns at ff (latest late less earliest early) | run R4 clock report | missed |
-| `can_clk`, `hclk` insertion | at most 3.0 ns | 3.545 ns, 1.764 ns | run R4 clock report | `can_clk` missed |
-| `core_clk` flops behind a regional gate | at least 85% | 96.0% (12,101 of 12,602) | run R4 clock report | met |
-| Outline and utilization | 3:2 at 46% | 3,108.68 x 2,072.64 um core, 45.82% placed | run R8 | met at placement |
-| Signal layers | met1 to met4 | met1 to met4 set; global route overflows (29,032) | run R5 | open |
-| Idle standard-cell power | at most 15% of full load | not measured | | open |
+| Hold at ff (func, shift) | slack at least 0 | +0.03 ns (flow SDC) after the clock tree; shift mode not yet timed on this tree (-0.029 ns in R4) | runs R9b, R4 | open, estimate |
+| `core_clk` insertion at every sink, derated | 3.2 to 3.8 ns | early 3.122 ns (always-on), late 3.869 ns (ingress) | run R9b clock report | missed |
+| `core_clk` skew | at most 0.6 ns | 0.747 ns at ss, 0.289 ns at ff (latest late less earliest early) | run R9b clock report | missed at ss |
+| `can_clk`, `hclk` insertion | at most 3.0 ns | 2.327 ns, 1.228 ns | run R9b clock report | met |
+| `core_clk` flops behind a regional gate | at least 85% | 95.7% (10,991 of 11,484) | run R9b clock report | met |
+| Outline and utilization | 3:2 at 46% | 3,151.00 x 2,102.56 um core, 45.68% at global placement, 46% placed | run R10 | met at placement |
+| Signal layers | met1 to met4 | met1 to met4 set; global route overflows (28,805) | run R9a | open |
+| Idle standard-cell power | at most 15% of full load | 3.75% on the placed netlist of R8, no parasitics (`make idle-ratio`) | run R8 netlist | estimate, final netlist open |
 | Static IR drop per rail | at most 3% | not measured | | open |
-| Cells (plan about 39,000; ceiling 78,000 in the limits) | | 78,336 synthesized, 86,269 placed without taps, at `FIFO_DEPTH` 8 | run R8 | over the plan |
+| Cells (plan about 39,000; ceiling 78,000 in the limits) | | 95,125 synthesized without leaf gates (78,336 with them, R8) | run R10 | over the plan and the ceiling |
 
 ## Known weaknesses
 
@@ -73,7 +76,8 @@ closed.
 | Mutants that change only clock gating (a busy term, the host enable, a gate's test pin in functional mode) and one reset value of the CAN-FD egress FIFO's acknowledge survive, because no port shows them | sign-off mutants |
 | Full rate is not specified for PDUs whose segments interleave; such a stream gave 0.9993 to 0.9998 words per cycle on the Ethernet buses | bench probe, not part of the bench |
 | The bench does not check the AHB minimum of 4 wait states, the exact 6 cycles from decision to first word, the cap of `BUS_LIMIT` at 32, the exact time a time-out fires, or the 16-bit wrap of the statistics | bench review |
-| The regional clock gates' enable paths cross half the die to the gates at the south pin and are the worst `core_clk` paths after the clock tree | run R4 |
+| The enable flops also feed the units as clock enables, so they stay with the units and their paths to the gates at the south pin cross the die (about 7 ns of slack left by reasoning, not yet read from a report) | run R9a |
+| Without leaf gates every enable is a multiplexer, which took synthesis from 78,336 to 95,125 cells | run R9 |
 | `hresetn` has no synchroniser in the block, because AHB-Lite releases it synchronously and a synchroniser would drop a transfer started in the first cycle | specification 2.3 |
 | The CI flow takes about 50 minutes, 42 of them in timing-driven global placement, against the 20 minutes CI aims at | run R6 |
 
