@@ -699,6 +699,7 @@ module sukhona_zgw_tb;
     if ($test$plusargs("trace"))
       $display("trace: %s sent PDU %0d serial %0d", bus_name(bus), id, entry.pdu.serial);
     check_frame_image(bus, entry, frame);
+    entry.pdu.first_word_cycle[bus] = start_cycle;
     delivered[bus][found_stream]++;
     stat_model[ST_BB_SENT + bus - 1]++;
 
@@ -865,8 +866,24 @@ module sukhona_zgw_tb;
   localparam int AHB_ERROR   = 1;
   localparam int AHB_ABORTED = 2;
 
+  // Every transfer crosses into core_clk and back, so one that the slave
+  // completes with OKAY has at least this many wait states.
+  localparam int AHB_MIN_WAITS = 4;
+
   bit ahb_busy = 1'b0;
   int ahb_last_cycles;
+  int ahb_okay_count         = 0;
+  int ahb_fewest_waits       = 1 << 30;
+  int ahb_fewest_error_waits = 1 << 30;
+
+  function automatic void check_ahb_waits(bit [15:0] address, int waits);
+    ahb_okay_count++;
+    if (waits < ahb_fewest_waits)
+      ahb_fewest_waits = waits;
+    if (waits < AHB_MIN_WAITS)
+      fail($sformatf("AHB %04x: OKAY after %0d wait states, expected at least %0d", address, waits,
+                     AHB_MIN_WAITS));
+  endfunction
 
   function automatic void ahb_idle_pins();
     hsel   = 1'b0;
@@ -936,6 +953,10 @@ module sukhona_zgw_tb;
             fail($sformatf("AHB %04x: ERROR response ended as OKAY", request.address));
           request.rdata    = hrdata;
           request.response = hresp ? AHB_ERROR : AHB_OKAY;
+          if (!hresp)
+            check_ahb_waits(request.address, waits);
+          else if (waits < ahb_fewest_error_waits)
+            ahb_fewest_error_waits = waits;
           break;
         end
         if (error_first)
@@ -1057,6 +1078,8 @@ module sukhona_zgw_tb;
       if (i > 0) begin
         rdata.push_back(hrdata);
         response.push_back(hresp ? AHB_ERROR : AHB_OKAY);
+        if (!hresp)
+          check_ahb_waits(address[i-1], waits);
       end
       @(negedge hclk);
     end
@@ -1615,9 +1638,49 @@ module sukhona_zgw_tb;
   // Test: uncontended latency and isolated PDUs
   // ==========================================================================
 
-  // Isolated PDUs, each alone on the block and to eth_bb only, with idle
-  // gaps far longer than a region takes to stop. Some have an idle gap
-  // between their segments as well.
+  // Decision edge of an isolated sw_in_ PDU (specification 3.4), and the
+  // exact decision-to-port time of an idle Ethernet bus (manual 4.1)
+  localparam int SW_DECISION_EDGE   = 11;
+  localparam int DECISION_TO_EGRESS = 6;
+  localparam int DECISION_LIMIT     = 16;
+
+  // First word of an isolated PDU on each idle Ethernet bus of its route.
+  // A sw_in_ PDU must appear exactly at its decision edge plus 6. The
+  // decision of a can_in_ PDU is not seen at a port, so its first word
+  // must lie in the window that the limit leaves, and where it goes to both
+  // buses, both see it on one edge.
+  function automatic void check_first_word(pdu_record pdu, bit [2:0] mask);
+    longint port;
+    for (int bus = BUS_BB; bus <= BUS_LOC; bus++) begin
+      if (!mask[bus-1])
+        continue;
+      if (pdu.first_word_cycle[bus] < 0) begin
+        fail($sformatf("%s: isolated PDU %0d serial %0d never started", bus_name(bus), pdu.id,
+                       pdu.serial));
+        continue;
+      end
+      port = pdu.first_word_cycle[bus] - pdu.done_cycle;
+      if (pdu.stream == STREAM_SW && port != SW_DECISION_EDGE + DECISION_TO_EGRESS)
+        fail($sformatf("%s: sw_in_ PDU %0d serial %0d started %0d cycles after its last word, expected exactly %0d (decision at edge %0d, then %0d cycles)",
+                       bus_name(bus), pdu.id, pdu.serial, port, SW_DECISION_EDGE + DECISION_TO_EGRESS,
+                       SW_DECISION_EDGE, DECISION_TO_EGRESS));
+      if (pdu.stream == STREAM_CAN && (port < SW_DECISION_EDGE + DECISION_TO_EGRESS
+                                       || port > DECISION_LIMIT + DECISION_TO_EGRESS))
+        fail($sformatf("%s: can_in_ PDU %0d serial %0d started %0d cycles after its last word, expected %0d to %0d",
+                       bus_name(bus), pdu.id, pdu.serial, port, SW_DECISION_EDGE + DECISION_TO_EGRESS,
+                       DECISION_LIMIT + DECISION_TO_EGRESS));
+    end
+    if (mask[1:0] == 2'b11 && pdu.first_word_cycle[BUS_BB] >= 0 && pdu.first_word_cycle[BUS_LOC] >= 0
+        && pdu.first_word_cycle[BUS_BB] != pdu.first_word_cycle[BUS_LOC])
+      fail($sformatf("PDU %0d serial %0d to both idle Ethernet buses started at cycle %0d on eth_bb and %0d on eth_loc, expected one edge, %0d cycles after its decision",
+                     pdu.id, pdu.serial, pdu.first_word_cycle[BUS_BB], pdu.first_word_cycle[BUS_LOC],
+                     DECISION_TO_EGRESS));
+  endfunction
+
+  // Isolated PDUs, each alone on the block, with idle gaps far longer than
+  // a region takes to stop. Some have an idle gap between their segments
+  // as well. The first 48 go to eth_bb only, the last 16 to both Ethernet
+  // buses.
   task automatic test_latency();
     bit [7:0]  sw_ids[$];
     bit [7:0]  can_ids[$];
@@ -1626,22 +1689,28 @@ module sukhona_zgw_tb;
     int        stream;
     int        length;
     int        worst;
+    bit [2:0]  mask;
 
-    id_range(sw_ids, 0, 24);
-    id_range(can_ids, 100, 24);
-    foreach (sw_ids[i])
-      write_route(sw_ids[i], route_entry(MASK_BB, i % 4, 0, 0, 4));
-    foreach (can_ids[i])
-      write_route(can_ids[i], route_entry(MASK_BB, (i + 1) % 4, 0, 0, 4));
+    id_range(sw_ids, 0, 32);
+    id_range(can_ids, 100, 32);
+    foreach (sw_ids[i]) begin
+      mask = (i < 24) ? MASK_BB : (MASK_BB | MASK_LOC);
+      write_route(sw_ids[i], route_entry(mask, i % 4, (i + 2) % 4, 0, 4));
+    end
+    foreach (can_ids[i]) begin
+      mask = (i < 24) ? MASK_BB : (MASK_BB | MASK_LOC);
+      write_route(can_ids[i], route_entry(mask, (i + 1) % 4, (i + 3) % 4, 0, 4));
+    end
 
     record_latency = 1'b1;
-    for (int i = 0; i < 48; i++) begin
+    for (int i = 0; i < 64; i++) begin
       stream = i % 2;
       length = (i < 16) ? lengths[(i / 2 + 3 * stream) % 8] : $urandom_range(256, 8);
       repeat (220) @(negedge core_clk);
       send_pdu(stream, (stream == STREAM_SW) ? sw_ids[i/2] : can_ids[i/2], length, 3, pdu,
                (i % 3 == 2) ? 60 : 0);
       wait_drained("isolated PDUs", 4000);
+      check_first_word(pdu, route_model[pdu.id][2:0]);
       if (i % 8 == 7)
         check_idle_status($sformatf("after %0d isolated PDUs", i + 1));
     end
@@ -1651,15 +1720,15 @@ module sukhona_zgw_tb;
     $display("FIGURE verify_latency_cycles %0d", worst);
     $display("FIGURE verify_latency_sw_cycles %0d", latency_worst[0]);
     $display("FIGURE verify_latency_can_cycles %0d", latency_worst[1]);
-    if (latency_count[0] != 24 || latency_count[1] != 24)
-      fail($sformatf("latency measured on %0d and %0d PDUs, expected 24 of each", latency_count[0],
+    if (latency_count[0] != 40 || latency_count[1] != 40)
+      fail($sformatf("latency measured on %0d and %0d frames, expected 40 of each", latency_count[0],
                      latency_count[1]));
-    if (worst > 16)
-      fail($sformatf("verify decision %0d cycles after the last word, limit 16", worst));
+    if (worst > DECISION_LIMIT)
+      fail($sformatf("verify decision %0d cycles after the last word, limit %0d", worst, DECISION_LIMIT));
 
     check_statistics("isolated PDUs");
     check_idle_status("isolated PDUs");
-    check_counters({8'd0, 8'd23, 8'd100, 8'd123});
+    check_counters({8'd0, 8'd23, 8'd31, 8'd100, 8'd123, 8'd131});
   endtask
 
   // ==========================================================================
@@ -1804,6 +1873,54 @@ module sukhona_zgw_tb;
     check_statistics("core reset");
     check_idle_status("core reset");
     check_counters({8'd0, 8'd3, 8'd31, 8'd128, 8'd159});
+
+    // The CAN-FD release handshake lasts about 200 ns
+    for (int step = 0; step < 8; step++)
+      overlap_resets(31.3 * step);
+  endtask
+
+  // A core reset that starts while both CAN-FD FIFOs are still in the
+  // handshake that follows a CAN-FD reset. A PDU held on eth_bb keeps the
+  // egress region clocked, so that the core side takes part in that
+  // handshake.
+  task automatic overlap_resets(realtime offset);
+    pdu_record pdu;
+    realtime   release_time;
+
+    write_route(4, route_entry(MASK_BB, 0, 0, 0, 4));
+    monitor[BUS_BB].ready_mode = READY_LOW;
+    send_pdu(STREAM_SW, 8'd4, 64, 1, pdu);
+    while (!eth_bb_valid)
+      @(negedge core_clk);
+    @(negedge can_clk);
+    #1.7;
+    can_rst_n = 1'b0;
+    can_quiet = 1'b1;
+    repeat (5) @(negedge can_clk);
+    can_rst_n = 1'b1;
+    can_quiet = 1'b0;
+    #(offset);
+    core_rst_n = 1'b0;
+    core_quiet = 1'b1;
+    $display("note: core_rst_n asserted %0.1f ns after the can_rst_n release, at %t", offset, $realtime);
+    reset_model();
+    discard_frame(BUS_BB);
+    monitor[BUS_BB].ready_mode = READY_ALWAYS;
+    repeat (40) @(negedge core_clk);
+    #3.3;
+    core_rst_n   = 1'b1;
+    release_time = $realtime;
+    fork
+      watch_ready_rise();
+      wait_initialised(release_time);
+    join
+
+    write_route(3, route_entry(MASK_CAN, 0, 0, 1, 4));
+    write_route(130, route_entry(MASK_LOC | MASK_CAN, 0, 2, 2, 4));
+    send_pdu(STREAM_CAN, 8'd130, 24, 1, pdu);
+    send_pdu(STREAM_SW, 8'd3, 32, 2, pdu);
+    wait_drained($sformatf("core reset %0.1f ns after a CAN-FD reset", offset));
+    check_statistics($sformatf("core reset %0.1f ns after a CAN-FD reset", offset));
   endtask
 
   // Sequence of switch-core IDs: every fourth from a CAN-FD routed pool
@@ -1933,6 +2050,48 @@ module sukhona_zgw_tb;
                      stat_read[ST_CAN_SENT], stat_read[ST_CAN_TIMEOUT_DROPS], routed_count[BUS_CAN]));
     check_idle_status("CAN-FD reset");
     check_counters({8'd0, 8'd7, 8'd31});
+
+    // Counts from here on are exact again
+    foreach (stat_exact[i])
+      if (!stat_exact[i]) begin
+        stat_model[i] = stat_read[i];
+        stat_exact[i] = 1'b1;
+      end
+    can_reset_idle();
+  endtask
+
+  // A CAN-FD reset with the block idle. No PDU is being sent, so none may
+  // be dropped, and PDUs that arrive long after the reset all leave on
+  // can_out_.
+  task automatic can_reset_idle();
+    bit [7:0]  ids[$];
+    pdu_record pdu;
+    int        drops_before;
+
+    id_range(ids, 8, 4);
+    route_ids(ids, route_entry(MASK_CAN, 0, 0, 1, 4));
+    wait_drained("before the idle CAN-FD reset");
+    drops_before = stat_model[ST_CAN_TIMEOUT_DROPS];
+    @(negedge can_clk);
+    #2.9;
+    can_rst_n = 1'b0;
+    can_quiet = 1'b1;
+    $display("note: can_rst_n asserted on an idle block at %t", $realtime);
+    repeat (5) @(negedge can_clk);
+    can_rst_n = 1'b1;
+    can_quiet = 1'b0;
+    repeat (300) @(negedge core_clk);
+    foreach (ids[i]) begin
+      send_pdu(STREAM_SW, ids[i], $urandom_range(64, 16), 2, pdu);
+      settle(100);
+    end
+    wait_drained("PDUs after an idle CAN-FD reset");
+    read_statistics();
+    if (stat_read[ST_CAN_TIMEOUT_DROPS] != drops_before)
+      fail($sformatf("CAN_TIMEOUT_DROPS rose by %0d for PDUs sent 300 cycles after a CAN-FD reset on an idle block, where no PDU was being sent",
+                     stat_read[ST_CAN_TIMEOUT_DROPS] - drops_before));
+    check_statistics("PDUs after an idle CAN-FD reset");
+    check_counters(ids);
   endtask
 
   task automatic test_reset_ahb();
@@ -2164,8 +2323,67 @@ module sukhona_zgw_tb;
       stat_exact[ST_BB_SENT + bus - 1]          = 1'b1;
       stat_exact[ST_BB_TIMEOUT_DROPS + bus - 1] = 1'b1;
     end
+    check_timeout_edge(BUS_BB, 8'd100, 4);
+    check_timeout_edge(BUS_LOC, 8'd108, 3);
     ahb_write(REG_EGRESS_TIMEOUT, EGRESS_TIMEOUT_RESET);
     check_idle_status("Ethernet time-out");
+  endtask
+
+  // The bus is stopped from its first valid word for one cycle less than
+  // EGRESS_TIMEOUT x 16, then for exactly that many cycles. Only the second
+  // may flush. The first PDU is longer than the egress FIFO, and seven
+  // short ones queue behind it, more than the egress unit may have taken.
+  task automatic check_timeout_edge(int bus, bit [7:0] first_id, int units);
+    bit [7:0]  ids[$];
+    pdu_record first;
+    pdu_record pdu;
+    int        sent_before;
+    int        drops_before;
+    int        sent;
+    int        flushed;
+    int        limit;
+
+    limit = 16 * units;
+    id_range(ids, first_id, 8);
+    route_ids(ids, route_entry((bus == BUS_BB) ? MASK_BB : MASK_LOC, 0, 0, 0, 4));
+    ahb_write(REG_EGRESS_TIMEOUT, 32'(units));
+    read_statistics();
+    for (int held = limit - 1; held <= limit; held++) begin
+      sent_before  = stat_read[ST_BB_SENT + bus - 1];
+      drops_before = stat_read[ST_BB_TIMEOUT_DROPS + bus - 1];
+      if (held == limit) begin
+        stat_exact[ST_BB_SENT + bus - 1]          = 1'b0;
+        stat_exact[ST_BB_TIMEOUT_DROPS + bus - 1] = 1'b0;
+        optional_bus[bus]                         = 1'b1;
+      end
+      monitor[bus].hold_cycles = held;
+      send_pdu(STREAM_SW, ids[0], 256, 1, first);
+      for (int i = 1; i < 8; i++)
+        send_pdu(STREAM_SW, ids[i], $urandom_range(32, 16), 2, pdu);
+      wait_drained($sformatf("%s stopped for %0d cycles", bus_name(bus), held));
+      optional_bus[bus] = 1'b0;
+
+      read_statistics();
+      sent    = stat_read[ST_BB_SENT + bus - 1] - sent_before;
+      flushed = stat_read[ST_BB_TIMEOUT_DROPS + bus - 1] - drops_before;
+      $display("note: %s stopped %0d cycles with EGRESS_TIMEOUT %0d: %0d PDUs sent, %0d flushed",
+               bus_name(bus), held, units, sent, flushed);
+      if (held < limit && flushed != 0)
+        fail($sformatf("%s flushed %0d PDUs after %0d cycles of valid without a transfer, time-out %0d cycles",
+                       bus_name(bus), flushed, held, limit));
+      if (held == limit && flushed == 0)
+        fail($sformatf("%s flushed nothing after %0d cycles of valid without a transfer, time-out %0d cycles",
+                       bus_name(bus), held, limit));
+      if (sent + flushed != 8)
+        fail($sformatf("%s sent %0d and flushed %0d of 8 PDUs", bus_name(bus), sent, flushed));
+      if (first.first_word_cycle[bus] < 0)
+        fail($sformatf("%s: the PDU being sent at the time-out was not sent", bus_name(bus)));
+      stat_model[ST_BB_SENT + bus - 1]          = stat_read[ST_BB_SENT + bus - 1];
+      stat_model[ST_BB_TIMEOUT_DROPS + bus - 1] = stat_read[ST_BB_TIMEOUT_DROPS + bus - 1];
+      stat_exact[ST_BB_SENT + bus - 1]          = 1'b1;
+      stat_exact[ST_BB_TIMEOUT_DROPS + bus - 1] = 1'b1;
+      check_statistics($sformatf("%s stopped for %0d cycles", bus_name(bus), held));
+    end
   endtask
 
   // ==========================================================================
@@ -2379,6 +2597,7 @@ module sukhona_zgw_tb;
     bit [7:0]  counters_22[4] = '{50, 50, 255, 7};
     bit [7:0]  counters_23[6] = '{255, 254, 0, 0, 2, 5};
     int        overlap_words[8] = '{0, 17, 30, 46, 62, 5, 30, 61};
+    int        age_leads[4] = '{1, 3, 5, 8};
 
     write_route(10, route_entry(MASK_BB, 0, 0, 0, 4));
     write_route(11, route_entry(MASK_BB, 1, 0, 0, 4));
@@ -2601,6 +2820,9 @@ module sukhona_zgw_tb;
       @(negedge core_clk);
     wait_drained("ageing under an open segment");
 
+    foreach (age_leads[i])
+      age_meets_completion(8'd102, age_leads[i]);
+
     // AGE_LIMIT 0 turns ageing off
     ahb_write(REG_AGE_LIMIT, 32'h0000_0000);
     pdu = new_pdu(STREAM_SW, 8'd55, 24, choose_counter(8'd55));
@@ -2612,6 +2834,77 @@ module sukhona_zgw_tb;
     check_statistics("errors");
     check_idle_status("errors");
     check_counters({8'd20, 8'd21, 8'd22, 8'd23, 8'd38, 8'd40, 8'd13});
+  endtask
+
+  // Thirty-two 12-byte PDUs fill every slot, each opened with word 0 alone,
+  // and age under a long limit. AGE_LIMIT then drops to 1 while their
+  // last segments (words 1 and 2) arrive in slot order, one every two
+  // cycles. The age drops pass the slots in slot order too, one a cycle,
+  // so the last segment of one PDU meets its own drop. Each PDU must be
+  // either forwarded or dropped once. The last segment of a dropped PDU
+  // then starts a new PDU, which ages out in turn, or is discarded for
+  // want of a slot.
+  task automatic age_meets_completion(bit [7:0] first_id, int lead_cycles);
+    bit [7:0]  ids[$];
+    pdu_record pdus[$];
+    int        start_stats[STAT_COUNT];
+    int        forwarded;
+    int        completed;
+    int        sent;
+    int        aged;
+    int        no_slot;
+
+    id_range(ids, first_id, 32);
+    route_ids(ids, route_entry(MASK_BB, 0, 0, 0, 0));
+    ahb_write(REG_AGE_LIMIT, 32'h0000_0040);
+    read_statistics();
+    start_stats = stat_read;
+    stat_exact[ST_SW_PDUS] = 1'b0;
+    stat_exact[ST_AGED]    = 1'b0;
+    stat_exact[ST_NO_SLOT] = 1'b0;
+    stat_exact[ST_BB_SENT] = 1'b0;
+    optional_bus[BUS_BB]   = 1'b1;
+
+    foreach (ids[i]) begin
+      pdus.push_back(new_pdu(STREAM_SW, ids[i], 12, 8'($urandom_range(254))));
+      push_segment(STREAM_SW, pdus[i], 0, 4, 1'b0, 0, 1'b0);
+    end
+    settle(600);
+    fork
+      ahb_write(REG_AGE_LIMIT, 32'h0000_0001);
+      begin
+        repeat (lead_cycles) @(negedge core_clk);
+        foreach (pdus[i])
+          push_segment(STREAM_SW, pdus[i], 4, 8, 1'b1, 0, 1'b1);
+      end
+    join
+    settle(700);
+    wait_drained("age drops against segment ends");
+    optional_bus[BUS_BB] = 1'b0;
+
+    forwarded = 0;
+    foreach (pdus[i])
+      if (pdus[i].first_word_cycle[BUS_BB] >= 0)
+        forwarded++;
+    read_statistics();
+    completed = stat_read[ST_SW_PDUS] - start_stats[ST_SW_PDUS];
+    sent      = stat_read[ST_BB_SENT] - start_stats[ST_BB_SENT];
+    aged      = stat_read[ST_AGED] - start_stats[ST_AGED];
+    no_slot   = stat_read[ST_NO_SLOT] - start_stats[ST_NO_SLOT];
+    $display("note: age drops against segment ends, lead %0d: %0d of 32 PDUs forwarded, AGED %0d, NO_SLOT %0d",
+             lead_cycles, forwarded, aged, no_slot);
+    if (completed != forwarded || sent != forwarded)
+      fail($sformatf("age drops against segment ends: %0d PDUs forwarded, but SW_PDUS rose by %0d and BB_SENT by %0d",
+                     forwarded, completed, sent));
+    if (aged + no_slot != 2 * (32 - forwarded))
+      fail($sformatf("age drops against segment ends: %0d of 32 PDUs forwarded, so AGED and NO_SLOT should rise by %0d together, but rose by %0d and %0d",
+                     forwarded, 2 * (32 - forwarded), aged, no_slot));
+    foreach (stat_exact[i])
+      if (!stat_exact[i]) begin
+        stat_model[i] = stat_read[i];
+        stat_exact[i] = 1'b1;
+      end
+    check_idle_status("age drops against segment ends");
   endtask
 
   // ==========================================================================
@@ -2956,10 +3249,88 @@ module sukhona_zgw_tb;
     wait_drained("backbone limit 0");
     limit_model[BUS_BB] = -1;
     ahb_write(REG_BUS_LIMIT, BUS_LIMIT_RESET);
+    check_bus_limit_cap();
+    check_statistic_wrap();
+
+    $display("FIGURE ahb_fewest_wait_states %0d", ahb_fewest_waits);
+    $display("FIGURE ahb_error_fewest_wait_states %0d", ahb_fewest_error_waits);
+    if (ahb_okay_count == 0)
+      fail("no AHB transfer answered OKAY, so no wait states were measured");
     check_statistics("AHB");
     check_idle_status("AHB");
-    ids = '{8'd5, 8'd6, 8'd16, 8'd32, 8'd47, 8'd64, 8'd241, 8'd242, 8'd243, 8'd244};
+    ids = '{8'd5, 8'd6, 8'd16, 8'd32, 8'd47, 8'd64, 8'd180, 8'd201, 8'd241, 8'd242, 8'd243, 8'd244};
     check_counters(ids);
+  endtask
+
+  // Each Ethernet bus is stopped with 22 PDUs routed to it. A field of 32
+  // or more must hold all 22, where one read modulo 32 or 64 holds fewer.
+  // The streams are never held (22 is below the 24 of rule D17), and the
+  // first PDU is longer than the egress FIFO, so no PDU counts as sent
+  // while the bus is stopped. The field of 20 shows that drops are seen.
+  task automatic check_bus_limit_cap();
+    bit [7:0]  ids[$];
+    pdu_record pdu;
+    int        fields[5] = '{32, 33, 40, 63, 20};
+    int        backbone_field;
+    int        local_field;
+
+    id_range(ids, 180, 22);
+    route_ids(ids, route_entry(MASK_BB | MASK_LOC, 0, 1, 0, 0));
+    foreach (fields[round]) begin
+      backbone_field = fields[round];
+      local_field    = fields[(round + 2) % 5];
+      ahb_write(REG_BUS_LIMIT, {10'h0, 6'd16, 2'b00, 6'(local_field), 2'b00, 6'(backbone_field)});
+      limit_model[BUS_BB]  = (backbone_field > 32) ? 32 : backbone_field;
+      limit_model[BUS_LOC] = (local_field > 32) ? 32 : local_field;
+      monitor[BUS_BB].ready_mode  = READY_LOW;
+      monitor[BUS_LOC].ready_mode = READY_LOW;
+      foreach (ids[i])
+        send_pdu(STREAM_SW, ids[i], (i == 0) ? 256 : $urandom_range(32, 16), 2, pdu);
+      settle(60);
+      check_statistics($sformatf("BUS_LIMIT fields %0d and %0d with both buses stopped",
+                                 backbone_field, local_field));
+      monitor[BUS_BB].ready_mode  = READY_ALWAYS;
+      monitor[BUS_LOC].ready_mode = READY_ALWAYS;
+      wait_drained($sformatf("BUS_LIMIT fields %0d and %0d", backbone_field, local_field));
+      limit_model[BUS_BB]  = -1;
+      limit_model[BUS_LOC] = -1;
+    end
+    ahb_write(REG_BUS_LIMIT, BUS_LIMIT_RESET);
+    check_statistics("BUS_LIMIT above 32");
+  endtask
+
+  // Statistics are 16 bits wide and wrap. Words with no open segment, on
+  // both streams at once, each count one SEG_ERRORS.
+  task automatic flood_stray_words(int count);
+    int sent;
+    sent = 0;
+    while (sent < count) begin
+      if (in_queue[STREAM_SW].items.size() < 4) begin
+        push_stray_word(STREAM_SW);
+        sent++;
+      end
+      if (sent < count && in_queue[STREAM_CAN].items.size() < 4) begin
+        push_stray_word(STREAM_CAN);
+        sent++;
+      end
+      @(negedge core_clk);
+    end
+    stat_model[ST_SEG_ERRORS] += count;
+    settle(60);
+  endtask
+
+  task automatic check_statistic_wrap();
+    bit [31:0] data;
+    flood_stray_words(65536 - 3 - stat_model[ST_SEG_ERRORS]);
+    ahb_read(REG_STATS + 16'(4 * ST_SEG_ERRORS), data);
+    if (data[15:0] != 16'hFFFD)
+      fail($sformatf("SEG_ERRORS reads %04x after 65,533 counts, expected fffd", data[15:0]));
+    flood_stray_words(8);
+    ahb_read(REG_STATS + 16'(4 * ST_SEG_ERRORS), data);
+    if (data[15:0] != 16'h0005)
+      fail($sformatf("SEG_ERRORS reads %04x after 65,541 counts, expected 0005 (16-bit wrap)",
+                     data[15:0]));
+    check_statistics("statistics wrap");
   endtask
 
   // ==========================================================================

@@ -231,11 +231,14 @@ package zgw_tb_pkg;
     bit [7:0]  id;
     bit [7:0]  data[$];
     longint    done_cycle = -1;
+    longint    first_word_cycle[4];
 
     function new(int serial, int stream, bit [7:0] id);
       this.serial = serial;
       this.stream = stream;
       this.id     = id;
+      foreach (first_word_cycle[bus])
+        first_word_cycle[bus] = -1;
     endfunction
 
     function int length();
