@@ -10,7 +10,7 @@ BUILD      := build
 PYTHON     ?= python3
 THREADS    ?= 4
 
-.PHONY: all test model-test lint function clean
+.PHONY: all test model-test lint function signoff clean
 
 all: test
 
@@ -28,6 +28,27 @@ lint:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+# ---------------------------------------------------------------- sign-off
+# Every result from a clean checkout to GDS, the sign-off command in both
+# modes, then the project's own checks on the final design. Each step runs
+# even when an earlier check fails, and the target fails if any did.
+SIGNOFF_CHECKS = four-state four-state-bad floorplan-check routed-check clock-report \
+                 clock-report-case scan-shift scan-shift-bad idle-ratio idle-ratio-bad
+FINAL_NETLIST  = $(PNR_RESULTS)/6_final.v
+
+signoff:
+	$(MAKE) --no-print-directory flow-place FLOW_CORES=10
+	$(MAKE) --no-print-directory pnr-input
+	$(MAKE) --no-print-directory pnr-gds
+	failed=""; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check PNR_STAGE=6_final FLOW_STAGE=3_place \
+	    SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 include flow/flow.mk
 include flow/pnr.mk

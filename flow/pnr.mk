@@ -82,10 +82,14 @@ pnr-timing:
 CLOCK_REPORT = $(PNR_ORFS_4) run RUN_SCRIPT=$(PNR_SCRIPTS)/clock_report.tcl
 
 .PHONY: clock-report clock-report-case
+# The final database is read with its extracted SPEF.
+PNR_SPEF = $(if $(filter 6_final,$(PNR_STAGE)),$(PNR_RESULTS)/6_final.spef)
+
 clock-report:
 	test -f $(PNR_DB) || { echo "no database $(PNR_DB)"; exit 1; }
 	mkdir -p $(PNR_REPORTS)
-	CLOCK_REPORT_ODB=$(PNR_DB) CLOCK_REPORT_FILE=$(PNR_REPORTS)/clock_report.txt \
+	CLOCK_REPORT_ODB=$(PNR_DB) CLOCK_REPORT_SPEF=$(PNR_SPEF) \
+	  CLOCK_REPORT_FILE=$(PNR_REPORTS)/clock_report_$(PNR_STAGE).txt \
 	  $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report
 
 # The report must reject a tree with the padding of the host branch
@@ -101,3 +105,13 @@ clock-report-case:
 	  $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_unpadded > $(PNR_WORK)/cases/report.log 2>&1
 	grep -q "^clock report: [0-9]* passed, [1-9][0-9]* failed" $(PNR_WORK)/cases/clock_report_unpadded.txt
 	grep -q "^FAIL  core_clk host      early" $(PNR_WORK)/cases/clock_report_unpadded.txt
+
+# ---------------------------------------------------------------- routed design
+# Utilization, outline, macros, pins and chains of the routed design, held
+# to the same targets as the placed one. flow-check-cases shows the script
+# failing on a floorplan far under 46%.
+.PHONY: routed-check
+routed-check:
+	test -f $(PNR_RESULTS)/6_final.odb || { echo "no database $(PNR_RESULTS)/6_final.odb"; exit 1; }
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  --odb $(PNR_RESULTS)/6_final.odb --config flow/config.mk

@@ -11,10 +11,12 @@ patience = 3
 [vars]
 stage = "6_final"
 
+# Synthesis and placement write build/flow, the clock tree and routing
+# build/pnr.
 [files]
 synth = "build/flow/results/sky130hd/sukhona_zgw/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/sukhona_zgw/base/$stage.odb"
-gds   = "build/flow/results/sky130hd/sukhona_zgw/base/6_final.gds"
+odb   = "build/pnr/results/sky130hd/sukhona_zgw/base/$stage.odb"
+gds   = "build/pnr/results/sky130hd/sukhona_zgw/base/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

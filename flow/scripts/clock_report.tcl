@@ -15,7 +15,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/sukhona_zgw_func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# The routed design's extracted SPEF when given, else placement estimates
+set spef [expr {[info exists ::env(CLOCK_REPORT_SPEF)] ? $::env(CLOCK_REPORT_SPEF) : ""}]
+if {$spef ne ""} {
+  if {![file exists $spef]} { error "clock report: no SPEF $spef" }
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+  set parasitics "extracted parasitics ([file tail $spef])"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 sta::worst_slack_cmd max
 
 # ---------------------------------------------------------------- targets
@@ -46,7 +56,7 @@ proc ns {seconds} { return [expr {$seconds * 1e9}] }
 
 puts $out "Clock report of sukhona_zgw"
 puts $out "database    [file tail $odb]"
-puts $out "constraints sukhona_zgw_func.sdc, propagated clocks, placement parasitics"
+puts $out "constraints sukhona_zgw_func.sdc, propagated clocks, $parasitics"
 puts $out "nominal     midpoint of early and late latency (5% derates on cells and nets)"
 puts $out "skew        latest late latency less earliest early latency, over all sinks of the set"
 puts $out ""
