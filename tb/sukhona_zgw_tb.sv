@@ -2597,7 +2597,8 @@ module sukhona_zgw_tb;
     bit [7:0]  counters_22[4] = '{50, 50, 255, 7};
     bit [7:0]  counters_23[6] = '{255, 254, 0, 0, 2, 5};
     int        overlap_words[8] = '{0, 17, 30, 46, 62, 5, 30, 61};
-    int        age_leads[4] = '{1, 3, 5, 8};
+    int        age_delays[4] = '{6, 10, 14, 18};
+    int        can_age_delays[6] = '{10, 30, 50, 70, 90, 110};
 
     write_route(10, route_entry(MASK_BB, 0, 0, 0, 4));
     write_route(11, route_entry(MASK_BB, 1, 0, 0, 4));
@@ -2820,8 +2821,10 @@ module sukhona_zgw_tb;
       @(negedge core_clk);
     wait_drained("ageing under an open segment");
 
-    foreach (age_leads[i])
-      age_meets_completion(8'd102, age_leads[i]);
+    foreach (age_delays[i])
+      age_meets_completion(STREAM_SW, 8'd102, age_delays[i]);
+    foreach (can_age_delays[i])
+      age_meets_completion(STREAM_CAN, 8'd102, can_age_delays[i]);
 
     // AGE_LIMIT 0 turns ageing off
     ahb_write(REG_AGE_LIMIT, 32'h0000_0000);
@@ -2836,15 +2839,18 @@ module sukhona_zgw_tb;
     check_counters({8'd20, 8'd21, 8'd22, 8'd23, 8'd38, 8'd40, 8'd13});
   endtask
 
-  // Thirty-two 12-byte PDUs fill every slot, each opened with word 0 alone,
-  // and age under a long limit. AGE_LIMIT then drops to 1 while their
-  // last segments (words 1 and 2) arrive in slot order, one every two
-  // cycles. The age drops pass the slots in slot order too, one a cycle,
+  // Thirty-two 12-byte PDUs from one stream fill every slot, each opened
+  // with word 0 alone, and age under a long limit. Their last segments
+  // (words 1 and 2) then arrive in slot order, one every two cycles of
+  // the stream's clock, and AGE_LIMIT drops to 1 some cycles after the
+  // first. The age drops pass the slots in slot order too, one a cycle,
   // so the last segment of one PDU meets its own drop. Each PDU must be
   // either forwarded or dropped once. The last segment of a dropped PDU
   // then starts a new PDU, which ages out in turn, or is discarded for
-  // want of a slot.
-  task automatic age_meets_completion(bit [7:0] first_id, int lead_cycles);
+  // want of a slot. sw_in_ takes the lowest free slot and can_in_ the
+  // highest (rule D16), so can_in_ sends its last segments in the reverse
+  // of the opening order.
+  task automatic age_meets_completion(int stream, bit [7:0] first_id, int write_delay);
     bit [7:0]  ids[$];
     pdu_record pdus[$];
     int        start_stats[STAT_COUNT];
@@ -2859,24 +2865,25 @@ module sukhona_zgw_tb;
     ahb_write(REG_AGE_LIMIT, 32'h0000_0040);
     read_statistics();
     start_stats = stat_read;
-    stat_exact[ST_SW_PDUS] = 1'b0;
-    stat_exact[ST_AGED]    = 1'b0;
-    stat_exact[ST_NO_SLOT] = 1'b0;
-    stat_exact[ST_BB_SENT] = 1'b0;
-    optional_bus[BUS_BB]   = 1'b1;
+    stat_exact[ST_SW_PDUS]  = 1'b0;
+    stat_exact[ST_CAN_PDUS] = 1'b0;
+    stat_exact[ST_AGED]     = 1'b0;
+    stat_exact[ST_NO_SLOT]  = 1'b0;
+    stat_exact[ST_BB_SENT]  = 1'b0;
+    optional_bus[BUS_BB]    = 1'b1;
 
     foreach (ids[i]) begin
-      pdus.push_back(new_pdu(STREAM_SW, ids[i], 12, 8'($urandom_range(254))));
-      push_segment(STREAM_SW, pdus[i], 0, 4, 1'b0, 0, 1'b0);
+      pdus.push_back(new_pdu(stream, ids[i], 12, 8'($urandom_range(254))));
+      push_segment(stream, pdus[i], 0, 4, 1'b0, 0, 1'b0);
     end
     settle(600);
     fork
-      ahb_write(REG_AGE_LIMIT, 32'h0000_0001);
       begin
-        repeat (lead_cycles) @(negedge core_clk);
-        foreach (pdus[i])
-          push_segment(STREAM_SW, pdus[i], 4, 8, 1'b1, 0, 1'b1);
+        repeat (write_delay) @(negedge core_clk);
+        ahb_write(REG_AGE_LIMIT, 32'h0000_0001);
       end
+      foreach (pdus[i])
+        push_segment(stream, pdus[(stream == STREAM_SW) ? i : 31 - i], 4, 8, 1'b1, 0, 1'b1);
     join
     settle(700);
     wait_drained("age drops against segment ends");
@@ -2887,18 +2894,18 @@ module sukhona_zgw_tb;
       if (pdus[i].first_word_cycle[BUS_BB] >= 0)
         forwarded++;
     read_statistics();
-    completed = stat_read[ST_SW_PDUS] - start_stats[ST_SW_PDUS];
+    completed = stat_read[ST_SW_PDUS + stream] - start_stats[ST_SW_PDUS + stream];
     sent      = stat_read[ST_BB_SENT] - start_stats[ST_BB_SENT];
     aged      = stat_read[ST_AGED] - start_stats[ST_AGED];
     no_slot   = stat_read[ST_NO_SLOT] - start_stats[ST_NO_SLOT];
-    $display("note: age drops against segment ends, lead %0d: %0d of 32 PDUs forwarded, AGED %0d, NO_SLOT %0d",
-             lead_cycles, forwarded, aged, no_slot);
+    $display("note: age drops against %s segment ends, AGE_LIMIT written %0d cycles after the first: %0d of 32 PDUs forwarded, AGED %0d, NO_SLOT %0d",
+             stream_name(stream), write_delay, forwarded, aged, no_slot);
     if (completed != forwarded || sent != forwarded)
-      fail($sformatf("age drops against segment ends: %0d PDUs forwarded, but SW_PDUS rose by %0d and BB_SENT by %0d",
-                     forwarded, completed, sent));
+      fail($sformatf("age drops against %s segment ends: %0d PDUs forwarded, but %s rose by %0d and BB_SENT by %0d",
+                     stream_name(stream), forwarded, stat_name(ST_SW_PDUS + stream), completed, sent));
     if (aged + no_slot != 2 * (32 - forwarded))
-      fail($sformatf("age drops against segment ends: %0d of 32 PDUs forwarded, so AGED and NO_SLOT should rise by %0d together, but rose by %0d and %0d",
-                     forwarded, 2 * (32 - forwarded), aged, no_slot));
+      fail($sformatf("age drops against %s segment ends: %0d of 32 PDUs forwarded, so AGED and NO_SLOT should rise by %0d together, but rose by %0d and %0d",
+                     stream_name(stream), forwarded, 2 * (32 - forwarded), aged, no_slot));
     foreach (stat_exact[i])
       if (!stat_exact[i]) begin
         stat_model[i] = stat_read[i];
