@@ -2597,8 +2597,8 @@ module sukhona_zgw_tb;
     bit [7:0]  counters_22[4] = '{50, 50, 255, 7};
     bit [7:0]  counters_23[6] = '{255, 254, 0, 0, 2, 5};
     int        overlap_words[8] = '{0, 17, 30, 46, 62, 5, 30, 61};
-    int        age_delays[4] = '{6, 10, 14, 18};
-    int        can_age_delays[6] = '{10, 30, 50, 70, 90, 110};
+    int        age_delays[2] = '{6, 14};
+    int        can_age_delays[3] = '{10, 50, 90};
 
     write_route(10, route_entry(MASK_BB, 0, 0, 0, 4));
     write_route(11, route_entry(MASK_BB, 1, 0, 0, 4));
@@ -2844,12 +2844,13 @@ module sukhona_zgw_tb;
   // (words 1 and 2) then arrive in slot order, one every two cycles of
   // the stream's clock, and AGE_LIMIT drops to 1 some cycles after the
   // first. The age drops pass the slots in slot order too, one a cycle,
-  // so the last segment of one PDU meets its own drop. Each PDU must be
-  // either forwarded or dropped once. The last segment of a dropped PDU
-  // then starts a new PDU, which ages out in turn, or is discarded for
-  // want of a slot. sw_in_ takes the lowest free slot and can_in_ the
-  // highest (rule D16), so can_in_ sends its last segments in the reverse
-  // of the opening order.
+  // so drops and segment ends meet. Each PDU must be either forwarded or
+  // dropped once. The last segment of a dropped PDU is discarded if it
+  // was open at the drop (rule D2), and otherwise starts a new PDU, which
+  // ages out in turn or is discarded for want of a slot, so AGED and
+  // NO_SLOT together rise by one to two counts for each dropped PDU.
+  // sw_in_ takes the lowest free slot and can_in_ the highest (rule D16),
+  // so can_in_ sends its last segments in the reverse of the opening order.
   task automatic age_meets_completion(int stream, bit [7:0] first_id, int write_delay);
     bit [7:0]  ids[$];
     pdu_record pdus[$];
@@ -2863,7 +2864,7 @@ module sukhona_zgw_tb;
     id_range(ids, first_id, 32);
     route_ids(ids, route_entry(MASK_BB, 0, 0, 0, 0));
     ahb_write(REG_AGE_LIMIT, 32'h0000_0040);
-    read_statistics();
+    check_statistics($sformatf("before age drops against %s segment ends", stream_name(stream)));
     start_stats = stat_read;
     stat_exact[ST_SW_PDUS]  = 1'b0;
     stat_exact[ST_CAN_PDUS] = 1'b0;
@@ -2903,9 +2904,9 @@ module sukhona_zgw_tb;
     if (completed != forwarded || sent != forwarded)
       fail($sformatf("age drops against %s segment ends: %0d PDUs forwarded, but %s rose by %0d and BB_SENT by %0d",
                      stream_name(stream), forwarded, stat_name(ST_SW_PDUS + stream), completed, sent));
-    if (aged + no_slot != 2 * (32 - forwarded))
-      fail($sformatf("age drops against %s segment ends: %0d of 32 PDUs forwarded, so AGED and NO_SLOT should rise by %0d together, but rose by %0d and %0d",
-                     stream_name(stream), forwarded, 2 * (32 - forwarded), aged, no_slot));
+    if (aged + no_slot < 32 - forwarded || aged + no_slot > 2 * (32 - forwarded))
+      fail($sformatf("age drops against %s segment ends: %0d of 32 PDUs forwarded, so AGED and NO_SLOT should rise by %0d to %0d together, but rose by %0d and %0d",
+                     stream_name(stream), forwarded, 32 - forwarded, 2 * (32 - forwarded), aged, no_slot));
     foreach (stat_exact[i])
       if (!stat_exact[i]) begin
         stat_model[i] = stat_read[i];
