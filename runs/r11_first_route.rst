@@ -1,0 +1,76 @@
+==========================================
+R11: clock tree and routing of the R10 plan
+==========================================
+
+Run R11 repeats the placement of R10 on a new machine (RTL 660d76b,
+scripts of commit 13ae825, ``make flow-place FLOW_CORES=10``, 41 minutes)
+and carries it through the clock tree and global route. Synthesis gave the
+same 95,125 cells, and the placed database passes the floorplan check with
+the same count as R10 (21,017 passed, 0 failed), so the placement repeats
+at a fixed thread count.
+
+1. Clock tree
+=============
+
+``make pnr-cts`` (4 threads, 12 minutes) built the tree of commit c0b4bbf.
+After repair the flow SDC gives setup +0.01 ns at ss and hold +0.03 ns at
+ff on placement parasitics. ``make clock-report PNR_STAGE=4_cts`` gives:
+
+.. code-block:: text
+
+    region      sinks  nom min  nom max nom mean   spread early min  late max     skew
+    ingress       693    3.349    3.685    3.472    0.336     3.182     3.870    0.688
+    context      5250    3.339    3.679    3.470    0.340     3.172     3.862    0.691
+    verify       1774    3.364    3.586    3.461    0.222     3.196     3.765    0.569
+    egress       2869    3.341    3.570    3.449    0.229     3.174     3.748    0.574
+    host          416    3.379    3.539    3.429    0.160     3.210     3.716    0.506
+    always_on     498    3.375    3.657    3.504    0.282     3.207     3.840    0.633
+    all         11500    3.339    3.685    3.464    0.346     3.172     3.870    0.698
+    clock report: 14 passed, 10 failed
+
+The window of 3.2 to 3.8 ns is missed by 0.028 ns early and 0.070 ns
+late, and the skew at ss is 0.698 ns against 0.6. ``can_clk`` (2.103 ns),
+``hclk`` (1.168 ns) and the gating share (95.7%) are met.
+
+A per-sink listing (trial script, not part of the flow) shows that every
+leaf net is early or late as a whole, with less than 5 ps between its
+sinks. 769 sinks on 31 leaf nets lie under the nominal floor of 3.368 ns
+and 895 sinks on 32 leaf nets over the ceiling of 3.619 ns. The late
+nets hang below level-2 buffers of the tree builder that drive 16 leaf
+buffers over up to 650 um, whose stage takes 0.83 ns against 0.62 ns for
+a sibling with 13. The early nets were not padded, because the smallest
+pad cell had proved slower than its first estimate, so no cell fitted a
+shortfall of 0.12 to 0.15 ns. A trial that made early leaf drivers
+smaller (``clkbuf_16`` to ``clkbuf_8`` or ``clkbuf_4``) lowered the load
+on their parent and moved the siblings 0.2 to 0.3 ns earlier (earliest
+sink 2.688 ns), so it was dropped.
+
+2. Global route
+===============
+
+The first ``make pnr-grt`` stopped after 8 minutes:
+
+.. code-block:: text
+
+    met2            960456        285996           29.78%             0 /  1 / 80
+    met3            814868        181995           22.33%             3 /  0 / 99
+    Total          3401741        889937           26.16%             5 /  3 / 211
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The channel blockages of R10 took the overflow from 28,805 (R9a) to 211.
+Of the 93 GCells in the congestion report, 87 lie in the GCell row that an
+SRAM's top edge crosses (y = 897.0, 1518.0 and 2070.0 um). The global
+router gives that row no vertical capacity, while the tracks above the
+edge are free, so the pins of the cells placed in it overflowed
+(``capacity:0 usage:1``). ``grt_layers.tcl`` now clears those rows before
+routing, with a hard blockage from each macro's top edge to the next GCell
+boundary during one legalisation (2,230 um of movement, 13 um at most).
+The overflow fell to 121, all at the top edges of the two context SRAMs,
+whose own pins lie there. The route goes on with ``-allow_congestion``,
+and each incremental route of the repair steps accepts the same overflow.
+
+Setup repair on global-route parasitics found 1,863 failing endpoints and
+WNS -1.325 ns, against +0.01 ns after the clock tree on placement
+parasitics. It reached -0.811 ns (TNS -441 ns) in 300 moves and made no
+progress over the next 400, so the run was stopped and repair limited to
+the worst 5% of endpoints (``TNS_END_PERCENT``).
