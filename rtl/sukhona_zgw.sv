@@ -342,7 +342,8 @@ module sukhona_zgw
     .rd_data       (can_fifo_word),
     .rd_peer_reset (can_fifo_peer_reset),
     .rd_hold       (init_active),
-    .rd_busy       (can_in_fifo_rd_busy)
+    .rd_busy       (can_in_fifo_rd_busy),
+    .rd_resetting  ()
   );
 
   // ---------------------------------------------------------------- ingress word buses
@@ -977,6 +978,8 @@ module sukhona_zgw
   logic                     can_out_fifo_rd_ready;
   logic [OUT_WORD_BITS-1:0] can_out_fifo_rd_data;
   logic                     can_out_fifo_wr_busy;
+  logic                     can_out_fifo_rd_resetting;
+  logic                     can_out_reset_wake;
   logic [OUT_WORD_BITS-1:0] can_out_word;
 
   zgw_cdc_fifo #(
@@ -997,7 +1000,20 @@ module sukhona_zgw
     .rd_data       (can_out_fifo_rd_data),
     .rd_peer_reset (),
     .rd_hold       (1'b0),
-    .rd_busy       ()
+    .rd_busy       (),
+    .rd_resetting  (can_out_fifo_rd_resetting)
+  );
+
+  // A CAN-FD reset must wake the egress region, whose gated clock runs the
+  // write side of the FIFO's reset handshake. Without it an idle block saw
+  // the reset only when the next PDU woke the region, and dropped that PDU.
+  zgw_sync2 #(
+    .RESET_VALUE (1'b0)
+  ) u_can_out_reset_wake (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (can_out_fifo_rd_resetting),
+    .q     (can_out_reset_wake)
   );
 
   // The port register clears at once on a core reset too, so can_out_valid
@@ -1118,7 +1134,8 @@ module sukhona_zgw
   assign busy_ingress = ingress_sw_busy || ingress_can_busy || term_busy;
   assign busy_context = slot_busy || context_busy || complete_busy;
   assign busy_verify  = ring_busy || verify_busy;
-  assign busy_egress  = row_busy || (|egress_busy) || (|eth_fifo_busy) || can_out_fifo_wr_busy;
+  assign busy_egress  = row_busy || (|egress_busy) || (|eth_fifo_busy) || can_out_fifo_wr_busy
+                        || can_out_reset_wake;
   assign busy_host    = regfile_busy;
 
   logic unused;

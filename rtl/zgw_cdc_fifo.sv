@@ -24,7 +24,8 @@ module zgw_cdc_fifo #(
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_peer_reset,
   input  logic             rd_hold,
-  output logic             rd_busy
+  output logic             rd_busy,
+  output logic             rd_resetting
 );
 
   localparam int ADDR_BITS    = (DEPTH <= 8) ? 3 : (DEPTH <= 16) ? 4 : 5;
@@ -259,6 +260,7 @@ module zgw_cdc_fifo #(
 
   assign rd_peer_reset = wr_request_at_rd || rd_acknowledge;
   assign rd_busy       = !rd_running;
+  assign rd_resetting  = rd_request;
 
   // ---------------------------------------------------------------- read pointer
   assign rd_pop         = rd_valid && rd_ready;
