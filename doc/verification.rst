@@ -210,53 +210,203 @@ during shift.
 --------
 
 The self-checking testbench (``tb/``) was written from the interface
-manual, not from the RTL. It holds its own scoreboard of the three CRCs,
-the counter rules, the trailer replacement, the per-bus order and the
-statistics, and checks every output word and ready/valid rule that the
-manual states. ``signoff run --only lock,design,bench,coverage,mutants`` runs
-its twelve runs on the RTL. The following table gives them, with the
-figures of that run on commit 660d76b (``FIFO_DEPTH`` 8, seed 1).
+manual and the block specification, not from the RTL, which was read only
+to study the surviving mutants and the cause of the miss in 3.3. It holds
+its own scoreboard of the three CRCs, the counter rules, the trailer
+replacement, the per-bus order and the statistics, and checks every output
+word and ready/valid rule that the manual states. ``signoff run --only
+lock,design,bench,coverage,mutants`` runs its twelve runs on the RTL. The
+following table gives them, with the figures of the run in
+``build/bench/signoff`` on commit d77eb00 (``FIFO_DEPTH`` 8, seed 1). That
+run read a ``git archive`` export of the commit, because the checkout held
+RTL edits of other work at the time.
 
-================ ======================================================= ==================================
+================ ======================================================= ====================================
 Run              Content                                                 Figures
-================ ======================================================= ==================================
+================ ======================================================= ====================================
 ``workload``     ``sw_in_`` at one word per cycle, 16 to 240-byte PDUs    1.0000 words per cycle in, 1.0000
                  in shuffled segments, both Ethernet buses, idle window   on each Ethernet bus
-``latency``      isolated PDUs from both streams, free-slot checks        13 cycles (11 ``sw_in_``, 13 ``can_in_``)
-``reset_core``   core reset in mid-traffic, access after the sweep        pass
-``reset_can``    CAN-FD reset in mid-traffic, release held 8 edges        pass
+``latency``      64 isolated PDUs from both streams, the last 16 to       13 cycles (11 ``sw_in_``, 13
+                 both Ethernet buses, first word of each on each bus,     ``can_in_``), every ``sw_in_`` frame
+                 free-slot checks                                         17 cycles after the last word
+``reset_core``   core reset in mid-traffic, access after the sweep, core  pass
+                 reset at 8 points of a CAN-FD release handshake
+``reset_can``    CAN-FD reset in mid-traffic, release held 8 edges, then  **fail**, see 3.3
+                 a CAN-FD reset on an idle block
 ``reset_ahb``    ``hresetn`` during a write, read in the first cycle      pass
-``can_block``    ``can_out_ready`` low, bus limit and time-outs           pass
-``short``        8-byte PDUs back to back, then 16-byte PDUs at full      0.46 words per cycle at 8 bytes, 1.0000
-                 rate                                                     in and out at 16 bytes
+``can_block``    ``can_out_ready`` low, bus limit and time-outs, the      pass, 0 PDUs flushed after
+                 time-out edge on both Ethernet buses                     16T-1 cycles, 5 after 16T
+``short``        8-byte PDUs back to back, then 16-byte PDUs at full      0.46 words per cycle at 8 bytes,
+                 rate                                                     1.0000 in and out at 16 bytes
 ``random_ready`` random readies on all three egress buses                 pass
 ``errors``       CRC, counter and route errors, every segment error,      pass
-                 an overlap sweep over every slot and word
+                 an overlap sweep over every slot and word, age drops
+                 against the last segments of 32 open PDUs (2 rounds on
+                 ``sw_in_``, 3 on ``can_in_``)
 ``same_id``      same ID back to back, ends of both streams in one        pass
                  cycle, a replay two cycles behind
 ``ahb``          registers, tables, counter accesses under 8-byte and     worst counter access 17 ``hclk``
-                 16-byte floods, ERROR responses                          cycles against 33
+                 16-byte floods, ERROR responses, ``BUS_LIMIT`` above     cycles against 33, fewest wait
+                 32, ``SEG_ERRORS`` across its wrap                       states 5
 ``murphi_cases`` the model-checking cases of ``doc/model_checking.rst``   pass
-================ ======================================================= ==================================
+================ ======================================================= ====================================
 
-All twelve runs took 10.6 s together, against 40 s.
+All twelve runs took 14.3 s together, against 40 s.
 
-3.2 Coverage and mutants
+3.2 Timing and limit checks
+---------------------------
+
+Five rules of the interface manual fix a time or a limit that the other
+checks leave open. The following table gives how each is checked and the
+outcome in the run of 3.1. Each check was seen to fail on a fault planted
+in a copy of the RTL (``tests/cases/bench_faults/README.rst``).
+
+============================== ====================================================== ============= ===============================
+Rule (manual section)          Check                                                  Runs          Outcome
+============================== ====================================================== ============= ===============================
+At least 4 wait states (2.4)   Every transfer answered OKAY has at least 4 wait       all           pass, fewest 5
+                               states.
+Decision to first word,        An isolated ``sw_in_`` PDU starts on each routed idle  ``latency``   pass, 40 frames at 17 cycles,
+exactly 6 cycles (4.1)         Ethernet bus exactly 17 cycles after its last word.                  16 PDUs on one edge,
+                               A PDU to both buses starts on one edge on both. A                    ``can_in_`` at 18 or 19 cycles
+                               ``can_in_`` PDU starts 17 to 22 cycles after.
+``BUS_LIMIT`` above 32 acts as Fields of 32, 33, 40 and 63 hold 22 PDUs on a stopped  ``ahb``       pass
+32 (5.2)                       bus with no limit drop. A field of 20 drops 2.
+Time-out after                 A bus stopped for 16T-1 cycles from its first valid    ``can_block`` pass, T = 4 on ``eth_bb`` and 3
+``EGRESS_TIMEOUT`` x 16 cycles word flushes nothing, and one stopped for 16T cycles                 on ``eth_loc``
+(4.2)                          flushes.
+16-bit wrap of statistics      ``SEG_ERRORS`` reads FFFD after 65,533 counts and 0005 ``ahb``       pass
+(5.3)                          after 65,541.
+============================== ====================================================== ============= ===============================
+
+The decision itself is not seen at a port. The 17 cycles are the
+specification's decision edge for an isolated ``sw_in_`` PDU (edge 11,
+section 3.4) plus the manual's 6, so a decision one cycle late together
+with an egress path one cycle short would pass. The start on one edge on
+both buses holds without the edge table. For ``can_in_`` PDUs only the
+window that the 16-cycle limit leaves is checked.
+
+The minimum of 4 wait states is applied to OKAY responses only. A transfer
+with a bad size or alignment gets its ERROR after 1 wait state (figure
+``ahb_error_fewest_wait_states``). The manual gives the crossing into
+``core_clk`` as the reason for the minimum and does not say whether a
+rejected transfer crosses, so it should state which transfers the minimum
+covers.
+
+Both streams are held not ready while 24 or more complete slots wait for
+release (specification rule D17), so a stopped bus cannot be given more
+than about 24 slots. A field that acts as any value from 22 to 32 gives the
+same ports, and the check finds a field read modulo 32 (32 as 0, 33 as 1,
+40 as 8) but not 63 acting as 31. The CAN-FD time-out is not checked to
+the cycle, because the manual lets it start up to ``FIFO_DEPTH`` words
+late. Only ``SEG_ERRORS`` is taken across its wrap, which takes about
+46,000 core cycles with stray words on both streams. The other sixteen
+statistics are not.
+
+3.3 Listed miss: CAN-FD reset on an idle block
+----------------------------------------------
+
+``reset_can`` ends with a CAN-FD reset while the block is idle. Its release
+is followed by 300 idle core cycles and then four PDUs from ``sw_in_`` to
+``can_out_`` only, 100 cycles apart. Section 6.2 of the manual drops only
+the PDU being sent at the reset, and none was. The RTL drops the first of
+the four and counts it in ``CAN_TIMEOUT_DROPS``. The run of 3.1 reports
+the following lines, and the errors after them follow from the first.
+
+::
+
+   note: can_rst_n asserted on an idle block at  157056.6 ns
+   ERROR  163153.7 ns [reset_can]: can_out sent PDU 9 (46 bytes) that is not expected next: stream 0 head: PDU 8 serial 319 33 bytes;
+   ERROR  425407.3 ns [reset_can]: CAN_TIMEOUT_DROPS rose by 1 for PDUs sent 300 cycles after a CAN-FD reset on an idle block, where no PDU was being sent
+
+A copy of the RTL with trace prints (not committed) shows the cause. The
+core side of the CAN-FD egress FIFO is in the egress region, and its
+synchroniser of the CAN-FD side's reset request runs on that region's
+gated clock. With the region stopped, the request is seen only when the
+next PDU wakes the region, 4.2 us (326 core cycles) after ``can_rst_n``
+fell in the traced run. The CAN-FD egress unit then takes that PDU for
+the one being sent and drops it.
+
+::
+
+   TRACE  160056.6 ns egress FIFO: rd_request 1, rd_request_at_wr 0, wr_acknowledge 0, wr_request 0, wr_peer_reset 0
+   TRACE  164230.4 ns egress FIFO: rd_request 1, rd_request_at_wr 1, wr_acknowledge 0, wr_request 0, wr_peer_reset 1
+   TRACE  164268.8 ns CAN-FD egress counts a time-out drop
+
+The egress enable has no term for a pending CAN-FD reset request, against
+the rule of specification section 2.2 that a unit is busy while it holds
+state that must advance. The RTL is not changed at this commit. The case
+stays in ``reset_can``, which fails, and ``signoff/pending`` does not list
+it, so the bench check fails. The coverage and mutant checks need every
+run to pass with no mutant on, so they end in ERROR in the run of 3.1 and
+give no figures.
+
+3.4 Coverage and mutants
 ------------------------
 
-Line coverage was 98.8% (1,659 of 1,679) and branch coverage 96.9% (726 of
-749), against 90%. Of the 30 mutants drawn over all modules, 26 were
-caught (86.7%, against 85%), and 18 of 20 in control logic (90%, against
-70%). The surviving mutants of the first draw are listed in the following
-table. No test can show the first three at a port, because they change only
-when a region's clock runs.
+Coverage and mutants were therefore judged in a second run,
+``build/bench/signoff_without_idle_can``, on an export of commit d77eb00
+with only the call of the idle CAN-FD reset case taken out of
+``reset_can``. Its lock, design and bench checks passed, with all twelve
+runs, in 15.7 s together. The following table gives its figures.
 
-====== ========================================================================
-Number Change
-====== ========================================================================
-0      a busy term of the slot table stuck at 0
-12     the host region's enable stuck at 1
-25     a clock gate's test pin inverted in functional mode
-10     the CAN-FD egress FIFO's acknowledge flag without its reset, whose old
-       value lasts less than one core cycle in a core reset
-====== ========================================================================
+============================== ================================ ==========
+Figure                         Value                            Bar
+============================== ================================ ==========
+Line coverage                  98.8% (1,659 of 1,679)           90%
+Branch coverage                97.1% (727 of 749)               90%
+Mutants, all modules           26 of 30 caught (86.7%), 2 more  85%
+                               proved equivalent
+Mutants, control logic         18 of 20 caught (90%), 1 more    70%
+                               proved equivalent
+============================== ================================ ==========
+
+The surviving mutants are listed in the following table, with the reason
+that no test catches them.
+
+====== ========================================================== ===================================
+Number Change                                                     Reason
+====== ========================================================== ===================================
+0      the word-busy term of ``can_in_`` in the age drop stuck    outcome allowed by the manual
+       at 0 (``zgw_slot_table.sv:280``)
+10     ``u_can_out_fifo.wr_acknowledge`` without its reset        no port changes
+12     the host enable held at 1                                  only a clock runs more
+25     the test pin of the egress gate inverted in functional     only a clock runs more
+       mode
+90     ``record_hit`` of the slot table stuck at 1                 not examined
+       (``zgw_slot_table.sv:826``)
+96     ``u_regfile.events_pending`` stuck at 0                    not examined
+====== ========================================================== ===================================
+
+Mutant 0 lets an age drop land in the cycle of a word of the ``can_in_``
+stream's open segment, so a last word in that cycle is discarded with its
+PDU instead of completing it. The manual allows that outcome. A drop is
+bounded only in time (rules D3 and D18), and a PDU dropped with a segment
+open discards the rest of that segment (rule D2). The RTL gives the same
+outcome when a drop falls between the two words of a ``can_in_`` segment:
+a traced run dropped slot 6 at 594,950.4 ns, between its segment's first
+word at 594,937.6 ns and its last at 594,963.2 ns. The age check of the
+errors run therefore allows one or two counts of ``AGED`` and ``NO_SLOT``
+for each dropped PDU. A first form that counted two failed on the RTL at
+some ``AGE_LIMIT`` write times and was not kept.
+
+Mutant 10 changes no port. The core side's acknowledge keeps its old value
+after a core reset starts, until the next ``core_clk`` edge. The CAN-FD
+side can see it for at most one more ``can_clk`` edge, the same lag that
+its two-flop synchroniser already gives, and the handshake ends long
+before the 1,024-cycle sweep lets any port move. The overlap case of
+``reset_core`` starts a core reset at 8 points of the handshake, 31.3 ns
+apart, with the egress region clocked. On a copy with this mutant planted
+and trace prints, a sweep of 48 starts 5 ns apart showed the acknowledge
+at 1 with the CAN-FD side out of reset for starts from 40 to 165 ns after
+the CAN-FD release, and ``reset_core`` passed.
+
+Mutants 12 and 25 change only whether a regional clock runs. The first
+holds the host enable at 1, and the second inverts the test pin of the
+egress gate, which holds that clock on in functional mode. No port shows
+either. Sign-off's bench rules exclude a testbench that reaches inside
+``dut``, and the mutant runs simulate a flattened netlist
+(``mutants/mutated.v`` holds one module and no ``u_clock_control`` name),
+so an assertion on a gated clock cannot run there. Clock gating shows only
+in power, through the idle-ratio check, which does not single out a
+region. Mutants 90 and 96 of the control draw were not examined.
