@@ -333,22 +333,29 @@ the one being sent and drops it.
    TRACE  164230.4 ns egress FIFO: rd_request 1, rd_request_at_wr 1, wr_acknowledge 0, wr_request 0, wr_peer_reset 1
    TRACE  164268.8 ns CAN-FD egress counts a time-out drop
 
-The egress enable has no term for a pending CAN-FD reset request, against
-the rule of specification section 2.2 that a unit is busy while it holds
-state that must advance. The RTL is not changed at this commit. The case
-stays in ``reset_can``, which fails, and ``signoff/pending`` does not list
-it, so the bench check fails. The coverage and mutant checks need every
-run to pass with no mutant on, so they end in ERROR in the run of 3.1 and
-give no figures.
+The egress enable of commit d77eb00 has no term for a pending CAN-FD
+reset request, against the rule of specification section 2.2 that a unit
+is busy while it holds state that must advance. On that RTL
+``reset_can`` fails, and the coverage and mutant checks, which need every
+run to pass with no mutant on, end in ERROR in the run of 3.1 and give no
+figures.
+
+Commit 82bff47 lets the CAN-FD side's reset request, synchronised on the
+free-running core clock, hold the egress enable. The run in
+``build/bench/signoff_head``, on an export of commit d3ae4a7, which holds
+that change and this testbench, passed lock, design, bench (all twelve
+runs, 14.7 s together), coverage and mutants.
 
 3.4 Coverage and mutants
 ------------------------
 
-Coverage and mutants were therefore judged in a second run,
-``build/bench/signoff_without_idle_can``, on an export of commit d77eb00
+Coverage and mutants of the RTL of commit d77eb00 were judged in a second
+run, ``build/bench/signoff_without_idle_can``, on an export of that commit
 with only the call of the idle CAN-FD reset case taken out of
 ``reset_can``. Its lock, design and bench checks passed, with all twelve
-runs, in 15.7 s together. The following table gives its figures.
+runs, in 15.7 s together. The run in ``build/bench/signoff_head`` on the
+corrected RTL (3.3) gave the same figures and the same survivors, which
+the following tables give.
 
 ============================== ================================ ==========
 Figure                         Value                            Bar
