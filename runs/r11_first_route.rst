@@ -72,5 +72,50 @@ and each incremental route of the repair steps accepts the same overflow.
 Setup repair on global-route parasitics found 1,863 failing endpoints and
 WNS -1.325 ns, against +0.01 ns after the clock tree on placement
 parasitics. It reached -0.811 ns (TNS -441 ns) in 300 moves and made no
-progress over the next 400, so the run was stopped and repair limited to
-the worst 5% of endpoints (``TNS_END_PERCENT``).
+progress over the next 400, so the run was stopped. Held to the worst 5%
+of endpoints (``TNS_END_PERCENT`` 5) it took the same course (-0.810 ns
+after 366 moves, -1.041 ns after 370) and was stopped again. The step now
+repairs slew, capacitance and hold only (a setup margin of -1.5 ns, set in
+``grt_layers.tcl`` for this step alone), and setup is left to the
+extracted layout. That repair found 263 slew, 48 capacitance and 49 hold
+misses, resized 244 cells and added 302 buffers.
+
+Antenna repair then found 1,853 violations on the guides. Its incremental
+route after the first round stopped, with five rounds and with one:
+
+.. code-block:: text
+
+    [INFO GRT-0012] Found 1853 antenna violations.
+    [INFO GRT-0015] Inserted 3974 diodes.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The edge rows had been opened again once their cells had moved, so
+legalisation could have put diodes into them. With the blockages kept
+until the diodes were placed, the same step stopped the same way (1,256
+violations after the first round, 4,027 diodes, GRT-0232), so that was
+not the cause, which is still not found. A run beside it without antenna
+repair at global route (``build/pnr_b``) finished, and its database was
+taken on. Antenna repair is now left to the rounds that follow detailed
+routing (``MAX_REPAIR_ANTENNAS_ITER_DRT``, 5).
+
+The following table gives the global-route attempts. Each took 25 to 31
+minutes on 8 threads, or 8 when it stopped at the first route.
+
+=========================================== ========= ============================================
+Attempt                                     Overflow  End
+=========================================== ========= ============================================
+channels blocked (R10 plan)                 211       GRT-0116 at the first route
+``-allow_congestion``                       211       GRT-0232 at the first incremental route
+edge rows cleared, every route accepts      121       setup repair stalled at -0.811 ns, stopped
+setup repair on the worst 5%                121       stalled at -0.810 ns, stopped
+setup left to extraction                    121       GRT-0232 in antenna repair (5 rounds)
+one antenna round                           121       GRT-0232 in antenna repair
+edge rows blocked through antenna repair    121       GRT-0232 in antenna repair
+no antenna repair                           121       finished; taken on to detailed routing
+=========================================== ========= ============================================
+
+3. Detailed route
+=================
+
+``make pnr-route`` (8 threads) was started at 20:00 on the database of
+the last attempt.

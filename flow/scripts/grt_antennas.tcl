@@ -1,12 +1,13 @@
 # ============================================================================
 # grt_antennas.tcl
-# Antenna repair on the global routes
+# Placement and antenna check after global routing
 # ============================================================================
 
-# A margin of 30% leaves room for the detailed routes, which come out
-# longer than the guides. One round only: in run R11 the incremental route
-# of the second round stopped with GRT-0232 after 3,974 diodes, for a
-# cause not yet found. The rounds after detailed routing take the rest.
-repair_antennas -iterations 1 -ratio_margin 30
+# No antenna repair here. In run R11 the incremental route after the
+# first round of repair_antennas stopped with GRT-0232 (3,974 diodes for
+# 1,853 violations), with five rounds and with one, and also with the edge
+# rows blocked during the diodes' legalisation. The rounds that follow
+# detailed routing repair the antennas instead.
+foreach blockage $::edge_blockages { odb::dbBlockage_destroy $blockage }
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -29,25 +29,24 @@ set ::env(SETUP_SLACK_MARGIN) -1.5
 # The GCell row that an SRAM's top edge crosses has no vertical capacity in
 # the global router's model, so the pins of cells placed in it overflowed
 # (run R11: 87 of 93 GCells). A hard blockage from each top edge to the
-# next GCell boundary moves those cells one or two rows up. It is taken out
-# again after legalisation, because the taps in those rows stay and would
-# fail the placement check. The GCell here is 15 met2 pitches, counted
-# from the die's origin.
+# next GCell boundary moves those cells one or two rows up, and keeps the
+# repair buffers of this step out of them. grt_antennas.tcl
+# takes it out again before the placement check, which the taps in those
+# rows would fail. The GCell here is 15 met2 pitches, counted from the
+# die's origin.
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 set gcell     [expr {round(6.9 * $dbu)}]
-set edge_blockages {}
+set ::edge_blockages {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set top [$box yMax]
   set boundary [expr {($top / $gcell + 1) * $gcell}]
-  lappend edge_blockages [odb::dbBlockage_create $block [$box xMin] $top [$box xMax] $boundary]
+  lappend ::edge_blockages [odb::dbBlockage_create $block [$box xMin] $top [$box xMax] $boundary]
 }
-puts "macro top edges cleared to the next GCell row: [llength $edge_blockages]"
+puts "macro top edges cleared to the next GCell row: [llength $::edge_blockages]"
 detailed_placement
-foreach blockage $edge_blockages { odb::dbBlockage_destroy $blockage }
-check_placement -verbose
 
 # ---------------------------------------------------------------- SRAM pins on top edges
 # The context SRAMs (R180, MY) have their pins on the top edge, inside the

@@ -19,20 +19,26 @@ through regional clock gates.
 
 The block is **not signed off**. The RTL, the testbench, the reference
 model, the model checks, the constraints of both modes and the flow through
-the clock tree are in place, and the function checks of sign-off (design,
-bench, coverage, mutants) pass. Synthesis adds no leaf clock gates, because
-their trees put sinks 1.6 ns past the insertion window (run R4). The clock
-tree of run R9b comes within 0.08 ns of the window at both ends and meets
-the `can_clk` and `hclk` ceilings, with setup at -0.12 ns after repair.
-Global routing of run R9a overflowed over the SRAMs, because the placer
-filled the bank channels; run R10 blocks them and is placed, but its clock
-tree and route have no figures yet. There is no routed database, GDS or
-sign-off timing, layout or deck result yet. The design is one flat level,
-so its sign-off timing is also its flat timing. Every open item is listed
-in `signoff/pending` with its figure. The RTL is not frozen.
+global routing are in place. Synthesis adds no leaf clock gates, because
+their trees put sinks 1.6 ns past the insertion window (run R4). Run R11
+(RTL 660d76b) has a clock tree within 0.03 ns of the window's floor and
+0.07 ns of its ceiling, meets the `can_clk` and `hclk` ceilings, and
+routes globally with an overflow of 121, every unit of it at the pins on
+the top edges of the two context SRAMs, where the global router's model
+has no vertical capacity. Its detailed route, GDS and the whole sign-off
+run were not reached. The design is one flat level, so its sign-off timing
+is also its flat timing. Every open item is listed in `signoff/pending`
+with its figure.
+
+The RTL is frozen at commit 82bff47. Its last change makes a CAN-FD reset
+wake the egress region, which the bench run `reset_can` called for (an
+idle block dropped the next PDU to `can_out_` and counted a time-out).
+Later RTL changes need a reason from a report, a review or a failing test.
+Runs R1 to R11 were made on earlier RTL, so the next full run is the first
+on the frozen RTL.
 
 Runs R1 to R7 were made at `FIFO_DEPTH` 16, before the default moved to 8
-(the depth nearest the planned cell count, run R1). Runs R8 to R10 and CI
+(the depth nearest the planned cell count, run R1). Runs R8 to R11 and CI
 place the design at 8.
 
 ## Targets and results
