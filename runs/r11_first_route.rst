@@ -119,3 +119,13 @@ no antenna repair                           121       finished; taken on to deta
 
 ``make pnr-route`` (8 threads) was started at 20:00 on the database of
 the last attempt.
+
+4. R12: the frozen RTL
+======================
+
+Run R12 placed the frozen RTL of commit 82bff47 with the scripts of this
+record (``make flow-place FLOW_CORES=6``, 52 minutes with synthesis).
+Synthesis gave 94,846 cells (95,125 in R11). The placed database passes
+the floorplan check (21,017 passed, 0 failed), with WNS and TNS -0.01 ns
+at ss on ideal clocks. Its clock tree (``make pnr-input pnr-cts
+PNR_WORK=build/pnr12``) was started beside the detailed route of R11.
