@@ -303,8 +303,8 @@ late. Only ``SEG_ERRORS`` is taken across its wrap, which takes about
 46,000 core cycles with stray words on both streams. The other sixteen
 statistics are not.
 
-3.3 Listed miss: CAN-FD reset on an idle block
-----------------------------------------------
+3.3 CAN-FD reset on an idle block
+---------------------------------
 
 ``reset_can`` ends with a CAN-FD reset while the block is idle. Its release
 is followed by 300 idle core cycles and then four PDUs from ``sw_in_`` to

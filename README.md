@@ -45,7 +45,8 @@ place the design at 8.
 
 The following table gives each target of the specification beside the
 latest measured figure. Bench figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on commit 660d76b (FIFO_DEPTH 8);
+lock,design,bench,coverage,mutants` on commit 660d76b, and coverage and
+mutants on an export of commit d3ae4a7, which holds the frozen RTL (FIFO_DEPTH 8);
 physical figures from the runs in `runs/README.rst`. Timing before routing
 uses placement parasitics and the typical-only SRAM view, so it is an
 estimate.
@@ -56,8 +57,8 @@ estimate.
 | `eth_bb_`, `eth_loc_` words per cycle | at least 1.0 | 1.0000, 1.0000 | bench `workload`, 660d76b | met |
 | Full rate at 16-byte PDUs (`sw_in_`, `eth_bb_`, `eth_loc_`) | at least 1.0 | 1.0000 each | bench `short`, 660d76b | met |
 | Verify decision after the last word, uncontended | at most 16 core cycles | 13 (11 `sw_in_`, 13 `can_in_`) | bench `latency`, 660d76b | met |
-| RTL line and branch coverage | at least 90% | 98.8%, 96.9% | sign-off coverage, 660d76b | met |
-| Mutants caught (all, control) | 85%, 70% | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, 660d76b | met |
+| RTL line and branch coverage | at least 90% | 98.8%, 97.1% | sign-off coverage, d3ae4a7 (`build/bench/signoff_head`) | met |
+| Mutants caught (all, control) | 85%, 70% | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, d3ae4a7 | met |
 | `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | 0.00 ns placed with ideal clocks (R10); -0.12 ns after the clock tree (R9b) | runs R10, R9b | missed, estimate |
 | `can_clk` and `hclk` setup at ss | slack at least 0 | +8.89 ns, +7.42 ns placed, ideal clocks | run R8 | met, estimate |
 | Hold at ff (func, shift) | slack at least 0 | +0.03 ns (flow SDC) after the clock tree; shift mode not yet timed on this tree (-0.029 ns in R4) | runs R9b, R4 | open, estimate |
@@ -79,9 +80,9 @@ closed.
 | Weakness | Found by |
 |---|---|
 | The design has about twice the planned cell count (78,336 synthesized at `FIFO_DEPTH` 8 against 39,000), from the mapping for delay (about 1.8 times the cells) and the slot table's word maps (about 21,000 cells) | runs R1, R8 |
-| Mutants that change only clock gating (a busy term, the host enable, a gate's test pin in functional mode) and one reset value of the CAN-FD egress FIFO's acknowledge survive, because no port shows them | sign-off mutants |
+| Four mutants survive: 12 and 25 only make a regional clock run more, 10 removes a reset whose old value is gone before any port can move, and 0 changes when an age drop may fall, which the specification allows either way. A bench that reached inside the block could catch 12 and 25, but sign-off's bench rules forbid it and its mutant runs use a flattened netlist | sign-off mutants, `doc/verification.rst` 3.4 |
 | Full rate is not specified for PDUs whose segments interleave; such a stream gave 0.9993 to 0.9998 words per cycle on the Ethernet buses | bench probe, not part of the bench |
-| The bench does not check the AHB minimum of 4 wait states, the exact 6 cycles from decision to first word, the cap of `BUS_LIMIT` at 32, the exact time a time-out fires, or the 16-bit wrap of the statistics | bench review |
+| The bench checks the 6 cycles from decision to first word only together with the decision edge, applies the AHB wait-state minimum to OKAY responses only (ERROR comes after 1), cannot tell a `BUS_LIMIT` field acting as 22 to 32 apart, and takes only `SEG_ERRORS` across its 16-bit wrap | bench, `doc/verification.rst` 3.2 |
 | The enable flops also feed the units as clock enables, so they stay with the units and their paths to the gates at the south pin cross the die (about 7 ns of slack left by reasoning, not yet read from a report) | run R9a |
 | Without leaf gates every enable is a multiplexer, which took synthesis from 78,336 to 95,125 cells | run R9 |
 | `hresetn` has no synchroniser in the block, because AHB-Lite releases it synchronously and a synchroniser would drop a transfer started in the first cycle | specification 2.3 |
