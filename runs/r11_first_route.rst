@@ -128,4 +128,24 @@ record (``make flow-place FLOW_CORES=6``, 52 minutes with synthesis).
 Synthesis gave 94,846 cells (95,125 in R11). The placed database passes
 the floorplan check (21,017 passed, 0 failed), with WNS and TNS -0.01 ns
 at ss on ideal clocks. Its clock tree (``make pnr-input pnr-cts
-PNR_WORK=build/pnr12``) was started beside the detailed route of R11.
+PNR_WORK=build/pnr12``, 12 minutes, beside the detailed route of R11)
+gives setup +0.01 ns and hold +0.03 ns after repair, and the following
+clock report at ss:
+
+.. code-block:: text
+
+    region      sinks  nom min  nom max nom mean   spread early min  late max     skew
+    ingress       694    3.409    3.568    3.480    0.159     3.238     3.746    0.508
+    context      5252    3.336    3.580    3.466    0.244     3.169     3.759    0.590
+    verify       1774    3.349    3.556    3.428    0.208     3.181     3.734    0.553
+    egress       2869    3.312    3.570    3.439    0.259     3.146     3.749    0.603
+    host          418    3.375    3.500    3.438    0.125     3.206     3.675    0.469
+    always_on     500    3.356    3.784    3.610    0.428     3.188     3.973    0.785
+    all         11507    3.312    3.784    3.459    0.472     3.146     3.973    0.827
+    clock report: 16 passed, 8 failed
+
+Every gated region now stays under the ceiling, and the late side is
+missed only in the always-on branch (3.973 ns), whose single root has no
+group below it. The early side is missed in four regions by up to
+0.054 ns, for the reason of section 1. Its global route was started
+after the tree.
