@@ -17,8 +17,9 @@ shift at ff (func at ff is +0.028 ns). R5's overflow is with 0.45 and 0.35
 adjustments on met1 and met2, and 10,000 with 0.20 on both. R9 to R10 use
 the synthesis and floorplan scripts of commit c0b4bbf and later (no leaf
 gates), and R9a's overflow is its global route. R11's WNS is the
-first estimate on global-route parasitics before repair, and its hold the
-figure after the clock tree. R12 is the first run on the frozen RTL
+first estimate on global-route parasitics before repair, its hold the
+figure after the clock tree, and its DRC count that of the detailed
+router after its second pass, when the run was stopped. R12 is the first run on the frozen RTL
 (placement on 6 threads). The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
@@ -36,7 +37,7 @@ R9    97e68e9   placement     +0.01      0.00       not timed  not run     not r
 R9a   97e68e9   clock tree    -1.27      -618.16    +0.03      28,805      not run   not measured     ``r9_clock_groups``
 R9b   97e68e9   clock tree    -0.12      -1.87      +0.03      not run     not run   not measured     ``r9_clock_groups``
 R10   97e68e9   placement     0.00       0.00       not timed  not run     not run   not measured     ``r9_clock_groups``
-R11   660d76b   global route  -1.33      not timed  +0.03      121         not run   not measured     ``r11_first_route``
+R11   660d76b   routing       -1.33      not timed  +0.03      121         118,450   not measured     ``r11_first_route``
 R12   82bff47   placement     -0.01      -0.01      not timed  not run     not run   not measured     ``r11_first_route``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 

@@ -117,8 +117,27 @@ no antenna repair                           121       finished; taken on to deta
 3. Detailed route
 =================
 
-``make pnr-route`` (8 threads) was started at 20:00 on the database of
-the last attempt.
+``make pnr-route`` (8 threads) ran on the database of the last attempt.
+The first two passes of the detailed router took 19 minutes each and
+left:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 144805.
+    [INFO DRT-0199]   Number of violations = 118450.
+    Viol/Layer         li1   mcon   met1    via   met2   via2   met3   met4
+    Metal Spacing        0      0  17169      0   2622      0   1593      6
+    Short                0      0  83785     24  10825      0   1916     74
+    Total wire length on LAYER met1 = 2465667 um.
+    Total wire length on LAYER met4 = 578757 um.
+
+At that rate the route would not have converged in the hours left, so it
+was stopped after the second pass. The violations are met1 shorts and
+spacing, between the cells' rails and pins, while the guides had used met3
+and met4 for only 22% and 16% of their capacity. ``grt_layers.tcl`` now
+keeps back 0.50 of met1 and 0.35 of met2 (0.20 each before), which sends
+wire up to met3 and met4. Nothing of R11 reached detailed routing, GDS or
+sign-off.
 
 4. R12: the frozen RTL
 ======================
@@ -147,5 +166,7 @@ clock report at ss:
 Every gated region now stays under the ceiling, and the late side is
 missed only in the always-on branch (3.973 ns), whose single root has no
 group below it. The early side is missed in four regions by up to
-0.054 ns, for the reason of section 1. Its global route was started
-after the tree.
+0.054 ns, for the reason of section 1. Its global route with the
+adjustments of R11 (0.20 on met1 and met2) ended with an overflow of 230
+and repaired 347 slew, 62 capacitance and 193 hold misses. It was routed
+globally again with the adjustments of section 3.

@@ -9,11 +9,13 @@ source [file join [file dirname [info script]] cell_padding.tcl]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Capacity kept back per layer. Set here and not in the floorplan, where
-# the placer would read it too and inflate the cells. With 0.45 and 0.35 on
-# met1 and met2 the channels around the bank block overflowed, and about
-# 15,600 GCells of wire went over the SRAMs, which block met1 to met4.
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.20
+# the placer would read it too and inflate the cells. With 0.20 on met1 the
+# global route of run R11 put 2.47 m of wire on met1, and the detailed
+# router's first two passes left 145,000 and 118,000 violations, 84,000 of
+# them met1 shorts, while met3 and met4 were 22% and 16% used. met1 and met2
+# now keep back more, which sends wire up to met3 and met4.
+set_global_routing_layer_adjustment met1 0.50
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 

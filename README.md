@@ -25,8 +25,11 @@ their trees put sinks 1.6 ns past the insertion window (run R4). Run R11
 0.07 ns of its ceiling, meets the `can_clk` and `hclk` ceilings, and
 routes globally with an overflow of 121, every unit of it at the pins on
 the top edges of the two context SRAMs, where the global router's model
-has no vertical capacity. Its detailed route, GDS and the whole sign-off
-run were not reached. The design is one flat level, so its sign-off timing
+has no vertical capacity. Its detailed route was stopped after two passes
+with 118,450 violations, nearly all met1 shorts and spacing, because the
+global route had left too much wire on met1. Run R12 places the frozen
+RTL and is routed globally again with more met1 and met2 capacity kept
+back. No GDS or whole sign-off run exists yet. The design is one flat level, so its sign-off timing
 is also its flat timing. Every open item is listed in `signoff/pending`
 with its figure.
 
@@ -67,7 +70,7 @@ estimate.
 | `can_clk`, `hclk` insertion | at most 3.0 ns | 2.327 ns, 1.228 ns | run R9b clock report | met |
 | `core_clk` flops behind a regional gate | at least 85% | 95.7% (10,991 of 11,484) | run R9b clock report | met |
 | Outline and utilization | 3:2 at 46% | 3,151.00 x 2,102.56 um core, 45.68% at global placement, 46% placed | run R10 | met at placement |
-| Signal layers | met1 to met4 | met1 to met4 set; global route overflows (28,805) | run R9a | open |
+| Signal layers | met1 to met4 | met1 to met4 set; global route overflow 121 at the context SRAMs' pins, detailed route stopped at 118,450 violations | run R11 | open |
 | Idle standard-cell power | at most 15% of full load | 3.75% on the placed netlist of R8, no parasitics (`make idle-ratio`) | run R8 netlist | estimate, final netlist open |
 | Static IR drop per rail | at most 3% | not measured | | open |
 | Cells (plan about 39,000; ceiling 78,000 in the limits) | | 95,125 synthesized without leaf gates (78,336 with them, R8) | run R10 | over the plan and the ceiling |
