@@ -19,8 +19,10 @@ the synthesis and floorplan scripts of commit c0b4bbf and later (no leaf
 gates), and R9a's overflow is its global route. R11's WNS is the
 first estimate on global-route parasitics before repair, its hold the
 figure after the clock tree, and its DRC count that of the detailed
-router after its second pass, when the run was stopped. R12 is the first run on the frozen RTL
-(placement on 6 threads). The following table lists the runs.
+router after its second pass, when the run was stopped. R12 is the
+first run on the frozen RTL (placement on 6 threads). Its hold is the
+figure after the clock tree, and its overflow that of the first route
+with 0.50 and 0.35 on met1 and met2. The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -38,7 +40,7 @@ R9a   97e68e9   clock tree    -1.27      -618.16    +0.03      28,805      not r
 R9b   97e68e9   clock tree    -0.12      -1.87      +0.03      not run     not run   not measured     ``r9_clock_groups``
 R10   97e68e9   placement     0.00       0.00       not timed  not run     not run   not measured     ``r9_clock_groups``
 R11   660d76b   routing       -1.33      not timed  +0.03      121         118,450   not measured     ``r11_first_route``
-R12   82bff47   placement     -0.01      -0.01      not timed  not run     not run   not measured     ``r11_first_route``
+R12   82bff47   global route  not timed  not timed  +0.03      7,201       not run   not measured     ``r11_first_route``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by

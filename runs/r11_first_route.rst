@@ -169,4 +169,22 @@ group below it. The early side is missed in four regions by up to
 0.054 ns, for the reason of section 1. Its global route with the
 adjustments of R11 (0.20 on met1 and met2) ended with an overflow of 230
 and repaired 347 slew, 62 capacitance and 193 hold misses. It was routed
-globally again with the adjustments of section 3.
+globally again with the adjustments of section 3 (0.50 and 0.35 on met1
+and met2). The first route then left an overflow of 7,201, against 230:
+
+.. code-block:: text
+
+    met1            688667        273910           39.77%             3 /  1 / 1779
+    met2            767250        299153           38.99%             1 /  3 / 2781
+    met3            814858        262969           32.27%             4 /  1 / 1615
+    met4            528039        127740           24.19%             1 /  4 / 1026
+    Total          2798814        963772           34.44%             9 /  9 / 7201
+
+Wire moved up as intended (met3 demand 182,000 to 263,000, met4 83,000
+to 128,000, met1 339,000 to 274,000), but 6,999 of the overflow in the
+congestion report lies south of y = 1,000 um and west of x = 1,500 um,
+around the context state SRAM, bank 0 and the logic between them and the
+south pin edge. The run was stopped there, at the end of the session.
+Neither setting is right: the next run should judge a setting between the
+two at global route, or keep the larger adjustment only outside that
+quadrant, before detailed routing starts.

@@ -28,8 +28,10 @@ the top edges of the two context SRAMs, where the global router's model
 has no vertical capacity. Its detailed route was stopped after two passes
 with 118,450 violations, nearly all met1 shorts and spacing, because the
 global route had left too much wire on met1. Run R12 places the frozen
-RTL and is routed globally again with more met1 and met2 capacity kept
-back. No GDS or whole sign-off run exists yet. The design is one flat level, so its sign-off timing
+RTL. Routed globally with more met1 and met2 capacity kept back, it
+overflowed by 7,201 in the south-west quadrant, so the setting lies
+between the two and is still to be found. No GDS or whole sign-off run
+exists yet. The design is one flat level, so its sign-off timing
 is also its flat timing. Every open item is listed in `signoff/pending`
 with its figure.
 
