@@ -85,7 +85,16 @@ export POST_GLOBAL_PLACE_TCL         = $(ZGW_SCRIPTS)/supplies.tcl
 export POST_RESIZE_TCL               = $(ZGW_SCRIPTS)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL          = $(ZGW_SCRIPTS)/cell_padding.tcl
 
-export PLACE_DENSITY          = 0.50
+# Run R11 placed the cells at 0.50 in clumps that left 1,138 of about 1,800
+# 50 um bins free of logic (R12 clock tree: 40-59% in nearly every bin with
+# logic). Its global route put 2.48 m of wire on met1 at 31% of the layer's
+# whole capacity, which in the clumps is most of it, and the detailed router
+# left 118,450 violations after two passes, 83,785 of them met1 shorts.
+# A lower density and one site of padding on each side of every cell spread
+# the logic over the free area and keep room for pin access on met1.
+export PLACE_DENSITY          ?= 0.36
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
 export SCAN_CHAINS_CORE       = 8

@@ -9,7 +9,7 @@ PNR_RESULTS  = $(PNR_WORK)/results/sky130hd/sukhona_zgw/base
 PNR_LOGS     = $(PNR_WORK)/logs/sky130hd/sukhona_zgw/base
 PNR_REPORTS  = $(PNR_WORK)/reports
 PNR_SCRIPTS  = $(CURDIR)/flow/scripts
-PLACED_DB    = $(CURDIR)/build/flow/results/sky130hd/sukhona_zgw/base/3_place
+PLACED_DB   ?= $(CURDIR)/build/flow/results/sky130hd/sukhona_zgw/base/3_place
 
 # Routing and the final steps run on 8 threads, every other step on 4.
 PNR_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PNR_CONFIG) \

@@ -14,10 +14,15 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # router's first two passes left 145,000 and 118,000 violations, 84,000 of
 # them met1 shorts, while met3 and met4 were 22% and 16% used. met1 and met2
 # now keep back more, which sends wire up to met3 and met4.
-set_global_routing_layer_adjustment met1 0.50
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# ZGW_GRT_ADJUST (met1 to met4) overrides the set for a trial run.
+set zgw_adjust {0.50 0.35 0.10 0.10}
+if {[info exists ::env(ZGW_GRT_ADJUST)] && $::env(ZGW_GRT_ADJUST) ne ""} {
+  set zgw_adjust $::env(ZGW_GRT_ADJUST)
+}
+foreach layer {met1 met2 met3 met4} value $zgw_adjust {
+  set_global_routing_layer_adjustment $layer $value
+}
+puts "global route adjustments met1 to met4: $zgw_adjust"
 
 # ---------------------------------------------------------------- repair margin
 # Setup repair on global-route parasitics took run R11 from -1.325 to
