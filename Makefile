@@ -38,7 +38,7 @@ SIGNOFF_CHECKS = four-state four-state-bad floorplan-check routed-check clock-re
 FINAL_NETLIST  = $(PNR_RESULTS)/6_final.v
 
 signoff:
-	$(MAKE) --no-print-directory flow-place FLOW_CORES=6
+	$(MAKE) --no-print-directory flow-place FLOW_CORES=7
 	$(MAKE) --no-print-directory pnr-input
 	$(MAKE) --no-print-directory pnr-gds
 	failed=""; \

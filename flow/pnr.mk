@@ -11,11 +11,13 @@ PNR_REPORTS  = $(PNR_WORK)/reports
 PNR_SCRIPTS  = $(CURDIR)/flow/scripts
 PLACED_DB   ?= $(CURDIR)/build/flow/results/sky130hd/sukhona_zgw/base/3_place
 
-# Routing and the final steps run on 8 threads, every other step on 4.
+# Detailed routing runs on 12 threads, global routing and the final steps
+# on 8, every other step on 4.
 PNR_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PNR_CONFIG) \
            WORK_HOME=$(PNR_WORK)
 PNR_ORFS_4  = $(PNR_ORFS) NUM_CORES=4
 PNR_ORFS_8  = $(PNR_ORFS) NUM_CORES=8
+PNR_ORFS_12 = $(PNR_ORFS) NUM_CORES=12
 
 # ---------------------------------------------------------------- placed input
 # The placed database is copied, never written in place. The copy names no
@@ -41,7 +43,7 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/scripts/grt_layers.tcl
 	$(PNR_ORFS_8) do-5_1_grt
 
 $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
-	$(PNR_ORFS_8) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PNR_ORFS_12) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report, netlist and DEF (6_final), then the GDS with the SRAMs'
 # own layouts merged by KLayout.

@@ -38,3 +38,11 @@ export SKIP_ANTENNA_REPAIR   = 1
 # The stock metrics reports took minutes a stage here; the clock report and
 # the repair's own slack lines stand in for them.
 export SKIP_REPORT_METRICS = 1
+
+# ---------------------------------------------------------------- detailed route
+# Run R13: the detailed router left 116,653, 78,010 and 70,264 violations
+# after its first three passes and 14,270 after the fourth
+# (runs/r13_spread_placement.rst), so it now runs
+# to the end. Two rounds of antenna repair follow; each is another
+# detailed route.
+export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 2

@@ -65,13 +65,16 @@ reason = "flops become scan flops after the floorplan and are stitched into chai
 # ---------------------------------------------------------------- crossings
 # CAN-FD FIFOs: Gray pointers and the reset handshake through two-flop
 # synchronisers, words held in storage written in the writer's domain.
+# The reader's reset request also leaves the FIFO as rd_resetting (commit
+# 82bff47), and synthesis keeps the one flop under that name; from
+# can_out_fifo it also reaches the core clock's wake synchroniser.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_can_in_fifo.wr_gray", "u_can_in_fifo.rd_gray",
-          "u_can_in_fifo.wr_request", "u_can_in_fifo.rd_request",
+          "u_can_in_fifo.wr_request", "u_can_in_fifo.rd_resetting",
           "u_can_in_fifo.wr_acknowledge", "u_can_in_fifo.rd_acknowledge",
           "u_can_out_fifo.wr_gray", "u_can_out_fifo.rd_gray",
-          "u_can_out_fifo.wr_request", "u_can_out_fifo.rd_request",
+          "u_can_out_fifo.wr_request", "u_can_out_fifo.rd_resetting",
           "u_can_out_fifo.wr_acknowledge", "u_can_out_fifo.rd_acknowledge"]
 reason = "Gray pointers change one bit at a time, and request and acknowledge are levels held until seen"
 

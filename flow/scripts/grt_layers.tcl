@@ -9,13 +9,14 @@ source [file join [file dirname [info script]] cell_padding.tcl]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Capacity kept back per layer. Set here and not in the floorplan, where
-# the placer would read it too and inflate the cells. With 0.20 on met1 the
-# global route of run R11 put 2.47 m of wire on met1, and the detailed
-# router's first two passes left 145,000 and 118,000 violations, 84,000 of
-# them met1 shorts, while met3 and met4 were 22% and 16% used. met1 and met2
-# now keep back more, which sends wire up to met3 and met4.
+# the placer would read it too and inflate the cells. Run R11 (placement
+# density 0.50) kept back 0.20 on met1 and met2, and its detailed route
+# stopped at 118,450 violations, 83,785 of them met1 shorts. On the spread
+# placement of R13, keeping back 0.50 and 0.35 overflowed by 6,623 and
+# 0.30 and 0.25 by 299; 0.20 and 0.20 (with 0.10 above) left 199, nearly
+# all at the context SRAMs' top-edge pins (runs/r13_spread_placement.rst).
 # ZGW_GRT_ADJUST (met1 to met4) overrides the set for a trial run.
-set zgw_adjust {0.50 0.35 0.10 0.10}
+set zgw_adjust {0.20 0.20 0.10 0.10}
 if {[info exists ::env(ZGW_GRT_ADJUST)] && $::env(ZGW_GRT_ADJUST) ne ""} {
   set zgw_adjust $::env(ZGW_GRT_ADJUST)
 }
