@@ -41,8 +41,11 @@ export SKIP_REPORT_METRICS = 1
 
 # ---------------------------------------------------------------- detailed route
 # Run R13: the detailed router left 116,653, 78,010 and 70,264 violations
-# after its first three passes and 14,270 after the fourth
-# (runs/r13_spread_placement.rst), so it now runs
-# to the end. Two rounds of antenna repair follow; each is another
-# detailed route.
-export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 2
+# after its first three passes and 14,270 after the fourth, and reached 0
+# after the fifteenth (runs/r13_spread_placement.rst), so it runs to the
+# end. The antenna repair after it found 1,480 violations and inserted
+# 3,908 diodes; the detailed route that followed restarted at 101,043
+# violations and stood at 1,048 after eleven passes and 902 after
+# thirteen, when it was stopped. The repair after the detailed route is
+# therefore off, and the antenna violations stand open in signoff/pending.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
