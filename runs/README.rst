@@ -22,7 +22,14 @@ figure after the clock tree, and its DRC count that of the detailed
 router after its second pass, when the run was stopped. R12 is the
 first run on the frozen RTL (placement on 6 threads). Its hold is the
 figure after the clock tree, and its overflow that of the first route
-with 0.50 and 0.35 on met1 and met2. The following table lists the runs.
+with 0.50 and 0.35 on met1 and met2. R13a and R13 place on 7 threads
+(``make flow-place FLOW_CORES=7``); R13a was stopped before detailed
+placement. R13's WNS is the flow's own timing of the final database with
+its extracted SPEF at the slow corner, its hold the figure after the
+clock tree, and its DRC count that of the detailed router's last pass
+(antenna violations are not in it: 1,480 nets). R13f is the fall-back of
+four detailed-route passes, carried to GDS in a work folder that was
+lost with its machine. The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -41,7 +48,11 @@ R9b   97e68e9   clock tree    -0.12      -1.87      +0.03      not run     not r
 R10   97e68e9   placement     0.00       0.00       not timed  not run     not run   not measured     ``r9_clock_groups``
 R11   660d76b   routing       -1.33      not timed  +0.03      121         118,450   not measured     ``r11_first_route``
 R12   82bff47   global route  not timed  not timed  +0.03      7,201       not run   not measured     ``r11_first_route``
+R13a  82bff47   placement     -1.95      -66.3      not timed  not run     not run   not measured     ``r13_spread_placement``
+R13f  82bff47   routing       not timed  not timed  +0.03      199         14,270    not measured     ``r13_spread_placement``
+R13   82bff47   GDS           -2.45      not timed  +0.03      199         0         1,020,482        ``r13_spread_placement``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by
-``make flow-image``.
+``make flow-image``, and the routed layout of R13 in ``routed.png``, made
+by ``make pnr-image``.
