@@ -13,7 +13,7 @@ hold the payload buffer, the per-PDU contexts, the completion ring, the
 routing table and the counters, and the core clock reaches five regions
 through regional clock gates.
 
-<img src="runs/placed.png" width="420" alt="Placed layout">
+<img src="runs/routed.png" width="420" alt="Routed layout of run R13">
 
 ## Status
 
@@ -21,9 +21,9 @@ The block is **not signed off**. Run R13 is the first full pass of the
 frozen RTL (commit 82bff47): placement at 46.52%, the project's clock
 trees, global and detailed route, fill, extraction and a GDS with the
 SRAMs' own layouts, built from a clean build folder by the committed
-flow (`runs/r13_spread_placement.rst`). The detailed router ends with no
-violation. `signoff run signoff/sukhona_zgw.toml` ran in full on it, both
-modes at every corner: the function, logic and layout checks it judged pass except
+flow of commit 1da715b (`runs/r13_spread_placement.rst`). The detailed router ends with no
+violation. `signoff run signoff/sukhona_zgw.toml` was started in full on
+it, both modes at every corner: the function, logic and layout checks it judged pass except
 those listed below, and the run was stopped twice by the kernel's
 out-of-memory handler (the command's own process held 31 GB at `-j 8`)
 before DRC, routing, IR drop, levels, goals, faults and the record were
@@ -36,7 +36,7 @@ trees), the core clock's insertion window (2.867 to 4.326 ns against 3.2
 to 3.8 ns on the routed wires, skew 1.459 ns), 1,480 nets over the
 antenna ratio (the repair after the detailed route stalled and is off),
 and routed utilization 47.17% against 46% +- 1. Global route ends with
-an overflow of 199, nearly all at the context SRAMs' top-edge pins,
+an overflow of 199, most of it at the context SRAMs' top-edge pins,
 which the detailed router resolves. Every open item is listed in
 `signoff/pending` with its figure.
 
@@ -56,8 +56,8 @@ CI place the design at 8.
 The following table gives each target of the specification beside the
 latest measured figure. Function, logic and layout figures come from the
 whole sign-off run on R13 (`signoff run signoff/sukhona_zgw.toml
---record`, figures in `runs/signoff.csv`), with the flow commit named in
-the run table; the clock, utilization, scan and idle figures from the
+--record -j 8`, stopped before its end, so without `runs/signoff.csv`),
+built by the flow of commit 1da715b; the clock, utilization, scan and idle figures from the
 project's own checks on R13's final database. R13 is built from the
 frozen RTL (82bff47).
 
