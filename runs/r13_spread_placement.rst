@@ -378,7 +378,17 @@ The register matching of the ``rtl`` check leaves registers that the RTL
 plainly has, such as ``g_egress[0].u_egress.ahead_profile``
 (``rtl/zgw_egress.sv`` line 192), without a partner; the final netlist is
 proved equal to the synthesised one and passes the bench, and why the
-matching fails has not been read yet.
+matching fails has not been read yet. The check's list of points
+(``rtl/points.txt`` in its output folder) holds 6,619 unmatched
+registers (the first are ``g_bank[0].u_buf_bank.rdata1``), 2,137
+registers only in the final netlist, 60 unmatched macro inputs, 5
+undecided registers (``u_slot_table.free_slots[0..4]``) and 15 registers
+whose next state differs (``u_slot_table.owner_pdu[1][0..7]``,
+``b_hit``, ``b_hit_slot[0]``, ``g_egress[2].u_egress.one_ahead``,
+``u_counter_port.read_1_egress``, ``u_verify.record_pending``,
+``u_verify.store_valid``, ``stat_limit_drop``). Whether those 15 differ
+only because their inputs come from unmatched registers is not known
+yet; until it is, they count as possible mismatches against the RTL.
 
 Hold misses are few and small (10 endpoints, at most 0.066 ns) and sit at
 the request synchroniser in ``u_regfile`` and at ``scan_in[5]``; the flow
