@@ -110,7 +110,8 @@ closed.
 | The antenna repair after the detailed route inserted 3,908 diodes, and the route after it did not converge (902 violations after 13 passes), so it is off and 1,480 nets stay over the ratio | run R13 |
 | Global route keeps an overflow of 199 at the context SRAMs' top-edge pins and elsewhere, accepted with `-allow_congestion`; the detailed router resolved it in R13 | run R13 |
 | The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,431 or 1,432 in each `core_clk` chain, because each chain keeps one clock | run R13, `make floorplan-check` |
-| The whole sign-off run was killed once by the kernel's out-of-memory handler when the project's own checks ran beside it (its Python process held 32 GB), so the run is started alone | run R13 |
+| The whole sign-off run was stopped twice by the kernel's out-of-memory handler (its own Python process held 31 to 32 GB at `-j 8`, once beside the project's checks and once alone), so no whole run has completed on R13 | run R13 |
+| The sign-off `rtl` check finds 15 registers of the final netlist whose next state differs from the RTL's (among them `u_slot_table.owner_pdu[1]` and `u_verify.store_valid`), beside 6,619 it cannot match; the bench passes on the final netlist, but these are possible mismatches until read | sign-off rtl, run R13 |
 
 ## Building and testing
 
