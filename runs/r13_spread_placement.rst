@@ -396,3 +396,35 @@ repaired hold on global-route parasitics only, so an ECO stage on the
 routed database is the next step for them. Setup at the slow corner needs
 the slot table's paths shortened and the context trees rebalanced on
 routed wires (section 6).
+
+8. Layout checks run on their own
+=================================
+
+``signoff run signoff/sukhona_zgw.toml --only drc,routing,ir -j 4 --out
+build/signoff/layout``, alone on the machine (its own process stayed
+under 8 GB):
+
+.. code-block:: text
+
+    FAIL  routing      6 of 7 items passed, 917 s
+            fail pending/*: nothing fails under the pending row sukhona_zgw:routing: remove the row
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+    FAIL  ir           2 of 3 items passed, 1174 s
+            fail pending/*: nothing fails under the pending row sukhona_zgw:ir: remove the row
+            note: static, with ideal supplies: VDD over its 120 pin shapes on met5; VSS over its 117 pin shapes on met5
+    ir/VDD.log: Worstcase IR drop: 1.31e-03 V   Percentage drop  : 0.07 %
+    ir/VSS.log: Worstcase IR drop: 1.24e-03 V   Percentage drop  : 0.07 %
+
+and the kit's DRC deck on the GDS:
+
+.. code-block:: text
+
+    FAIL  drc          3 of 4 items passed, 2388 s
+            fail pending/*: nothing fails under the pending row sukhona_zgw:drc: remove the row
+            note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8,
+                  sky130_sram_1kbyte_1rw1r_8x1024_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+            note: density was not checked
+
+All three pass; their pending rows are removed. The IR drop uses the power
+of the whole run's workload, in which the SRAMs draw only what their
+Liberty states, so it is an estimate.

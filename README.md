@@ -27,7 +27,10 @@ it, both modes at every corner: the function, logic and layout checks it judged 
 those listed below, and the run was stopped twice by the kernel's
 out-of-memory handler (the command's own process held 31 GB at `-j 8`)
 before DRC, routing, IR drop, levels, goals, faults and the record were
-judged, so there is no verdict and no `runs/signoff.csv` yet. The design is one flat level, so its
+judged in it, so there is no verdict and no `runs/signoff.csv` yet. Routing
+and IR drop pass in a separate run of those checks (`--only
+drc,routing,ir`); so does the kit's DRC deck on the GDS (the SRAMs
+are the kit's and are not checked inside; density was not checked). The design is one flat level, so its
 sign-off timing is also its flat timing.
 
 The main misses of R13 are setup at the slow corner (the slot table's
@@ -81,12 +84,12 @@ frozen RTL (82bff47).
 | Clock slew | at most 150 ps | 583.81 ps at tt, 2,555 of 12,092 clock pins over | sign-off clocks, whole run of R13 | missed |
 | Slew and capacitance | Liberty and SDC limits | slew over 1 ns on 1,457 pins at ss; 23 SRAM output pins over 27.56 fF | sign-off electrical, whole run of R13 | missed |
 | Outline and utilization | 3:2 at 46% | 3,150.54 x 2,102.56 um core; 46.52% placed, 47.17% routed (46% +- 1) | `make floorplan-check`, `make routed-check`, R13 | missed after routing |
-| Signal layers | met1 to met4 | met1 to met4; detailed route 0 violations; global route overflow 199 | run R13 | routing check not yet judged |
+| Signal layers, routing rules | met1 to met4, no open or short | met1 to met4; detailed route 0 violations; the routing check passes (6 of 7 items, the 7th the pending row written before routing); global route overflow 199 | sign-off routing, separate run on R13 | met |
 | Antenna ratio | no violation | 1,480 nets | sign-off antenna, whole run of R13 | missed |
 | LVS | clean | 12 of 13 items pass; the 13th was the pending row written before routing, now removed | sign-off lvs, whole run of R13 | met |
-| DRC of the GDS with the kit's deck | clean | not finished: the whole run was stopped by the out-of-memory handler during the deck | sign-off drc | open |
+| DRC of the GDS with the kit's deck | clean | clean (3 of 4 items; the 4th the pending row written before routing); SRAMs not checked inside, density not checked | sign-off drc, separate run on R13 | met |
 | Idle standard-cell power | at most 15% of full load | 8.47% (8.406 against 99.232 mW), final netlist with SPEF | `make idle-ratio`, R13 | met |
-| Static IR drop per rail | at most 3% | not judged: the whole run was stopped before it | sign-off ir | open |
+| Static IR drop per rail | at most 3% | 0.07% on VDD and on VSS (static, ideal supplies at the met5 pins; SRAM power from Liberty only) | sign-off ir, separate run on R13 | met, estimate |
 | Scan shift through every chain on the final netlist | passes | 12,092 flops on 10 chains | `make scan-shift`, R13 | met |
 | Cells (plan about 39,000; ceiling 78,000 in the limits) | | 94,846 synthesized, 108,909 in the final netlist besides taps; the size check passes (2 of 2) | `synth_stat.txt`, R13 final report, sign-off size | over the plan and the ceiling |
 
