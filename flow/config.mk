@@ -44,6 +44,8 @@ SC_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(SC_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(SC_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+# The repair on the routed database (eco.tcl) reads the typical corner too.
+export TYP_LIB_FILES  = $(SC_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 
 # Enable flops would become sedfxtp at scan, which costs 0.2 ns more than a
 # mux in front of sdfxtp.

@@ -42,8 +42,17 @@ $(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/pnr_config.mk \
 $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/scripts/grt_layers.tcl flow/scripts/grt_antennas.tcl
 	$(PNR_ORFS_8) do-5_1_grt
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
-	$(PNR_ORFS_12) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(PNR_RESULTS)/5_3_fillcell.odb: $(PNR_RESULTS)/5_1_grt.odb
+	$(PNR_ORFS_12) do-5_2_route do-5_3_fillcell
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_3_fillcell.odb
+	$(PNR_ORFS_12) do-5_route do-5_route.sdc
+
+# Repair on the routed database with extracted parasitics, antenna diodes
+# and a new detailed route (eco.tcl). It is not in the chain to the GDS:
+# its detailed route in run R14e ended with 65 shorts (runs/r14_routed_eco.rst).
+$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+	$(PNR_ORFS_12) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Final report, netlist and DEF (6_final), then the GDS with the SRAMs'
 # own layouts merged by KLayout.
@@ -53,9 +62,11 @@ $(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb
 $(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.odb
 	$(PNR_ORFS_4) do-gds
 
-.PHONY: pnr-cts pnr-grt pnr-route pnr-final pnr-gds
+.PHONY: pnr-cts pnr-grt pnr-drt pnr-eco pnr-route pnr-final pnr-gds
 pnr-cts:   $(PNR_RESULTS)/4_cts.odb
 pnr-grt:   $(PNR_RESULTS)/5_1_grt.odb
+pnr-drt:   $(PNR_RESULTS)/5_3_fillcell.odb
+pnr-eco:   $(PNR_RESULTS)/5_4_eco.odb
 pnr-route: $(PNR_RESULTS)/5_route.odb
 pnr-final: $(PNR_RESULTS)/6_final.odb
 pnr-gds:   $(PNR_RESULTS)/6_final.gds

@@ -1,0 +1,282 @@
+# ============================================================================
+# eco.tcl
+# Repair on the routed database, timed with extracted parasitics
+# ============================================================================
+#
+# Input:  5_3_fillcell.odb (detailed route and filler cells)
+# Output: 5_4_eco.odb, and the report eco.txt in the reports folder
+#
+# The flow repairs setup only down to -1.5 ns at global route
+# (grt_layers.tcl), because global-route parasitics read about 1 ns better
+# than the extracted layout (run R13: -1.497 ns there, -2.454 ns on the
+# final SPEF). This stage extracts the routed wires, reads them for every
+# corner, and then repairs slew, capacitance, setup and hold where the
+# extracted layout shows them. Cells that the repair does not touch keep
+# their place. The wires are then routed again from the updated global
+# route, with antenna diodes on it.
+#
+# The typical corner is loaded here as well as the slow and the fast one,
+# since sign-off found hold misses at the typical corner alone (run R13:
+# func -0.011 ns, shift -0.066 ns).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set zgw_dir [file dirname [info script]]
+
+set eco_in   $::env(RESULTS_DIR)/5_3_fillcell.odb
+set eco_out  $::env(RESULTS_DIR)/5_4_eco.odb
+set eco_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+set eco_rpt  $::env(REPORTS_DIR)/eco.txt
+set eco_corners {slow typ fast}
+
+# ---------------------------------------------------------------- design
+set ::env(CORNERS) $eco_corners
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $eco_in
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+source [file join $zgw_dir cell_padding.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------- parasitics
+# OpenRCX with the platform's rules, the same extraction as the final
+# report (6_final.spef); one extraction serves every corner.
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $eco_spef
+foreach corner $eco_corners {
+  log_cmd read_spef -corner $corner $eco_spef
+}
+
+# ---------------------------------------------------------------- constraints
+# Port budgets count from the mean arrival of the routed tree, measured
+# with the extracted wires read above.
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(ZGW_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- report
+set rpt [open $eco_rpt w]
+
+proc eco_cap_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -format end
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_report {rpt title} {
+  puts $rpt "== $title"
+  foreach corner $::eco_corners {
+    set setup [sta::worst_slack -corner $corner -max]
+    set hold  [sta::worst_slack -corner $corner -min]
+    set tns   [sta::total_negative_slack -corner $corner -max]
+    puts $rpt [format "%-5s setup worst %8.3f ns  total %10.3f ns   hold worst %8.3f ns" \
+      $corner $setup $tns $hold]
+  }
+  # sta::max_fanout_violation_count crashes here (no fanout limit is set).
+  puts $rpt [format "slew violations %d, capacitance violations %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $rpt "capacitance violators: [lrange [eco_cap_violators] 0 9]"
+  puts $rpt "instances [llength [[ord::get_db_block] getInsts]]"
+  flush $rpt
+}
+eco_report $rpt "routed database, extracted parasitics"
+
+# ---------------------------------------------------------------- snapshot
+# Cell masters and places, and each net's pins, before any change
+proc eco_snapshot {} {
+  set cells {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+lassign [eco_snapshot] cells_before nets_before
+
+
+remove_fillers
+set_routing_layers -signal met1-met4 -clock met3-met4
+foreach layer {met1 met2 met3 met4} value {0.20 0.20 0.10 0.10} {
+  set_global_routing_layer_adjustment $layer $value
+}
+log_cmd global_route -start_incremental -allow_congestion
+
+# insert_buffer crashes (odb makeNewName) unless the new cell and net are
+# named, so every call below names them.
+
+# ---------------------------------------------------------------- chain heads
+# Each scan_in port drives the first flop of its chain. Shift mode budgets
+# the port from the mean clock arrival with no minimum delay outside, so a
+# head flop clocked later than the mean misses hold at the typical corner
+# (run R13: scan_in[5] to u_regfile.statistics[13], -0.066 ns). The flow
+# SDC leaves the scan ports' hold to shift mode, so the repair below can't
+# see it: each head gets a delay cell. The shift paths have 30 ns.
+proc eco_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} { error "eco: no pin $name" }
+  return $pin
+}
+proc eco_net {name} {
+  set net [sta::find_net $name]
+  if {$net eq "" || $net eq "NULL"} { error "eco: no net $name" }
+  return $net
+}
+set heads 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    log_cmd insert_buffer \
+      -load_pins [eco_pin "[$inst getName]/[[$iterm getMTerm] getName]"] \
+      -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+      -buffer_name eco_head_$heads -net_name eco_head_net_$heads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr heads
+  }
+}
+puts $rpt "chain heads given a delay cell: $heads"
+
+# ---------------------------------------------------------------- SRAM outputs
+# The SRAM outputs' Liberty limit is 27.56 fF; run R13 had 23 of them at
+# up to 151.7 fF, which the flow's repair left, and their slew of up to
+# 3.8 ns reached the cells behind them. Each such output gets a buffer at
+# its pin.
+set sram_outputs 0
+foreach pin [eco_cap_violators] {
+  set inst_name [file dirname $pin]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm [file tail $pin]]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  log_cmd insert_buffer -net [eco_net [$net getName]] \
+    -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+    -buffer_name eco_sram_$sram_outputs -net_name eco_sram_net_$sram_outputs
+  incr sram_outputs
+}
+puts $rpt "SRAM outputs given a buffer: $sram_outputs"
+
+# ---------------------------------------------------------------- repair
+log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+eco_report $rpt "after repair_design"
+
+log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns 50 -verbose
+eco_report $rpt "after setup repair"
+
+log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+eco_report $rpt "after hold repair"
+
+# ---------------------------------------------------------------- legalise
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+log_cmd detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ---------------------------------------------------------------- changes
+lassign [eco_snapshot] cells_after nets_after
+set changed_cells {}
+dict for {name now} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+    lappend changed_cells $name
+  }
+}
+set touched {}
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name $changed_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+  }
+}
+puts $rpt "cells new, resized or moved: [llength $changed_cells]"
+puts $rpt "nets whose pins changed or whose cells changed: [dict size $touched]"
+flush $rpt
+
+log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 10
+
+# ---------------------------------------------------------------- wires
+# The detailed router can't take up a routed database where it stands: in
+# trial run R14c it laid every net again beside the wires it had read
+# (1,847,978 violations after the first pass, 8.6 m of wire), and in R14b
+# it stopped on wire extension points that it had written itself
+# (DRT-1010). Every signal wire is therefore removed, and the whole design
+# is routed again on the global route, which the incremental route above
+# brought up to date.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts $rpt "signal wires removed: $removed"
+
+# ---------------------------------------------------------------- antennas
+# As in grt_antennas.tcl, but aimed 50% under the limit: with 30%, run R14
+# still had 370 nets over the ratio after the detailed route.
+log_cmd repair_antennas -iterations 5 -ratio_margin 50 -allow_congestion
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log
+puts $rpt "instances after the antenna repair [llength [$block getInsts]]"
+flush $rpt
+
+# ---------------------------------------------------------------- route
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+                   -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+                   -drc_report_iter_step 5 -verbose 1]
+log_cmd detailed_route {*}$drt_args
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+
+# ---------------------------------------------------------------- fill
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+puts $rpt "instances at the end [llength [$block getInsts]]"
+close $rpt
+orfs_write_db $eco_out

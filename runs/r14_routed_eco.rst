@@ -1,0 +1,110 @@
+==================================================
+R14: antenna repair on the global route, routed ECO
+==================================================
+
+Run R14 takes R13's clock-tree database (frozen RTL 82bff47, placement
+and tree unchanged) through a new global route with antenna repair, the
+detailed route and the final steps. Trials R14a to R14e belong to it:
+R14a repaired antennas on R13's global route, and R14b, R14c and R14e
+tried the repair on the routed database (``flow/scripts/eco.tcl``).
+Every step ran with the thread counts of ``flow/pnr.mk``.
+
+1. Why
+======
+
+R13 closed its detailed route with 1,480 nets over the antenna ratio. Its
+repair after the detailed route inserted 3,908 diodes, let the legaliser
+move cells under finished wiring, and the route that followed restarted
+at 101,043 violations and stalled at 902. R13 also left setup repair to
+the extracted layout (``SETUP_SLACK_MARGIN`` -1.5 at global route,
+because global-route parasitics read about 1 ns better than the final
+SPEF: -1.497 against -2.454 ns), but no stage repaired on the extracted
+layout, and hold at the typical corner and on the scan inputs was never
+seen by the flow's repair.
+
+2. Antenna repair on the global route
+=====================================
+
+``flow/scripts/grt_antennas.tcl`` now runs ``repair_antennas -iterations
+5 -ratio_margin 30 -allow_congestion`` after the global route. The
+router inserts jumpers first and diodes where a jumper is not enough.
+The trial R14a (R13's ``5_1_grt.odb`` in a work folder) showed that the
+incremental route no longer stops (R11 had stopped with GRT-0232 before
+``-allow_congestion`` existed in the flow):
+
+.. code-block:: text
+
+    [INFO GRT-0012] Found 3114 antenna violations.
+    [INFO GRT-0302] Inserted 2152 jumpers for 1782 nets.
+    [INFO GRT-0015] Inserted 5856 diodes.
+    ...
+    [INFO GRT-0015] Inserted 130 diodes.
+    [INFO ANT-0002] Found 4 net violations.
+
+R14 itself (``make pnr-grt``, 846 s) inserted 2,237 jumpers and 9,217
+diodes in five rounds and left 7 nets over the ratio on the global route.
+The overflow stayed at 199, as in R13. The detailed route (``make
+pnr-drt``, 12 threads) went from 122,910 violations after the first pass
+to 0 after the fourteenth, in 2,122 s (R13: 116,653 to 0 in 1,984 s).
+Its antenna check then found 370 nets and 490 pins over the ratio,
+against 1,480 nets in R13.
+
+3. Repair on the routed database
+================================
+
+``flow/scripts/eco.tcl`` reads the routed database with the slow, typical
+and fast views, extracts the wires with OpenRCX and reads them for each
+corner, and reads the flow SDC on them. It gives each scan chain's head
+flop a delay cell (scan_in to the head flop is timed only in shift mode,
+so the flow's hold repair never saw it), buffers the SRAM outputs over
+their 27.56 fF limit, and runs ``repair_design``, ``repair_timing
+-setup`` (0.2 ns margin, half the failing endpoints) and ``repair_timing
+-hold`` (0.05 ns). Cells that the repair leaves alone are locked while
+the new and resized ones are legalised. The figures below are its own
+report (``eco.txt``) on R14's route, at each corner with the extracted
+wires (nets that the repair changed have global-route estimates):
+
+.. code-block:: text
+
+    step               setup ss (ns)  TNS ss (ns)  hold ss / tt / ff (ns)   slew / cap violations
+    routed (R14)       -1.934         -811.9       +0.272 / +0.063 / -0.002  2,698 / 30
+    repair_design      -2.068         -814.0       +0.272 / +0.063 / -0.002    476 / 20
+    setup repair       -1.351         -231.4       +0.272 / +0.063 / -0.002    476 / 20
+    hold repair        -1.351         -231.4       +0.361 / +0.121 / +0.052    476 / 20
+
+The setup repair stops at ``u_slot_table.b_index`` to ``check_map``, the
+slot table's path of about 24 stages (R13 record, section 6). It gave
+up rebuffering on many drivers (``RSZ-0075 makeBufferedNet failed``).
+
+Rerouting the changed nets did not work with this OpenROAD:
+
+- R14b (R13's routed database): the detailed router stopped with
+  ``DRT-1010 Unsupported non-orthogonal wire`` on 112 nets that the repair
+  had not touched. Each error lies at a wire extension point that R13's
+  own detailed route had written (``net32450``: extension at 2512.29,
+  795.43, the begin of the reported segment); the router misreads such a
+  point where the path turns. 1,686 nets of R13 carry such points.
+- R14c (R14's routed database, those nets' wires removed too): the router
+  laid every net again beside the wires it had read, with 1,847,978
+  violations after the first pass (1,054,060 met2 shorts). It was stopped.
+- R14e removes every signal wire (105,625 nets) after the incremental
+  global route, repairs antennas on that route 50% under the limit, and
+  routes the whole design again. The repair added 512 jumpers and 11,338
+  diodes to R14's 9,217, and the detailed route took 6,421 s and ended
+  after 64 passes with 65 violations (40 met1 shorts, 21 met2 shorts, 4
+  met1 spacing) and 333 nets over the antenna ratio.
+
+R14e's database has shorts, so it is not carried to the GDS; the ECO
+stays as ``make pnr-eco``, outside the chain, and R14's route goes to the
+GDS unrepaired. The diodes of the second repair are the likely cause of
+the shorts (20,555 diodes in all, most of them on met1 beside the pins
+they guard); a repair that keeps the first round's margin, or that
+inserts hold and slew buffers only, is the next trial.
+
+4. Final database
+=================
+
+``make pnr-gds`` wrote ``6_final`` and the GDS from R14's route. The
+final netlist (``6_final.v``) is byte for byte R13's, since the flow
+writes no diode into it and the repairs up to the detailed route made
+the same changes.
