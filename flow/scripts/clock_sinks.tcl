@@ -48,6 +48,8 @@ proc clock_sinks {net {region always_on}} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst   [$iterm getInst]
+    # Antenna diodes on the tree's wires are loads, not sinks (run R14).
+    if {[regexp {__diode_\d+$} [[$inst getMaster] getName]]} continue
     set output [clock_passing_output $inst]
     if {$output eq ""} {
       lappend sinks [list [$iterm getName] $region]
