@@ -29,7 +29,11 @@ its extracted SPEF at the slow corner, its hold the figure after the
 clock tree, and its DRC count that of the detailed router's last pass
 (antenna violations are not in it: 1,480 nets). R13f is the fall-back of
 four detailed-route passes, carried to GDS in a work folder that was
-lost with its machine. The following table lists the runs.
+lost with its machine. R14 starts from R13's clock tree; its WNS, TNS
+and hold are those of its own extraction of the routed database at the
+slow corner (hold at the fast corner, ``eco.txt``), and R14e's are the
+same figures after the routed-database repair, before its new detailed
+route. The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -51,8 +55,10 @@ R12   82bff47   global route  not timed  not timed  +0.03      7,201       not r
 R13a  82bff47   placement     -1.95      -66.3      not timed  not run     not run   not measured     ``r13_spread_placement``
 R13f  82bff47   routing       not timed  not timed  +0.03      199         14,270    not measured     ``r13_spread_placement``
 R13   82bff47   GDS           -2.45      not timed  +0.03      199         0         1,020,482        ``r13_spread_placement``
+R14   82bff47   GDS           -1.93      -811.9     -0.00      199         0         not measured     ``r14_routed_eco``
+R14e  82bff47   routing       -1.35      -231.4     +0.05      199         65        not measured     ``r14_routed_eco``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by
-``make flow-image``, and the routed layout of R13 in ``routed.png``, made
+``make flow-image``, and the routed layout of R14 in ``routed.png``, made
 by ``make pnr-image``.

@@ -108,3 +108,34 @@ inserts hold and slew buffers only, is the next trial.
 final netlist (``6_final.v``) is byte for byte R13's, since the flow
 writes no diode into it and the repairs up to the detailed route made
 the same changes.
+
+The project's own checks on it (each through its make target, with
+``PNR_STAGE=6_final``):
+
+.. code-block:: text
+
+    check               result
+    routed-check        FAIL  utilization 47.52% outside 46.0 +- 1.0 (129,953 passed, 1 failed)
+    clock-report        FAIL  13 passed, 11 failed: early 2.922 ns, late 3.911 ns, skew 0.989 ns at ss
+    scan-shift          PASS  12,092 flops on 10 chains
+    idle-ratio          PASS  8.395 against 98.869 mW, 8.49%
+    four-state, floorplan-check and every bad-input case: pass
+
+The clock report first counted 111 antenna diodes on the tree's wires as
+core_clk sinks (early latency 1.400 ns); ``clock_sinks.tcl`` now skips
+them, and the figures above are from the corrected report. R14's tree is
+R13's, and its routed clock wires give a smaller spread (skew 0.989 ns
+against 1.459 ns).
+
+5. Sign-off
+===========
+
+``signoff run signoff/sukhona_zgw.toml --record -j 3`` ran alone beside
+the project's checks and was stopped by the kernel's out-of-memory
+handler after 40 minutes, its own process at 31.7 GB. Before the stop
+it had passed lock, design, size, structure, equiv, bench (17 of 17),
+crossings, coverage, placement, LVS and gatesim (24 of 24), and found
+370 nets over the antenna ratio. Timing, clocks, electrical, DRC,
+routing, IR drop and the record were not judged on R14, so
+``runs/signoff.csv`` still does not exist. Earlier whole runs of R13 at
+``-j 8`` ended the same way.
