@@ -30,10 +30,13 @@ clock tree, and its DRC count that of the detailed router's last pass
 (antenna violations are not in it: 1,480 nets). R13f is the fall-back of
 four detailed-route passes, carried to GDS in a work folder that was
 lost with its machine. R14 starts from R13's clock tree; its WNS, TNS
-and hold are those of its own extraction of the routed database at the
-slow corner (hold at the fast corner, ``eco.txt``), and R14e's are the
-same figures after the routed-database repair, before its new detailed
-route. The following table lists the runs.
+and hold are those of the whole sign-off run on its final database
+(setup func at ss, hold the worst over both modes and every corner). Its
+own extraction of the routed database (``eco.txt``) read -1.934 ns and
+-811.9 ns at ss and -0.002 ns of hold at ff, and R14e's figures are
+those of the same report after the routed-database repair, before its
+new detailed route. R14's cell area is that of the sign-off placement
+check. The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -55,7 +58,7 @@ R12   82bff47   global route  not timed  not timed  +0.03      7,201       not r
 R13a  82bff47   placement     -1.95      -66.3      not timed  not run     not run   not measured     ``r13_spread_placement``
 R13f  82bff47   routing       not timed  not timed  +0.03      199         14,270    not measured     ``r13_spread_placement``
 R13   82bff47   GDS           -2.45      not timed  +0.03      199         0         1,020,482        ``r13_spread_placement``
-R14   82bff47   GDS           -1.93      -811.9     -0.00      199         0         not measured     ``r14_routed_eco``
+R14   82bff47   GDS           -2.20      -1,383     +0.01      199         0         968,754          ``r14_routed_eco``
 R14e  82bff47   routing       -1.35      -231.4     +0.05      199         65        not measured     ``r14_routed_eco``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 

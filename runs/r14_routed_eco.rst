@@ -130,12 +130,45 @@ against 1.459 ns).
 5. Sign-off
 ===========
 
-``signoff run signoff/sukhona_zgw.toml --record -j 3`` ran alone beside
-the project's checks and was stopped by the kernel's out-of-memory
-handler after 40 minutes, its own process at 31.7 GB. Before the stop
-it had passed lock, design, size, structure, equiv, bench (17 of 17),
-crossings, coverage, placement, LVS and gatesim (24 of 24), and found
-370 nets over the antenna ratio. Timing, clocks, electrical, DRC,
-routing, IR drop and the record were not judged on R14, so
-``runs/signoff.csv`` still does not exist. Earlier whole runs of R13 at
-``-j 8`` ended the same way.
+``signoff run signoff/sukhona_zgw.toml --record -j 3`` ran first, alone
+beside the project's checks, and was stopped by the kernel's
+out-of-memory handler after 40 minutes, its own process at 31.7 GB
+(earlier whole runs of R13 at ``-j 8`` ended the same way).
+
+A second whole run at ``-j 2``, alone on the machine for its first 15
+minutes and beside lighter work after that, completed in 106 minutes.
+Its own process held 30 to 31 GB throughout, and the machine's use
+peaked at 48 GB for a minute while the rtl check's Yosys (11.7 GB) ran.
+Its verdict, with the pending rows' reasons left out:
+
+.. code-block:: text
+
+    PASS  lock 2/2, design 14/14, size 2/2, structure 7/7, equiv 6/6,
+          crossings 10/10, lvs 12/12, drc 3/3, coverage 3/3, bench 17/17,
+          power 5/5, gatesim 24/24, parasitics 3/3, corners 12/12, grid 7/7,
+          placement 4/4, mutants 2/2, constrained 19/19, exceptions 3/3,
+          sdc 22/22, macros 15/15, ir 2/2, routing 6/6, goals 4/4
+    OPEN  rtl          4 of 6: 6634 of 11127 registers' next states differ from the RTL;
+                       60 of 498 macro inputs differ from the RTL
+    OPEN  antenna      0 of 1: 370 nets break an antenna rule (worst ratio 531.98 at _160255_/A2)
+    OPEN  electrical   7 of 19: slew/func/ss_100C_1v60: 3334 pins over; worst
+                       u_ctx_state.u_sram/csb0 7.185 ns (at most 1); capacitance 30 pins over
+                       at ss, worst place36622/X 806.8 fF (at most 353.4)
+    OPEN  slack        47 of 48: setup/func/ss_100C_1v60: -2.2002 ns,
+                       u_slot_table.alloc_done[0] to u_slot_table.mapped[14];
+                       2042 of 24666 endpoints miss, by 1383 ns in all
+    OPEN  clocks       20 of 22: slew/func/tt_025C_1v80: 634.75 ps (at most 150),
+                       g_egress[0].u_egress.done_count[0] CLK; 2558 of 12092 pins over
+    N/A   record       31 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN sukhona_zgw (not signed off): 24 passed; open: rtl, antenna, slack,
+          clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Hold is met in both modes at every corner (worst +0.013 ns at ff), so
+R13's hold misses (-0.066 ns at most) are gone with R14's route. Setup
+at tt and ff and in shift mode is met. The slow-corner setup miss is
+smaller than R13's (-2.605 ns) and sits on the slot table's allocation
+paths as before. Slew got worse than in R13 (1,457 pins at ss), and an
+antenna diode is the second worst pin, so the diodes that the global
+route's antenna repair adds after the flow's ``repair_design`` are the
+likely cause. ``runs/signoff.csv`` is the command's own output of this
+run (``--record``), and the project's row for the record is removed.

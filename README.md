@@ -22,28 +22,23 @@ frozen RTL (commit 82bff47): R13's placement and clock trees, a global
 route with antenna repair (jumpers and 9,217 diodes), a detailed route
 with no violation, fill, extraction and a GDS with the SRAMs' own
 layouts (`runs/r14_routed_eco.rst`). `signoff run signoff/sukhona_zgw.toml
---record` was started in full on it, both modes at every corner, and the
-kernel's out-of-memory handler stopped it after 40 minutes at `-j 3`, its
-own process holding 31.7 GB of this machine's 47 GB. Before the stop it
-passed lock, design, size, structure, equiv, bench, crossings, coverage,
-placement, LVS and gatesim, and found 370 nets over the antenna ratio.
-No whole run has completed on this machine (R13 was stopped the same way
-twice at `-j 8`), so there is no verdict and no `runs/signoff.csv`; the
-row `sukhona_zgw:record` in `signoff/pending` gives this as a tool limit.
-Timing, clocks, electrical and the layout decks were last judged on R13,
-whose netlist is identical to R14's (`6_final.v` is the same file; R14
-adds only diodes, which the netlist leaves out). The design is one flat
-level, so its sign-off timing is also its flat timing.
+--record -j 2` ran in full on it, both modes at every corner, in 106
+minutes: SIGNOFF OPEN, 24 checks passed, and rtl, antenna, slack, clocks
+and electrical open, each with its row in `signoff/pending`. Its figures
+are in `runs/signoff.csv`. At `-j 3` and more, whole runs were stopped by
+the kernel's out-of-memory handler (the command's own process holds 30 to
+32 GB of this machine's 47 GB). The design is one flat level, so its
+sign-off timing is also its flat timing.
 
-The main misses are setup at the slow corner (the slot table's
-allocation paths, about 24 stages; -2.605 ns in R13's sign-off, -1.934
-ns in R14's own extraction), the core clock's insertion window (2.922 to
-3.911 ns against 3.2 to 3.8 ns on R14's routed wires, skew 0.989 ns), 370
-nets over the antenna ratio, clock slew and SRAM output loads (R13), and
-routed utilization 47.52% against 46% +- 1. A repair stage on the routed
-database (`make pnr-eco`, not in the chain to the GDS) took setup to
--1.351 ns and cleared hold at every corner in run R14e, but its new
-detailed route ended with 65 shorts. Every open item is listed in
+The main misses are setup at the slow corner (-2.200 ns on the slot
+table's allocation paths, about 24 stages), the core clock's insertion
+window (2.922 to 3.911 ns against 3.2 to 3.8 ns, skew 0.989 ns), clock
+slew (634.75 ps at tt), slew and SRAM output loads, 370 nets over the
+antenna ratio, the rtl check's register matching, and routed utilization
+47.52% against 46% +- 1. Hold is met in both modes at every corner. A
+repair stage on the routed database (`make pnr-eco`, not in the chain to
+the GDS) took setup to -1.351 ns in its own timing in run R14e, but its
+new detailed route ended with 65 shorts. Every open item is listed in
 `signoff/pending` with its figure.
 
 The RTL is frozen at commit 82bff47. Its last change makes a CAN-FD reset
@@ -61,11 +56,9 @@ CI place the design at 8.
 
 The following table gives each target of the specification beside the
 latest measured figure. Sign-off figures come from the whole run on R14
-(stopped after gatesim) where it reached them, else from the whole run
-on R13 (`-j 8`, stopped before its end) and the separate run of DRC,
-routing and IR drop on R13. The clock, utilization, scan and idle figures
-come from the project's own checks on R14's final database. Both runs are
-built from the frozen RTL (82bff47) and have the same final netlist.
+(`-j 2`, 2026-12-23). The clock, utilization, scan and idle figures come
+from the project's own checks on R14's final database. R14 is built from
+the frozen RTL (82bff47).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -74,25 +67,25 @@ built from the frozen RTL (82bff47) and have the same final netlist.
 | Full rate at 16-byte PDUs (`sw_in_`, `eth_bb_`, `eth_loc_`) | at least 1.0 | 1.0000 each | sign-off bench, whole run of R14 | met |
 | Verify decision after the last word, uncontended | at most 16 core cycles | 13 (11 `sw_in_`, 13 `can_in_`) | sign-off bench, whole run of R14 | met |
 | RTL line and branch coverage | at least 90% | 98.8%, 97.1% on d3ae4a7; the coverage check passes again (3 of 3) | sign-off coverage, whole run of R14 | met |
-| Mutants caught (all, control) | 85%, 70% | 26 of 30 (86.7%), 18 of 20 (90%); survivors 0, 10, 12, 25 and 90, 96 | sign-off mutants, whole run of R13 | met |
+| Mutants caught (all, control) | 85%, 70% | 26 of 30 (86.7%), 18 of 20 (90%); survivors 0, 10, 12, 25 and 90, 96 | sign-off mutants, whole run of R14 | met |
 | Bench on the synthesised and final netlists | passes | 24 of 24 | sign-off gatesim, whole run of R14 | met |
-| Final netlist equal to the synthesised one; to the RTL | proved | equal (6 of 6); against the RTL 6,634 of 11,127 registers not shown equal | sign-off equiv and rtl, whole run of R13 | met; rtl open |
-| `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | -2.605 ns, 2,221 of 24,612 endpoints (slot table) | sign-off slack, whole run of R13 | missed |
-| `can_clk` and `hclk` setup at ss | slack at least 0 | met in both modes (+7.99 ns and +6.95 ns in the flow's timing of the final SPEF) | sign-off slack, whole run of R13 | met |
-| Hold at every corner (func, shift) | slack at least 0 | func -0.011 ns at tt, -0.005 ns at ff; shift -0.066 ns at tt, -0.035 ns at ff (10 endpoints in all) | sign-off slack, whole run of R13 | missed |
+| Final netlist equal to the synthesised one; to the RTL | proved | equal (6 of 6); against the RTL 6,634 of 11,127 registers not shown equal | sign-off equiv and rtl, whole run of R14 | met; rtl open |
+| `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | -2.200 ns, 2,042 of 24,666 endpoints (slot table) | sign-off slack, whole run of R14 | missed |
+| `can_clk` and `hclk` setup at ss | slack at least 0 | met in both modes | sign-off slack, whole run of R14 | met |
+| Hold at every corner (func, shift) | slack at least 0 | worst +0.013 ns (ff, both modes); +0.074 ns func and +0.030 ns shift at tt | sign-off slack, whole run of R14 | met |
 | `core_clk` insertion at every sink, derated | 3.2 to 3.8 ns | early 2.922 ns (egress), late 3.911 ns (context) | R14 clock report, 6_final with SPEF | missed |
 | `core_clk` skew | at most 0.6 ns | 0.989 ns at ss, 0.488 ns at ff | R14 clock report | missed at ss |
 | `can_clk`, `hclk` insertion | at most 3.0 ns | 2.048 ns, 1.525 ns | R14 clock report | met |
 | `core_clk` flops behind a regional gate | at least 85% | 95.7% (10,982 of 11,480) | R14 clock report | met |
-| Clock slew | at most 150 ps | 583.81 ps at tt, 2,555 of 12,092 clock pins over | sign-off clocks, whole run of R13 | missed |
-| Slew and capacitance | Liberty and SDC limits | slew over 1 ns on 1,457 pins at ss; 23 SRAM output pins over 27.56 fF | sign-off electrical, whole run of R13 | missed |
+| Clock slew | at most 150 ps | 634.75 ps at tt, 2,558 of 12,092 clock pins over | sign-off clocks, whole run of R14 | missed |
+| Slew and capacitance | Liberty and SDC limits | slew over 1 ns on 3,334 pins at ss (worst 7.185 ns); capacitance over the limit on 30 pins at ss, SRAM outputs up to 153.4 fF against 27.56 | sign-off electrical, whole run of R14 | missed |
 | Outline and utilization | 3:2 at 46% | 3,150.54 x 2,102.56 um core; 46.52% placed, 47.52% routed (46% +- 1) | `make floorplan-check`, `make routed-check`, R14 | missed after routing |
-| Signal layers, routing rules | met1 to met4, no open or short | met1 to met4; detailed route 0 violations; the routing check passes (6 of 7 items, the 7th the pending row written before routing); global route overflow 199 | sign-off routing, separate run on R13 | met |
+| Signal layers, routing rules | met1 to met4, no open or short | met1 to met4; detailed route 0 violations; the routing check passes (6 of 6); global route overflow 199 | sign-off routing, whole run of R14 | met |
 | Antenna ratio | no violation | 370 nets (R13: 1,480) | sign-off antenna, whole run of R14 | missed |
 | LVS | clean | 12 of 12 items pass | sign-off lvs, whole run of R14 | met |
-| DRC of the GDS with the kit's deck | clean | clean (3 of 4 items; the 4th the pending row written before routing); SRAMs not checked inside, density not checked | sign-off drc, separate run on R13 | met |
+| DRC of the GDS with the kit's deck | clean | clean (3 of 3); SRAMs not checked inside, density not checked | sign-off drc, whole run of R14 | met |
 | Idle standard-cell power | at most 15% of full load | 8.49% (8.395 against 98.869 mW), final netlist with SPEF | `make idle-ratio`, R14 | met |
-| Static IR drop per rail | at most 3% | 0.07% on VDD and on VSS (static, ideal supplies at the met5 pins; SRAM power from Liberty only) | sign-off ir, separate run on R13 | met, estimate |
+| Static IR drop per rail | at most 3% | 0.07% on VDD and on VSS (static, ideal supplies at the met5 pins; SRAM power from Liberty only) | sign-off ir, whole run of R14 | met, estimate |
 | Scan shift through every chain on the final netlist | passes | 12,092 flops on 10 chains | `make scan-shift`, R14 | met |
 | Cells (plan about 39,000; ceiling 78,000 in the limits) | | 94,846 synthesized, 108,909 in the final netlist besides taps; the size check passes (2 of 2) | `synth_stat.txt`, R13 final report, sign-off size | over the plan and the ceiling |
 
@@ -116,7 +109,7 @@ closed.
 | Antenna repair on the global route leaves 370 nets over the ratio after the detailed route; the repair after the detailed route did not converge in R13, and a second repair 50% under the limit in R14e (11,338 more diodes) left 65 shorts | runs R13, R14, R14e |
 | Global route keeps an overflow of 199 at the context SRAMs' top-edge pins and elsewhere, accepted with `-allow_congestion`; the detailed router resolved it in R13 | run R13 |
 | The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,431 or 1,432 in each `core_clk` chain, because each chain keeps one clock | run R13, `make floorplan-check` |
-| Every whole sign-off run was stopped by the kernel's out-of-memory handler (its own process at 31 to 32 GB, at `-j 8` on R13 and at `-j 3` on R14), so no whole run has completed on this machine | runs R13, R14 |
+| The sign-off command's own process holds 30 to 32 GB in a whole run, and on this 47 GB machine a whole run completed at `-j 2` with little beside it (106 minutes on R14), while runs at `-j 3` and `-j 8` were stopped by the out-of-memory handler | runs R13, R14 |
 | The sign-off `rtl` check finds 15 registers of the final netlist whose next state differs from the RTL's (among them `u_slot_table.owner_pdu[1]` and `u_verify.store_valid`), beside 6,619 it cannot match; the bench passes on the final netlist, but these are possible mismatches until read | sign-off rtl, run R13 |
 
 ## Building and testing
