@@ -130,6 +130,14 @@ from   = ["core_rst_n", "can_rst_n"]
 modes  = ["shift"]
 reason = "the synchroniser is bypassed while test_mode is 1 and the tester holds the reset inactive"
 
+# ---------------------------------------------------------------- registers
+# The CAN-FD end queue's stream bit is written 1 in every entry, so
+# synthesis ties it to 1 and no flop holds it.
+[[retimed]]
+registers = ["u_context.queue_body[50]", "u_context.queue_body[120]",
+             "u_context.queue_body[190]", "u_context.queue_body[260]"]
+reason    = "the stream bit of every CAN-FD end-queue entry is only ever written 1, so synthesis replaces its flops by a constant"
+
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "unread_input"

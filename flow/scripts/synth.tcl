@@ -18,7 +18,43 @@ delete t:\$print
 # registers they hold there. Named after flattening, a flop takes the name
 # of an outer wire that its output drives (ctr_ahb_write for u_ahb's
 # req_write), which the crossing list and the equivalence checks cannot find.
-synth -top $top -run :check {*}$::env(SYNTH_ARGS)
+#
+# The coarse step is written out below so that opt_mem_widen, which the
+# memory pass always runs, is left out. It joins the words of a register
+# array into wider ones (owner_pdu, 32 words of 8 bits, became 2 words of
+# 128), and memory_map then names the flops after the wide words
+# (owner_pdu[0][0..127] and owner_pdu[1][0..127] for the RTL's owner_pdu[0..31][0..7]).
+# The sign-off rtl check
+# pairs registers by name, and in run R13 it found 1,100 RTL registers and
+# 1,037 netlist registers without a partner, most of them in such arrays.
+# The other passes are those of synth's coarse step, in its order; each
+# is called through 'yosys', since 'proc' is also a Tcl command.
+synth -top $top -run :coarse {*}$::env(SYNTH_ARGS)
+yosys proc
+yosys check
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys fsm
+yosys opt
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt
+yosys opt_mem
+yosys opt_mem_priority
+yosys opt_mem_feedback
+yosys memory_bmux2rom
+yosys memory_dff
+yosys opt_clean
+yosys memory_share
+yosys opt_clean
+yosys memory_collect
+yosys opt_clean
+synth -top $top -run fine:check {*}$::env(SYNTH_ARGS)
 splitnets
 yosys rename -wire t:*DFF*
 flatten
