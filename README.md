@@ -45,8 +45,11 @@ The RTL is frozen at commit 82bff47. Its last change makes a CAN-FD reset
 wake the egress region, which the bench run `reset_can` called for (an
 idle block dropped the next PDU to `can_out_` and counted a time-out).
 Later RTL changes need a reason from a report, a review or a failing test;
-the slot table's setup paths in R13 are such a report, and no change has
-been made for them yet.
+the slot table's setup paths in R13 and R14 are such a report, and no
+change has been made for them yet. After R14 the synthesis script
+changed (not the RTL): it no longer widens register arrays, so that the
+flops keep the RTL's names (trial R15a). The next full run builds its
+layout from that netlist.
 
 Runs R1 to R7 were made at `FIFO_DEPTH` 16, before the default moved to 8
 (the depth nearest the planned cell count, run R1). Runs R8 and later and
@@ -69,7 +72,7 @@ the frozen RTL (82bff47).
 | RTL line and branch coverage | at least 90% | 98.8%, 97.1% on d3ae4a7; the coverage check passes again (3 of 3) | sign-off coverage, whole run of R14 | met |
 | Mutants caught (all, control) | 85%, 70% | 26 of 30 (86.7%), 18 of 20 (90%); survivors 0, 10, 12, 25 and 90, 96 | sign-off mutants, whole run of R14 | met |
 | Bench on the synthesised and final netlists | passes | 24 of 24 | sign-off gatesim, whole run of R14 | met |
-| Final netlist equal to the synthesised one; to the RTL | proved | equal (6 of 6); against the RTL 6,634 of 11,127 registers not shown equal | sign-off equiv and rtl, whole run of R14 | met; rtl open |
+| Final netlist equal to the synthesised one; to the RTL | proved | equal (6 of 6); against the RTL 6,634 of 11,127 registers not shown equal on R14; with the current synthesis script every rtl item passes on the synthesised netlist (9 of 37,135 points on random cycles) | sign-off equiv and rtl, whole run of R14; rtl on trial R15a | met; rtl open until a layout is built from the new synthesis |
 | `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | -2.200 ns, 2,042 of 24,666 endpoints (slot table) | sign-off slack, whole run of R14 | missed |
 | `can_clk` and `hclk` setup at ss | slack at least 0 | met in both modes | sign-off slack, whole run of R14 | met |
 | Hold at every corner (func, shift) | slack at least 0 | worst +0.013 ns (ff, both modes); +0.074 ns func and +0.030 ns shift at tt | sign-off slack, whole run of R14 | met |
@@ -110,7 +113,7 @@ closed.
 | Global route keeps an overflow of 199 at the context SRAMs' top-edge pins and elsewhere, accepted with `-allow_congestion`; the detailed router resolved it in R13 | run R13 |
 | The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,431 or 1,432 in each `core_clk` chain, because each chain keeps one clock | run R13, `make floorplan-check` |
 | The sign-off command's own process holds 30 to 32 GB in a whole run, and on this 47 GB machine a whole run completed at `-j 2` with little beside it (106 minutes on R14), while runs at `-j 3` and `-j 8` were stopped by the out-of-memory handler | runs R13, R14 |
-| The sign-off `rtl` check finds 15 registers of the final netlist whose next state differs from the RTL's (among them `u_slot_table.owner_pdu[1]` and `u_verify.store_valid`), beside 6,619 it cannot match; the bench passes on the final netlist, but these are possible mismatches until read | sign-off rtl, run R13 |
+| R14's final netlist comes from a synthesis whose `opt_mem_widen` renamed the flops of register arrays, so the sign-off `rtl` check could not pair 2,137 registers and left 6,634 unproved. The current script keeps the RTL's names and passes the check on its synthesised netlist, but no layout has been built from it yet | sign-off rtl, runs R14 and R15a (`runs/r15a_register_names.rst`) |
 
 ## Building and testing
 
