@@ -380,9 +380,10 @@ Number Change                                                     Reason
 12     the host enable held at 1                                  only a clock runs more
 25     the test pin of the egress gate inverted in functional     only a clock runs more
        mode
-90     ``record_hit`` of the slot table stuck at 1                 not examined
-       (``zgw_slot_table.sv:826``)
-96     ``u_regfile.events_pending`` stuck at 0                    not examined
+90     the write of the ``can_in_`` record into ``top`` of slot   caught by ``errors`` since this
+       26 enabled in every cycle (``zgw_slot_table.sv:826``)      testbench, in bench runs only
+96     ``u_regfile.events_pending`` stuck at 0                    no port changes that the manual
+                                                                  fixes
 ====== ========================================================== ===================================
 
 Mutant 0 lets an age drop land in the cycle of a word of the ``can_in_``
@@ -416,4 +417,93 @@ either. Sign-off's bench rules exclude a testbench that reaches inside
 (``mutants/mutated.v`` holds one module and no ``u_clock_control`` name),
 so an assertion on a gated clock cannot run there. Clock gating shows only
 in power, through the idle-ratio check, which does not single out a
-region. Mutants 90 and 96 of the control draw were not examined.
+region.
+
+Mutants 90 and 96 come from the control draw of the whole sign-off run on
+the frozen RTL (``build/signoff/sukhona_zgw/mutants/mutants.csv``), where
+all twelve runs passed on each and the proof of equivalence did not finish.
+
+Mutant 90 writes the ``can_in_`` stream's write record into ``top`` of
+slot 26 in every cycle, whatever slot the record is for. ``top`` holds one
+more than the highest word received for the slot's PDU, and the end of the
+last segment is checked against it for the rule of manual section 3.3 that
+a word at or beyond N drops the PDU. With the mutant, slot 26 takes the
+highest word of whatever ``can_in_`` carried last, so a complete PDU in
+slot 26 that ends after a longer ``can_in_`` segment is dropped and counted
+in ``SEG_ERRORS``. A PDU there with a word beyond its end, after a shorter
+``can_in_`` segment, is not dropped at its last segment, which follows
+from the RTL and was not run. The runs never ended a short PDU in slot 26
+after a long ``can_in_`` segment, because ``sw_in_`` takes the lowest free
+slot and ``can_in_`` the highest (rule D16), and the cases that fill every
+slot use PDUs of one length.
+
+The ``errors`` run now has a case that fills every slot from one stream with
+PDUs that alternate between 256 and 16 bytes. The long ones are opened with
+every word but the last and the short ones with their first two words. The
+last segments then come in the opening order, so every short PDU ends just
+after a segment of its own stream that reached word 63, and every PDU must
+be forwarded with no segment error. The case runs four times, on each
+stream with the short PDUs once in the even and once in the odd places, so
+that a short PDU ends in every slot from each stream. It adds 190 us of
+simulated time to the run (667 to 857 us).
+
+Mutant 96 takes ``events_pending`` out of the host region's ``busy``. The
+term holds the host clock on while a registered statistics event
+(``events_q``) waits to be added, and the host enable already does this,
+because it loads the other four enables (specification section 2.2). Every
+statistics pulse leaves a flop of its unit that is set only from state in
+that unit's ``busy`` (``stage2_valid`` of completion, the slot table's
+word stage, overlap check, errors and age pick, ``stage_2_valid`` of verify,
+and the egress units' queue and entry count). The source region is
+therefore enabled in the cycle that the pulse is seen, and the host clocks
+at the edge that registers it and at the next, which adds it. The slot
+table, completion and egress units also count the pulse flop in ``busy``,
+so for their events ``events_pending`` is never the only term that holds
+the host enable.
+
+Verify does not count its pulse flops, and after a drop for CRC, route or
+counter its ``busy`` can be 0 for one cycle, because ``record_dropped`` is
+not in it. With every other region stopped in that cycle, the RTL clocks
+the host once more than the mutant. Every statistics flop is 0 by then, so
+that edge adds and registers nothing. Its only possible effect is to start
+an AHB transfer whose request reaches the core domain in that cycle one
+core cycle earlier. The manual asks for at least 4 wait states and bounds
+only the counter accesses (32 core cycles), so both outcomes are allowed
+and no test can fail on the mutant without going beyond the manual. A copy
+of the RTL with trace prints (not committed) counted, over all twelve runs,
+63,227 cycles with an event waiting in ``events_q`` and 72,787 with every
+region stopped, and none in which ``events_pending`` alone held the host
+enable.
+
+The following table gives the bench runs made for mutants 90 and 96, each
+``signoff run signoff/sukhona_zgw.toml --only lock,design,bench -j 2`` with
+this testbench. The two mutants were planted by hand in ``git archive``
+exports of the frozen RTL, under ``build/trials/mutants``, where ``lock``
+finds no ``../shared/lock`` and is N/A.
+
+================= ========================================= ======================== ===============
+RTL               Output folder                             ``errors`` run           Bench check
+================= ========================================= ======================== ===============
+unchanged         ``build/trials/mutants/bench_main``       pass, 4.6 s              pass, 17 of 17
+                  (checkout, ``lock`` passed)                                        items, 138 s
+mutant 90         ``build/trials/mutants/m90/build/``       fail, 25 errors          fail, 16 of 17
+                  ``signoff/bench``                                                  items, 154 s
+mutant 96         ``build/trials/mutants/m96/build/``       pass, 4.4 s              pass, 17 of 17
+                  ``signoff/bench``                                                  items, 142 s
+================= ========================================= ======================== ===============
+
+The run on mutant 90 fails in the first round, on ``sw_in_``, where the
+short PDU 154 takes slot 26 and the last ``can_in_`` segment was one of 252
+bytes from the case before. It reports the following lines.
+
+::
+
+   ERROR  257446.4 ns [errors]: eth_loc sent PDU 155 (256 bytes) that is not expected next: stream 0 head: PDU 154 serial 123 16 bytes;
+   ERROR  503807.3 ns [errors]: short PDUs after long segments on sw_in_, short ones even: SW_PDUS is 79, expected 80
+   ERROR  503807.3 ns [errors]: short PDUs after long segments on sw_in_, short ones even: SEG_ERRORS is 33, expected 32
+
+A second copy with the rounds on ``can_in_`` first, built and run outside
+the sign-off command, failed in the round with the short PDUs in the odd
+places, at PDU 133 in slot 26. The sign-off mutant check has not been run
+with this testbench, so mutants 90 and 96 remain survivors in its last
+result.

@@ -2572,6 +2572,37 @@ module sukhona_zgw_tb;
     end
   endtask
 
+  // Thirty-two PDUs from one stream fill every slot, alternately 256 bytes
+  // with every word but the last and 16 bytes with their first two words.
+  // The last segments then come in opening order, so every short PDU ends
+  // just after a segment of its own stream that reached word 63. None of
+  // its own words lies at or beyond its end, so each must be forwarded.
+  task automatic ends_after_long_segments(int stream, int short_parity, bit [7:0] first_id);
+    pdu_record pdus[$];
+    string     when;
+    bit        short_pdu;
+    when = $sformatf("short PDUs after long segments on %s, short ones %s", stream_name(stream),
+                     (short_parity == 0) ? "even" : "odd");
+
+    for (int i = 0; i < 32; i++) begin
+      short_pdu = (i % 2 == short_parity);
+      pdus.push_back(new_pdu(stream, 8'(first_id + i), short_pdu ? 16 : 256,
+                             choose_counter(8'(first_id + i))));
+      push_segment(stream, pdus[i], 0, short_pdu ? 8 : 252, 1'b0, 0, 1'b0);
+      settle((stream == STREAM_CAN) ? 40 : 8);
+    end
+
+    foreach (pdus[i])
+      if (pdus[i].length() == 16)
+        push_segment(stream, pdus[i], 8, 8, 1'b1, 0, 1'b1);
+      else
+        push_segment(stream, pdus[i], 252, 4, 1'b1, 0, 1'b1);
+
+    wait_drained(when);
+    check_statistics(when);
+    check_idle_status(when);
+  endtask
+
   function automatic void push_stray_word(int stream);
     stream_word word;
     word_queue  queue;
@@ -2643,6 +2674,11 @@ module sukhona_zgw_tb;
       push_segment(open_pdus[i].stream, open_pdus[i], 252, 4, 1'b1, 0, 1'b1);
     wait_drained("every slot from both streams");
     check_idle_status("after every slot from both streams");
+
+    // Short PDUs ending after long segments, every slot from each stream
+    for (int stream = 0; stream < 2; stream++)
+      for (int parity = 0; parity < 2; parity++)
+        ends_after_long_segments(stream, parity, 8'd128);
 
     // Overlap on every word of every slot, from each stream
     for (int stream = 0; stream < 2; stream++) begin

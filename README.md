@@ -101,6 +101,8 @@ closed.
 |---|---|
 | The design has about twice the planned cell count (78,336 synthesized at `FIFO_DEPTH` 8 against 39,000), from the mapping for delay (about 1.8 times the cells) and the slot table's word maps (about 21,000 cells) | runs R1, R8 |
 | Four mutants survive: 12 and 25 only make a regional clock run more, 10 removes a reset whose old value is gone before any port can move, and 0 changes when an age drop may fall, which the specification allows either way. A bench that reached inside the block could catch 12 and 25, but sign-off's bench rules forbid it and its mutant runs use a flattened netlist | sign-off mutants, `doc/verification.rst` 3.4 |
+| Mutant 96 (`events_pending` stuck at 0) survives as well: at most it lets an AHB request reach the core one core cycle earlier, which the manual allows. Mutant 90 is caught by a new case of the `errors` run in bench runs with the mutant planted by hand; the sign-off mutant check has not been run with that testbench | bench runs in `build/trials/mutants`, `doc/verification.rst` 3.4 |
+| Verify's `busy` leaves out `record_dropped`, so its region's clock can stop for one cycle after a drop for CRC, route or counter, against the rule that `busy` covers every valid a unit drives (specification 2.2); no port shows it in the bench, since the slot's release resumes at the next cycle. Found by reading the RTL; the RTL is frozen and not changed for it | RTL reading for mutant 96, `doc/verification.rst` 3.4 |
 | Full rate is not specified for PDUs whose segments interleave; such a stream gave 0.9993 to 0.9998 words per cycle on the Ethernet buses | bench probe, not part of the bench |
 | The bench checks the 6 cycles from decision to first word only together with the decision edge, applies the AHB wait-state minimum to OKAY responses only (ERROR comes after 1), cannot tell a `BUS_LIMIT` field acting as 22 to 32 apart, and takes only `SEG_ERRORS` across its 16-bit wrap | bench, `doc/verification.rst` 3.2 |
 | The enable flops also feed the units as clock enables, so they stay with the units and their paths to the gates at the south pin cross the die (about 7 ns of slack left by reasoning, not yet read from a report) | run R9a |
