@@ -36,13 +36,16 @@ function:
 SIGNOFF_CHECKS = four-state four-state-bad floorplan-check routed-check clock-report \
                  clock-report-case scan-shift scan-shift-bad idle-ratio idle-ratio-bad
 FINAL_NETLIST  = $(PNR_RESULTS)/6_final.v
+# The whole run's own process holds 30 to 32 GB; on a 47 GB machine it
+# completed at -j 2 and was stopped by the out-of-memory handler at -j 3.
+SIGNOFF_JOBS  ?= 2
 
 signoff:
 	$(MAKE) --no-print-directory flow-place FLOW_CORES=7
 	$(MAKE) --no-print-directory pnr-input
 	$(MAKE) --no-print-directory pnr-gds
 	failed=""; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	signoff run $(CONFIG) --record -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check PNR_STAGE=6_final FLOW_STAGE=3_place \
 	    SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$check"; \

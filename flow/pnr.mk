@@ -45,14 +45,15 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/scripts/grt_layers.tcl
 $(PNR_RESULTS)/5_3_fillcell.odb: $(PNR_RESULTS)/5_1_grt.odb
 	$(PNR_ORFS_12) do-5_2_route do-5_3_fillcell
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_3_fillcell.odb
-	$(PNR_ORFS_12) do-5_route do-5_route.sdc
-
 # Repair on the routed database with extracted parasitics, antenna diodes
-# and a new detailed route (eco.tcl). It is not in the chain to the GDS:
-# its detailed route in run R14e ended with 65 shorts (runs/r14_routed_eco.rst).
+# and a new detailed route (eco.tcl). It writes 5_4_eco.odb only when that
+# route ends with no violation, and its result is the routed design.
 $(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	$(PNR_ORFS_12) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_4_eco.odb
+	cp $< $@
+	$(PNR_ORFS_12) do-5_route.sdc
 
 # Final report, netlist and DEF (6_final), then the GDS with the SRAMs'
 # own layouts merged by KLayout.

@@ -172,3 +172,37 @@ antenna diode is the second worst pin, so the diodes that the global
 route's antenna repair adds after the flow's ``repair_design`` are the
 likely cause. ``runs/signoff.csv`` is the command's own output of this
 run (``--record``), and the project's row for the record is removed.
+
+6. Routed-database repair in the chain (R14f)
+=============================================
+
+R14e's 65 shorts all lay on seven long nets that cross
+``u_ctx_state.u_sram`` (x 54.7 to 534.5 um, y 500.3 to 897.8 um), each
+between the net and the SRAM's obstruction on met1 or met2. Such a net
+carried up to 30 diodes, most of them from R14e's second antenna repair
+50% under the limit (``net46467``: a ``buf_16`` at x 40.5 um driving a
+buffer at x 578.7 um, with 27 diodes). R14f runs the same stage with the
+antenna repair kept at the first round's margin of 30%, and the stage now
+fails, without writing ``5_4_eco.odb``, when the detailed route ends with
+any violation.
+
+The repairs before the route are R14e's, with the same report
+(``eco.txt``): 10 chain heads and 11 SRAM outputs buffered, 1,146 cells
+new, resized or moved, 2,963 nets changed, and at the slow corner setup
+-1.934 to -1.351 ns (TNS -811.9 to -231.4 ns) and hold +0.361 / +0.121 /
++0.052 ns at ss, tt and ff. The antenna repair on the updated global
+route then found 127 violations and added 107 jumpers and 458 diodes in
+five rounds, whose last still found 4 violations (R14e had added
+11,338 diodes). The detailed route (12 threads) took 4,358 s:
+
+.. code-block:: text
+
+    violations after each pass: 127961 92791 85959 17203 4189 1263 473 284 232 155
+                                71 5 5 3 3 3 1 ... 1 0   (40 passes)
+    detailed-route violations: 0
+    [INFO ANT-0002] Found 316 net violations.
+
+One met1 short stayed for 22 passes and was cleared in the last.
+``flow/pnr.mk`` now takes the routed design (``5_route.odb``) from this
+stage, so the GDS carries the repairs. R14's final database, netlist,
+SPEF and GDS were kept aside before ``make pnr-gds`` wrote R14f's.

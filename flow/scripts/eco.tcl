@@ -253,9 +253,12 @@ foreach net [$block getNets] {
 puts $rpt "signal wires removed: $removed"
 
 # ---------------------------------------------------------------- antennas
-# As in grt_antennas.tcl, but aimed 50% under the limit: with 30%, run R14
-# still had 370 nets over the ratio after the detailed route.
-log_cmd repair_antennas -iterations 5 -ratio_margin 50 -allow_congestion
+# As in grt_antennas.tcl, with the same margin (30% under the limit), for
+# the nets that the repair above changed. In trial R14e a margin of 50%
+# added 11,338 diodes to R14's 9,217, and its detailed route ended with 65
+# shorts, every one on seven long nets that cross u_ctx_state.u_sram and
+# carry up to 30 diodes each (runs/r14_routed_eco.rst).
+log_cmd repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log
 puts $rpt "instances after the antenna repair [llength [$block getInsts]]"
@@ -269,6 +272,20 @@ set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
 log_cmd detailed_route {*}$drt_args
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
+}
+# A route that ends with violations is no result: the stage fails, and
+# its database is not written under the name that the GDS reads.
+set drc_count 0
+set drc_file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+foreach line [split [read $drc_file] "\n"] {
+  if {[string match "violation type:*" $line]} { incr drc_count }
+}
+close $drc_file
+puts $rpt "detailed-route violations: $drc_count"
+flush $rpt
+if {$drc_count > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+  error "eco: detailed route ended with $drc_count violations"
 }
 
 # ---------------------------------------------------------------- fill
