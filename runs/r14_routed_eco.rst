@@ -206,3 +206,30 @@ One met1 short stayed for 22 passes and was cleared in the last.
 ``flow/pnr.mk`` now takes the routed design (``5_route.odb``) from this
 stage, so the GDS carries the repairs. R14's final database, netlist,
 SPEF and GDS were kept aside before ``make pnr-gds`` wrote R14f's.
+
+The project's own checks on R14f's final database (each through its make
+target, with ``PNR_STAGE=6_final``):
+
+.. code-block:: text
+
+    check               result
+    routed-check        FAIL  utilization 47.64% outside 46.0 +- 1.0 (130,186 passed, 1 failed)
+    clock-report        FAIL  13 passed, 11 failed: early 2.883 ns, late 3.903 ns, skew 1.020 ns at ss
+    scan-shift          PASS  12,092 flops on 10 chains
+    idle-ratio          PASS  8.386 against 98.995 mW, 8.47%
+    clock-report-case, scan-shift-bad, idle-ratio-bad: pass
+
+The following table compares them with R14's.
+
+=============================== ============== ==============
+Figure                          R14            R14f
+=============================== ============== ==============
+Routed utilization              47.52%         47.64%
+core_clk early, late (ss)       2.922, 3.911   2.883, 3.903
+core_clk skew (ss, ff)          0.989, 0.488   1.020, 0.496
+can_clk, hclk insertion (ss)    2.048, 1.525   2.046, 1.544
+Idle ratio                      8.49%          8.47%
+=============================== ============== ==============
+
+The clock tree is R13's in both, so the clock figures move only with the
+routed wires.
