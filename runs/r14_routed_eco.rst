@@ -233,3 +233,33 @@ Idle ratio                      8.49%          8.47%
 
 The clock tree is R13's in both, so the clock figures move only with the
 routed wires.
+
+A whole sign-off run on R14f (``signoff run signoff/sukhona_zgw.toml
+--record -j 2``) gave the same open checks as R14's:
+
+.. code-block:: text
+
+    OPEN  antenna      316 nets; worst net26584 on met1 at _106207_/B (ratio 1720.30, at most 400.00)
+    OPEN  electrical   7 of 19: slew/func/ss_100C_1v60: 985 pins over; worst ANTENNA_7628/DIODE 4.678 ns;
+                       capacitance/func/ss_100C_1v60: 40 pins over; worst wire46980/X 245.2 fF (at most 81.49)
+    OPEN  slack        46 of 48: setup/func/ss_100C_1v60: -2.6346 ns, u_slot_table.b_index[0][8]
+                       to u_slot_table.check_map[1]; 1713 of 24666 endpoints miss, by 1204 ns in all
+                       setup/shift/ss_100C_1v60: -0.20691 ns, u_ahb.req_addr[6] to
+                       u_regfile.resp_rdata[1]; 3 of 24674 endpoints miss, by 0.3943 ns in all
+    OPEN  clocks       20 of 22: slew/func/tt_025C_1v80: 631.7 ps (at most 150); 2525 of 12092 pins over
+    OPEN  rtl          4 of 6: 6633 of 11127 registers' next states differ from the RTL
+    PASS  lock, design, size, structure, equiv, crossings, placement, bench, coverage, drc,
+          gatesim, power, lvs, grid, parasitics, corners, mutants, ir, macros, constrained,
+          exceptions, sdc
+
+The repair took slew misses at ss from 3,334 to 985 pins, failing setup
+endpoints from 2,042 to 1,713 and the total from -1,383 to -1,204 ns, and
+kept hold met. The worst setup path got worse (-2.200 to -2.635 ns), and
+three AHB response paths in shift mode now miss by up to 0.207 ns; their
+cause has not been read. The repair's own estimate (-1.351 ns) was made
+before the reroute, on the old wires for unchanged nets and global-route
+estimates for changed ones, so the full reroute moved the slot table's
+paths. Whether R14f or R14 is the better base is open: R14f is in the
+chain because it closes most electrical misses, and the shift-mode miss is
+the price. The routing check and the record had not ended when this
+record was written.

@@ -13,33 +13,37 @@ hold the payload buffer, the per-PDU contexts, the completion ring, the
 routing table and the counters, and the core clock reaches five regions
 through regional clock gates.
 
-<img src="runs/routed.png" width="420" alt="Routed layout of run R14">
+<img src="runs/routed.png" width="420" alt="Routed layout of run R14f">
 
 ## Status
 
-The block is **not signed off**. Run R14 is the latest full pass of the
+The block is **not signed off**. Run R14f is the latest full pass of the
 frozen RTL (commit 82bff47): R13's placement and clock trees, a global
 route with antenna repair (jumpers and 9,217 diodes), a detailed route
-with no violation, fill, extraction and a GDS with the SRAMs' own
-layouts (`runs/r14_routed_eco.rst`). `signoff run signoff/sukhona_zgw.toml
---record -j 2` ran in full on it, both modes at every corner, in 106
-minutes: SIGNOFF OPEN, 24 checks passed, and rtl, antenna, slack, clocks
-and electrical open, each with its row in `signoff/pending`. Its figures
-are in `runs/signoff.csv`. At `-j 3` and more, whole runs were stopped by
-the kernel's out-of-memory handler (the command's own process holds 30 to
-32 GB of this machine's 47 GB). The design is one flat level, so its
-sign-off timing is also its flat timing.
+with no violation, then a repair stage on the routed database (`make
+pnr-eco`: extraction, slew, setup and hold repair, 458 more diodes and a
+full reroute with no violation), fill, extraction and a GDS with the
+SRAMs' own layouts (`runs/r14_routed_eco.rst`). `signoff run
+signoff/sukhona_zgw.toml --record -j 2` ran in full on R14f, both modes at
+every corner, in about 105 minutes: SIGNOFF OPEN, with rtl, antenna,
+slack, clocks and electrical open, each with its row in `signoff/pending`,
+and its figures in `runs/signoff.csv`. The same whole run on R14 (without
+the repair stage) gave the same open checks. At `-j 3` and more, whole
+runs were stopped by the kernel's out-of-memory handler (the command's own
+process holds 30 to 32 GB of this machine's 47 GB). The design is one
+flat level, so its sign-off timing is also its flat timing.
 
-The main misses are setup at the slow corner (-2.200 ns on the slot
-table's allocation paths, about 24 stages), the core clock's insertion
-window (2.922 to 3.911 ns against 3.2 to 3.8 ns, skew 0.989 ns), clock
-slew (634.75 ps at tt), slew and SRAM output loads, 370 nets over the
-antenna ratio, the rtl check's register matching, and routed utilization
-47.52% against 46% +- 1. Hold is met in both modes at every corner. A
-repair stage on the routed database (`make pnr-eco`, not in the chain to
-the GDS) took setup to -1.351 ns in its own timing in run R14e, but its
-new detailed route ended with 65 shorts. Every open item is listed in
-`signoff/pending` with its figure.
+The main misses are setup at the slow corner (-2.635 ns on the slot
+table's check paths, about 24 stages; R14 -2.200 ns), a new setup miss
+of -0.207 ns in shift mode on three AHB response paths, the core clock's
+insertion window (2.883 to 3.903 ns against 3.2 to 3.8 ns, skew 1.020
+ns), clock slew (631.7 ps at tt), slew and SRAM output loads (985 pins
+over 1 ns at ss, R14 3,334), 316 nets over the antenna ratio, the rtl
+check's register matching, and routed utilization 47.64% against 46% +-
+1. Hold is met in both modes at every corner. The repair stage's own
+estimate before its reroute (-1.351 ns) did not hold on the rerouted
+wires, so it helped slew and total negative slack but not the worst
+path. Every open item is listed in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 82bff47. Its last change makes a CAN-FD reset
 wake the egress region, which the bench run `reset_can` called for (an
@@ -58,38 +62,38 @@ CI place the design at 8.
 ## Targets and results
 
 The following table gives each target of the specification beside the
-latest measured figure. Sign-off figures come from the whole run on R14
+latest measured figure. Sign-off figures come from the whole run on R14f
 (`-j 2`, 2026-12-23). The clock, utilization, scan and idle figures come
-from the project's own checks on R14's final database. R14 is built from
-the frozen RTL (82bff47).
+from the project's own checks on R14f's final database. R14f is built
+from the frozen RTL (82bff47).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| `sw_in_` words per cycle, 16 to 240-byte PDUs | at least 1.0 | 1.0000 | sign-off bench (17 of 17 runs pass), whole run of R14 | met |
-| `eth_bb_`, `eth_loc_` words per cycle | at least 1.0 | 1.0000, 1.0000 | sign-off bench, whole run of R14 | met |
-| Full rate at 16-byte PDUs (`sw_in_`, `eth_bb_`, `eth_loc_`) | at least 1.0 | 1.0000 each | sign-off bench, whole run of R14 | met |
-| Verify decision after the last word, uncontended | at most 16 core cycles | 13 (11 `sw_in_`, 13 `can_in_`) | sign-off bench, whole run of R14 | met |
-| RTL line and branch coverage | at least 90% | 98.8%, 97.1% on d3ae4a7; the coverage check passes again (3 of 3) | sign-off coverage, whole run of R14 | met |
-| Mutants caught (all, control) | 85%, 70% | 26 of 30 (86.7%), 18 of 20 (90%); survivors 0, 10, 12, 25 and 90, 96 | sign-off mutants, whole run of R14 | met |
-| Bench on the synthesised and final netlists | passes | 24 of 24 | sign-off gatesim, whole run of R14 | met |
-| Final netlist equal to the synthesised one; to the RTL | proved | equal (6 of 6); against the RTL 6,634 of 11,127 registers not shown equal on R14; with the current synthesis script every rtl item passes on the synthesised netlist (9 of 37,135 points on random cycles) | sign-off equiv and rtl, whole run of R14; rtl on trial R15a | met; rtl open until a layout is built from the new synthesis |
-| `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | -2.200 ns, 2,042 of 24,666 endpoints (slot table) | sign-off slack, whole run of R14 | missed |
-| `can_clk` and `hclk` setup at ss | slack at least 0 | met in both modes | sign-off slack, whole run of R14 | met |
-| Hold at every corner (func, shift) | slack at least 0 | worst +0.013 ns (ff, both modes); +0.074 ns func and +0.030 ns shift at tt | sign-off slack, whole run of R14 | met |
-| `core_clk` insertion at every sink, derated | 3.2 to 3.8 ns | early 2.922 ns (egress), late 3.911 ns (context) | R14 clock report, 6_final with SPEF | missed |
-| `core_clk` skew | at most 0.6 ns | 0.989 ns at ss, 0.488 ns at ff | R14 clock report | missed at ss |
-| `can_clk`, `hclk` insertion | at most 3.0 ns | 2.048 ns, 1.525 ns | R14 clock report | met |
-| `core_clk` flops behind a regional gate | at least 85% | 95.7% (10,982 of 11,480) | R14 clock report | met |
-| Clock slew | at most 150 ps | 634.75 ps at tt, 2,558 of 12,092 clock pins over | sign-off clocks, whole run of R14 | missed |
-| Slew and capacitance | Liberty and SDC limits | slew over 1 ns on 3,334 pins at ss (worst 7.185 ns); capacitance over the limit on 30 pins at ss, SRAM outputs up to 153.4 fF against 27.56 | sign-off electrical, whole run of R14 | missed |
-| Outline and utilization | 3:2 at 46% | 3,150.54 x 2,102.56 um core; 46.52% placed, 47.52% routed (46% +- 1) | `make floorplan-check`, `make routed-check`, R14 | missed after routing |
+| `sw_in_` words per cycle, 16 to 240-byte PDUs | at least 1.0 | 1.0000 | sign-off bench (17 of 17 runs pass), whole run of R14f | met |
+| `eth_bb_`, `eth_loc_` words per cycle | at least 1.0 | 1.0000, 1.0000 | sign-off bench, whole run of R14f | met |
+| Full rate at 16-byte PDUs (`sw_in_`, `eth_bb_`, `eth_loc_`) | at least 1.0 | 1.0000 each | sign-off bench, whole run of R14f | met |
+| Verify decision after the last word, uncontended | at most 16 core cycles | 13 (11 `sw_in_`, 13 `can_in_`) | sign-off bench, whole run of R14f | met |
+| RTL line and branch coverage | at least 90% | 98.8%, 97.1% on d3ae4a7; the coverage check passes again (3 of 3) | sign-off coverage, whole run of R14f | met |
+| Mutants caught (all, control) | 85%, 70% | 26 of 30 (86.7%), 18 of 20 (90%); survivors 0, 10, 12, 25 and 90, 96 | sign-off mutants, whole runs of R14 and R14f (R14f's with the bench before the case that catches 90) | met |
+| Bench on the synthesised and final netlists | passes | 24 of 24 | sign-off gatesim, whole run of R14f | met |
+| Final netlist equal to the synthesised one; to the RTL | proved | equal (6 of 6); against the RTL 6,633 of 11,127 registers not shown equal on R14f; with the current synthesis script every rtl item passes on the synthesised netlist (9 of 37,135 points on random cycles) | sign-off equiv and rtl, whole run of R14f; rtl on trial R15a | met; rtl open until a layout is built from the new synthesis |
+| `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | -2.635 ns, 1,713 of 24,666 endpoints (slot table), -1,204 ns in all; shift mode -0.207 ns on 3 endpoints | sign-off slack, whole run of R14f | missed |
+| `can_clk` and `hclk` setup at ss | slack at least 0 | met in both modes | sign-off slack, whole run of R14f | met |
+| Hold at every corner (func, shift) | slack at least 0 | met in both modes at every corner | sign-off slack, whole run of R14f (R14: worst +0.013 ns at ff) | met |
+| `core_clk` insertion at every sink, derated | 3.2 to 3.8 ns | early 2.883 ns (verify), late 3.903 ns (context) | R14f clock report, 6_final with SPEF | missed |
+| `core_clk` skew | at most 0.6 ns | 1.020 ns at ss, 0.496 ns at ff | R14f clock report | missed at ss |
+| `can_clk`, `hclk` insertion | at most 3.0 ns | 2.046 ns, 1.544 ns | R14f clock report | met |
+| `core_clk` flops behind a regional gate | at least 85% | 95.7% (10,982 of 11,480) | R14f clock report | met |
+| Clock slew | at most 150 ps | 631.7 ps at tt, 2,525 of 12,092 clock pins over | sign-off clocks, whole run of R14f | missed |
+| Slew and capacitance | Liberty and SDC limits | slew over 1 ns on 985 pins at ss (worst 4.678 ns); capacitance over the limit on 40 pins at ss, SRAM outputs up to 156.3 fF against 27.56 | sign-off electrical, whole run of R14f | missed |
+| Outline and utilization | 3:2 at 46% | 3,150.54 x 2,102.56 um core; 46.52% placed, 47.64% routed (46% +- 1) | `make floorplan-check`, `make routed-check`, R14f | missed after routing |
 | Signal layers, routing rules | met1 to met4, no open or short | met1 to met4; detailed route 0 violations; the routing check passes (6 of 6); global route overflow 199 | sign-off routing, whole run of R14 | met |
-| Antenna ratio | no violation | 370 nets (R13: 1,480) | sign-off antenna, whole run of R14 | missed |
-| LVS | clean | 12 of 12 items pass | sign-off lvs, whole run of R14 | met |
-| DRC of the GDS with the kit's deck | clean | clean (3 of 3); SRAMs not checked inside, density not checked | sign-off drc, whole run of R14 | met |
-| Idle standard-cell power | at most 15% of full load | 8.49% (8.395 against 98.869 mW), final netlist with SPEF | `make idle-ratio`, R14 | met |
-| Static IR drop per rail | at most 3% | 0.07% on VDD and on VSS (static, ideal supplies at the met5 pins; SRAM power from Liberty only) | sign-off ir, whole run of R14 | met, estimate |
-| Scan shift through every chain on the final netlist | passes | 12,092 flops on 10 chains | `make scan-shift`, R14 | met |
+| Antenna ratio | no violation | 316 nets, worst ratio 1,720 (R14: 370, R13: 1,480) | sign-off antenna, whole run of R14f | missed |
+| LVS | clean | 12 of 12 items pass | sign-off lvs, whole run of R14f | met |
+| DRC of the GDS with the kit's deck | clean | clean (3 of 3); SRAMs not checked inside, density not checked | sign-off drc, whole run of R14f | met |
+| Idle standard-cell power | at most 15% of full load | 8.47% (8.386 against 98.995 mW), final netlist with SPEF | `make idle-ratio`, R14f | met |
+| Static IR drop per rail | at most 3% | 0.07% on VDD and on VSS (static, ideal supplies at the met5 pins; SRAM power from Liberty only) | sign-off ir, whole run of R14 (R14f passes too, 2 of 2) | met, estimate |
+| Scan shift through every chain on the final netlist | passes | 12,092 flops on 10 chains | `make scan-shift`, R14f | met |
 | Cells (plan about 39,000; ceiling 78,000 in the limits) | | 94,846 synthesized, 108,909 in the final netlist besides taps; the size check passes (2 of 2) | `synth_stat.txt`, R13 final report, sign-off size | over the plan and the ceiling |
 
 ## Known weaknesses
