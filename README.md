@@ -112,7 +112,7 @@ closed.
 | The enable flops also feed the units as clock enables, so they stay with the units and their paths to the gates at the south pin cross the die (about 7 ns of slack left by reasoning, not yet read from a report) | run R9a |
 | Without leaf gates every enable is a multiplexer, which took synthesis from 78,336 to 95,125 cells | run R9 |
 | `hresetn` has no synchroniser in the block, because AHB-Lite releases it synchronously and a synchroniser would drop a transfer started in the first cycle | specification 2.3 |
-| CI takes about 33 minutes from a clean clone (rehearsal of commit 499c74e with an empty HOME, at low priority beside a detailed route), most of it in timing-driven global placement and the function checks, against the 20 minutes CI aims at | CI rehearsal, run R6 |
+| CI takes about 37 minutes from a clean clone (rehearsal of commit 4a40e73 with an empty HOME, at low priority beside the routed-database repair and a sign-off run; 33 minutes for 499c74e), most of it in timing-driven global placement and the function checks, against the 20 minutes CI aims at | CI rehearsals, runs R6 and R15a |
 | On the routed wires the core clock tree's upper levels carry 0.5 to 0.65 pF each in the context and ingress trees, so the spread the tree was balanced to on placement estimates (0.443 ns) grows to 1.102 ns | R13 clock report, `runs/r13_spread_placement.rst` 6 |
 | The slot table's allocation and check paths have about 24 stages between flops, and no placement or repair setting brought them under the period at the slow corner | runs R12, R13 |
 | Antenna repair on the global route leaves 370 nets over the ratio after the detailed route; the repair after the detailed route did not converge in R13, and a second repair 50% under the limit in R14e (11,338 more diodes) left 65 shorts | runs R13, R14, R14e |
