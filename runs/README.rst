@@ -35,7 +35,8 @@ and hold are those of the whole sign-off run on its final database
 own extraction of the routed database (``eco.txt``) read -1.934 ns and
 -811.9 ns at ss and -0.002 ns of hold at ff, and R14e's figures are
 those of the same report after the routed-database repair, before its
-new detailed route. R14's cell area is that of the sign-off placement
+new detailed route. R14f is R14 with the routed-database repair in the
+chain, its figures from its own whole sign-off run. R14's cell area is that of the sign-off placement
 check. R15a is a synthesis trial with the script that keeps the RTL's
 register names; its cell area is Yosys's chip area, SRAMs included. The
 following table lists the runs.
@@ -62,6 +63,7 @@ R13f  82bff47   routing       not timed  not timed  +0.03      199         14,27
 R13   82bff47   GDS           -2.45      not timed  +0.03      199         0         1,020,482        ``r13_spread_placement``
 R14   82bff47   GDS           -2.20      -1,383     +0.01      199         0         968,754          ``r14_routed_eco``
 R14e  82bff47   routing       -1.35      -231.4     +0.05      199         65        not measured     ``r14_routed_eco``
+R14f  82bff47   GDS           -2.63      -1,204     +0.04      199         0         976,489          ``r14_routed_eco``
 R15a  82bff47   synthesis     not timed  not timed  not timed  not run     not run   2,782,009        ``r15a_register_names``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 

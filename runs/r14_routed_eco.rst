@@ -261,5 +261,5 @@ before the reroute, on the old wires for unchanged nets and global-route
 estimates for changed ones, so the full reroute moved the slot table's
 paths. Whether R14f or R14 is the better base is open: R14f is in the
 chain because it closes most electrical misses, and the shift-mode miss is
-the price. The routing check and the record had not ended when this
-record was written.
+the price. The run ended SIGNOFF OPEN (24 passed, routing 6 of 6, IR drop
+0.07%), in 6,257 s, and ``runs/signoff.csv`` now holds its figures.

@@ -25,7 +25,7 @@ pnr-eco`: extraction, slew, setup and hold repair, 458 more diodes and a
 full reroute with no violation), fill, extraction and a GDS with the
 SRAMs' own layouts (`runs/r14_routed_eco.rst`). `signoff run
 signoff/sukhona_zgw.toml --record -j 2` ran in full on R14f, both modes at
-every corner, in about 105 minutes: SIGNOFF OPEN, with rtl, antenna,
+every corner, in 104 minutes: SIGNOFF OPEN, 24 checks passed, with rtl, antenna,
 slack, clocks and electrical open, each with its row in `signoff/pending`,
 and its figures in `runs/signoff.csv`. The same whole run on R14 (without
 the repair stage) gave the same open checks. At `-j 3` and more, whole
@@ -87,12 +87,12 @@ from the frozen RTL (82bff47).
 | Clock slew | at most 150 ps | 631.7 ps at tt, 2,525 of 12,092 clock pins over | sign-off clocks, whole run of R14f | missed |
 | Slew and capacitance | Liberty and SDC limits | slew over 1 ns on 985 pins at ss (worst 4.678 ns); capacitance over the limit on 40 pins at ss, SRAM outputs up to 156.3 fF against 27.56 | sign-off electrical, whole run of R14f | missed |
 | Outline and utilization | 3:2 at 46% | 3,150.54 x 2,102.56 um core; 46.52% placed, 47.64% routed (46% +- 1) | `make floorplan-check`, `make routed-check`, R14f | missed after routing |
-| Signal layers, routing rules | met1 to met4, no open or short | met1 to met4; detailed route 0 violations; the routing check passes (6 of 6); global route overflow 199 | sign-off routing, whole run of R14 | met |
+| Signal layers, routing rules | met1 to met4, no open or short | met1 to met4; detailed route 0 violations; the routing check passes (6 of 6); global route overflow 199 | sign-off routing, whole run of R14f | met |
 | Antenna ratio | no violation | 316 nets, worst ratio 1,720 (R14: 370, R13: 1,480) | sign-off antenna, whole run of R14f | missed |
 | LVS | clean | 12 of 12 items pass | sign-off lvs, whole run of R14f | met |
 | DRC of the GDS with the kit's deck | clean | clean (3 of 3); SRAMs not checked inside, density not checked | sign-off drc, whole run of R14f | met |
 | Idle standard-cell power | at most 15% of full load | 8.47% (8.386 against 98.995 mW), final netlist with SPEF | `make idle-ratio`, R14f | met |
-| Static IR drop per rail | at most 3% | 0.07% on VDD and on VSS (static, ideal supplies at the met5 pins; SRAM power from Liberty only) | sign-off ir, whole run of R14 (R14f passes too, 2 of 2) | met, estimate |
+| Static IR drop per rail | at most 3% | 0.07% on VDD and on VSS (static, ideal supplies at the met5 pins; SRAM power from Liberty only) | sign-off ir, whole run of R14f | met, estimate |
 | Scan shift through every chain on the final netlist | passes | 12,092 flops on 10 chains | `make scan-shift`, R14f | met |
 | Cells (plan about 39,000; ceiling 78,000 in the limits) | | 94,846 synthesized, 108,909 in the final netlist besides taps; the size check passes (2 of 2) | `synth_stat.txt`, R13 final report, sign-off size | over the plan and the ceiling |
 
