@@ -115,7 +115,8 @@ closed.
 | CI takes about 37 minutes from a clean clone (rehearsal of commit 4a40e73 with an empty HOME, at low priority beside the routed-database repair and a sign-off run; 33 minutes for 499c74e), most of it in timing-driven global placement and the function checks, against the 20 minutes CI aims at | CI rehearsals, runs R6 and R15a |
 | On the routed wires the core clock tree's upper levels carry 0.5 to 0.65 pF each in the context and ingress trees, so the spread the tree was balanced to on placement estimates (0.443 ns) grows to 1.102 ns | R13 clock report, `runs/r13_spread_placement.rst` 6 |
 | The slot table's allocation and check paths have about 24 stages between flops, and no placement or repair setting brought them under the period at the slow corner | runs R12, R13 |
-| Antenna repair on the global route leaves 370 nets over the ratio after the detailed route; the repair after the detailed route did not converge in R13, and a second repair 50% under the limit in R14e (11,338 more diodes) left 65 shorts | runs R13, R14, R14e |
+| Antenna repair on the global route leaves 370 nets over the ratio after the detailed route (R14), and 316 after the routed-database repair's reroute (R14f, worst ratio 1,720); a repair after the detailed route did not converge in R13, and one 50% under the limit in R14e (11,338 more diodes) left 65 shorts | runs R13, R14, R14e, R14f |
+| The routed-database repair's reroute moved the slot table's paths: its own estimate before the reroute was -1.351 ns, sign-off after it -2.635 ns (R14 without it -2.200 ns), and three AHB response paths in shift mode now miss by up to 0.207 ns, not yet read | run R14f |
 | Global route keeps an overflow of 199 at the context SRAMs' top-edge pins and elsewhere, accepted with `-allow_congestion`; the detailed router resolved it in R13 | run R13 |
 | The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,431 or 1,432 in each `core_clk` chain, because each chain keeps one clock | run R13, `make floorplan-check` |
 | The sign-off command's own process holds 30 to 32 GB in a whole run, and on this 47 GB machine a whole run completed at `-j 2` with little beside it (106 minutes on R14), while runs at `-j 3` and `-j 8` were stopped by the out-of-memory handler | runs R13, R14 |
