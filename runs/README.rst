@@ -38,7 +38,10 @@ those of the same report after the routed-database repair, before its
 new detailed route. R14f is R14 with the routed-database repair in the
 chain, its figures from its own whole sign-off run. R14's cell area is that of the sign-off placement
 check. R15a is a synthesis trial with the script that keeps the RTL's
-register names; its cell area is Yosys's chip area, SRAMs included. The
+register names; its cell area is Yosys's chip area, SRAMs included. R15
+is the full pass from that synthesis on an empty build folder; its WNS,
+TNS and hold come from its whole sign-off run, its overflow from its
+global route, and its cell area from the sign-off record. The
 following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
@@ -65,8 +68,9 @@ R14   82bff47   GDS           -2.20      -1,383     +0.01      199         0    
 R14e  82bff47   routing       -1.35      -231.4     +0.05      199         65        not measured     ``r14_routed_eco``
 R14f  82bff47   GDS           -2.63      -1,204     +0.04      199         0         976,489          ``r14_routed_eco``
 R15a  82bff47   synthesis     not timed  not timed  not timed  not run     not run   2,782,009        ``r15a_register_names``
+R15   82bff47   GDS           -2.33      -1,019     +0.05      0           0         964,066          ``r15_new_synthesis``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by
-``make flow-image``, and the routed layout of R14 in ``routed.png``, made
+``make flow-image``, and the routed layout of R15 in ``routed.png``, made
 by ``make pnr-image``.

@@ -139,7 +139,56 @@ trees add the most.
 6. Sign-off
 ===========
 
-``signoff run signoff/sukhona_zgw.toml --record -j 2`` on R15's final
-database has not ended as this record is written; its verdict is not
-recorded here yet.
+``signoff run signoff/sukhona_zgw.toml --record -j 2`` ran on R15's
+final database in 1 h 33 min (06:45 to 08:19), its own process at
+31.7 GB at most, beside the project's own checks for its first 20
+minutes. Its verdict, with the pending rows' reasons left out:
 
+.. code-block:: text
+
+    PASS  lock 2/2, design 14/14, size 2/2, structure 7/7, equiv 6/6,
+          lvs 12/12, drc 3/3, crossings 10/10, bench 17/17, coverage 3/3,
+          placement 4/4, grid 7/7, gatesim 24/24, power 5/5, ir 2/2,
+          routing 6/6, mutants 2/2, parasitics 3/3, corners 12/12,
+          macros 15/15, constrained 19/19, sdc 22/22, exceptions 3/3,
+          goals 4/4
+    FAIL  rtl          7 of 8: nothing fails under the pending row sukhona_zgw:rtl: remove the row
+                       (9 of 37135 compare points rest on 20000 random cycles)
+    OPEN  antenna      0 of 1: 349 nets break an antenna rule (worst _011468_ on met3,
+                       ratio 988.43, at most 400)
+    OPEN  electrical   7 of 19: slew/func/ss_100C_1v60: 415 pins over; worst
+                       ANTENNA_7910/DIODE 4.901 ns (at most 1); capacitance 29 pins over
+                       at ss, worst wire47021/X 270.2 fF (at most 81.49)
+    OPEN  slack        47 of 48: setup/func/ss_100C_1v60: -2.3313 ns,
+                       u_slot_table.alloc_done[1] to u_slot_table.mapped[0];
+                       1297 of 24667 endpoints miss, by 1019 ns in all
+    OPEN  clocks       20 of 22: slew/func/tt_025C_1v80 and slew/shift/tt_025C_1v80:
+                       736.66 ps (at most 150), u_can_out_fifo.storage[5][0] CLK;
+                       2764 of 12092 pins over
+    N/A   record       31 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL sukhona_zgw (not signed off): 24 passed; failed: rtl; open: antenna,
+          slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The rtl check's only failing item is the project's own pending row:
+every register and macro input of the final netlist is now paired with
+the RTL and shown equal (9 of 37,135 points on random cycles, as in
+R15a), so the row ``sukhona_zgw:rtl`` is removed. The mutant check with
+the bench of commit f7198a7 catches 26 of 30 mutants and 19 of 20
+control mutants: mutant 90 is caught, and 0, 10, 12, 25 and 96 survive.
+
+Against R14f:
+
+- better: worst setup -2.635 to -2.331 ns, failing endpoints 1,713 to
+  1,297 and TNS -1,204 to -1,019 ns; the shift-mode miss of -0.207 ns
+  is gone (shift setup met at every corner); slew misses at ss 985 to
+  415 pins; capacitance misses at ss 40 to 29; worst antenna ratio
+  1,720 to 988; hold +0.037 to +0.052 ns; global-route overflow 199 to
+  0.
+- worse: nets over the antenna ratio 316 to 349; clock slew 631.7 to
+  736.66 ps (2,525 to 2,764 pins); the core_clk window (skew 1.020 to
+  1.347 ns at ss).
+- unchanged: DRC, LVS, routing and IR pass.
+
+The setup miss is the slot table's, as in every run since R12, and the
+repair's own estimate before its reroute (-1.192 ns) again did not
+hold on the rerouted wires.

@@ -17,16 +17,16 @@ sukhona_zgw,bench_sw_in_words_per_cycle,1
 sukhona_zgw,bench_verify_latency_can_cycles,13
 sukhona_zgw,bench_verify_latency_cycles,13
 sukhona_zgw,bench_verify_latency_sw_cycles,11
-sukhona_zgw,cell_area_um2,976489
-sukhona_zgw,core_area_um2,6.6242e+06
-sukhona_zgw,die_area_um2,6.7553e+06
-sukhona_zgw,excepted_endpoints,5834
+sukhona_zgw,cell_area_um2,964066
+sukhona_zgw,core_area_um2,6.61949e+06
+sukhona_zgw,die_area_um2,6.75055e+06
+sukhona_zgw,excepted_endpoints,5766
 sukhona_zgw,exceptions,29
-sukhona_zgw,hold_slack_ns,0.037497
+sukhona_zgw,hold_slack_ns,0.051915
 sukhona_zgw,max_delays_ns,77.8
 sukhona_zgw,period_ns,12.8
-sukhona_zgw,power_mw,188.417
-sukhona_zgw,setup_slack_ns,-2.63463
-sukhona_zgw,synth_cells,94837
-sukhona_zgw,timed_endpoints,53770
-sukhona_zgw,wire_length_um,8.39748e+06
+sukhona_zgw,power_mw,186.772
+sukhona_zgw,setup_slack_ns,-2.33132
+sukhona_zgw,synth_cells,94425
+sukhona_zgw,timed_endpoints,53736
+sukhona_zgw,wire_length_um,8.13326e+06
