@@ -112,3 +112,9 @@ min    = 1.0
 [[goal]]
 figure = "bench_verify_latency_cycles"
 max    = 16
+
+# Outline: 3:2 at 46% utilization of the trial netlist's placed cells,
+# taps and macros (3.086 mm2), with the 12.4 um core margin
+[[goal]]
+figure = "die_area_um2"
+max    = 6841000
