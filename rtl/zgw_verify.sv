@@ -468,7 +468,7 @@ module zgw_verify (
   assign egress_wake = stage_1_valid || stage_2_valid;
   assign busy        = early_valid || (missed != 2'b00) || ring_valid || stage_1_valid || stage_2_valid
                     || queues_busy || release_offer || (release_bits != 32'd0) || (done_valid != 3'b000)
-                    || ctr_vfy_wr;
+                    || ctr_vfy_wr || record_dropped;
 
   // ---------------------------------------------------------------- checks
   always @(posedge clk) begin
