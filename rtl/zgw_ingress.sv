@@ -36,7 +36,7 @@ module zgw_ingress
   output logic                     word_misaligned,
   output logic [7:0]               word_byte0,
 
-  // slot table decision for the word one cycle later
+  // slot table decision for the word three cycles later
   input  logic                     slot_write,
   input  logic [SLOT_BITS-1:0]     slot,
 
@@ -77,6 +77,10 @@ module zgw_ingress
   logic                     a_eop;
   logic                     b_valid;
   logic                     b_eop;
+  logic                     c_valid;
+  logic                     c_eop;
+  logic                     d_valid;
+  logic                     d_eop;
   logic [2:0]               write_count;
 
   if (STREAM == 0) begin : g_port
@@ -136,17 +140,22 @@ module zgw_ingress
 
     // The switch core has no peer reset and its segment ends never queue.
     logic unused_inputs;
-    assign unused_inputs = ^{peer_reset, b_eop};
+    assign unused_inputs = ^{peer_reset, b_eop, c_eop, d_eop};
   end else begin : g_fifo
     // The FIFO read side is the intake register. A word is taken only while
     // both write and segment-end queues have room for everything in flight.
-    logic abort_done;
-    logic room;
+    logic       abort_done;
+    logic       room;
+    logic [3:0] words_ahead;
+    logic [3:0] ends_ahead;
 
-    assign head_valid = stream_valid;
-    assign head_word  = stream_word;
-    assign room = ({1'b0, write_count} + {3'b0, a_valid} + {3'b0, b_valid} <= 4'd3)
-               && ({1'b0, end_queue_count} + {3'b0, a_valid && a_eop} + {3'b0, b_valid && b_eop} <= 4'd3);
+    assign head_valid  = stream_valid;
+    assign head_word   = stream_word;
+    assign words_ahead = {1'b0, write_count} + {3'b0, a_valid} + {3'b0, b_valid} + {3'b0, c_valid}
+                       + {3'b0, d_valid};
+    assign ends_ahead  = {1'b0, end_queue_count} + {3'b0, a_valid && a_eop} + {3'b0, b_valid && b_eop}
+                       + {3'b0, c_valid && c_eop} + {3'b0, d_valid && d_eop};
+    assign room        = (words_ahead <= 4'd3) && (ends_ahead <= 4'd3);
     assign stream_ready  = clk_en && !init_active && !front_hold && !abort_pending && room;
     assign take          = stream_valid && stream_ready;
     assign abort_pending = peer_reset && !abort_done;
@@ -255,16 +264,59 @@ module zgw_ingress
     end
   end
 
-  assign end_crc    = b_crc;
-  assign end_offset = b_offset;
-  assign end_length = b_length;
+  // ---------------------------------------------------------------- wait for the slot decision
+  // The slot table decides two cycles after this stage and registers its
+  // decision, so the word and its segment end are carried alongside.
+  logic [31:0] c_crc;
+  logic [8:0]  c_offset;
+  logic [8:0]  c_length;
+  logic [5:0]  c_index;
+  logic [31:0] c_data;
+  logic [31:0] d_crc;
+  logic [8:0]  d_offset;
+  logic [8:0]  d_length;
+  logic [5:0]  d_index;
+  logic [31:0] d_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+      d_valid <= 1'b0;
+    end else begin
+      c_valid <= b_valid;
+      d_valid <= c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid) begin
+      c_crc    <= b_crc;
+      c_eop    <= b_eop;
+      c_index  <= b_index;
+      c_data   <= b_data;
+      c_offset <= b_offset;
+      c_length <= b_length;
+    end
+    if (c_valid) begin
+      d_crc    <= c_crc;
+      d_eop    <= c_eop;
+      d_index  <= c_index;
+      d_data   <= c_data;
+      d_offset <= c_offset;
+      d_length <= c_length;
+    end
+  end
+
+  assign end_crc    = d_crc;
+  assign end_offset = d_offset;
+  assign end_length = d_length;
 
   // ---------------------------------------------------------------- buffer write
   logic        write_push;
   logic [42:0] write_entry;
 
-  assign write_push  = b_valid && slot_write;
-  assign write_entry = {b_index[1:0], slot, b_index[5:2], b_data};
+  assign write_push  = d_valid && slot_write;
+  assign write_entry = {d_index[1:0], slot, d_index[5:2], d_data};
 
   if (STREAM == 0) begin : g_write_register
     logic [42:0] entry;
@@ -343,7 +395,7 @@ module zgw_ingress
 
   // Queued CAN-FD segment ends wait for the term engine in this region, so
   // they keep it clocked.
-  assign busy = head_valid | abort_pending | a_valid | a_abort | b_valid | (write_count != 3'd0)
+  assign busy = head_valid | abort_pending | a_valid | a_abort | b_valid | c_valid | d_valid | (write_count != 3'd0)
               | (end_queue_count != 3'd0);
 
 endmodule

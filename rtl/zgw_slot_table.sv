@@ -34,7 +34,7 @@ module zgw_slot_table
   input  logic                   can_word_misaligned,
   input  logic [7:0]             can_word_byte0,
 
-  // buffer write decision, one cycle after the word
+  // buffer write decision, registered three cycles after the word
   output logic                   sw_write,
   output logic [SLOT_BITS-1:0]   sw_slot,
   output logic                   can_write,
@@ -87,6 +87,16 @@ module zgw_slot_table
   localparam logic [1:0] MODE_DISCARD = 2'd2;
 
   // ---------------------------------------------------------------- per-slot state
+  typedef struct packed {
+    logic [6:0] received;
+    logic [6:0] top;
+    logic [6:0] need;
+    logic [7:0] counter;
+    logic       known;
+    logic       last_seen;
+    logic       has_end;
+  } fields_t;
+
   logic [SLOTS-1:0]           slot_busy;
   logic [SLOTS-1:0]           mapped;
   logic [SLOTS-1:0]           dropped;
@@ -94,16 +104,10 @@ module zgw_slot_table
   logic [SLOTS-1:0]           owner_stream;
   logic [7:0]      owner_pdu [SLOTS];
   logic [63:0]     word_map [SLOTS];
-  logic [6:0]      received [SLOTS];
-  logic [6:0]      top [SLOTS];
-  logic [6:0]      need [SLOTS];
-  logic [SLOTS-1:0]           length_known;
-  logic [SLOTS-1:0]           last_seen;
-  logic [SLOTS-1:0]           has_end;
-  logic [7:0]      counter [SLOTS];
+  fields_t         fields [SLOTS];
   logic [16:0]     age_stamp [SLOTS];
 
-  // ---------------------------------------------------------------- first stage inputs
+  // ---------------------------------------------------------------- lookup stage inputs
   logic [STREAMS-1:0]                a_valid;
   logic [STREAMS-1:0]                a_abort;
   logic [STREAMS-1:0]                a_sop;
@@ -130,22 +134,45 @@ module zgw_slot_table
   assign a_byte0[0]   = sw_word_byte0;
   assign a_byte0[1]   = can_word_byte0;
 
-  // ---------------------------------------------------------------- second stage registers
-  logic [STREAMS-1:0]                b_valid;
-  logic [STREAMS-1:0]                b_abort;
-  logic [STREAMS-1:0]                b_sop;
-  logic [STREAMS-1:0]                b_eop;
-  logic [STREAMS-1:0]                b_last;
-  logic [PDU_BITS-1:0]  b_pdu [STREAMS];
-  logic [6:0]           b_index [STREAMS];
-  logic [1:0]           b_bytes [STREAMS];
-  logic [STREAMS-1:0]                b_misaligned;
-  logic [7:0]           b_byte0 [STREAMS];
-  logic [STREAMS-1:0]                b_hit;
-  logic [SLOT_BITS-1:0] b_hit_slot [STREAMS];
-  logic [STREAMS-1:0]                b_fresh_own;
-  logic [STREAMS-1:0]                b_fresh_other;
-  logic                              b_twin;
+  // ---------------------------------------------------------------- pre-read stage registers
+  logic [STREAMS-1:0]                p_valid;
+  logic [STREAMS-1:0]                p_abort;
+  logic [STREAMS-1:0]                p_sop;
+  logic [STREAMS-1:0]                p_eop;
+  logic [STREAMS-1:0]                p_last;
+  logic [PDU_BITS-1:0]  p_pdu [STREAMS];
+  logic [6:0]           p_index [STREAMS];
+  logic [1:0]           p_bytes [STREAMS];
+  logic [STREAMS-1:0]                p_misaligned;
+  logic [7:0]           p_byte0 [STREAMS];
+  logic [STREAMS-1:0]                p_hit;
+  logic [SLOT_BITS-1:0] p_hit_slot [STREAMS];
+  logic [STREAMS-1:0]                p_fresh_own;
+  logic [STREAMS-1:0]                p_fresh_other;
+  logic [STREAMS-1:0]                p_prior_own;
+  logic [STREAMS-1:0]                p_prior_other;
+  logic                              p_twin;
+
+  // ---------------------------------------------------------------- decision stage registers
+  logic [STREAMS-1:0]                c_valid;
+  logic [STREAMS-1:0]                c_abort;
+  logic [STREAMS-1:0]                c_sop;
+  logic [STREAMS-1:0]                c_eop;
+  logic [STREAMS-1:0]                c_last;
+  logic [PDU_BITS-1:0]  c_pdu [STREAMS];
+  logic [6:0]           c_index [STREAMS];
+  logic [1:0]           c_bytes [STREAMS];
+  logic [STREAMS-1:0]                c_misaligned;
+  logic [7:0]           c_byte0 [STREAMS];
+  logic [STREAMS-1:0]                c_hit;
+  logic [SLOT_BITS-1:0] c_slot [STREAMS];
+  logic [STREAMS-1:0]                c_fresh_own;
+  logic [STREAMS-1:0]                c_fresh_other;
+  logic                              c_twin;
+  fields_t              c_fields [STREAMS];
+  logic [STREAMS-1:0]                c_owner_stream;
+  logic [SLOTS-1:0]     c_column [STREAMS];
+  logic [SLOTS-1:0]     c_slot_hit [STREAMS];
 
   // ---------------------------------------------------------------- stream state
   logic [1:0]           mode [STREAMS];
@@ -155,14 +182,21 @@ module zgw_slot_table
   logic [PDU_BITS-1:0]  seg_pdu [STREAMS];
   logic [STREAMS-1:0]                alloc_done;
   logic [SLOT_BITS-1:0] alloc_slot [STREAMS];
+  logic [SLOTS-1:0]     alloc_hit [STREAMS];
   logic [STREAMS-1:0]                error_pending;
 
   // ---------------------------------------------------------------- owner lookup at _sop
+  // The lookup is two cycles ahead of the decision, so it misses the
+  // allocations made by the two words ahead of it on either stream. Those
+  // are matched by PDU ID here and resolved in the pre-read stage (prior)
+  // and in the decision stage (fresh).
   logic [SLOTS-1:0]     match [STREAMS];
   logic [STREAMS-1:0]                hit;
   logic [SLOT_BITS-1:0] hit_slot [STREAMS];
   logic [STREAMS-1:0]                fresh_own;
   logic [STREAMS-1:0]                fresh_other;
+  logic [STREAMS-1:0]                prior_own;
+  logic [STREAMS-1:0]                prior_other;
   logic                              twin;
 
   always_comb begin
@@ -177,38 +211,41 @@ module zgw_slot_table
       end
       hit[p] = |match[p];
 
-      // An allocation made at the coming edge is not in the table yet.
-      fresh_own[p]   = b_valid[p] && b_sop[p] && (b_pdu[p] == a_pdu[p]);
-      fresh_other[p] = b_valid[1-p] && b_sop[1-p] && (b_pdu[1-p] == a_pdu[p]);
+      fresh_own[p]   = p_valid[p] && p_sop[p] && (p_pdu[p] == a_pdu[p]);
+      fresh_other[p] = p_valid[1-p] && p_sop[1-p] && (p_pdu[1-p] == a_pdu[p]);
+      prior_own[p]   = c_valid[p] && c_sop[p] && (c_pdu[p] == a_pdu[p]);
+      prior_other[p] = c_valid[1-p] && c_sop[1-p] && (c_pdu[1-p] == a_pdu[p]);
     end
     twin = a_valid[0] && a_sop[0] && (a_pdu[0] == a_pdu[1]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_valid <= '0;
-      b_abort <= '0;
+      p_valid <= '0;
+      p_abort <= '0;
     end else begin
-      b_valid <= a_valid;
-      b_abort <= a_abort;
+      p_valid <= a_valid;
+      p_abort <= a_abort;
     end
   end
 
   always_ff @(posedge clk) begin
-    b_sop         <= a_sop;
-    b_eop         <= a_eop;
-    b_last        <= a_last;
-    b_misaligned  <= a_misaligned;
-    b_hit         <= hit;
-    b_fresh_own   <= fresh_own;
-    b_fresh_other <= fresh_other;
-    b_twin        <= twin;
+    p_sop         <= a_sop;
+    p_eop         <= a_eop;
+    p_last        <= a_last;
+    p_misaligned  <= a_misaligned;
+    p_hit         <= hit;
+    p_fresh_own   <= fresh_own;
+    p_fresh_other <= fresh_other;
+    p_prior_own   <= prior_own;
+    p_prior_other <= prior_other;
+    p_twin        <= twin;
     for (int p = 0; p < STREAMS; p++) begin
-      b_pdu[p]      <= a_pdu[p];
-      b_index[p]    <= a_index[p];
-      b_bytes[p]    <= a_bytes[p];
-      b_byte0[p]    <= a_byte0[p];
-      b_hit_slot[p] <= hit_slot[p];
+      p_pdu[p]      <= a_pdu[p];
+      p_index[p]    <= a_index[p];
+      p_bytes[p]    <= a_bytes[p];
+      p_byte0[p]    <= a_byte0[p];
+      p_hit_slot[p] <= hit_slot[p];
     end
   end
 
@@ -216,34 +253,37 @@ module zgw_slot_table
   logic                 release_fire;
   logic [SLOTS-1:0]     release_hit;
   logic [SLOTS-1:0]     free_pool;
+  logic [SLOTS-1:0]     free_below;
+  logic [SLOTS-1:0]     free_above;
   logic [SLOTS-1:0]     lowest_free;
   logic [SLOTS-1:0]     highest_free;
+  logic                 pool_any;
+  logic                 pool_single;
   logic [SLOT_BITS-1:0] lowest_slot;
   logic [SLOT_BITS-1:0] highest_slot;
 
   assign release_ready = clk_en;
   assign release_fire  = release_valid && release_ready;
 
-  always_comb begin
-    release_hit = '0;
-    if (release_fire) begin
-      release_hit[release_slot] = 1'b1;
-    end
-  end
-
-  // A slot released in this cycle can be taken in the same cycle.
-  assign free_pool = ~slot_busy | release_hit;
+  assign release_hit = release_fire ? (SLOTS'(1) << release_slot) : '0;
 
   // sw_in_ takes the lowest free slot and CAN-FD the highest, so two
-  // allocations in one cycle never meet unless a single slot is free.
+  // allocations in one cycle never meet unless a single slot is free. A
+  // slot released in this cycle is taken only when no other is free, which
+  // keeps the release handshake out of the priority encoders.
+  assign free_pool = ~slot_busy;
+
   always_comb begin
-    lowest_free  = free_pool & (~free_pool + 32'd1);
-    highest_free = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (free_pool[s] && ((free_pool >> s) == 32'd1)) begin
-        highest_free[s] = 1'b1;
-      end
+    free_below = free_pool << 1;
+    free_above = free_pool >> 1;
+    for (int step = 1; step < SLOTS; step = step * 2) begin
+      free_below = free_below | (free_below << step);
+      free_above = free_above | (free_above >> step);
     end
+    lowest_free  = free_pool & ~free_below;
+    highest_free = free_pool & ~free_above;
+    pool_any     = |free_pool;
+    pool_single  = |(lowest_free & highest_free);
     lowest_slot  = '0;
     highest_slot = '0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -253,6 +293,141 @@ module zgw_slot_table
       if (highest_free[s]) begin
         highest_slot = highest_slot | SLOT_BITS'(s);
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- write records
+  // Fields and word map are written one cycle after the decision, from a
+  // record per stream, so the decision logic does not fan out to 2,048
+  // load enables. The record holds the slot's whole field word after the
+  // word and keeps it until the stream's next record, so it is also the
+  // field word of the stream's open segment.
+  logic [STREAMS-1:0]                record_valid;
+  logic [SLOT_BITS-1:0] record_slot [STREAMS];
+  logic [STREAMS-1:0]                record_clear;
+  logic [STREAMS-1:0]                record_accept;
+  logic [5:0]           record_index [STREAMS];
+  fields_t              record_fields [STREAMS];
+  logic [SLOTS-1:0]     record_hit [STREAMS];
+  logic [63:0]          record_word [STREAMS];
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      record_hit[p] = '0;
+      record_hit[p][record_slot[p]] = record_valid[p];
+      record_word[p] = '0;
+      record_word[p][record_index[p]] = record_accept[p];
+    end
+  end
+
+  // ---------------------------------------------------------------- pre-read
+  // Each stream reads the field word and owner stream of its candidate
+  // owner, and the word-map bit of its index in every slot. The record
+  // written at the end of this cycle is forwarded. The decision stage
+  // forwards the next one.
+  logic [SLOT_BITS-1:0] cand_slot [STREAMS];
+  logic [STREAMS-1:0]                cand_hit;
+  logic [SLOTS-1:0][32:0]            slot_entries;
+  logic [32:0]          cand_entry [STREAMS];
+  fields_t              cand_fields [STREAMS];
+  logic [SLOTS-1:0]     column [STREAMS];
+  logic [SLOTS-1:0]     column_next [STREAMS];
+  logic [63:0][SLOTS-1:0]            map_columns;
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      if (p_prior_own[p] && alloc_done[p]) begin
+        cand_hit[p]  = 1'b1;
+        cand_slot[p] = alloc_slot[p];
+      end else if (p_prior_other[p] && alloc_done[1-p]) begin
+        cand_hit[p]  = 1'b1;
+        cand_slot[p] = alloc_slot[1-p];
+      end else begin
+        cand_hit[p]  = p_hit[p];
+        cand_slot[p] = p_hit_slot[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_entries[s] = {owner_stream[s], fields[s]};
+      for (int w = 0; w < 64; w++) begin
+        map_columns[w][s] = word_map[s][w];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < STREAMS; p++) begin : g_pre_read
+    zgw_select #(
+      .WIDTH       (33),
+      .SELECT_BITS (SLOT_BITS)
+    ) u_fields (
+      .values (slot_entries),
+      .select (cand_slot[p]),
+      .value  (cand_entry[p])
+    );
+
+    zgw_select #(
+      .WIDTH       (SLOTS),
+      .SELECT_BITS (6)
+    ) u_column (
+      .values (map_columns),
+      .select (p_index[p][5:0]),
+      .value  (column[p])
+    );
+  end
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      cand_fields[p] = cand_entry[p][31:0];
+      for (int q = 0; q < STREAMS; q++) begin
+        if (record_valid[q] && (record_slot[q] == cand_slot[p])) begin
+          cand_fields[p] = record_fields[q];
+        end
+      end
+
+      // the same write as the table's, for this column only
+      for (int s = 0; s < SLOTS; s++) begin
+        column_next[p][s] = column[p][s];
+        if ((record_hit[0][s] && (record_clear[0] || record_word[0][p_index[p][5:0]]))
+            || (record_hit[1][s] && (record_clear[1] || record_word[1][p_index[p][5:0]]))) begin
+          column_next[p][s] = (record_hit[0][s] && record_word[0][p_index[p][5:0]])
+                           || (record_hit[1][s] && record_word[1][p_index[p][5:0]]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_valid <= '0;
+      c_abort <= '0;
+    end else begin
+      c_valid <= p_valid;
+      c_abort <= p_abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_sop         <= p_sop;
+    c_eop         <= p_eop;
+    c_last        <= p_last;
+    c_misaligned  <= p_misaligned;
+    c_hit         <= cand_hit;
+    c_fresh_own   <= p_fresh_own;
+    c_fresh_other <= p_fresh_other;
+    c_twin        <= p_twin;
+    for (int p = 0; p < STREAMS; p++) begin
+      c_pdu[p]          <= p_pdu[p];
+      c_index[p]        <= p_index[p];
+      c_bytes[p]        <= p_bytes[p];
+      c_byte0[p]        <= p_byte0[p];
+      c_slot[p]         <= cand_slot[p];
+      c_fields[p]       <= cand_fields[p];
+      c_owner_stream[p] <= cand_entry[p][32];
+      c_column[p]       <= column_next[p];
+      c_slot_hit[p]     <= SLOTS'(1) << cand_slot[p];
     end
   end
 
@@ -277,11 +452,11 @@ module zgw_slot_table
   always_comb begin
     pick_busy = 1'b0;
     for (int p = 0; p < STREAMS; p++) begin
-      if ((b_valid[p] || b_abort[p]) && (cur_slot[p] == pick_slot) && (mode[p] != MODE_IDLE)) begin
+      if ((c_valid[p] || c_abort[p]) && (cur_slot[p] == pick_slot) && (mode[p] != MODE_IDLE)) begin
         pick_busy = 1'b1;
       end
-      if (b_valid[p] && b_sop[p]
-          && ((b_hit_slot[p] == pick_slot) || (alloc_slot[0] == pick_slot)
+      if (c_valid[p] && c_sop[p]
+          && ((c_slot[p] == pick_slot) || (alloc_slot[0] == pick_slot)
               || (alloc_slot[1] == pick_slot))) begin
         pick_busy = 1'b1;
       end
@@ -302,6 +477,7 @@ module zgw_slot_table
   logic [STREAMS-1:0]                check_map;
   logic [STREAMS-1:0]                check_eop;
   logic [SLOT_BITS-1:0] overlap_slot [STREAMS];
+  logic [SLOTS-1:0]     overlap_hit [STREAMS];
   logic [STREAMS-1:0]                overlap;
   logic [1:0]           mode_effective [STREAMS];
 
@@ -318,60 +494,55 @@ module zgw_slot_table
   logic [STREAMS-1:0]                cand_other;
   logic [STREAMS-1:0]                exists;
   logic [SLOT_BITS-1:0] exist_slot [STREAMS];
+  logic [SLOTS-1:0]     exist_hit [STREAMS];
   logic [STREAMS-1:0]                exist_stream;
   logic [SLOT_BITS-1:0] read_slot [STREAMS];
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
-      cand_lookup[p]  = b_hit[p] && mapped[b_hit_slot[p]]
-                     && !((mode_effective[p] == MODE_OPEN) && (b_hit_slot[p] == cur_slot[p]))
-                     && !(overlap[0] && (b_hit_slot[p] == overlap_slot[0]))
-                     && !(overlap[1] && (b_hit_slot[p] == overlap_slot[1]));
-      cand_own[p]     = b_fresh_own[p] && alloc_done[p] && mapped[alloc_slot[p]]
+      cand_lookup[p]  = c_hit[p] && |(mapped & c_slot_hit[p])
+                     && !((mode_effective[p] == MODE_OPEN) && (c_slot[p] == cur_slot[p]))
+                     && !(overlap[0] && (c_slot[p] == overlap_slot[0]))
+                     && !(overlap[1] && (c_slot[p] == overlap_slot[1]));
+      cand_own[p]     = c_fresh_own[p] && alloc_done[p] && |(mapped & alloc_hit[p])
                      && !((mode_effective[p] == MODE_OPEN) && (alloc_slot[p] == cur_slot[p]))
                      && !(overlap[p] && (alloc_slot[p] == overlap_slot[p]));
-      cand_other[p]   = b_fresh_other[p] && alloc_done[1-p] && mapped[alloc_slot[1-p]];
+      cand_other[p]   = c_fresh_other[p] && alloc_done[1-p] && |(mapped & alloc_hit[1-p]);
       exists[p]       = cand_lookup[p] || cand_own[p] || cand_other[p];
-      exist_slot[p]   = b_hit_slot[p];
-      exist_stream[p] = owner_stream[b_hit_slot[p]];
+      exist_slot[p]   = c_slot[p];
+      exist_hit[p]    = c_slot_hit[p];
+      exist_stream[p] = c_owner_stream[p];
       if (cand_own[p]) begin
         exist_slot[p]   = alloc_slot[p];
+        exist_hit[p]    = alloc_hit[p];
         exist_stream[p] = 1'(p);
       end else if (cand_other[p]) begin
         exist_slot[p]   = alloc_slot[1-p];
+        exist_hit[p]    = alloc_hit[1-p];
         exist_stream[p] = 1'(1-p);
       end
       // From registers only: a fresh allocation by the previous word is the
-      // only possible owner when that word allocated, otherwise the lookup.
-      if (!b_sop[p]) begin
+      // only possible owner when that word allocated, otherwise the
+      // candidate of the pre-read.
+      if (!c_sop[p]) begin
         read_slot[p] = cur_slot[p];
-      end else if (b_fresh_own[p] && alloc_done[p]) begin
+      end else if (c_fresh_own[p] && alloc_done[p]) begin
         read_slot[p] = alloc_slot[p];
       end else begin
-        read_slot[p] = b_hit_slot[p];
+        read_slot[p] = c_slot[p];
       end
     end
   end
 
-  // ---------------------------------------------------------------- per-slot writes, one cycle late
-  logic [STREAMS-1:0]                record_valid;
-  logic [SLOT_BITS-1:0] record_slot [STREAMS];
-  logic [STREAMS-1:0]                record_clear;
-  logic [STREAMS-1:0]                record_accept;
-  logic [5:0]           record_index [STREAMS];
-  logic [7:0]           record_byte0 [STREAMS];
-  logic [6:0]           record_received [STREAMS];
-  logic [6:0]           record_top [STREAMS];
-  logic [STREAMS-1:0]                record_last;
-  logic [STREAMS-1:0]                record_length;
-  logic [STREAMS-1:0]                record_end;
-
-  // ---------------------------------------------------------------- per-slot reads
-  // One table read for each stream, at the slot of its open segment or of
-  // the owner found for its _sop. A newly allocated slot reads as empty.
-  logic [SLOTS-1:0][31:0]            slot_fields;
-  logic [31:0]          read_fields [STREAMS];
+  // ---------------------------------------------------------------- field word and map bit
+  // A word inside a segment takes the field word from its stream's record.
+  // A _sop takes the record when it is for the same slot, else the
+  // pre-read word.
+  fields_t              read_fields [STREAMS];
   logic [STREAMS-1:0]                map_read;
+  logic [STREAMS-1:0]                record_match;
+  logic [STREAMS-1:0]                record_wipe;
+  logic [STREAMS-1:0]                map_forward;
   logic [6:0]           read_received [STREAMS];
   logic [6:0]           read_top [STREAMS];
   logic [6:0]           read_need [STREAMS];
@@ -379,73 +550,35 @@ module zgw_slot_table
   logic [STREAMS-1:0]                read_known;
   logic [STREAMS-1:0]                read_last_seen;
   logic [STREAMS-1:0]                read_has_end;
-  logic [6:0]           table_received [STREAMS];
-  logic [6:0]           table_top [STREAMS];
-  logic [6:0]           table_need [STREAMS];
-  logic [7:0]           table_counter [STREAMS];
-  logic [STREAMS-1:0]                table_known;
-  logic [STREAMS-1:0]                table_last_seen;
-  logic [STREAMS-1:0]                table_has_end;
-  logic [STREAMS-1:0]                record_match;
-  logic [STREAMS-1:0]                record_wipe;
-  logic [STREAMS-1:0]                map_forward;
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_fields[s] = {received[s], top[s], need[s], counter[s], length_known[s], last_seen[s], has_end[s]};
-    end
-  end
-
-  logic [SLOTS*64-1:0] map_table;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_map_table
-    assign map_table[s*64 +: 64] = word_map[s];
-  end
-
-  for (genvar p = 0; p < STREAMS; p++) begin : g_read
-    zgw_select #(
-      .WIDTH       (1),
-      .SELECT_BITS (SLOT_BITS + 6)
-    ) u_map (
-      .values (map_table),
-      .select ({read_slot[p], b_index[p][5:0]}),
-      .value  (map_read[p])
-    );
-
-    zgw_select #(
-      .WIDTH       (32),
-      .SELECT_BITS (SLOT_BITS)
-    ) u_fields (
-      .values (slot_fields),
-      .select (read_slot[p]),
-      .value  (read_fields[p])
-    );
-
-    assign {table_received[p], table_top[p], table_need[p], table_counter[p],
-            table_known[p], table_last_seen[p], table_has_end[p]} = read_fields[p];
-  end
-
-  // the stream's own write record, not yet in the table
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
-      record_match[p]   = record_valid[p] && (record_slot[p] == read_slot[p]);
-      record_wipe[p]    = record_match[p] && record_clear[p];
-      map_forward[p]    = (map_read[p] && !record_wipe[p])
-                       || (record_match[p] && record_accept[p] && (record_index[p] == b_index[p][5:0]));
-      read_received[p]  = (record_match[p] && record_accept[p]) ? record_received[p]
-                        : (record_wipe[p] ? 7'd0 : table_received[p]);
-      read_top[p]       = (record_match[p] && record_accept[p]) ? record_top[p]
-                        : (record_wipe[p] ? 7'd0 : table_top[p]);
-      read_need[p]      = (record_match[p] && record_length[p]) ? {1'b0, record_index[p]} + 7'd1 : table_need[p];
-      read_counter[p]   = (record_match[p] && record_accept[p] && (record_index[p] == 6'd0)) ? record_byte0[p]
-                        : table_counter[p];
-      read_known[p]     = (record_match[p] && record_length[p]) || (!record_wipe[p] && table_known[p]);
-      read_last_seen[p] = (record_match[p] && record_last[p]) || (!record_wipe[p] && table_last_seen[p]);
-      read_has_end[p]   = (record_match[p] && record_end[p]) || (!record_wipe[p] && table_has_end[p]);
+      if (!c_sop[p]) begin
+        read_fields[p] = record_fields[p];
+      end else if ((c_fresh_own[p] && alloc_done[p])
+                   || (record_valid[p] && (record_slot[p] == c_slot[p]))) begin
+        read_fields[p] = record_fields[p];
+      end else begin
+        read_fields[p] = c_fields[p];
+      end
+
+      read_received[p]  = read_fields[p].received;
+      read_top[p]       = read_fields[p].top;
+      read_need[p]      = read_fields[p].need;
+      read_counter[p]   = read_fields[p].counter;
+      read_known[p]     = read_fields[p].known;
+      read_last_seen[p] = read_fields[p].last_seen;
+      read_has_end[p]   = read_fields[p].has_end;
+
+      map_read[p]     = c_column[p][read_slot[p]];
+      record_match[p] = record_valid[p] && (record_slot[p] == read_slot[p]);
+      record_wipe[p]  = record_match[p] && record_clear[p];
+      map_forward[p]  = (map_read[p] && !record_wipe[p])
+                     || (record_match[p] && record_accept[p] && (record_index[p] == c_index[p][5:0]));
     end
   end
 
-  // ---------------------------------------------------------------- second stage decisions
+  // ---------------------------------------------------------------- decisions
   logic [1:0]           mode_next [STREAMS];
   logic [SLOT_BITS-1:0] cur_slot_next [STREAMS];
   logic [STREAMS-1:0]                seg_hold_next;
@@ -455,6 +588,21 @@ module zgw_slot_table
   logic [STREAMS-1:0]                no_slot;
   logic [STREAMS-1:0]                alloc;
   logic [SLOT_BITS-1:0] alloc_pick [STREAMS];
+  logic [STREAMS-1:0]                pick_ok;
+  logic [SLOTS-1:0]     pick_hit [STREAMS];
+  logic [SLOTS-1:0]     release_one;
+  logic [SLOTS-1:0]     cur_hit [STREAMS];
+  logic [SLOTS-1:0]     word_hit [STREAMS];
+  logic [STREAMS-1:0]                word_exist;
+  logic [STREAMS-1:0]                go_last;
+  logic [8:0]           go_end_offset [STREAMS];
+  logic [STREAMS-1:0]                bad_word_new;
+  logic [STREAMS-1:0]                bad_word_old;
+  logic [STREAMS-1:0]                bad_end_new;
+  logic [STREAMS-1:0]                bad_end_old;
+  logic [STREAMS-1:0]                complete_last_new;
+  logic [STREAMS-1:0]                complete_last_old;
+  logic [STREAMS-1:0]                complete_more_old;
   logic [STREAMS-1:0]                open_drop;
   logic [STREAMS-1:0]                word_drop;
   logic [STREAMS-1:0]                word_go;
@@ -468,12 +616,27 @@ module zgw_slot_table
   logic [STREAMS-1:0]                set_length;
 
   logic                              other_stream;
-  logic [6:0]                        words_before;
-  logic [6:0]                        slot_top;
-  logic                              slot_known;
-  logic [8:0]                        end_offset;
   logic                              bad_word;
   logic                              bad_end;
+
+  // Checks of a word against a new and against an existing slot are made
+  // side by side from registers, and the owner decision only selects one.
+  always_comb begin
+    release_one = SLOTS'(1) << release_slot;
+    for (int p = 0; p < STREAMS; p++) begin
+      cur_hit[p]       = SLOTS'(1) << cur_slot[p];
+      go_last[p]       = c_sop[p] ? c_last[p] : seg_last[p];
+      go_end_offset[p] = {c_index[p][5:0], 2'b00} + ((c_bytes[p] == 2'd0) ? 9'd4 : {7'd0, c_bytes[p]});
+
+      bad_word_new[p]      = c_index[p][6] || (c_eop[p] && (c_bytes[p] != 2'd0) && !go_last[p]);
+      bad_word_old[p]      = bad_word_new[p] || (read_known[p] && (c_index[p] >= read_need[p]));
+      bad_end_new[p]       = go_end_offset[p] < 9'd8;
+      bad_end_old[p]       = bad_end_new[p] || (read_top[p] > (c_index[p] + 7'd1));
+      complete_last_new[p] = (c_index[p] == 7'd0);
+      complete_last_old[p] = (read_received[p] == c_index[p]);
+      complete_more_old[p] = read_known[p] && ((read_received[p] + 7'd1) == read_need[p]);
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
@@ -485,7 +648,16 @@ module zgw_slot_table
       errors[p]        = {1'b0, overlap[p]};
       no_slot[p]       = 1'b0;
       alloc[p]         = 1'b0;
-      alloc_pick[p]    = (p == 0) ? lowest_slot : highest_slot;
+      if (p == 0) begin
+        pick_ok[p]    = pool_any || release_fire;
+        alloc_pick[p] = pool_any ? lowest_slot : release_slot;
+        pick_hit[p]   = pool_any ? lowest_free : release_one;
+      end else begin
+        pick_ok[p]    = (pool_any && !(alloc[0] && pool_single)) || (release_fire && !(alloc[0] && !pool_any));
+        alloc_pick[p] = (pool_any && !(alloc[0] && pool_single)) ? highest_slot : release_slot;
+        pick_hit[p]   = (pool_any && !(alloc[0] && pool_single)) ? highest_free : release_one;
+      end
+      word_exist[p]    = 1'b0;
       open_drop[p]     = 1'b0;
       word_drop[p]     = 1'b0;
       word_go[p]       = 1'b0;
@@ -499,75 +671,74 @@ module zgw_slot_table
       set_length[p]    = 1'b0;
 
       other_stream = 1'b0;
-      words_before = '0;
-      slot_top     = '0;
-      slot_known   = 1'b0;
-      end_offset   = '0;
       bad_word     = 1'b0;
       bad_end      = 1'b0;
 
       // CAN-FD reset: end the open segment as an error, discard to _sop
-      if (b_abort[p]) begin
+      if (c_abort[p]) begin
         if (mode_effective[p] == MODE_OPEN) begin
           errors[p]    = errors[p] + 2'd1;
-          open_drop[p] = mapped[cur_slot[p]];
+          open_drop[p] = 1'b1;
         end
         mode_next[p]     = MODE_DISCARD;
         seg_hold_next[p] = 1'b0;
-      end else if (b_valid[p] && b_sop[p]) begin
+      end else if (c_valid[p] && c_sop[p]) begin
         if (mode_effective[p] == MODE_OPEN) begin
           errors[p]    = errors[p] + 2'd1;
-          open_drop[p] = mapped[cur_slot[p]];
+          open_drop[p] = 1'b1;
         end
         seg_hold_next[p] = 1'b0;
 
-        other_stream = (exists[p] && (exist_stream[p] != 1'(p))) || ((p == 1) && b_twin && !exists[p]);
+        other_stream = (exists[p] && (exist_stream[p] != 1'(p))) || ((p == 1) && c_twin && !exists[p]);
 
         if (other_stream) begin
           errors[p]    = errors[p] + 2'd1;
-          mode_next[p] = b_eop[p] ? MODE_IDLE : MODE_DISCARD;
-        end else if (b_misaligned[p]) begin
+          mode_next[p] = c_eop[p] ? MODE_IDLE : MODE_DISCARD;
+        end else if (c_misaligned[p]) begin
           errors[p]        = errors[p] + 2'd1;
           word_drop[p]     = exists[p];
           word_slot[p]     = exist_slot[p];
-          seg_hold_next[p] = exists[p] && !b_eop[p];
+          word_exist[p]    = 1'b1;
+          seg_hold_next[p] = exists[p] && !c_eop[p];
           cur_slot_next[p] = exist_slot[p];
-          mode_next[p]     = b_eop[p] ? MODE_IDLE : MODE_DISCARD;
+          mode_next[p]     = c_eop[p] ? MODE_IDLE : MODE_DISCARD;
         end else if (!exists[p]) begin
-          if ((p == 0) ? |free_pool : (|free_pool && !(alloc[0] && (lowest_slot == highest_slot)))) begin
+          if (pick_ok[p]) begin
             alloc[p]     = 1'b1;
             word_new[p]  = 1'b1;
             word_slot[p] = alloc_pick[p];
             word_go[p]   = 1'b1;
           end else begin
             no_slot[p]   = 1'b1;
-            mode_next[p] = b_eop[p] ? MODE_IDLE : MODE_DISCARD;
+            mode_next[p] = c_eop[p] ? MODE_IDLE : MODE_DISCARD;
           end
-        end else if (b_last[p] && read_last_seen[p]) begin
+        end else if (c_last[p] && read_last_seen[p]) begin
           errors[p]        = errors[p] + 2'd1;
           word_drop[p]     = 1'b1;
           word_slot[p]     = exist_slot[p];
-          seg_hold_next[p] = !b_eop[p];
+          word_exist[p]    = 1'b1;
+          seg_hold_next[p] = !c_eop[p];
           cur_slot_next[p] = exist_slot[p];
-          mode_next[p]     = b_eop[p] ? MODE_IDLE : MODE_DISCARD;
+          mode_next[p]     = c_eop[p] ? MODE_IDLE : MODE_DISCARD;
         end else begin
-          word_slot[p] = exist_slot[p];
-          word_go[p]   = 1'b1;
+          word_slot[p]  = exist_slot[p];
+          word_exist[p] = 1'b1;
+          word_go[p]    = 1'b1;
         end
 
         if (word_go[p]) begin
-          start_last[p]    = b_last[p];
-          word_last[p]     = b_last[p];
-          seg_last_next[p] = b_last[p];
-          seg_pdu_next[p]  = b_pdu[p];
+          start_last[p]    = c_last[p];
+          word_last[p]     = c_last[p];
+          seg_last_next[p] = c_last[p];
+          seg_pdu_next[p]  = c_pdu[p];
         end
-      end else if (b_valid[p]) begin
+      end else if (c_valid[p]) begin
         case (mode_effective[p])
           MODE_OPEN: begin
             word_go[p] = 1'b1;
           end
           MODE_DISCARD: begin
-            if (b_eop[p]) begin
+            if (c_eop[p]) begin
               mode_next[p]     = MODE_IDLE;
               seg_hold_next[p] = 1'b0;
             end
@@ -580,43 +751,44 @@ module zgw_slot_table
 
       // ------------------------------------------------------------ word checks
       if (word_go[p]) begin
-        words_before = word_new[p] ? 7'd0 : read_received[p];
-        slot_top     = word_new[p] ? 7'd0 : read_top[p];
-        slot_known   = !word_new[p] && read_known[p];
-        end_offset   = {b_index[p][5:0], 2'b00} + ((b_bytes[p] == 2'd0) ? 9'd4 : {7'd0, b_bytes[p]});
-
-        bad_word = b_index[p][6]
-                || (slot_known && (b_index[p] >= read_need[p]))
-                || (b_eop[p] && (b_bytes[p] != 2'd0) && !word_last[p]);
+        bad_word = word_new[p] ? bad_word_new[p] : bad_word_old[p];
 
         cur_slot_next[p] = word_slot[p];
-        seg_hold_next[p] = !b_eop[p];
+        seg_hold_next[p] = !c_eop[p];
 
         if (bad_word) begin
           errors[p]    = errors[p] + 2'd1;
           word_drop[p] = 1'b1;
-          mode_next[p] = b_eop[p] ? MODE_IDLE : MODE_DISCARD;
+          mode_next[p] = c_eop[p] ? MODE_IDLE : MODE_DISCARD;
         end else begin
           accept[p] = 1'b1;
-          if (b_eop[p]) begin
+          if (c_eop[p]) begin
             mode_next[p] = MODE_IDLE;
             end_valid[p] = 1'b1;
             if (word_last[p]) begin
-              bad_end = (end_offset < 9'd8) || (slot_top > (b_index[p] + 7'd1));
+              bad_end = word_new[p] ? bad_end_new[p] : bad_end_old[p];
               if (bad_end) begin
                 errors[p]    = errors[p] + 2'd1;
                 word_drop[p] = 1'b1;
               end else begin
                 set_length[p]   = 1'b1;
-                end_complete[p] = (words_before == b_index[p]);
+                end_complete[p] = word_new[p] ? complete_last_new[p] : complete_last_old[p];
               end
             end else begin
-              end_complete[p] = slot_known && ((words_before + 7'd1) == read_need[p]);
+              end_complete[p] = !word_new[p] && complete_more_old[p];
             end
           end else begin
             mode_next[p] = MODE_OPEN;
           end
         end
+      end
+
+      if (word_new[p]) begin
+        word_hit[p] = pick_hit[p];
+      end else if (word_exist[p]) begin
+        word_hit[p] = exist_hit[p];
+      end else begin
+        word_hit[p] = cur_hit[p];
       end
 
       // an aged slot leaves its open segment discarding
@@ -626,28 +798,39 @@ module zgw_slot_table
     end
   end
 
-  // ---------------------------------------------------------------- outputs toward ingress and context
+  // ---------------------------------------------------------------- output registers toward ingress and context
   assign dropped_slots = dropped;
 
-  assign sw_write  = accept[0];
-  assign sw_slot   = word_slot[0];
-  assign can_write = accept[1];
-  assign can_slot  = word_slot[1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sw_write      <= 1'b0;
+      can_write     <= 1'b0;
+      sw_end_valid  <= 1'b0;
+      can_end_valid <= 1'b0;
+    end else begin
+      sw_write      <= accept[0];
+      can_write     <= accept[1];
+      sw_end_valid  <= end_valid[0];
+      can_end_valid <= end_valid[1];
+    end
+  end
 
-  assign sw_end_valid     = end_valid[0];
-  assign sw_end_slot      = word_slot[0];
-  assign sw_end_first     = word_new[0] || !read_has_end[0];
-  assign sw_end_complete  = end_complete[0];
-  assign sw_end_last      = word_last[0];
-  assign sw_end_pdu       = seg_pdu_next[0];
-  assign sw_end_counter   = (b_index[0] == 7'd0) ? b_byte0[0] : read_counter[0];
-  assign can_end_valid    = end_valid[1];
-  assign can_end_slot     = word_slot[1];
-  assign can_end_first    = word_new[1] || !read_has_end[1];
-  assign can_end_complete = end_complete[1];
-  assign can_end_last     = word_last[1];
-  assign can_end_pdu      = seg_pdu_next[1];
-  assign can_end_counter  = (b_index[1] == 7'd0) ? b_byte0[1] : read_counter[1];
+  always_ff @(posedge clk) begin
+    sw_slot          <= word_slot[0];
+    can_slot         <= word_slot[1];
+    sw_end_slot      <= word_slot[0];
+    sw_end_first     <= word_new[0] || !read_has_end[0];
+    sw_end_complete  <= end_complete[0];
+    sw_end_last      <= word_last[0];
+    sw_end_pdu       <= seg_pdu_next[0];
+    sw_end_counter   <= (c_index[0] == 7'd0) ? c_byte0[0] : read_counter[0];
+    can_end_slot     <= word_slot[1];
+    can_end_first    <= word_new[1] || !read_has_end[1];
+    can_end_complete <= end_complete[1];
+    can_end_last     <= word_last[1];
+    can_end_pdu      <= seg_pdu_next[1];
+    can_end_counter  <= (c_index[1] == 7'd0) ? c_byte0[1] : read_counter[1];
+  end
 
   // ---------------------------------------------------------------- stream state update
   always_ff @(posedge clk or negedge rst_n) begin
@@ -675,6 +858,7 @@ module zgw_slot_table
       seg_pdu[p]  <= seg_pdu_next[p];
       if (alloc[p]) begin
         alloc_slot[p] <= alloc_pick[p];
+        alloc_hit[p]  <= pick_hit[p];
       end
     end
   end
@@ -691,9 +875,10 @@ module zgw_slot_table
 
   always_ff @(posedge clk) begin
     check_map <= map_forward;
-    check_eop <= b_eop;
+    check_eop <= c_eop;
     for (int p = 0; p < STREAMS; p++) begin
       overlap_slot[p] <= word_slot[p];
+      overlap_hit[p]  <= word_hit[p];
     end
   end
 
@@ -703,6 +888,19 @@ module zgw_slot_table
   logic [SLOTS-1:0] free_now;
   logic [SLOTS-1:0] drop_now;
   logic [SLOTS-1:0] complete_now;
+  logic [SLOTS-1:0] out_slots;
+
+  // A write or segment end in the output registers still refers to its
+  // slot, which the ingress and context do not show until the next edge.
+  always_comb begin
+    out_slots = '0;
+    if (sw_write) begin
+      out_slots[sw_slot] = 1'b1;
+    end
+    if (can_write) begin
+      out_slots[can_slot] = 1'b1;
+    end
+  end
 
   always_comb begin
     held         = '0;
@@ -710,22 +908,22 @@ module zgw_slot_table
     complete_now = '0;
     for (int p = 0; p < STREAMS; p++) begin
       if (seg_hold[p]) begin
-        held[cur_slot[p]] = 1'b1;
+        held = held | cur_hit[p];
       end
       if (open_drop[p]) begin
-        drop_now[cur_slot[p]] = 1'b1;
+        drop_now = drop_now | (cur_hit[p] & mapped);
       end
-      if (word_drop[p] && (mapped[word_slot[p]] || word_new[p])) begin
-        drop_now[word_slot[p]] = 1'b1;
+      if (word_drop[p]) begin
+        drop_now = drop_now | (word_hit[p] & (word_new[p] ? '1 : mapped));
       end
       if (end_complete[p]) begin
-        complete_now[word_slot[p]] = 1'b1;
+        complete_now = complete_now | word_hit[p];
       end
-      if (overlap[p] && (mapped[overlap_slot[p]] || completed[overlap_slot[p]])) begin
-        drop_now[overlap_slot[p]] = 1'b1;
+      if (overlap[p]) begin
+        drop_now = drop_now | (overlap_hit[p] & (mapped | completed));
       end
     end
-    free_drop = dropped & ~held & ~end_slots & ~sw_write_slots & ~can_write_slots;
+    free_drop = dropped & ~held & ~out_slots & ~end_slots & ~sw_write_slots & ~can_write_slots;
     free_now  = release_hit | free_drop;
   end
 
@@ -751,7 +949,7 @@ module zgw_slot_table
           completed[s] <= 1'b1;
         end
         for (int p = 0; p < STREAMS; p++) begin
-          if (alloc[p] && (alloc_pick[p] == SLOT_BITS'(s))) begin
+          if (alloc[p] && pick_hit[p][s]) begin
             slot_busy[s] <= 1'b1;
             mapped[s]    <= !(drop_now[s] || complete_now[s]);
             dropped[s]   <= drop_now[s];
@@ -762,17 +960,31 @@ module zgw_slot_table
     end
   end
 
-  // Word map, counts and flags are written one cycle after the decision,
-  // from a record per stream, so the decision logic does not fan out to
-  // 2,048 load enables. The next word of the stream reads through the
-  // record. An allocation clears the slot in the same write.
-  logic [6:0]           received_next [STREAMS];
-  logic [6:0]           top_next [STREAMS];
+  // ---------------------------------------------------------------- records and table write
+  // An allocation starts the record from an empty field word and clears
+  // the word map in the same write.
+  fields_t fields_next [STREAMS];
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
-      received_next[p] = (word_new[p] ? 7'd0 : read_received[p]) + 7'd1;
-      top_next[p]      = (!word_new[p] && (read_top[p] > b_index[p])) ? read_top[p] : b_index[p] + 7'd1;
+      fields_next[p] = word_new[p] ? '0 : read_fields[p];
+      if (accept[p]) begin
+        fields_next[p].received = (word_new[p] ? 7'd0 : read_received[p]) + 7'd1;
+        fields_next[p].top      = (!word_new[p] && (read_top[p] > c_index[p])) ? read_top[p] : c_index[p] + 7'd1;
+        if (c_index[p][5:0] == 6'd0) begin
+          fields_next[p].counter = c_byte0[p];
+        end
+      end
+      if (start_last[p]) begin
+        fields_next[p].last_seen = 1'b1;
+      end
+      if (set_length[p]) begin
+        fields_next[p].known = 1'b1;
+        fields_next[p].need  = {1'b0, c_index[p][5:0]} + 7'd1;
+      end
+      if (end_valid[p]) begin
+        fields_next[p].has_end = 1'b1;
+      end
     end
   end
 
@@ -787,29 +999,14 @@ module zgw_slot_table
   end
 
   always_ff @(posedge clk) begin
-    record_clear  <= alloc;
-    record_accept <= accept;
-    record_last   <= start_last;
-    record_length <= set_length;
-    record_end    <= end_valid;
     for (int p = 0; p < STREAMS; p++) begin
-      record_slot[p]     <= word_slot[p];
-      record_index[p]    <= b_index[p][5:0];
-      record_byte0[p]    <= b_byte0[p];
-      record_received[p] <= received_next[p];
-      record_top[p]      <= top_next[p];
-    end
-  end
-
-  logic [SLOTS-1:0] record_hit [STREAMS];
-  logic [63:0]      record_word [STREAMS];
-
-  always_comb begin
-    for (int p = 0; p < STREAMS; p++) begin
-      record_hit[p] = '0;
-      record_hit[p][record_slot[p]] = record_valid[p];
-      record_word[p] = '0;
-      record_word[p][record_index[p]] = record_accept[p];
+      if (alloc[p] || accept[p] || start_last[p] || set_length[p] || end_valid[p]) begin
+        record_clear[p]  <= alloc[p];
+        record_accept[p] <= accept[p];
+        record_slot[p]   <= word_slot[p];
+        record_index[p]  <= c_index[p][5:0];
+        record_fields[p] <= fields_next[p];
+      end
     end
   end
 
@@ -824,36 +1021,13 @@ module zgw_slot_table
 
       for (int p = 0; p < STREAMS; p++) begin
         if (record_hit[p][s]) begin
-          if (record_clear[p]) begin
-            received[s]     <= '0;
-            top[s]          <= '0;
-            length_known[s] <= 1'b0;
-            last_seen[s]    <= 1'b0;
-            has_end[s]      <= 1'b0;
-          end
-          if (record_accept[p]) begin
-            received[s] <= record_received[p];
-            top[s]      <= record_top[p];
-            if (record_index[p] == 6'd0) begin
-              counter[s] <= record_byte0[p];
-            end
-          end
-          if (record_last[p]) begin
-            last_seen[s] <= 1'b1;
-          end
-          if (record_length[p]) begin
-            length_known[s] <= 1'b1;
-            need[s]         <= {1'b0, record_index[p]} + 7'd1;
-          end
-          if (record_end[p]) begin
-            has_end[s] <= 1'b1;
-          end
+          fields[s] <= record_fields[p];
         end
       end
 
       for (int p = 0; p < STREAMS; p++) begin
-        if (alloc[p] && (alloc_pick[p] == SLOT_BITS'(s))) begin
-          owner_pdu[s]    <= b_pdu[p];
+        if (alloc[p] && pick_hit[p][s]) begin
+          owner_pdu[s]    <= c_pdu[p];
           owner_stream[s] <= 1'(p);
           age_stamp[s]    <= age_ticks;
         end
@@ -918,7 +1092,8 @@ module zgw_slot_table
     end
   end
 
-  assign busy = (|a_valid) | (|a_abort) | (|b_valid) | (|b_abort) | (|check_valid) | (|error_pending)
+  assign busy = (|a_valid) | (|a_abort) | (|p_valid) | (|p_abort) | (|c_valid) | (|c_abort)
+              | sw_write | can_write | (|check_valid) | (|error_pending)
               | (stat_seg_errors != 2'd0) | (stat_no_slot != 2'd0) | stat_aged
               | pick_valid | (|dropped) | release_valid
               | ((|mapped) && (age_limit != 16'd0));
