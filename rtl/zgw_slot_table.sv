@@ -173,6 +173,7 @@ module zgw_slot_table
   logic [STREAMS-1:0]                c_owner_stream;
   logic [SLOTS-1:0]     c_column [STREAMS];
   logic [SLOTS-1:0]     c_slot_hit [STREAMS];
+  logic [STREAMS-1:0]                c_mapped;
 
   // ---------------------------------------------------------------- stream state
   logic [1:0]           mode [STREAMS];
@@ -321,14 +322,14 @@ module zgw_slot_table
   end
 
   // ---------------------------------------------------------------- pre-read
-  // Each stream reads the field word and owner stream of its candidate
-  // owner, and the word-map bit of its index in every slot. The record
+  // Each stream reads the field word, owner stream and mapped flag of its
+  // candidate owner, and the word-map bit of its index in every slot. The record
   // written at the end of this cycle is forwarded. The decision stage
   // forwards the next one.
   logic [SLOT_BITS-1:0] cand_slot [STREAMS];
   logic [STREAMS-1:0]                cand_hit;
-  logic [SLOTS-1:0][32:0]            slot_entries;
-  logic [32:0]          cand_entry [STREAMS];
+  logic [SLOTS-1:0][33:0]            slot_entries;
+  logic [33:0]          cand_entry [STREAMS];
   fields_t              cand_fields [STREAMS];
   logic [SLOTS-1:0]     column [STREAMS];
   logic [SLOTS-1:0]     column_next [STREAMS];
@@ -351,7 +352,7 @@ module zgw_slot_table
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_entries[s] = {owner_stream[s], fields[s]};
+      slot_entries[s] = {mapped[s], owner_stream[s], fields[s]};
       for (int w = 0; w < 64; w++) begin
         map_columns[w][s] = word_map[s][w];
       end
@@ -360,7 +361,7 @@ module zgw_slot_table
 
   for (genvar p = 0; p < STREAMS; p++) begin : g_pre_read
     zgw_select #(
-      .WIDTH       (33),
+      .WIDTH       (34),
       .SELECT_BITS (SLOT_BITS)
     ) u_fields (
       .values (slot_entries),
@@ -426,6 +427,7 @@ module zgw_slot_table
       c_slot[p]         <= cand_slot[p];
       c_fields[p]       <= cand_fields[p];
       c_owner_stream[p] <= cand_entry[p][32];
+      c_mapped[p]       <= cand_entry[p][33];
       c_column[p]       <= column_next[p];
       c_slot_hit[p]     <= SLOTS'(1) << cand_slot[p];
     end
@@ -438,14 +440,17 @@ module zgw_slot_table
   logic [7:0]           age_prescale;
   logic [16:0]          age_ticks;
   logic [SLOT_BITS-1:0] scan_slot;
+  logic [SLOT_BITS-1:0] stamp_slot;
+  logic [16:0]          stamp;
+  logic                 stamp_mapped;
+  logic [SLOT_BITS-1:0] aged_slot;
   logic [16:0]          scan_age;
+  logic                 aged_mapped;
   logic                 pick_valid;
   logic [SLOT_BITS-1:0] pick_slot;
   logic                 pick_busy;
   logic                 age_apply;
   logic [SLOTS-1:0]     age_drop;
-
-  assign scan_age = age_ticks - age_stamp[scan_slot];
 
   // The picked slot is dropped only in a cycle where no word refers to it,
   // so a completion or error in that cycle is never overridden.
@@ -488,6 +493,67 @@ module zgw_slot_table
     end
   end
 
+  // ---------------------------------------------------------------- unmaps in flight
+  // The mapped flag of the candidate is read a cycle early, so an unmap by
+  // the decision in that cycle is found by comparing the candidate with
+  // every slot that the decision can unmap, and recording from which of
+  // them the unmap came. A slot allocated in that cycle is mapped unless the
+  // same word dropped or completed it.
+  logic [STREAMS-1:0]                near_lookup [STREAMS];
+  logic [STREAMS-1:0]                near_alloc [STREAMS];
+  logic [STREAMS-1:0]                near_cur [STREAMS];
+  logic [STREAMS-1:0]                near_overlap [STREAMS];
+  logic [STREAMS-1:0]                near_age;
+  logic [STREAMS-1:0]                c_near_lookup [STREAMS];
+  logic [STREAMS-1:0]                c_near_alloc [STREAMS];
+  logic [STREAMS-1:0]                c_near_cur [STREAMS];
+  logic [STREAMS-1:0]                c_near_overlap [STREAMS];
+  logic [STREAMS-1:0]                c_near_age;
+  logic [STREAMS-1:0]                last_lookup;
+  logic [STREAMS-1:0]                last_own;
+  logic [STREAMS-1:0]                last_other;
+  logic [STREAMS-1:0]                last_cur;
+  logic [STREAMS-1:0]                last_overlap;
+  logic                              last_age;
+  logic [STREAMS-1:0]                alloc_live;
+  logic [STREAMS-1:0]                gone;
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      for (int q = 0; q < STREAMS; q++) begin
+        near_lookup[p][q]  = (cand_slot[p] == c_slot[q]);
+        near_alloc[p][q]   = (cand_slot[p] == alloc_slot[q]);
+        near_cur[p][q]     = (cand_slot[p] == cur_slot[q]);
+        near_overlap[p][q] = (cand_slot[p] == overlap_slot[q]);
+      end
+      near_age[p] = (cand_slot[p] == pick_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_near_age <= near_age;
+    for (int p = 0; p < STREAMS; p++) begin
+      c_near_lookup[p]  <= near_lookup[p];
+      c_near_alloc[p]   <= near_alloc[p];
+      c_near_cur[p]     <= near_cur[p];
+      c_near_overlap[p] <= near_overlap[p];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      gone[p] = last_age && c_near_age[p];
+      for (int q = 0; q < STREAMS; q++) begin
+        gone[p] = gone[p]
+               || (last_lookup[q] && c_near_lookup[p][q])
+               || (last_own[q] && c_near_alloc[p][q])
+               || (last_other[q] && c_near_alloc[p][1-q])
+               || (last_cur[q] && c_near_cur[p][q])
+               || (last_overlap[q] && c_near_overlap[p][q]);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- owner of a _sop, resolved
   logic [STREAMS-1:0]                cand_lookup;
   logic [STREAMS-1:0]                cand_own;
@@ -500,14 +566,14 @@ module zgw_slot_table
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
-      cand_lookup[p]  = c_hit[p] && |(mapped & c_slot_hit[p])
+      cand_lookup[p]  = c_hit[p] && c_mapped[p] && !gone[p]
                      && !((mode_effective[p] == MODE_OPEN) && (c_slot[p] == cur_slot[p]))
                      && !(overlap[0] && (c_slot[p] == overlap_slot[0]))
                      && !(overlap[1] && (c_slot[p] == overlap_slot[1]));
-      cand_own[p]     = c_fresh_own[p] && alloc_done[p] && |(mapped & alloc_hit[p])
+      cand_own[p]     = c_fresh_own[p] && alloc_live[p]
                      && !((mode_effective[p] == MODE_OPEN) && (alloc_slot[p] == cur_slot[p]))
                      && !(overlap[p] && (alloc_slot[p] == overlap_slot[p]));
-      cand_other[p]   = c_fresh_other[p] && alloc_done[1-p] && |(mapped & alloc_hit[1-p]);
+      cand_other[p]   = c_fresh_other[p] && alloc_live[1-p];
       exists[p]       = cand_lookup[p] || cand_own[p] || cand_other[p];
       exist_slot[p]   = c_slot[p];
       exist_hit[p]    = c_slot_hit[p];
@@ -579,6 +645,8 @@ module zgw_slot_table
   end
 
   // ---------------------------------------------------------------- decisions
+  // Every outcome is a flat function of registered flags, the owner
+  // decision and the checks above. The order of the _sop checks is rule D1.
   logic [1:0]           mode_next [STREAMS];
   logic [SLOT_BITS-1:0] cur_slot_next [STREAMS];
   logic [STREAMS-1:0]                seg_hold_next;
@@ -590,6 +658,7 @@ module zgw_slot_table
   logic [SLOT_BITS-1:0] alloc_pick [STREAMS];
   logic [STREAMS-1:0]                pick_ok;
   logic [SLOTS-1:0]     pick_hit [STREAMS];
+  logic                              can_high;
   logic [SLOTS-1:0]     release_one;
   logic [SLOTS-1:0]     cur_hit [STREAMS];
   logic [SLOTS-1:0]     word_hit [STREAMS];
@@ -615,9 +684,20 @@ module zgw_slot_table
   logic [STREAMS-1:0]                end_complete;
   logic [STREAMS-1:0]                set_length;
 
-  logic                              other_stream;
-  logic                              bad_word;
-  logic                              bad_end;
+  logic [STREAMS-1:0]                sop_word;
+  logic [STREAMS-1:0]                mid_word;
+  logic [STREAMS-1:0]                open_now;
+  logic [STREAMS-1:0]                other_stream;
+  logic [STREAMS-1:0]                sop_misaligned;
+  logic [STREAMS-1:0]                sop_new;
+  logic [STREAMS-1:0]                sop_last_drop;
+  logic [STREAMS-1:0]                go_old;
+  logic [STREAMS-1:0]                go_bad;
+  logic [STREAMS-1:0]                end_bad;
+  logic [STREAMS-1:0]                end_check;
+  logic [STREAMS-1:0]                other_error;
+  logic [STREAMS-1:0]                age_word;
+  logic [STREAMS-1:0]                age_cur;
 
   // Checks of a word against a new and against an existing slot are made
   // side by side from registers, and the owner decision only selects one.
@@ -638,162 +718,111 @@ module zgw_slot_table
     end
   end
 
+  // sw_in_ takes the lowest free slot, can_in_ the highest unless sw_in_
+  // takes the only one, and a released slot only when no other is free.
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
-      mode_next[p]     = mode_effective[p];
-      cur_slot_next[p] = cur_slot[p];
-      seg_hold_next[p] = seg_hold[p];
-      seg_last_next[p] = seg_last[p];
-      seg_pdu_next[p]  = seg_pdu[p];
-      errors[p]        = {1'b0, overlap[p]};
-      no_slot[p]       = 1'b0;
-      alloc[p]         = 1'b0;
-      if (p == 0) begin
-        pick_ok[p]    = pool_any || release_fire;
-        alloc_pick[p] = pool_any ? lowest_slot : release_slot;
-        pick_hit[p]   = pool_any ? lowest_free : release_one;
+      sop_word[p] = c_valid[p] && c_sop[p] && !c_abort[p];
+      mid_word[p] = c_valid[p] && !c_sop[p] && !c_abort[p];
+      open_now[p] = (mode_effective[p] == MODE_OPEN);
+
+      other_stream[p]   = sop_word[p] && ((exists[p] && (exist_stream[p] != 1'(p)))
+                                          || ((p == 1) && c_twin && !exists[p]));
+      sop_misaligned[p] = sop_word[p] && !other_stream[p] && c_misaligned[p];
+      sop_new[p]        = sop_word[p] && !other_stream[p] && !c_misaligned[p] && !exists[p];
+      sop_last_drop[p]  = sop_word[p] && !other_stream[p] && !c_misaligned[p] && exists[p]
+                       && c_last[p] && read_last_seen[p];
+      go_old[p]         = (sop_word[p] && !other_stream[p] && !c_misaligned[p] && exists[p]
+                           && !(c_last[p] && read_last_seen[p]))
+                       || (mid_word[p] && open_now[p]);
+      word_exist[p]     = sop_word[p] && !other_stream[p] && (exists[p] || c_misaligned[p]);
+    end
+
+    pick_ok[0] = pool_any || release_fire;
+    alloc[0]   = sop_new[0] && pick_ok[0];
+    can_high   = pool_any && !(alloc[0] && pool_single);
+    pick_ok[1] = can_high || (release_fire && !(alloc[0] && !pool_any));
+    alloc[1]   = sop_new[1] && pick_ok[1];
+
+    alloc_pick[0] = pool_any ? lowest_slot : release_slot;
+    pick_hit[0]   = pool_any ? lowest_free : release_one;
+    alloc_pick[1] = can_high ? highest_slot : release_slot;
+    pick_hit[1]   = can_high ? highest_free : release_one;
+  end
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      no_slot[p]   = sop_new[p] && !pick_ok[p];
+      word_new[p]  = alloc[p];
+      word_go[p]   = alloc[p] || go_old[p];
+      open_drop[p] = (c_abort[p] || sop_word[p]) && open_now[p];
+      word_last[p] = go_last[p];
+      start_last[p] = sop_word[p] && word_go[p] && c_last[p];
+
+      go_bad[p]    = (alloc[p] && bad_word_new[p]) || (go_old[p] && bad_word_old[p]);
+      accept[p]    = (alloc[p] && !bad_word_new[p]) || (go_old[p] && !bad_word_old[p]);
+      end_valid[p] = accept[p] && c_eop[p];
+      end_check[p] = alloc[p] ? bad_end_new[p] : bad_end_old[p];
+      end_bad[p]   = end_valid[p] && go_last[p] && end_check[p];
+      set_length[p] = end_valid[p] && go_last[p] && !end_check[p];
+      if (go_last[p]) begin
+        end_complete[p] = end_valid[p] && !end_check[p]
+                       && (alloc[p] ? complete_last_new[p] : complete_last_old[p]);
       end else begin
-        pick_ok[p]    = (pool_any && !(alloc[0] && pool_single)) || (release_fire && !(alloc[0] && !pool_any));
-        alloc_pick[p] = (pool_any && !(alloc[0] && pool_single)) ? highest_slot : release_slot;
-        pick_hit[p]   = (pool_any && !(alloc[0] && pool_single)) ? highest_free : release_one;
-      end
-      word_exist[p]    = 1'b0;
-      open_drop[p]     = 1'b0;
-      word_drop[p]     = 1'b0;
-      word_go[p]       = 1'b0;
-      word_new[p]      = 1'b0;
-      word_slot[p]     = cur_slot[p];
-      word_last[p]     = seg_last[p];
-      start_last[p]    = 1'b0;
-      accept[p]        = 1'b0;
-      end_valid[p]     = 1'b0;
-      end_complete[p]  = 1'b0;
-      set_length[p]    = 1'b0;
-
-      other_stream = 1'b0;
-      bad_word     = 1'b0;
-      bad_end      = 1'b0;
-
-      // CAN-FD reset: end the open segment as an error, discard to _sop
-      if (c_abort[p]) begin
-        if (mode_effective[p] == MODE_OPEN) begin
-          errors[p]    = errors[p] + 2'd1;
-          open_drop[p] = 1'b1;
-        end
-        mode_next[p]     = MODE_DISCARD;
-        seg_hold_next[p] = 1'b0;
-      end else if (c_valid[p] && c_sop[p]) begin
-        if (mode_effective[p] == MODE_OPEN) begin
-          errors[p]    = errors[p] + 2'd1;
-          open_drop[p] = 1'b1;
-        end
-        seg_hold_next[p] = 1'b0;
-
-        other_stream = (exists[p] && (exist_stream[p] != 1'(p))) || ((p == 1) && c_twin && !exists[p]);
-
-        if (other_stream) begin
-          errors[p]    = errors[p] + 2'd1;
-          mode_next[p] = c_eop[p] ? MODE_IDLE : MODE_DISCARD;
-        end else if (c_misaligned[p]) begin
-          errors[p]        = errors[p] + 2'd1;
-          word_drop[p]     = exists[p];
-          word_slot[p]     = exist_slot[p];
-          word_exist[p]    = 1'b1;
-          seg_hold_next[p] = exists[p] && !c_eop[p];
-          cur_slot_next[p] = exist_slot[p];
-          mode_next[p]     = c_eop[p] ? MODE_IDLE : MODE_DISCARD;
-        end else if (!exists[p]) begin
-          if (pick_ok[p]) begin
-            alloc[p]     = 1'b1;
-            word_new[p]  = 1'b1;
-            word_slot[p] = alloc_pick[p];
-            word_go[p]   = 1'b1;
-          end else begin
-            no_slot[p]   = 1'b1;
-            mode_next[p] = c_eop[p] ? MODE_IDLE : MODE_DISCARD;
-          end
-        end else if (c_last[p] && read_last_seen[p]) begin
-          errors[p]        = errors[p] + 2'd1;
-          word_drop[p]     = 1'b1;
-          word_slot[p]     = exist_slot[p];
-          word_exist[p]    = 1'b1;
-          seg_hold_next[p] = !c_eop[p];
-          cur_slot_next[p] = exist_slot[p];
-          mode_next[p]     = c_eop[p] ? MODE_IDLE : MODE_DISCARD;
-        end else begin
-          word_slot[p]  = exist_slot[p];
-          word_exist[p] = 1'b1;
-          word_go[p]    = 1'b1;
-        end
-
-        if (word_go[p]) begin
-          start_last[p]    = c_last[p];
-          word_last[p]     = c_last[p];
-          seg_last_next[p] = c_last[p];
-          seg_pdu_next[p]  = c_pdu[p];
-        end
-      end else if (c_valid[p]) begin
-        case (mode_effective[p])
-          MODE_OPEN: begin
-            word_go[p] = 1'b1;
-          end
-          MODE_DISCARD: begin
-            if (c_eop[p]) begin
-              mode_next[p]     = MODE_IDLE;
-              seg_hold_next[p] = 1'b0;
-            end
-          end
-          default: begin
-            errors[p] = errors[p] + 2'd1;
-          end
-        endcase
+        end_complete[p] = end_valid[p] && !alloc[p] && complete_more_old[p];
       end
 
-      // ------------------------------------------------------------ word checks
-      if (word_go[p]) begin
-        bad_word = word_new[p] ? bad_word_new[p] : bad_word_old[p];
+      word_drop[p] = (sop_misaligned[p] && exists[p]) || sop_last_drop[p] || go_bad[p] || end_bad[p];
 
-        cur_slot_next[p] = word_slot[p];
-        seg_hold_next[p] = !c_eop[p];
-
-        if (bad_word) begin
-          errors[p]    = errors[p] + 2'd1;
-          word_drop[p] = 1'b1;
-          mode_next[p] = c_eop[p] ? MODE_IDLE : MODE_DISCARD;
-        end else begin
-          accept[p] = 1'b1;
-          if (c_eop[p]) begin
-            mode_next[p] = MODE_IDLE;
-            end_valid[p] = 1'b1;
-            if (word_last[p]) begin
-              bad_end = word_new[p] ? bad_end_new[p] : bad_end_old[p];
-              if (bad_end) begin
-                errors[p]    = errors[p] + 2'd1;
-                word_drop[p] = 1'b1;
-              end else begin
-                set_length[p]   = 1'b1;
-                end_complete[p] = word_new[p] ? complete_last_new[p] : complete_last_old[p];
-              end
-            end else begin
-              end_complete[p] = !word_new[p] && complete_more_old[p];
-            end
-          end else begin
-            mode_next[p] = MODE_OPEN;
-          end
-        end
-      end
-
-      if (word_new[p]) begin
-        word_hit[p] = pick_hit[p];
+      if (alloc[p]) begin
+        word_slot[p] = alloc_pick[p];
+        word_hit[p]  = pick_hit[p];
       end else if (word_exist[p]) begin
-        word_hit[p] = exist_hit[p];
+        word_slot[p] = exist_slot[p];
+        word_hit[p]  = exist_hit[p];
       end else begin
-        word_hit[p] = cur_hit[p];
+        word_slot[p] = cur_slot[p];
+        word_hit[p]  = cur_hit[p];
+      end
+
+      // stream state
+      other_error[p] = other_stream[p] || sop_misaligned[p] || sop_last_drop[p] || go_bad[p] || end_bad[p]
+                    || (mid_word[p] && (mode_effective[p] == MODE_IDLE));
+      errors[p]      = {1'b0, overlap[p]} + {1'b0, open_drop[p]} + {1'b0, other_error[p]};
+
+      seg_last_next[p] = (sop_word[p] && word_go[p]) ? c_last[p] : seg_last[p];
+      seg_pdu_next[p]  = (sop_word[p] && word_go[p]) ? c_pdu[p] : seg_pdu[p];
+      cur_slot_next[p] = (word_go[p] || word_exist[p]) ? word_slot[p] : cur_slot[p];
+
+      if (c_abort[p]) begin
+        seg_hold_next[p] = 1'b0;
+      end else if (sop_word[p]) begin
+        seg_hold_next[p] = ((sop_misaligned[p] && exists[p]) || sop_last_drop[p] || word_go[p]) && !c_eop[p];
+      end else if (mid_word[p] && open_now[p]) begin
+        seg_hold_next[p] = !c_eop[p];
+      end else if (mid_word[p] && (mode_effective[p] == MODE_DISCARD) && c_eop[p]) begin
+        seg_hold_next[p] = 1'b0;
+      end else begin
+        seg_hold_next[p] = seg_hold[p];
       end
 
       // an aged slot leaves its open segment discarding
-      if (age_apply && (mode_next[p] == MODE_OPEN) && (cur_slot_next[p] == pick_slot)) begin
+      age_word[p] = age_apply && (word_slot[p] == pick_slot);
+      age_cur[p]  = age_apply && (cur_slot[p] == pick_slot);
+      if (c_abort[p]) begin
         mode_next[p] = MODE_DISCARD;
+      end else if (sop_word[p] || (mid_word[p] && open_now[p])) begin
+        if (accept[p] && !c_eop[p]) begin
+          mode_next[p] = age_word[p] ? MODE_DISCARD : MODE_OPEN;
+        end else begin
+          mode_next[p] = c_eop[p] ? MODE_IDLE : MODE_DISCARD;
+        end
+      end else if (mid_word[p] && (mode_effective[p] == MODE_DISCARD) && c_eop[p]) begin
+        mode_next[p] = MODE_IDLE;
+      end else if (open_now[p] && age_cur[p]) begin
+        mode_next[p] = MODE_DISCARD;
+      end else begin
+        mode_next[p] = mode_effective[p];
       end
     end
   end
@@ -833,6 +862,34 @@ module zgw_slot_table
   end
 
   // ---------------------------------------------------------------- stream state update
+  logic [STREAMS-1:0] unmap_word;
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      unmap_word[p] = (word_drop[p] || end_complete[p]) && !word_new[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_lookup  <= '0;
+      last_own     <= '0;
+      last_other   <= '0;
+      last_cur     <= '0;
+      last_overlap <= '0;
+      last_age     <= 1'b0;
+      alloc_live   <= '0;
+    end else begin
+      last_lookup  <= unmap_word & word_exist & ~cand_own & ~cand_other;
+      last_own     <= unmap_word & word_exist & cand_own;
+      last_other   <= unmap_word & word_exist & ~cand_own & cand_other;
+      last_cur     <= (unmap_word & ~word_exist) | open_drop;
+      last_overlap <= overlap;
+      last_age     <= age_apply;
+      alloc_live   <= alloc & ~word_drop & ~end_complete;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seg_hold      <= '0;
@@ -888,6 +945,7 @@ module zgw_slot_table
   logic [SLOTS-1:0] free_now;
   logic [SLOTS-1:0] drop_now;
   logic [SLOTS-1:0] complete_now;
+  logic [SLOTS-1:0] alloc_now;
   logic [SLOTS-1:0] out_slots;
 
   // A write or segment end in the output registers still refers to its
@@ -902,31 +960,34 @@ module zgw_slot_table
     end
   end
 
+  // Each word's slot is one of three one-hot candidates, so every flag is
+  // gated onto its candidate and no decoded slot number is needed.
   always_comb begin
     held         = '0;
     drop_now     = age_drop;
     complete_now = '0;
+    alloc_now    = '0;
     for (int p = 0; p < STREAMS; p++) begin
       if (seg_hold[p]) begin
         held = held | cur_hit[p];
       end
-      if (open_drop[p]) begin
-        drop_now = drop_now | (cur_hit[p] & mapped);
-      end
-      if (word_drop[p]) begin
-        drop_now = drop_now | (word_hit[p] & (word_new[p] ? '1 : mapped));
-      end
-      if (end_complete[p]) begin
-        complete_now = complete_now | word_hit[p];
-      end
-      if (overlap[p]) begin
-        drop_now = drop_now | (overlap_hit[p] & (mapped | completed));
-      end
+      drop_now = drop_now
+               | ({SLOTS{word_drop[p] && word_new[p]}} & pick_hit[p])
+               | ({SLOTS{word_drop[p] && word_exist[p] && !word_new[p]}} & exist_hit[p] & mapped)
+               | ({SLOTS{(word_drop[p] && !word_exist[p] && !word_new[p]) || open_drop[p]}} & cur_hit[p] & mapped)
+               | ({SLOTS{overlap[p]}} & overlap_hit[p] & (mapped | completed));
+      complete_now = complete_now
+                   | ({SLOTS{end_complete[p] && word_new[p]}} & pick_hit[p])
+                   | ({SLOTS{end_complete[p] && word_exist[p] && !word_new[p]}} & exist_hit[p])
+                   | ({SLOTS{end_complete[p] && !word_exist[p] && !word_new[p]}} & cur_hit[p]);
+      alloc_now = alloc_now | ({SLOTS{alloc[p]}} & pick_hit[p]);
     end
     free_drop = dropped & ~held & ~out_slots & ~end_slots & ~sw_write_slots & ~can_write_slots;
     free_now  = release_hit | free_drop;
   end
 
+  // An allocation wins over a free of the same slot, and a drop over a
+  // completion.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_busy <= '0;
@@ -934,29 +995,10 @@ module zgw_slot_table
       dropped   <= '0;
       completed <= '0;
     end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (free_now[s]) begin
-          slot_busy[s] <= 1'b0;
-          dropped[s]   <= 1'b0;
-          completed[s] <= 1'b0;
-        end
-        if (drop_now[s]) begin
-          mapped[s]    <= 1'b0;
-          dropped[s]   <= 1'b1;
-          completed[s] <= 1'b0;
-        end else if (complete_now[s]) begin
-          mapped[s]    <= 1'b0;
-          completed[s] <= 1'b1;
-        end
-        for (int p = 0; p < STREAMS; p++) begin
-          if (alloc[p] && pick_hit[p][s]) begin
-            slot_busy[s] <= 1'b1;
-            mapped[s]    <= !(drop_now[s] || complete_now[s]);
-            dropped[s]   <= drop_now[s];
-            completed[s] <= 1'b0;
-          end
-        end
-      end
+      slot_busy <= alloc_now | (slot_busy & ~free_now);
+      mapped    <= (mapped | alloc_now) & ~(drop_now | complete_now);
+      dropped   <= (alloc_now & drop_now) | (~alloc_now & (drop_now | (dropped & ~free_now)));
+      completed <= ~alloc_now & ~drop_now & (complete_now | (completed & ~free_now));
     end
   end
 
@@ -1036,11 +1078,16 @@ module zgw_slot_table
   end
 
   // ---------------------------------------------------------------- age scan
+  // The stamp is read, subtracted and compared in three cycles. A slot
+  // mapped at the read and at the compare holds the same PDU, because an
+  // unmap, a free and an allocation take one edge each.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       age_prescale <= '0;
       age_ticks    <= '0;
       scan_slot    <= '0;
+      stamp_mapped <= 1'b0;
+      aged_mapped  <= 1'b0;
       pick_valid   <= 1'b0;
       pick_slot    <= '0;
     end else begin
@@ -1048,23 +1095,62 @@ module zgw_slot_table
       if (age_prescale == 8'hFF) begin
         age_ticks <= age_ticks + 17'd1;
       end
-      scan_slot  <= scan_slot + SLOT_BITS'(1);
-      pick_valid <= mapped[scan_slot] && !age_drop[scan_slot] && (age_limit != 16'd0)
-                 && (scan_age > {1'b0, age_limit});
-      pick_slot  <= scan_slot;
+      scan_slot    <= scan_slot + SLOT_BITS'(1);
+      stamp_mapped <= mapped[scan_slot];
+      aged_mapped  <= stamp_mapped && mapped[stamp_slot];
+      pick_valid   <= aged_mapped && mapped[aged_slot] && !age_drop[aged_slot] && (age_limit != 16'd0)
+                   && (scan_age > {1'b0, age_limit});
+      pick_slot    <= aged_slot;
     end
   end
 
+  always_ff @(posedge clk) begin
+    stamp_slot <= scan_slot;
+    stamp      <= age_stamp[scan_slot];
+    aged_slot  <= stamp_slot;
+    scan_age   <= age_ticks - stamp;
+  end
+
   // ---------------------------------------------------------------- status and statistics
+  // Free and completed slots are counted in groups of eight, one cycle
+  // ahead of the sum.
+  logic [3:0] free_part [4];
+  logic [3:0] completed_part [4];
+  logic [3:0] free_part_next [4];
+  logic [3:0] completed_part_next [4];
   logic [5:0] free_count;
   logic [5:0] completed_count;
+  logic       counts_moving;
 
   always_comb begin
     free_count      = '0;
     completed_count = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      free_count      = free_count + {5'd0, !slot_busy[s]};
-      completed_count = completed_count + {5'd0, completed[s]};
+    for (int g = 0; g < 4; g++) begin
+      free_part_next[g]      = '0;
+      completed_part_next[g] = '0;
+      for (int s = 8 * g; s < 8 * g + 8; s++) begin
+        free_part_next[g]      = free_part_next[g] + {3'd0, !slot_busy[s]};
+        completed_part_next[g] = completed_part_next[g] + {3'd0, completed[s]};
+      end
+      free_count      = free_count + {2'd0, free_part[g]};
+      completed_count = completed_count + {2'd0, completed_part[g]};
+    end
+  end
+
+  // The region keeps its clock until STATUS and the hold show the flags.
+  assign counts_moving = (free_part != free_part_next) || (completed_part != completed_part_next)
+                      || (free_slots != free_count)
+                      || (front_hold != (completed_count >= 6'(HOLD_COMPLETED)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 4; g++) begin
+        free_part[g]      <= 4'd8;
+        completed_part[g] <= '0;
+      end
+    end else begin
+      free_part      <= free_part_next;
+      completed_part <= completed_part_next;
     end
   end
 
@@ -1095,7 +1181,21 @@ module zgw_slot_table
   assign busy = (|a_valid) | (|a_abort) | (|p_valid) | (|p_abort) | (|c_valid) | (|c_abort)
               | sw_write | can_write | (|check_valid) | (|error_pending)
               | (stat_seg_errors != 2'd0) | (stat_no_slot != 2'd0) | stat_aged
-              | pick_valid | (|dropped) | release_valid
+              | pick_valid | (|dropped) | release_valid | counts_moving
               | ((|mapped) && (age_limit != 16'd0));
+
+  // ---------------------------------------------------------------- checks
+  always @(posedge clk) begin
+    for (int p = 0; p < STREAMS; p++) begin
+      if (c_valid[p] && c_sop[p] && c_hit[p]) begin
+        assert ((c_mapped[p] && !gone[p]) == |(mapped & c_slot_hit[p]))
+          else $error("zgw_slot_table: early mapped flag of stream %0d disagrees with the table", p);
+      end
+      if (alloc_done[p]) begin
+        assert (alloc_live[p] == |(mapped & alloc_hit[p]))
+          else $error("zgw_slot_table: allocation of stream %0d not live as recorded", p);
+      end
+    end
+  end
 
 endmodule
