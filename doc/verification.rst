@@ -508,3 +508,88 @@ places, at PDU 133 in slot 26. The sign-off mutant check with this
 testbench (whole sign-off run of R15, 2026-12-24) catches mutant 90: it
 caught 26 of 30 mutants of all modules (86.7%) and 19 of 20 control
 mutants (95%), with 0, 10, 12, 25 and 96 surviving.
+
+3.5 Verify drops before idle
+----------------------------
+
+Each region's enable loads the ``busy`` outputs of its units, and a unit
+is busy while it holds state that must advance (specification section
+2.2). Up to commit b984a43 the ``busy`` of ``zgw_verify`` left out its
+registered drop record (``record_dropped``), which frees the slot of a PDU
+dropped for CRC, route or counter one cycle after the decision. Commit
+8b2f6ca adds the term. The verify enable also loads the context enable, so
+the record is clocked through whenever the descriptor came straight from
+the completion engine. The verify clock can stop in the cycle after the
+record only when the decision is made from the descriptor ring after the
+completion and ingress regions have stopped. A trace copy of the RTL of
+b984a43 (not committed) found no such cycle in any of the twelve runs of
+the testbench of 3.1.
+
+The ``errors`` run therefore ends with ``drops_before_idle``. Each trial
+sends eight 8-byte PDUs back to back on ``sw_in_``, all dropped by verify
+for one reason, and a 16-byte PDU to ``eth_bb`` after a gap. An AHB read of
+a counter is issued a few cycles into the burst, so that it waits on the
+counter memory and holds the verify lookups (rule D12). The last lookup of
+the burst then goes through the ring and is decided alone. Each trial
+starts at the same phase of ``hclk`` against ``core_clk`` and ends with a
+drain and a ``STATUS`` read that must show 32 free slots. The statistics
+are compared with the model after each reason. The following table lists
+the trials.
+
+============== ================================ =========================== ========
+Reason         Gap before the 16-byte PDU       AHB read after (cycles)     Trials
+============== ================================ =========================== ========
+CRC            0 to 11 cycles                   8                           12
+CRC            12 to 28 cycles                  7 to 11, each with each gap 85
+CRC            200 cycles                       5 to 14                     10
+route          12 to 28 cycles                  7 + gap mod 5               17
+route          200 cycles                       5 to 14                     10
+counter (255)  12 to 28 cycles                  7 + gap mod 5               17
+counter (255)  200 cycles                       5 to 14                     10
+bus limit      12 to 28 cycles                  7 + gap mod 5               17
+bus limit      200 cycles                       5 to 14                     10
+============== ================================ =========================== ========
+
+The route drops use an entry without its valid bit, the counter drops the
+counter byte 255, and the bus limit drops a route to ``can_out_`` alone
+with a ``BUS_LIMIT`` field of 0 for CAN-FD. Reads after 7 to 9 cycles hold
+the last lookup alone with the decision at edge 11 of specification
+section 3.4, reads after 10 and 11 cycles with the decision at edge 13.
+
+The following table gives the runs. Each bench run is ``signoff run
+signoff/sukhona_zgw.toml --only bench -j 3`` on a ``git archive`` export
+with this testbench. The stopped cycles were counted on trace copies of the
+same RTL (not committed), run with Verilator 5.046.
+
+==================================== ============================ =================================== ============================
+RTL                                  Bench                        Cycles with a release held and the  Output folder
+                                                                  verify clock stopped
+==================================== ============================ =================================== ============================
+b984a43 (``record_dropped`` missing) pass, 17 of 17 items, 144 s  64 (42 CRC, 11 route, 11 counter)   ``/var/cache/sukhona/``
+                                                                                                      ``work_tb/signoff_old``
+b984a43 with the term added          all twelve runs pass         0                                   trace copy only
+25a9639 with the term taken out      ``errors`` passes            38 (24 CRC, 7 route, 7 counter)     trace copy only
+==================================== ============================ =================================== ============================
+
+The ``errors`` run takes 1,285 us of simulated time (857 us before) and
+4.9 s, and all twelve runs 17.5 s together. No trial with a bus limit drop
+stops the clock, because such a PDU passes the counter check and verify
+writes its receive counter in the cycle of the record.
+
+The case passes on the RTL of b984a43, so the fault is not seen at the
+ports. A port log of every output at every edge of its clock was the same
+in all twelve runs with and without the added term. The release request
+stays set in ``release_bits`` while the clock is stopped, so the slot is
+only returned one cycle later. A PDU that arrives in time to need that slot
+wakes verify from the port register one cycle after it enters, and its slot
+is allocated later than the delayed release. The manual bounds the time of
+a slot release only by the drain (section 6.4). An assertion inside the
+RTL is needed to catch the fault, for example that ``record_dropped``
+implies ``busy`` in ``zgw_verify``, and it is not yet in the RTL.
+
+The fault case ``ring_drop_kept.patch`` (``tests/cases/bench_faults``)
+keeps the drop record only for descriptors that bypass the ring. It fails
+the ``errors`` run in this case and in no other run, on the RTL of b984a43
+and of 25a9639, with ``CRC drops, AHB read after 8 cycles, next PDU after
+0: STATUS is 00001f01 after 2,000 idle cycles, expected done and 32 free
+slots`` on b984a43.

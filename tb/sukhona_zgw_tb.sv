@@ -2862,6 +2862,9 @@ module sukhona_zgw_tb;
     foreach (can_age_delays[i])
       age_meets_completion(STREAM_CAN, 8'd102, can_age_delays[i]);
 
+    // Verify drops decided after the front end has stopped
+    drops_before_idle();
+
     // AGE_LIMIT 0 turns ageing off
     ahb_write(REG_AGE_LIMIT, 32'h0000_0000);
     pdu = new_pdu(STREAM_SW, 8'd55, 24, choose_counter(8'd55));
@@ -2873,6 +2876,122 @@ module sukhona_zgw_tb;
     check_statistics("errors");
     check_idle_status("errors");
     check_counters({8'd20, 8'd21, 8'd22, 8'd23, 8'd38, 8'd40, 8'd13});
+  endtask
+
+  // Eight 8-byte PDUs back to back on sw_in_, all dropped by verify for
+  // one reason, and an AHB counter read that reaches the counter memory
+  // while their decisions are due. The read holds the verify lookups until
+  // the pipeline drains (rule D12), so the last drops are decided from the
+  // descriptor ring after the front end has gone idle. A valid PDU follows
+  // at a gap swept cycle by cycle, then the block idles. Every drop must be
+  // counted, every slot must come back and the valid PDU must be sent.
+  localparam int DROP_CRC     = 0;
+  localparam int DROP_ROUTE   = 1;
+  localparam int DROP_COUNTER = 2;
+  localparam int DROP_LIMIT   = 3;
+
+  function automatic string drop_name(int kind);
+    case (kind)
+      DROP_CRC:     return "CRC";
+      DROP_ROUTE:   return "route";
+      DROP_COUNTER: return "counter";
+      default:      return "bus limit";
+    endcase
+  endfunction
+
+  task automatic drop_burst(int kind, int gap, int read_delay);
+    pdu_record pdu;
+    pdu_record next;
+    bit [7:0]  id;
+    string     when;
+
+    when = $sformatf("%s drops, AHB read after %0d cycles, next PDU after %0d", drop_name(kind),
+                     read_delay, gap);
+    // Fixed phase of hclk against core_clk (25 core cycles are 16 of hclk)
+    while (core_cycle % 25 != 0)
+      @(negedge core_clk);
+    if ($test$plusargs("trace"))
+      $display("trace: %s from %t", when, $realtime);
+
+    fork
+      begin
+        for (int i = 0; i < 8; i++) begin
+          case (kind)
+            DROP_CRC: begin
+              id  = 8'(233 + i % 4);
+              pdu = new_pdu(STREAM_SW, id, 8, choose_counter(id));
+              pdu.data[2] ^= 8'h01;
+            end
+            DROP_ROUTE: begin
+              id  = 8'(237 + i % 4);
+              pdu = new_pdu(STREAM_SW, id, 8, 8'($urandom_range(254)));
+            end
+            DROP_COUNTER: begin
+              id  = 8'(233 + i % 4);
+              pdu = new_pdu(STREAM_SW, id, 8, 8'd255);
+            end
+            default: begin
+              id  = 8'(241 + i % 4);
+              pdu = new_pdu(STREAM_SW, id, 8, choose_counter(id));
+            end
+          endcase
+          push_segment(STREAM_SW, pdu, 0, 8, 1'b1, 0, 1'b1);
+        end
+        id   = 8'(245 + kind);
+        next = new_pdu(STREAM_SW, id, 16, choose_counter(id));
+        push_segment(STREAM_SW, next, 0, 16, 1'b1, gap, 1'b1);
+      end
+      begin
+        repeat (read_delay) @(negedge core_clk);
+        ahb_expect(counter_address(249, BUS_BB), 32'h0000_00FF, 32'h0000_00FF,
+                   "backbone counter read during a burst of drops");
+      end
+    join
+
+    wait_drained(when, 2000);
+    check_idle_status(when);
+  endtask
+
+  task automatic drops_before_idle();
+    bit [7:0] ids[$];
+
+    id_range(ids, 233, 4);
+    route_ids(ids, route_entry(MASK_BB, 0, 0, 0, 0));
+    id_range(ids, 237, 4);
+    route_ids(ids, route_entry(MASK_BB, 0, 0, 0, 0) & 32'h7FFF_FFFF);
+    id_range(ids, 241, 4);
+    route_ids(ids, route_entry(MASK_CAN, 0, 0, 2, 0));
+    id_range(ids, 245, 5);
+    route_ids(ids, route_entry(MASK_BB, 1, 0, 0, 0));
+    ahb_write(REG_AGE_LIMIT, AGE_LIMIT_RESET);
+
+    // CAN-FD limit 0 drops every PDU routed to can_out_ only
+    ahb_write(REG_BUS_LIMIT, BUS_LIMIT_RESET & 32'hFFC0_FFFF);
+    limit_model[BUS_CAN] = 0;
+
+    // A read issued 7 to 11 cycles into the burst holds the last lookup
+    // alone, the earlier delays with a decision at edge 11 and the later
+    // ones with a decision at edge 13. The next PDU then arrives before, in
+    // or after the cycles where verify has decided the last drop and the
+    // other regions have stopped. The idle trials sweep the read further.
+    for (int kind = DROP_CRC; kind <= DROP_LIMIT; kind++) begin
+      if (kind == DROP_CRC) begin
+        for (int gap = 0; gap < 12; gap++)
+          drop_burst(kind, gap, 8);
+        for (int gap = 12; gap <= 28; gap++)
+          for (int read_delay = 7; read_delay <= 11; read_delay++)
+            drop_burst(kind, gap, read_delay);
+      end else begin
+        for (int gap = 12; gap <= 28; gap++)
+          drop_burst(kind, gap, 7 + gap % 5);
+      end
+      for (int read_delay = 5; read_delay <= 14; read_delay++)
+        drop_burst(kind, 200, read_delay);
+      check_statistics({drop_name(kind), " drops before idle"});
+    end
+
+    ahb_write(REG_BUS_LIMIT, BUS_LIMIT_RESET);
+    limit_model[BUS_CAN] = -1;
   endtask
 
   // Thirty-two 12-byte PDUs from one stream fill every slot, each opened
