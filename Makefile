@@ -58,6 +58,7 @@ include flow/pnr.mk
 include model/model.mk
 include scripts/checks.mk
 -include scripts/power.mk
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)/*

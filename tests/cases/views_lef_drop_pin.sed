@@ -1,0 +1,2 @@
+# Abstract without the pin of hsel
+/^  PIN hsel$/,/^  END hsel$/d
