@@ -286,6 +286,19 @@ with an egress path one cycle short would pass. The start on one edge on
 both buses holds without the edge table. For ``can_in_`` PDUs only the
 window that the 16-cycle limit leaves is checked.
 
+The testbench takes the decision edge from specification section 3.4, in
+which the slot table's pre-read and output stages (commit 25a9639) move it
+from 11 to 13. Since that change an isolated ``sw_in_`` PDU must start
+exactly 19 cycles after its last word, and a ``can_in_`` PDU 19 to 22
+cycles after. The outcomes in the table above are those of the run of 3.1,
+before the change. The figure ``verify_latency_cycles`` is the worst port
+latency less 6, as section 4.1 of the manual defines it, and is held to the
+16-cycle limit, so neither depends on the edge table. The bench run on an
+export of commit 3137e09 with this testbench (``signoff run --only bench -j
+3``, output in ``/var/cache/sukhona/work_tb/signoff_head``) passed 17 of 17
+items in 107 s, with ``verify_latency_cycles`` 15 (13 ``sw_in_``, 15
+``can_in_``).
+
 The minimum of 4 wait states is applied to OKAY responses only. A transfer
 with a bad size or alignment gets its ERROR after 1 wait state (figure
 ``ahb_error_fewest_wait_states``). The manual gives the crossing into

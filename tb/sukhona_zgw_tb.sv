@@ -1640,7 +1640,7 @@ module sukhona_zgw_tb;
 
   // Decision edge of an isolated sw_in_ PDU (specification 3.4), and the
   // exact decision-to-port time of an idle Ethernet bus (manual 4.1)
-  localparam int SW_DECISION_EDGE   = 11;
+  localparam int SW_DECISION_EDGE   = 13;
   localparam int DECISION_TO_EGRESS = 6;
   localparam int DECISION_LIMIT     = 16;
 
