@@ -606,3 +606,43 @@ the ``errors`` run in this case and in no other run, on the RTL of b984a43
 and of 25a9639, with ``CRC drops, AHB read after 8 cycles, next PDU after
 0: STATUS is 00001f01 after 2,000 idle cycles, expected done and 32 free
 slots`` on b984a43.
+
+3.6 Mutants of the pipelined slot table
+---------------------------------------
+
+The mutant check was run on an export of commit 3137e09 with the testbench
+of 3.5 and the decision edge 13 (``signoff run --only mutants -j 3``,
+output in ``/var/cache/sukhona/work_tb/signoff_mutants``, 826 s). The
+rewritten slot table moves the draw. It caught 27 of 30 mutants of all
+modules (90%) and 18 of 20 control mutants (90%, two of them by a hang).
+Mutant 96 of 3.4 (``events_pending`` stuck at 0) is now proved
+equivalent, because the verify ``busy`` covers ``record_dropped``. The
+following table lists the survivors.
+
+====== ============================================================ =========================================
+Number Change                                                       Reason
+====== ============================================================ =========================================
+9      ``u_can_out_fifo.wr_acknowledge`` without its reset          mutant 10 of 3.4
+11     the host enable held at 1 (``zgw_clock_control.sv:51``)      mutant 12 of 3.4
+25     the test pin of the egress gate inverted in functional mode  mutant 25 of 3.4
+91     ``stamp_mapped`` stuck at 1 (``zgw_slot_table.sv:1099``)    not studied
+107    ``sop_word[0]`` stuck at 0 in ``other_stream``               caught since, see below
+       (``zgw_slot_table.sv:729``)
+====== ============================================================ =========================================
+
+Mutant 107 lets a ``sw_in_`` segment of a PDU ID that is open on
+``can_in_`` join that PDU, against the row of manual section 3.3 that
+discards such a segment and leaves the other PDU unchanged. The ``errors``
+run checked only the opposite direction. It now also opens PDU 26 on
+``can_in_``, sends a ``sw_in_`` segment of ID 26 and then completes the
+``can_in_`` PDU, which must be forwarded. With the mutant planted by hand
+in an export of 3137e09 the run fails with ``a sw_in_ segment of an ID
+open on can_in_: traffic did not drain in 20000 cycles, 1 PDUs still
+expected``, and it passes on the export itself. The mutant check was not
+repeated with this case.
+
+Mutant 91 drops the first of the two mapped checks of the age scan, so a
+slot mapped between the scan's read and its stamp compare could be judged
+by a stale stamp. Catching it needs an allocation in that one cycle of the
+scan, which runs only while the context region is clocked (rule D18), so
+no bench case aims at it yet.

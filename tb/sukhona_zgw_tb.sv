@@ -2776,6 +2776,18 @@ module sukhona_zgw_tb;
     push_segment(STREAM_SW, pdu, 8, 8, 1'b1, 0, 1'b1);
     settle();
 
+    // The same with the ID open on can_in_ and the segment on sw_in_
+    write_route(26, route_entry(MASK_BB, 0, 0, 0, 4));
+    pdu = new_pdu(STREAM_CAN, 8'd26, 16, choose_counter(8'd26));
+    push_segment(STREAM_CAN, pdu, 0, 8, 1'b0, 0, 1'b0);
+    settle(80);
+    other = new_pdu(STREAM_SW, 8'd26, 16, 8'd0);
+    push_segment(STREAM_SW, other, 8, 8, 1'b1, 0, 1'b0);
+    stat_model[ST_SEG_ERRORS]++;
+    settle();
+    push_segment(STREAM_CAN, pdu, 8, 8, 1'b1, 0, 1'b1);
+    wait_drained("a sw_in_ segment of an ID open on can_in_");
+
     // Words with no open segment, one on each stream
     push_stray_word(STREAM_SW);
     stat_model[ST_SEG_ERRORS]++;
