@@ -619,16 +619,16 @@ Mutant 96 of 3.4 (``events_pending`` stuck at 0) is now proved
 equivalent, because the verify ``busy`` covers ``record_dropped``. The
 following table lists the survivors.
 
-====== ============================================================ =========================================
-Number Change                                                       Reason
-====== ============================================================ =========================================
-9      ``u_can_out_fifo.wr_acknowledge`` without its reset          mutant 10 of 3.4
-11     the host enable held at 1 (``zgw_clock_control.sv:51``)      mutant 12 of 3.4
-25     the test pin of the egress gate inverted in functional mode  mutant 25 of 3.4
-91     ``stamp_mapped`` stuck at 1 (``zgw_slot_table.sv:1099``)    not studied
-107    ``sop_word[0]`` stuck at 0 in ``other_stream``               caught since, see below
+====== ================================================================ =========================
+Number Change                                                           Reason
+====== ================================================================ =========================
+9      ``u_can_out_fifo.wr_acknowledge`` without its reset              mutant 10 of 3.4
+11     the host enable held at 1 (``zgw_clock_control.sv:51``)          mutant 12 of 3.4
+25     the test pin of the egress gate inverted in functional mode      mutant 25 of 3.4
+91     ``stamp_mapped`` stuck at 1 (``zgw_slot_table.sv:1099``)         not studied
+107    ``sop_word[0]`` stuck at 0 in ``other_stream``                   caught since, see below
        (``zgw_slot_table.sv:729``)
-====== ============================================================ =========================================
+====== ================================================================ =========================
 
 Mutant 107 lets a ``sw_in_`` segment of a PDU ID that is open on
 ``can_in_`` join that PDU, against the row of manual section 3.3 that
