@@ -17,12 +17,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 export ZGW_CLOCK_TARGET_NS    = 3.49
 
-# Branch groups, stems and leaf clusters (cts_trunk.tcl)
-export ZGW_CLOCK_GROUP_SINKS    ?= 200
-export ZGW_CLOCK_GROUP_SPAN_UM  ?= 300
-export ZGW_CLOCK_STEM_UM        ?= 400
-export ZGW_CLOCK_CLUSTER_SINKS  ?= 16
-export ZGW_CLOCK_CLUSTER_UM     ?= 100
+# Largest branch group under one root buffer (cts_trunk.tcl)
+export ZGW_CLOCK_GROUP_SINKS   ?= 1500
+export ZGW_CLOCK_GROUP_SPAN_UM ?= 1500
 
 # ---------------------------------------------------------------- global route
 export PRE_GLOBAL_ROUTE_TCL  = $(ZGW_SCRIPTS)/grt_layers.tcl

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
 # ORFS sources its hooks inside a procedure.
-global pad_target pad_ceiling pad_least pad_corner pad_cells pad_delay block dbu pad_count balance_early_sinks
+global pad_target pad_ceiling pad_least pad_corner pad_cells pad_delay block dbu pad_count
 
 # ---------------------------------------------------------------- targets
 # Nominal latency at the slow corner, in ns. With 5% derates the window of
@@ -31,7 +31,6 @@ array set pad_delay {
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 set pad_count 0
-if {![info exists ::pad_prefix]} { set ::pad_prefix clk_pad }
 
 # Mean and latest nominal latency of a list of sink pins
 proc group_latency {pins} {
@@ -60,7 +59,7 @@ proc pad_once {target short} {
   incr pad_count
   insert_buffer -load_pins [list [sta::find_pin $target]] \
     -buffer_cell $cell -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name ${::pad_prefix}_$pad_count -net_name ${::pad_prefix}_net_$pad_count
+    -buffer_name clk_pad_$pad_count -net_name clk_pad_net_$pad_count
   return $cell
 }
 
@@ -110,7 +109,7 @@ foreach root [lsort -dictionary $branch_roots] {
 # no clock buffer among its loads, is padded in front of its driver until
 # its earliest sink reaches the target or its latest the ceiling. On a net
 # that also drives buffers, padding the driver would delay the whole tree
-# below, so sinks that run early by more than buffer_delay get a clkbuf_8
+# below, so sinks that run early by more than buffer_delay get a clkbuf_4
 # for each cluster of them, padded in front. Sinks closer to the target
 # are left, since the buffer alone would carry them past the ceiling. A delay cell
 # never drives flops, because its edge is slow. Two rounds, since padding
@@ -124,9 +123,7 @@ proc pin_location {pin} {
   if {!$found} { error "cts_balance: no location for $pin" }
   return [list $x $y]
 }
-# The repair on the routed database pads the branch roots only.
-if {![info exists balance_early_sinks]} { set balance_early_sinks 1 }
-for {set round 1} {$balance_early_sinks && $round <= 2} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   array unset leaf
   foreach sink [clock_sinks [[$block findBTerm core_clk] getNet]] {
     set pin [lindex $sink 0]
@@ -193,9 +190,9 @@ for {set round 1} {$balance_early_sinks && $round <= 2} {incr round} {
       set count [llength $cluster]
       incr pad_count
       set buffer [insert_buffer -net $net_name -load_pins [lmap pin $cluster {sta::find_pin $pin}] \
-        -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+        -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
         -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
-        -buffer_name ${::pad_prefix}_$pad_count -net_name ${::pad_prefix}_net_$pad_count]
+        -buffer_name clk_pad_$pad_count -net_name clk_pad_net_$pad_count]
       pad_group [get_full_name $buffer]/A $cluster earliest
       incr split
     }

@@ -65,7 +65,7 @@ repair_timing_helper
 # The trunk cells were FIRM only for the tree builder. The legaliser now
 # gives them the placement padding that check_placement expects.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^u_clock_control\.|^clk_trunk$|_(root|hub)(_\d+)?$|_fanout_\d+$|_cell_\d+$} [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^u_clock_control\.|_root(_\d+)?$} [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -17,7 +17,6 @@ set block [ord::get_db_block]
 # at 4.2 ns, against the 3.62 ns nominal ceiling.
 set ::group_sinks   $::env(ZGW_CLOCK_GROUP_SINKS)
 set ::group_span_um $::env(ZGW_CLOCK_GROUP_SPAN_UM)
-set ::group_least   40
 
 # items are {payload x y}; returns a list of item lists
 proc bisect_groups {items} {
@@ -26,9 +25,7 @@ proc bisect_groups {items} {
   set ys [lmap item $items {lindex $item 2}]
   set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
   set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  set span [expr {max($dx, $dy)}]
-  if {[llength $items] <= $::group_sinks && $span <= $::group_span_um
-      || [llength $items] < $::group_least && $span <= 2 * $::group_span_um || [llength $items] < 8} {
+  if {[llength $items] <= $::group_sinks && max($dx, $dy) <= $::group_span_um || [llength $items] < 16} {
     return [list $items]
   }
   set axis [expr {$dx >= $dy ? 1 : 2}]
@@ -51,76 +48,10 @@ proc load_items {net {skip {}}} {
   return $items
 }
 
-# A point clear of every macro and inside the core, in DBU. Stem
-# repeaters that fall on a macro move to the nearest side of its halo.
-set ::macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend ::macro_boxes [$inst getBBox] }
-}
-proc free_point {x y} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set halo  [expr {12 * $dbu}]
-  set core  [$block getCoreArea]
-  foreach box $::macro_boxes {
-    set x0 [expr {[$box xMin] - $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-                    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-    foreach move [lsort -integer -index 0 $moves] {
-      lassign $move distance mx my
-      if {$mx > [$core xMin] && $mx < [$core xMax] && $my > [$core yMin] && $my < [$core yMax]} {
-        set x $mx
-        set y $my
-        break
-      }
-    }
-  }
-  set x [expr {min(max($x, [$core xMin] + 2 * $dbu), [$core xMax] - 20 * $dbu)}]
-  set y [expr {min(max($y, [$core yMin] + 2 * $dbu), [$core yMax] - 4 * $dbu)}]
-  return [list $x $y]
-}
-
-# Insert one stem cell in front of every load of a net, at (x, y) in DBU
-# on the site grid, and return the instance. Written in odb, because
-# insert_buffer takes no inverter.
-proc stem_cell {net_name loads master name net_out x y {status FIRM}} {
-  set block [ord::get_db_block]
-  set core  [$block getCoreArea]
-  set site  [[lindex [$block getRows] 0] getSite]
-  set x [expr {[$core xMin] + round(($x - [$core xMin]) / double([$site getWidth])) * [$site getWidth]}]
-  set y [expr {[$core yMin] + round(($y - [$core yMin]) / double([$site getHeight])) * [$site getHeight]}]
-  set net_in [$block findNet $net_name]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net  [odb::dbNet_create $block $net_out]
-  $net setSigType CLOCK
-  foreach pin $loads {
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$cell findITerm A] connect $net_in
-  [$cell findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] connect $net
-  $cell setLocation $x $y
-  $cell setPlacementStatus $status
-  return $cell
-}
-
-# ---------------------------------------------------------------- stems
-# Each branch group gets a root clkbuf_16 beside its branch driver, where
-# the padding goes, then a stem of clkinv_16 pairs at most stem_um apart
-# and a hub buf_16 at the sink nearest the group's centroid, whose net the
-# tree builder takes. Unbuffered stems of run R15 loaded
-# their roots with 0.5 pF and read 1.0 ns of spread. Inverters, because a
-# clkbuf_16 stage of 400 um takes about 0.32 ns at the slow corner against
-# 0.18 ns for a clkinv_16 one, and sinks lie up to 3.3 mm from the
-# core_clk pin.
-set ::stem_um      $::env(ZGW_CLOCK_STEM_UM)
-set ::column_roots 8
-
+# One buf_16 root for each group, the first at (x, y) in DBU and each next
+# one two rows higher, FIRM; the root buffers
+# are buf_16 cells, because the tree builder skips a net whose driver is
+# one of its own clock buffers (CTS-0105). Returns the group nets.
 proc group_roots {net name x y {skip {}} {split 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -130,79 +61,21 @@ proc group_roots {net name x y {skip {}} {split 1}} {
   set nets {}
   set index 0
   foreach group $groups {
+    set y_i [expr {$y + 2 * $index * $pitch}]
     set suffix [expr {[llength $groups] > 1 ? "_$index" : ""}]
-    set loads  [lmap item $group {lindex $item 0}]
-
-    # Stem end at the sink nearest the centroid
-    set sum_x 0
-    set sum_y 0
-    foreach item $group {
-      set sum_x [expr {$sum_x + [lindex $item 1]}]
-      set sum_y [expr {$sum_y + [lindex $item 2]}]
-    }
-    set cx [expr {$sum_x / [llength $group]}]
-    set cy [expr {$sum_y / [llength $group]}]
-    set best ""
-    foreach item $group {
-      set d [expr {abs([lindex $item 1] - $cx) + abs([lindex $item 2] - $cy)}]
-      if {$best eq "" || $d < $best} {
-        set best $d
-        set hx [lindex $item 1]
-        set hy [lindex $item 2]
-      }
-    }
-    lassign [free_point $hx $hy] hx hy
-
-    # Root beside its fan-out buffer
-    set y_i [expr {$y + 2 * ($index % $::column_roots + 1) * $pitch}]
-    set x_i [expr {$x + ($index / $::column_roots) * 12 * $dbu}]
-    stem_cell [$net getName] $loads sky130_fd_sc_hd__clkbuf_16 ${name}_root$suffix \
-      ${name}_stem${suffix}_0 $x_i $y_i
-    set stem_net ${name}_stem${suffix}_0
-
-    # Inverter pairs along the line from the root toward the centroid
-    set length [expr {(abs($hx - $x_i) + abs($hy - $y_i)) / double($dbu)}]
-    set inverters [expr {int(ceil($length / $::stem_um)) - 1}]
-    if {$inverters % 2} {
-      set inverters [expr {$length / $inverters <= 1.1 * $::stem_um ? $inverters - 1 : $inverters + 1}]
-    }
-    for {set k 1} {$k <= $inverters} {incr k} {
-      set fraction [expr {double($k) / ($inverters + 1)}]
-      lassign [free_point [expr {round($x_i + $fraction * ($hx - $x_i))}] \
-                          [expr {round($y_i + $fraction * ($hy - $y_i))}]] sx sy
-      stem_cell $stem_net $loads sky130_fd_sc_hd__clkinv_16 ${name}_stem${suffix}_cell_$k \
-        ${name}_stem${suffix}_$k $sx $sy PLACED
-      set stem_net ${name}_stem${suffix}_$k
-    }
-
-    # Hub. The tree builder takes no net driven by an inverter (CTS-0056).
-    stem_cell $stem_net $loads sky130_fd_sc_hd__buf_16 ${name}_hub$suffix ${name}_tree$suffix $hx $hy PLACED
-
+    set buffer [insert_buffer -net [$net getName] -load_pins [lmap item $group {lindex $item 0}] \
+      -buffer_cell sky130_fd_sc_hd__buf_16 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y_i) / $dbu}]] \
+      -buffer_name ${name}_root$suffix -net_name ${name}_tree$suffix]
+    set buffer [$block findInst [get_full_name $buffer]]
+    $buffer rename ${name}_root$suffix
+    $buffer setLocation $x $y_i
+    $buffer setPlacementStatus FIRM
+    set tree_net [[$buffer findITerm X] getNet]
+    $tree_net rename ${name}_tree$suffix
     lappend nets ${name}_tree$suffix
-    puts [format "cts_trunk: %-24s %5d sinks, stem %6.0f um, %d inverters" ${name}_root$suffix \
-      [llength $group] $length $inverters]
+    puts [format "cts_trunk: %-24s %5d sinks" ${name}_root$suffix [llength $group]]
     incr index
-  }
-
-  # Fan-out buffers, one for every column of roots, at its foot, where a
-  # driver has more than one column. The context gate drove 36 roots
-  # directly in a trial on run R15's placement and put them at 2.7 ns
-  # instead of about 1.1 ns.
-  set roots {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [regexp {_root(_\d+)?$} [[$iterm getInst] getName]]} {
-      lappend roots $iterm
-    }
-  }
-  if {[llength $roots] <= $::column_roots} { return $nets }
-  set roots [lmap pair [lsort -dictionary -index 0 [lmap iterm $roots {list [[$iterm getInst] getName] $iterm}]] {
-    lindex $pair 1
-  }]
-  for {set column 0} {$column * $::column_roots < [llength $roots]} {incr column} {
-    set members [lrange $roots [expr {$column * $::column_roots}] [expr {($column + 1) * $::column_roots - 1}]]
-    stem_cell [$net getName] [lmap iterm $members {sta::find_pin [$iterm getName]}] \
-      sky130_fd_sc_hd__clkbuf_16 ${name}_fanout_$column ${name}_fanout_net_$column \
-      [expr {$x + $column * 12 * $dbu}] $y
   }
   return $nets
 }
@@ -217,38 +90,23 @@ set site      [[lindex [$block getRows] 0] getSite]
 set row_pitch [$site getHeight]
 set site_step [$site getWidth]
 
-# ---------------------------------------------------------------- trunk buffer
-# One clkbuf_16 beside the pin drives the five gates and the always-on
-# roots. Driven from the port itself, the gates' clock pins read 201 ps of
-# slew at the typical corner in run R15, against 150 ps.
-set clock_net [[$block findBTerm core_clk] getNet]
-set trunk_loads {}
-foreach iterm [$clock_net getITerms] {
-  if {![$iterm isOutputSignal]} { lappend trunk_loads [sta::find_pin [$iterm getName]] }
-}
-set trunk_x [expr {$core_x + round(($root_x - $core_x) / $site_step) * $site_step}]
-stem_cell [$clock_net getName] $trunk_loads sky130_fd_sc_hd__clkbuf_16 clk_trunk clk_trunk_net \
-  $trunk_x [expr {$core_y + $row_pitch}]
-
 # ---------------------------------------------------------------- regional gates
 # Each gate sits a few rows above the core_clk pin, so the idle trunk is
 # one short net. West to east in floorplan order. They are FIRM because
 # the tree builder otherwise moves a clock gate to the middle of its
-# sinks. The enable flops stay where placement put them, beside the units
-# that also read them as clock enables: moved beside the gates, they cost
-# those paths 1.5 ns of wire (run R9), while the gate's own enable path
-# keeps about 7 ns.
-# Regions stand side by side west to east from 150 um west of the pin,
-# each as wide as its columns of roots, 12 um apart.
+# sinks, 1.8 mm up an unbuffered trunk. The enable flops stay where
+# placement put them, beside the units that also read them as clock
+# enables: moved beside the gates, they cost those paths 1.5 ns of wire
+# (run R9), while the gate's own enable path keeps about 7 ns.
+set gate_offset_um {ingress -64 context -32 verify 0 host 32 egress 64}
 set ::branch_nets [dict create]
 set ::other_nets  [dict create]
-set cursor [expr {$root_x - 150 * $dbu}]
-foreach region {ingress context verify host egress} {
+dict for {region offset} $gate_offset_um {
   set gate [$block findInst u_clock_control.u_gate_$region.u_cell]
   if {$gate eq "NULL"} {
     error "regional gate of $region not found"
   }
-  set x [expr {$core_x + round(($cursor - $core_x) / $site_step) * $site_step}]
+  set x [expr {$core_x + round(($root_x + $offset * $dbu - $core_x) / $site_step) * $site_step}]
   $gate setLocation $x [expr {$core_y + 3 * $row_pitch}]
   $gate setPlacementStatus FIRM
 
@@ -257,17 +115,20 @@ foreach region {ingress context verify host egress} {
   if {[$branch_net getName] ne "gclk_$region"} {
     $branch_net rename gclk_$region
   }
-  set nets [group_roots $branch_net clk_$region $x [expr {$core_y + 7 * $row_pitch}]]
-  dict set ::branch_nets $region $nets
-  set cursor [expr {$cursor + (int(ceil([llength $nets] / double($::column_roots))) * 12 + 14) * $dbu}]
+
+  # The gate alone took 2 ns at the slow corner to drive the stem up to the
+  # tree's first buffer, so buffers beside it drive the branch groups.
+  dict set ::branch_nets $region [group_roots $branch_net clk_$region $x [expr {$core_y + 7 * $row_pitch}]]
 }
 
 # ---------------------------------------------------------------- always-on branch
-# Everything on core_clk except the five gates hangs on the trunk buffer
-# through the always-on groups, whose roots stand east of the egress ones.
-set always_on_nets [group_roots [$block findNet clk_trunk_net] clk_always_on \
-  [expr {$core_x + round(($cursor - $core_x) / $site_step) * $site_step}] [expr {$core_y + 7 * $row_pitch}] \
-  {^u_clock_control\.u_gate_\w+\.u_cell$} 1]
+# Everything on core_clk except the five gates hangs on one root buffer
+# beside the pin, between the context and verify gates, which forms the
+# always-on branch. It is not split: ten group roots on the core_clk pin
+# loaded the port with 0.19 pF and slowed every gate by 0.4 ns (run R9).
+set always_on_nets [group_roots [[$block findBTerm core_clk] getNet] clk_always_on \
+  [expr {$core_x + round(($root_x - 16 * $dbu - $core_x) / $site_step) * $site_step}] [expr {$core_y + $row_pitch}] \
+  {^u_clock_control\.u_gate_\w+\.u_cell$} 0]
 
 # ---------------------------------------------------------------- other clocks
 # The port's own driver would otherwise drive the stem to the tree's first
@@ -283,8 +144,6 @@ foreach clock {can_clk hclk} {
                                   [expr {$clock eq "can_clk"}]]
 }
 
-global_connect
-
 # ---------------------------------------------------------------- tree roots
 # Every group root and every leaf gate below it gets its own tree. The
 # core_clk net itself is left out, so the trunk stays as placed.
@@ -297,10 +156,6 @@ puts "cts_trunk: [llength $tree_nets] clock nets get a tree"
 # -no_insertion_delay: without it the tree builder put a buffer of 0.5 ns
 # at the slow corner above each register tree to match the SRAMs' own
 # insertion delay, which the window counts to the SRAM clock pin.
-# Leaf clusters of 30 sinks within 150 um read 160 to 200 ps of slew at
-# the typical corner on 2,715 clock pins of run R15, against 150 ps.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-                          -sink_clustering_size $::env(ZGW_CLOCK_CLUSTER_SINKS) \
-                          -sink_clustering_max_diameter $::env(ZGW_CLOCK_CLUSTER_UM) \
-                          -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+                          -sink_clustering_size 30 -sink_clustering_max_diameter 150 \
                           -apply_ndr none -clk_nets [join $tree_nets]]
