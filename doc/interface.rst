@@ -426,7 +426,7 @@ AHB counter write and an egress update of the same entry     Both take effect in
 AHB counter write and a receive-counter update               As above, the order is free
 Segment ends from both streams in one cycle                  Both are taken; ``sw_in_`` goes first at the context stage
 Both streams write the same buffer bank in one cycle         ``sw_in_`` writes first, ``can_in_`` waits a cycle
-A slot freed and taken in one cycle                          The free takes effect first, so the slot can be taken at once
+A slot freed and taken in one cycle                          The free takes effect first, so the slot is taken at once when no other slot is free
 Statistic read in the cycle it is incremented                The read returns the old or the new value, and no count is lost
 AHB counter access against continuous traffic                The access is served within 32 core cycles of reaching the core domain
 Two PDUs with one ID back to back on one stream              Both are reassembled in their own slots and forwarded in order

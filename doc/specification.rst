@@ -170,6 +170,45 @@ interface manual. The slot table detects overlaps and completion from the
 word map at each ``_eop``, and unmaps the ID in the same cycle, so the next
 ``_sop`` of that ID takes a new slot.
 
+The slot table is a pipeline of four stages per stream, so that no path
+between its flops runs through the owner compare, a table read and the
+decision at once. The following table lists the stages by the cycle in
+which each word is in them.
+
+========== ======================================================================================
+Stage      Work
+========== ======================================================================================
+lookup     owner compare of the word's PDU ID with all 32 slots, and of the PDU IDs of the words in the next two stages of both streams
+pre-read   candidate owner (the lookup hit, or the slot allocated in the previous cycle for the same PDU ID), its field word, owner stream and mapped flag, the word-map bit of the word's index in every slot
+decision   owner, allocation, segment checks, slot flags (mapped, dropped, completed, busy), write record
+output     buffer write and segment end to the ingress and the context, from flops
+========== ======================================================================================
+
+The lookup and the pre-read miss the changes made by the decisions of the
+two words ahead of the word. Three mechanisms close the gap.
+
+* Allocations are matched by PDU ID in the lookup stage and resolved from
+  the registered allocation of each stream, in the pre-read stage for the
+  word two ahead and in the decision stage for the word one ahead.
+* The mapped flag of the candidate is read in the pre-read stage. An unmap
+  by the decision of the word one ahead is found by comparing the candidate
+  with every slot that decision could unmap (its owner candidates, its open
+  segment, its overlap slot and the age pick), and recording which of them
+  it unmapped.
+* The field word and word map are written from a record one cycle after
+  the decision. The record of the word two ahead is forwarded in the
+  pre-read stage, the record of the word one ahead in the decision stage.
+  A word inside a segment takes its field word from the stream's own
+  record, which holds the slot's whole field word after the stream's last
+  accepted word, so it reads no table.
+
+The other stream never writes the fields of a slot owned by this stream,
+because a ``_sop`` that finds an owner on the other stream writes nothing.
+A slot that was mapped at the lookup cannot be freed and allocated again
+before the word's decision (unmap, free of the dropped slot and allocation
+take one edge each), and the decision reads the current flags, so a stale
+candidate is never taken as owner.
+
 The context memories are addressed by slot number (addresses 0 to 31 of 256),
 not by PDU ID, so a new PDU with the same ID never meets the context of the
 old one. ``u_ctx_crc`` holds the sum of terms and ``u_ctx_state`` the byte
@@ -199,18 +238,23 @@ Edge Stage
 1    region wake
 2    intake register
 3    segment CRC done, slot lookup registered
-4    segment end registered, context read issued
-5    SRAM samples the read, term stage 1
-6    term stage 2
-7    term stage 3, merge, write-back and completion input
-8    completion stage 1, ``early_valid`` (route and counter reads issued)
-9    completion stage 2
-10   ``desc_valid``
-11   verify decision registered
+4    slot pre-read registered
+5    slot decision registered (slot table output registers)
+6    segment end registered, context read issued
+7    SRAM samples the read, term stage 1
+8    term stage 2
+9    term stage 3, merge, write-back and completion input
+10   completion stage 1, ``early_valid`` (route and counter reads issued)
+11   completion stage 2
+12   ``desc_valid``
+13   verify decision registered
 ==== ==================================================================
 
-A ``can_in_`` PDU adds the FIFO write and the two-flop synchroniser, so its
-count starts at the edge at which the crossing FIFO presents the word. The
+The decision of a ``sw_in_`` PDU is registered at edge 13, which leaves 3
+cycles of the 16 that the interface manual allows. A ``can_in_`` PDU adds
+the FIFO write and the two-flop synchroniser, so its count starts at the
+edge at which the crossing FIFO presents the word, and its decision falls
+two cycles later than that of a ``sw_in_`` PDU, at 15 at most. The
 descriptor passes straight to verify when the ring is empty (it is still
 written to the ring). From the decision to the first word on an idle Ethernet
 egress takes exactly 6 cycles: queue pop, counter read, row read request,
@@ -364,9 +408,9 @@ D12   An AHB counter access runs when no update is between its read and its writ
 D13   A PDU that ages out leaves its later segments to start a new PDU with that ID. If those meet the next PDU with the same ID, the mixed PDU fails its CRC and is counted in ``CRC_ERRORS``, not ``AGED``.
 D14   A PDU ID that moves to the other stream while its previous PDU is still open on the first stream has its new segments discarded until the old PDU completes, is dropped or ages out.
 D15   The egress counter is advanced when it is read, so a PDU dropped later by a CAN-FD reset still consumed a counter value.
-D16   ``sw_in_`` takes the lowest free slot and ``can_in_`` the highest. When one slot is free and both need it, ``can_in_`` gets ``NO_SLOT``.
-D17   Both streams are held not ready while 24 or more complete slots wait for release. This paces short PDUs by back-pressure instead of ``NO_SLOT`` losses.
-D18   The age tick runs only while the context region is clocked, and one slot per cycle is compared with the limit, so a drop lands up to 32 cycles after its tick.
+D16   ``sw_in_`` takes the lowest free slot and ``can_in_`` the highest. When one slot is free and both need it, ``can_in_`` gets ``NO_SLOT``. A slot released by verify in the cycle of the decision is taken only when no other slot is free, and then by ``sw_in_`` first.
+D17   Both streams are held not ready while 24 or more complete slots wait for release. This paces short PDUs by back-pressure instead of ``NO_SLOT`` losses. The completed slots are counted in groups of eight one cycle ahead of the sum, so the hold follows the slot flags by two cycles.
+D18   The age tick runs only while the context region is clocked, and one slot per cycle is compared with the limit. The stamp read, the subtraction and the compare take one cycle each, so a drop lands up to 34 cycles after its tick.
 D19   The ``sw_in_`` port register is followed by a three-entry skid, so ``sw_in_ready`` stays 1 while a burst wakes the ingress region.
-D20   An overlap found one cycle after the word drops the PDU and turns a completion by that word into a drop, which the context loop cancels.
+D20   An overlap found one cycle after the word's decision drops the PDU and turns a completion by that word into a drop, which the context loop cancels.
 ===== ======================================================================
