@@ -141,3 +141,60 @@ through the plan, and each held for the plan as written.
      - medium
      - A pending AHB counter access holds new verify and egress reads after 8 cycles of waiting, bounded at 32 core cycles
      - Bench run ``ahb``
+
+4. Review of the slot-table pipeline
+====================================
+
+The slot table gained a pre-read stage and output registers (commits
+25a9639 and 3137e09), because run R15's slot-table paths of about 24
+levels missed setup at ss by 2.331 ns. The plan of that change was
+reviewed in the same way by one reviewer with the requirements and the
+architecture plan. The following table lists the cases it showed. Faults
+2 to 4 are handled in the RTL as committed; the bench cases that would
+show them are not yet written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - P1
+     - An isolated ``can_in_`` PDU whose last word's ``can_clk`` edge falls just before a ``core_clk`` edge resolves one cycle late in the synchroniser, and the decision lands at 16 cycles with no margin
+     - high
+     - Open. One cycle is to be won back, by issuing segment ends to the context from the slot table's output registers or by waking the regions from the synchronised pointer compare
+     - Open: latency run with a randomly late synchroniser and a sweep of the ``can_clk`` phase
+   * - P2
+     - A ``can_in_`` ``_sop`` of a new ID reaches the lookup in the cycle that a ``sw_in_`` ``_sop`` of the same ID allocates, and allocates a second slot two cycles later
+     - high
+     - The pre-read stage takes its candidate from either stream's registered allocation, checked against the mapped flags
+     - Open: bench case with one new ID on both streams 0 to 4 cycles apart, in both orders
+   * - P3
+     - The second word of a reused slot's first segment reads the previous PDU's word-map bit, finds a false overlap and drops the PDU
+     - medium
+     - The allocation's clear is forwarded into the map bit in the pre-read and decision stages
+     - Bench run ``errors`` (overlap sweep); no case aimed at reuse yet
+   * - P4
+     - ``_sop`` of a new PDU, no ``_eop``, then ``_sop`` of the same ID joins the slot that is being dropped in that cycle
+     - medium
+     - The own-fresh candidate keeps the open-segment and overlap exclusions
+     - Open: bench case with that sequence back to back and with gaps of 1 and 2 cycles
+   * - P5
+     - The bench held the ``sw_in_`` decision at edge 11, which the new stages move to 13
+     - low
+     - The bench takes edge 13 from specification 3.4
+     - Bench run ``latency``
+   * - P6
+     - The plan gave the CAN-FD intake rate as 3 words in 4 cycles; it is 2 in 3
+     - low
+     - None needed, since 0.667 words a cycle is above the CAN-FD peak of 0.512
+     - Calculation only
+
+Checked and found sound by that review: forwarding of a stream's own
+records made one to three cycles before the decision, the allocation
+history and unmaps by the word ahead, the free-then-reallocate window,
+ageing, overlap cancellation, the CAN-FD queue room and the front hold,
+the busy terms for region gating (verify's included), resets of each
+domain alone, and the order of segment ends between the two streams.
