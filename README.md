@@ -18,8 +18,8 @@ through regional clock gates.
 ## Status
 
 The block is **not signed off**. Run R15 is the latest full pass of the
-frozen RTL (commit 82bff47), built on an empty build folder with the
-current scripts (`runs/r15_new_synthesis.rst`): synthesis that keeps the
+RTL of commit 82bff47, built on an empty build folder
+(`runs/r15_new_synthesis.rst`): synthesis that keeps the
 RTL's register names, placement, the clock trees, a global route without
 overflow and with antenna repair (2,401 jumpers and 7,822 diodes), a
 detailed route with no violation, the repair stage on the routed
@@ -47,12 +47,19 @@ meets setup. The repair stage's own estimate before its reroute (-1.192
 ns) did not hold on the rerouted wires. Every open item is listed in
 `signoff/pending` with its figure.
 
-The RTL is frozen at commit 82bff47. Its last change makes a CAN-FD reset
-wake the egress region, which the bench run `reset_can` called for (an
-idle block dropped the next PDU to `can_out_` and counted a time-out).
-Later RTL changes need a reason from a report, a review or a failing test;
-the slot table's setup paths in R13 to R15 are such a report, and no
-change has been made for them yet.
+The RTL of R15 is commit 82bff47. Since then the slot table has a
+pre-read stage and output registers (commits 25a9639 and 3137e09, with
+specification 3.3 and 3.4 revised in 6489036), because R15's sign-off
+report showed its allocation paths missing setup at ss by 2.331 ns. On
+R15's placement estimates with ideal clocks the slot table then reads
++0.181 ns of slack (-0.696 ns before) and the whole design +0.014 ns,
+short of the +0.8 ns aimed at; the worst slot-table paths after
+synthesis still run 26 to 27 cells. The verify decision now takes 13
+cycles for `sw_in_` and 15 for `can_in_` in the bench (limit 16), and
+verify's `busy` covers its drop record (commit 8b2f6ca). No layout has
+been built from this RTL yet, so every layout and sign-off figure below
+is R15's, on 82bff47. The review of the pipeline plan is in
+`doc/design_review.rst` section 4, with case P1 open.
 
 Runs R1 to R7 were made at `FIFO_DEPTH` 16, before the default moved to 8
 (the depth nearest the planned cell count, run R1). Runs R8 and later and
@@ -64,7 +71,7 @@ The following table gives each target of the specification beside the
 latest measured figure. Sign-off figures come from the whole run on R15
 (`-j 2`, 2026-12-24). The clock, utilization, scan and idle figures come
 from the project's own checks on R15's final database. R15 is built
-from the frozen RTL (82bff47).
+from the RTL of commit 82bff47.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -105,7 +112,7 @@ closed.
 | The design has about twice the planned cell count (78,336 synthesized at `FIFO_DEPTH` 8 against 39,000), from the mapping for delay (about 1.8 times the cells) and the slot table's word maps (about 21,000 cells) | runs R1, R8 |
 | Four mutants survive: 12 and 25 only make a regional clock run more, 10 removes a reset whose old value is gone before any port can move, and 0 changes when an age drop may fall, which the specification allows either way. A bench that reached inside the block could catch 12 and 25, but sign-off's bench rules forbid it and its mutant runs use a flattened netlist | sign-off mutants, `doc/verification.rst` 3.4 |
 | Mutant 96 (`events_pending` stuck at 0) survives as well: at most it lets an AHB request reach the core one core cycle earlier, which the manual allows. Mutant 90 is now caught by a case of the `errors` run (sign-off mutants, whole run of R15) | sign-off mutants, `doc/verification.rst` 3.4 |
-| Verify's `busy` leaves out `record_dropped`, so its region's clock can stop for one cycle after a drop for CRC, route or counter, against the rule that `busy` covers every valid a unit drives (specification 2.2); no port shows it in the bench, since the slot's release resumes at the next cycle. Found by reading the RTL; the RTL is frozen and not changed for it | RTL reading for mutant 96, `doc/verification.rst` 3.4 |
+| A `can_in_` PDU whose last word's synchroniser resolves one cycle late reaches its verify decision at 16 cycles, the limit, with no margin (review case P1); the bench's latency run does not model a late resolve | Review of the slot-table pipeline, `doc/design_review.rst` 4 |
 | Full rate is not specified for PDUs whose segments interleave; such a stream gave 0.9993 to 0.9998 words per cycle on the Ethernet buses | bench probe, not part of the bench |
 | The bench checks the 6 cycles from decision to first word only together with the decision edge, applies the AHB wait-state minimum to OKAY responses only (ERROR comes after 1), cannot tell a `BUS_LIMIT` field acting as 22 to 32 apart, and takes only `SEG_ERRORS` across its 16-bit wrap | bench, `doc/verification.rst` 3.2 |
 | The enable flops also feed the units as clock enables, so they stay with the units and their paths to the gates at the south pin cross the die (about 7 ns of slack left by reasoning, not yet read from a report) | run R9a |
@@ -144,6 +151,8 @@ placed database. Other targets:
 | `make routed-check` | Utilization, outline, macros, pins and scan chains of the routed design |
 | `make idle-ratio` | Idle against full-load standard-cell power on the final netlist and SPEF |
 | `make pnr-image` | The routed layout picture, `runs/routed.png` |
+| `make views` | The hand-off views from the final database into `build/views/` (GDS, abstract LEF, ss and ff timing models, netlists, SPEF at each corner, stand-alone func and shift SDC, clock report) |
+| `make views-check`, `views-check-cases` | Reads each view back with a tool that uses it, and shows each check rejecting a damaged copy |
 | `make signoff` | Every result from a clean checkout to GDS, `signoff run` in full (both modes, every corner), then the project's own checks, each beside its bad-input case; takes several hours |
 
 Build output goes to `build/`, which may be a link to a cache folder.
