@@ -44,8 +44,13 @@ registers. The block's tree is built to that window at every sink,
 SRAM clock pins included, with at most 0.6 ns of skew. ``can_clk`` and
 ``hclk`` are inserted within 3.0 ns. The clock report with insertion delay
 and skew per region is produced by the clock script on the routed
-database. It does not exist yet, because the flow stops at placement (see
-the README's status).
+database (``make clock-report PNR_STAGE=6_final``, and as a view by
+``make views``). On run R15's final database, with its extracted wires
+at ss and the 5% derates, ``core_clk`` reaches its sinks from 2.822 ns
+(early) to 4.169 ns (late) with 1.347 ns of skew, so the window and the
+skew are not met; ``can_clk`` (2.189 ns) and ``hclk`` (1.467 ns) are
+within 3.0 ns. The SoC must not rely on the window until a release run
+meets it (see the README's status).
 
 4. Modes and constraints
 ========================
