@@ -42,7 +42,8 @@ register names; its cell area is Yosys's chip area, SRAMs included. R15
 is the full pass from that synthesis on an empty build folder; its WNS,
 TNS and hold come from its whole sign-off run, its overflow from its
 global route, and its cell area from the sign-off record. R16a is a set of clock-tree trials on R15's placement,
-judged by the clock report alone. The following table lists the runs.
+judged by the clock report alone, and R16b three CI placements without
+the timing-driven mode. The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -70,6 +71,7 @@ R14f  82bff47   GDS           -2.63      -1,204     +0.04      199         0    
 R15a  82bff47   synthesis     not timed  not timed  not timed  not run     not run   2,782,009        ``r15a_register_names``
 R15   82bff47   GDS           -2.33      -1,019     +0.05      0           0         964,066          ``r15_new_synthesis``
 R16a  82bff47   clock tree    not timed  not timed  not timed  not run     not run   not measured     ``r16_clock_trials``
+R16b  3137e09   global place  not timed  not timed  not timed  not run     not run   not measured     ``r16b_ci_placement``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by
