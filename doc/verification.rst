@@ -266,9 +266,9 @@ Rule (manual section)          Check                                            
 ============================== ====================================================== ============= ===============================
 At least 4 wait states (2.4)   Every transfer answered OKAY has at least 4 wait       all           pass, fewest 5
                                states.
-Decision to first word,        An isolated ``sw_in_`` PDU starts on each routed idle  ``latency``   pass, 40 frames at 17 cycles,
-exactly 6 cycles (4.1)         Ethernet bus exactly 17 cycles after its last word.                  16 PDUs on one edge,
-                               A PDU to both buses starts on one edge on both. A                    ``can_in_`` at 18 or 19 cycles
+Decision to first word,        An isolated ``sw_in_`` PDU starts on each routed idle  ``latency``   pass on 3137e09
+exactly 6 cycles (4.1)         Ethernet bus exactly 19 cycles after its last word.
+                               A PDU to both buses starts on one edge on both. A
                                ``can_in_`` PDU starts 17 to 22 cycles after.
 ``BUS_LIMIT`` above 32 acts as Fields of 32, 33, 40 and 63 hold 22 PDUs on a stopped  ``ahb``       pass
 32 (5.2)                       bus with no limit drop. A field of 20 drops 2.
@@ -279,8 +279,8 @@ Time-out after                 A bus stopped for 16T-1 cycles from its first val
 (5.3)                          after 65,541.
 ============================== ====================================================== ============= ===============================
 
-The decision itself is not seen at a port. The 17 cycles are the
-specification's decision edge for an isolated ``sw_in_`` PDU (edge 11,
+The decision itself is not seen at a port. The 19 cycles are the
+specification's decision edge for an isolated ``sw_in_`` PDU (edge 13,
 section 3.4) plus the manual's 6, so a decision one cycle late together
 with an egress path one cycle short would pass. The start on one edge on
 both buses holds without the edge table. For ``can_in_`` PDUs only the
@@ -295,7 +295,7 @@ before the change. The figure ``verify_latency_cycles`` is the worst port
 latency less 6, as section 4.1 of the manual defines it, and is held to the
 16-cycle limit, so neither depends on the edge table. The bench run on an
 export of commit 3137e09 with this testbench (``signoff run --only bench -j
-3``, output in ``/var/cache/sukhona/work_tb/signoff_head``) passed 17 of 17
+3``) passed 17 of 17
 items in 107 s, with ``verify_latency_cycles`` 15 (13 ``sw_in_``, 15
 ``can_in_``).
 
@@ -474,9 +474,9 @@ table, completion and egress units also count the pulse flop in ``busy``,
 so for their events ``events_pending`` is never the only term that holds
 the host enable.
 
-Verify does not count its pulse flops, and after a drop for CRC, route or
-counter its ``busy`` can be 0 for one cycle, because ``record_dropped`` is
-not in it. With every other region stopped in that cycle, the RTL clocks
+Before commit 8b2f6ca verify did not count its pulse flops, and after a
+drop for CRC, route or counter its ``busy`` could be 0 for one cycle,
+because ``record_dropped`` was not in it. With every other region stopped in that cycle, the RTL clocks
 the host once more than the mutant. Every statistics flop is 0 by then, so
 that edge adds and registers nothing. Its only possible effect is to start
 an AHB transfer whose request reaches the core domain in that cycle one
@@ -578,8 +578,7 @@ same RTL (not committed), run with Verilator 5.046.
 RTL                                  Bench                        Cycles with a release held and the  Output folder
                                                                   verify clock stopped
 ==================================== ============================ =================================== ============================
-b984a43 (``record_dropped`` missing) pass, 17 of 17 items, 144 s  64 (42 CRC, 11 route, 11 counter)   ``/var/cache/sukhona/``
-                                                                                                      ``work_tb/signoff_old``
+b984a43 (``record_dropped`` missing) pass, 17 of 17 items, 144 s  64 (42 CRC, 11 route, 11 counter)   not kept
 b984a43 with the term added          all twelve runs pass         0                                   trace copy only
 25a9639 with the term taken out      ``errors`` passes            38 (24 CRC, 7 route, 7 counter)     trace copy only
 ==================================== ============================ =================================== ============================
@@ -612,7 +611,7 @@ slots`` on b984a43.
 
 The mutant check was run on an export of commit 3137e09 with the testbench
 of 3.5 and the decision edge 13 (``signoff run --only mutants -j 3``,
-output in ``/var/cache/sukhona/work_tb/signoff_mutants``, 826 s). The
+826 s). The
 rewritten slot table moves the draw. It caught 27 of 30 mutants of all
 modules (90%) and 18 of 20 control mutants (90%, two of them by a hang).
 Mutant 96 of 3.4 (``events_pending`` stuck at 0) is now proved
