@@ -121,7 +121,7 @@ closed.
 | CI takes about 37 minutes from a clean clone (rehearsal of commit 4a40e73 with an empty HOME, at low priority beside the routed-database repair and a sign-off run; 33 minutes for 499c74e), most of it in timing-driven global placement and the function checks, against the 20 minutes CI aims at | CI rehearsals, runs R6 and R15a |
 | On the routed wires the core clock tree's upper levels carry 0.5 to 0.65 pF each in the context and ingress trees, so the spread the tree was balanced to on placement estimates grows on the routed design (R13: 0.443 to 1.102 ns; R15: skew 1.347 ns at ss) | R13 and R15 clock reports, `runs/r13_spread_placement.rst` 6 |
 | The slot table's allocation and check paths have about 24 stages between flops, and no placement or repair setting brought them under the period at the slow corner | runs R12, R13 |
-| Placement parasitics read the slot table about 1.6 ns better than the extracted wires: on R15's routed database before its repair, `u_slot_table.check_map[0]` read -0.755 ns with placement estimates and -2.341 ns extracted, the difference mostly in a few routed nets with high load (a `nand2_2` driving 0.181 pF, 1.261 ns). Repair before routing therefore works to the wrong figure | run R15, `runs/r15_new_synthesis.rst` 4 |
+| Placement parasitics read the slot table about 1.6 ns better than the extracted wires: on R15's routed database before its repair, `u_slot_table.check_map[0]` read -0.755 ns with placement estimates and -2.341 ns extracted, the difference mostly in a few routed nets with high load (a `nand2_2` driving 0.181 pF, 1.261 ns). Repair before routing therefore works to the wrong figure. The stock wire values miss 20% of signal wire capacitance and 34% of wire delay on R15; fitted values (signal 1.15 ohm/um and 0.209 fF/um, clock 0.34 and 0.184) bring both within 1% in aggregate and that endpoint to -1.749 ns, the rest being nets detoured around SRAMs. The fitted values are not yet in the flow | run R15, `runs/r15_new_synthesis.rst` 4, `runs/r15_correlation.rst` |
 | Antenna repair on the global route leaves 364 nets over the ratio after the detailed route and 349 after the routed-database repair's reroute (R15, worst ratio 988; R14f 316, worst 1,720); a repair after the detailed route did not converge in R13, and one 50% under the limit in R14e (11,338 more diodes) left 65 shorts | runs R13, R14, R14e, R14f, R15 |
 | The routed-database repair's full reroute moves the slot table's paths: its own estimate before the reroute was -1.351 ns in R14f and -1.192 ns in R15, sign-off after it -2.635 and -2.331 ns. The R14f shift-mode miss (three AHB response paths, -0.207 ns) is not in R15, whose own reading of those paths before the repair was 6.78 ns of their 9.55 ns budget | runs R14f, R15 |
 | Global route kept an overflow of 199 at the context SRAMs' top-edge pins in R13 to R14f, accepted with `-allow_congestion`; R15's new placement routed globally without overflow, and the flag stays | runs R13, R15 |
