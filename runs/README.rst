@@ -41,7 +41,10 @@ check. R15a is a synthesis trial with the script that keeps the RTL's
 register names; its cell area is Yosys's chip area, SRAMs included. R15
 is the full pass from that synthesis on an empty build folder; its WNS,
 TNS and hold come from its whole sign-off run, its overflow from its
-global route, and its cell area from the sign-off record. R16a is a set of clock-tree trials on R15's placement,
+global route, and its cell area from the sign-off record. R15b is the
+routed-database repair of R15 rerouting only the changed nets; its WNS,
+TNS and hold are the repair's own estimate on global-route parasitics,
+and its DRC count that of the router when it stopped (DRT-0206). R16a is a set of clock-tree trials on R15's placement,
 judged by the clock report alone, and R16b three CI placements without
 the timing-driven mode. The following table lists the runs.
 
@@ -70,6 +73,7 @@ R14e  82bff47   routing       -1.35      -231.4     +0.05      199         65   
 R14f  82bff47   GDS           -2.63      -1,204     +0.04      199         0         976,489          ``r14_routed_eco``
 R15a  82bff47   synthesis     not timed  not timed  not timed  not run     not run   2,782,009        ``r15a_register_names``
 R15   82bff47   GDS           -2.33      -1,019     +0.05      0           0         964,066          ``r15_new_synthesis``
+R15b  82bff47   ECO route     -1.22      -298.0     +0.05      not run     10,679    not measured     ``r15b_incremental_eco``
 R16a  82bff47   clock tree    not timed  not timed  not timed  not run     not run   not measured     ``r16_clock_trials``
 R16b  3137e09   global place  not timed  not timed  not timed  not run     not run   not measured     ``r16b_ci_placement``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
