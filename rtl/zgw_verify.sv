@@ -471,7 +471,13 @@ module zgw_verify (
                     || ctr_vfy_wr || record_dropped;
 
   // ---------------------------------------------------------------- checks
+  // A drop record frees its slot in the next cycle, which the region's
+  // clock must still run for (specification 2.2).
   always @(posedge clk) begin
+    if (record_dropped) begin
+      assert (busy)
+        else $error("zgw_verify: drop record while the unit reads idle");
+    end
     if (started) begin
       assert (!(desc_bypass && !(desc_valid && (desc_data[DESC_PDU_LSB +: 8] == stage_2_pdu))))
         else $error("zgw_verify: early pulse without its descriptor two cycles later");
