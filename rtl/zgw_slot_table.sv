@@ -350,12 +350,10 @@ module zgw_slot_table
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_entries[s] = {mapped[s], owner_stream[s], fields[s]};
-      for (int w = 0; w < 64; w++) begin
-        map_columns[w][s] = word_map[s][w];
-      end
+  for (genvar s = 0; s < SLOTS; s++) begin : g_entries
+    assign slot_entries[s] = {mapped[s], owner_stream[s], fields[s]};
+    for (genvar w = 0; w < 64; w++) begin : g_column
+      assign map_columns[w][s] = word_map[s][w];
     end
   end
 
@@ -606,6 +604,8 @@ module zgw_slot_table
   // pre-read word.
   fields_t              read_fields [STREAMS];
   logic [STREAMS-1:0]                map_read;
+  logic [SLOTS-1:0]                  column_word;
+  fields_t                           read_word;
   logic [STREAMS-1:0]                record_match;
   logic [STREAMS-1:0]                record_wipe;
   logic [STREAMS-1:0]                map_forward;
@@ -620,23 +620,25 @@ module zgw_slot_table
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
       if (!c_sop[p]) begin
-        read_fields[p] = record_fields[p];
+        read_word = record_fields[p];
       end else if ((c_fresh_own[p] && alloc_done[p])
                    || (record_valid[p] && (record_slot[p] == c_slot[p]))) begin
-        read_fields[p] = record_fields[p];
+        read_word = record_fields[p];
       end else begin
-        read_fields[p] = c_fields[p];
+        read_word = c_fields[p];
       end
 
-      read_received[p]  = read_fields[p].received;
-      read_top[p]       = read_fields[p].top;
-      read_need[p]      = read_fields[p].need;
-      read_counter[p]   = read_fields[p].counter;
-      read_known[p]     = read_fields[p].known;
-      read_last_seen[p] = read_fields[p].last_seen;
-      read_has_end[p]   = read_fields[p].has_end;
+      read_fields[p]    = read_word;
+      read_received[p]  = read_word.received;
+      read_top[p]       = read_word.top;
+      read_need[p]      = read_word.need;
+      read_counter[p]   = read_word.counter;
+      read_known[p]     = read_word.known;
+      read_last_seen[p] = read_word.last_seen;
+      read_has_end[p]   = read_word.has_end;
 
-      map_read[p]     = c_column[p][read_slot[p]];
+      column_word     = c_column[p];
+      map_read[p]     = column_word[read_slot[p]];
       record_match[p] = record_valid[p] && (record_slot[p] == read_slot[p]);
       record_wipe[p]  = record_match[p] && record_clear[p];
       map_forward[p]  = (map_read[p] && !record_wipe[p])
@@ -1006,27 +1008,29 @@ module zgw_slot_table
   // An allocation starts the record from an empty field word and clears
   // the word map in the same write.
   fields_t fields_next [STREAMS];
+  fields_t next_word;
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
-      fields_next[p] = word_new[p] ? '0 : read_fields[p];
+      next_word = word_new[p] ? '0 : read_fields[p];
       if (accept[p]) begin
-        fields_next[p].received = (word_new[p] ? 7'd0 : read_received[p]) + 7'd1;
-        fields_next[p].top      = (!word_new[p] && (read_top[p] > c_index[p])) ? read_top[p] : c_index[p] + 7'd1;
+        next_word.received = (word_new[p] ? 7'd0 : read_received[p]) + 7'd1;
+        next_word.top      = (!word_new[p] && (read_top[p] > c_index[p])) ? read_top[p] : c_index[p] + 7'd1;
         if (c_index[p][5:0] == 6'd0) begin
-          fields_next[p].counter = c_byte0[p];
+          next_word.counter = c_byte0[p];
         end
       end
       if (start_last[p]) begin
-        fields_next[p].last_seen = 1'b1;
+        next_word.last_seen = 1'b1;
       end
       if (set_length[p]) begin
-        fields_next[p].known = 1'b1;
-        fields_next[p].need  = {1'b0, c_index[p][5:0]} + 7'd1;
+        next_word.known = 1'b1;
+        next_word.need  = {1'b0, c_index[p][5:0]} + 7'd1;
       end
       if (end_valid[p]) begin
-        fields_next[p].has_end = 1'b1;
+        next_word.has_end = 1'b1;
       end
+      fields_next[p] = next_word;
     end
   end
 
@@ -1114,10 +1118,10 @@ module zgw_slot_table
   // ---------------------------------------------------------------- status and statistics
   // Free and completed slots are counted in groups of eight, one cycle
   // ahead of the sum.
-  logic [3:0] free_part [4];
-  logic [3:0] completed_part [4];
-  logic [3:0] free_part_next [4];
-  logic [3:0] completed_part_next [4];
+  logic [3:0][3:0] free_part;
+  logic [3:0][3:0] completed_part;
+  logic [3:0][3:0] free_part_next;
+  logic [3:0][3:0] completed_part_next;
   logic [5:0] free_count;
   logic [5:0] completed_count;
   logic       counts_moving;
