@@ -5,77 +5,514 @@ Sukhona-ZGW integration notes
 1. Block
 ========
 
-``sukhona_zgw`` is one flat hard block on sky130hd. It is integrated
-between the Ethernet switch core (west and east edges), the CAN-FD cluster
-(south edge) and the AHB-Lite fabric (north edge). Its ports and registers
-are specified in ``doc/interface.rst``, its constraints, floorplan and power
-grid in ``doc/implementation.rst``. This note lists what SoC integration
-needs beyond those, and what it receives.
+``sukhona_zgw`` is one flat hard block on sky130hd with nine SRAM macros and
+three clocks. The switch-core segment stream enters on its west edge and the
+two Ethernet egress streams leave on its east edge. The CAN-FD cluster
+connects on the south edge and the AHB-Lite fabric on the north edge. Port
+behaviour and registers are specified in ``doc/interface.rst``, and the
+floorplan, power grid and constraints are derived in
+``doc/implementation.rst``. This note gives what the SoC needs to place,
+power, clock and time the block from its hand-off views alone.
 
-2. Clocks and resets
-====================
+Every view and every figure in this note comes from run R15, the full pass
+of the RTL of commit 82bff47 to GDS (``runs/r15_new_synthesis.rst``), unless
+another run is named. The block is not signed off, and section 7 lists what
+is open. The RTL has since gained pipeline stages in the slot table, which
+no layout holds yet, so the views described here do not contain them.
 
-The following table gives the clocks and resets that the SoC must supply.
+Figures marked *estimate* rest on the typical-only Liberty view of the
+SRAMs, which is used at every corner with a 10% derate and which gives the
+SRAMs' power. Power, IR drop and the timing of every path into or out of an
+SRAM are therefore estimates. No port path passes through an SRAM, because
+every port is registered in a flop beside its pin.
 
-============== ============================ ==============================================
-Port           Source                       Requirement
-============== ============================ ==============================================
-``core_clk``   SoC clock generator          78.125 MHz, synchronous with the switch core, mid south edge
-``can_clk``    CAN-FD cluster               40 MHz, asynchronous to the others
-``hclk``       AHB fabric clock             50 MHz, asynchronous to the others
-``core_rst_n`` SoC reset controller         asynchronous assertion, released through the block's synchroniser
-``can_rst_n``  CAN-FD cluster               asynchronous assertion, released through the block's synchroniser
-``hresetn``    AHB reset controller         released synchronously to ``hclk``, as AHB-Lite requires
-============== ============================ ==============================================
+2. Outline and pins
+===================
 
-Each clock must run while its reset is asserted. At power-up ``hresetn``
-and ``core_rst_n`` must overlap for at least 8 ``hclk`` cycles. After
-``core_rst_n`` the block sweeps its tables for 1,024 core cycles, with the
-stream inputs not ready, and sets ``STATUS[0]``. Software then writes the
-routing table before traffic is expected to pass.
+2.1 Outline
+-----------
 
-3. Clock insertion
-==================
+The origin of the block is the lower left corner of its die, which is also
+the origin of the LEF (``FOREIGN sukhona_zgw 0 0`` with no ``ORIGIN``
+offset). The following table gives the outline of R15 in those coordinates.
 
-Both neighbours clock their ``core_clk`` registers 3.2 to 3.8 ns after the
-clock source, and the block's port budgets (5.8 ns on ``sw_in_``,
-``eth_bb_`` and ``eth_loc_``) count from the mean arrival at the block's
-registers. The block's tree is built to that window at every sink,
-SRAM clock pins included, with at most 0.6 ns of skew. ``can_clk`` and
-``hclk`` are inserted within 3.0 ns. The clock report with insertion delay
-and skew per region is produced by the clock script on the routed
-database (``make clock-report PNR_STAGE=6_final``, and as a view by
-``make views``). On run R15's final database, with its extracted wires
-at ss and the 5% derates, ``core_clk`` reaches its sinks from 2.822 ns
-(early) to 4.169 ns (late) with 1.347 ns of skew, so the window and the
-skew are not met; ``can_clk`` (2.189 ns) and ``hclk`` (1.467 ns) are
-within 3.0 ns. The SoC must not rely on the window until a release run
-meets it (see the README's status).
+=============== =====================================================
+Item            R15
+=============== =====================================================
+Die             (0, 0) to (3,181.82, 2,121.60) um, 6.751 mm2
+Core            (14.72, 10.88) to (3,167.10, 2,110.72) um,
+                3,152.38 x 2,099.84 um
+Pin margin      14.72 um (32 sites) west and east, 10.88 um (4 rows)
+                south and north
+Utilization     46.62% placed, 47.49% routed (target 46% +- 1)
+Orientation     R0, as drawn
+=============== =====================================================
 
-4. Modes and constraints
-========================
+Each interface lies on the edge that faces its neighbour when the block is
+placed R0. The LEF states no ``SYMMETRY``. A mirrored placement would swap
+those edges and move the met5 straps off the offsets of section 3.1, and it
+was not checked.
 
-The SDC of each mode is in ``flow/constraints/``. In ``func`` mode
-``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both are 1, every
-clock is 50 ns and each of the ten chains holds flops of one clock. The
-chains are listed in the following table.
+2.2 Pin map
+-----------
 
-============= =========== ==========================================
-Chain ports   Clock       Notes
-============= =========== ==========================================
-``[7:0]``     core_clk    chains of similar length, stitched by location
-``[8]``       can_clk
-``[9]``       hclk
-============= =========== ==========================================
+The signal pins sit on the die edge, with their outer side on the die
+boundary. The following table gives the pins of each edge.
 
-5. Power
+====== ====== ================ =========== ================================================
+Edge   Layer  Pin shape (um)   Signal pins Groups
+====== ====== ================ =========== ================================================
+North  met2   0.14 x 0.485     114         scan (west part), ``hclk``, AHB-Lite, scan (east part)
+South  met2   0.14 x 0.485     105         ``can_in_``, ``can_clk``, ``core_clk``, ``can_out_``
+West   met3   0.80 x 0.30      55          ``sw_in_``
+East   met3   0.80 x 0.30      92          ``eth_loc_``, ``eth_bb_``
+====== ====== ================ =========== ================================================
+
+Together with ``VDD`` and ``VSS`` on met5 (section 3.1) the LEF has 368
+pins, one for each port of the netlist. The bus names of each group follow.
+
+* A segment stream (``sw_in_``, ``can_in_``) has ``_valid``, ``_ready``,
+  ``_data[31:0]``, ``_sop``, ``_eop``, ``_bytes[1:0]``, ``_pdu[7:0]``,
+  ``_offset[7:0]`` and ``_last``, 55 pins.
+* An egress stream (``eth_bb_``, ``eth_loc_``, ``can_out_``) has ``_valid``,
+  ``_ready``, ``_data[31:0]``, ``_sop``, ``_eop``, ``_bytes[1:0]`` and
+  ``_pdu[7:0]``, 46 pins.
+* The AHB-Lite slave has ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``,
+  ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``, ``hrdata[31:0]``,
+  ``hreadyout`` and ``hresp``, 90 pins.
+* The scan group has ``scan_in[9:0]``, ``scan_out[9:0]``, ``scan_en`` and
+  ``test_mode``, 22 pins, split on either side of the AHB-Lite group.
+
+The following table gives each group in its order along the edge, with the
+span of its pin centres (x on the north and south edges, y on the west and
+east edges). The pin placer sets the order inside a group, so the bits of a
+bus are not in sequence, and the LEF gives each pin's own rectangle.
+
+====== ========================================== ===== ========================
+Edge   Group                                      Pins  Span of centres (um)
+====== ========================================== ===== ========================
+North  ``scan_in[3:0]``, ``scan_in[8]``,          12    451.95 to 1,307.55
+       ``scan_out[3:0]``, ``scan_out[8]``,
+       ``scan_en``, ``test_mode``
+North  ``hclk``, ``hresetn``                      2     1,595.51 to 1,596.43
+North  AHB-Lite                                   90    1,772.15 to 1,854.03
+North  ``scan_in[7:4]``, ``scan_in[9]``,          10    1,875.19 to 3,021.51
+       ``scan_out[7:4]``, ``scan_out[9]``
+South  ``can_in_``                                55    796.03 to 1,044.43
+South  ``can_clk``, ``can_rst_n``                 2     1,551.35 to 1,561.47
+South  ``core_clk``, ``core_rst_n``               2     1,585.39 to 1,586.31
+South  ``can_out_``                               46    2,344.39 to 2,385.79
+West   ``sw_in_``                                 55    891.14 to 964.58
+East   ``eth_loc_``                               46    876.18 to 1,066.58
+East   ``eth_bb_``                                46    1,474.58 to 1,596.98
+====== ========================================== ===== ========================
+
+The spans follow the floorplan (``flow/scripts/pins.tcl``). ``sw_in_``
+enters between the two context SRAMs, the Ethernet groups leave between the
+bank block and the counter SRAM with the backbone above the local bus, and
+the AHB-Lite group lies between the ring and the routing table.
+
+2.3 Keep-outs
+-------------
+
+The LEF obstructs nwell, pwell, li1, met1 and met4 over the whole die. On
+met2 and met3 the whole die is obstructed except a window of the layer's
+spacing around each pin. On met5 the whole die is obstructed except a window
+of 1.6 um (the met5 spacing) around each ``VDD`` and ``VSS`` shape, which
+leaves 23.3% of the die open on met5. The SoC therefore routes no signal over
+the block on any layer, and its met5 over the block can only be straps that
+lie on the block's own straps (section 3.1). Inside the block, signals use
+met1 to met4, and the grid uses met1 rails with met4 and met5 straps.
+
+The outline includes the pin margin, so the block needs no keep-out beyond
+it for its own cells. The channel outside each edge, in which the SoC's wires
+reach the pins, is sized by the SoC.
+
+3. Power
 ========
 
-The block's supply pins are its met5 horizontal straps (``VDD`` and
-``VSS``), which run to the die edge on a 54.4 um pitch. A SoC strap on met5
-that lands on them must use the same pitch and offset
-(``doc/implementation.rst`` section 4). Signals use met1 to met4 only, so
-met5 is free over the block for the SoC grid.
+3.1 Supply pins and met5 straps
+-------------------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.80 V nominal (1.60 V
+at the slow corner and 1.95 V at the fast one). The SRAMs' ``vccd1`` and
+``vssd1`` are tied to them inside the block. There is no other supply, power
+switch or level shifter.
+
+The supply pins are horizontal met5 straps across the whole die width, and
+each strap is a pin over its whole length. The following table gives the
+straps of R15 in die coordinates.
+
+====== ======= ======== ================== ================= ======
+Net    Width   Pitch    First centre       Last centre       Straps
+====== ======= ======== ================== ================= ======
+VSS    3.20 um 54.40 um y = 24.48 um       y = 2,091.68 um   39
+VDD    3.20 um 54.40 um y = 51.68 um       y = 2,064.48 um   38
+====== ======= ======== ================== ================= ======
+
+``VDD`` and ``VSS`` therefore alternate every 27.20 um, and the pitch of each
+net is 16 met5 tracks of 3.40 um. Measured from the core's lower edge the
+first ``VSS`` centre lies at 13.60 um, the offset of ``flow/scripts/pdn.tcl``.
+Two shorter ``VDD`` pieces, centred at y = 2,079.10 um over the ring
+(x = 979.92 to 1,147.12 um) and the routing table (x = 1,945.92 to
+2,168.32 um), are pins as well. They are joined to the grid inside the
+block, off the pitch, and the SoC need not reach them. The LEF holds 116
+``VDD`` and 117 ``VSS`` shapes, since each full strap also carries a 1.6 um
+shape at each die edge.
+
+A SoC strap on met5 over the block must lie on a block strap of the same net,
+on the same pitch and offset, and be at most 3.20 um wide, because the LEF
+obstructs met5 from 1.6 um beyond each strap. met5 is the kit's top metal,
+so the SoC feeds each strap at its two ends on the west and east die edges,
+where its own met5 straps continue the block's.
+
+3.2 Power
+---------
+
+The following table gives the power of R15 from the sign-off power check, at
+the typical corner (1.80 V, 25 C) in func mode, on the testbench's sustained
+workload with ``core_clk`` at 12.8 ns, over 52.4 us of the run.
+
+===================================== ======================
+Part                                  Power (mW)
+===================================== ======================
+Standard cells                        100.3
+Clock tree, part of the cells above   33.3
+SRAMs, nine                           86.4 (estimate)
+Total                                 186.8 (estimate)
+===================================== ======================
+
+The SRAM figure is the typical view's own power at the workload's activity
+(32.4 mW) plus the 6 mW per SRAM that the specification takes, which the
+sign-off configuration adds to every SRAM (54 mW for nine). Each SRAM
+therefore counts 8.9 to 10.4 mW. Glitch power is left out, since the
+activity comes from a simulation without cell delays. With the workload
+idle, the standard cells take 7.95% of their full-load power (7.769 against
+97.697 mW, ``make idle-ratio`` on the final netlist and SPEF of R15).
+
+3.3 IR drop budget
+------------------
+
+The static IR drop is limited to 3% of 1.80 V on each rail, which is 54.0 mV.
+The block's drop and the drop of the SoC's grid up to the block's pins add,
+so the limit is shared between the two levels. The following table gives the
+block's drop from the sign-off IR check of R15 and what it leaves to the SoC.
+
+====== ========== ============================== ====================== =========================
+Rail   Limit      Block drop, R15 (estimate)     Worst point            Left to the SoC
+====== ========== ============================== ====================== =========================
+VDD    54.0 mV    1.24 mV (0.069%)               ``g_bank[1]`` SRAM     52.76 mV (2.931%)
+VSS    54.0 mV    1.30 mV (0.073%)               ``g_bank[2]`` SRAM     52.70 mV (2.927%)
+====== ========== ============================== ====================== =========================
+
+The check takes the power of section 3.2 and holds every met5 pin shape at
+the ideal supply. Its figure is an estimate because the SRAM power is. The
+SRAMs count 86.4 mW in it against the 54 mW of 6 mW each, and the drop grows
+with every current, so the figure lies above the drop at the specification's
+SRAM power.
+
+Note that the check holds each strap at the supply over its whole length.
+The drop along the straps from the SoC's feed points at the die edges
+therefore falls in the SoC's share. No analysis of the grid fed at the die
+edges alone was run, and a hand estimate for R15 follows. A strap is 994 squares of met5 at
+0.0285 ohm per square, 28.3 ohm from end to end. The 103.8 mA of 186.8 mW at
+1.80 V, shared evenly by the 38 ``VDD`` straps, is 2.73 mA per strap. A strap
+that is loaded evenly and fed at both ends drops I R / 8 = 9.7 mV (0.54%) at
+its middle (``VSS``, 39 straps, 9.4 mV). Fed at one end only, it drops
+I R / 2 = 38.7 mV (2.15%). Both ends must therefore be fed, and the SoC's
+grid outside the block is then left about 43 mV (2.4%) on each rail.
+
+4. Clocks
+=========
+
+4.1 Clock inputs
+----------------
+
+The three clocks are asynchronous to one another, and every crossing between
+them lies inside the block. The following table gives each clock input.
+
+============ ============================ ============ ================ ==================
+Clock        Source                       Period       Pin              Pin load, ss / ff
+============ ============================ ============ ================ ==================
+``core_clk`` SoC clock generator,         12.8 ns      south, x =       72.4 / 67.9 fF
+             synchronous with the                      1,585.39 um
+             switch core
+``can_clk``  CAN-FD cluster               25.0 ns      south, x =       112.4 / 112.3 fF
+                                                       1,551.35 um
+``hclk``     AHB-Lite fabric              20.0 ns      north, x =       15.8 / 16.0 fF
+                                                       1,595.51 um
+============ ============================ ============ ================ ==================
+
+The pin loads are those of the timing models of R15 (section 6.1). Every
+clock is 50 ns in shift mode. Setup uncertainty is 0.4 ns on ``core_clk``,
+0.8 ns on ``can_clk`` and 0.6 ns on ``hclk``, and hold uncertainty 0.05 ns on
+each. The constraints drive every input, clocks included, with a
+``sky130_fd_sc_hd__buf_4``, and the latencies of section 4.2 count from the
+pin with that driver.
+
+The ``core_clk`` tree is a trunk from the south pin to five regional clock
+gates (``sky130_fd_sc_hd__sdlclkp_4``) and an always-on branch. The gates
+serve the ingress, context, verify, egress and host regions, and 95.7% of the
+``core_clk`` flops (10,990 of 11,483) sit behind one. The gates' test enable
+is ``test_mode`` (section 5.3).
+
+4.2 Insertion delay and skew
+----------------------------
+
+Both neighbours clock their ``core_clk`` registers 3.2 to 3.8 ns after the
+clock source, and the block must place every ``core_clk`` sink in the same
+window, SRAM clock pins included, with at most 0.6 ns of skew. ``can_clk``
+and ``hclk`` must reach every sink within 3.0 ns. The window is judged at the
+slow corner with the 5% derates, the early latency against 3.2 ns and the
+late latency against 3.8 ns.
+
+The clock report view (section 6.1) reads the flow's own SPEF, which is
+extracted with one set of rules, at both corners. The handed SPEF is extracted
+with maximum RC at ss and minimum RC at ff, as sign-off extracts it, so the
+same clock script was also run on R15's final database with the handed SPEF
+of each corner in place of the flow's, in a work folder outside the make
+targets. The following table gives the clock figures of run R15 from both
+readings, in ns. In the last column the mean arrivals and the spread of the
+port registers come from the sign-off clock check, which reads the handed
+parasitics, and the means agree with those of the clock script within 1 ps.
+
+================================================ ============ ================= =================
+Figure                                           Limit        Clock report view Handed SPEF
+================================================ ============ ================= =================
+``core_clk`` earliest sink at ss, early          3.2 at least 2.822 (always-on) 2.952 (always-on)
+``core_clk`` latest sink at ss, late             3.8 at most  4.169 (context)   4.482 (context)
+``core_clk`` skew at ss                          0.6 at most  1.347             1.530
+``core_clk`` earliest and latest sink at ff                   1.119, 1.771      1.083, 1.589
+``core_clk`` skew at ff                          0.6 at most  0.652             0.505
+``core_clk`` mean arrival at ss and ff                        3.418, 1.365      3.525, 1.287
+``core_clk`` port registers from the mean, ss    0.5 at most                    0.387 (202 flops)
+``can_clk`` earliest and latest sink at ss       3.0 at most  1.283, 2.189      1.288, 2.235
+``can_clk`` earliest and latest sink at ff       3.0 at most  0.501, 0.949      0.481, 0.855
+``can_clk`` mean arrival at ss and ff                         1.840, 0.743      1.876, 0.713
+``can_clk`` port registers from the mean, ss     0.75 at most                   0.519 (485 flops)
+``hclk`` earliest and latest sink at ss          3.0 at most  1.291, 1.467      1.288, 1.465
+``hclk`` earliest and latest sink at ff          3.0 at most  0.526, 0.603      0.497, 0.569
+``hclk`` mean arrival at ss and ff                            1.383, 0.566      1.382, 0.536
+``hclk`` port registers from the mean, ss        0.6 at most                    0.026 (87 flops)
+================================================ ============ ================= =================
+
+The earliest and latest sinks are derated (early and late), and a mean
+arrival is the mean over the sinks of the midpoint of their early and late
+latency. The limits on the spread of the port registers are the sign-off
+clock check's own. The clock report view takes every sink, the sign-off check only the
+registers. ``core_clk`` has 11,501 sinks, 18 of them SRAM clock pins, whose
+load is the typical view's at both corners (estimate). ``can_clk`` has 529
+sinks and ``hclk`` 117. On the handed SPEF the context region is the latest
+(4.482 ns), followed by ingress (4.122 ns) and egress (4.083 ns), and the
+always-on branch is the earliest (2.952 ns), followed by verify (3.077 ns).
+
+The ``core_clk`` window and skew are therefore missed in R15, and the SoC
+must not rely on the window until a release run meets it. ``can_clk`` and
+``hclk`` are within 3.0 ns.
+
+4.3 Port budgets and the neighbour's clock
+------------------------------------------
+
+The following table gives the port budgets, which the specification sets for
+the time spent outside the block. The time left inside is the period less the
+budget and the setup uncertainty.
+
+=========================================== ========= ======== ============= ===========
+Ports                                       Clock     Outside  Inside, func  Shift mode
+=========================================== ========= ======== ============= ===========
+``sw_in_``, ``eth_bb_``, ``eth_loc_``       core_clk  5.8 ns   6.6 ns        20 ns
+``can_in_``, ``can_out_``                   can_clk   10 ns    14.2 ns       20 ns
+AHB-Lite and ``hresetn``                    hclk      9 ns     10.4 ns       20 ns
+=========================================== ========= ======== ============= ===========
+
+The minimum input and output delay is 0 ns on every port. The scan ports
+have a budget only in shift mode (section 5.4).
+
+An input delay is the time from the launching edge at the neighbour's
+register to valid data at the pin, with a maximum and a minimum
+(*How to constrain a DDR input with its clock on a general IO pin?*, first
+reply). Both follow from the neighbour's longest and shortest clock-to-output
+and the wire between the blocks (*Did I set up input timing constraints
+correctly?*, the reply that introduces the virtual clock). The clock that an
+input or output delay names must be the clock of the neighbour's register,
+not the block's own (*TimeQuest Constraints*, first reply, point 1).
+
+Here the neighbour's register and the block's registers hang on the same
+``core_clk`` inside the same insertion window, so the block's constraints
+count every budget from the mean clock arrival at the block's own registers,
+L_b. ``flow/constraints/sukhona_zgw_func.sdc`` writes this for the core
+interfaces as follows.
+
+.. code-block:: tcl
+
+    set core_edge  [at_mean_arrival core_clk]
+    set_input_delay  {*}$core_edge -max 5.8 $core_in
+    set_input_delay  {*}$core_edge -min 0.0 $core_in
+    set_output_delay {*}$core_edge -max 5.8 $core_out
+    set_output_delay {*}$core_edge -min 0.0 $core_out
+
+Before the tree exists ``at_mean_arrival`` names the clock alone. On the
+routed block it adds a ``-reference_pin`` at the register whose arrival lies
+nearest L_b, and the handed SDC keeps that pin (section 6.1).
+
+The neighbour's register sees the clock L_n after the source. Any difference
+L_n - L_b enters every delay directly, in the way that a skew of the data
+against the clock is added to the maximum and minimum delay (*TimeQuest
+Constraints*, first reply, point 3). With t_n the neighbour's path between
+its register and the pin, the wire between the blocks included, and t_su and
+t_h the setup and hold time of the neighbour's register, the SoC must meet
+the following for each core port.
+
+.. code-block:: text
+
+    input,  setup    (L_n,late  - L_b) + t_n,max            <= 5.8 ns
+    input,  hold     (L_n,early - L_b) + t_n,min            >= 0
+    output, setup    t_n,max + t_su - (L_n,early - L_b)     <= 5.8 ns
+    output, hold     t_n,min - t_h  - (L_n,late  - L_b)     >= 0
+
+For example, L_b is 3.525 ns at ss in R15. A neighbour whose registers sit
+at the top of the window (3.8 ns) has 5.8 - 0.275 = 5.525 ns for the paths
+that it launches into the block, and its paths from the block must take at
+least its hold time plus 0.275 ns. A neighbour at the bottom of the window
+(3.2 ns) has 5.8 - 0.325 = 5.475 ns for the paths that it captures from the
+block, and the paths that it launches into the block must take at least
+0.325 ns. The same holds for the CAN-FD ports with 10 ns from the
+``can_clk`` mean arrival, and for the AHB-Lite ports with 9 ns from the
+``hclk`` mean arrival (section 4.2). The specification sets no latency for
+the registers of the CAN-FD cluster or of the fabric, so the SoC must find
+L_n - L_b from its own clock trees for those ports.
+
+The following table gives the slack that R15 keeps beyond each budget in the
+sign-off timing (func mode, handed parasitics), setup at ss and hold at ff.
+It is margin that the block holds, not budget that the SoC may take.
+
+=================================== =============== =============== ============= =============
+Ports                               Input setup, ss Input hold, ff  Output setup, Output hold,
+                                                                    ss            ff
+=================================== =============== =============== ============= =============
+``sw_in_``                          2.900 ns        0.253 ns        3.687 ns      0.826 ns
+``eth_bb_``                         0.109 ns        0.413 ns        4.580 ns      0.217 ns
+``eth_loc_``                        0.082 ns        0.528 ns        4.939 ns      0.224 ns
+``can_in_``                         7.845 ns        0.168 ns        12.478 ns     0.462 ns
+``can_out_``                        7.597 ns        0.240 ns        11.366 ns     0.305 ns
+AHB-Lite                            6.309 ns        0.109 ns        8.248 ns      0.286 ns
+=================================== =============== =============== ============= =============
+
+The Ethernet inputs are the two ``_ready`` pins, which drive the load enable
+of the output register and the egress FIFO count through long wires from the
+east edge. They keep only 0.082 ns, so the conditions above must hold on
+these pins with no margin from the block. ``hresetn`` keeps 7.167 ns of
+recovery at ss and 0.356 ns of removal at ff.
+
+5. Resets and modes
+===================
+
+5.1 Resets
+----------
+
+Every reset is active low. The following table gives what each reset does
+when it is asserted alone.
+
+============== ========== ================================ ======================================
+Reset          Domain     Assertion and release            Effect
+============== ========== ================================ ======================================
+``core_rst_n`` core_clk   asserted asynchronously,         Every core register is reset. While
+                          released through a two-flop      it is asserted and through the
+                          synchroniser on ``core_clk``     1,024-cycle initialisation sweep after
+                                                           it, ``sw_in_ready``, ``can_in_ready``
+                                                           and every egress ``_valid`` are 0. The
+                                                           CAN-FD FIFOs are emptied on both
+                                                           sides. While it is asserted, the
+                                                           AHB-Lite slave answers every
+                                                           transfer with ERROR.
+``can_rst_n``  can_clk    asserted asynchronously,         The CAN-FD side of both FIFOs is
+                          released through a two-flop      reset and the core side clears its
+                          synchroniser on ``can_clk``      own. ``can_in_ready`` and
+                                                           ``can_out_valid`` are 0 until both
+                                                           sides are clear, and ``can_in_ready``
+                                                           stays 0 through at least the 8th
+                                                           ``can_clk`` edge after the release.
+                                                           An open ``can_in_`` PDU and the PDU
+                                                           on ``can_out_`` are dropped and
+                                                           counted. ``sw_in_`` and the Ethernet
+                                                           buses go on.
+``hresetn``    hclk       asserted at any time, released   The AHB side of the bridge is reset.
+                          synchronously to ``hclk`` by the A request already passed to the core
+                          fabric, with no synchroniser     completes there and its response is
+                                                           discarded. The first transfer after
+                                                           the release is served.
+============== ========== ================================ ======================================
+
+``core_rst_n`` and ``can_rst_n`` are bounded only to their synchronisers
+(one period of their own clock), so the SoC may release them at any time.
+``hresetn`` is timed as an AHB-Lite input with the 9 ns budget, recovery
+and removal included, because AHB-Lite requires a synchronous release.
+
+5.2 Power-up and initialisation
+-------------------------------
+
+Each clock must run while its reset is asserted, for at least 4 cycles of
+that clock. At power-up ``hresetn`` and ``core_rst_n`` must be asserted
+together for at least 8 ``hclk`` cycles, because the bridge's request toggle
+has no reset and takes a defined value only in that overlap. After
+``core_rst_n`` the block sweeps its tables for 1,024 core cycles with the
+stream inputs not ready and then sets ``STATUS[0]``. AHB-Lite transfers to
+the registers are served during the sweep, and transfers to the tables wait
+until it ends. Software then writes the routing table, which the sweep
+leaves invalid, before traffic is expected to pass.
+
+5.3 Modes
+---------
+
+The block has two modes, ``func`` and ``shift``, set by ``test_mode`` and
+``scan_en`` as the following table gives. The constraints of each mode are
+in ``flow/constraints/`` and are handed over as stand-alone SDC files.
+
+======= ============= =========== ================ =============================== ==============
+Mode    ``test_mode`` ``scan_en`` Clocks           Resets                          Port budgets
+======= ============= =========== ================ =============================== ==============
+func    0             0           12.8, 25, 20 ns  through their synchronisers     section 4.3
+shift   1             1           50 ns each       pins drive their domains, held  20 ns on every
+                                                   inactive by the tester          port
+======= ============= =========== ================ =============================== ==============
+
+``test_mode`` does two things. It drives the test enable of every clock gate,
+so every region is clocked, and it makes each reset synchroniser pass the
+raw ``core_rst_n`` or ``can_rst_n`` pin to its domain. ``hresetn`` has no
+synchroniser and is not affected. ``scan_en`` selects the scan input of every
+scan flop. In shift mode ``test_mode`` and ``scan_en`` are timed as
+``core_clk`` inputs. Both must be 0 in functional operation.
+
+No capture mode (``test_mode`` 1 with ``scan_en`` 0) is constrained or timed,
+and no other combination of the two pins is a mode.
+
+5.4 Scan chains
+---------------
+
+Every flop of the final netlist is a scan flop, and each of the ten chains
+holds flops of one clock only, so no lockup latch is needed. The following
+table gives the chains of R15 (``make scan-shift`` on the final netlist).
+
+========= ================================= ========== ================
+Chain k   Ports                             Clock      Flops
+========= ================================= ========== ================
+0 to 7    ``scan_in[k]``, ``scan_out[k]``   core_clk   1,432 (chains 2 and 6: 1,431)
+8         ``scan_in[8]``, ``scan_out[8]``   can_clk    523
+9         ``scan_in[9]``, ``scan_out[9]``   hclk       115
+========= ================================= ========== ================
+
+The chains hold 12,092 flops. A full load takes 1,432 shift cycles, 71.6 us
+at 20 MHz. Each ``scan_in`` and ``scan_out`` has a 20 ns budget in shift mode
+on the clock of its chain. In func mode the scan ports carry no data, and
+their paths are bounded at 30 ns so that the scan flops' scan inputs stay
+timed.
+
+Note that each ``scan_out`` is driven by the last flop of its chain through
+a buffer in every mode, because scan stitching removes the tie that holds it
+low in the RTL.
+It therefore toggles in func mode. The shift simulation of R15 shifted every
+chain with the three clocks driven in phase from one 20 MHz source, the three
+resets held high and the functional inputs held at 0.
 
 6. Hand-off views
 =================
@@ -103,25 +540,10 @@ SDC          ``sdc/sukhona_zgw_<mode>.sdc``          func and shift constraints,
 Clock report ``clock/sukhona_zgw_clock_report.txt``  output of ``flow/scripts/clock_report.tcl`` on the same database
 ============ ======================================= ===================================================
 
-The LEF is 3,181.82 by 2,121.60 um with 366 signal pins and the supply
-pins ``VDD`` and ``VSS``. The signal pins sit on the die edge as listed in
-the following table.
-
-====== ====== ==============================================
-Side   Layer  Pins
-====== ====== ==============================================
-North  met2   114 (AHB-Lite with ``hclk`` and ``hresetn``, scan, ``test_mode``)
-South  met2   105 (CAN-FD with ``can_clk`` and ``can_rst_n``, ``core_clk``, ``core_rst_n``)
-West   met3   55 (switch-core ingress)
-East   met3   92 (Ethernet egress)
-====== ====== ==============================================
-
-The supply pins are the met5 straps of section 5 with the shorter straps
-over the SRAMs, 233 shapes in all. li1 to met4 are obstructed over the
-whole die except a window of the layer's spacing around each pin, and met5
-is obstructed except at its pins, so 23.3% of the die is open on met5 for
-the SoC's straps. The LEF carries no antenna gate area for its pins, so
-the SoC's antenna check cannot see the gates behind them.
+The LEF holds the outline of section 2.1, the pins of section 2.2, the
+``VDD`` and ``VSS`` shapes of section 3.1 and the obstructions of section
+2.3. It carries no antenna gate area for its pins, so the SoC's antenna check
+cannot see the gates behind them.
 
 Each SPEF is extracted with the kit's OpenRCX rules for its corner (max for
 ss, nom for tt, min for ff) and the cut resistances of the kit's technology
@@ -137,8 +559,7 @@ no variable is left. Each port budget keeps the ``-reference_pin`` of the
 register clock pin that lies nearest the mean clock arrival at both
 corners, so the budget counts from that register's arrival at whatever
 corner the SoC times. The header of the file gives the mean arrival of
-each clock (R15 func, ss and ff: ``core_clk`` 3.525 and 1.287 ns,
-``can_clk`` 1.876 and 0.713 ns, ``hclk`` 1.382 and 0.536 ns).
+each clock, which section 4.2 lists.
 
 The timing model is written with only its own corner loaded, because with
 both loaded the fast view would get the slow corner's clock-to-output
@@ -148,17 +569,18 @@ on a clock port would be counted into every arc. The model therefore holds
 nominal delays, and the SoC's own derates apply to its arcs. Each model has
 179 setup and 167 hold arcs at its inputs (the resets and scan inputs have
 no hold check), 181 clock-to-output arcs and the clock tree latency of each
-clock (``core_clk`` 2.74 to 3.91 ns
-at ss and 0.95 to 1.40 ns at ff, nominal). Note that a clock-to-output arc
-holds the late delay only, so a hold check at the SoC on a block output is
-optimistic by the spread of that output's paths. No model of shift mode or
-of the typical corner is written.
+clock (``core_clk`` 2.74 to 3.91 ns at ss and 1.02 to 1.39 ns at ff, rising
+edge, nominal). Note that a clock-to-output arc holds the late delay only,
+so a hold check at the SoC on a block output is optimistic by the spread of
+that output's paths. No model of shift mode or of the typical corner is
+written.
 
 The clock report is a copy of the script's output on ``6_final.odb`` with
-the flow's SPEF, the same as ``make clock-report PNR_STAGE=6_final``. In
-R15 it reports 11 targets passed and 13 failed (insertion window and
-skew, see the README). A missed target does not stop ``make views``, which
-prints the report's verdict at the end.
+the flow's SPEF, the same as ``make clock-report PNR_STAGE=6_final``. It
+therefore reads one set of parasitics at both corners (section 4.2). In R15
+it reports 11 targets passed and 13 failed, which are the insertion window
+and the skew. A missed target does not stop ``make views``, which prints the
+report's verdict at the end.
 
 6.2 Read-back checks
 --------------------
@@ -179,14 +601,17 @@ In the SDC check, ``check_setup -unconstrained_endpoints`` lists endpoints
 that only a ``set_max_delay`` times (the first scan flop of each chain in
 func mode, 10 endpoints, and one in shift mode). Such an endpoint passes
 when OpenSTA finds a path with a required time to it. The worst slacks of
-the session (func at ss: setup -2.331 ns, hold +0.332 ns) are printed but
-not judged, since sign-off judges timing.
+the session (func at ss: setup -2.331 ns, hold +0.332 ns, estimate) are
+printed but not judged, since sign-off judges timing.
 
 The Liberty check compares slacks with every input at zero delay against
 its clock's ideal edge and every output at zero delay with the SDC's load
 (0.010 pF), on the netlist with its SPEF and in the top with the model.
-``htrans[0]`` has no arc in either, because the slave does not read it.
-A slack difference is the difference of the arc.
+It compares the ports that have a budget in the func SDC, so the setup arcs
+of ``core_rst_n``, ``can_rst_n`` and ``scan_in`` and the clock-to-output arcs
+of ``scan_out`` are not compared. ``htrans[0]`` has no arc in either,
+because the slave does not read it. A slack difference is the
+difference of the arc.
 
 Not checked here: the netlist with supply pins is read only for its port
 list (by the LEF check), the GDS is not run through DRC or LVS (sign-off
@@ -229,3 +654,47 @@ their SPEF) and the clock report (107 s). Each extraction takes 67 to 82 s
 and 1.0 GB. The case target reuses the netlist's arc figures that
 ``make views-check`` keeps in ``work/``, and computes them again (about a
 minute a corner) when they are missing.
+
+7. Open at release
+==================
+
+The following items are open on R15. Each stands in ``signoff/pending`` with
+its figure, and the SoC receives the views with them.
+
+========================= ===================================================================
+Item                      R15 figure and meaning
+========================= ===================================================================
+Setup at the slow corner  -2.331 ns in func mode on 1,297 of 24,667 endpoints (-1,019 ns in
+                          all), inside the slot table. The block does not run 12.8 ns at ss.
+                          Every port path meets its budget (section 4.3), setup at tt and ff
+                          and in shift mode is met, and hold is met everywhere (+0.052 ns).
+                          These figures cover the SRAM paths too (estimate).
+``core_clk`` window       The sinks span 2.822 to 4.169 ns at ss against 3.2 to 3.8 ns, with
+and skew                  1.347 ns of skew at ss and 0.652 ns at ff (clock report). On the
+                          handed SPEF the figures are 2.952 to 4.482 ns, 1.530 ns and
+                          0.505 ns (section 4.2).
+Clock slew                736.66 ps at tt against 150 ps, on 2,764 of 12,092 clock pins. The
+                          upper levels of the context and ingress trees carry too much load.
+Slew and load             415 pins over the 1 ns slew limit at ss (worst 4.901 ns at an
+                          antenna diode) and 29 pins over their capacitance limit (worst
+                          270.2 fF against 81.49 fF).
+Antenna                   349 nets over the antenna ratio, the worst at 988 against 400. An
+                          antenna check of the flat layout at SoC level will report them.
+Routed utilization        47.49% against 46% +- 1, from repair buffers and 8,012 antenna
+                          diodes. The outline does not change.
+========================= ===================================================================
+
+The following also limit what the views can be used for.
+
+* The views are of the RTL of commit 82bff47. The slot-table pipeline added
+  since then has no layout yet. It changes no port, but its layout will
+  change the timing and may change the outline.
+* The clock report view reads the flow's SPEF at both corners, not the
+  handed SPEF, so its ss figures are 0.1 to 0.3 ns earlier than the handed
+  parasitics give (section 4.2).
+* The IR drop was analysed with every met5 strap held at the supply over its
+  length. The drop along the straps from the die edges is a hand estimate
+  (section 3.3).
+* Power and IR drop rest on the SRAMs' typical view (estimate), as does the
+  timing of every SRAM path.
+* No capture mode is timed, and the LEF has no antenna data for its pins.
