@@ -36,7 +36,7 @@ Port            Dir   Width   Description
 ``test_mode``   in    1       1 in scan modes, 0 in functional mode
 ``scan_en``     in    1       Scan shift enable, 0 in functional mode
 ``scan_in``     in    10      Scan chain inputs (chains 0 to 7 core_clk, 8 can_clk, 9 hclk)
-``scan_out``    out   10      Scan chain outputs, 0 in functional mode
+``scan_out``    out   10      Scan chain outputs, last flop of each chain (toggles in functional mode)
 =============== ===== ======= ==========================================================
 
 Each clock must run while its reset is asserted, for at least 4 cycles of
