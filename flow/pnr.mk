@@ -96,13 +96,17 @@ pnr-timing:
 CLOCK_REPORT = $(PNR_ORFS_4) run RUN_SCRIPT=$(PNR_SCRIPTS)/clock_report.tcl
 
 .PHONY: clock-report clock-report-case
-# The final database is read with its extracted SPEF.
-PNR_SPEF = $(if $(filter 6_final,$(PNR_STAGE)),$(PNR_RESULTS)/6_final.spef)
+# The final database is read with the sign-off run's extraction of each
+# corner (max RC at ss, min RC at ff), which make signoff writes before
+# this report runs.
+SIGNOFF_PARASITICS ?= $(CURDIR)/build/signoff/sukhona_zgw/parasitics
+PNR_SPEF_SLOW = $(if $(filter 6_final,$(PNR_STAGE)),$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef)
+PNR_SPEF_FAST = $(if $(filter 6_final,$(PNR_STAGE)),$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef)
 
 clock-report:
 	test -f $(PNR_DB) || { echo "no database $(PNR_DB)"; exit 1; }
 	mkdir -p $(PNR_REPORTS)
-	CLOCK_REPORT_ODB=$(PNR_DB) CLOCK_REPORT_SPEF=$(PNR_SPEF) \
+	CLOCK_REPORT_ODB=$(PNR_DB) CLOCK_REPORT_SPEF_SLOW=$(PNR_SPEF_SLOW) CLOCK_REPORT_SPEF_FAST=$(PNR_SPEF_FAST) \
 	  CLOCK_REPORT_FILE=$(PNR_REPORTS)/clock_report_$(PNR_STAGE).txt \
 	  $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report
 

@@ -114,12 +114,13 @@ views-gds:
 	mkdir -p $(VIEWS_DIR)/gds
 	cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS_GDS)
 
-# The project's clock report on the same database and SPEF as
-# make clock-report PNR_STAGE=6_final. It exits non-zero on a missed target.
+# The project's clock report on the same database, with the handed SPEF
+# of each corner. It exits non-zero on a missed target.
 views-clock-report:
 	mkdir -p $(VIEWS_DIR)/clock $(VIEWS_WORK)/orfs
 	rm -f $(VIEWS_CLOCK)
-	-CLOCK_REPORT_ODB=$(VIEWS_ODB) CLOCK_REPORT_SPEF=$(VIEWS_SOURCE)/6_final.spef CLOCK_REPORT_FILE=$(VIEWS_CLOCK) \
+	-CLOCK_REPORT_ODB=$(VIEWS_ODB) CLOCK_REPORT_FILE=$(VIEWS_CLOCK) \
+	  CLOCK_REPORT_SPEF_SLOW=$(call views_spef,ss_100C_1v60) CLOCK_REPORT_SPEF_FAST=$(call views_spef,ff_n40C_1v95) \
 	  $(call views_timed,clock report) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(VIEWS_WORK)/orfs NUM_CORES=$(VIEWS_THREADS) \
 	  run RUN_SCRIPT=$(PNR_SCRIPTS)/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \

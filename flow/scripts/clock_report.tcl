@@ -11,17 +11,34 @@ set odb         $::env(CLOCK_REPORT_ODB)
 set report_file $::env(CLOCK_REPORT_FILE)
 
 read_db $odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/sukhona_zgw_func.sdc
 set_propagated_clock [all_clocks]
 
-# The routed design's extracted SPEF when given, else placement estimates
+# The routed design's extracted SPEF when given, else placement estimates.
+# CLOCK_REPORT_SPEF_<CORNER> gives a corner its own extraction (max RC at
+# slow, min RC at fast, as sign-off reads them); one file for every corner
+# reads the slow corner's latencies 0.1 to 0.3 ns early on R15.
 set spef [expr {[info exists ::env(CLOCK_REPORT_SPEF)] ? $::env(CLOCK_REPORT_SPEF) : ""}]
-if {$spef ne ""} {
-  if {![file exists $spef]} { error "clock report: no SPEF $spef" }
-  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
-  set parasitics "extracted parasitics ([file tail $spef])"
+set spef_files {}
+foreach corner $::env(CORNERS) {
+  set name CLOCK_REPORT_SPEF_[string toupper $corner]
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    dict set spef_files $corner $::env($name)
+  } elseif {$spef ne ""} {
+    dict set spef_files $corner $spef
+  }
+}
+if {[dict size $spef_files] > 0} {
+  if {[dict size $spef_files] != [llength $::env(CORNERS)]} {
+    error "clock report: SPEF given for [dict keys $spef_files] only, corners $::env(CORNERS)"
+  }
+  dict for {corner file} $spef_files {
+    if {![file exists $file]} { error "clock report: no SPEF $file" }
+    read_spef -corner $corner $file
+  }
+  set parasitics "extracted parasitics ([join [lmap {corner file} $spef_files {format %s:%s $corner [file tail $file]}] {, }])"
 } else {
   estimate_parasitics -placement
   set parasitics "placement parasitics"
