@@ -170,17 +170,17 @@ show them are not yet written.
      - A ``can_in_`` ``_sop`` of a new ID reaches the lookup in the cycle that a ``sw_in_`` ``_sop`` of the same ID allocates, and allocates a second slot two cycles later
      - high
      - The pre-read stage takes its candidate from either stream's registered allocation, checked against the mapped flags
-     - Open: bench case with one new ID on both streams 0 to 4 cycles apart, in both orders
+     - Bench run ``same_id``: one new ID on both streams, the ``sw_in_`` ``_sop`` swept from 9 cycles ahead to 9 behind the ``can_in_`` one at the lookup (verification 3.7)
    * - P3
      - The second word of a reused slot's first segment reads the previous PDU's word-map bit, finds a false overlap and drops the PDU
      - medium
      - The allocation's clear is forwarded into the map bit in the pre-read and decision stages
-     - Bench run ``errors`` (overlap sweep); no case aimed at reuse yet
+     - Bench runs ``same_id`` (reuse of a slot freed by a verify drop or a send, swept from ``NO_SLOT`` to the release cycle and 4 cycles past it, verification 3.7) and ``errors`` (overlap sweep)
    * - P4
      - ``_sop`` of a new PDU, no ``_eop``, then ``_sop`` of the same ID joins the slot that is being dropped in that cycle
      - medium
      - The own-fresh candidate keeps the open-segment and overlap exclusions
-     - Open: bench case with that sequence back to back and with gaps of 1 and 2 cycles
+     - Bench runs ``same_id`` (back to back and after 1 and 2 idle cycles, on each stream, verification 3.7) and ``errors``
    * - P5
      - The bench held the ``sw_in_`` decision at edge 11, which the new stages move to 13
      - low

@@ -645,3 +645,97 @@ slot mapped between the scan's read and its stamp compare could be judged
 by a stale stamp. Catching it needs an allocation in that one cycle of the
 scan, which runs only while the context region is clocked (rule D18), so
 no bench case aims at it yet.
+
+3.7 Cases of the slot-table pipeline review
+-------------------------------------------
+
+The ``same_id`` run opens with three cases aimed at faults P2 to P4 of the
+review of the slot-table pipeline (design review record, section 4). They
+were written from the interface manual and the specification, and each
+fails on a fault planted in a copy of the RTL. The following table lists
+them.
+
+========================== ====== ============================================== ==============================================
+Case                       Review Stimulus                                       Pass condition
+========================== ====== ============================================== ==============================================
+One ID on both streams     P2     A new ID with a 128-byte PDU on ``sw_in_``     Exactly one of the two PDUs is forwarded, and
+                                  and a 64-byte PDU on ``can_in_``, one          ``SEG_ERRORS`` rises by one (ID open on the
+                                  segment each. The ``sw_in_`` start moves       other stream, manual 3.3). In each phase the
+                                  from 6 core cycles before the ``can_in_``      owner changes once, from ``sw_in_`` to
+                                  start to 13 after it, at three phases of       ``can_in_``, with 6 starts before the change
+                                  ``can_clk`` (60 trials).                       and 5 from it.
+Reuse of a freed slot      P3     31 PDUs held open. A 256-byte PDU fills the    Each start is either discarded for want of a
+                                  free slot and is dropped by verify for its     slot (``NO_SLOT`` rises by one) or forwarded,
+                                  route or sent on ``eth_bb``, then a 16-byte    and ``SEG_ERRORS`` never rises. The first
+                                  PDU starts a swept number of cycles after its  start of a sweep must find no slot, and the
+                                  last word. Five sweeps: slot 31 from           sweep ends at the fifth start that takes the
+                                  ``sw_in_`` and ``can_in_`` (two phases) after  slot.
+                                  a route drop, slot 31 after the send, slot 0
+                                  after a route drop.
+``_sop`` over an open      P4     A new PDU opened with 1 or 2 words and no      The open PDU is dropped with one
+segment                           ``_eop``, then a ``_sop`` of the same ID 0,    ``SEG_ERRORS``, and the new PDU is forwarded.
+                                  1 or 2 idle cycles after the last word, its
+                                  segment over or beside the open words, on
+                                  each stream (24 trials).
+========================== ====== ============================================== ==============================================
+
+Which stream takes the slot is not seen at a port, so a probe bound into
+the slot table of a local build (not committed) recorded each ``_sop`` at
+the lookup stage and each allocation. On the RTL of commit c7c5ab9 it gave
+the following.
+
+* One ID on both streams: the ``sw_in_`` ``_sop`` reached the lookup from
+  9 cycles before to 9 cycles after the ``can_in_`` one, and every offset
+  from 5 before to 5 after in at least one phase. Where the ``can_in_``
+  start is delayed, the offset moves in steps of 2, because ``can_clk``
+  has about twice the core period. ``sw_in_`` owned the ID when its
+  ``_sop`` came first or in the same cycle, ``can_in_`` when its own came
+  first.
+* Reuse of a freed slot: in four of the five sweeps the first start that
+  took the slot was allocated in the cycle of the release, which the free
+  pool allows only when no other slot is free (rule D16). In the
+  ``can_in_`` sweep at phase 1 no start met the release cycle.
+
+The manual does not say which stream owns a new ID whose two ``_sop``
+words reach the block in the same core cycle. The case accepts either, and
+the RTL gives it to ``sw_in_``. Section 7 of the manual should state it.
+
+The cases add 351 us of simulated time to ``same_id`` (47 to 398 us) and
+0.6 s of run time. All twelve runs took 12.3 s together.
+
+The following table gives the bench runs. Each is ``signoff run
+signoff/sukhona_zgw.toml --only bench -j 2``, on the checkout at commit
+c7c5ab9 with this testbench, or on a ``git archive`` export of it with one
+fault case of ``tests/cases/bench_faults`` applied.
+
+================================== ============================== ========================== ============================================
+RTL                                Bench                          Runs that fail             Trials of the cases that fail
+================================== ============================== ========================== ============================================
+unchanged                          pass, 17 of 17 items, 142 s    none                       none
+``slot_other_stream_prior``        fail, 16 of 17 items, 153 s    ``same_id``                one ID on both streams, two in each phase,
+                                                                                             with the ``_sop`` words 2 cycles apart in
+                                                                                             each order
+``slot_reuse_stale_map``           fail, 0 of 12 items, 149 s     all twelve                 every start that reuses a slot
+``slot_release_map_kept``          fail, 16 of 17 items, 166 s    ``same_id``                the five starts allocated in the release
+                                                                                             cycle, in the four sweeps that meet it
+``slot_own_fresh_open``            fail, 15 of 17 items, 181 s    ``errors``, ``same_id``    three ``_sop`` cases with one open word
+``slot_lookup_open``               fail, 16 of 17 items, 155 s    ``same_id``                the other nine ``_sop`` cases beside the
+                                                                                             open words
+================================== ============================== ========================== ============================================
+
+The first message of ``same_id`` on each fault case was the following.
+
+::
+
+   slot_other_stream_prior  ERROR  205081.6 ns [same_id]: one ID on both streams, phase 0, sw_in_ 0 cycles after can_in_: 2 of the two PDUs forwarded, expected exactly one
+   slot_reuse_stale_map     ERROR   29407.3 ns [same_id]: slot reuse, slot 31 after a route drop, next PDU on sw_in_ 1 cycles after the last word: SEG_ERRORS is 2, expected 0
+   slot_release_map_kept    ERROR   44607.3 ns [same_id]: slot reuse, slot 31 after a route drop, next PDU on sw_in_ 9 cycles after the last word: SEG_ERRORS is 1, expected 0
+   slot_own_fresh_open      ERROR  345958.4 ns [same_id]: a _sop of the same ID on sw_in_ 0 cycles after 1 open words, new segment beside them: traffic did not drain in 600 cycles, 1 PDUs still expected
+   slot_lookup_open         ERROR  348032.0 ns [same_id]: a _sop of the same ID on sw_in_ 0 cycles after 2 open words, new segment beside them: traffic did not drain in 600 cycles, 1 PDUs still expected
+
+With ``slot_reuse_stale_map`` the 256-byte PDU that fills the slot is
+itself dropped from the second sweep start on, since it reuses the slot of
+the one before. The ``_sop`` cases whose new segment covers the open words
+passed on both ``_sop`` faults, so only the cases beside them show these
+two faults. Three of the five faults fail no run but ``same_id``. The
+mutant and coverage checks were not run with these cases.

@@ -3086,6 +3086,245 @@ module sukhona_zgw_tb;
   // Test: PDUs with one ID back to back, replays
   // ==========================================================================
 
+  // A PDU that the block may take or discard. Its frame is matched if it
+  // comes, and its completion is counted afterwards from the bus.
+  function automatic void expect_if_taken(pdu_record pdu, int bus);
+    pdu.done_cycle = core_cycle;
+    add_expectation(pdu, bus, bus_profile(route_model[pdu.id], bus), 1'b1, null);
+  endfunction
+
+  function automatic int count_if_taken(pdu_record pdu, int bus);
+    if (pdu.first_word_cycle[bus] < 0)
+      return 0;
+    stat_model[pdu.stream == STREAM_SW ? ST_SW_PDUS : ST_CAN_PDUS]++;
+    counter_model[BUS_RX][pdu.id] = pdu.data[0];
+    return 1;
+  endfunction
+
+  // One new ID on both streams, a 128-byte PDU on sw_in_ and a 64-byte PDU
+  // on can_in_, one segment each. The sw_in_ _sop is moved cycle by cycle
+  // against the can_in_ one, at three phases of can_clk. The first _sop
+  // that the block takes opens the ID for the whole of its segment, which
+  // outlasts the sweep, so the other segment is discarded with one segment
+  // error and exactly one of the two PDUs is forwarded.
+  localparam int BOTH_FIRST_DELAY = -6;
+  localparam int BOTH_LAST_DELAY  = 13;
+
+  task automatic one_id_both_streams();
+    pdu_record sw_pdu;
+    pdu_record can_pdu;
+    int        phases[3] = '{0, 42, 84};
+    int        first_can;
+    int        last_sw;
+    int        taken;
+    string     owners;
+    string     when;
+
+    write_route(8'd90, route_entry(MASK_BB, 0, 0, 0, 0));
+    foreach (phases[i]) begin
+      first_can = BOTH_LAST_DELAY + 1;
+      last_sw   = BOTH_FIRST_DELAY - 1;
+      owners    = "";
+      for (int delay = BOTH_FIRST_DELAY; delay <= BOTH_LAST_DELAY; delay++) begin
+        when    = $sformatf("one ID on both streams, phase %0d, sw_in_ %0d cycles after can_in_",
+                            phases[i], delay);
+        sw_pdu  = new_pdu(STREAM_SW, 8'd90, 128, 8'($urandom_range(254)));
+        can_pdu = new_pdu(STREAM_CAN, 8'd90, 64, 8'($urandom_range(254)));
+        while (core_cycle % 125 != phases[i])
+          @(negedge core_clk);
+        expect_if_taken(sw_pdu, BUS_BB);
+        expect_if_taken(can_pdu, BUS_BB);
+        fork
+          begin
+            repeat ((delay > 0) ? delay : 0) @(negedge core_clk);
+            push_segment(STREAM_SW, sw_pdu, 0, 128, 1'b1, 0, 1'b0);
+          end
+          begin
+            repeat ((delay < 0) ? -delay : 0) @(negedge core_clk);
+            push_segment(STREAM_CAN, can_pdu, 0, 64, 1'b1, 0, 1'b0);
+          end
+        join
+        stat_model[ST_SEG_ERRORS]++;
+        wait_drained(when, 2000);
+
+        taken = count_if_taken(sw_pdu, BUS_BB) + count_if_taken(can_pdu, BUS_BB);
+        if (taken != 1)
+          fail($sformatf("%s: %0d of the two PDUs forwarded, expected exactly one", when, taken));
+        if (sw_pdu.first_word_cycle[BUS_BB] >= 0) begin
+          last_sw = delay;
+          owners  = {owners, "s"};
+        end else if (can_pdu.first_word_cycle[BUS_BB] >= 0) begin
+          if (delay < first_can)
+            first_can = delay;
+          owners = {owners, "c"};
+        end else begin
+          owners = {owners, "-"};
+        end
+      end
+
+      $display("note: one ID on both streams, phase %0d: owner for sw_in_ delays %0d to %0d is %s (s sw_in_, c can_in_)",
+               phases[i], BOTH_FIRST_DELAY, BOTH_LAST_DELAY, owners);
+      // The owner must change once, with six delays before the change and
+      // five from it, so that both orders up to 5 cycles apart are covered
+      if (first_can < BOTH_FIRST_DELAY + 6 || first_can > BOTH_LAST_DELAY - 4 || last_sw > first_can)
+        fail($sformatf("one ID on both streams, phase %0d: owners %s, expected one change from sw_in_ to can_in_ with 6 delays before it and 5 from it",
+                       phases[i], owners));
+    end
+    check_statistics("one ID on both streams");
+  endtask
+
+  // Reuse of a slot just freed. Thirty-one PDUs are held open, so that a
+  // 256-byte PDU fills the one free slot and sets every bit of its word
+  // map. A 16-byte PDU follows its last word after a delay that is swept
+  // one cycle at a time, from starts that find the slot still taken
+  // (NO_SLOT) to four cycles past the first start that gets it. The second
+  // to fourth words of its segment must not be found as overlaps.
+  localparam int REUSE_HOLDERS = 31;
+
+  function automatic void open_holders(int stream, ref pdu_record holders[$]);
+    holders.delete();
+    for (int i = 0; i < REUSE_HOLDERS; i++) begin
+      holders.push_back(new_pdu(stream, 8'(140 + i), 16, choose_counter(8'(140 + i))));
+      push_segment(stream, holders[i], 0, 4, 1'b0, 0, 1'b0);
+    end
+  endfunction
+
+  // A phase of 0 or more starts each trial at that cycle of the 125 that
+  // core_clk and can_clk take to come back into step. Phases one core cycle
+  // apart put the can_clk edges about half a period apart, because a
+  // can_in_ _sop moves in steps of one can_clk period.
+  task automatic reuse_trials(int next_stream, bit send_first, int first_delay, int phase,
+                              string what);
+    pdu_record previous;
+    pdu_record next;
+    bit [31:0] data;
+    bit [7:0]  previous_id;
+    int        taken;
+    int        delay;
+    int        first_taken;
+    string     when;
+
+    previous_id = send_first ? 8'd181 : 8'd180;
+    taken       = 0;
+    first_taken = -1;
+    delay       = first_delay;
+    while (taken < 5) begin
+      when = $sformatf("slot reuse, %s, next PDU on %s %0d cycles after the last word", what,
+                       stream_name(next_stream), delay);
+      previous = new_pdu(STREAM_SW, previous_id, 256, choose_counter(previous_id));
+      next     = new_pdu(next_stream, 8'd182, 16, choose_counter(8'd182));
+      if (phase >= 0)
+        while (core_cycle % 125 != phase)
+          @(negedge core_clk);
+      push_segment(STREAM_SW, previous, 0, 256, 1'b1, 0, 1'b1);
+      while (!stream_idle(STREAM_SW))
+        @(negedge core_clk);
+      repeat (delay) @(negedge core_clk);
+      expect_if_taken(next, BUS_LOC);
+      push_segment(next_stream, next, 0, 16, 1'b1, 0, 1'b0);
+      wait_drained(when, 2000);
+
+      if (count_if_taken(next, BUS_LOC) == 1) begin
+        if (taken == 0)
+          first_taken = delay;
+        taken++;
+      end else begin
+        if (delay == first_delay + 60) begin
+          fail($sformatf("%s: the freed slot was still not taken", when));
+          break;
+        end
+        stat_model[ST_NO_SLOT]++;
+      end
+      if (delay == first_delay && taken > 0)
+        fail($sformatf("%s: the first start of the sweep already found the slot free", when));
+
+      ahb_read(REG_STATS + 16'(4 * ST_SEG_ERRORS), data);
+      if (data[15:0] != 16'(stat_model[ST_SEG_ERRORS])) begin
+        fail($sformatf("%s: SEG_ERRORS is %0d, expected %0d", when, data[15:0],
+                       stat_model[ST_SEG_ERRORS] & 16'hFFFF));
+        stat_model[ST_SEG_ERRORS] = int'(data[15:0]);
+      end
+      ahb_read(REG_STATS + 16'(4 * ST_NO_SLOT), data);
+      if (data[15:0] != 16'(stat_model[ST_NO_SLOT])) begin
+        fail($sformatf("%s: NO_SLOT is %0d, expected %0d", when, data[15:0],
+                       stat_model[ST_NO_SLOT] & 16'hFFFF));
+        stat_model[ST_NO_SLOT] = int'(data[15:0]);
+      end
+      delay++;
+    end
+    $display("note: slot reuse, %s: next PDU on %s discarded for want of a slot up to %0d cycles after the last word, taken from %0d",
+             what, stream_name(next_stream), first_taken - 1, first_taken);
+  endtask
+
+  task automatic reuse_freed_slot();
+    pdu_record holders[$];
+    bit [7:0]  ids[$];
+
+    id_range(ids, 140, REUSE_HOLDERS);
+    route_ids(ids, route_entry(MASK_BB, 0, 0, 0, 0));
+    write_route(8'd180, route_entry(MASK_BB, 0, 0, 0, 0) & 32'h7FFF_FFFF);
+    write_route(8'd181, route_entry(MASK_BB, 0, 0, 0, 0));
+    write_route(8'd182, route_entry(MASK_LOC, 0, 0, 0, 0));
+    ahb_write(REG_AGE_LIMIT, 32'h0000_0000);
+
+    // Slot 31 free, freed by a verify drop or by the send
+    open_holders(STREAM_SW, holders);
+    settle();
+    ahb_expect(REG_STATUS, 32'h0000_0101, 32'h0000_3F01, "STATUS with 31 PDUs open");
+    reuse_trials(STREAM_SW, 1'b0, 0, -1, "slot 31 after a route drop");
+    reuse_trials(STREAM_CAN, 1'b0, 0, 0, "slot 31 after a route drop, phase 0");
+    reuse_trials(STREAM_CAN, 1'b0, 0, 1, "slot 31 after a route drop, phase 1");
+    reuse_trials(STREAM_SW, 1'b1, 72, -1, "slot 31 after the send");
+    foreach (holders[i])
+      push_segment(STREAM_SW, holders[i], 4, 12, 1'b1, 0, 1'b1);
+    wait_drained("slot reuse with sw_in_ holders");
+
+    // Slot 0 free, since can_in_ takes the highest free slots
+    open_holders(STREAM_CAN, holders);
+    settle(80);
+    ahb_expect(REG_STATUS, 32'h0000_0101, 32'h0000_3F01, "STATUS with 31 PDUs open");
+    reuse_trials(STREAM_SW, 1'b0, 0, -1, "slot 0 after a route drop");
+    foreach (holders[i])
+      push_segment(STREAM_CAN, holders[i], 4, 12, 1'b1, 0, 1'b1);
+    wait_drained("slot reuse with can_in_ holders");
+
+    ahb_write(REG_AGE_LIMIT, AGE_LIMIT_RESET);
+    check_statistics("slot reuse");
+    check_idle_status("slot reuse");
+  endtask
+
+  // A _sop of a new PDU whose segment never ends, then a _sop of the same
+  // ID right after its last word or after 1 or 2 idle cycles. The open PDU
+  // is dropped with one segment error, and the new segment starts a PDU
+  // in a slot of its own, which must be forwarded, whether its first
+  // segment covers the dropped words or not.
+  task automatic sop_over_open_sop();
+    pdu_record dropped_pdu;
+    pdu_record next;
+    string     when;
+
+    write_route(8'd92, route_entry(MASK_BB, 0, 0, 0, 0));
+    for (int stream = 0; stream < 2; stream++)
+      for (int gap = 0; gap < 3; gap++)
+        for (int opened = 1; opened <= 2; opened++)
+          for (int covering = 0; covering < 2; covering++) begin
+            when = $sformatf("a _sop of the same ID on %s %0d cycles after %0d open words, new segment %s them",
+                             stream_name(stream), gap, opened, (covering == 1) ? "over" : "beside");
+            dropped_pdu = new_pdu(stream, 8'd92, 16, 8'd0);
+            push_segment(stream, dropped_pdu, 0, 16, 1'b0, 0, 1'b0, opened);
+            next = new_pdu(stream, 8'd92, 24, choose_counter(8'd92));
+            if (covering == 1) begin
+              push_segment(stream, next, 0, 24, 1'b1, gap, 1'b1);
+            end else begin
+              push_segment(stream, next, 8, 16, 1'b1, gap, 1'b0);
+              push_segment(stream, next, 0, 8, 1'b0, 0, 1'b1);
+            end
+            stat_model[ST_SEG_ERRORS]++;
+            wait_drained(when, 600);
+          end
+    check_statistics("a _sop of the same ID over an open segment");
+  endtask
+
   task automatic test_same_id();
     bit [7:0]      ids[$];
     traffic_config can_config;
@@ -3100,6 +3339,11 @@ module sukhona_zgw_tb;
     route_ids(ids, route_entry(MASK_BB, 2, 0, 0, 4));
     id_range(ids, 64, 8);
     route_ids(ids, route_entry(MASK_BB | MASK_LOC, 2, 3, 0, 4));
+
+    // Cases of the review of the pipelined slot table
+    reuse_freed_slot();
+    one_id_both_streams();
+    sop_over_open_sop();
 
     // Second PDU of an ID starts in the cycle after the last word of the first
     can_config = new();
