@@ -97,6 +97,14 @@ export PRE_DETAIL_PLACE_TCL          = $(ZGW_SCRIPTS)/cell_padding.tcl
 export PLACE_DENSITY          ?= 0.36
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
+# Placement estimates use the wire values fitted to R15's extraction
+# (flow/scripts/wire_rc.tcl). Repair keeps 20% of the slew and
+# capacitance limits in hand and buffers nets longer than 1,000 um
+# (place_repair.tcl): R15 showed 415 slow pins, 29 over-loaded pins and
+# 349 antenna nets on long wires that the placement repair had passed.
+export LAYER_PARASITICS_FILE = $(ZGW_SCRIPTS)/wire_rc.tcl
+export CAP_MARGIN            = 20
+export SLEW_MARGIN           = 20
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
 export SCAN_CHAINS_CORE       = 8

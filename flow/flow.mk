@@ -58,7 +58,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/scripts/floorp
 	$(ORFS) do-floorplan
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) ZGW_STOCK_WIRE_RC=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl \
 		flow/scripts/cell_padding.tcl

@@ -21,6 +21,10 @@ export ZGW_CLOCK_TARGET_NS    = 3.49
 export ZGW_CLOCK_GROUP_SINKS   ?= 1500
 export ZGW_CLOCK_GROUP_SPAN_UM ?= 1500
 
+# Leaf clusters of the tree builder: sinks and diameter under one leaf buffer
+export ZGW_CLOCK_LEAF_SINKS       ?= 30
+export ZGW_CLOCK_LEAF_DIAMETER_UM ?= 150
+
 # ---------------------------------------------------------------- global route
 export PRE_GLOBAL_ROUTE_TCL  = $(ZGW_SCRIPTS)/grt_layers.tcl
 

@@ -157,5 +157,6 @@ puts "cts_trunk: [llength $tree_nets] clock nets get a tree"
 # at the slow corner above each register tree to match the SRAMs' own
 # insertion delay, which the window counts to the SRAM clock pin.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-                          -sink_clustering_size 30 -sink_clustering_max_diameter 150 \
+                          -sink_clustering_size $::env(ZGW_CLOCK_LEAF_SINKS) \
+                          -sink_clustering_max_diameter $::env(ZGW_CLOCK_LEAF_DIAMETER_UM) \
                           -apply_ndr none -clk_nets [join $tree_nets]]

@@ -11,7 +11,7 @@ set mode       $::env(FLOW_MODE)
 set odb        $::env(FLOW_ODB)
 
 read_db $odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # ---------------------------------------------------------------- constraints
 # Every message of read_sdc lands in the mode's log; a name that matches

@@ -10,7 +10,7 @@ set mode   $::env(PNR_MODE)
 set report $::env(PNR_TIMING_FILE)
 
 read_db $::env(PNR_TIMING_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/sukhona_zgw_$mode.sdc
 set_propagated_clock [all_clocks]
