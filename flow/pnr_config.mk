@@ -21,9 +21,13 @@ export ZGW_CLOCK_TARGET_NS    = 3.49
 export ZGW_CLOCK_GROUP_SINKS   ?= 1500
 export ZGW_CLOCK_GROUP_SPAN_UM ?= 1500
 
-# Leaf clusters of the tree builder: sinks and diameter under one leaf buffer
-export ZGW_CLOCK_LEAF_SINKS       ?= 30
-export ZGW_CLOCK_LEAF_DIAMETER_UM ?= 150
+# Leaf clusters of the tree builder: sinks and diameter under one leaf buffer.
+# R15's leaves of 30 sinks within 150 um gave 2,715 clock pins 160 to
+# 200 ps of slew at tt (limit 150). On R15's placement, leaves of 20 within
+# 100 um cut the register clock pins over 150 ps on placement estimates
+# from 2,435 to 76 (trial cts8, runs/r17_full_pass.rst).
+export ZGW_CLOCK_LEAF_SINKS       ?= 20
+export ZGW_CLOCK_LEAF_DIAMETER_UM ?= 100
 
 # ---------------------------------------------------------------- global route
 export PRE_GLOBAL_ROUTE_TCL  = $(ZGW_SCRIPTS)/grt_layers.tcl
