@@ -149,9 +149,10 @@ The slot table gained a pre-read stage and output registers (commits
 25a9639 and 3137e09), because run R15's slot-table paths of about 24
 levels missed setup at ss by 2.331 ns. The plan of that change was
 reviewed in the same way by one reviewer with the requirements and the
-architecture plan. The following table lists the cases it showed. Faults
-2 to 4 are handled in the RTL as committed; the bench cases that would
-show them are not yet written.
+architecture plan. The following table lists the cases it showed. Cases
+P2 to P4 are handled in the RTL as committed, and the bench run
+``same_id`` holds a case aimed at each (``doc/verification.rst`` 3.7).
+Case P1 is open.
 
 .. list-table::
    :header-rows: 1
