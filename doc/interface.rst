@@ -425,6 +425,7 @@ AHB write of a routing entry while verify reads it           Verify uses either 
 AHB counter write and an egress update of the same entry     Both take effect in some order: the result is the AHB value, or the AHB value advanced once
 AHB counter write and a receive-counter update               As above, the order is free
 Segment ends from both streams in one cycle                  Both are taken; ``sw_in_`` goes first at the context stage
+``_sop`` of one new PDU ID on both streams in one cycle      ``sw_in_`` takes the ID, and the ``can_in_`` segment is discarded and counted in ``SEG_ERRORS``
 Both streams write the same buffer bank in one cycle         ``sw_in_`` writes first, ``can_in_`` waits a cycle
 A slot freed and taken in one cycle                          The free takes effect first, so the slot is taken at once when no other slot is free
 Statistic read in the cycle it is incremented                The read returns the old or the new value, and no count is lost
