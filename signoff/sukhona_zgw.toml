@@ -149,3 +149,98 @@ reason = "NONSEQ (10) and SEQ (11) are both transfers and IDLE (00) and BUSY (01
 workload = "test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
+
+# ---------------------------------------------------------------- faults
+# The testbench fault cases of tests/cases/bench_faults, each of which
+# makes bench runs fail (tests/cases/bench_faults/README.rst). Each one
+# copies the project and runs the whole bench, about five minutes at -j 2,
+# so they run with --release only.
+[[fault]]
+patch   = "tests/cases/bench_faults/aged_counted_twice.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/ahb_id_no_wait.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/bus_limit_modulo.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/counter_wrap.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/crc16_byte_order.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/egress_start_late.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/ethernet_two_pdus.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/ring_drop_kept.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/ring_hold_index.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/slot_lookup_open.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/slot_other_stream_prior.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/slot_own_fresh_open.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/slot_release_map_kept.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/slot_reuse_stale_map.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/statistics_saturate.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/timeout_early.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/verify_busy_drop.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/word_map_bit.patch"
+fails   = "bench"
+release = true
