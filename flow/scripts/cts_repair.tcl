@@ -5,13 +5,17 @@
 
 source [file join [file dirname [info script]] cell_padding.tcl]
 
+# The balance step that goes with the tree script (ZGW_CLOCK_BALANCE_TCL)
+set balance_tcl [file join [file dirname [info script]] \
+  [expr {[info exists ::env(ZGW_CLOCK_BALANCE_TCL)] ? $::env(ZGW_CLOCK_BALANCE_TCL) : "cts_balance.tcl"}]]
+
 # ---------------------------------------------------------------- padding
 # The padding reads latencies under the placement SDC. The flow SDC can be
 # read only once with the tree, because an input delay with a reference pin
 # can't be replaced.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source [file join [file dirname [info script]] cts_balance.tcl]
+source $balance_tcl
 detailed_placement
 
 # ---------------------------------------------------------------- constraints
@@ -57,7 +61,7 @@ if {[llength $chained]} {
 # Repair resized flops and legalisation moved cells, which shifted sinks
 # by up to 0.1 ns. The padding runs once more on the repaired tree, and a
 # last repair follows.
-source [file join [file dirname [info script]] cts_balance.tcl]
+source $balance_tcl
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
