@@ -237,7 +237,7 @@ proc stem_repeaters {net name x0 y0 x1 y1 marks} {
 # nearest the driver, so that the stems to both halves share the way
 # there. A branch at the point of the box around all its group roots
 # keeps every stem as short as the Manhattan distance but branches near
-# the base, which put the latest groups 0.2 to 0.3 ns later.
+# the base, which put the latest group roots 0.26 to 0.35 ns later.
 proc subtree_point {tree x y} {
   if {[lindex $tree 0] eq "leaf"} { return [lrange $tree 2 3] }
   lassign [tree_centroid [lindex $tree 1]] x1 y1

@@ -220,8 +220,8 @@ for {set round 1} {$round <= $stem_rounds} {incr round} {
 }
 
 # ---------------------------------------------------------------- trim
-# The shortest delay cell adds about 0.3 ns. A group still short of the
-# target by stem_trim or more gets a weaker root where that brings its
+# The shortest delay cell adds about 0.21 ns. A group still short of the
+# target by stem_trim or more gets a slower root where that brings its
 # mean nearer, its latest sink stays under the ceiling and the slew at
 # the root's loads stays within stem_trim_slew at the slow corner (about
 # 140 ps at the typical one).
@@ -235,7 +235,7 @@ foreach group $groups {
   if {$best_error < $stem_trim} continue
   set inst [$block findInst $group]
   set best [$inst getMaster]
-  foreach name {buf_12 buf_8 buf_6} {
+  foreach name {clkbuf_16 buf_12 clkbuf_8 buf_8 buf_6 clkbuf_4 buf_4} {
     $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
     sta::worst_slack_cmd max
     lassign [group_latency $group] mean latest
