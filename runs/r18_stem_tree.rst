@@ -171,7 +171,10 @@ all        12,529 3.398    3.568    3.489    0.169    3.228     3.746     0.518
 ========== ====== ======== ======== ======== ======== ========= ========= ========
 
 At ff the skew of all sinks is 0.297 ns. ``can_clk`` reads 2.051 ns late
-at most and ``hclk`` 1.248 ns, both at ss.
+at most and ``hclk`` 1.248 ns, both at ss. Two targets are still missed
+on the estimate: 145 clock pins are over 150 ps at tt (worst 217 ps),
+and 16 clock nets carry more than 0.15 pF (section 5). The window and
+skew are met on placement estimates only.
 
 4. Cost
 =======
@@ -230,14 +233,16 @@ the largest stem net at 0.168 pF and cost 0.14 ns at the late end.
 6. Use in the flow
 ==================
 
-The following settings in ``flow/pnr_config.mk`` select the stem tree.
-``cts_repair.tcl`` must then source ``cts_stem_balance.tcl`` where it now
-sources ``cts_balance.tcl`` (twice), since the latter also pads nets with
-early sinks and clusters of them and would undo part of the balance.
+The following settings in ``flow/pnr_config.mk`` select the stem tree
+and its balance, which ``cts_repair.tcl`` then runs in place of
+``cts_balance.tcl`` before and after the timing repair. ``cts_balance.tcl``
+also pads nets with early sinks and clusters of them, and would undo part
+of the balance.
 
 .. code-block:: make
 
     export PRE_CTS_TCL            = $(ZGW_SCRIPTS)/cts_stem.tcl
+    export ZGW_CLOCK_BALANCE_TCL  = cts_stem_balance.tcl
     export ZGW_STEM_GROUP_SINKS  ?= 120
     export ZGW_STEM_GROUP_UM     ?= 300
     export ZGW_STEM_GAP_UM       ?= 100
@@ -258,7 +263,7 @@ early sinks and clusters of them and would undo part of the balance.
   and clock slew at tt was read by a trial script, not by sign-off.
 - Timing repair after the tree (``cts_repair.tcl``) was not run, so setup
   and hold with this tree, in either mode, are not known, nor whether the
-  second padding pass of ``cts_repair.tcl`` keeps the balance.
+  second balance after the repair keeps the spread.
 - Utilization, idle power and the routed clock nets' capacitance with the
   larger tree were not measured.
 - The balance aims at the mean of each group at ss only. The fast corner
