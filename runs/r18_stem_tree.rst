@@ -139,6 +139,7 @@ t8     t7, 60/150 (nearly all groups direct)        1171   3.385  3.569  0.184  
 t9     t7, slower roots in the trim                 260    3.368  3.568  0.200  0.546 0.299 2.051    1.248    145, 217   22/24
 t10    t9, merge check, ``clkbuf_4`` roots          260    3.393  3.712  0.319  0.674 0.355 2.051    1.248    164, 217   20/24
 t11    t9, ``clkbuf_4`` and ``buf_4`` roots         260    3.398  3.568  0.169  0.518 0.297 2.051    1.248    145, 217   24/24
+t12    t11, 80/250 (most groups direct)             965    3.344  3.589  0.245  0.591 0.299 1.920    1.248    162, 187   22/24
 flow   current trunk script, same placement         --     3.330  4.397  1.067  1.453 0.688 1.998    1.456    1087, 1242 13/24
 ====== ============================================ ====== ====== ====== ====== ===== ===== ======== ======== ========== ======
 
@@ -229,6 +230,10 @@ the estimate where a branch drives four ``inv_16`` inputs (largest
 ``clk_context_branch_22``, 0.193 pF with 0.042 pF of wire). No sink is
 over 150 ps at tt on the estimate. The stricter merge check of t10 left
 the largest stem net at 0.168 pF and cost 0.14 ns at the late end.
+Smaller groups (t12, at most 80 sinks within 250 um) moved the misses
+from the tree builder's nets to the stems (103 stem nets over 0.15 pF,
+162 pins over 150 ps) and took 4,284 clock cells and 20 minutes for the
+tree step, with ``egress`` early at 3.177 ns.
 
 6. Use in the flow
 ==================
