@@ -8,10 +8,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export ZGW_FLOW_SDC = $(CONSTRAINTS_DIR)/sukhona_zgw_flow.sdc
 
 # ---------------------------------------------------------------- clock tree
-# The trunk and the tree arguments come from cts_trunk.tcl, which sets
-# CTS_ARGS itself. Repair runs in cts_repair.tcl once the SDC has been read
-# against the built tree.
-export PRE_CTS_TCL            = $(ZGW_SCRIPTS)/cts_trunk.tcl
+# The stems, the group roots and the tree arguments come from the tree
+# script, which sets CTS_ARGS itself. Repair runs in cts_repair.tcl once
+# the SDC has been read against the built tree.
+export PRE_CTS_TCL            = $(ZGW_SCRIPTS)/cts_stem.tcl
 export POST_CTS_TCL           = $(ZGW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -28,6 +28,26 @@ export ZGW_CLOCK_GROUP_SPAN_UM ?= 1500
 # from 2,435 to 76 (trial cts8, runs/r17_full_pass.rst).
 export ZGW_CLOCK_LEAF_SINKS       ?= 20
 export ZGW_CLOCK_LEAF_DIAMETER_UM ?= 100
+
+# Stem trees (cts_stem.tcl, runs/r18_stem_tree.rst): groups of at most 60
+# sinks within 150 um under a buf_16 root, inv_16 stems at most 0.15 pF a
+# net, and the stem tree's own balance in the repair step. On R17's
+# placement (pass R18, the settings of trial t8) the core_clk sinks read
+# 3.383 to 3.569 ns nominal at ss on placement estimates after the repair,
+# and no register clock pin over 150 ps at tt. cts_trunk.tcl with the
+# group and leaf settings above builds the earlier tree (runs R9 to R17).
+export ZGW_CLOCK_BALANCE_TCL  = cts_stem_balance.tcl
+export ZGW_STEM_GROUP_SINKS  ?= 60
+export ZGW_STEM_GROUP_UM     ?= 150
+export ZGW_STEM_GAP_UM       ?= 100
+export ZGW_STEM_NET_PF       ?= 0.15
+export ZGW_STEM_MERGE_UM     ?= 150
+export ZGW_STEM_CELL         ?= inv_16
+export ZGW_STEM_BRANCH_CELL  ?= inv_16
+export ZGW_STEM_DIRECT_SINKS ?= 24
+export ZGW_STEM_LEAF_SINKS   ?= 16
+export ZGW_STEM_LEAF_UM      ?= 80
+export ZGW_STEM_LEAF_CELLS   ?= clkbuf_16
 
 # ---------------------------------------------------------------- global route
 export PRE_GLOBAL_ROUTE_TCL  = $(ZGW_SCRIPTS)/grt_layers.tcl
