@@ -35,7 +35,7 @@ FLOW_SETTINGS = {
 }
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(df|edf)\w+$")
-BUFFER = re.compile(r"__(clk)?(buf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_")
+BUFFER = re.compile(r"__(clk)?(buf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_")
 INVERTER = re.compile(r"__(clk)?inv_")
 CLOCK_GATE = re.compile(r"__s?dlclkp_")
 

@@ -20,7 +20,7 @@ CHAIN_CLOCKS = ["core_clk"] * 8 + ["can_clk", "hclk"]
 PERIOD_NS = 50.0
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(df|edf)\w+$")
-BUFFER = re.compile(r"__(clk)?(buf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_")
+BUFFER = re.compile(r"__(clk)?(buf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_")
 INVERTER = re.compile(r"__(clk)?inv_")
 CLOCK_GATE = re.compile(r"__s?dlclkp_")
 OUTPUT_PIN = {"buffer": "X", "inverter": "Y"}
