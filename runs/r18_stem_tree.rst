@@ -260,15 +260,57 @@ of the balance.
     export ZGW_STEM_LEAF_UM      ?= 80
     export ZGW_STEM_LEAF_CELLS   ?= clkbuf_16
 
-7. Not checked
+The flow took the settings of t8 (groups of at most 60 sinks within
+150 um) rather than t11's, because pass R18 below was started from t8's
+settings before t11 existed. ``flow/pnr_config.mk`` carries what R18
+ran.
+
+7. Pass R18
+===========
+
+Pass R18 runs the whole clock and routing stage with the stem tree on
+R17's placed database (RTL 029d1ff, ``runs/r17_full_pass.rst``), in its
+own work folder, with t8's settings and ``cts_repair.tcl`` (timing
+repair, then the second balance). Its tree step read ``cts_stem.tcl`` as
+committed in 7f8f426 (HEAD differs by one comment) and
+``cts_stem_balance.tcl`` as in 95ed78a (its log names ``clkbuf_16``
+roots, which only that version's trim chooses). The tree step took 32
+minutes, and after the repair it read -0.00 ns of setup and +0.03 ns of
+hold on placement estimates with propagated clocks. The project's clock
+report of its ``4_cts.odb``:
+
+.. code-block:: text
+
+    region      sinks  nom min  nom max nom mean   spread early min  late max     skew
+    ingress      1050    3.418    3.547    3.500    0.129     3.247     3.724    0.477
+    context      5805    3.383    3.553    3.487    0.170     3.214     3.731    0.517
+    verify       1772    3.432    3.569    3.491    0.137     3.261     3.748    0.487
+    egress       2862    3.421    3.558    3.490    0.137     3.250     3.736    0.486
+    host          416    3.455    3.541    3.501    0.087     3.282     3.719    0.437
+    always_on     495    3.446    3.555    3.487    0.109     3.274     3.733    0.459
+    all         12400    3.383    3.569    3.490    0.186     3.214     3.748    0.534
+    clock report: 24 passed, 0 failed
+
+No register clock pin is over 150 ps at tt on the estimate, with either
+the platform's or the fitted wire values (worst 131 and 145 ps), against
+199 for R17's tree on the same placement. The global route kept an
+overflow of 49 (R17: 39) and read -1.497 ns after its repair
+(``g_bank[3]`` read data, margin -1.5 ns); its antenna repair inserted
+7,895 diodes. The clock report's bad-input case removes the 63 delay
+cells of the host branch and fails as it must (host early 2.209 ns). The
+detailed route ran on 4 threads beside R17's sign-off run and had not
+finished when this record was written, so R18 has no routed, extracted
+or sign-off figure yet.
+
+8. Not checked
 ==============
 
 - No trial was routed or extracted, so every figure rests on placement
   estimates. The 0.15 pF bound and the slew are those of the estimate,
   and clock slew at tt was read by a trial script, not by sign-off.
-- Timing repair after the tree (``cts_repair.tcl``) was not run, so setup
-  and hold with this tree, in either mode, are not known, nor whether the
-  second balance after the repair keeps the spread.
+- In the trials, timing repair after the tree (``cts_repair.tcl``) was
+  not run. Pass R18 ran it and kept the spread on estimates (section 7),
+  but no routed or extracted figure of the stem tree exists yet.
 - Utilization, idle power and the routed clock nets' capacitance with the
   larger tree were not measured.
 - The balance aims at the mean of each group at ss only. The fast corner
