@@ -46,7 +46,13 @@ routed-database repair of R15 rerouting only the changed nets; its WNS,
 TNS and hold are the repair's own estimate on global-route parasitics,
 and its DRC count that of the router when it stopped (DRT-0206). R16a is a set of clock-tree trials on R15's placement,
 judged by the clock report alone, and R16b three CI placements without
-the timing-driven mode. The following table lists the runs.
+the timing-driven mode. R17 is the full pass of the slot-table pipeline
+with the fitted wire values, its WNS, TNS and hold from its whole
+sign-off run, its overflow from its global route and its cell area from
+the sign-off record. R18 is the stem clock tree on R17's placement; its
+WNS and TNS are the global route's after repair (margin -1.5 ns), its
+hold the figure after the clock tree, and its DRC count that of its
+detailed route. The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -76,8 +82,10 @@ R15   82bff47   GDS           -2.33      -1,019     +0.05      0           0    
 R15b  82bff47   ECO route     -1.22      -298.0     +0.05      not run     10,679    not measured     ``r15b_incremental_eco``
 R16a  82bff47   clock tree    not timed  not timed  not timed  not run     not run   not measured     ``r16_clock_trials``
 R16b  3137e09   global place  not timed  not timed  not timed  not run     not run   not measured     ``r16b_ci_placement``
+R17   029d1ff   GDS           -1.16      -12.66     +0.05      39          0         1,045,500        ``r17_full_pass``
+R18   029d1ff   routing       -1.50      -53.6      +0.03      49          0         not measured     ``r18_stem_tree``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by
-``make flow-image``, and the routed layout of R15 in ``routed.png``, made
+``make flow-image``, and the routed layout of R17 in ``routed.png``, made
 by ``make pnr-image``.

@@ -9,24 +9,24 @@ sukhona_zgw,bench_eth_loc_16b_words_per_cycle,1
 sukhona_zgw,bench_eth_loc_words_per_cycle,1
 sukhona_zgw,bench_full_end_ns,83545.6
 sukhona_zgw,bench_full_start_ns,31116.8
-sukhona_zgw,bench_idle_end_ns,128653
-sukhona_zgw,bench_idle_start_ns,96652.8
-sukhona_zgw,bench_short_sw_in_words_per_cycle,0.4633
+sukhona_zgw,bench_idle_end_ns,128678
+sukhona_zgw,bench_idle_start_ns,96678.4
+sukhona_zgw,bench_short_sw_in_words_per_cycle,0.4585
 sukhona_zgw,bench_sw_in_16b_words_per_cycle,1
 sukhona_zgw,bench_sw_in_words_per_cycle,1
-sukhona_zgw,bench_verify_latency_can_cycles,13
-sukhona_zgw,bench_verify_latency_cycles,13
-sukhona_zgw,bench_verify_latency_sw_cycles,11
-sukhona_zgw,cell_area_um2,964066
-sukhona_zgw,core_area_um2,6.61949e+06
-sukhona_zgw,die_area_um2,6.75055e+06
-sukhona_zgw,excepted_endpoints,5766
+sukhona_zgw,bench_verify_latency_can_cycles,15
+sukhona_zgw,bench_verify_latency_cycles,15
+sukhona_zgw,bench_verify_latency_sw_cycles,13
+sukhona_zgw,cell_area_um2,1.04552e+06
+sukhona_zgw,core_area_um2,6.78253e+06
+sukhona_zgw,die_area_um2,6.91518e+06
+sukhona_zgw,excepted_endpoints,5936
 sukhona_zgw,exceptions,29
-sukhona_zgw,hold_slack_ns,0.051915
+sukhona_zgw,hold_slack_ns,0.051602
 sukhona_zgw,max_delays_ns,77.8
 sukhona_zgw,period_ns,12.8
-sukhona_zgw,power_mw,186.772
-sukhona_zgw,setup_slack_ns,-2.33132
-sukhona_zgw,synth_cells,94425
-sukhona_zgw,timed_endpoints,53736
-sukhona_zgw,wire_length_um,8.13326e+06
+sukhona_zgw,power_mw,207.183
+sukhona_zgw,setup_slack_ns,-1.16224
+sukhona_zgw,synth_cells,104362
+sukhona_zgw,timed_endpoints,57562
+sukhona_zgw,wire_length_um,8.23039e+06
