@@ -637,8 +637,10 @@ run checked only the opposite direction. It now also opens PDU 26 on
 ``can_in_`` PDU, which must be forwarded. With the mutant planted by hand
 in an export of 3137e09 the run fails with ``a sw_in_ segment of an ID
 open on can_in_: traffic did not drain in 20000 cycles, 1 PDUs still
-expected``, and it passes on the export itself. The mutant check was not
-repeated with this case.
+expected``, and it passes on the export itself. The whole sign-off run of
+R17 (RTL 029d1ff, testbench of e8e033d) repeated the mutant check: 27 of
+30 of all modules (90%) and 19 of 20 control mutants (95%), with
+survivors 9, 11, 25 and 91, so mutant 107 is caught.
 
 Mutant 91 drops the first of the two mapped checks of the age scan, so a
 slot mapped between the scan's read and its stamp compare could be judged
