@@ -100,7 +100,7 @@ closed.
 | Weakness | Found by |
 |---|---|
 | The design has about twice the planned cell count (78,336 synthesized at `FIFO_DEPTH` 8 against 39,000), from the mapping for delay (about 1.8 times the cells) and the slot table's word maps (about 21,000 cells) | runs R1, R8 |
-| Four mutants survive in R17's run (numbering of commit 3137e09): 11 and 25 only make a regional clock run more, 9 removes a reset whose old value is gone before any port can move, and 91 drops one of the age scan's two mapped checks, which only an allocation in one scan cycle could show. A bench that reached inside the block could catch 11 and 25, but sign-off's bench rules forbid it | sign-off mutants, `doc/verification.rst` 3.5 |
+| Four mutants survive in R17's run (numbering of commit 3137e09): 11 and 25 only make a regional clock run more, 9 removes a reset whose old value is gone before any port can move, and 91 drops one of the age scan's two mapped checks, which only an allocation in one scan cycle could show. A bench that reached inside the block could catch 11 and 25, but sign-off's bench rules forbid it | sign-off mutants, `doc/verification.rst` 3.6 |
 | A `can_in_` PDU whose last word's synchroniser resolves one cycle late reaches its verify decision at 16 cycles, the limit, with no margin (review case P1); the bench's latency run does not model a late resolve | Review of the slot-table pipeline, `doc/design_review.rst` 4 |
 | Full rate is not specified for PDUs whose segments interleave; such a stream gave 0.9993 to 0.9998 words per cycle on the Ethernet buses | bench probe, not part of the bench |
 | The bench checks the 6 cycles from decision to first word only together with the decision edge, applies the AHB wait-state minimum to OKAY responses only (ERROR comes after 1), cannot tell a `BUS_LIMIT` field acting as 22 to 32 apart, and takes only `SEG_ERRORS` across its 16-bit wrap | bench, `doc/verification.rst` 3.2 |
