@@ -298,9 +298,34 @@ overflow of 49 (R17: 39) and read -1.497 ns after its repair
 (``g_bank[3]`` read data, margin -1.5 ns); its antenna repair inserted
 7,895 diodes. The clock report's bad-input case removes the 63 delay
 cells of the host branch and fails as it must (host early 2.209 ns). The
-detailed route ran on 4 threads beside R17's sign-off run and had not
-finished when this record was written, so R18 has no routed, extracted
-or sign-off figure yet.
+detailed route ran on 4 threads beside R17's sign-off run (violations
+after each pass: 112029 77630 72055 9240 888 159 107 73 18 6 6 0), and
+233 nets were over the antenna ratio after it (R17: 221).
+
+The project's clock report on that routed database, read with the
+routed-database repair's own extraction (one SPEF for both corners, which
+on R15 read the slow corner 0.1 to 0.3 ns early), shows the routed stems
+spreading less than R17's tree but still outside the window:
+
+.. code-block:: text
+
+    region      sinks  nom min  nom max nom mean   spread early min  late max     skew
+    ingress      1050    3.359    3.558    3.463    0.199     3.191     3.736    0.545
+    context      5805    3.373    3.720    3.510    0.347     3.204     3.906    0.702
+    verify       1772    3.264    3.516    3.352    0.252     3.101     3.692    0.591
+    egress       2862    3.236    3.408    3.310    0.172     3.074     3.578    0.504
+    host          416    3.530    3.634    3.585    0.104     3.353     3.816    0.462
+    always_on     495    3.265    3.468    3.358    0.203     3.102     3.642    0.540
+    all         12400    3.236    3.720    3.434    0.484     3.074     3.906    0.832
+    clock report: 15 passed, 9 failed (R17 final: spread 1.258, skew 1.630)
+
+The regions' means now differ by up to 0.28 ns (egress 3.310, host
+3.585), which a balance on the extracted clock nets, per region and
+group, is to remove; it is not written yet. The routed-database repair
+read -1.782 ns at ss on the extracted wires (hold +0.014 ns at ff) and
+-1.956 ns after its own repair (R17: -1.302), again on the buffer-bank
+read data. Its detailed route, the GDS and sign-off were still running
+when this record was committed, so R18 has no sign-off figure.
 
 8. Not checked
 ==============
