@@ -84,6 +84,7 @@ export MAX_ROUTING_LAYER       = met4
 # ---------------------------------------------------------------- placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ZGW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(ZGW_SCRIPTS)/supplies.tcl
+export PRE_RESIZE_TCL                = $(ZGW_SCRIPTS)/sram_capture.tcl
 export POST_RESIZE_TCL               = $(ZGW_SCRIPTS)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL          = $(ZGW_SCRIPTS)/cell_padding.tcl
 

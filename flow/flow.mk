@@ -61,7 +61,7 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scripts/s
 	$(ORFS) ZGW_STOCK_WIRE_RC=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl \
-		flow/scripts/cell_padding.tcl
+		flow/scripts/sram_capture.tcl flow/scripts/cell_padding.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-place
