@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] clock_sinks.tcl]
 
 # ORFS sources its hooks inside a procedure.
 global stem_target stem_ceiling stem_least stem_corner stem_pad_cells stem_pad_delay stem_pads \
-  stem_pattern parent children tops
+  stem_pattern parent children tops stem_extracted
+if {![info exists stem_extracted]} { set stem_extracted 0 }
 
 # ---------------------------------------------------------------- targets
 # Nominal latency at the slow corner, in ns. With 5% derates the window of
@@ -83,8 +84,10 @@ proc group_latency {group} {
     [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values] [llength $values]]
 }
 
+# Placement estimates at the tree step; on the routed database (eco.tcl
+# sets stem_extracted to 1) the extracted parasitics that are loaded.
 proc group_latencies {groups} {
-  estimate_parasitics -placement
+  if {!$::stem_extracted} { estimate_parasitics -placement }
   sta::worst_slack_cmd max
   set result [dict create]
   foreach group $groups {

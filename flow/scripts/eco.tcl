@@ -165,12 +165,30 @@ puts $rpt "chain heads given a delay cell: $heads"
 # up to 151.7 fF, which the flow's repair left, and their slew of up to
 # 3.8 ns reached the cells behind them. Each such output gets a buffer at
 # its pin.
+# The timing report names pins without the escapes that the database keeps
+# in its instance names (g_bank[2] against g_bank\[2\]), so the macros are
+# looked up by their unescaped names. Until R18 this look-up used the
+# escaped name, missed every bank, and buffered 2 of 34 violating outputs
+# without a word; a violating pin on an SRAM that is not found now stops
+# the stage.
+set eco_macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set eco_macros [string map {\\ {}} [$inst getName]] $inst
+  }
+}
 set sram_outputs 0
 foreach pin [eco_cap_violators] {
   set inst_name [file dirname $pin]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  if {![dict exists $eco_macros $inst_name]} {
+    if {[string match *u_sram $inst_name]} {
+      error "eco: capacitance violator $pin names no macro of the database"
+    }
+    continue
+  }
+  set inst [dict get $eco_macros $inst_name]
   set iterm [$inst findITerm [file tail $pin]]
+  if {$iterm eq "NULL"} { error "eco: no pin [file tail $pin] on $inst_name" }
   set net [$iterm getNet]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -181,6 +199,26 @@ foreach pin [eco_cap_violators] {
   incr sram_outputs
 }
 puts $rpt "SRAM outputs given a buffer: $sram_outputs"
+
+# ---------------------------------------------------------------- clock balance
+# The tree step balances the stem trees on placement estimates. On the
+# routed stem tree of R18 (repair's extraction) the region means differed
+# by up to 0.28 ns and skew at ss was 0.832 ns. The same padding and root
+# trims run again here on the extracted latencies that are loaded, before
+# the repair, so that the repair times the balanced tree. Only delay is
+# added, in front of the early stems and group roots.
+proc eco_clock_pads {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clk_stem_pad_* [$inst getName]]} { incr count }
+  }
+  return $count
+}
+set pads_before [eco_clock_pads]
+set stem_extracted 1
+source [file join $zgw_dir cts_stem_balance.tcl]
+eco_report $rpt "after the clock balance on extracted latencies"
+puts $rpt "clock delay cells added: [expr {[eco_clock_pads] - $pads_before}]"
 
 # ---------------------------------------------------------------- repair
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
