@@ -304,26 +304,48 @@ flush $rpt
 
 # ---------------------------------------------------------------- route
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-                   -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-                   -drc_report_iter_step 5 -verbose 1]
-log_cmd detailed_route {*}$drt_args
-if {![design_is_routed]} {
-  error "eco: nets left unrouted"
-}
 # A route that ends with violations is no result: the stage fails, and
 # its database is not written under the name that the GDS reads.
-set drc_count 0
-set drc_file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-foreach line [split [read $drc_file] "\n"] {
-  if {[string match "violation type:*" $line]} { incr drc_count }
+proc eco_detailed_route {rpt drc_file} {
+  log_cmd detailed_route -output_drc $drc_file \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+  }
+  set drc_count 0
+  set f [open $drc_file]
+  foreach line [split [read $f] "\n"] {
+    if {[string match "violation type:*" $line]} { incr drc_count }
+  }
+  close $f
+  puts $rpt "detailed-route violations: $drc_count ([file tail $drc_file])"
+  flush $rpt
+  if {$drc_count > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+    error "eco: detailed route ended with $drc_count violations"
+  }
 }
-close $drc_file
-puts $rpt "detailed-route violations: $drc_count"
-flush $rpt
-if {$drc_count > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
-  error "eco: detailed route ended with $drc_count violations"
+eco_detailed_route $rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+
+# ---------------------------------------------------------------- antennas on the route
+# The repair on the global route leaves nets over the ratio once the
+# detailed router has chosen its layers: 252 nets in R17's sign-off. In
+# trial R19a, one round of repair_antennas on R17's routed database
+# (10% under the limit) added 481 diodes to 8,317, the detailed router
+# took the changed nets in 466 s on 6 threads with no violation, and 18
+# nets stayed over the ratio. Up to three rounds run here; each ends
+# with a detailed route that must be clean. (In R13 such a round after a
+# congested first route restarted at 101,043 violations; that placement
+# is gone, and R19a's route was clean.)
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_drt_antennas_0.log]
+puts $rpt "nets over the antenna ratio after the detailed route: $antenna_nets"
+for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
+  log_cmd repair_antennas -iterations 1 -ratio_margin 10
+  eco_detailed_route $rpt $::env(REPORTS_DIR)/5_4_eco_drc_antenna_$round.rpt
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_drt_antennas_$round.log]
+  puts $rpt "antenna round $round: [llength [$block getInsts]] instances, $antenna_nets nets over the ratio"
+  flush $rpt
 }
 
 # ---------------------------------------------------------------- fill
