@@ -35,7 +35,7 @@ pnr-input:
 
 # ---------------------------------------------------------------- stages
 $(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/pnr_config.mk \
-		flow/scripts/cts_trunk.tcl flow/scripts/cts_balance.tcl flow/scripts/cts_repair.tcl \
+		flow/scripts/cts_stem.tcl flow/scripts/cts_stem_balance.tcl flow/scripts/cts_repair.tcl \
 		flow/scripts/clock_sinks.tcl
 	$(PNR_ORFS_4) do-4_1_cts do-4_cts
 
@@ -48,7 +48,8 @@ $(PNR_RESULTS)/5_3_fillcell.odb: $(PNR_RESULTS)/5_1_grt.odb
 # Repair on the routed database with extracted parasitics, antenna diodes
 # and a new detailed route (eco.tcl). It writes 5_4_eco.odb only when that
 # route ends with no violation, and its result is the routed design.
-$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl \
+		flow/scripts/cts_stem_balance.tcl flow/scripts/clock_sinks.tcl
 	$(PNR_ORFS_12) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_4_eco.odb
