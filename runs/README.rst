@@ -52,7 +52,19 @@ sign-off run, its overflow from its global route and its cell area from
 the sign-off record. R18 is the stem clock tree on R17's placement; its
 WNS and TNS are the global route's after repair (margin -1.5 ns), its
 hold the figure after the clock tree, and its DRC count that of its
-detailed route. The following table lists the runs.
+detailed route. R19a to R19d are trials for the release run R19
+(``r19_release``): R19a an antenna round on R17's routed database (its
+DRC count is that of the router after the round), R19b the placement
+repair of R17's global placement with the read-data registers moved
+(its WNS and TNS after that repair), R19c the stem balance on R18's
+routed database and extraction (judged by its latencies alone), and
+R19d leaf clock gates up to the clock tree (its WNS and hold after the
+tree, its cell area Yosys's chip area with the SRAMs). R19 is the
+release run, ``make signoff`` on a clean clone of commit e49cf50, which
+failed in the routed-database repair; its WNS, TNS and hold are that
+repair's own estimate before its reroute, its overflow that of its
+global route, and its DRC count that of the repair's detailed route. The
+following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -84,6 +96,11 @@ R16a  82bff47   clock tree    not timed  not timed  not timed  not run     not r
 R16b  3137e09   global place  not timed  not timed  not timed  not run     not run   not measured     ``r16b_ci_placement``
 R17   029d1ff   GDS           -1.16      -12.66     +0.05      39          0         1,045,500        ``r17_full_pass``
 R18   029d1ff   routing       -1.50      -53.6      +0.03      49          0         not measured     ``r18_stem_tree``
+R19a  029d1ff   antenna ECO   not timed  not timed  not timed  not run     0         not measured     ``r19_release``
+R19b  029d1ff   placement     0.00       0.00       not timed  not run     not run   not measured     ``r19_release``
+R19c  029d1ff   clock balance not timed  not timed  not timed  not run     not run   not measured     ``r19_release``
+R19d  029d1ff   clock tree    0.00       0.00       +0.03      not run     not run   2,758,627        ``r19_release``
+R19   029d1ff   ECO route     -0.09      -0.09      +0.05      36          47        not measured     ``r19_release``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by

@@ -43,12 +43,20 @@ and the repair's own estimate (-1.302 ns) now lies within 0.14 ns of
 sign-off.
 
 The flow now builds branching stem clock trees (`flow/scripts/cts_stem.tcl`,
-`runs/r18_stem_tree.rst`). Pass R18 ran them on R17's placement: after
-the tree step the clock report passes 24 of 24 on placement estimates
-(core_clk 3.383 to 3.569 ns nominal) and no register clock pin is over
-150 ps at tt. R18 was routed without violation; its routed-database
-repair, extraction and sign-off were not finished in this session, so
-no sign-off figure of the stem tree exists yet.
+`runs/r18_stem_tree.rst`), moves the SRAM read-data capture registers
+beside their SRAM before the placement repair, balances the stem trees
+again on the extracted latencies in the routed-database repair, and runs
+antenna rounds after that repair's detailed route (`runs/r19_release.rst`).
+Run R19, `make signoff` on a clean clone of commit e49cf50, was to be the
+release run. It failed after 3 h 50 min in the routed-database repair:
+its detailed route ended with 47 shorts against SRAM bank 1, where the
+moved capture registers of banks 0 and 1 and their diodes crowd the band
+under the banks' bottom edges, so R19 has no GDS and no sign-off figure.
+Before that route, the repair's own estimate on R19 was -0.092 ns of
+setup at ss (R17: -1.302 ns at the same point), and the stem balance on
+the extracted clock nets read core_clk 3.382 to 3.914 ns nominal at ss.
+Version 1.0 has therefore not been released, and no hand-off views exist
+of a database with the slot-table pipeline.
 
 Runs R1 to R7 were made at `FIFO_DEPTH` 16, before the default moved to 8
 (the depth nearest the planned cell count, run R1). Runs R8 and later and
@@ -105,18 +113,20 @@ closed.
 | Full rate is not specified for PDUs whose segments interleave; such a stream gave 0.9993 to 0.9998 words per cycle on the Ethernet buses | bench probe, not part of the bench |
 | The bench checks the 6 cycles from decision to first word only together with the decision edge, applies the AHB wait-state minimum to OKAY responses only (ERROR comes after 1), cannot tell a `BUS_LIMIT` field acting as 22 to 32 apart, and takes only `SEG_ERRORS` across its 16-bit wrap | bench, `doc/verification.rst` 3.2 |
 | The enable flops also feed the units as clock enables, so they stay with the units and their paths to the gates at the south pin cross the die (about 7 ns of slack left by reasoning, not yet read from a report) | run R9a |
-| Without leaf gates every enable is a multiplexer, which took synthesis from 78,336 to 95,125 cells | run R9 |
+| Without leaf gates every enable is a multiplexer, which took synthesis from 78,336 to 95,125 cells. Trial R19d put leaf gates (226, on enables of 8 flops or more) under the stem trees: 85,737 cells against 104,371 and a die of 6,705,000 um2 within the goal, but core_clk spread over 2.327 to 5.279 ns nominal at ss (skew 3.332 ns), because each gate's own tree lies below a group root that the stem balance cannot see into | runs R9, R19d |
 | `hresetn` has no synchroniser in the block, because AHB-Lite releases it synchronously and a synchroniser would drop a transfer started in the first cycle | specification 2.3 |
 | CI takes about 34 minutes from a clean clone against the 20 it aims at, 26 of them in timing-driven global placement (33.5 minutes for the CI flow on the tree of commit e936150, beside other runs). Placement without the timing-driven mode missed the utilization band (44.26%), and repair after it took 93 minutes (R16b), so CI places as the flow does | CI flow run, runs R6, R15a and R16b |
-| The group clock tree of R17 (as of R15) spreads on routed wires: core_clk 2.938 to 4.568 ns and skew 1.630 ns at ss, and one always-on buffer drives the regional enable flops across the die (1,158 ps of slew). The stem tree that replaces it passes the clock report on placement estimates only (pass R18); it has not been extracted or signed off, and it is balanced on placement estimates, not on the routed clock nets | R17 clock report, `runs/r18_stem_tree.rst` |
-| Setup at ss misses on the read data of the buffer-bank SRAMs (R17: -1.162 ns, bank 3 `dout1[19]` to `rdata1[19]`): the SRAM output is launched on the falling edge and its registers were placed far from the SRAM, 15 buffers away. The slot table, R15's worst, no longer limits | R17 sign-off, `runs/r17_full_pass.rst` 8 |
+| The group clock tree of R17 (as of R15) spreads on routed wires: core_clk 2.938 to 4.568 ns and skew 1.630 ns at ss, and one always-on buffer drives the regional enable flops across the die (1,158 ps of slew). The stem tree that replaces it passes the clock report on placement estimates (pass R18); on R19's routed wires, after the balance on extracted latencies, core_clk read 3.382 to 3.914 ns nominal at ss (the repair's own extraction), with the host, context and egress groups late, which padding cannot mend. No stem tree has been signed off | R17 clock report, `runs/r18_stem_tree.rst`, `runs/r19_release.rst` 7 |
+| Setup at ss misses on the read data of the buffer-bank SRAMs (R17: -1.162 ns, bank 3 `dout1[19]` to `rdata1[19]`): the SRAM output is launched on the falling edge and its registers were placed far from the SRAM, 15 buffers away. With the registers moved beside the SRAM (R19), the global route still runs a top-edge `dout1` net around the macro, because the GCell row of an SRAM's top edge has no vertical capacity in the router's model, and the repair buffers the loop (-7.635 ns before repair at global route) | R17 sign-off, `runs/r17_full_pass.rst` 8, `runs/r19_release.rst` 6 |
 | Placement repair uses wire values fitted to R15's extraction, but global placement keeps the platform's values, because its timing-driven repair did not end in 23 minutes with the fitted ones. Short nets are estimated 15 to 18% too heavy and nets over 1,000 um 15% too light. R17's repair estimate (-1.302 ns) lay 0.14 ns from sign-off (R15: 1.14 ns) | `runs/r15_correlation.rst`, `runs/r17_full_pass.rst` |
-| Antenna repair on the global route leaves 364 nets over the ratio after the detailed route and 349 after the routed-database repair's reroute (R15, worst ratio 988; R14f 316, worst 1,720); a repair after the detailed route did not converge in R13, and one 50% under the limit in R14e (11,338 more diodes) left 65 shorts | runs R13, R14, R14e, R14f, R15 |
+| Antenna repair on the global route leaves nets over the ratio after the detailed route (R15: 349, R17: 252). A repair after the detailed route did not converge in R13, and one 50% under the limit in R14e (11,338 more diodes) left 65 shorts. Rounds on R17's routed database (trial R19a) took 252 nets to 18 and then 1 with clean routes; they are in the routed-database repair since commit e49cf50, and R19 failed before reaching them | runs R13, R14e, R15, R17, R19a |
 | The routed-database repair's full reroute moves the slot table's paths: its own estimate before the reroute was -1.351 ns in R14f and -1.192 ns in R15, sign-off after it -2.635 and -2.331 ns. The R14f shift-mode miss (three AHB response paths, -0.207 ns) is not in R15, whose own reading of those paths before the repair was 6.78 ns of their 9.55 ns budget | runs R14f, R15 |
 | Global route kept an overflow of 199 at the context SRAMs' top-edge pins in R13 to R14f, accepted with `-allow_congestion`; R15's new placement routed globally without overflow, and the flag stays | runs R13, R15 |
 | The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,431 or 1,432 in each `core_clk` chain, because each chain keeps one clock | run R13, `make floorplan-check` |
 | The die of R17 (6,915,182 um2) is 1.1% over the outline goal, which was set from R15's netlist; the slot-table pipeline grew synthesis by 10.5% in cells and 2.0% in area, and the goal would put the new netlist at about 47.1% placed | sign-off goals, R17 |
 | The sign-off command's own process holds 30 to 32 GB in a whole run, and on this 47 GB machine a whole run completed at `-j 2` with little beside it (106 minutes on R14), while runs at `-j 3` and `-j 8` were stopped by the out-of-memory handler | runs R13, R14 |
+| The flow as committed since e49cf50 did not complete a full pass: R19's routed-database repair ended its detailed route with 47 shorts on four nets against SRAM bank 1, in the band under banks 0 and 1 that the moved capture registers and their antenna diodes crowd. The stage stops on any violation, so `make signoff` fails there until the registers' placement or the channel is changed | `runs/r19_release.rst` 7 |
+| Version 1.0 has not been released: the hand-off views and `doc/integration.rst` describe R15's database, which lacks the slot-table pipeline, and no views were built on R17 | `doc/integration.rst` |
 
 ## Building and testing
 
