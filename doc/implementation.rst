@@ -329,16 +329,24 @@ synthesis    ``edfxtp`` not used                   its scan twin ``sedfxtp`` cos
                                                    more than a mux and ``sdfxtp``
 floorplan    own outline, macros, pins             sections 3.1 to 3.3
 floorplan    scan swap                             section 5
-placement    ``PLACE_DENSITY`` 0.50, routability   keeps cells near their pins and SRAMs, where
-             mode off, timing mode on              routability mode inflated them
+placement    ``PLACE_DENSITY`` 0.36, one site of   spreads the logic over the free area and keeps
+             padding, routability mode off,        room for pin access on met1 (run R13);
+             timing mode on                        routability mode inflated the cells
 placement    scan stitch after global placement    section 5
 placement    ``global_connect`` after each step    buffers from placement and repair join the grid
              that adds cells
 placement    ``repair_timing`` after               setup repair at placement
              ``repair_design``
 placement    ``conb_1`` padding of one site        a tie abutting some cells breaks npc.2
+placement    SRAM capture registers moved beside   half-cycle path from the falling-edge SRAM
+             their ``dout`` pins before repair     output (run R17); crowded the bank channels
+             (``sram_capture.tcl``)                in run R19
 routing      ``MAX_ROUTING_LAYER`` met4            signals on met1 to met4
 clock tree   ``HOLD_SLACK_MARGIN`` 0.03 ns         hold repair margin at both corners
+routed       stem balance again on the extracted   balances on the wires that exist (run R19c)
+repair       clock latencies (``eco.tcl``)
+routed       up to three antenna rounds after      the repair on the global route left 252 nets
+repair       the detailed route                    over the ratio in run R17 (trial R19a)
 ============ ===================================== ====================================================
 
 6.3 Targets
