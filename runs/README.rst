@@ -63,7 +63,9 @@ tree, its cell area Yosys's chip area with the SRAMs). R19 is the
 release run, ``make signoff`` on a clean clone of commit e49cf50, which
 failed in the routed-database repair; its WNS, TNS and hold are that
 repair's own estimate before its reroute, its overflow that of its
-global route, and its DRC count that of the repair's detailed route. The
+global route, and its DRC count that of the repair's detailed route.
+R19e is the detailed router run again on R19's failed repair, stopped
+after 39 passes. The
 following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
@@ -101,6 +103,7 @@ R19b  029d1ff   placement     0.00       0.00       not timed  not run     not r
 R19c  029d1ff   clock balance not timed  not timed  not timed  not run     not run   not measured     ``r19_release``
 R19d  029d1ff   clock tree    0.00       0.00       +0.03      not run     not run   2,758,627        ``r19_release``
 R19   029d1ff   ECO route     -0.09      -0.09      +0.05      36          47        not measured     ``r19_release``
+R19e  029d1ff   ECO route     not timed  not timed  not timed  not run     65 to 109 not measured     ``r19_release``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by

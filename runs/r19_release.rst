@@ -252,6 +252,16 @@ and their diodes is the likely cause. The stage stopped as written:
 The antenna rounds after the detailed route (section 2) were not
 reached.
 
+Two trials (R19e) read ``5_4_eco_failed.odb`` in a session of their own
+with 12 threads and ran the detailed router again. The first stopped
+after half a pass with DRT-1231 (``u_can_out_reset_wake.first_stage``
+``RESET_B`` has no access point), a net that the repair had not touched.
+The second first removed the wires of that net and of the four shorted
+nets. Its router stood between 65 and 109 violations over 39 passes,
+every one against bank 1's SRAM in the last report read, and it was
+stopped as not converging. The band under the banks therefore needs a
+placement change, not more router passes.
+
 8. Not checked
 ==============
 
