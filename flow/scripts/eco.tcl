@@ -296,7 +296,41 @@ puts $rpt "signal wires removed: $removed"
 # added 11,338 diodes to R14's 9,217, and its detailed route ended with 65
 # shorts, every one on seven long nets that cross u_ctx_state.u_sram and
 # carry up to 30 diodes each (runs/r14_routed_eco.rst).
-log_cmd repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+# repair_antennas legalises its diodes with a detailed placement of every
+# cell that is not fixed. In R19 its five iterations moved 499 logic cells
+# (up to 16.5 um) and 2,796 diodes of the earlier repair, mostly in the band
+# under SRAM banks 0 and 1, while their nets kept the global route of the
+# old places; the detailed route then took 64 passes to 47 violations
+# there (the first route of the same placement: 17 passes to 0). Every
+# placed cell is therefore locked while diodes are added, so that only the
+# new diodes are placed, and is released afterwards.
+proc eco_lock_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc eco_release_cells {locked} {
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+proc eco_repair_antennas {args} {
+  set locked [eco_lock_cells]
+  set places {}
+  foreach inst $locked { lappend places [$inst getLocation] }
+  uplevel 1 [list log_cmd repair_antennas {*}$args]
+  set moved 0
+  foreach inst $locked place $places {
+    if {[$inst getLocation] ne $place} { incr moved }
+  }
+  eco_release_cells $locked
+  puts $::rpt "repair_antennas $args: earlier cells moved $moved"
+  flush $::rpt
+}
+eco_repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log
 puts $rpt "instances after the antenna repair [llength [$block getInsts]]"
@@ -341,7 +375,7 @@ eco_detailed_route $rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_drt_antennas_0.log]
 puts $rpt "nets over the antenna ratio after the detailed route: $antenna_nets"
 for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
-  log_cmd repair_antennas -iterations 1 -ratio_margin 10
+  eco_repair_antennas -iterations 1 -ratio_margin 10
   eco_detailed_route $rpt $::env(REPORTS_DIR)/5_4_eco_drc_antenna_$round.rpt
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_drt_antennas_$round.log]
   puts $rpt "antenna round $round: [llength [$block getInsts]] instances, $antenna_nets nets over the ratio"
