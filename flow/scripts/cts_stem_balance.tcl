@@ -183,6 +183,106 @@ proc subtree_groups {node} {
   return $found
 }
 
+# ---------------------------------------------------------------- relief
+# Padding on estimates can leave a stem late once its wires are extracted:
+# in R19 every host group (28) and 20 egress and context groups read 3.663
+# to 3.914 ns nominal at ss after the tree step's padding, against the
+# 3.62 ns ceiling, while their paths held 0.7 to 1.5 ns of delay cells
+# (clk_stem_pad_*) from that padding, which no later step removes. On the
+# routed database (stem_extracted) each delay cell whose groups below are
+# all later than the target by at least its delay, less stem_relief_margin,
+# is taken out again before the padding below, which then pads the groups
+# that this leaves early. The delay cell sits beside the stem cell it
+# feeds, so that cell's input takes the delay cell's input net (whose
+# extracted wire then lacks the few microns to the new pin), and every
+# signal wire is routed again after this stage.
+global stem_relief_margin stem_relief_reach stem_relieved
+set stem_relief_margin 0.10
+set stem_relief_reach  0.30
+set stem_relieved 0
+
+# The stem cell that a delay cell feeds, through further delay cells
+proc pad_node {pad} {
+  set inst $pad
+  while 1 {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} { return "" }
+    set inst [lindex $loads 0]
+    set name [$inst getName]
+    if {[regexp $::stem_pattern $name]} { return $name }
+    if {![regexp {^clk_stem_pad_\d+$} $name]} { return "" }
+  }
+}
+
+proc unpad {pad} {
+  set block [ord::get_db_block]
+  set net_in  [[$pad findITerm A] getNet]
+  set net_out [[$pad findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net_out getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net_in
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net_out
+}
+
+if {$stem_extracted} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set latency [group_latencies $groups]
+    set names {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^clk_stem_pad_\d+$} [$inst getName]]} { lappend names [$inst getName] }
+    }
+    set removed 0
+    foreach name [lsort -dictionary $names] {
+      set pad [$block findInst $name]
+      set node [pad_node $pad]
+      if {$node eq ""} continue
+      set master [[$pad getMaster] getName]
+      if {![info exists stem_pad_delay($master)]} continue
+      set delay $stem_pad_delay($master)
+      # A delay cell's slow edge stays off a stem cell's input (see pad_choice)
+      set driver ""
+      foreach iterm [[[$pad findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+      }
+      if {[string match *clkdlybuf* $driver] && ![string match *clkdlybuf* $master]} continue
+      set below [subtree_groups $node]
+      set excess ""
+      set latest ""
+      foreach group $below {
+        set late [expr {[lindex [dict get $latency $group] 0] - $stem_target}]
+        if {$excess eq "" || $late < $excess} { set excess $late }
+        set last [lindex [dict get $latency $group] 1]
+        if {$latest eq "" || $last > $latest} { set latest $last }
+      }
+      # Removed where no group below comes out earlier than the target by
+      # more than the margin, or, where a group below is over the ceiling,
+      # where none comes out earlier than the target by more than
+      # stem_relief_reach, which the padding below then makes good.
+      if {$excess < $delay - $stem_relief_margin &&
+          !($latest > $stem_ceiling && $excess >= $delay - $stem_relief_reach)} continue
+      unpad $pad
+      incr removed
+      foreach group $below {
+        dict set latency $group [lreplace [dict get $latency $group] 0 1 \
+          [expr {[lindex [dict get $latency $group] 0] - $delay}] \
+          [expr {[lindex [dict get $latency $group] 1] - $delay}]]
+      }
+    }
+    incr stem_relieved $removed
+    puts "cts_stem_balance: relief round $round, $removed delay cells removed"
+    if {!$removed} break
+  }
+}
+
 for {set round 1} {$round <= $stem_rounds} {incr round} {
   set latency [group_latencies $groups]
   set padded 0
