@@ -339,12 +339,18 @@ placement    ``repair_timing`` after               setup repair at placement
              ``repair_design``
 placement    ``conb_1`` padding of one site        a tie abutting some cells breaks npc.2
 placement    SRAM capture registers moved beside   half-cycle path from the falling-edge SRAM
-             their ``dout`` pins before repair     output (run R17); crowded the bank channels
-             (``sram_capture.tcl``)                in run R19
+             their ``dout`` pins before repair     output (run R17)
+             (``sram_capture.tcl``)
 routing      ``MAX_ROUTING_LAYER`` met4            signals on met1 to met4
 clock tree   ``HOLD_SLACK_MARGIN`` 0.03 ns         hold repair margin at both corners
 routed       stem balance again on the extracted   balances on the wires that exist (run R19c)
 repair       clock latencies (``eco.tcl``)
+routed       relief: delay cells of the tree step  the tree step's padding on estimates left 48
+repair       taken out where every group below     groups over the 3.62 ns ceiling on extracted
+             is late (``cts_stem_balance.tcl``)    wires (runs R19, R20; trial R20a)
+routed       every placed cell locked while        its legalisation moved 499 cells and 2,796
+repair       ``repair_antennas`` adds diodes       diodes off their global route in run R19, whose
+                                                   detailed route then failed (run R20)
 routed       up to three antenna rounds after      the repair on the global route left 252 nets
 repair       the detailed route                    over the ratio in run R17 (trial R19a)
 ============ ===================================== ====================================================

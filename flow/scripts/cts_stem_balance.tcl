@@ -142,7 +142,8 @@ proc pad_cell {name masters} {
   lassign [$inst getLocation] x y
   foreach master $masters {
     incr ::stem_pads
-    while {[$block findInst clk_stem_pad_$::stem_pads] ne "NULL"} { incr ::stem_pads }
+    while {[$block findInst clk_stem_pad_$::stem_pads] ne "NULL" ||
+           [dict exists $::stem_unpadded clk_stem_pad_$::stem_pads]} { incr ::stem_pads }
     set net_in [$input getNet]
     set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_stem_pad_$::stem_pads]
     set net [odb::dbNet_create $block clk_stem_pad_net_$::stem_pads]
@@ -196,7 +197,8 @@ proc subtree_groups {node} {
 # feeds, so that cell's input takes the delay cell's input net (whose
 # extracted wire then lacks the few microns to the new pin), and every
 # signal wire is routed again after this stage.
-global stem_relief_margin stem_relief_reach stem_relieved
+global stem_relief_margin stem_relief_reach stem_relieved stem_unpadded
+if {![info exists stem_unpadded]} { set stem_unpadded [dict create] }
 set stem_relief_margin 0.10
 set stem_relief_reach  0.30
 set stem_relieved 0
@@ -217,8 +219,13 @@ proc pad_node {pad} {
   }
 }
 
+# A removed delay cell's name is not given again: the routed repair takes
+# a cell of a known name and master for an unchanged one and keeps it in
+# place (trial R20b stopped on 23 overlaps where new delay cells took the
+# names of removed ones).
 proc unpad {pad} {
   set block [ord::get_db_block]
+  dict set ::stem_unpadded [$pad getName] 1
   set net_in  [[$pad findITerm A] getNet]
   set net_out [[$pad findITerm X] getNet]
   set loads {}
