@@ -43,13 +43,47 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- parasitics
-# OpenRCX with the platform's rules, the same extraction as the final
-# report (6_final.spef); one extraction serves every corner.
+# OpenRCX once for each corner with the kit's rules for it (max, nom, min)
+# and the cut resistances of the kit's technology LEF, as sign-off
+# extracts. Until R20 one extraction with the platform's rules served every
+# corner: on R20's final database sign-off's slow-corner SPEF held 5.65%
+# more capacitance (1,766.3 against 1,671.8 pF over the 121,218 nets), and
+# sign-off read 301 setup misses where the repair had left one. The
+# database's own cut resistances are put back afterwards.
+set eco_kit_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set eco_rules [dict create slow $eco_kit_rules.max.calibre typ $eco_kit_rules.nom.calibre \
+  fast $eco_kit_rules.min.calibre]
+set eco_tech_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set eco_cuts [dict create]
+set lef [open $eco_tech_lef]
+set layer ""
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name; set cut 0 }
+  if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
+  if {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    dict set eco_cuts $layer $ohms
+  }
+}
+close $lef
+if {[dict size $eco_cuts] < 5} { error "eco: [dict size $eco_cuts] cut resistances in $eco_tech_lef" }
+set eco_cuts_before [dict create]
+dict for {layer ohms} $eco_cuts {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  if {$tech_layer eq "NULL"} { error "eco: no layer $layer" }
+  dict set eco_cuts_before $layer [$tech_layer getResistance]
+  $tech_layer setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $eco_spef
 foreach corner $eco_corners {
-  log_cmd read_spef -corner $corner $eco_spef
+  set rules [dict get $eco_rules $corner]
+  if {![file exists $rules]} { error "eco: no extraction rules $rules" }
+  set spef [file rootname $eco_spef]_$corner.spef
+  log_cmd extract_parasitics -ext_model_file $rules
+  log_cmd write_spef $spef
+  log_cmd read_spef -corner $corner $spef
+}
+dict for {layer ohms} $eco_cuts_before {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
 # ---------------------------------------------------------------- constraints
