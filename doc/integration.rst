@@ -14,11 +14,13 @@ floorplan, power grid and constraints are derived in
 ``doc/implementation.rst``. This note gives what the SoC needs to place,
 power, clock and time the block from its hand-off views alone.
 
-Every view and every figure in this note comes from run R15, the full pass
-of the RTL of commit 82bff47 to GDS (``runs/r15_new_synthesis.rst``), unless
-another run is named. The block is not signed off, and section 7 lists what
-is open. The RTL has since gained pipeline stages in the slot table, which
-no layout holds yet, so the views described here do not contain them.
+Every view and every figure in this note comes from run R20
+(``runs/r20_routed_repair.rst``) unless another run is named. R20 is the
+latest full pass to GDS, from the RTL of commit 029d1ff with the slot-table
+pipeline. Its stages up to the detailed route are those of run R19, a clean
+clone of commit e49cf50, and its routed-database repair and every step after
+it are those of commit 6a49d7e. R20 is not a release, and the block is not
+signed off. Section 7 lists what is open.
 
 Figures marked *estimate* rest on the typical-only Liberty view of the
 SRAMs, which is used at every corner with a 10% derate and which gives the
@@ -34,17 +36,17 @@ every port is registered in a flop beside its pin.
 
 The origin of the block is the lower left corner of its die, which is also
 the origin of the LEF (``FOREIGN sukhona_zgw 0 0`` with no ``ORIGIN``
-offset). The following table gives the outline of R15 in those coordinates.
+offset). The following table gives the outline of R20 in those coordinates.
 
 =============== =====================================================
-Item            R15
+Item            R20
 =============== =====================================================
-Die             (0, 0) to (3,181.82, 2,121.60) um, 6.751 mm2
-Core            (14.72, 10.88) to (3,167.10, 2,110.72) um,
-                3,152.38 x 2,099.84 um
+Die             (0, 0) to (3,218.16, 2,148.80) um, 6.915 mm2
+Core            (14.72, 10.88) to (3,203.44, 2,137.92) um,
+                3,188.72 x 2,127.04 um
 Pin margin      14.72 um (32 sites) west and east, 10.88 um (4 rows)
                 south and north
-Utilization     46.62% placed, 47.49% routed (target 46% +- 1)
+Utilization     46.72% placed, 48.39% routed (target 46% +- 1)
 Orientation     R0, as drawn
 =============== =====================================================
 
@@ -83,28 +85,28 @@ pins, one for each port of the netlist. The bus names of each group follow.
 * The scan group has ``scan_in[9:0]``, ``scan_out[9:0]``, ``scan_en`` and
   ``test_mode``, 22 pins, split on either side of the AHB-Lite group.
 
-The following table gives each group in its order along the edge, with the
-span of its pin centres (x on the north and south edges, y on the west and
-east edges). The pin placer sets the order inside a group, so the bits of a
+The following table gives each group of R20 in its order along the edge,
+with the span of its pin centres (x on the north and south edges, y on the
+west and east edges). The pin placer sets the order inside a group, so the bits of a
 bus are not in sequence, and the LEF gives each pin's own rectangle.
 
 ====== ========================================== ===== ========================
 Edge   Group                                      Pins  Span of centres (um)
 ====== ========================================== ===== ========================
-North  ``scan_in[3:0]``, ``scan_in[8]``,          12    451.95 to 1,307.55
+North  ``scan_in[3:0]``, ``scan_in[8]``,          12    161.23 to 1,325.03
        ``scan_out[3:0]``, ``scan_out[8]``,
        ``scan_en``, ``test_mode``
-North  ``hclk``, ``hresetn``                      2     1,595.51 to 1,596.43
-North  AHB-Lite                                   90    1,772.15 to 1,854.03
-North  ``scan_in[7:4]``, ``scan_in[9]``,          10    1,875.19 to 3,021.51
+North  ``hclk``, ``hresetn``                      2     1,613.91 to 1,614.83
+North  AHB-Lite                                   90    1,789.63 to 1,871.51
+North  ``scan_in[7:4]``, ``scan_in[9]``,          10    1,892.67 to 2,971.83
        ``scan_out[7:4]``, ``scan_out[9]``
-South  ``can_in_``                                55    796.03 to 1,044.43
-South  ``can_clk``, ``can_rst_n``                 2     1,551.35 to 1,561.47
-South  ``core_clk``, ``core_rst_n``               2     1,585.39 to 1,586.31
-South  ``can_out_``                               46    2,344.39 to 2,385.79
-West   ``sw_in_``                                 55    891.14 to 964.58
-East   ``eth_loc_``                               46    876.18 to 1,066.58
-East   ``eth_bb_``                                46    1,474.58 to 1,596.98
+South  ``can_in_``                                55    805.23 to 971.75
+South  ``can_clk``, ``can_rst_n``                 2     1,569.75 to 1,580.79
+South  ``core_clk``, ``core_rst_n``               2     1,603.79 to 1,614.83
+South  ``can_out_``                               46    2,371.99 to 2,413.39
+West   ``sw_in_``                                 55    919.70 to 1,142.74
+East   ``eth_loc_``                               46    1,032.58 to 1,093.78
+East   ``eth_bb_``                                46    1,095.14 to 1,446.02
 ====== ========================================== ===== ========================
 
 The spans follow the floorplan (``flow/scripts/pins.tcl``). ``sw_in_``
@@ -141,23 +143,23 @@ switch or level shifter.
 
 The supply pins are horizontal met5 straps across the whole die width, and
 each strap is a pin over its whole length. The following table gives the
-straps of R15 in die coordinates.
+straps of R20 in die coordinates.
 
 ====== ======= ======== ================== ================= ======
 Net    Width   Pitch    First centre       Last centre       Straps
 ====== ======= ======== ================== ================= ======
 VSS    3.20 um 54.40 um y = 24.48 um       y = 2,091.68 um   39
-VDD    3.20 um 54.40 um y = 51.68 um       y = 2,064.48 um   38
+VDD    3.20 um 54.40 um y = 51.68 um       y = 2,118.88 um   39
 ====== ======= ======== ================== ================= ======
 
 ``VDD`` and ``VSS`` therefore alternate every 27.20 um, and the pitch of each
 net is 16 met5 tracks of 3.40 um. Measured from the core's lower edge the
 first ``VSS`` centre lies at 13.60 um, the offset of ``flow/scripts/pdn.tcl``.
-Two shorter ``VDD`` pieces, centred at y = 2,079.10 um over the ring
-(x = 979.92 to 1,147.12 um) and the routing table (x = 1,945.92 to
-2,168.32 um), are pins as well. They are joined to the grid inside the
-block, off the pitch, and the SoC need not reach them. The LEF holds 116
-``VDD`` and 117 ``VSS`` shapes, since each full strap also carries a 1.6 um
+Two shorter ``VSS`` pieces, centred at y = 2,106.30 um above the ring
+(x = 1,021.32 to 1,216.12 um) and the routing table (x = 2,097.72 to
+2,209.72 um), are pins as well. They are joined to the grid inside the
+block, off the pitch, and the SoC need not reach them. The LEF holds 117
+``VDD`` and 119 ``VSS`` shapes, since each full strap also carries a 1.6 um
 shape at each die edge.
 
 A SoC strap on met5 over the block must lie on a block strap of the same net,
@@ -169,17 +171,17 @@ where its own met5 straps continue the block's.
 3.2 Power
 ---------
 
-The following table gives the power of R15 from the sign-off power check, at
+The following table gives the power of R20 from the sign-off power check, at
 the typical corner (1.80 V, 25 C) in func mode, on the testbench's sustained
 workload with ``core_clk`` at 12.8 ns, over 52.4 us of the run.
 
 ===================================== ======================
 Part                                  Power (mW)
 ===================================== ======================
-Standard cells                        100.3
-Clock tree, part of the cells above   33.3
+Standard cells                        146.5
+Clock tree, part of the cells above   69.9
 SRAMs, nine                           86.4 (estimate)
-Total                                 186.8 (estimate)
+Total                                 232.9 (estimate)
 ===================================== ======================
 
 The SRAM figure is the typical view's own power at the workload's activity
@@ -187,8 +189,9 @@ The SRAM figure is the typical view's own power at the workload's activity
 sign-off configuration adds to every SRAM (54 mW for nine). Each SRAM
 therefore counts 8.9 to 10.4 mW. Glitch power is left out, since the
 activity comes from a simulation without cell delays. With the workload
-idle, the standard cells take 7.95% of their full-load power (7.769 against
-97.697 mW, ``make idle-ratio`` on the final netlist and SPEF of R15).
+idle, the standard cells take 6.04% of their full-load power (8.789 against
+145.451 mW, ``make idle-ratio`` on the final netlist of R20 with the flow's
+own SPEF).
 
 3.3 IR drop budget
 ------------------
@@ -196,13 +199,13 @@ idle, the standard cells take 7.95% of their full-load power (7.769 against
 The static IR drop is limited to 3% of 1.80 V on each rail, which is 54.0 mV.
 The block's drop and the drop of the SoC's grid up to the block's pins add,
 so the limit is shared between the two levels. The following table gives the
-block's drop from the sign-off IR check of R15 and what it leaves to the SoC.
+block's drop from the sign-off IR check of R20 and what it leaves to the SoC.
 
 ====== ========== ============================== ====================== =========================
-Rail   Limit      Block drop, R15 (estimate)     Worst point            Left to the SoC
+Rail   Limit      Block drop, R20 (estimate)     Worst point            Left to the SoC
 ====== ========== ============================== ====================== =========================
-VDD    54.0 mV    1.24 mV (0.069%)               ``g_bank[1]`` SRAM     52.76 mV (2.931%)
-VSS    54.0 mV    1.30 mV (0.073%)               ``g_bank[2]`` SRAM     52.70 mV (2.927%)
+VDD    54.0 mV    1.30 mV (0.072%)               ``g_bank[3]`` SRAM     52.70 mV (2.928%)
+VSS    54.0 mV    1.24 mV (0.069%)               ``g_bank[1]`` SRAM     52.76 mV (2.931%)
 ====== ========== ============================== ====================== =========================
 
 The check takes the power of section 3.2 and holds every met5 pin shape at
@@ -214,13 +217,13 @@ SRAM power.
 Note that the check holds each strap at the supply over its whole length.
 The drop along the straps from the SoC's feed points at the die edges
 therefore falls in the SoC's share. No analysis of the grid fed at the die
-edges alone was run, and a hand estimate for R15 follows. A strap is 994 squares of met5 at
-0.0285 ohm per square, 28.3 ohm from end to end. The 103.8 mA of 186.8 mW at
-1.80 V, shared evenly by the 38 ``VDD`` straps, is 2.73 mA per strap. A strap
-that is loaded evenly and fed at both ends drops I R / 8 = 9.7 mV (0.54%) at
-its middle (``VSS``, 39 straps, 9.4 mV). Fed at one end only, it drops
-I R / 2 = 38.7 mV (2.15%). Both ends must therefore be fed, and the SoC's
-grid outside the block is then left about 43 mV (2.4%) on each rail.
+edges alone was run, and a hand estimate for R20 follows. A strap is 1,006
+squares of met5 at 0.0285 ohm per square, 28.7 ohm from end to end. The
+129.4 mA of 232.9 mW at 1.80 V, shared evenly by the 39 straps of each net,
+is 3.32 mA per strap. A strap that is loaded evenly and fed at both ends
+drops I R / 8 = 11.9 mV (0.66%) at its middle. Fed at one end only, it drops
+I R / 2 = 47.5 mV (2.64%). Both ends must therefore be fed, and the SoC's
+grid outside the block is then left about 41 mV (2.3%) on each rail.
 
 4. Clocks
 =========
@@ -234,16 +237,16 @@ them lies inside the block. The following table gives each clock input.
 ============ ============================ ============ ================ ==================
 Clock        Source                       Period       Pin              Pin load, ss / ff
 ============ ============================ ============ ================ ==================
-``core_clk`` SoC clock generator,         12.8 ns      south, x =       72.4 / 67.9 fF
-             synchronous with the                      1,585.39 um
+``core_clk`` SoC clock generator,         12.8 ns      south, x =       9.8 / 9.6 fF
+             synchronous with the                      1,603.79 um
              switch core
-``can_clk``  CAN-FD cluster               25.0 ns      south, x =       112.4 / 112.3 fF
-                                                       1,551.35 um
-``hclk``     AHB-Lite fabric              20.0 ns      north, x =       15.8 / 16.0 fF
-                                                       1,595.51 um
+``can_clk``  CAN-FD cluster               25.0 ns      south, x =       36.8 / 37.0 fF
+                                                       1,569.75 um
+``hclk``     AHB-Lite fabric              20.0 ns      north, x =       36.6 / 36.8 fF
+                                                       1,613.91 um
 ============ ============================ ============ ================ ==================
 
-The pin loads are those of the timing models of R15 (section 6.1). Every
+The pin loads are those of the timing models of R20 (section 6.1). Every
 clock is 50 ns in shift mode. Setup uncertainty is 0.4 ns on ``core_clk``,
 0.8 ns on ``can_clk`` and 0.6 ns on ``hclk``, and hold uncertainty 0.05 ns on
 each. The constraints drive every input, clocks included, with a
@@ -252,9 +255,9 @@ pin with that driver.
 
 The ``core_clk`` tree is a trunk from the south pin to five regional clock
 gates (``sky130_fd_sc_hd__sdlclkp_4``) and an always-on branch. The gates
-serve the ingress, context, verify, egress and host regions, and 95.7% of the
-``core_clk`` flops (10,990 of 11,483) sit behind one. The gates' test enable
-is ``test_mode`` (section 5.3).
+serve the ingress, context, verify, egress and host regions, and in R20
+96.0% of the ``core_clk`` flops (11,888 of 12,380) sit behind one. The
+gates' test enable is ``test_mode`` (section 5.3).
 
 4.2 Insertion delay and skew
 ----------------------------
@@ -266,49 +269,54 @@ and ``hclk`` must reach every sink within 3.0 ns. The window is judged at the
 slow corner with the 5% derates, the early latency against 3.2 ns and the
 late latency against 3.8 ns.
 
-The clock report view (section 6.1) reads the flow's own SPEF, which is
-extracted with one set of rules, at both corners. The handed SPEF is extracted
-with maximum RC at ss and minimum RC at ff, as sign-off extracts it, so the
-same clock script was also run on R15's final database with the handed SPEF
-of each corner in place of the flow's, in a work folder outside the make
-targets. The following table gives the clock figures of run R15 from both
-readings, in ns. In the last column the mean arrivals and the spread of the
-port registers come from the sign-off clock check, which reads the handed
-parasitics, and the means agree with those of the clock script within 1 ps.
+The clock report view (section 6.1) reads the handed SPEF of each corner,
+extracted with maximum RC at ss and minimum RC at ff as sign-off extracts it.
+``make clock-report PNR_STAGE=6_final`` on R20's final database, which reads
+sign-off's own SPEF, gives the same report line for line. The following
+table gives the clock figures of run R20 in ns. The mean arrivals and the
+spread of the port registers come from the sign-off clock check, which reads
+the same parasitics, and the means agree with those of the clock report
+within 1 ps.
 
-================================================ ============ ================= =================
-Figure                                           Limit        Clock report view Handed SPEF
-================================================ ============ ================= =================
-``core_clk`` earliest sink at ss, early          3.2 at least 2.822 (always-on) 2.952 (always-on)
-``core_clk`` latest sink at ss, late             3.8 at most  4.169 (context)   4.482 (context)
-``core_clk`` skew at ss                          0.6 at most  1.347             1.530
-``core_clk`` earliest and latest sink at ff                   1.119, 1.771      1.083, 1.589
-``core_clk`` skew at ff                          0.6 at most  0.652             0.505
-``core_clk`` mean arrival at ss and ff                        3.418, 1.365      3.525, 1.287
-``core_clk`` port registers from the mean, ss    0.5 at most                    0.387 (202 flops)
-``can_clk`` earliest and latest sink at ss       3.0 at most  1.283, 2.189      1.288, 2.235
-``can_clk`` earliest and latest sink at ff       3.0 at most  0.501, 0.949      0.481, 0.855
-``can_clk`` mean arrival at ss and ff                         1.840, 0.743      1.876, 0.713
-``can_clk`` port registers from the mean, ss     0.75 at most                   0.519 (485 flops)
-``hclk`` earliest and latest sink at ss          3.0 at most  1.291, 1.467      1.288, 1.465
-``hclk`` earliest and latest sink at ff          3.0 at most  0.526, 0.603      0.497, 0.569
-``hclk`` mean arrival at ss and ff                            1.383, 0.566      1.382, 0.536
-``hclk`` port registers from the mean, ss        0.6 at most                    0.026 (87 flops)
-================================================ ============ ================= =================
+================================================ ============ =================
+Figure                                           Limit        R20
+================================================ ============ =================
+``core_clk`` earliest sink at ss, early          3.2 at least 3.289 (egress)
+``core_clk`` latest sink at ss, late             3.8 at most  4.199 (egress)
+``core_clk`` skew at ss                          0.6 at most  0.910
+``core_clk`` earliest and latest sink at ff                   1.229, 1.575
+``core_clk`` skew at ff                          0.6 at most  0.346
+``core_clk`` mean arrival at ss and ff                        3.579, 1.376
+``core_clk`` port registers from the mean, ss    0.5 at most  0.115 (202 flops)
+``can_clk`` earliest and latest sink at ss       3.0 at most  1.303, 1.910
+``can_clk`` earliest and latest sink at ff       3.0 at most  0.515, 0.764
+``can_clk`` mean arrival at ss and ff                         1.713, 0.684
+``can_clk`` port registers from the mean, ss     0.75 at most 0.342 (485 flops)
+``hclk`` earliest and latest sink at ss          3.0 at most  0.835, 1.235
+``hclk`` earliest and latest sink at ff          3.0 at most  0.343, 0.484
+``hclk`` mean arrival at ss and ff                            1.029, 0.412
+``hclk`` port registers from the mean, ss        0.6 at most  0.150 (87 flops)
+================================================ ============ =================
 
 The earliest and latest sinks are derated (early and late), and a mean
 arrival is the mean over the sinks of the midpoint of their early and late
 latency. The limits on the spread of the port registers are the sign-off
-clock check's own. The clock report view takes every sink, the sign-off check only the
-registers. ``core_clk`` has 11,501 sinks, 18 of them SRAM clock pins, whose
-load is the typical view's at both corners (estimate). ``can_clk`` has 529
-sinks and ``hclk`` 117. On the handed SPEF the context region is the latest
-(4.482 ns), followed by ingress (4.122 ns) and egress (4.083 ns), and the
-always-on branch is the earliest (2.952 ns), followed by verify (3.077 ns).
+clock check's own. The clock report takes every sink, the sign-off check
+only the registers. ``core_clk`` has 12,398 sinks, 18 of them SRAM clock
+pins, whose load is the typical view's at both corners (estimate).
+``can_clk`` has 528 sinks and ``hclk`` 116.
 
-The ``core_clk`` window and skew are therefore missed in R15, and the SoC
-must not rely on the window until a release run meets it. ``can_clk`` and
-``hclk`` are within 3.0 ns.
+Every region meets the early bound at ss, the egress region with the least
+margin (3.289 ns), and every region misses the late bound. The egress region
+is the latest (4.199 ns), followed by context (4.131 ns) and host
+(4.118 ns), and the always-on branch is the nearest to the bound (3.808 ns).
+The host region lies late as a whole, at 3.758 to 3.922 ns nominal.
+
+The late bound of the ``core_clk`` window and the skew at ss are therefore
+missed in R20, and the SoC must not rely on the window until a run meets it.
+``can_clk`` and ``hclk`` are within 3.0 ns. The ``hclk`` registers fall in
+two groups, at 0.88 to 0.94 ns and at 1.16 to 1.18 ns nominal at ss, so none
+of them lies near the ``hclk`` mean arrival (section 4.3).
 
 4.3 Port budgets and the neighbour's clock
 ------------------------------------------
@@ -353,7 +361,11 @@ interfaces as follows.
 
 Before the tree exists ``at_mean_arrival`` names the clock alone. On the
 routed block it adds a ``-reference_pin`` at the register whose arrival lies
-nearest L_b, and the handed SDC keeps that pin (section 6.1).
+nearest L_b, and the handed SDC keeps that pin (section 6.1). Because no
+``hclk`` register lies near its mean (section 4.2), the register of the
+handed SDC for ``hclk`` (``u_ahb.req_addr[3]``) sees the clock at 0.936 ns at
+ss in R20, 0.093 ns before the mean. The AHB-Lite budgets count from that
+arrival.
 
 The neighbour's register sees the clock L_n after the source. Any difference
 L_n - L_b enters every delay directly, in the way that a skew of the data
@@ -370,39 +382,47 @@ the following for each core port.
     output, setup    t_n,max + t_su - (L_n,early - L_b)     <= 5.8 ns
     output, hold     t_n,min - t_h  - (L_n,late  - L_b)     >= 0
 
-For example, L_b is 3.525 ns at ss in R15. A neighbour whose registers sit
-at the top of the window (3.8 ns) has 5.8 - 0.275 = 5.525 ns for the paths
+For example, L_b is 3.579 ns at ss in R20. A neighbour whose registers sit
+at the top of the window (3.8 ns) has 5.8 - 0.221 = 5.579 ns for the paths
 that it launches into the block, and its paths from the block must take at
-least its hold time plus 0.275 ns. A neighbour at the bottom of the window
-(3.2 ns) has 5.8 - 0.325 = 5.475 ns for the paths that it captures from the
+least its hold time plus 0.221 ns. A neighbour at the bottom of the window
+(3.2 ns) has 5.8 - 0.379 = 5.421 ns for the paths that it captures from the
 block, and the paths that it launches into the block must take at least
-0.325 ns. The same holds for the CAN-FD ports with 10 ns from the
+0.379 ns. The same holds for the CAN-FD ports with 10 ns from the
 ``can_clk`` mean arrival, and for the AHB-Lite ports with 9 ns from the
 ``hclk`` mean arrival (section 4.2). The specification sets no latency for
 the registers of the CAN-FD cluster or of the fabric, so the SoC must find
 L_n - L_b from its own clock trees for those ports.
 
-The following table gives the slack that R15 keeps beyond each budget in the
-sign-off timing (func mode, handed parasitics), setup at ss and hold at ff.
-It is margin that the block holds, not budget that the SoC may take.
+The following table gives the slack that R20 keeps beyond each budget, setup
+at ss and hold at ff. It was read with OpenSTA from the handed netlist, SPEF
+and func SDC. It is margin that the block holds, not budget that the SoC may
+take.
 
 =================================== =============== =============== ============= =============
 Ports                               Input setup, ss Input hold, ff  Output setup, Output hold,
                                                                     ss            ff
 =================================== =============== =============== ============= =============
-``sw_in_``                          2.900 ns        0.253 ns        3.687 ns      0.826 ns
-``eth_bb_``                         0.109 ns        0.413 ns        4.580 ns      0.217 ns
-``eth_loc_``                        0.082 ns        0.528 ns        4.939 ns      0.224 ns
-``can_in_``                         7.845 ns        0.168 ns        12.478 ns     0.462 ns
-``can_out_``                        7.597 ns        0.240 ns        11.366 ns     0.305 ns
-AHB-Lite                            6.309 ns        0.109 ns        8.248 ns      0.286 ns
+``sw_in_``                          3.785 ns        0.055 ns        4.866 ns      0.461 ns
+``eth_bb_``                         1.098 ns        0.354 ns        4.552 ns      0.351 ns
+``eth_loc_``                        0.321 ns        0.252 ns        4.382 ns      0.314 ns
+``can_in_``                         7.470 ns        0.172 ns        12.495 ns     0.449 ns
+``can_out_``                        8.269 ns        0.582 ns        12.290 ns     0.194 ns
+AHB-Lite                            7.376 ns        0.051 ns        8.368 ns      0.331 ns
 =================================== =============== =============== ============= =============
+
+The ``core_clk`` and ``can_clk`` figures agree with the sign-off timing
+within 1 ps. Sign-off takes the register nearest the mean at each corner,
+whereas the handed SDC keeps one register for both, so the AHB-Lite and
+``hresetn`` figures at ff differ from sign-off's by 8 ps (sign-off: 0.059 ns
+input hold, 0.323 ns output hold, 0.116 ns removal).
 
 The Ethernet inputs are the two ``_ready`` pins, which drive the load enable
 of the output register and the egress FIFO count through long wires from the
-east edge. They keep only 0.082 ns, so the conditions above must hold on
-these pins with no margin from the block. ``hresetn`` keeps 7.167 ns of
-recovery at ss and 0.356 ns of removal at ff.
+east edge. ``eth_loc_ready`` keeps only 0.321 ns at ss. At ff the ``sw_in_``
+and AHB-Lite inputs keep only 0.055 and 0.051 ns of hold, so the conditions
+above must hold on these pins with almost no margin from the block.
+``hresetn`` keeps 8.381 ns of recovery at ss and 0.108 ns of removal at ff.
 
 5. Resets and modes
 ===================
@@ -491,17 +511,17 @@ and no other combination of the two pins is a mode.
 
 Every flop of the final netlist is a scan flop, and each of the ten chains
 holds flops of one clock only, so no lockup latch is needed. The following
-table gives the chains of R15 (``make scan-shift`` on the final netlist).
+table gives the chains of R20 (``make scan-shift`` on the final netlist).
 
 ========= ================================= ========== ================
 Chain k   Ports                             Clock      Flops
 ========= ================================= ========== ================
-0 to 7    ``scan_in[k]``, ``scan_out[k]``   core_clk   1,432 (chains 2 and 6: 1,431)
+0 to 7    ``scan_in[k]``, ``scan_out[k]``   core_clk   1,547
 8         ``scan_in[8]``, ``scan_out[8]``   can_clk    523
 9         ``scan_in[9]``, ``scan_out[9]``   hclk       115
 ========= ================================= ========== ================
 
-The chains hold 12,092 flops. A full load takes 1,432 shift cycles, 71.6 us
+The chains hold 13,014 flops. A full load takes 1,547 shift cycles, 77.35 us
 at 20 MHz. Each ``scan_in`` and ``scan_out`` has a 20 ns budget in shift mode
 on the clock of its chain. In func mode the scan ports carry no data, and
 their paths are bounded at 30 ns so that the scan flops' scan inputs stay
@@ -510,7 +530,7 @@ timed.
 Note that each ``scan_out`` is driven by the last flop of its chain through
 a buffer in every mode, because scan stitching removes the tie that holds it
 low in the RTL.
-It therefore toggles in func mode. The shift simulation of R15 shifted every
+It therefore toggles in func mode. The shift simulation of R20 shifted every
 chain with the three clocks driven in phase from one 20 MHz source, the three
 resets held high and the functional inputs held at 0.
 
@@ -520,7 +540,7 @@ resets held high and the functional inputs held at 0.
 ``make views`` writes every view from the final routed database
 (``6_final.odb`` with its GDS) into ``build/views``, and ``make views-check``
 reads each one back with a tool that uses it. No view is committed. The
-figures in this section come from run R15's final database.
+figures in this section come from run R20's final database.
 
 6.1 Views
 ---------
@@ -537,7 +557,7 @@ Netlist      ``netlist/sukhona_zgw.v``               final netlist without fill,
 Netlist      ``netlist/sukhona_zgw_pwr.v``           final netlist with supply pins and every cell of the layout, for LVS
 SPEF         ``spef/sukhona_zgw_<corner>.spef``      parasitics at ss, tt and ff (OpenROAD ``extract_parasitics``)
 SDC          ``sdc/sukhona_zgw_<mode>.sdc``          func and shift constraints, standing alone (OpenSTA ``write_sdc``)
-Clock report ``clock/sukhona_zgw_clock_report.txt``  output of ``flow/scripts/clock_report.tcl`` on the same database
+Clock report ``clock/sukhona_zgw_clock_report.txt``  output of ``flow/scripts/clock_report.tcl`` on the same database with the handed SPEF
 ============ ======================================= ===================================================
 
 The LEF holds the outline of section 2.1, the pins of section 2.2, the
@@ -547,8 +567,8 @@ cannot see the gates behind them.
 
 Each SPEF is extracted with the kit's OpenRCX rules for its corner (max for
 ss, nom for tt, min for ff) and the cut resistances of the kit's technology
-LEF, as sign-off extracts. In R15 each of the three files is the same as
-sign-off's own extraction apart from its date, with 108,704 nets. The
+LEF, as sign-off extracts. In R20 each of the three files is the same as
+sign-off's own extraction apart from its date, with 121,218 nets. The
 flow's own ``6_final.spef`` uses the platform's single set of rules and is
 not handed over.
 
@@ -569,39 +589,38 @@ on a clock port would be counted into every arc. The model therefore holds
 nominal delays, and the SoC's own derates apply to its arcs. Each model has
 179 setup and 167 hold arcs at its inputs (the resets and scan inputs have
 no hold check), 181 clock-to-output arcs and the clock tree latency of each
-clock (``core_clk`` 2.74 to 3.91 ns at ss and 1.02 to 1.39 ns at ff, rising
-edge, nominal). Note that a clock-to-output arc holds the late delay only,
+clock (in R20 ``core_clk`` 3.39 to 3.93 ns at ss and 1.27 to 1.48 ns at ff,
+rising edge, nominal). Note that a clock-to-output arc holds the late delay only,
 so a hold check at the SoC on a block output is optimistic by the spread of
 that output's paths. No model of shift mode or of the typical corner is
 written.
 
-The clock report is a copy of the script's output on ``6_final.odb`` with
-the flow's SPEF, the same as ``make clock-report PNR_STAGE=6_final``. It
-therefore reads one set of parasitics at both corners (section 4.2). In R15
-it reports 11 targets passed and 13 failed, which are the insertion window
-and the skew. A missed target does not stop ``make views``, which prints the
-report's verdict at the end.
+The clock report is the script's output on ``6_final.odb`` with the handed
+SPEF of the slow and the fast corner (section 4.2). In R20 it reports 16
+targets passed and 8 failed, which are the late bound of the window in every
+region and over all sinks, and the skew at ss. A missed target does not stop
+``make views``, which prints the report's verdict at the end.
 
 6.2 Read-back checks
 --------------------
 
 Every check fails when its tool stops or its report cannot be parsed. The
-following table gives each check and its result on R15.
+following table gives each check and its result on R20.
 
 =============== ======================================================== ==========================================================
-Check           What is read                                             R15 result
+Check           What is read                                             R20 result
 =============== ======================================================== ==========================================================
-LEF             the LEF with the kit's technology LEF into OpenROAD      368 pins for 368 netlist ports, directions equal, VDD and VSS on met5, met1 to met4 obstructed over the core, met5 open only at its pins: pass
-SDC and SPEF    netlist, ss SPEF and each mode's SDC into OpenSTA        both modes: no ``source``, variable or file name; read without a message; 0 loaded drivers unannotated (732 drivers without a load); no unconstrained endpoint: pass
-Liberty         each model in a top that instantiates the block          505 arcs per corner (167 setup, 167 hold, 171 clock to output) within 20 ps of the netlist with its SPEF; worst 3.5 ps at ss, 2.0 ps at ff: pass
-GDS             the GDS into KLayout                                     one top cell; 4, 4 and 1 SRAMs placed, each with its own layout; 524,485 fill cells: pass
+LEF             the LEF with the kit's technology LEF into OpenROAD      368 pins for 368 netlist ports, directions equal, VDD and VSS on met5, met1 to met4 obstructed over the core, met5 open only at its 236 pin shapes: pass
+SDC and SPEF    netlist, ss SPEF and each mode's SDC into OpenSTA        both modes: no ``source``, variable or file name; read without a message; 0 loaded drivers unannotated (425 drivers without a load); no unconstrained endpoint: pass
+Liberty         each model in a top that instantiates the block          505 arcs per corner (167 setup, 167 hold, 171 clock to output) within 20 ps of the netlist with its SPEF; worst 2.1 ps at ss, 1.3 ps at ff: pass
+GDS             the GDS into KLayout                                     one top cell; 4, 4 and 1 SRAMs placed, each with its own layout; 543,483 fill cells: pass
 =============== ======================================================== ==========================================================
 
 In the SDC check, ``check_setup -unconstrained_endpoints`` lists endpoints
 that only a ``set_max_delay`` times (the first scan flop of each chain in
 func mode, 10 endpoints, and one in shift mode). Such an endpoint passes
 when OpenSTA finds a path with a required time to it. The worst slacks of
-the session (func at ss: setup -2.331 ns, hold +0.332 ns, estimate) are
+the session (func at ss: setup -3.913 ns, hold +0.287 ns, estimate) are
 printed but not judged, since sign-off judges timing.
 
 The Liberty check compares slacks with every input at zero delay against
@@ -634,64 +653,75 @@ Liberty   setup arc of ``sw_in_valid`` 50 ps later                     setup sla
 GDS       layout of the 8x1024 SRAM emptied                            the SRAM has no layout
 ========= ============================================================ ================================================
 
+On R20 each check rejected its damaged copy with the expected fault.
+
 6.4 Run time
 ------------
 
-The following table gives the time and peak memory of the targets on R15,
-with four threads and one tool session at a time, on a machine shared with
-other jobs (an earlier ``make views`` on a quieter machine took 544 s).
+The following table gives the time and peak memory of the targets on R20,
+with four threads and one tool session at a time, while the whole sign-off
+run of R20 ran on the same machine. The times are the sums of the timed
+steps in ``logs/times.txt``, so the copy of the GDS and the writing of the
+model's SDC are left out.
 
 ========================== ========== ===========
 Target                     Time       Peak memory
 ========================== ========== ===========
-``make views``             718 s      2.4 GB
-``make views-check``       218 s      0.9 GB
-``make views-check-cases`` 99 s       0.9 GB
+``make views``             574 s      2.7 GB
+``make views-check``       208 s      1.0 GB
+``make views-check-cases`` 91 s       1.0 GB
 ========================== ========== ===========
 
-The longest steps are the SDC of each mode (120 to 126 s, two corners with
-their SPEF) and the clock report (107 s). Each extraction takes 67 to 82 s
-and 1.0 GB. The case target reuses the netlist's arc figures that
+The longest steps are the SDC of each mode (102 and 107 s, two corners with
+their SPEF) and the clock report (92 s). Each extraction takes 48 to 52 s
+and 1.05 GB. The case target reuses the netlist's arc figures that
 ``make views-check`` keeps in ``work/``, and computes them again (about a
 minute a corner) when they are missing.
 
 7. Open at release
 ==================
 
-The following items are open on R15. Each stands in ``signoff/pending`` with
+The following items are open on R20. Each stands in ``signoff/pending`` with
 its figure, and the SoC receives the views with them.
 
 ========================= ===================================================================
-Item                      R15 figure and meaning
+Item                      R20 figure and meaning
 ========================= ===================================================================
-Setup at the slow corner  -2.331 ns in func mode on 1,297 of 24,667 endpoints (-1,019 ns in
-                          all), inside the slot table. The block does not run 12.8 ns at ss.
-                          Every port path meets its budget (section 4.3), setup at tt and ff
-                          and in shift mode is met, and hold is met everywhere (+0.052 ns).
-                          These figures cover the SRAM paths too (estimate).
-``core_clk`` window       The sinks span 2.822 to 4.169 ns at ss against 3.2 to 3.8 ns, with
-and skew                  1.347 ns of skew at ss and 0.652 ns at ff (clock report). On the
-                          handed SPEF the figures are 2.952 to 4.482 ns, 1.530 ns and
-                          0.505 ns (section 4.2).
-Clock slew                736.66 ps at tt against 150 ps, on 2,764 of 12,092 clock pins. The
-                          upper levels of the context and ingress trees carry too much load.
-Slew and load             415 pins over the 1 ns slew limit at ss (worst 4.901 ns at an
-                          antenna diode) and 29 pins over their capacitance limit (worst
-                          270.2 fF against 81.49 fF).
-Antenna                   349 nets over the antenna ratio, the worst at 988 against 400. An
-                          antenna check of the flat layout at SoC level will report them.
-Routed utilization        47.49% against 46% +- 1, from repair buffers and 8,012 antenna
-                          diodes. The outline does not change.
+Setup at the slow corner  -3.913 ns in func mode on 301 of 26,536 endpoints (-32.86 ns in
+                          all). The worst four are the read data of SRAM bank 3, through two
+                          small wire buffers that the routed repair sized before its final
+                          route. The others lie within -0.974 ns, most within -0.25 ns, in
+                          the verify, egress, slot-table and CAN-FD egress logic. The block
+                          does not run 12.8 ns at ss. Every port path meets its budget
+                          (section 4.3), setup at tt and ff and in shift mode is met, and
+                          hold is met everywhere (+0.045 ns). These figures cover the SRAM
+                          paths too (estimate).
+``core_clk`` window       The sinks span 3.289 to 4.199 ns at ss against 3.2 to 3.8 ns, with
+and skew                  0.910 ns of skew at ss. Every region misses the late bound and
+                          meets the early one. The skew at ff (0.346 ns) is met
+                          (section 4.2).
+Slew and load             326 pins over the 1 ns slew limit at ss (worst 3.886 ns, on a net
+                          with an antenna diode) and 5 pins over their capacitance limit
+                          (worst 210.4 fF against 81.49 fF, a wire buffer on the read data
+                          of SRAM bank 3).
+Outline goal              The die of 6,915,182 um2 is 1.1% over the goal of 6,841,000 um2,
+                          which was set from a smaller netlist without the slot-table
+                          pipeline. The outline of section 2.1 is the one handed over.
+Routed utilization        48.39% against 46% +- 1, from repair buffers, the clock trees and
+                          11,627 antenna diodes. The outline does not change.
 ========================= ===================================================================
+
+Antenna and clock slew, open on earlier runs, pass on R20. No net breaks an
+antenna rule, and the worst clock slew is 147.25 ps at tt against 150 ps.
 
 The following also limit what the views can be used for.
 
-* The views are of the RTL of commit 82bff47. The slot-table pipeline added
-  since then has no layout yet. It changes no port, but its layout will
-  change the timing and may change the outline.
-* The clock report view reads the flow's SPEF at both corners, not the
-  handed SPEF, so its ss figures are 0.1 to 0.3 ns earlier than the handed
-  parasitics give (section 4.2).
+* R20 is not a clean-clone run, since its stages up to the detailed route
+  come from R19. The flow has changed since R20 in its routed repair, which
+  now extracts each corner as sign-off does and takes delay cells out of late
+  clock branches. No full pass holds these changes yet, and the views do not
+  contain them. They change no port, but the next run will change the timing
+  and clock figures of this note.
 * The IR drop was analysed with every met5 strap held at the supply over its
   length. The drop along the straps from the die edges is a hand estimate
   (section 3.3).
