@@ -12,6 +12,7 @@ from pathlib import Path
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(df|edf)\w+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__sdlclkp_\d+$")
 BUFFER = re.compile(r"__(clk)?(buf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_")
+INVERTER = re.compile(r"__(clk)?inv\w*_")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 
@@ -36,7 +37,8 @@ for index, statement in enumerate(statements):
         loads.setdefault(net, []).append((match.group(1), pin, pins))
 
 
-# Flops clocked from a net, through clock buffers
+# Flops clocked from a net, through clock buffers and the stem trees'
+# inverters
 def flops_behind(net):
     count = 0
     for master, pin, pins in loads.get(net, []):
@@ -44,6 +46,8 @@ def flops_behind(net):
             count += 1
         elif pin == "A" and BUFFER.search(master) and "X" in pins:
             count += flops_behind(pins["X"])
+        elif pin == "A" and INVERTER.search(master) and "Y" in pins:
+            count += flops_behind(pins["Y"])
     return count
 
 
