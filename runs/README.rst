@@ -65,8 +65,17 @@ failed in the routed-database repair; its WNS, TNS and hold are that
 repair's own estimate before its reroute, its overflow that of its
 global route, and its DRC count that of the repair's detailed route.
 R19e is the detailed router run again on R19's failed repair, stopped
-after 39 passes. The
-following table lists the runs.
+after 39 passes. R20 carried R19's databases through the detailed route
+into the routed-database repair of commit 6a49d7e and on to GDS
+(``r20_routed_repair``); its WNS, TNS and hold come from its whole
+sign-off run, its overflow from R19's global route, its DRC count from
+the repair's detailed route and its cell area from the sign-off record.
+R20a is the stem balance with relief on R20's routed database and
+extraction, judged by its latencies alone, R20b the routed-database
+repair with relief and per-corner extraction on R20's routed database
+(its WNS, TNS and hold the repair's own estimate before its reroute),
+and R20c that extraction on R20's final database, judged against
+sign-off's SPEF. The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -104,8 +113,12 @@ R19c  029d1ff   clock balance not timed  not timed  not timed  not run     not r
 R19d  029d1ff   clock tree    0.00       0.00       +0.03      not run     not run   2,758,627        ``r19_release``
 R19   029d1ff   ECO route     -0.09      -0.09      +0.05      36          47        not measured     ``r19_release``
 R19e  029d1ff   ECO route     not timed  not timed  not timed  not run     65 to 109 not measured     ``r19_release``
+R20   029d1ff   GDS           -3.91      -32.86     +0.04      36          0         1,100,166        ``r20_routed_repair``
+R20a  029d1ff   clock balance not timed  not timed  not timed  not run     not run   not measured     ``r20_routed_repair``
+R20b  029d1ff   ECO estimate  -0.51      -1.54      +0.05      36          not run   not measured     ``r20_routed_repair``
+R20c  029d1ff   extraction    not timed  not timed  not timed  not run     not run   not measured     ``r20_routed_repair``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by
-``make flow-image``, and the routed layout of R17 in ``routed.png``, made
+``make flow-image``, and the routed layout of R20 in ``routed.png``, made
 by ``make pnr-image``.
