@@ -72,8 +72,9 @@ sign-off run, its overflow from R19's global route, its DRC count from
 the repair's detailed route and its cell area from the sign-off record.
 R20a is the stem balance with relief on R20's routed database and
 extraction, judged by its latencies alone, R20b the routed-database
-repair with relief and per-corner extraction on R20's routed database
-(its WNS, TNS and hold the repair's own estimate before its reroute),
+repair with relief and per-corner extraction on R20's routed database,
+carried to GDS (its WNS and TNS from OpenSTA on its views, whose SPEF is
+sign-off's extraction, its hold the repair's own estimate at ff),
 and R20c that extraction on R20's final database, judged against
 sign-off's SPEF. The following table lists the runs.
 
@@ -115,7 +116,7 @@ R19   029d1ff   ECO route     -0.09      -0.09      +0.05      36          47   
 R19e  029d1ff   ECO route     not timed  not timed  not timed  not run     65 to 109 not measured     ``r19_release``
 R20   029d1ff   GDS           -3.91      -32.86     +0.04      36          0         1,100,166        ``r20_routed_repair``
 R20a  029d1ff   clock balance not timed  not timed  not timed  not run     not run   not measured     ``r20_routed_repair``
-R20b  029d1ff   ECO estimate  -0.51      -1.54      +0.05      36          not run   not measured     ``r20_routed_repair``
+R20b  029d1ff   GDS           -4.24      -8.41      +0.05      36          0         not measured     ``r20_routed_repair``
 R20c  029d1ff   extraction    not timed  not timed  not timed  not run     not run   not measured     ``r20_routed_repair``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 

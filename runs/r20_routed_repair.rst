@@ -262,8 +262,43 @@ worse, with five times the negative slack, and the setup repair stops at
 -0.511 ns. The balance removed 60 delay cells (55 and 5 in two rounds)
 where R20a, on the platform's parasitics, removed 28.
 
-R20b's detailed route, final steps and clock report had not ended when
-this section was written.
+Its detailed route ended clean after 13 passes (1,984 s), and its
+antenna rounds took 245 nets over the ratio to 13, 6 and 0 with clean
+routes (477, 284 and 164 s); the stage took 67 minutes from 06:50, and
+the GDS was written at 08:01. R20b ran no sign-off. ``make views`` on its
+final database wrote the SPEF of each corner as sign-off extracts (R20c),
+and the project's clock report read it:
+
+.. code-block:: text
+
+    core_clk at corner slow (ns), R20b
+    region      sinks  nom min  nom max nom mean   spread early min  late max     skew
+    ingress      1050    3.415    3.593    3.504    0.178     3.245     3.773    0.528
+    context      5805    3.435    3.666    3.533    0.232     3.263     3.850    0.587
+    verify       1769    3.435    3.601    3.506    0.167     3.263     3.781    0.519
+    egress       2862    3.439    3.681    3.532    0.242     3.267     3.865    0.598
+    host          418    3.429    3.603    3.553    0.174     3.257     3.783    0.526
+    always_on     494    3.394    3.555    3.463    0.161     3.224     3.732    0.508
+    all         12398    3.394    3.681    3.524    0.287     3.224     3.865    0.641
+
+    core_clk at corner fast: 1.273 to 1.424 ns nominal, skew 0.286 ns
+    can_clk late 1.909 ns, hclk late 1.238 ns at slow; gating share 96.0%
+    clock report: 20 passed, 4 failed (R20: 16 passed, 8 failed)
+
+Four regions now meet the late bound; context (3.850 ns) and egress
+(3.865 ns) miss it by 65 ps at most, and skew at ss is 0.641 ns against
+0.6 (R20: 4.199 ns and 0.910 ns).
+
+OpenSTA on R20b's handed netlist, slow SPEF and func SDC
+(``make views-check-sta-func`` and a report of the failing endpoints)
+read setup at ss of -4.239 ns with 14 endpoints and -8.41 ns in all (R20
+on the same reading: -3.913 ns and 301 endpoints in sign-off). Seven are
+bank 3's read data, worst ``rdata1[18]`` at -4.239 and ``rdata1[20]`` at
+-1.716 ns, and seven are ``u_verify`` queue registers within -0.214 ns.
+Shift mode reads +0.147 ns. The wide small misses of R20 are gone with
+the repair on sign-off's parasitics. The bank-3 read data is still
+routed around the SRAM after the repair's reroute, and the repair's own
+estimate (-0.511 ns) again does not hold for it.
 
 
 
@@ -277,9 +312,11 @@ this section was written.
 - R19's placement was not checked by ``make floorplan-check`` on its own
   (the check ran on R20's placed database in the list above, through
   ``FLOW_STAGE=3_place``).
-- The relief's effect on routed wires rests on R20b alone; R20b ran no
-  sign-off, and its figures are the repair's own estimate and the
-  project's clock report on the views' SPEF.
+- The relief's effect on routed wires rests on R20b alone. R20b ran no
+  sign-off: its figures are the repair's own report, the project's clock
+  report and OpenSTA on its views (whose SPEF equals sign-off's
+  extraction, R20c). Its hold, slew, capacitance, antenna, DRC and LVS
+  were not checked by sign-off.
 - The cause of R19's failure was read from the cell places in two
   databases and the router's reports; no trial reran R19's repair with
   only the lock changed on the same inputs, since R20 is that run.
