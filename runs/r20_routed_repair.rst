@@ -320,6 +320,17 @@ estimate (-0.511 ns) again does not hold for it.
 - The cause of R19's failure was read from the cell places in two
   databases and the router's reports; no trial reran R19's repair with
   only the lock changed on the same inputs, since R20 is that run.
-- The bank-3 read-data loop of section 3 was read from the timing
-  report; the route of that net was not looked at in a picture.
+- The bank-3 read-data loop was traced on R20b's final database by the
+  places of the cells on the path, not looked at in a picture. The
+  capture register ``rdata1[18]`` stands at (2,033.2, 1,547.7) um, 9 um
+  above its ``dout1[18]`` pin on bank 3's top edge (y 1,539.5 um), and
+  the SRAM-output buffer beside the pin. The net behind that buffer runs
+  through 12 wire buffers placed by the repairs at global route: east
+  to x 2,141 um, down the SRAM's right side to y 1,093 um, west along
+  y 1,072 um under the SRAM to x 1,618 um, up its left side and back
+  east along its top to the register's multiplexer. Those buffers keep
+  the loop through the routed repair's reroute. Taking out such a chain
+  in the routed repair, so that the buffer at the pin drives the
+  multiplexer 10 um away, is the next fix to try; it has not been
+  tried.
 

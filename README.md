@@ -119,7 +119,7 @@ closed.
 | `hresetn` has no synchroniser in the block, because AHB-Lite releases it synchronously and a synchroniser would drop a transfer started in the first cycle | specification 2.3 |
 | CI takes about 34 minutes from a clean clone against the 20 it aims at, 26 of them in timing-driven global placement (33.5 minutes for the CI flow on the tree of commit e936150, beside other runs). Placement without the timing-driven mode missed the utilization band (44.26%), and repair after it took 93 minutes (R16b), so CI places as the flow does | CI flow run, runs R6, R15a and R16b |
 | The core clock misses the late bound of its window in every region on R20's routed stem tree: 3.462 to 3.999 ns nominal at ss on sign-off's SPEF, late 4.199 ns, skew 0.910 ns (R17's group tree: 2.938 to 4.568 ns, skew 1.630 ns). The routed repair balanced on the platform's extraction, which reads about 0.09 ns earlier than sign-off's, and padding cannot bring in the host, context and egress branches, whose paths carry 0.7 to 1.5 ns of the tree step's delay cells. With the relief and the per-corner extraction in the flow, trial R20b read 3.224 to 3.865 ns and skew 0.641 ns at ss (context and egress still over 3.8 ns), in no sign-off run | R20 clock report, `runs/r20_routed_repair.rst` 4 and 5 |
-| Setup at ss misses on the read data of SRAM bank 3 (R20: -3.913 ns, `dout1[18]` to `rdata1[18]`, R17: -1.162 ns): the SRAM output is launched on the falling edge, and even with the capture registers beside the SRAM the global route runs a top-edge `dout1` net around the macro, because the GCell row of an SRAM's top edge has no vertical capacity in the router's model. The routed repair sized the loop's buffers on the first route's wires, then routed the design again, and two `clkbuf_1` cells ended on 150.6 and 123.4 fF | R20 sign-off, `runs/r19_release.rst` 6, `runs/r20_routed_repair.rst` 3 |
+| Setup at ss misses on the read data of SRAM bank 3 (R20: -3.913 ns, `dout1[18]` to `rdata1[18]`, R17: -1.162 ns): the SRAM output is launched on the falling edge, and even with the capture registers beside the SRAM the global route runs a top-edge `dout1` net around the macro, because the GCell row of an SRAM's top edge has no vertical capacity in the router's model. The repairs at global route placed 12 wire buffers along that loop, down the SRAM's right side, under it and up its left side, although the capture register stands 9 um from its pin (R20b), so the loop survives the routed repair's reroute. Removing such chains in the routed repair has not been tried | R20 sign-off, `runs/r19_release.rst` 6, `runs/r20_routed_repair.rst` 3 |
 | Placement repair uses wire values fitted to R15's extraction, but global placement keeps the platform's values, because its timing-driven repair did not end in 23 minutes with the fitted ones. Short nets are estimated 15 to 18% too heavy and nets over 1,000 um 15% too light. R17's repair estimate (-1.302 ns) lay 0.14 ns from sign-off (R15: 1.14 ns) | `runs/r15_correlation.rst`, `runs/r17_full_pass.rst` |
 | The routed-database repair's estimate does not hold through its full reroute: -0.092 ns before it in R20, -3.913 ns at sign-off (R14f: -1.351 and -2.635 ns; R15: -1.192 and -2.331 ns). Two causes are known: every signal net is routed again, so wires that the repair sized its buffers for change (R14c, R15b: the router could not keep the unchanged nets), and until commit 5e63aae the repair extracted with the platform's rules, 5.65% under sign-off's wire capacitance at ss | runs R14f, R15, R15b, R20 |
 | Global route kept an overflow of 199 at the context SRAMs' top-edge pins in R13 to R14f, accepted with `-allow_congestion`; R15's new placement routed globally without overflow, and the flag stays | runs R13, R15 |
