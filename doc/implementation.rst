@@ -351,6 +351,9 @@ repair       taken out where every group below     groups over the 3.62 ns ceili
 routed       every placed cell locked while        its legalisation moved 499 cells and 2,796
 repair       ``repair_antennas`` adds diodes       diodes off their global route in run R19, whose
                                                    detailed route then failed (run R20)
+routed       each corner extracted with the kit's  the platform's rules gave 5.65% less wire
+repair       rules for it and the LEF's cut        capacitance at ss than sign-off's (run R20); the
+             resistances                           SPEF now equals sign-off's (trial R20c)
 routed       up to three antenna rounds after      the repair on the global route left 252 nets
 repair       the detailed route                    over the ratio in run R17 (trial R19a)
 ============ ===================================== ====================================================
