@@ -14,13 +14,23 @@ floorplan, power grid and constraints are derived in
 ``doc/implementation.rst``. This note gives what the SoC needs to place,
 power, clock and time the block from its hand-off views alone.
 
-Every view and every figure in this note comes from run R20
-(``runs/r20_routed_repair.rst``) unless another run is named. R20 is the
-latest full pass to GDS, from the RTL of commit 029d1ff with the slot-table
-pipeline. Its stages up to the detailed route are those of run R19, a clean
-clone of commit e49cf50, and its routed-database repair and every step after
-it are those of commit 6a49d7e. R20 is not a release, and the block is not
-signed off. Section 7 lists what is open.
+Every view and every figure in this note comes from the release run R21 of
+commit fae7d5c (RTL of commit 029d1ff) unless another run is named. R21 is
+``make signoff`` on a clean clone with an empty build folder, started on
+2026-12-25. Its stages up to the detailed route gave the figures of run R20
+(``runs/r20_routed_repair.rst``), and its routed-database repair is that of
+commits 7a79943, fb3b481 and 5e63aae, which takes delay cells out of late
+clock branches and extracts each corner with the kit's rules as sign-off
+does. Its final netlist and LEF equal those of trial R20b, which ran the
+same repair on R20's routed database. The block is not signed off, because
+R21 misses the items listed in section 7.
+
+The views of section 6 were written from R21's final database while R21's
+sign-off run was still going. Power, IR drop, the sign-off timing, slew and
+load figures, the spread of the port registers, idle power and the scan
+shift come from those checks, which had not ended for R21, so they are
+still R20's and are marked R20 where they appear. R20's final database
+differs from R21's in its routed repair only.
 
 Figures marked *estimate* rest on the typical-only Liberty view of the
 SRAMs, which is used at every corner with a 10% derate and which gives the
@@ -36,17 +46,17 @@ every port is registered in a flop beside its pin.
 
 The origin of the block is the lower left corner of its die, which is also
 the origin of the LEF (``FOREIGN sukhona_zgw 0 0`` with no ``ORIGIN``
-offset). The following table gives the outline of R20 in those coordinates.
+offset). The following table gives the outline of R21 in those coordinates.
 
 =============== =====================================================
-Item            R20
+Item            R21
 =============== =====================================================
 Die             (0, 0) to (3,218.16, 2,148.80) um, 6.915 mm2
 Core            (14.72, 10.88) to (3,203.44, 2,137.92) um,
                 3,188.72 x 2,127.04 um
 Pin margin      14.72 um (32 sites) west and east, 10.88 um (4 rows)
                 south and north
-Utilization     46.72% placed, 48.39% routed (target 46% +- 1)
+Utilization     46.72% placed, 48.43% routed (target 46% +- 1)
 Orientation     R0, as drawn
 =============== =====================================================
 
@@ -85,7 +95,7 @@ pins, one for each port of the netlist. The bus names of each group follow.
 * The scan group has ``scan_in[9:0]``, ``scan_out[9:0]``, ``scan_en`` and
   ``test_mode``, 22 pins, split on either side of the AHB-Lite group.
 
-The following table gives each group of R20 in its order along the edge,
+The following table gives each group of R21 in its order along the edge,
 with the span of its pin centres (x on the north and south edges, y on the
 west and east edges). The pin placer sets the order inside a group, so the bits of a
 bus are not in sequence, and the LEF gives each pin's own rectangle.
@@ -143,7 +153,7 @@ switch or level shifter.
 
 The supply pins are horizontal met5 straps across the whole die width, and
 each strap is a pin over its whole length. The following table gives the
-straps of R20 in die coordinates.
+straps of R21 in die coordinates.
 
 ====== ======= ======== ================== ================= ======
 Net    Width   Pitch    First centre       Last centre       Straps
@@ -171,9 +181,10 @@ where its own met5 straps continue the block's.
 3.2 Power
 ---------
 
-The following table gives the power of R20 from the sign-off power check, at
-the typical corner (1.80 V, 25 C) in func mode, on the testbench's sustained
-workload with ``core_clk`` at 12.8 ns, over 52.4 us of the run.
+R21's sign-off power check had not ended, so the following table gives the
+power of R20 from its sign-off power check, at the typical corner (1.80 V,
+25 C) in func mode, on the testbench's sustained workload with ``core_clk``
+at 12.8 ns, over 52.4 us of the run.
 
 ===================================== ======================
 Part                                  Power (mW)
@@ -198,8 +209,9 @@ own SPEF).
 
 The static IR drop is limited to 3% of 1.80 V on each rail, which is 54.0 mV.
 The block's drop and the drop of the SoC's grid up to the block's pins add,
-so the limit is shared between the two levels. The following table gives the
-block's drop from the sign-off IR check of R20 and what it leaves to the SoC.
+so the limit is shared between the two levels. R21's sign-off IR check had
+not ended, so the following table gives the block's drop from the sign-off
+IR check of R20 and what it leaves to the SoC.
 
 ====== ========== ============================== ====================== =========================
 Rail   Limit      Block drop, R20 (estimate)     Worst point            Left to the SoC
@@ -246,7 +258,7 @@ Clock        Source                       Period       Pin              Pin load
                                                        1,613.91 um
 ============ ============================ ============ ================ ==================
 
-The pin loads are those of the timing models of R20 (section 6.1). Every
+The pin loads are those of the timing models of R21 (section 6.1). Every
 clock is 50 ns in shift mode. Setup uncertainty is 0.4 ns on ``core_clk``,
 0.8 ns on ``can_clk`` and 0.6 ns on ``hclk``, and hold uncertainty 0.05 ns on
 each. The constraints drive every input, clocks included, with a
@@ -255,7 +267,7 @@ pin with that driver.
 
 The ``core_clk`` tree is a trunk from the south pin to five regional clock
 gates (``sky130_fd_sc_hd__sdlclkp_4``) and an always-on branch. The gates
-serve the ingress, context, verify, egress and host regions, and in R20
+serve the ingress, context, verify, egress and host regions, and in R21
 96.0% of the ``core_clk`` flops (11,888 of 12,380) sit behind one. The
 gates' test enable is ``test_mode`` (section 5.3).
 
@@ -271,32 +283,34 @@ late latency against 3.8 ns.
 
 The clock report view (section 6.1) reads the handed SPEF of each corner,
 extracted with maximum RC at ss and minimum RC at ff as sign-off extracts it.
-``make clock-report PNR_STAGE=6_final`` on R20's final database, which reads
-sign-off's own SPEF, gives the same report line for line. The following
-table gives the clock figures of run R20 in ns. The mean arrivals and the
-spread of the port registers come from the sign-off clock check, which reads
-the same parasitics, and the means agree with those of the clock report
-within 1 ps.
+The following table gives the clock figures of R21 in ns, from that report.
+The spread of the port registers comes from the sign-off clock check, which
+had not ended for R21, so those three rows are R20's. On R20,
+``make clock-report PNR_STAGE=6_final`` with sign-off's own SPEF gave the
+view's report line for line, and the means of the sign-off check agreed
+with the report's within 1 ps. For R21 the mean arrivals over the registers
+that the handed SDC states (section 6.1) agree with the report's within
+1 ps. R21's report equals that of trial R20b line for line.
 
-================================================ ============ =================
-Figure                                           Limit        R20
-================================================ ============ =================
-``core_clk`` earliest sink at ss, early          3.2 at least 3.289 (egress)
-``core_clk`` latest sink at ss, late             3.8 at most  4.199 (egress)
-``core_clk`` skew at ss                          0.6 at most  0.910
-``core_clk`` earliest and latest sink at ff                   1.229, 1.575
-``core_clk`` skew at ff                          0.6 at most  0.346
-``core_clk`` mean arrival at ss and ff                        3.579, 1.376
-``core_clk`` port registers from the mean, ss    0.5 at most  0.115 (202 flops)
-``can_clk`` earliest and latest sink at ss       3.0 at most  1.303, 1.910
-``can_clk`` earliest and latest sink at ff       3.0 at most  0.515, 0.764
-``can_clk`` mean arrival at ss and ff                         1.713, 0.684
-``can_clk`` port registers from the mean, ss     0.75 at most 0.342 (485 flops)
-``hclk`` earliest and latest sink at ss          3.0 at most  0.835, 1.235
-``hclk`` earliest and latest sink at ff          3.0 at most  0.343, 0.484
+================================================ ============ ======================
+Figure                                           Limit        R21
+================================================ ============ ======================
+``core_clk`` earliest sink at ss, early          3.2 at least 3.224 (always-on)
+``core_clk`` latest sink at ss, late             3.8 at most  3.865 (egress)
+``core_clk`` skew at ss                          0.6 at most  0.641
+``core_clk`` earliest and latest sink at ff                   1.209, 1.495
+``core_clk`` skew at ff                          0.6 at most  0.286
+``core_clk`` mean arrival at ss and ff                        3.524, 1.359
+``core_clk`` port registers from the mean, ss    0.5 at most  R20: 0.115 (202 flops)
+``can_clk`` earliest and latest sink at ss       3.0 at most  1.307, 1.909
+``can_clk`` earliest and latest sink at ff       3.0 at most  0.518, 0.763
+``can_clk`` mean arrival at ss and ff                         1.715, 0.684
+``can_clk`` port registers from the mean, ss     0.75 at most R20: 0.342 (485 flops)
+``hclk`` earliest and latest sink at ss          3.0 at most  0.835, 1.238
+``hclk`` earliest and latest sink at ff          3.0 at most  0.344, 0.486
 ``hclk`` mean arrival at ss and ff                            1.029, 0.412
-``hclk`` port registers from the mean, ss        0.6 at most  0.150 (87 flops)
-================================================ ============ =================
+``hclk`` port registers from the mean, ss        0.6 at most  R20: 0.150 (87 flops)
+================================================ ============ ======================
 
 The earliest and latest sinks are derated (early and late), and a mean
 arrival is the mean over the sinks of the midpoint of their early and late
@@ -306,17 +320,19 @@ only the registers. ``core_clk`` has 12,398 sinks, 18 of them SRAM clock
 pins, whose load is the typical view's at both corners (estimate).
 ``can_clk`` has 528 sinks and ``hclk`` 116.
 
-Every region meets the early bound at ss, the egress region with the least
-margin (3.289 ns), and every region misses the late bound. The egress region
-is the latest (4.199 ns), followed by context (4.131 ns) and host
-(4.118 ns), and the always-on branch is the nearest to the bound (3.808 ns).
-The host region lies late as a whole, at 3.758 to 3.922 ns nominal.
+Every region meets the early bound at ss, the always-on branch with the
+least margin (3.224 ns). The ingress, verify, host and always-on regions
+meet the late bound, the host region with the least margin (3.783 ns). The
+context region (3.850 ns) and the egress region (3.865 ns) miss it. The
+nominal latencies at ss lie between 3.394 and 3.681 ns, and no region's
+nominal spread exceeds 0.242 ns.
 
 The late bound of the ``core_clk`` window and the skew at ss are therefore
-missed in R20, and the SoC must not rely on the window until a run meets it.
-``can_clk`` and ``hclk`` are within 3.0 ns. The ``hclk`` registers fall in
-two groups, at 0.88 to 0.94 ns and at 1.16 to 1.18 ns nominal at ss, so none
-of them lies near the ``hclk`` mean arrival (section 4.3).
+missed in R21, by 65 ps and 41 ps, and the SoC must not rely on the window
+until a run meets it. ``can_clk`` and ``hclk`` are within 3.0 ns. The
+``hclk`` registers fall in two groups, at 0.88 to 0.93 ns and at 1.16 to
+1.18 ns nominal at ss, so none of them lies near the ``hclk`` mean arrival
+(section 4.3).
 
 4.3 Port budgets and the neighbour's clock
 ------------------------------------------
@@ -363,9 +379,9 @@ Before the tree exists ``at_mean_arrival`` names the clock alone. On the
 routed block it adds a ``-reference_pin`` at the register whose arrival lies
 nearest L_b, and the handed SDC keeps that pin (section 6.1). Because no
 ``hclk`` register lies near its mean (section 4.2), the register of the
-handed SDC for ``hclk`` (``u_ahb.req_addr[3]``) sees the clock at 0.936 ns at
-ss in R20, 0.093 ns before the mean. The AHB-Lite budgets count from that
-arrival.
+handed SDC for ``hclk`` (``u_ahb.req_addr[3]``) sees the clock at 0.934 ns at
+ss in R21, 0.094 ns before the registers' mean of 1.028 ns. The AHB-Lite
+budgets count from that arrival.
 
 The neighbour's register sees the clock L_n after the source. Any difference
 L_n - L_b enters every delay directly, in the way that a skew of the data
@@ -382,19 +398,19 @@ the following for each core port.
     output, setup    t_n,max + t_su - (L_n,early - L_b)     <= 5.8 ns
     output, hold     t_n,min - t_h  - (L_n,late  - L_b)     >= 0
 
-For example, L_b is 3.579 ns at ss in R20. A neighbour whose registers sit
-at the top of the window (3.8 ns) has 5.8 - 0.221 = 5.579 ns for the paths
+For example, L_b is 3.524 ns at ss in R21. A neighbour whose registers sit
+at the top of the window (3.8 ns) has 5.8 - 0.276 = 5.524 ns for the paths
 that it launches into the block, and its paths from the block must take at
-least its hold time plus 0.221 ns. A neighbour at the bottom of the window
-(3.2 ns) has 5.8 - 0.379 = 5.421 ns for the paths that it captures from the
+least its hold time plus 0.276 ns. A neighbour at the bottom of the window
+(3.2 ns) has 5.8 - 0.324 = 5.476 ns for the paths that it captures from the
 block, and the paths that it launches into the block must take at least
-0.379 ns. The same holds for the CAN-FD ports with 10 ns from the
+0.324 ns. The same holds for the CAN-FD ports with 10 ns from the
 ``can_clk`` mean arrival, and for the AHB-Lite ports with 9 ns from the
 ``hclk`` mean arrival (section 4.2). The specification sets no latency for
 the registers of the CAN-FD cluster or of the fabric, so the SoC must find
 L_n - L_b from its own clock trees for those ports.
 
-The following table gives the slack that R20 keeps beyond each budget, setup
+The following table gives the slack that R21 keeps beyond each budget, setup
 at ss and hold at ff. It was read with OpenSTA from the handed netlist, SPEF
 and func SDC. It is margin that the block holds, not budget that the SoC may
 take.
@@ -403,26 +419,27 @@ take.
 Ports                               Input setup, ss Input hold, ff  Output setup, Output hold,
                                                                     ss            ff
 =================================== =============== =============== ============= =============
-``sw_in_``                          3.785 ns        0.055 ns        4.866 ns      0.461 ns
-``eth_bb_``                         1.098 ns        0.354 ns        4.552 ns      0.351 ns
-``eth_loc_``                        0.321 ns        0.252 ns        4.382 ns      0.314 ns
-``can_in_``                         7.470 ns        0.172 ns        12.495 ns     0.449 ns
-``can_out_``                        8.269 ns        0.582 ns        12.290 ns     0.194 ns
-AHB-Lite                            7.376 ns        0.051 ns        8.368 ns      0.331 ns
+``sw_in_``                          3.777 ns        0.052 ns        4.883 ns      0.453 ns
+``eth_bb_``                         1.129 ns        0.361 ns        4.551 ns      0.345 ns
+``eth_loc_``                        0.359 ns        0.259 ns        4.449 ns      0.294 ns
+``can_in_``                         7.477 ns        0.174 ns        12.505 ns     0.446 ns
+``can_out_``                        8.262 ns        0.579 ns        12.280 ns     0.199 ns
+AHB-Lite                            7.374 ns        0.052 ns        8.377 ns      0.329 ns
 =================================== =============== =============== ============= =============
 
-The ``core_clk`` and ``can_clk`` figures agree with the sign-off timing
-within 1 ps. Sign-off takes the register nearest the mean at each corner,
-whereas the handed SDC keeps one register for both, so the AHB-Lite and
-``hresetn`` figures at ff differ from sign-off's by 8 ps (sign-off: 0.059 ns
-input hold, 0.323 ns output hold, 0.116 ns removal).
+The same reading on R20's views agreed with R20's sign-off timing within
+1 ps for ``core_clk`` and ``can_clk``. Sign-off takes the register nearest
+the mean at each corner, whereas the handed SDC keeps one register for both,
+so the AHB-Lite and ``hresetn`` figures at ff differed from sign-off's by
+8 ps in R20. R21's figures have not been compared with its sign-off timing,
+which had not ended.
 
 The Ethernet inputs are the two ``_ready`` pins, which drive the load enable
 of the output register and the egress FIFO count through long wires from the
-east edge. ``eth_loc_ready`` keeps only 0.321 ns at ss. At ff the ``sw_in_``
-and AHB-Lite inputs keep only 0.055 and 0.051 ns of hold, so the conditions
+east edge. ``eth_loc_ready`` keeps only 0.359 ns at ss. At ff the ``sw_in_``
+and AHB-Lite inputs keep only 0.052 ns of hold each, so the conditions
 above must hold on these pins with almost no margin from the block.
-``hresetn`` keeps 8.381 ns of recovery at ss and 0.108 ns of removal at ff.
+``hresetn`` keeps 8.368 ns of recovery at ss and 0.109 ns of removal at ff.
 
 5. Resets and modes
 ===================
@@ -511,7 +528,10 @@ and no other combination of the two pins is a mode.
 
 Every flop of the final netlist is a scan flop, and each of the ten chains
 holds flops of one clock only, so no lockup latch is needed. The following
-table gives the chains of R20 (``make scan-shift`` on the final netlist).
+table gives the chains of R21, traced from each ``scan_in`` through the scan
+inputs of the handed netlist. They equal the chains of R20, which
+``make scan-shift`` shifted on its final netlist. The shift simulation had
+not run on R21.
 
 ========= ================================= ========== ================
 Chain k   Ports                             Clock      Flops
@@ -540,7 +560,7 @@ resets held high and the functional inputs held at 0.
 ``make views`` writes every view from the final routed database
 (``6_final.odb`` with its GDS) into ``build/views``, and ``make views-check``
 reads each one back with a tool that uses it. No view is committed. The
-figures in this section come from run R20's final database.
+figures in this section come from run R21's final database.
 
 6.1 Views
 ---------
@@ -567,10 +587,12 @@ cannot see the gates behind them.
 
 Each SPEF is extracted with the kit's OpenRCX rules for its corner (max for
 ss, nom for tt, min for ff) and the cut resistances of the kit's technology
-LEF, as sign-off extracts. In R20 each of the three files is the same as
-sign-off's own extraction apart from its date, with 121,218 nets. The
-flow's own ``6_final.spef`` uses the platform's single set of rules and is
-not handed over.
+LEF, as sign-off extracts. In R20 each of the three files was the same as
+sign-off's own extraction apart from its date. R21's files, with 121,334
+nets, were not compared with its sign-off extraction, which had not been
+written when they were taken. They equal those of trial R20b apart from
+the date. The flow's own ``6_final.spef`` uses the platform's single set of
+rules and is not handed over.
 
 The SDC of each mode is the mode's constraints as OpenSTA reads them on the
 routed block with the ss and ff parasitics, written back by ``write_sdc``.
@@ -589,38 +611,39 @@ on a clock port would be counted into every arc. The model therefore holds
 nominal delays, and the SoC's own derates apply to its arcs. Each model has
 179 setup and 167 hold arcs at its inputs (the resets and scan inputs have
 no hold check), 181 clock-to-output arcs and the clock tree latency of each
-clock (in R20 ``core_clk`` 3.39 to 3.93 ns at ss and 1.27 to 1.48 ns at ff,
+clock (in R21 ``core_clk`` 3.32 to 3.61 ns at ss and 1.25 to 1.40 ns at ff,
 rising edge, nominal). Note that a clock-to-output arc holds the late delay only,
 so a hold check at the SoC on a block output is optimistic by the spread of
 that output's paths. No model of shift mode or of the typical corner is
 written.
 
 The clock report is the script's output on ``6_final.odb`` with the handed
-SPEF of the slow and the fast corner (section 4.2). In R20 it reports 16
-targets passed and 8 failed, which are the late bound of the window in every
-region and over all sinks, and the skew at ss. A missed target does not stop
-``make views``, which prints the report's verdict at the end.
+SPEF of the slow and the fast corner (section 4.2). In R21 it reports 20
+targets passed and 4 failed, which are the late bound of the window in the
+context and egress regions and over all sinks, and the skew at ss. A missed
+target does not stop ``make views``, which prints the report's verdict at
+the end.
 
 6.2 Read-back checks
 --------------------
 
 Every check fails when its tool stops or its report cannot be parsed. The
-following table gives each check and its result on R20.
+following table gives each check and its result on R21.
 
 =============== ======================================================== ==========================================================
-Check           What is read                                             R20 result
+Check           What is read                                             R21 result
 =============== ======================================================== ==========================================================
 LEF             the LEF with the kit's technology LEF into OpenROAD      368 pins for 368 netlist ports, directions equal, VDD and VSS on met5, met1 to met4 obstructed over the core, met5 open only at its 236 pin shapes: pass
 SDC and SPEF    netlist, ss SPEF and each mode's SDC into OpenSTA        both modes: no ``source``, variable or file name; read without a message; 0 loaded drivers unannotated (425 drivers without a load); no unconstrained endpoint: pass
-Liberty         each model in a top that instantiates the block          505 arcs per corner (167 setup, 167 hold, 171 clock to output) within 20 ps of the netlist with its SPEF; worst 2.1 ps at ss, 1.3 ps at ff: pass
-GDS             the GDS into KLayout                                     one top cell; 4, 4 and 1 SRAMs placed, each with its own layout; 543,483 fill cells: pass
+Liberty         each model in a top that instantiates the block          505 arcs per corner (167 setup, 167 hold, 171 clock to output) within 20 ps of the netlist with its SPEF; worst 2.0 ps at ss, 1.2 ps at ff: pass
+GDS             the GDS into KLayout                                     one top cell; 4, 4 and 1 SRAMs placed, each with its own layout; 543,341 fill cells: pass
 =============== ======================================================== ==========================================================
 
 In the SDC check, ``check_setup -unconstrained_endpoints`` lists endpoints
 that only a ``set_max_delay`` times (the first scan flop of each chain in
 func mode, 10 endpoints, and one in shift mode). Such an endpoint passes
 when OpenSTA finds a path with a required time to it. The worst slacks of
-the session (func at ss: setup -3.913 ns, hold +0.287 ns, estimate) are
+the session (func at ss: setup -4.239 ns, hold +0.280 ns, estimate) are
 printed but not judged, since sign-off judges timing.
 
 The Liberty check compares slacks with every input at zero delay against
@@ -653,27 +676,27 @@ Liberty   setup arc of ``sw_in_valid`` 50 ps later                     setup sla
 GDS       layout of the 8x1024 SRAM emptied                            the SRAM has no layout
 ========= ============================================================ ================================================
 
-On R20 each check rejected its damaged copy with the expected fault.
+On R21 each check rejected its damaged copy with the expected fault.
 
 6.4 Run time
 ------------
 
-The following table gives the time and peak memory of the targets on R20,
-with four threads and one tool session at a time, while the whole sign-off
-run of R20 ran on the same machine. The times are the sums of the timed
-steps in ``logs/times.txt``, so the copy of the GDS and the writing of the
-model's SDC are left out.
+The following table gives the time and peak memory of the targets on R21,
+with four threads and one tool session at a time, while the sign-off run of
+R21 ran on the same machine. The times are the sums of the timed steps in
+``logs/times.txt``, so the copy of the GDS and the writing of the model's
+SDC are left out.
 
 ========================== ========== ===========
 Target                     Time       Peak memory
 ========================== ========== ===========
-``make views``             574 s      2.7 GB
-``make views-check``       208 s      1.0 GB
-``make views-check-cases`` 91 s       1.0 GB
+``make views``             504 s      2.7 GB
+``make views-check``       157 s      1.0 GB
+``make views-check-cases`` 81 s       1.0 GB
 ========================== ========== ===========
 
-The longest steps are the SDC of each mode (102 and 107 s, two corners with
-their SPEF) and the clock report (92 s). Each extraction takes 48 to 52 s
+The longest steps are the SDC of each mode (86 and 89 s, two corners with
+their SPEF) and the clock report (85 s). Each extraction takes 49 to 51 s
 and 1.05 GB. The case target reuses the netlist's arc figures that
 ``make views-check`` keeps in ``work/``, and computes them again (about a
 minute a corner) when they are missing.
@@ -681,47 +704,58 @@ minute a corner) when they are missing.
 7. Open at release
 ==================
 
-The following items are open on R20. Each stands in ``signoff/pending`` with
-its figure, and the SoC receives the views with them.
+The following items are open on R21. Each stands in ``signoff/pending`` with
+its figure, and the SoC receives the views with them. The sign-off figures
+of R21 had not been given when this note was written, so the sign-off
+figures below are R20's and are named so.
 
 ========================= ===================================================================
-Item                      R20 figure and meaning
+Item                      Figure and meaning
 ========================= ===================================================================
-Setup at the slow corner  -3.913 ns in func mode on 301 of 26,536 endpoints (-32.86 ns in
-                          all). The worst four are the read data of SRAM bank 3, through two
-                          small wire buffers that the routed repair sized before its final
-                          route. The others lie within -0.974 ns, most within -0.25 ns, in
-                          the verify, egress, slot-table and CAN-FD egress logic. The block
-                          does not run 12.8 ns at ss. Every port path meets its budget
-                          (section 4.3), setup at tt and ff and in shift mode is met, and
-                          hold is met everywhere (+0.045 ns). These figures cover the SRAM
-                          paths too (estimate).
-``core_clk`` window       The sinks span 3.289 to 4.199 ns at ss against 3.2 to 3.8 ns, with
-and skew                  0.910 ns of skew at ss. Every region misses the late bound and
-                          meets the early one. The skew at ff (0.346 ns) is met
-                          (section 4.2).
-Slew and load             326 pins over the 1 ns slew limit at ss (worst 3.886 ns, on a net
-                          with an antenna diode) and 5 pins over their capacitance limit
-                          (worst 210.4 fF against 81.49 fF, a wire buffer on the read data
-                          of SRAM bank 3).
-Outline goal              The die of 6,915,182 um2 is 1.1% over the goal of 6,841,000 um2,
-                          which was set from a smaller netlist without the slot-table
-                          pipeline. The outline of section 2.1 is the one handed over.
-Routed utilization        48.39% against 46% +- 1, from repair buffers, the clock trees and
-                          11,627 antenna diodes. The outline does not change.
+Setup at the slow corner  R21, read with OpenSTA from the handed netlist, slow SPEF and func
+                          SDC: -4.239 ns in func mode on 14 endpoints (-8.414 ns in all).
+                          Six are the read data of SRAM bank 3 (worst ``rdata1[18]``, next
+                          ``rdata1[20]`` at -1.716 ns). The worst net is carried around the
+                          SRAM by wire buffers placed at global route. Eight are queue
+                          registers of the verify unit, within -0.214 ns. R20's sign-off read -3.913 ns on 301 endpoints.
+                          The block does not run 12.8 ns at ss. Every port path meets its
+                          budget (section 4.3). On the views, setup at ff and in shift mode
+                          at ss is met, and hold is met at ss and ff (+0.043 ns at ff). In
+                          R20's sign-off setup at tt and hold in both modes at every corner
+                          were met. These figures cover the SRAM paths too (estimate).
+``core_clk`` window       R21: the sinks span 3.224 to 3.865 ns at ss against 3.2 to 3.8 ns,
+and skew                  with 0.641 ns of skew at ss. The context and egress regions miss
+                          the late bound and every region meets the early one. The skew at
+                          ff (0.286 ns) is met (section 4.2).
+Slew and load             R20's sign-off: 326 pins over the 1 ns slew limit at ss (worst
+                          3.886 ns, on a net with an antenna diode) and 5 pins over their
+                          capacitance limit (worst 210.4 fF against 81.49 fF, a wire buffer
+                          on the read data of SRAM bank 3). R21's figures had not been given.
+Outline goal              R21: the die of 6,915,182 um2 is 1.1% over the goal of
+                          6,841,000 um2, which was set from a smaller netlist without the
+                          slot-table pipeline. The outline of section 2.1 is the one handed
+                          over.
+Routed utilization        R21: 48.43% against 46% +- 1, from repair buffers, the clock trees
+                          and 11,605 antenna diodes. It was counted on the final database
+                          as ``make routed-check`` counts it (cell area without fill over
+                          the core area), and the check itself had not run on R21. The
+                          outline does not change.
 ========================= ===================================================================
 
-Antenna and clock slew, open on earlier runs, pass on R20. No net breaks an
-antenna rule, and the worst clock slew is 147.25 ps at tt against 150 ps.
+Antenna and clock slew, open on earlier runs, passed in R20's sign-off, with
+no net over an antenna ratio and a worst clock slew of 147.25 ps at tt
+against 150 ps. In R21 the routed repair's own antenna check ended with no
+net over the ratio, and R21's sign-off figures for both had not been given.
 
 The following also limit what the views can be used for.
 
-* R20 is not a clean-clone run, since its stages up to the detailed route
-  come from R19. The flow has changed since R20 in its routed repair, which
-  now extracts each corner as sign-off does and takes delay cells out of late
-  clock branches. No full pass holds these changes yet, and the views do not
-  contain them. They change no port, but the next run will change the timing
-  and clock figures of this note.
+* R21's sign-off run and the project's checks after it (the clock report on
+  sign-off's SPEF, ``make routed-check``, the scan shift and the idle ratio)
+  had not ended when this note was written. Power, IR drop, slew and load,
+  the port-register spread, idle power and the scan shift are therefore
+  R20's, from a final database whose routed repair was the earlier one.
+  R21's timing and clock figures differ from R20's, so its power, IR drop,
+  slew and load figures can differ as well.
 * The IR drop was analysed with every met5 strap held at the supply over its
   length. The drop along the straps from the die edges is a hand estimate
   (section 3.3).
