@@ -745,7 +745,8 @@ Routed utilization        R21: 48.43% against 46% +- 1, from repair buffers, the
 Antenna and clock slew, open on earlier runs, passed in R20's sign-off, with
 no net over an antenna ratio and a worst clock slew of 147.25 ps at tt
 against 150 ps. In R21 the routed repair's own antenna check ended with no
-net over the ratio, and R21's sign-off figures for both had not been given.
+net over the ratio, and the sign-off antenna check, which had reported
+before this note was written, passed. R21's clock slew had not been given.
 
 The following also limit what the views can be used for.
 
