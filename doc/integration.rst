@@ -26,11 +26,11 @@ same repair on R20's routed database. The block is not signed off, because
 R21 misses the items listed in section 7.
 
 The views of section 6 were written from R21's final database while R21's
-sign-off run was still going. Power, IR drop, the sign-off timing, slew and
-load figures, the spread of the port registers, idle power and the scan
-shift come from those checks, which had not ended for R21, so they are
-still R20's and are marked R20 where they appear. R20's final database
-differs from R21's in its routed repair only.
+sign-off run was still going. The figures of that run and of the project's
+own checks after it (power, IR drop, timing, slew and load, the spread of
+the port registers, clock slew, the scan shift and idle power) were taken
+after they had ended, and no figure of an earlier run stands in for one of
+R21.
 
 Figures marked *estimate* rest on the typical-only Liberty view of the
 SRAMs, which is used at every corner with a 10% derate and which gives the
@@ -181,18 +181,17 @@ where its own met5 straps continue the block's.
 3.2 Power
 ---------
 
-R21's sign-off power check had not ended, so the following table gives the
-power of R20 from its sign-off power check, at the typical corner (1.80 V,
-25 C) in func mode, on the testbench's sustained workload with ``core_clk``
-at 12.8 ns, over 52.4 us of the run.
+The following table gives the power of R21 from its sign-off power check,
+at the typical corner (1.80 V, 25 C) in func mode, on the testbench's
+sustained workload with ``core_clk`` at 12.8 ns, over 52.4 us of the run.
 
 ===================================== ======================
 Part                                  Power (mW)
 ===================================== ======================
-Standard cells                        146.5
-Clock tree, part of the cells above   69.9
+Standard cells                        148.4
+Clock tree, part of the cells above   71.7
 SRAMs, nine                           86.4 (estimate)
-Total                                 232.9 (estimate)
+Total                                 234.8 (estimate)
 ===================================== ======================
 
 The SRAM figure is the typical view's own power at the workload's activity
@@ -200,8 +199,8 @@ The SRAM figure is the typical view's own power at the workload's activity
 sign-off configuration adds to every SRAM (54 mW for nine). Each SRAM
 therefore counts 8.9 to 10.4 mW. Glitch power is left out, since the
 activity comes from a simulation without cell delays. With the workload
-idle, the standard cells take 6.04% of their full-load power (8.789 against
-145.451 mW, ``make idle-ratio`` on the final netlist of R20 with the flow's
+idle, the standard cells take 5.95% of their full-load power (8.759 against
+147.286 mW, ``make idle-ratio`` on the final netlist of R21 with the flow's
 own SPEF).
 
 3.3 IR drop budget
@@ -209,14 +208,14 @@ own SPEF).
 
 The static IR drop is limited to 3% of 1.80 V on each rail, which is 54.0 mV.
 The block's drop and the drop of the SoC's grid up to the block's pins add,
-so the limit is shared between the two levels. R21's sign-off IR check had
-not ended, so the following table gives the block's drop from the sign-off
-IR check of R20 and what it leaves to the SoC.
+so the limit is shared between the two levels. The following table gives
+the block's drop from the sign-off IR check of R21 and what it leaves to the
+SoC.
 
 ====== ========== ============================== ====================== =========================
-Rail   Limit      Block drop, R20 (estimate)     Worst point            Left to the SoC
+Rail   Limit      Block drop, R21 (estimate)     Worst point            Left to the SoC
 ====== ========== ============================== ====================== =========================
-VDD    54.0 mV    1.30 mV (0.072%)               ``g_bank[3]`` SRAM     52.70 mV (2.928%)
+VDD    54.0 mV    1.31 mV (0.073%)               ``g_bank[3]`` SRAM     52.69 mV (2.927%)
 VSS    54.0 mV    1.24 mV (0.069%)               ``g_bank[1]`` SRAM     52.76 mV (2.931%)
 ====== ========== ============================== ====================== =========================
 
@@ -229,12 +228,12 @@ SRAM power.
 Note that the check holds each strap at the supply over its whole length.
 The drop along the straps from the SoC's feed points at the die edges
 therefore falls in the SoC's share. No analysis of the grid fed at the die
-edges alone was run, and a hand estimate for R20 follows. A strap is 1,006
+edges alone was run, and a hand estimate for R21 follows. A strap is 1,006
 squares of met5 at 0.0285 ohm per square, 28.7 ohm from end to end. The
-129.4 mA of 232.9 mW at 1.80 V, shared evenly by the 39 straps of each net,
-is 3.32 mA per strap. A strap that is loaded evenly and fed at both ends
-drops I R / 8 = 11.9 mV (0.66%) at its middle. Fed at one end only, it drops
-I R / 2 = 47.5 mV (2.64%). Both ends must therefore be fed, and the SoC's
+130.4 mA of 234.8 mW at 1.80 V, shared evenly by the 39 straps of each net,
+is 3.34 mA per strap. A strap that is loaded evenly and fed at both ends
+drops I R / 8 = 12.0 mV (0.67%) at its middle. Fed at one end only, it drops
+I R / 2 = 48.0 mV (2.67%). Both ends must therefore be fed, and the SoC's
 grid outside the block is then left about 41 mV (2.3%) on each rail.
 
 4. Clocks
@@ -284,13 +283,12 @@ late latency against 3.8 ns.
 The clock report view (section 6.1) reads the handed SPEF of each corner,
 extracted with maximum RC at ss and minimum RC at ff as sign-off extracts it.
 The following table gives the clock figures of R21 in ns, from that report.
-The spread of the port registers comes from the sign-off clock check, which
-had not ended for R21, so those three rows are R20's. On R20,
-``make clock-report PNR_STAGE=6_final`` with sign-off's own SPEF gave the
-view's report line for line, and the means of the sign-off check agreed
-with the report's within 1 ps. For R21 the mean arrivals over the registers
-that the handed SDC states (section 6.1) agree with the report's within
-1 ps. R21's report equals that of trial R20b line for line.
+The spread of the port registers comes from R21's sign-off clock check.
+``make clock-report PNR_STAGE=6_final``, run on R21 after its sign-off with
+sign-off's own SPEF of each corner, gave the view's report line for line
+apart from the names of the SPEF files, and the mean arrivals of the
+sign-off check agree with the report's within 1 ps. R21's report equals
+that of trial R20b line for line.
 
 ================================================ ============ ======================
 Figure                                           Limit        R21
@@ -301,15 +299,15 @@ Figure                                           Limit        R21
 ``core_clk`` earliest and latest sink at ff                   1.209, 1.495
 ``core_clk`` skew at ff                          0.6 at most  0.286
 ``core_clk`` mean arrival at ss and ff                        3.524, 1.359
-``core_clk`` port registers from the mean, ss    0.5 at most  R20: 0.115 (202 flops)
+``core_clk`` port registers from the mean, ss    0.5 at most  0.104 (202 flops)
 ``can_clk`` earliest and latest sink at ss       3.0 at most  1.307, 1.909
 ``can_clk`` earliest and latest sink at ff       3.0 at most  0.518, 0.763
 ``can_clk`` mean arrival at ss and ff                         1.715, 0.684
-``can_clk`` port registers from the mean, ss     0.75 at most R20: 0.342 (485 flops)
+``can_clk`` port registers from the mean, ss     0.75 at most 0.339 (485 flops)
 ``hclk`` earliest and latest sink at ss          3.0 at most  0.835, 1.238
 ``hclk`` earliest and latest sink at ff          3.0 at most  0.344, 0.486
 ``hclk`` mean arrival at ss and ff                            1.029, 0.412
-``hclk`` port registers from the mean, ss        0.6 at most  R20: 0.150 (87 flops)
+``hclk`` port registers from the mean, ss        0.6 at most  0.151 (87 flops)
 ================================================ ============ ======================
 
 The earliest and latest sinks are derated (early and late), and a mean
@@ -427,12 +425,14 @@ Ports                               Input setup, ss Input hold, ff  Output setup
 AHB-Lite                            7.374 ns        0.052 ns        8.377 ns      0.329 ns
 =================================== =============== =============== ============= =============
 
-The same reading on R20's views agreed with R20's sign-off timing within
-1 ps for ``core_clk`` and ``can_clk``. Sign-off takes the register nearest
-the mean at each corner, whereas the handed SDC keeps one register for both,
-so the AHB-Lite and ``hresetn`` figures at ff differed from sign-off's by
-8 ps in R20. R21's figures have not been compared with its sign-off timing,
-which had not ended.
+R21's sign-off timing gives the same figures within 1 ps for the
+``core_clk`` and ``can_clk`` ports, as it did in R20. Sign-off takes the
+register nearest the mean at each corner, whereas the handed SDC keeps one
+register for both, so at ff sign-off reads the AHB-Lite input hold as
+0.059 ns, the output hold as 0.321 ns and the ``hresetn`` removal as
+0.116 ns, 7 to 8 ps from the figures here. Sign-off lists the worst path of
+each endpoint only, and at ff no such path starts at ``can_out_ready``, so
+its input hold (0.579 ns) was not compared.
 
 The Ethernet inputs are the two ``_ready`` pins, which drive the load enable
 of the output register and the egress FIFO count through long wires from the
@@ -529,9 +529,10 @@ and no other combination of the two pins is a mode.
 Every flop of the final netlist is a scan flop, and each of the ten chains
 holds flops of one clock only, so no lockup latch is needed. The following
 table gives the chains of R21, traced from each ``scan_in`` through the scan
-inputs of the handed netlist. They equal the chains of R20, which
-``make scan-shift`` shifted on its final netlist. The shift simulation had
-not run on R21.
+inputs of the handed netlist. ``make scan-shift`` shifted every chain of
+R21's final netlist with no wrong bit (1,943 shift cycles of 50 ns, 396
+bits checked at each ``scan_out``), and its two damaged netlists (a clock
+gate's test enable tied low, one scan input cut) were both rejected.
 
 ========= ================================= ========== ================
 Chain k   Ports                             Clock      Flops
@@ -550,7 +551,7 @@ timed.
 Note that each ``scan_out`` is driven by the last flop of its chain through
 a buffer in every mode, because scan stitching removes the tie that holds it
 low in the RTL.
-It therefore toggles in func mode. The shift simulation of R20 shifted every
+It therefore toggles in func mode. The shift simulation of R21 shifted every
 chain with the three clocks driven in phase from one 20 MHz source, the three
 resets held high and the functional inputs held at 0.
 
@@ -587,12 +588,11 @@ cannot see the gates behind them.
 
 Each SPEF is extracted with the kit's OpenRCX rules for its corner (max for
 ss, nom for tt, min for ff) and the cut resistances of the kit's technology
-LEF, as sign-off extracts. In R20 each of the three files was the same as
-sign-off's own extraction apart from its date. R21's files, with 121,334
-nets, were not compared with its sign-off extraction, which had not been
-written when they were taken. They equal those of trial R20b apart from
-the date. The flow's own ``6_final.spef`` uses the platform's single set of
-rules and is not handed over.
+LEF, as sign-off extracts. R21's three files, with 121,334 nets each,
+equal sign-off's own extraction of R21 apart from the date line, as R20's
+did, and equal those of trial R20b apart from the date. The flow's own
+``6_final.spef`` uses the platform's single set of rules and is not handed
+over.
 
 The SDC of each mode is the mode's constraints as OpenSTA reads them on the
 routed block with the ss and ff parasitics, written back by ``write_sdc``.
@@ -704,59 +704,68 @@ minute a corner) when they are missing.
 7. Open at release
 ==================
 
-The following items are open on R21. Each stands in ``signoff/pending`` with
-its figure, and the SoC receives the views with them. The sign-off figures
-of R21 had not been given when this note was written, so the sign-off
-figures below are R20's and are named so.
+R21's sign-off run ended with SIGNOFF FAIL: 24 checks passed, the rtl check
+failed, and slack, electrical and goals stayed open. Of the project's own
+checks after it, ``make routed-check`` and the clock report failed, while the
+four-state simulation, the placed floorplan check, the scan shift and the
+idle ratio passed, and every bad-input case was rejected as expected. The
+following items are open on R21, and the SoC receives the views with them. Each open item stands
+in ``signoff/pending`` with its figure, and so do the clock window and the
+routed utilization, which the project's own checks measure. The rtl check
+has no row there.
 
 ========================= ===================================================================
 Item                      Figure and meaning
 ========================= ===================================================================
-Setup at the slow corner  R21, read with OpenSTA from the handed netlist, slow SPEF and func
-                          SDC: -4.239 ns in func mode on 14 endpoints (-8.414 ns in all).
-                          Six are the read data of SRAM bank 3 (worst ``rdata1[18]``, next
-                          ``rdata1[20]`` at -1.716 ns). The worst net is carried around the
-                          SRAM by wire buffers placed at global route. Eight are queue
-                          registers of the verify unit, within -0.214 ns. R20's sign-off read -3.913 ns on 301 endpoints.
-                          The block does not run 12.8 ns at ss. Every port path meets its
-                          budget (section 4.3). On the views, setup at ff and in shift mode
-                          at ss is met, and hold is met at ss and ff (+0.043 ns at ff). In
-                          R20's sign-off setup at tt and hold in both modes at every corner
-                          were met. These figures cover the SRAM paths too (estimate).
+Setup at the slow corner  R21's sign-off: -4.239 ns in func mode on 14 of 26,536 endpoints
+                          (-8.414 ns in all), the same as the reading with OpenSTA from the
+                          handed netlist, slow SPEF and func SDC. Six are the read data of
+                          SRAM bank 3 (worst ``rdata1[18]``, next ``rdata1[20]`` at
+                          -1.716 ns). The worst net is carried around the SRAM by wire
+                          buffers placed at global route. Eight are queue registers of the
+                          verify unit, within -0.214 ns. R20's sign-off read -3.913 ns on
+                          301 endpoints. The block does not run 12.8 ns at ss. Every port
+                          path meets its budget (section 4.3). Setup at tt (+0.409 ns), at
+                          ff and in shift mode at ss (+0.147 ns) is met, and hold is met in
+                          both modes at every corner (+0.043 ns at ff). These figures cover
+                          the SRAM paths too (estimate).
 ``core_clk`` window       R21: the sinks span 3.224 to 3.865 ns at ss against 3.2 to 3.8 ns,
 and skew                  with 0.641 ns of skew at ss. The context and egress regions miss
                           the late bound and every region meets the early one. The skew at
-                          ff (0.286 ns) is met (section 4.2).
-Slew and load             R20's sign-off: 326 pins over the 1 ns slew limit at ss (worst
-                          3.886 ns, on a net with an antenna diode) and 5 pins over their
-                          capacitance limit (worst 210.4 fF against 81.49 fF, a wire buffer
-                          on the read data of SRAM bank 3). R21's figures had not been given.
+                          ff (0.286 ns) is met (section 4.2). ``make clock-report`` on
+                          sign-off's SPEF reports 20 targets passed and 4 failed.
+Slew and load             R21's sign-off: 213 pins over the 1 ns slew limit at ss, 144 at tt
+                          and 107 at ff (worst ``u_route_table.u_sram/addr0[1]``, 4.033 ns
+                          at ss), and 8 pins over their capacitance limit at ss, 4 at tt
+                          and 1 at ff. The worst are ``dout1[25]`` of SRAM bank 3 (208.4 fF
+                          against 27.56 fF) and the wire buffer ``wire45847``, a
+                          ``clkbuf_1`` (200.1 fF against 81.49 fF). Shift mode gives the
+                          same figures, and fanout is met. R20 had 326 slew and 5
+                          capacitance pins over at ss.
+RTL equivalence           R21's sign-off rtl check failed. 4,207 of the 13,006 registers
+                          compared were not shown equal to the RTL (4,204 unmatched and 3
+                          differing), and 87 of the 498 SRAM inputs differ. The 171 outputs
+                          and every register's clock and reset were proved equal. The same
+                          check passed on R20 with the same RTL and synthesised netlist, and
+                          R21's equiv check (final netlist against the synthesised one)
+                          passed. The cause is not yet known, and the check is being run
+                          again alone.
 Outline goal              R21: the die of 6,915,182 um2 is 1.1% over the goal of
                           6,841,000 um2, which was set from a smaller netlist without the
                           slot-table pipeline. The outline of section 2.1 is the one handed
                           over.
-Routed utilization        R21: 48.43% against 46% +- 1, from repair buffers, the clock trees
-                          and 11,605 antenna diodes. It was counted on the final database
-                          as ``make routed-check`` counts it (cell area without fill over
-                          the core area), and the check itself had not run on R21. The
-                          outline does not change.
+Routed utilization        R21: 48.43% against 46% +- 1 in ``make routed-check`` (142,431
+                          items passed, 1 failed), from repair buffers, the clock trees and
+                          11,605 antenna diodes. The outline does not change.
 ========================= ===================================================================
 
-Antenna and clock slew, open on earlier runs, passed in R20's sign-off, with
-no net over an antenna ratio and a worst clock slew of 147.25 ps at tt
-against 150 ps. In R21 the routed repair's own antenna check ended with no
-net over the ratio, and the sign-off antenna check, which had reported
-before this note was written, passed. R21's clock slew had not been given.
+Antenna and clock slew, open on earlier runs, pass in R21's sign-off as they
+did in R20's. No net breaks an antenna rule, and the worst clock slew is
+142.49 ps at tt against 150 ps (R20: 147.25 ps), with none of the 13,014
+register clock pins over.
 
 The following also limit what the views can be used for.
 
-* R21's sign-off run and the project's checks after it (the clock report on
-  sign-off's SPEF, ``make routed-check``, the scan shift and the idle ratio)
-  had not ended when this note was written. Power, IR drop, slew and load,
-  the port-register spread, idle power and the scan shift are therefore
-  R20's, from a final database whose routed repair was the earlier one.
-  R21's timing and clock figures differ from R20's, so its power, IR drop,
-  slew and load figures can differ as well.
 * The IR drop was analysed with every met5 strap held at the supply over its
   length. The drop along the straps from the die edges is a hand estimate
   (section 3.3).
