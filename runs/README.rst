@@ -76,7 +76,19 @@ repair with relief and per-corner extraction on R20's routed database,
 carried to GDS (its WNS and TNS from OpenSTA on its views, whose SPEF is
 sign-off's extraction, its hold the repair's own estimate at ff),
 and R20c that extraction on R20's final database, judged against
-sign-off's SPEF. The following table lists the runs.
+sign-off's SPEF. R21 is the release run of version 1.0, ``make signoff``
+on a clean clone of commit fae7d5c with an empty build folder
+(``r21_release``); its WNS, TNS and hold come from its whole sign-off
+run, its overflow from its global route, its DRC count from the routed
+repair's detailed route and its cell area from the sign-off record.
+R21a is the routed repair with the detour chains taken out, on R21's
+routed database, carried to GDS (WNS and TNS from OpenSTA on its views,
+hold the repair's own estimate at ff). R21s is the clock tree with stems
+round the macros on R21's placement, taken to global route and judged by
+its latencies alone, and R21c that tree carried through the detailed
+route into the routed repair with the chains out, which the
+out-of-memory handler stopped in its reroute (WNS, TNS and hold the
+repair's own estimate before it). The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -118,8 +130,12 @@ R20   029d1ff   GDS           -3.91      -32.86     +0.04      36          0    
 R20a  029d1ff   clock balance not timed  not timed  not timed  not run     not run   not measured     ``r20_routed_repair``
 R20b  029d1ff   GDS           -4.24      -8.41      +0.05      36          0         not measured     ``r20_routed_repair``
 R20c  029d1ff   extraction    not timed  not timed  not timed  not run     not run   not measured     ``r20_routed_repair``
+R21   029d1ff   GDS           -4.24      -8.41      +0.04      36          0         1,103,127        ``r21_release``
+R21a  029d1ff   GDS           -0.27      -1.50      +0.05      36          0         not measured     ``r21_release``
+R21s  029d1ff   global route  not timed  not timed  not timed  35          not run   not measured     ``r21_release``
+R21c  029d1ff   ECO route     +0.17      0.00       +0.05      35          stopped   not measured     ``r21_release``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by
-``make flow-image``, and the routed layout of R20 in ``routed.png``, made
+``make flow-image``, and the routed layout of R21 in ``routed.png``, made
 by ``make pnr-image``.

@@ -292,9 +292,10 @@ Four regions now meet the late bound; context (3.850 ns) and egress
 OpenSTA on R20b's handed netlist, slow SPEF and func SDC
 (``make views-check-sta-func`` and a report of the failing endpoints)
 read setup at ss of -4.239 ns with 14 endpoints and -8.41 ns in all (R20
-on the same reading: -3.913 ns and 301 endpoints in sign-off). Seven are
+on the same reading: -3.913 ns and 301 endpoints in sign-off). Six are
 bank 3's read data, worst ``rdata1[18]`` at -4.239 and ``rdata1[20]`` at
--1.716 ns, and seven are ``u_verify`` queue registers within -0.214 ns.
+-1.716 ns, and eight are ``u_verify`` queue registers within -0.214 ns
+(this count read seven and seven until the release run's record).
 Shift mode reads +0.147 ns. The wide small misses of R20 are gone with
 the repair on sign-off's parasitics. The bank-3 read data is still
 routed around the SRAM after the repair's reroute, and the repair's own

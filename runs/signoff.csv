@@ -17,16 +17,16 @@ sukhona_zgw,bench_sw_in_words_per_cycle,1
 sukhona_zgw,bench_verify_latency_can_cycles,15
 sukhona_zgw,bench_verify_latency_cycles,15
 sukhona_zgw,bench_verify_latency_sw_cycles,13
-sukhona_zgw,cell_area_um2,1.10017e+06
+sukhona_zgw,cell_area_um2,1.10313e+06
 sukhona_zgw,core_area_um2,6.78253e+06
 sukhona_zgw,die_area_um2,6.91518e+06
-sukhona_zgw,excepted_endpoints,6098
+sukhona_zgw,excepted_endpoints,6076
 sukhona_zgw,exceptions,29
-sukhona_zgw,hold_slack_ns,0.044701
+sukhona_zgw,hold_slack_ns,0.042693
 sukhona_zgw,max_delays_ns,77.8
 sukhona_zgw,period_ns,12.8
-sukhona_zgw,power_mw,232.937
-sukhona_zgw,setup_slack_ns,-3.91276
+sukhona_zgw,power_mw,234.783
+sukhona_zgw,setup_slack_ns,-4.23929
 sukhona_zgw,synth_cells,104362
-sukhona_zgw,timed_endpoints,57643
-sukhona_zgw,wire_length_um,8.90531e+06
+sukhona_zgw,timed_endpoints,57632
+sukhona_zgw,wire_length_um,8.90561e+06

@@ -13,52 +13,48 @@ hold the payload buffer, the per-PDU contexts, the completion ring, the
 routing table and the counters, and the core clock reaches five regions
 through regional clock gates.
 
-<img src="runs/routed.png" width="420" alt="Routed layout of run R20">
+<img src="runs/routed.png" width="420" alt="Routed layout of run R21, release 1.0">
 
 ## Status
 
-The block is **not signed off**. Run R20 is the latest full pass
-(`runs/r20_routed_repair.rst`), from the RTL of commit 029d1ff: the
-slot table with its pre-read stage, the stem clock trees, the SRAM
-read-data capture registers beside their SRAM, a global route with an
-overflow of 36 (accepted) and antenna repair, a detailed route with no
-violation, the routed-database repair of commit 6a49d7e with its antenna
-rounds, fill, extraction and a GDS. Its stages up to the detailed route
-are those of run R19, `make signoff` on a clean clone of commit e49cf50,
-whose routed repair had failed; R20 is therefore not a clean-clone run.
-`signoff run signoff/sukhona_zgw.toml --record -j 2` ran in full on R20
-in 1 h 47 min: 23 checks passed. Antenna (0 nets) and clocks (clock slew
-147.25 ps, port skew 0.115 ns) now pass; the run reported them as failed
-only because `signoff/pending` still held rows for them, which this
-commit removes. Slack, electrical and goals stay open (figures in
-`runs/signoff.csv`).
+The block is **not signed off**. Run R21 is the release run of version
+1.0 (`runs/r21_release.rst`): `make signoff` on a clean clone of commit
+fae7d5c with an empty build folder, from the RTL of commit 029d1ff. Its
+whole sign-off run gave SIGNOFF FAIL: 24 checks passed, rtl failed, and
+slack, electrical and goals stay open (figures in `runs/signoff.csv`).
+R21's stages up to the detailed route reproduced R20's databases byte
+for byte, and its final netlist and DEF are those of trial R20b.
 
-Setup at ss is -3.913 ns on 301 endpoints (R17: -1.162 ns on 49). The
-worst four are the read data of SRAM bank 3, through two `clkbuf_1` wire
-buffers that the routed repair sized on the wires of the first route
-before it routed the design again; the other 297 are within -0.974 ns,
-most within -0.25 ns. The repair's own estimate had been -0.092 ns, on
-an extraction with the platform's rules, which hold 5.65% less wire
-capacitance at ss than sign-off's. Hold is met in both modes at every
-corner (+0.045 ns). 326 pins are over 1 ns of slew at ss and 5 over
-their capacitance limit. The core clock meets its early bound in every
-region (3.289 ns at least) and misses the late bound of 3.8 ns in every
-region (4.199 ns at most, skew 0.910 ns at ss, 0.346 ns at ff). Routed
-utilization is 48.39% and the die 6,915,182 um2, 1.1% over the outline
-goal set from R15's smaller netlist.
+Setup at ss is -4.239 ns on 14 endpoints (R20: -3.913 ns on 301). Six
+are read-data registers of SRAM bank 3, whose nets the global route laid
+round the SRAM and the repair at global route buffered along that loop;
+eight are `u_verify` queue registers within -0.214 ns. Hold is met in
+both modes at every corner (+0.043 ns). 213 pins are over 1 ns of slew
+at ss and 8 over their capacitance limit. The core clock meets its early
+bound in every region (3.224 ns at least) and misses the late bound of
+3.8 ns in the context and egress regions (3.865 ns at most); skew is
+0.641 ns at ss against 0.6, and 0.286 ns at ff. Clock slew (142.49 ps)
+and antenna (0 nets) pass. Routed utilization is 48.43% and the die
+6,915,182 um2, 1.1% over the outline goal set from R15's smaller netlist.
 
-Three changes after R20 are in the flow but in no full pass yet, each
-tried on R20's databases: the routed repair extracts each corner as
-sign-off does (trial R20c: the same SPEF as sign-off's), the stem
-balance there first takes out the tree step's delay cells on late
-branches (trial R20a). The repair with both, run on R20's routed
-database to GDS as trial R20b, brought the core clock to 3.224 to
-3.865 ns derated at ss (skew 0.641 ns; context and egress over 3.8 ns)
-and setup at ss to -4.239 ns on 14 endpoints, seven of them bank 3's
-read data, by OpenSTA on its views; R20b ran no sign-off
-(`runs/r20_routed_repair.rst` 5). Version 1.0 has not been
-released: the hand-off views were built from R20 and read back, but
-`doc/integration.rst` still gives R15's figures.
+The rtl check failed on R21 although it passed on R20 with the same RTL
+and synthesised netlist, and although the equiv check shows R21's final
+netlist equal to the synthesised one: 4,207 of 13,006 registers were not
+shown equal to the RTL (4,204 of them unmatched, 3 shown different) and
+87 of 498 macro inputs. Its cause has not been read.
+
+Two flow changes follow the release commit. Each was tried on R21's
+databases, and neither has run in a full pass or a sign-off run:
+
+* The routed repair takes out wire-buffer chains laid along a
+  global-route detour. Trial R21a, on R21's routed database and carried
+  to GDS, read setup at ss of -0.265 ns on 8 `u_verify` endpoints (TNS
+  -1.50 ns) by OpenSTA on its views, with bank 3's read data no longer
+  among the misses.
+* The stem trees run round the SRAMs instead of over them (trial R21s).
+  With both changes, trial R21c reached +0.174 ns at ss in the routed
+  repair's own estimate, before the out-of-memory handler stopped its
+  reroute beside R21's sign-off run.
 
 Runs R1 to R7 were made at `FIFO_DEPTH` 16, before the default moved to 8
 (the depth nearest the planned cell count, run R1). Runs R8 and later and
@@ -67,40 +63,40 @@ CI place the design at 8.
 ## Targets and results
 
 The following table gives each target of the specification beside the
-latest measured figure. Sign-off figures come from the whole run on R20
-(`-j 2`, 2026-12-25), built from the RTL of commit 029d1ff with the
-routed repair of commit 6a49d7e. The clock, utilization, scan and idle
-figures come from the project's own checks on R20's final database.
+figure of the release run R21 (commit fae7d5c, RTL 029d1ff, 2026-12-25).
+Sign-off figures come from its whole sign-off run at `-j 2`; the clock,
+utilization, scan and idle figures come from the project's own checks
+that `make signoff` ran on R21's final database.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| `sw_in_` words per cycle, 16 to 240-byte PDUs | at least 1.0 | 1.0000 | sign-off bench (17 of 17 runs pass), whole run of R20 | met |
-| `eth_bb_`, `eth_loc_` words per cycle | at least 1.0 | 1.0000, 1.0000 | sign-off bench, whole run of R20 | met |
-| Full rate at 16-byte PDUs (`sw_in_`, `eth_bb_`, `eth_loc_`) | at least 1.0 | 1.0000 each | sign-off bench, whole run of R20 | met |
-| Verify decision after the last word, uncontended | at most 16 core cycles | 15 (13 `sw_in_`, 15 `can_in_`) | sign-off bench, whole run of R20 | met (review case P1: 16 with a late synchroniser resolve) |
-| RTL line and branch coverage | at least 90% | 98.9% (1,793 of 1,813), 97.7% (725 of 742) | sign-off coverage, whole run of R20 | met |
-| Mutants caught (all, control) | 85%, 70% | 27 of 30 (90%), 19 of 20 (95%); survivors 9, 11, 25 and 91 | sign-off mutants, whole run of R20 | met |
-| Bench on the synthesised and final netlists | passes | 24 of 24 | sign-off gatesim, whole run of R20 | met |
-| Final netlist equal to the synthesised one; to the RTL | proved | equal (6 of 6); rtl 7 of 7 (2 of 39,984 compare points on 20,000 random cycles) | sign-off equiv and rtl, whole run of R20 | met (rtl: not a full proof) |
-| `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | -3.913 ns, 301 of 26,536 endpoints (SRAM bank 3 read data), -32.86 ns in all | sign-off slack, whole run of R20 | missed |
-| Setup in shift mode, at tt and ff | slack at least 0 | met (+0.122 ns shift at ss, +0.586 ns func at tt) | sign-off slack, whole run of R20 | met |
-| Hold at every corner (func, shift) | slack at least 0 | met in both modes at every corner, worst +0.045 ns (ff) | sign-off slack, whole run of R20 | met |
-| `core_clk` insertion at every sink, derated | 3.2 to 3.8 ns | early 3.289 ns, late 4.199 ns (egress; every region over 3.8) | R20 clock report, 6_final with sign-off's SPEF of each corner | missed (late) |
-| `core_clk` skew | at most 0.6 ns | 0.910 ns at ss, 0.346 ns at ff | R20 clock report | missed at ss |
-| Port-register skew | at most 0.5 ns | 0.115 ns at ss (core_clk) | sign-off clocks, whole run of R20 | met |
-| `can_clk`, `hclk` insertion | at most 3.0 ns | 1.910 ns, 1.235 ns | R20 clock report | met |
-| `core_clk` flops behind a regional gate | at least 85% | 96.0% (11,888 of 12,380) | R20 clock report | met |
-| Clock slew | at most 150 ps | 147.25 ps at tt, none of 13,014 clock pins over | sign-off clocks, whole run of R20 | met |
-| Slew and capacitance | Liberty and SDC limits | slew over 1 ns on 326 pins at ss (worst 3.886 ns); capacitance over the limit on 5 pins at ss (worst `wire45850/X`, 210.4 fF against 81.49) | sign-off electrical, whole run of R20 | missed |
-| Outline and utilization | 3:2 at 46% | 3,188.72 x 2,127.04 um core, die 6,915,182 um2 (goal 6,841,000); 48.39% routed (46% +- 1) | `make routed-check`, sign-off goals, R20 | missed (die goal, routed utilization) |
-| Signal layers, routing rules | met1 to met4, no open or short | met1 to met4; detailed route 0 violations; routing check 6 of 6; global route overflow 36 | sign-off routing, whole run of R20 | met |
-| Antenna ratio | no violation | 0 nets | sign-off antenna, whole run of R20 | met |
-| LVS | clean | 12 of 12 items pass | sign-off lvs, whole run of R20 | met |
-| DRC of the GDS with the kit's deck | clean | clean (3 of 3); SRAMs not checked inside | sign-off drc, whole run of R20 | met |
-| Idle standard-cell power | at most 15% of full load | 6.04% (8.789 of 145.451 mW) | `make idle-ratio`, R20 | met |
-| Static IR drop per rail | at most 3% | 0.072% (1.304 mV; ideal supplies at the met5 pins) at 232.94 mW | sign-off ir and power, whole run of R20 | met, estimate |
-| Scan shift through every chain on the final netlist | passes | 13,014 flops on 10 chains | `make scan-shift`, R20 | met |
-| Cells (plan about 39,000; 78,000 in the limits) | | 104,362 synthesized; 95,830 logic cells in the sign-off size check, which passes | sign-off size, R20 | over the plan and the limits' 78,000 |
+| `sw_in_` words per cycle, 16 to 240-byte PDUs | at least 1.0 | 1.0000 | sign-off bench (17 of 17 runs pass), R21 | met |
+| `eth_bb_`, `eth_loc_` words per cycle | at least 1.0 | 1.0000, 1.0000 | sign-off bench, R21 | met |
+| Full rate at 16-byte PDUs (`sw_in_`, `eth_bb_`, `eth_loc_`) | at least 1.0 | 1.0000 each | sign-off bench, R21 | met |
+| Verify decision after the last word, uncontended | at most 16 core cycles | 15 (13 `sw_in_`, 15 `can_in_`) | sign-off bench, R21 | met (review case P1: 16 with a late synchroniser resolve) |
+| RTL line and branch coverage | at least 90% | 98.9% (1,793 of 1,813), 97.7% (725 of 742) | sign-off coverage, R21 | met |
+| Mutants caught (all, control) | 85%, 70% | 27 of 30 (90%), 19 of 20 (95%); survivors 9, 11, 25 and 91 | sign-off mutants, R21 | met |
+| Bench on the synthesised and final netlists | passes | 24 of 24 | sign-off gatesim, R21 | met |
+| Final netlist equal to the synthesised one; to the RTL | proved | equal (6 of 6); rtl 4 of 6: 4,207 of 13,006 registers and 87 of 498 macro inputs not shown equal to the RTL | sign-off equiv and rtl, R21 | rtl failed (passed on R20 with the same RTL and synthesis; cause not read) |
+| `core_clk` setup at ss, 12.8 ns, 5% OCV | slack at least 0 | -4.239 ns, 14 of 26,536 endpoints (bank 3 read data, `u_verify`), -8.414 ns in all | sign-off slack, R21 | missed |
+| Setup in shift mode, at tt and ff | slack at least 0 | met (+0.147 ns shift at ss, +0.409 ns func at tt) | sign-off slack, R21 | met |
+| Hold at every corner (func, shift) | slack at least 0 | met in both modes at every corner, worst +0.043 ns (ff) | sign-off slack, R21 | met |
+| `core_clk` insertion at every sink, derated | 3.2 to 3.8 ns | early 3.224 ns, late 3.865 ns (egress; context 3.850) | R21 clock report, 6_final with sign-off's SPEF of each corner | missed (late) |
+| `core_clk` skew | at most 0.6 ns | 0.641 ns at ss, 0.286 ns at ff | R21 clock report | missed at ss |
+| Port-register skew | at most 0.5 ns | 0.104 ns at ss (core_clk) | sign-off clocks, R21 | met |
+| `can_clk`, `hclk` insertion | at most 3.0 ns | 1.909 ns, 1.238 ns | R21 clock report | met |
+| `core_clk` flops behind a regional gate | at least 85% | 96.0% (11,888 of 12,380) | R21 clock report | met |
+| Clock slew | at most 150 ps | 142.49 ps at tt, none of 13,014 clock pins over | sign-off clocks, R21 | met |
+| Slew and capacitance | Liberty and SDC limits | slew over 1 ns on 213 pins at ss (worst `u_route_table.u_sram/addr0[1]`, 4.033 ns); capacitance over the limit on 8 pins at ss (worst bank 3 `dout1[25]`, 208.4 fF against 27.56) | sign-off electrical, R21 | missed |
+| Outline and utilization | 3:2 at 46% | 3,188.72 x 2,127.04 um core, die 6,915,182 um2 (goal 6,841,000); 48.43% routed (46% +- 1) | `make routed-check`, sign-off goals, R21 | missed (die goal, routed utilization) |
+| Signal layers, routing rules | met1 to met4, no open or short | met1 to met4; detailed route 0 violations; routing check 6 of 6; global route overflow 36 | sign-off routing, R21 | met |
+| Antenna ratio | no violation | 0 nets | sign-off antenna, R21 | met |
+| LVS | clean | 12 of 12 items pass | sign-off lvs, R21 | met |
+| DRC of the GDS with the kit's deck | clean | clean (3 of 3); SRAMs not checked inside | sign-off drc, R21 | met |
+| Idle standard-cell power | at most 15% of full load | 5.95% (8.759 of 147.286 mW) | `make idle-ratio`, R21 | met |
+| Static IR drop per rail | at most 3% | 0.0725% (1.305 mV; ideal supplies at the met5 pins) at 234.78 mW | sign-off ir and power, R21 | met, estimate |
+| Scan shift through every chain on the final netlist | passes | 13,014 flops on 10 chains | `make scan-shift`, R21 | met |
+| Cells (plan about 39,000; 78,000 in the limits) | | 104,362 synthesized; 95,830 logic cells in the sign-off size check, which passes | sign-off size, R21 | over the plan and the limits' 78,000 |
 
 ## Known weaknesses
 
@@ -110,7 +106,7 @@ closed.
 | Weakness | Found by |
 |---|---|
 | The design has about twice the planned cell count (78,336 synthesized at `FIFO_DEPTH` 8 against 39,000), from the mapping for delay (about 1.8 times the cells) and the slot table's word maps (about 21,000 cells) | runs R1, R8 |
-| Four mutants survive in R20's run, as in R17's (numbering of commit 3137e09): 11 and 25 only make a regional clock run more, 9 removes a reset whose old value is gone before any port can move, and 91 drops one of the age scan's two mapped checks, which only an allocation in one scan cycle could show. A bench that reached inside the block could catch 11 and 25, but sign-off's bench rules forbid it | sign-off mutants, `doc/verification.rst` 3.6 |
+| Four mutants survive in R21's run, as in R17's and R20's (numbering of commit 3137e09): 11 and 25 only make a regional clock run more, 9 removes a reset whose old value is gone before any port can move, and 91 drops one of the age scan's two mapped checks, which only an allocation in one scan cycle could show. A bench that reached inside the block could catch 11 and 25, but sign-off's bench rules forbid it | sign-off mutants, `doc/verification.rst` 3.6 |
 | A `can_in_` PDU whose last word's synchroniser resolves one cycle late reaches its verify decision at 16 cycles, the limit, with no margin (review case P1); the bench's latency run does not model a late resolve | Review of the slot-table pipeline, `doc/design_review.rst` 4 |
 | Full rate is not specified for PDUs whose segments interleave; such a stream gave 0.9993 to 0.9998 words per cycle on the Ethernet buses | bench probe, not part of the bench |
 | The bench checks the 6 cycles from decision to first word only together with the decision edge, applies the AHB wait-state minimum to OKAY responses only (ERROR comes after 1), cannot tell a `BUS_LIMIT` field acting as 22 to 32 apart, and takes only `SEG_ERRORS` across its 16-bit wrap | bench, `doc/verification.rst` 3.2 |
@@ -118,16 +114,44 @@ closed.
 | Without leaf gates every enable is a multiplexer, which took synthesis from 78,336 to 95,125 cells. Trial R19d put leaf gates (226, on enables of 8 flops or more) under the stem trees: 85,737 cells against 104,371 and a die of 6,705,000 um2 within the goal, but core_clk spread over 2.327 to 5.279 ns nominal at ss (skew 3.332 ns), because each gate's own tree lies below a group root that the stem balance cannot see into | runs R9, R19d |
 | `hresetn` has no synchroniser in the block, because AHB-Lite releases it synchronously and a synchroniser would drop a transfer started in the first cycle | specification 2.3 |
 | CI takes about 34 minutes from a clean clone against the 20 it aims at, 26 of them in timing-driven global placement (33.5 minutes for the CI flow on the tree of commit e936150, beside other runs). Placement without the timing-driven mode missed the utilization band (44.26%), and repair after it took 93 minutes (R16b), so CI places as the flow does | CI flow run, runs R6, R15a and R16b |
-| The core clock misses the late bound of its window in every region on R20's routed stem tree: 3.462 to 3.999 ns nominal at ss on sign-off's SPEF, late 4.199 ns, skew 0.910 ns (R17's group tree: 2.938 to 4.568 ns, skew 1.630 ns). The routed repair balanced on the platform's extraction, which reads about 0.09 ns earlier than sign-off's, and padding cannot bring in the host, context and egress branches, whose paths carry 0.7 to 1.5 ns of the tree step's delay cells. With the relief and the per-corner extraction in the flow, trial R20b read 3.224 to 3.865 ns and skew 0.641 ns at ss (context and egress still over 3.8 ns), in no sign-off run | R20 clock report, `runs/r20_routed_repair.rst` 4 and 5 |
-| Setup at ss misses on the read data of SRAM bank 3 (R20: -3.913 ns, `dout1[18]` to `rdata1[18]`, R17: -1.162 ns): the SRAM output is launched on the falling edge, and even with the capture registers beside the SRAM the global route runs a top-edge `dout1` net around the macro, because the GCell row of an SRAM's top edge has no vertical capacity in the router's model. The repairs at global route placed 12 wire buffers along that loop, down the SRAM's right side, under it and up its left side, although the capture register stands 9 um from its pin (R20b), so the loop survives the routed repair's reroute. Removing such chains in the routed repair has not been tried | R20 sign-off, `runs/r19_release.rst` 6, `runs/r20_routed_repair.rst` 3 |
+| The core clock misses the late bound of its window in the context and egress regions on R21's routed stem tree: 3.394 to 3.681 ns nominal at ss on sign-off's SPEF, late 3.865 ns, skew 0.641 ns (R20: late 4.199 ns, skew 0.910 ns). The sinks of each of the 1,154 groups lie within 0.026 ns; the spread is between groups. The routed repair balances the groups on its extraction to 3.382 to 3.622 ns, and its full reroute then moves them by -0.021 to +0.129 ns. Four of the eight late groups lie below stem stretches that run straight over an SRAM bank and are routed round it (one repeater drove 0.350 pF against 0.15 planned); the stems round the macros after the release (trials R21s, R21c) have not been routed to the end | R21 clock report, `runs/r21_release.rst` 4, 6 and 7 |
+| Setup at ss misses on the read data of SRAM bank 3 (R21: -4.239 ns, `dout1[18]` to `rdata1[18]`; R17: -1.162 ns): the global route lays the top-edge `dout1` nets of banks 2 and 3 round the SRAM, and the repair at global route puts up to 19 wire buffers along each loop, which every later route keeps, although the capture registers stand 9 to 30 um from their pins. The routed repair after the release takes such chains out (trial R21a: the read data left the misses); the global route that lays the loops is unchanged | R21 sign-off, `runs/r21_release.rst` 5 |
 | Placement repair uses wire values fitted to R15's extraction, but global placement keeps the platform's values, because its timing-driven repair did not end in 23 minutes with the fitted ones. Short nets are estimated 15 to 18% too heavy and nets over 1,000 um 15% too light. R17's repair estimate (-1.302 ns) lay 0.14 ns from sign-off (R15: 1.14 ns) | `runs/r15_correlation.rst`, `runs/r17_full_pass.rst` |
-| The routed-database repair's estimate does not hold through its full reroute: -0.092 ns before it in R20, -3.913 ns at sign-off (R14f: -1.351 and -2.635 ns; R15: -1.192 and -2.331 ns). Two causes are known: every signal net is routed again, so wires that the repair sized its buffers for change (R14c, R15b: the router could not keep the unchanged nets), and until commit 5e63aae the repair extracted with the platform's rules, 5.65% under sign-off's wire capacitance at ss | runs R14f, R15, R15b, R20 |
+| The routed-database repair's estimate does not hold through its full reroute: -0.511 ns before it in R21, -4.239 ns at sign-off (R20: -0.092 and -3.913 ns; R15: -1.192 and -2.331 ns). Every signal net is routed again, so wires that the repair sized its buffers for change (R14c, R15b: the router could not keep the unchanged nets), and the nets it changes keep their extracted parasitics, so that it cannot buffer a net that it has joined (RSZ-0075) | runs R14f, R15, R15b, R20, R21 |
 | Global route kept an overflow of 199 at the context SRAMs' top-edge pins in R13 to R14f, accepted with `-allow_congestion`; R15's new placement routed globally without overflow, and the flag stays | runs R13, R15 |
-| The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,547 in each of the eight `core_clk` chains (R20), because each chain keeps one clock | runs R13, R20, `make scan-shift` |
-| The die of R17 and R20 (6,915,182 um2) is 1.1% over the outline goal, which was set from R15's netlist; the slot-table pipeline grew synthesis by 10.5% in cells and 2.0% in area, and the goal would put the new netlist at about 47.1% placed | sign-off goals, R17, R20 |
+| The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,547 in each of the eight `core_clk` chains (R21), because each chain keeps one clock | runs R13, R20, `make scan-shift` |
+| The die of R17, R20 and R21 (6,915,182 um2) is 1.1% over the outline goal, which was set from R15's netlist; the slot-table pipeline grew synthesis by 10.5% in cells and 2.0% in area, and the goal would put the new netlist at about 47.1% placed | sign-off goals, R17, R20, R21 |
 | The sign-off command's own process holds 30 to 32 GB in a whole run, and on this 47 GB machine a whole run completed at `-j 2` with little beside it (106 minutes on R14), while runs at `-j 3` and `-j 8` were stopped by the out-of-memory handler | runs R13, R14 |
-| No `make signoff` from an empty build folder has completed since R17's flow. R19's failed in the routed repair, whose antenna legalisation had moved 499 logic cells and 2,796 diodes off their global route (fixed in commit 6a49d7e); R20 completed from R19's databases with that fix. The changes after R20 (per-corner extraction, relief in the balance) have run only as trials on R20's databases | `runs/r19_release.rst`, `runs/r20_routed_repair.rst` |
-| Version 1.0 has not been released. The hand-off views were built from R20's final database and read back (`make views views-check views-check-cases`), and `doc/integration.rst` gives R20's figures, but R20 is not a clean-clone run and misses setup at ss, the electrical limits, the clock window, routed utilization and the die goal | `doc/integration.rst`, `runs/r20_routed_repair.rst` 3 |
+| The rtl check failed on R21 (4,207 of 13,006 registers and 87 of 498 macro inputs not shown equal to the RTL, 4,204 registers unmatched) although it passed on R20 (13,121 of 13,123) with the same RTL and synthesised netlist, and the equiv check passes R21's final netlist against the synthesised one. The cause has not been read. The check ran while a trial beside it held up to 13 GB and was stopped by the out-of-memory handler | sign-off rtl, R21 |
+| The `u_verify` queue registers miss setup at ss by up to 0.214 ns on R21 and 0.265 ns on trial R21a: their paths have 30 logic levels and about 2.3 ns in four long nets (0.25 to 0.38 pF each) | R21 sign-off, trial R21a |
+| Slew over 1 ns at ss on 213 pins (R21) hangs on a few long nets driven by wire buffers, most of the pins antenna diodes on them; three `clkbuf_1` wire buffers of long detour chains drive 0.12 to 0.21 pF, and the routed repair neither takes out nor rebuffers chains that span over 150 um | R21 sign-off, trial R21a |
+
+## Release 1.0
+
+Version 1.0 is tagged `v1.0`. Its figures come from run R21, `make
+signoff` on a clean clone of commit fae7d5c with an empty build folder;
+the commits between fae7d5c and the tag change only documents, run
+records, the layout picture and the pending list. The block is not
+signed off at this release: the open items are listed under Status.
+
+Changes since the first full pass (R15, RTL of commit 82bff47):
+
+| Area | Change |
+|---|---|
+| Slot table | Pre-read and output register stages, an early mapped flag, flat decisions and a pipelined age scan (commits 25a9639, 3137e09, 029d1ff); the verify decision moved to edge 13 (`can_in_` 15), within 16 |
+| Verify | `busy` covers `record_dropped`, so the verify region keeps its clock in the cycle after a drop (8b2f6ca), with a simulation assertion (7e42fa2) |
+| Synthesis | Register arrays keep their RTL names (no `opt_mem_widen`), so the sign-off rtl check compares them (4a40e73) |
+| Placement | Wire values fitted to extraction for placement estimates (e936150); SRAM read-data capture registers beside their pins (f8383ea) |
+| Clock tree | Branching stem trees of `inv_16` from each regional gate, balanced on placement estimates and again on the routed wires, with relief of late branches (a3a7686, c9b5d3f, 7a79943) |
+| Routing | Antenna repair on the global route and up to three rounds on the detailed route, with every placed cell locked while diodes go in (21752bf, e49cf50, 6a49d7e) |
+| Routed repair | Repair of slew, capacitance, setup and hold on the extracted routed design, each corner extracted with the kit's rules as sign-off does (7fe46dd, 5e63aae) |
+| Hand-off | `make views` with read-back checks and damaged-view cases (4f0396f); clock report per corner on sign-off's SPEF (c7c5ab9) |
+
+From R15 to R21, setup at ss went from -2.331 ns on 1,297 endpoints to
+-4.239 ns on 14, clock slew from 736.66 ps to 142.49 ps (met), antenna nets
+from 349 to 0 (met), and `core_clk` from 2.822 to 4.169 ns
+derated (skew 1.347 ns) to 3.224 to 3.865 ns (skew 0.641 ns). The flow
+changes after the tag (trials R21a to R21c) are not part of 1.0.
 
 ## Building and testing
 
