@@ -48,7 +48,7 @@ $(PNR_RESULTS)/5_3_fillcell.odb: $(PNR_RESULTS)/5_1_grt.odb
 # Repair on the routed database with extracted parasitics, antenna diodes
 # and a new detailed route (eco.tcl). It writes 5_4_eco.odb only when that
 # route ends with no violation, and its result is the routed design.
-$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl \
+$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/eco_chains.tcl \
 		flow/scripts/cts_stem_balance.tcl flow/scripts/clock_sinks.tcl
 	$(PNR_ORFS_12) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 

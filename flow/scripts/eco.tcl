@@ -148,6 +148,20 @@ proc eco_snapshot {} {
 }
 lassign [eco_snapshot] cells_before nets_before
 
+# ---------------------------------------------------------------- detour chains
+# Wire-buffer chains that the repair at global route laid along a detour
+# (eco_chains.tcl): those that span up to 150 um lose their buffers, and
+# longer ones are laid on the straight line from source to load. Their
+# antenna diodes go before the incremental route starts, and the buffers
+# after, so that the router routes the changed nets again. In R20b's
+# routed database, 72 chains had 482 buffers, and bank 3's read data
+# went around its SRAM; in trial R21a the incremental route then took
+# the joined read-data nets straight from pin to register.
+source [file join $zgw_dir eco_chains.tcl]
+set eco_chains [eco_detour_chains 3 200]
+lassign [eco_split_chains $eco_chains 150] chains_short chains_long
+puts $rpt "detour chains: [llength $eco_chains] ([llength $chains_short] up to 150 um, [llength $chains_long] longer)"
+puts $rpt "antenna diodes removed from their nets: [eco_remove_chain_diodes $eco_chains]"
 
 remove_fillers
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -155,6 +169,11 @@ foreach layer {met1 met2 met3 met4} value {0.20 0.20 0.10 0.10} {
   set_global_routing_layer_adjustment $layer $value
 }
 log_cmd global_route -start_incremental -allow_congestion
+
+lassign [eco_remove_chain_buffers $chains_short] chain_removed chain_left
+puts $rpt "chain buffers removed: $chain_removed (chains left for a port: $chain_left)"
+puts $rpt "chain buffers laid on a straight line: [eco_straighten_chains $chains_long]"
+flush $rpt
 
 # insert_buffer crashes (odb makeNewName) unless the new cell and net are
 # named, so every call below names them.
@@ -265,12 +284,13 @@ log_cmd repair_timing -hold -hold_margin 0.05 -verbose
 eco_report $rpt "after hold repair"
 
 # ---------------------------------------------------------------- legalise
-# Unchanged cells are locked, so that only new and resized cells move.
+# Unchanged cells are locked, so that only new, resized and moved cells
+# move. Until R21a a moved cell of the same master was locked too.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
