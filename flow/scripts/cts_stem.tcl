@@ -86,6 +86,116 @@ proc free_point {x y} {
   return [list $x $y]
 }
 
+# ---------------------------------------------------------------- paths round macros
+# A stem runs on the straight line between its ends unless that line
+# crosses a macro's halo; then it runs round the macro by the two corners
+# of the side that gives the shorter path, so that its repeaters stand
+# where its wire will go. Until R21's flow the repeaters stood on the
+# straight line, free_point pushed those inside a macro to its nearest
+# edge, and the stretch between two of them crossed the macro: R20b had 8
+# such stretches of 444 to 636 um over SRAM banks 0 to 3, each routed
+# round the bank (clk_egress_branch_11_repeat_1 drove 0.350 pF at ss,
+# against 0.15 pF planned), and four of the eight groups that ended over
+# the window's late bound lay below them.
+# The boxes are 1 um inside free_point's halo, so that a cell that it has
+# placed at the halo's edge stands outside them, and a path's corners
+# stand 1 um outside them, on that edge.
+set ::stem_path_boxes {}
+foreach box $::stem_macros {
+  set halo [expr {11 * $::stem_dbu}]
+  lappend ::stem_path_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+# Whether the segment from (ax, ay) to (bx, by) enters the box's inside
+# (Liang-Barsky clipping)
+proc segment_crosses {ax ay bx by box} {
+  lassign $box x0 y0 x1 y1
+  set t0 0.0
+  set t1 1.0
+  set dx [expr {$bx - $ax}]
+  set dy [expr {$by - $ay}]
+  foreach {p q} [list [expr {-$dx}] [expr {$ax - $x0}] $dx [expr {$x1 - $ax}] \
+                      [expr {-$dy}] [expr {$ay - $y0}] $dy [expr {$y1 - $ay}]] {
+    if {$p == 0} {
+      if {$q <= 0} { return 0 }
+      continue
+    }
+    set r [expr {double($q) / $p}]
+    if {$p < 0} {
+      if {$r >= $t1} { return 0 }
+      if {$r > $t0} { set t0 $r }
+    } else {
+      if {$r <= $t0} { return 0 }
+      if {$r < $t1} { set t1 $r }
+    }
+  }
+  return [expr {$t1 - $t0 > 1e-6}]
+}
+
+proc path_um {points} {
+  set length 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + [manhattan_um {*}$a {*}$b]}]
+  }
+  return $length
+}
+
+# Points of the path from (x0, y0) to (x1, y1), in DBU
+proc stem_path {x0 y0 x1 y1} {
+  set core $::stem_core
+  set points [list [list $x0 $y0] [list $x1 $y1]]
+  for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    set out [list [lindex $points 0]]
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+      set hit ""
+      foreach box $::stem_path_boxes {
+        if {[segment_crosses {*}$a {*}$b $box]} { set hit $box; break }
+      }
+      if {$hit eq ""} { lappend out $b; continue }
+      lassign $hit bx0 by0 bx1 by1
+      set bx0 [expr {$bx0 - $::stem_dbu}]
+      set by0 [expr {$by0 - $::stem_dbu}]
+      set bx1 [expr {$bx1 + $::stem_dbu}]
+      set by1 [expr {$by1 + $::stem_dbu}]
+      # Round one corner, or two corners of one side; a candidate whose
+      # legs still cross this box, or with a corner outside the core, is
+      # not taken.
+      set corners [list [list $bx0 $by0] [list $bx1 $by0] [list $bx1 $by1] [list $bx0 $by1]]
+      set candidates {}
+      foreach c $corners { lappend candidates [list $c] }
+      foreach k {0 1 2 3} {
+        set c0 [lindex $corners $k]
+        set c1 [lindex $corners [expr {($k + 1) % 4}]]
+        lappend candidates [list $c0 $c1] [list $c1 $c0]
+      }
+      set best ""
+      set best_um 0
+      foreach via $candidates {
+        set ok 1
+        foreach c $via {
+          lassign $c cx cy
+          if {$cx <= [$core xMin] || $cx >= [$core xMax] || $cy <= [$core yMin] || $cy >= [$core yMax]} { set ok 0 }
+        }
+        set legs [concat [list $a] $via [list $b]]
+        foreach p [lrange $legs 0 end-1] q [lrange $legs 1 end] {
+          if {[segment_crosses {*}$p {*}$q $hit]} { set ok 0 }
+        }
+        if {!$ok} continue
+        set um [path_um $legs]
+        if {$best eq "" || $um < $best_um} { set best $via; set best_um $um }
+      }
+      if {$best eq ""} { lappend out $b; continue }
+      lappend out {*}$best $b
+      set changed 1
+    }
+    set points $out
+    if {!$changed} break
+  }
+  return $points
+}
+
 proc manhattan_um {x0 y0 x1 y1} {
   return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::stem_dbu)}]
 }
@@ -216,17 +326,26 @@ proc repeater_marks {length first_um extra} {
   return $marks
 }
 
-# Repeaters at marks along the line from (x0, y0) to (x1, y1). Returns
-# the net at the far end.
-proc stem_repeaters {net name x0 y0 x1 y1 marks} {
-  set length [manhattan_um $x0 $y0 $x1 $y1]
+# Repeaters at marks along a path (stem_path). Returns the net at the far
+# end.
+proc stem_repeaters {net name path marks} {
   set k 0
   foreach mark $marks {
-    set fraction [expr {$length > 0 ? $mark / $length : 0.0}]
+    set x [lindex $path end 0]
+    set y [lindex $path end 1]
+    set walked 0.0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+      set stretch [manhattan_um {*}$a {*}$b]
+      if {$walked + $stretch >= $mark && $stretch > 0} {
+        set fraction [expr {($mark - $walked) / $stretch}]
+        set x [expr {round([lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0]))}]
+        set y [expr {round([lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1]))}]
+        break
+      }
+      set walked [expr {$walked + $stretch}]
+    }
     incr k
-    lassign [stem_cell $::stem_master ${name}_repeat_$k $net ${name}_repeat_${k}_net \
-               [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]] \
-      cell net
+    lassign [stem_cell $::stem_master ${name}_repeat_$k $net ${name}_repeat_${k}_net $x $y] cell net
   }
   return $net
 }
@@ -298,7 +417,9 @@ proc branch_loads {tree x y} {
 # leaves for this subtree.
 proc stem_build {tree net name x y inversions first_um} {
   lassign [subtree_point $tree $x $y] cx cy
-  set length [manhattan_um $x $y $cx $cy]
+  set path [stem_path $x $y $cx $cy]
+  set length [path_um $path]
+  if {[llength $path] > 2} { incr ::stem_detours }
   if {[lindex $tree 0] eq "leaf"} {
     set items [lindex $tree 1]
     set index $::stem_group($name)
@@ -308,7 +429,7 @@ proc stem_build {tree net name x y inversions first_um} {
     if {$::stem_inverting && ($inversions + [llength $marks]) % 2} {
       set marks [repeater_marks $length $first_um 1]
     }
-    set far_net [stem_repeaters $net $root $x $y $cx $cy $marks]
+    set far_net [stem_repeaters $net $root $path $marks]
     lassign [stem_cell $::stem_root_master $root $far_net ${name}_tree_$index $cx $cy] cell tree_net
     foreach item $items {
       [lindex $item 0] connect $tree_net
@@ -321,7 +442,7 @@ proc stem_build {tree net name x y inversions first_um} {
 
   set branch ${name}_branch_[incr ::stem_branch($name)]
   set marks [repeater_marks $length $first_um 0]
-  set far_net [stem_repeaters $net $branch $x $y $cx $cy $marks]
+  set far_net [stem_repeaters $net $branch $path $marks]
   lassign [stem_cell $::stem_branch_master $branch $far_net ${branch}_net $cx $cy] cell branch_net
   incr inversions [expr {[llength $marks] + $::stem_branch_inverting}]
   set loads [branch_loads $tree $cx $cy]
@@ -356,6 +477,7 @@ set row_pitch [$::stem_site getHeight]
 set site_step [$::stem_site getWidth]
 set ::stem_tree_nets {}
 set ::stem_groups    {}
+set ::stem_detours   0
 array unset ::stem_count
 array unset ::stem_branch
 
@@ -410,6 +532,7 @@ foreach clock {can_clk hclk} {
 global_connect
 
 # ---------------------------------------------------------------- summary
+puts "cts_stem: $::stem_detours stems run round a macro"
 foreach master [lsort [array names ::stem_count]] {
   puts [format "cts_stem: %-30s %5d cells" $master $::stem_count($master)]
 }
