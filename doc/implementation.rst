@@ -343,6 +343,9 @@ placement    SRAM capture registers moved beside   half-cycle path from the fall
              (``sram_capture.tcl``)
 routing      ``MAX_ROUTING_LAYER`` met4            signals on met1 to met4
 clock tree   ``HOLD_SLACK_MARGIN`` 0.03 ns         hold repair margin at both corners
+clock tree   stems run round a macro whose halo    8 stretches ran straight over SRAM banks and
+             their straight line enters            were routed round them (runs R20b, R21; trial
+             (``cts_stem.tcl``)                    R21s)
 routed       stem balance again on the extracted   balances on the wires that exist (run R19c)
 repair       clock latencies (``eco.tcl``)
 routed       relief: delay cells of the tree step  the tree step's padding on estimates left 48
@@ -356,6 +359,9 @@ repair       rules for it and the LEF's cut        capacitance at ss than sign-o
              resistances                           SPEF now equals sign-off's (trial R20c)
 routed       up to three antenna rounds after      the repair on the global route left 252 nets
 repair       the detailed route                    over the ratio in run R17 (trial R19a)
+routed       wire-buffer chains laid along a       bank 3's read data ran round its SRAM through
+repair       global-route detour taken out         up to 19 buffers to registers 9 to 30 um from
+             (``eco_chains.tcl``)                  their pins (run R21; trial R21a)
 ============ ===================================== ====================================================
 
 6.3 Targets

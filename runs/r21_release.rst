@@ -179,7 +179,7 @@ each net along its global route. A scan of R20's ``5_3_fillcell.odb``
 (which equals R21's) for runs of buffers, each but the last driving only
 the next, found 74 chains whose path from source pin through every buffer
 to the farthest load is over three times, and over 200 um more than, the
-distance from source to that load: 482 buffers, bank 2 and 3 read data,
+distance from source to that load: 524 buffers, bank 2 and 3 read data,
 ``u_context`` and ``u_route_table`` read data and a few long AHB and
 counter nets among them.
 

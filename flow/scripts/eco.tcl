@@ -153,10 +153,10 @@ lassign [eco_snapshot] cells_before nets_before
 # (eco_chains.tcl): those that span up to 150 um lose their buffers, and
 # longer ones are laid on the straight line from source to load. Their
 # antenna diodes go before the incremental route starts, and the buffers
-# after, so that the router routes the changed nets again. In R20b's
-# routed database, 72 chains had 482 buffers, and bank 3's read data
-# went around its SRAM; in trial R21a the incremental route then took
-# the joined read-data nets straight from pin to register.
+# after, so that the router routes the changed nets again. R20's routed
+# database (the same as R21's) held 74 chains of 524 buffers, bank 3's
+# read data round its SRAM among them; in trial R21a the incremental
+# route took the joined read-data nets straight from pin to register.
 source [file join $zgw_dir eco_chains.tcl]
 set eco_chains [eco_detour_chains 3 200]
 lassign [eco_split_chains $eco_chains 150] chains_short chains_long

@@ -6,11 +6,11 @@
 # Sourced by eco.tcl. The repair at global route (grt_layers.tcl) buffers
 # a net along its global route. Where that route detours, the buffers
 # stand along the detour, and every later route keeps it, since each
-# buffer's nets are short. On R20's routed database (run R20b), 72 chains
-# of 2 to 19 such buffers ran at least three times, and 200 um more than,
-# the distance from their source to their farthest load. Bank 3's
-# read-data nets were among them: 12 buffers around the SRAM from a pin
-# to a capture register 9 um away.
+# buffer's nets are short. On R20's routed database (the same as R21's),
+# 74 chains of 2 to 19 such buffers, 524 in all, ran at least three
+# times, and 200 um more than, the distance from their source to their
+# farthest load. Bank 3's read-data nets were among them: 12 buffers
+# round the SRAM from a pin to a capture register 9 um away.
 #
 # A chain is a run of buffers, each but the last driving only the next
 # (antenna diodes aside). Its length is the Manhattan path from the
