@@ -748,8 +748,9 @@ RTL equivalence           R21's sign-off rtl check failed. 4,207 of the 13,006 r
                           and every register's clock and reset were proved equal. The same
                           check passed on R20 with the same RTL and synthesised netlist, and
                           R21's equiv check (final netlist against the synthesised one)
-                          passed. The cause is not yet known, and the check is being run
-                          again alone.
+                          passed. Run alone on R21's build afterwards, the rtl check
+                          passed, 7 of 7 items. The machine had run out of memory during
+                          the whole run, and the failure is taken to come from that.
 Outline goal              R21: the die of 6,915,182 um2 is 1.1% over the goal of
                           6,841,000 um2, which was set from a smaller netlist without the
                           slot-table pipeline. The outline of section 2.1 is the one handed

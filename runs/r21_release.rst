@@ -101,11 +101,16 @@ paths of their attributes) and an equivalent final netlist (equiv passed):
 shown different: ``g_egress[2].u_egress.one_ahead``,
 ``u_verify.record_pending``, ``u_verify.store_valid``), 87 of 498 macro
 inputs, 228 registers found in the final netlist alone, against 4 in R20.
-R20's run counted 13,123 registers and proved 13,121. Its cause has not
-been read. The check ran while trial R21c held up to 13 GB beside it and
-was stopped by the out-of-memory handler at 13:49; whether that bears on
-the result is not known. A run of the rtl check alone on R21's build was
-started after the whole run (section 4).
+R20's run counted 13,123 registers and proved 13,121. The check ran
+while trial R21c held up to 13 GB beside it: the machine reached 48.2 GB
+used and 98 MB free at 13:47, when the out-of-memory handler stopped
+R21c. Run alone on R21's build afterwards (``signoff run --only rtl -j 1``,
+25 min, about 23 GB), the rtl check passed, 7 of 7 items, with the same
+note as R20's (2 of 39,984 compare points rest on 20,000 random cycles).
+The failure is therefore taken to come from the memory shortage; the
+release's verdict stays that of the whole run. A first run alone, at
+-j 2 beside the CI rehearsal, was stopped by the out-of-memory handler
+after 19 minutes.
 
 4. Own checks, clock report and views
 =====================================
@@ -325,8 +330,8 @@ Its reroute and the window on the final wires are not known.
   -0.265 ns on 8 ``u_verify`` endpoints, by OpenSTA on its views), and
   the ``u_verify`` queue registers, whose paths carry about 2.3 ns in
   four long nets.
-* The rtl check, failed on R21 and passed on R20 with the same RTL and
-  synthesised netlist; cause not read.
+* The rtl check, failed in the whole run when the machine ran out of
+  memory, and passed when run alone on the same build.
 * Slew and capacitance: 213 and 8 pins at ss, on a few long nets driven
   by wire buffers, most of the slew pins antenna diodes.
 * The clock window: context and egress up to 3.865 ns against 3.8, skew
@@ -335,4 +340,4 @@ Its reroute and the window on the final wires are not known.
   goal.
 
 Not run on R21: the flow after the release (R21a to R21c) in a full pass
-or a sign-off run, and the rtl check's cause.
+or a sign-off run.
