@@ -3432,6 +3432,69 @@ module sukhona_zgw_tb;
     return count;
   endfunction
 
+  // One routing entry is rewritten again and again, each write started in
+  // the cycle that ends the one before, while 8-byte PDUs of its ID complete
+  // back to back. Every value written sends the PDU to eth_bb alone with a
+  // CRC-32 trailer (profile 3 is CRC-32 as well), so each PDU must leave
+  // there whichever value verify reads, and NO_ROUTE must stay 0. The
+  // expectations are optional so that a lost PDU is reported by the count
+  // at the end, not by every frame after it.
+  localparam bit [7:0] RACE_ID   = 8'd77;
+  localparam int       RACE_PDUS = 100;
+
+  task automatic route_rewrite_race(int stream, bit [31:0] first_entry, bit [31:0] second_entry);
+    pdu_record pdu;
+    bit [31:0] unused;
+    bit [31:0] entry;
+    int        response;
+    int        writes;
+    int        sent_before;
+    int        sent;
+    bit        stop;
+    string     when;
+
+    when = $sformatf("routing entry %0d rewritten during lookups, %0d PDUs on %s, entries %08x and %08x",
+                     RACE_ID, RACE_PDUS, stream_name(stream), first_entry, second_entry);
+    write_route(RACE_ID, first_entry);
+    wait_drained($sformatf("before %s", when));
+    sent_before = delivered[BUS_BB][stream];
+    optional_bus[BUS_BB] = 1'b1;
+    for (int i = 0; i < RACE_PDUS; i++) begin
+      pdu = new_pdu(stream, RACE_ID, 8, choose_counter(RACE_ID));
+      push_segment(stream, pdu, 0, 8, 1'b1, 0, 1'b1);
+    end
+
+    // Writes until every decision is made, 16 cycles after the last word.
+    // Each write after the first has its address phase in the last cycle
+    // of the one before.
+    writes = 0;
+    stop   = 1'b0;
+    fork
+      while (!stop) begin
+        entry = (writes % 2 == 0) ? first_entry : second_entry;
+        ahb_transfer(1'b1, route_address(RACE_ID), entry, 3'd2, unused, response, writes > 0);
+        if (response != AHB_OKAY)
+          fail($sformatf("%s: write %0d answered %0d", when, writes, response));
+        writes++;
+      end
+      begin
+        while (!stream_idle(stream))
+          @(negedge core_clk);
+        repeat (32) @(negedge core_clk);
+        stop = 1'b1;
+      end
+    join
+    route_model[RACE_ID] = entry;
+    $display("note: %s: %0d writes", when, writes);
+
+    wait_drained(when, 4000);
+    optional_bus[BUS_BB] = 1'b0;
+    sent = delivered[BUS_BB][stream] - sent_before;
+    if (sent != RACE_PDUS)
+      fail($sformatf("%s: %0d PDUs left on eth_bb, expected %0d", when, sent, RACE_PDUS));
+    check_statistics(when);
+  endtask
+
   task automatic test_ahb();
     bit [7:0]      ids[$];
     bit [31:0]     data;
@@ -3573,6 +3636,13 @@ module sukhona_zgw_tb;
     wait_traffic(sw_config);
     wait_drained("routes changed during traffic");
     check_counters({8'd5, 8'd6, 8'd7, 8'd9});
+
+    // Route writes meeting the lookups of the same entry
+    ahb_write(REG_BUS_LIMIT, 32'h0020_2020);
+    route_rewrite_race(STREAM_SW, 32'h8000_0001, 32'h8000_0001);
+    route_rewrite_race(STREAM_CAN, 32'h8000_0001, 32'h8000_0001);
+    route_rewrite_race(STREAM_SW, 32'h8000_0001, 32'hFF00_FFF1);
+    ahb_write(REG_BUS_LIMIT, BUS_LIMIT_RESET);
 
     // Counter accesses and statistics reads during back-to-back 8-byte PDUs
     id_range(ids, 16, 16);
