@@ -2058,6 +2058,21 @@ module sukhona_zgw_tb;
         stat_exact[i] = 1'b1;
       end
     can_reset_idle();
+
+    // Long resets with sw_in_ at full rate, then resets in mid core cycle
+    id_range(sw_ids, 0, 64);
+    route_ids(sw_ids, route_entry(MASK_BB | MASK_CAN, 0, 0, 2, 0));
+    can_reset_held(32, 8, 20000);
+    can_reset_held(20, 8, 4000);
+    can_reset_held(32, 0, 4000);
+    can_reset_held(20, 0, 4000);
+    can_reset_held(32, 32'h400, 4000);
+    can_reset_held(20, 32'h400, 4000);
+    can_reset_mid_cycle();
+    ahb_write(REG_BUS_LIMIT, BUS_LIMIT_RESET);
+    ahb_write(REG_EGRESS_TIMEOUT, EGRESS_TIMEOUT_RESET);
+    check_statistics("CAN-FD resets");
+    check_idle_status("CAN-FD resets");
   endtask
 
   // A CAN-FD reset with the block idle. No PDU is being sent, so none may
@@ -2092,6 +2107,227 @@ module sukhona_zgw_tb;
                      stat_read[ST_CAN_TIMEOUT_DROPS] - drops_before));
     check_statistics("PDUs after an idle CAN-FD reset");
     check_counters(ids);
+  endtask
+
+  // CAN-FD statistics while can_out_ may drop PDUs, read against the PDUs
+  // routed to CAN-FD and those seen on can_out_ since the last call
+  int can_routed_mark;
+  int can_delivered_mark;
+  int can_stat_mark[3];
+
+  task automatic mark_can_statistics();
+    read_statistics();
+    can_routed_mark    = routed_count[BUS_CAN];
+    can_delivered_mark = delivered[BUS_CAN][STREAM_SW];
+    can_stat_mark      = '{stat_read[ST_CAN_SENT], stat_read[ST_CAN_LIMIT_DROPS],
+                           stat_read[ST_CAN_TIMEOUT_DROPS]};
+    stat_exact[ST_CAN_SENT]          = 1'b0;
+    stat_exact[ST_CAN_LIMIT_DROPS]   = 1'b0;
+    stat_exact[ST_CAN_TIMEOUT_DROPS] = 1'b0;
+  endtask
+
+  // Every PDU routed to CAN-FD is counted once, as sent or as dropped. A
+  // PDU is counted as sent when its last word enters the egress FIFO, and
+  // the words in the FIFO are lost at a CAN-FD reset, so up to lost_allowed
+  // PDUs counted as sent may not leave on can_out_. Returns the number
+  // dropped.
+  task automatic check_can_accounts(string when, int lost_allowed, output int dropped);
+    int routed;
+    int left;
+    int sent;
+    int limit_drops;
+    int timeout_drops;
+
+    read_statistics();
+    routed        = routed_count[BUS_CAN] - can_routed_mark;
+    left          = delivered[BUS_CAN][STREAM_SW] - can_delivered_mark;
+    sent          = 16'(stat_read[ST_CAN_SENT] - can_stat_mark[0]);
+    limit_drops   = 16'(stat_read[ST_CAN_LIMIT_DROPS] - can_stat_mark[1]);
+    timeout_drops = 16'(stat_read[ST_CAN_TIMEOUT_DROPS] - can_stat_mark[2]);
+    dropped       = limit_drops + timeout_drops;
+    if (sent < left || sent > left + lost_allowed)
+      fail($sformatf("%s: CAN_SENT rose by %0d and %0d PDUs left on can_out, expected %0d to %0d more counted than left",
+                     when, sent, left, 0, lost_allowed));
+    if (sent + dropped != routed)
+      fail($sformatf("%s: of %0d PDUs routed to CAN-FD, %0d left on can_out, CAN_SENT rose by %0d, and CAN_LIMIT_DROPS %0d + CAN_TIMEOUT_DROPS %0d count %0d, expected %0d",
+                     when, routed, left, sent, limit_drops, timeout_drops, dropped, routed - sent));
+    stat_model[ST_CAN_SENT]          = stat_read[ST_CAN_SENT];
+    stat_model[ST_CAN_LIMIT_DROPS]   = stat_read[ST_CAN_LIMIT_DROPS];
+    stat_model[ST_CAN_TIMEOUT_DROPS] = stat_read[ST_CAN_TIMEOUT_DROPS];
+    stat_exact[ST_CAN_SENT]          = 1'b1;
+    stat_exact[ST_CAN_LIMIT_DROPS]   = 1'b1;
+    stat_exact[ST_CAN_TIMEOUT_DROPS] = 1'b1;
+  endtask
+
+  task automatic assert_can_reset();
+    entry_queue queue;
+    can_rst_n = 1'b0;
+    can_quiet = 1'b1;
+    discard_frame(BUS_CAN);
+    optional_bus[BUS_CAN] = 1'b1;
+    for (int stream = 0; stream < 2; stream++) begin
+      queue = expect_q[queue_index(BUS_CAN, stream)];
+      foreach (queue.items[i])
+        queue.items[i].optional = 1'b1;
+    end
+  endtask
+
+  // PDUs kept for CAN-FD may leave only after the release handshake, so
+  // no drain may start before then.
+  task automatic release_can_reset();
+    @(negedge can_clk);
+    can_rst_n = 1'b1;
+    can_quiet = 1'b0;
+    repeat (200) @(negedge core_clk);
+  endtask
+
+  // A CAN-FD reset held for many cycles while sw_in_ offers 16-byte PDUs
+  // at one word per cycle, each routed to eth_bb and can_out_. From a short
+  // start-up on, sw_in_ and eth_bb must carry one word in every cycle of
+  // the reset, and the PDUs for CAN-FD that cannot leave are dropped and
+  // counted.
+  localparam int HELD_STARTUP = 100;
+  localparam int HELD_TAIL    = 100;
+
+  task automatic can_reset_held(int can_limit, int timeout, int held_cycles);
+    bit [7:0]      ids[$];
+    traffic_config config_;
+    longint        assert_cycle;
+    longint        window_cycles;
+    longint        sw_words;
+    longint        bb_words;
+    longint        stalls;
+    real           sw_rate;
+    real           bb_rate;
+    int            dropped;
+    string         when;
+
+    when = $sformatf("CAN-FD reset held %0d cycles, CAN-FD limit %0d, EGRESS_TIMEOUT %0d",
+                     held_cycles, can_limit, timeout);
+    ahb_write(REG_BUS_LIMIT, {10'h0, 6'(can_limit), 2'b00, 6'd32, 2'b00, 6'd32});
+    ahb_write(REG_EGRESS_TIMEOUT, 32'(timeout));
+    wait_drained($sformatf("before %s", when));
+    mark_can_statistics();
+
+    @(negedge can_clk);
+    #4.3;
+    assert_can_reset();
+    assert_cycle = core_cycle;
+    $display("note: %s: can_rst_n asserted at %t", when, $realtime);
+
+    // More PDUs than the reset can take, ended by traffic_finish
+    id_range(ids, 0, 64);
+    config_              = new();
+    config_.stream       = STREAM_SW;
+    config_.count        = held_cycles;
+    config_.min_length   = 16;
+    config_.max_length   = 16;
+    config_.max_segments = 1;
+    config_.ids          = ids;
+    start_traffic(config_);
+
+    // Words per cycle from the end of the start-up to shortly before the release
+    while (core_cycle < assert_cycle + HELD_STARTUP)
+      @(negedge core_clk);
+    window_cycles = core_cycle;
+    sw_words      = in_words_taken[STREAM_SW];
+    bb_words      = monitor[BUS_BB].words_taken;
+    stalls        = in_stall_cycles[STREAM_SW];
+    stall_watch[STREAM_SW] = 1'b1;
+    while (core_cycle < assert_cycle + held_cycles - HELD_TAIL)
+      @(negedge core_clk);
+    stall_watch[STREAM_SW] = 1'b0;
+    window_cycles = core_cycle - window_cycles;
+    sw_words      = in_words_taken[STREAM_SW] - sw_words;
+    bb_words      = monitor[BUS_BB].words_taken - bb_words;
+    stalls        = in_stall_cycles[STREAM_SW] - stalls;
+    traffic_finish[STREAM_SW] = 1'b1;
+
+    while (core_cycle < assert_cycle + held_cycles)
+      @(negedge core_clk);
+    release_can_reset();
+    $display("note: %s: can_rst_n released at %t", when, $realtime);
+    wait_traffic(config_);
+    traffic_finish[STREAM_SW] = 1'b0;
+    wait_drained(when);
+    optional_bus[BUS_CAN] = 1'b0;
+
+    sw_rate = real'(sw_words) / real'(window_cycles);
+    bb_rate = real'(bb_words) / real'(window_cycles);
+    $display("note: %s: sw_in_ %0.4f and eth_bb %0.4f words per cycle over %0d cycles, sw_in_ready 0 in %0d",
+             when, sw_rate, bb_rate, window_cycles, stalls);
+    if (sw_rate < 1.0)
+      fail($sformatf("%s: sw_in_ carried %0.4f words per cycle from cycle %0d to %0d of the reset (sw_in_ready 0 in %0d cycles), expected 1.0",
+                     when, sw_rate, HELD_STARTUP, held_cycles - HELD_TAIL, stalls));
+    if (bb_rate < 1.0)
+      fail($sformatf("%s: eth_bb carried %0.4f words per cycle from cycle %0d to %0d of the reset, expected 1.0",
+                     when, bb_rate, HELD_STARTUP, held_cycles - HELD_TAIL));
+
+    check_can_accounts(when, 0, dropped);
+    $display("note: %s: %0d PDUs dropped for CAN-FD", when, dropped);
+    check_statistics(when);
+    check_idle_status(when);
+  endtask
+
+  // CAN-FD resets with can_out_ready low, swept cycle by cycle from the
+  // decision of a 32-byte CAN-FD PDU, as long as the egress FIFO, through
+  // the writes of its words to the FIFO full with a word of the 16-byte PDU
+  // behind it waiting. In each cycle the reset falls once in the first half
+  // of the core_clk cycle and once in the second. Every slot must come back
+  // after each reset, so that a leak would add up over the trials.
+  localparam int MID_CYCLE_FIRST = 18;
+  localparam int MID_CYCLE_LAST  = 29;
+
+  task automatic can_reset_mid_cycle();
+    bit [7:0]  ids[$];
+    pdu_record pdu;
+    pdu_record behind;
+    real       first_half[3]  = '{0.3, 2.9, 6.1};
+    real       second_half[3] = '{6.7, 9.4, 12.5};
+    real       offset;
+    int        delay;
+    int        trials;
+    int        dropped;
+    int        total_dropped;
+    string     when;
+
+    id_range(ids, 200, 8);
+    route_ids(ids, route_entry(MASK_CAN, 0, 0, 1, 0));
+    ahb_write(REG_BUS_LIMIT, BUS_LIMIT_RESET);
+    ahb_write(REG_EGRESS_TIMEOUT, EGRESS_TIMEOUT_RESET);
+    wait_drained("before the CAN-FD resets in mid core cycle");
+    trials        = 2 * (MID_CYCLE_LAST - MID_CYCLE_FIRST + 1);
+    total_dropped = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      delay  = MID_CYCLE_FIRST + trial / 2;
+      offset = (trial % 2 == 0) ? first_half[(trial / 2) % 3] : second_half[(trial / 2) % 3];
+      when   = $sformatf("CAN-FD reset %0.1f ns after the core_clk edge %0d cycles after the last word of a 32-byte PDU",
+                         offset, delay);
+      mark_can_statistics();
+      monitor[BUS_CAN].ready_mode = READY_LOW;
+      send_pdu(STREAM_SW, ids[trial % 8], 32, 1, pdu);
+      send_pdu(STREAM_SW, ids[(trial + 1) % 8], 16, 1, behind);
+      while (pdu.done_cycle < 0)
+        @(negedge core_clk);
+
+      while (core_cycle < pdu.done_cycle + delay - 1)
+        @(negedge core_clk);
+      @(posedge core_clk);
+      #(offset);
+      assert_can_reset();
+      repeat (6) @(negedge can_clk);
+      release_can_reset();
+      monitor[BUS_CAN].ready_mode = READY_ALWAYS;
+
+      wait_drained(when, 4000);
+      optional_bus[BUS_CAN] = 1'b0;
+      // Only the 32-byte PDU fits the FIFO whole, so at most it is lost as sent
+      check_can_accounts(when, 1, dropped);
+      total_dropped += dropped;
+      check_idle_status(when);
+    end
+    $display("note: %0d CAN-FD resets in mid core cycle, %0d PDUs dropped", trials, total_dropped);
+    check_statistics("CAN-FD resets in mid core cycle");
   endtask
 
   task automatic test_reset_ahb();
