@@ -2330,14 +2330,91 @@ module sukhona_zgw_tb;
     check_statistics("CAN-FD resets in mid core cycle");
   endtask
 
-  task automatic test_reset_ahb();
-    bit [7:0]  sw_ids[$];
-    bit [7:0]  can_ids[$];
-    bit [31:0] data;
+  // hresetn falls at a swept point of the data phase of a single write to a
+  // routing entry, with the slave otherwise idle and the core running. The
+  // transfer before it goes to another entry, so that a request torn
+  // between the two would show. The entry must then hold its old or its new
+  // value, no other register or entry may change, and the first read after
+  // the release, in its first cycle, and a later write and read must work.
+  localparam bit [7:0] TORN_ID    = 8'd77;
+  localparam bit [7:0] TORN_OTHER = 8'd178;
+
+  task automatic ahb_reset_in_data_phase(int cycle, realtime offset, int trial);
     bit [31:0] old_entry;
     bit [31:0] new_entry;
     bit [31:0] other_entry;
+    bit [31:0] data;
     int        response;
+    string     when;
+
+    when        = $sformatf("hresetn %0.1f ns into data phase cycle %0d of a route write", offset,
+                            cycle);
+    old_entry   = 32'h3C5A_0F96 + 32'h0101_0101 * trial;
+    new_entry   = ~old_entry;
+    other_entry = 32'hA5C3_5A3C ^ (32'h0001_0001 << (trial % 16));
+    write_route(TORN_ID, old_entry);
+    write_route(TORN_OTHER, other_entry);
+
+    // Address phase, then the reset at the offset from the edge that
+    // starts data phase cycle 1
+    while (ahb_busy)
+      @(negedge hclk);
+    ahb_busy = 1'b1;
+    @(negedge hclk);
+    hsel   = 1'b1;
+    haddr  = route_address(TORN_ID);
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize  = 3'd2;
+    while (hreadyout !== 1'b1)
+      @(negedge hclk);
+    @(posedge hclk);
+    fork
+      begin
+        @(negedge hclk);
+        ahb_idle_pins();
+        hwdata = new_entry;
+      end
+      begin
+        repeat (cycle - 1) @(posedge hclk);
+        #(offset);
+        if (hreadyout === 1'b1)
+          fail($sformatf("%s: the write ended before the reset", when));
+        hresetn = 1'b0;
+      end
+    join
+    repeat (3) @(negedge hclk);
+    ahb_idle_pins();
+    hresetn  = 1'b1;
+    ahb_busy = 1'b0;
+
+    ahb_transfer(1'b0, route_address(TORN_ID), '0, 3'd2, data, response, 1'b1);
+    if (response != AHB_OKAY)
+      fail($sformatf("%s: first read after the release answered %0d", when, response));
+    else if (data != old_entry && data != new_entry)
+      fail($sformatf("%s: route %0d reads %08x, expected %08x or %08x", when, TORN_ID, data,
+                     old_entry, new_entry));
+    else
+      $display("note: %s: route %0d holds the %s value", when, TORN_ID,
+               (data == new_entry) ? "new" : "old");
+    ahb_expect(route_address(TORN_OTHER), other_entry, 32'hFFFF_FFFF, when);
+    ahb_expect(REG_AGE_LIMIT, AGE_LIMIT_RESET, 32'h0000_FFFF, when);
+    ahb_expect(REG_BUS_LIMIT, BUS_LIMIT_RESET, 32'h003F_3F3F, when);
+    ahb_expect(REG_EGRESS_TIMEOUT, EGRESS_TIMEOUT_RESET, 32'h0000_FFFF, when);
+    write_route(TORN_ID, old_entry ^ 32'h00FF_FF00);
+    ahb_expect(route_address(TORN_ID), old_entry ^ 32'h00FF_FF00, 32'hFFFF_FFFF, when);
+  endtask
+
+  task automatic test_reset_ahb();
+    bit [7:0]      sw_ids[$];
+    bit [7:0]      can_ids[$];
+    bit [31:0]     data;
+    bit [31:0]     old_entry;
+    bit [31:0]     new_entry;
+    bit [31:0]     other_entry;
+    int            response;
+    real           offsets[6] = '{0.2, 5.1, 10.3, 15.6, 19.6, 19.9};
+    traffic_config sw_config;
 
     route_mixed();
     old_entry   = route_entry(MASK_BB, 1, 0, 0, 7) | 32'h0000_0C00;
@@ -2391,6 +2468,20 @@ module sukhona_zgw_tb;
     check_statistics("AHB reset");
     check_idle_status("AHB reset");
     check_counters({8'd0, 8'd13, 8'd35, 8'd130});
+
+    // hresetn in the data phase of a route write, with PDUs in flight
+    id_range(sw_ids, 0, 32);
+    sw_config = moderate_traffic(STREAM_SW, 2000, sw_ids, 1'b0);
+    start_traffic(sw_config);
+    for (int cycle = 1; cycle <= 4; cycle++)
+      foreach (offsets[i])
+        ahb_reset_in_data_phase(cycle, offsets[i], 6 * (cycle - 1) + i);
+    traffic_finish[STREAM_SW] = 1'b1;
+    wait_traffic(sw_config);
+    traffic_finish[STREAM_SW] = 1'b0;
+    wait_drained("hresetn in the data phase of a route write");
+    check_statistics("hresetn in the data phase of a route write");
+    check_idle_status("hresetn in the data phase of a route write");
   endtask
 
   // ==========================================================================
