@@ -324,8 +324,10 @@ module sukhona_zgw
   logic                     can_in_fifo_rd_busy;
 
   zgw_cdc_fifo #(
-    .WIDTH (SEG_WORD_BITS),
-    .DEPTH (FIFO_DEPTH)
+    .WIDTH         (SEG_WORD_BITS),
+    .DEPTH         (FIFO_DEPTH),
+    .WR_PEER_CLEAR (1'b1),
+    .RD_PEER_CLEAR (1'b0)
   ) u_can_in_fifo (
     .wr_clk        (can_clk),
     .wr_rst_n      (can_reset_n),
@@ -983,8 +985,10 @@ module sukhona_zgw
   logic [OUT_WORD_BITS-1:0] can_out_word;
 
   zgw_cdc_fifo #(
-    .WIDTH (OUT_WORD_BITS),
-    .DEPTH (FIFO_DEPTH)
+    .WIDTH         (OUT_WORD_BITS),
+    .DEPTH         (FIFO_DEPTH),
+    .WR_PEER_CLEAR (1'b0),
+    .RD_PEER_CLEAR (1'b1)
   ) u_can_out_fifo (
     .wr_clk        (gclk_egress),
     .wr_rst_n      (core_reset_n),
@@ -1118,6 +1122,8 @@ module sukhona_zgw
     .route_addr        (route_addr),
     .route_wdata       (route_wdata),
     .route_rdata       (route_rdata),
+    .route_rd_en       (route_rd_en),
+    .route_rd_addr     (route_rd_addr),
     .ctr_ahb_req       (ctr_ahb_req),
     .ctr_ahb_write     (ctr_ahb_write),
     .ctr_ahb_addr      (ctr_ahb_addr),

@@ -31,18 +31,23 @@ module zgw_ahb (
   input  logic        resp_error
 );
 
+  // ISSUE loads the request fields and SEND moves the toggle. Neither code
+  // is left with its bits partly cleared by hresetn as the other one, so an
+  // assertion at an edge never moves the toggle with half-loaded fields.
   typedef enum logic [2:0] {
-    IDLE,
-    ISSUE,
-    WAIT,
-    ERROR_FIRST,
-    ERROR_LAST
+    IDLE        = 3'b000,
+    ISSUE       = 3'b001,
+    WAIT        = 3'b010,
+    ERROR_FIRST = 3'b011,
+    ERROR_LAST  = 3'b100,
+    SEND        = 3'b110
   } state_t;
 
   localparam int         HISTORY_BITS = 6;
   localparam logic [1:0] NONSEQ       = 2'b10;
   localparam logic [1:0] SEQ          = 2'b11;
 
+  (* fsm_encoding = "none" *)
   state_t                  state;
   logic                    address_phase;
   logic                    bad_transfer;
@@ -55,6 +60,8 @@ module zgw_ahb (
   logic                    core_reset_settled;
   logic                    reset_seen;
   logic                    in_reset;
+  logic                    field_load;
+  logic                    toggle_move;
 
   // ---------------------------------------------------------------- core domain status
   // Neither synchroniser is reset by hresetn. Both must keep tracking the core
@@ -102,20 +109,24 @@ module zgw_ahb (
 
   assign core_reset_settled = &core_reset_history;
 
+  assign field_load  = !in_reset && (state == ISSUE) && core_running && !pending;
+  assign toggle_move = !in_reset && (state == SEND) && core_running;
+
   always_ff @(posedge hclk) begin
     if (in_reset) begin
       if (core_reset_settled) begin
         req_toggle <= 1'b0;
       end
-    end else if ((state == ISSUE) && core_running && !pending) begin
+    end else if (toggle_move) begin
       req_toggle <= !req_toggle;
     end
   end
 
   // ---------------------------------------------------------------- request fields
-  // Held from the issue until the next issue, across both resets.
+  // Loaded one edge ahead of the toggle and held until the next request,
+  // across both resets. hwdata stays valid because hreadyout is 0.
   always_ff @(posedge hclk) begin
-    if (!in_reset && (state == ISSUE) && core_running && !pending) begin
+    if (field_load) begin
       req_tag   <= !req_toggle;
       req_write <= capture_write;
       req_addr  <= capture_addr;
@@ -152,6 +163,15 @@ module zgw_ahb (
             state <= ERROR_FIRST;
             hresp <= 1'b1;
           end else if (!pending && !in_reset) begin
+            state <= SEND;
+          end
+        end
+
+        SEND: begin
+          if (!core_running) begin
+            state <= ERROR_FIRST;
+            hresp <= 1'b1;
+          end else begin
             state <= WAIT;
           end
         end
@@ -192,6 +212,12 @@ module zgw_ahb (
         end
       endcase
     end
+  end
+
+  // ---------------------------------------------------------------- checks
+  always @(posedge hclk) begin
+    assert (!(field_load && toggle_move))
+      else $error("zgw_ahb: request toggle moved at an edge that loads the request fields");
   end
 
 endmodule

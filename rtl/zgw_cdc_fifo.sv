@@ -5,7 +5,13 @@
 
 module zgw_cdc_fifo #(
   parameter int WIDTH = zgw_pkg::SEG_WORD_BITS,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+
+  // A port-facing ready or valid flop is also cleared at once by the other
+  // side's reset. A flop read by logic that keeps running is not, and sees
+  // that reset only through the handshake synchronisers.
+  parameter bit WR_PEER_CLEAR = 1'b1,
+  parameter bit RD_PEER_CLEAR = 1'b1
 ) (
   // write side
   input  logic             wr_clk,
@@ -88,14 +94,18 @@ module zgw_cdc_fifo #(
   // itself, so the write ready can be held low from the first moment of
   // that reset and is still low when the reset releases. It feeds only the
   // ready flop, which the same reset clears.
-  zgw_sync2 #(
-    .RESET_VALUE (1'b1)
-  ) u_rd_request_early_at_wr (
-    .clk   (wr_clk),
-    .rst_n (rd_rst_n),
-    .d     (rd_request),
-    .q     (rd_request_early_at_wr)
-  );
+  if (WR_PEER_CLEAR) begin : g_wr_peer_clear
+    zgw_sync2 #(
+      .RESET_VALUE (1'b1)
+    ) u_rd_request_early_at_wr (
+      .clk   (wr_clk),
+      .rst_n (rd_rst_n),
+      .d     (rd_request),
+      .q     (rd_request_early_at_wr)
+    );
+  end else begin : g_wr_own_clear
+    assign rd_request_early_at_wr = 1'b0;
+  end
 
   zgw_sync2 #(
     .RESET_VALUE (1'b0)
@@ -139,14 +149,18 @@ module zgw_cdc_fifo #(
   );
 
   // ---------------------------------------------------------------- crossings into the read side
-  zgw_sync2 #(
-    .RESET_VALUE (1'b1)
-  ) u_wr_request_early_at_rd (
-    .clk   (rd_clk),
-    .rst_n (wr_rst_n),
-    .d     (wr_request),
-    .q     (wr_request_early_at_rd)
-  );
+  if (RD_PEER_CLEAR) begin : g_rd_peer_clear
+    zgw_sync2 #(
+      .RESET_VALUE (1'b1)
+    ) u_wr_request_early_at_rd (
+      .clk   (rd_clk),
+      .rst_n (wr_rst_n),
+      .d     (wr_request),
+      .q     (wr_request_early_at_rd)
+    );
+  end else begin : g_rd_own_clear
+    assign wr_request_early_at_rd = 1'b0;
+  end
 
   zgw_sync2 #(
     .RESET_VALUE (1'b0)
@@ -228,9 +242,10 @@ module zgw_cdc_fifo #(
   end
 
   // ---------------------------------------------------------------- write ready
-  // Cleared at once by a reset of either side. Its input is 0 whenever
-  // either reset releases, so the release cannot upset it.
-  assign wr_ready_rst_n = wr_rst_n && rd_rst_n;
+  // With WR_PEER_CLEAR it is cleared at once by a reset of either side, and
+  // its input is 0 whenever either reset releases, so the release cannot
+  // upset it.
+  assign wr_ready_rst_n = WR_PEER_CLEAR ? (wr_rst_n && rd_rst_n) : wr_rst_n;
 
   always_ff @(posedge wr_clk or negedge wr_ready_rst_n) begin
     if (!wr_ready_rst_n) begin
@@ -281,7 +296,7 @@ module zgw_cdc_fifo #(
   // ---------------------------------------------------------------- read valid and data
   // A word is read only once the synchronised write pointer has passed it,
   // so the storage flops are stable whenever rd_data is used.
-  assign rd_valid_rst_n = rd_rst_n && wr_rst_n;
+  assign rd_valid_rst_n = RD_PEER_CLEAR ? (rd_rst_n && wr_rst_n) : rd_rst_n;
   assign rd_data        = storage[rd_binary[ADDR_BITS-1:0]];
 
   always_ff @(posedge rd_clk or negedge rd_valid_rst_n) begin
@@ -290,6 +305,17 @@ module zgw_cdc_fifo #(
     end else begin
       rd_valid <= rd_running && !wr_request_early_at_rd && !rd_empty_next;
     end
+  end
+
+  // ---------------------------------------------------------------- checks
+  always @(posedge wr_clk) begin
+    assert (WR_PEER_CLEAR || wr_ready_rst_n || !wr_rst_n)
+      else $error("zgw_cdc_fifo: write ready cleared by the read side's reset");
+  end
+
+  always @(posedge rd_clk) begin
+    assert (RD_PEER_CLEAR || rd_valid_rst_n || !rd_rst_n)
+      else $error("zgw_cdc_fifo: read valid cleared by the write side's reset");
   end
 
 endmodule

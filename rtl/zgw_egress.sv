@@ -504,7 +504,10 @@ module zgw_egress #(
   assign drop_go = fifo_peer_reset && (count != 2'd0) && !ctr_wait && !ctr_1 && !ctr_2
                 && !row_1 && !row_2 && (done_count != 2'd2) && started && clk_en;
 
-  assign flush_ok  = flushing && started && clk_en && (done_count != 2'd2) && !emit_last && !drop_go;
+  // The queue is also flushed throughout a CAN-FD reset, so that PDUs for
+  // this bus do not hold their slots until the reset ends.
+  assign flush_ok  = (flushing || fifo_peer_reset) && started && clk_en && (done_count != 2'd2)
+                  && !emit_last && !drop_go;
   assign flush_pop = q_valid && flush_ok;
 
   // ---------------------------------------------------------------- row buffers

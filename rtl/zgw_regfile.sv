@@ -52,6 +52,8 @@ module zgw_regfile (
   output logic [7:0]  route_addr,
   output logic [31:0] route_wdata,
   input  logic [31:0] route_rdata,
+  input  logic        route_rd_en,
+  input  logic [7:0]  route_rd_addr,
 
   // zgw_counter_port
   output logic        ctr_ahb_req,
@@ -86,6 +88,7 @@ module zgw_regfile (
   logic        request_sync_q;
   logic        request_new;
   logic        request_valid;
+  logic        route_collide;
   logic        ctr_request;
 
   logic        space_control;
@@ -193,7 +196,9 @@ module zgw_regfile (
         end
 
         ROUTE_ACCESS: begin
-          state <= ROUTE_WAIT;
+          if (!route_collide) begin
+            state <= ROUTE_WAIT;
+          end
         end
 
         ROUTE_WAIT: begin
@@ -225,8 +230,11 @@ module zgw_regfile (
 
   // ---------------------------------------------------------------- table ports
   // The sweep owns port 0 of u_route_table while init_active is 1, and the
-  // bridge starts no table access until it falls.
-  assign route_en    = init_active ? (init_addr[9:8] == 2'b00) : (state == ROUTE_ACCESS);
+  // bridge starts no table access until it falls. A write waits while
+  // verify reads the same entry through port 1 at this edge, because the
+  // macro's read data is undefined when a write meets a read of its word.
+  assign route_collide = req_write && route_rd_en && (route_rd_addr == req_addr[9:2]);
+  assign route_en    = init_active ? (init_addr[9:8] == 2'b00) : ((state == ROUTE_ACCESS) && !route_collide);
   assign route_we    = init_active || req_write;
   assign route_addr  = init_active ? init_addr[7:0] : req_addr[9:2];
   assign route_wdata = init_active ? '0 : req_wdata;

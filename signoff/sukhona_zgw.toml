@@ -83,20 +83,21 @@ scheme = "qualified"
 from   = ["u_can_in_fifo.storage", "u_can_out_fifo.storage"]
 reason = "a word is read only after the Gray write pointer that covers it has passed the reader's synchroniser"
 
-# Each FIFO side's synchronised reset clears the other side's ready or valid
-# flop and sets its early request synchroniser at once. The core reset also
-# clears the can_out port register.
+# A core reset clears the CAN-FD side's port-facing flops at once: the
+# ingress FIFO's write ready and its early request synchroniser, the egress
+# FIFO's read valid and its early request synchroniser, and the can_out port
+# register. A CAN-FD reset clears no core-domain flop; the core side sees it
+# through the handshake synchronisers alone.
 [[crossing]]
 scheme = "other"
-from   = ["u_core_reset.u_sync.q", "u_can_reset.u_sync.q"]
-to     = ["u_can_in_fifo.wr_ready", "u_can_in_fifo.rd_valid",
-          "u_can_out_fifo.wr_ready", "u_can_out_fifo.rd_valid",
-          "u_can_in_fifo.u_rd_request_early_at_wr.first_stage", "u_can_in_fifo.u_rd_request_early_at_wr.q",
-          "u_can_in_fifo.u_wr_request_early_at_rd.first_stage", "u_can_in_fifo.u_wr_request_early_at_rd.q",
-          "u_can_out_fifo.u_rd_request_early_at_wr.first_stage", "u_can_out_fifo.u_rd_request_early_at_wr.q",
-          "u_can_out_fifo.u_wr_request_early_at_rd.first_stage", "u_can_out_fifo.u_wr_request_early_at_rd.q",
+from   = ["u_core_reset.u_sync.q"]
+to     = ["u_can_in_fifo.wr_ready", "u_can_out_fifo.rd_valid",
+          "u_can_in_fifo.g_wr_peer_clear.u_rd_request_early_at_wr.first_stage",
+          "u_can_in_fifo.g_wr_peer_clear.u_rd_request_early_at_wr.q",
+          "u_can_out_fifo.g_rd_peer_clear.u_wr_request_early_at_rd.first_stage",
+          "u_can_out_fifo.g_rd_peer_clear.u_wr_request_early_at_rd.q",
           "u_can_out_port.out_valid", "u_can_out_port.out_data"]
-reason = "assertion is asynchronous on purpose, and at the release each ready or valid flop takes 0 while the early copy of the request still reads 1 for two cycles, so no valid flop resolves a changing value and no data is used before its valid rises"
+reason = "assertion is asynchronous on purpose, so can_in_ready and can_out_valid are 0 from the first moment of a core reset; the CAN-FD side's pointers and storage that the cleared ready or valid may upset are cleared by the reset handshake before the core side reads them again, and at the release each cleared flop takes 0 while the early copy of the request still reads 1 for two cycles"
 
 # The initialisation sweep holds the CAN-FD writer not ready.
 [[crossing]]
