@@ -228,9 +228,12 @@ measures the decision latency as that port latency less 6.
 
 A passed PDU is queued for each bus in its bus mask. Each bus holds at most
 ``BUS_LIMIT`` slots at once. A PDU whose bus is at its limit is dropped for
-that bus alone and counted in the bus's ``LIMIT_DROPS``. Each bus sends its
-PDUs in the order they passed verify. PDUs of one stream pass verify in the
-order they complete; between the two streams the order is free.
+that bus alone and counted in the bus's ``LIMIT_DROPS``. A slow bus that
+does not time out keeps its slots, and once 24 complete slots wait, both
+streams are held (specification rule D17), so the other buses slow with it.
+Each bus sends its PDUs in the order they passed verify. PDUs of one stream
+pass verify in the order they complete. Between the two streams the order is
+free.
 
 For each PDU that it sends, an egress unit takes the bus's counter for that
 PDU ID (T), sends the new value T' = 0 if T = 255 or T = 254, else T + 1, in
@@ -280,6 +283,10 @@ Range           Content                                      Access
 0x1000..0x1FFC  Counters, entry at 0x1000 + 4 (4 ID + BUS)   RW
 =============== ============================================ ========
 
+In the registers, the statistics and the counters, bits outside the fields
+read 0, and writes to them are ignored. A routing entry keeps every bit
+(section 5.4).
+
 5.2 Control and status registers
 --------------------------------
 
@@ -296,8 +303,8 @@ Offset Name               Access Reset      Fields
 0x010  ``EGRESS_TIMEOUT`` RW     0x00000400 [15:0] time-out in units of 16 core cycles, 0 = off
 ====== ================== ====== ========== =============================================================
 
-A ``BUS_LIMIT`` field of 0 drops every PDU for that bus. Values above 32 act
-as 32.
+Offsets 0x014 to 0x03C read 0 and ignore writes. A ``BUS_LIMIT`` field of
+0 drops every PDU for that bus. Values above 32 act as 32.
 
 5.3 Statistics
 --------------
@@ -324,12 +331,11 @@ Offset Name                  Counts
 0x074  ``CAN_LIMIT_DROPS``   PDUs dropped for the CAN-FD bus limit
 0x078  ``BB_TIMEOUT_DROPS``  PDUs flushed by the backbone time-out
 0x07C  ``LOC_TIMEOUT_DROPS`` PDUs flushed by the local time-out
-0x080  ``CAN_TIMEOUT_DROPS`` PDUs flushed by the CAN-FD time-out
+0x080  ``CAN_TIMEOUT_DROPS`` PDUs flushed by the CAN-FD time-out, or dropped
+                             by a CAN-FD reset (section 6.2)
 ====== ===================== ===============================================
 
-A PDU is counted as sent when its last word enters the egress FIFO. A PDU
-dropped at the CAN-FD egress by a CAN-FD reset (section 6) is counted in
-``CAN_TIMEOUT_DROPS``.
+A PDU is counted as sent when its last word enters the egress FIFO.
 
 5.4 Routing table
 -----------------
@@ -365,12 +371,22 @@ writes 255 (unseen) into every entry. Software may write any value.
 
 ``core_rst_n`` resets every core-domain register. While the core domain is
 in reset, and for the initialisation sweep after it, ``sw_in_ready`` and
-``can_in_ready`` are 0 and every egress ``_valid`` is 0. The AHB slave
-answers every transfer with ERROR while the core domain is in reset. The CAN-FD FIFOs are emptied on both
-sides. The sweep writes all 1,024 counter entries, all 256 routing entries
-and the context memories in 1,024 core cycles, then sets ``STATUS[0]``.
-AHB transfers to the registers are served during the sweep. Transfers to the
-tables wait until it ends. The first word offered after the sweep is taken.
+``can_in_ready`` are 0 and every egress ``_valid`` is 0. The CAN-FD FIFOs
+are emptied on both sides.
+
+The core domain leaves reset at the 2nd ``core_clk`` edge after
+``core_rst_n`` rises. The sweep then writes all 1,024 counter entries, all
+256 routing entries and the context memories in 1,024 core cycles and ends
+at the 1,026th edge, where ``STATUS[0]`` is set. ``sw_in_ready`` is 1 from the
+1,027th edge, and ``can_in_ready`` from the 3rd ``can_clk`` edge after the
+sweep ends. Each of these comes one edge later when a synchroniser resolves
+late. The first word offered then is taken.
+
+The AHB slave answers every transfer with ERROR while the core domain is in
+reset. It sees the release through a two-flop synchroniser on ``hclk``, so a
+transfer whose address phase ends at one of the first two ``hclk`` edges
+after ``core_rst_n`` rises may still get ERROR. Transfers to the registers
+are served during the sweep, and transfers to the tables wait until it ends.
 
 6.2 CAN-FD reset
 ----------------
@@ -380,25 +396,33 @@ core side has cleared its side of both crossing FIFOs, ``can_in_ready`` and
 ``can_out_valid`` are 0. With the core domain out of reset,
 ``can_in_ready`` stays 0 through at least the 8th rising ``can_clk`` edge
 after ``can_rst_n`` rises, because the release passes the CAN-FD reset
-synchroniser and the FIFO handshake. Words in the FIFOs are lost. On the core side, an
-open ``can_in_`` segment is ended as an error and its PDU dropped (counted
-in ``SEG_ERRORS``), and words are discarded up to the next ``_sop``. The
-PDU being sent on ``can_out_`` is dropped and counted in
-``CAN_TIMEOUT_DROPS``. Core traffic on ``sw_in_`` and the Ethernet buses goes
-on undisturbed: the core side sees the CAN-FD reset through a synchroniser
-and clears its FIFO pointers synchronously, and the CAN-FD side holds its
-pointers until the core side has acknowledged.
+synchroniser and the FIFO handshake. Words in the FIFOs are lost.
+
+On the core side, an open ``can_in_`` segment is ended as an error and its
+PDU dropped (counted in ``SEG_ERRORS``). ``can_in_`` words before the next
+``_sop`` are discarded. Those up to and including the first ``_eop`` are not
+counted, and later ones count as in section 3.3. This holds at power-up as
+well. The PDUs taken by the CAN-FD egress unit (at most two) are dropped and
+counted in ``CAN_TIMEOUT_DROPS``. A PDU already whole in the CAN-FD egress FIFO is lost
+and stays counted in ``CAN_SENT``.
+
+Core traffic on ``sw_in_`` and the Ethernet buses goes on undisturbed. The
+core side sees the CAN-FD reset through a synchroniser and clears its FIFO
+pointers synchronously, and the CAN-FD side holds its pointers until the
+core side has acknowledged.
 
 6.3 AHB reset
 -------------
 
 ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
 requires of the system's reset controller, so the slave takes it from the
-pin without a synchroniser and serves a transfer in the first cycle after
-the release. ``hresetn`` resets the AHB side of the bridge. A request already passed to
-the core domain completes there, and its response is discarded. The core
-domain is not otherwise disturbed. The first transfer after ``hresetn`` is
-served normally.
+pin without a synchroniser and accepts a transfer in the first cycle after
+the release. ``hresetn`` resets the AHB side of the bridge. A request already
+passed to the core domain completes there, and its response is discarded.
+The core domain is not otherwise disturbed. The first transfer after the
+release is served once any request cut off by the reset has completed in
+the core. A table access that waits for the sweep (section 6.1) completes
+when the sweep ends.
 
 6.4 Slots
 ---------
@@ -425,7 +449,12 @@ AHB write of a routing entry while verify reads it           Verify uses either 
 AHB counter write and an egress update of the same entry     Both take effect in some order: the result is the AHB value, or the AHB value advanced once
 AHB counter write and a receive-counter update               As above, the order is free
 Segment ends from both streams in one cycle                  Both are taken; ``sw_in_`` goes first at the context stage
-``_sop`` of one new PDU ID on both streams in one cycle      ``sw_in_`` takes the ID, and the ``can_in_`` segment is discarded and counted in ``SEG_ERRORS``
+``_sop`` of one new PDU ID on both streams                   When the ``sw_in_`` one is taken 0 to 6 core cycles after the ``can_in_`` one
+                                                             (counted from the first ``core_clk`` edge at or after its ``can_clk`` edge),
+                                                             either stream takes the ID, and the other segment is discarded and counted
+                                                             in ``SEG_ERRORS``. Otherwise the earlier ``_sop`` takes it. This assumes that
+                                                             no earlier word waits behind the ``sw_in_`` port register or in the CAN-FD
+                                                             ingress FIFO. While one does, either stream may take the ID
 Both streams write the same buffer bank in one cycle         ``sw_in_`` writes first, ``can_in_`` waits a cycle
 A slot freed and taken in one cycle                          The free takes effect first, so the slot is taken at once when no other slot is free
 Statistic read in the cycle it is incremented                The read returns the old or the new value, and no count is lost

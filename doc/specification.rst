@@ -409,7 +409,7 @@ D13   A PDU that ages out leaves its later segments to start a new PDU with that
 D14   A PDU ID that moves to the other stream while its previous PDU is still open on the first stream has its new segments discarded until the old PDU completes, is dropped or ages out.
 D15   The egress counter is advanced when it is read, so a PDU dropped later by a CAN-FD reset still consumed a counter value.
 D16   ``sw_in_`` takes the lowest free slot and ``can_in_`` the highest. When one slot is free and both need it, ``can_in_`` gets ``NO_SLOT``. A slot released by verify in the cycle of the decision is taken only when no other slot is free, and then by ``sw_in_`` first.
-D17   Both streams are held not ready while 24 or more complete slots wait for release. This paces short PDUs by back-pressure instead of ``NO_SLOT`` losses. The completed slots are counted in groups of eight one cycle ahead of the sum, so the hold follows the slot flags by two cycles.
+D17   While 24 or more complete slots wait for release, ``sw_in_ready`` falls, and the core stops reading the CAN-FD ingress FIFO, so ``can_in_ready`` falls once that FIFO is full. This paces short PDUs by back-pressure instead of ``NO_SLOT`` losses. The completed slots are counted in groups of eight one cycle ahead of the sum, so the hold follows the slot flags by two cycles.
 D18   The age tick runs only while the context region is clocked, and one slot per cycle is compared with the limit. The stamp read, the subtraction and the compare take one cycle each, so a drop lands up to 34 cycles after its tick.
 D19   The ``sw_in_`` port register is followed by a three-entry skid, so ``sw_in_ready`` stays 1 while a burst wakes the ingress region.
 D20   An overlap found one cycle after the word's decision drops the PDU and turns a completion by that word into a drop, which the context loop cancels.
