@@ -469,15 +469,19 @@ Reset          Domain     Assertion and release            Effect
                                                            sides are clear, and ``can_in_ready``
                                                            stays 0 through at least the 8th
                                                            ``can_clk`` edge after the release.
-                                                           An open ``can_in_`` PDU and the PDU
-                                                           on ``can_out_`` are dropped and
-                                                           counted. ``sw_in_`` and the Ethernet
-                                                           buses go on.
+                                                           An open ``can_in_`` PDU is dropped,
+                                                           and so are the PDUs taken or queued
+                                                           for ``can_out_``, each counted.
+                                                           ``sw_in_`` and the Ethernet buses go
+                                                           on at full rate.
 ``hresetn``    hclk       asserted at any time, released   The AHB side of the bridge is reset.
-                          synchronously to ``hclk`` by the A request already passed to the core
-                          fabric, with no synchroniser     completes there and its response is
+                          synchronously to ``hclk`` by the A request that it cuts off reaches
+                          fabric, with no synchroniser     the core whole or not at all. One
+                                                           that has reached the core completes
+                                                           there and its response is
                                                            discarded. The first transfer after
-                                                           the release is served.
+                                                           the release is served once that
+                                                           request has completed.
 ============== ========== ================================ ======================================
 
 ``core_rst_n`` and ``can_rst_n`` are bounded only to their synchronisers
@@ -767,6 +771,12 @@ register clock pins over.
 
 The following also limit what the views can be used for.
 
+* The views are built from the RTL of commit 029d1ff. The RTL of commit
+  f5a0622 adds one ``hclk`` cycle to every AHB transfer that reaches the
+  core and sets the outcomes of a CAN-FD reset, an ``hresetn`` assertion and
+  a routing-table write that meets verify's read as section 5.1 and the
+  interface manual (sections 2.4, 6.2, 6.3 and 7) give them. The views show
+  those outcomes only once the block has been laid out again from it.
 * The IR drop was analysed with every met5 strap held at the supply over its
   length. The drop along the straps from the die edges is a hand estimate
   (section 3.3).

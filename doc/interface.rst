@@ -116,9 +116,15 @@ Signal          Dir   Width   Description
 
 A transfer with ``hsize`` other than 2, to an address that is not word
 aligned, or to an unmapped address gets the two-cycle ERROR response and has
-no effect. A write to a read-only register is accepted and ignored. Each
-transfer takes at least 4 ``hclk`` cycles of wait states, because it crosses
-into ``core_clk`` and back.
+no effect. A write to a read-only register is accepted and ignored.
+
+At the clock periods of section 2.1, a transfer that reaches the core
+domain has at least 6 ``hclk`` cycles of wait states before its response,
+because its request crosses into ``core_clk`` and the response crosses
+back. This holds for an OKAY response and for the ERROR response to an
+unmapped address. A transfer with a bad size or alignment does not reach the
+core, and its ERROR response starts in the first cycle after the address
+phase.
 
 3. PDU and segment format
 =========================
@@ -398,18 +404,25 @@ core side has cleared its side of both crossing FIFOs, ``can_in_ready`` and
 after ``can_rst_n`` rises, because the release passes the CAN-FD reset
 synchroniser and the FIFO handshake. Words in the FIFOs are lost.
 
-On the core side, an open ``can_in_`` segment is ended as an error and its
-PDU dropped (counted in ``SEG_ERRORS``). ``can_in_`` words before the next
-``_sop`` are discarded. Those up to and including the first ``_eop`` are not
-counted, and later ones count as in section 3.3. This holds at power-up as
-well. The PDUs taken by the CAN-FD egress unit (at most two) are dropped and
-counted in ``CAN_TIMEOUT_DROPS``. A PDU already whole in the CAN-FD egress FIFO is lost
-and stays counted in ``CAN_SENT``.
+The core side sees the CAN-FD reset only through the FIFOs' reset
+handshake, from the handshake's synchroniser until the handshake ends, so
+the assertion changes no core-domain flop at once. The core side clears its
+FIFO pointers synchronously, and the CAN-FD side holds its pointers until
+the core side has acknowledged.
 
-Core traffic on ``sw_in_`` and the Ethernet buses goes on undisturbed. The
-core side sees the CAN-FD reset through a synchroniser and clears its FIFO
-pointers synchronously, and the CAN-FD side holds its pointers until the
-core side has acknowledged.
+When the core side sees the reset, an open ``can_in_`` segment is ended as
+an error and its PDU dropped (counted in ``SEG_ERRORS``). ``can_in_`` words
+before the next ``_sop`` are discarded. Those up to and including the first
+``_eop`` are not counted, and later ones count as in section 3.3. This holds
+at power-up as well.
+
+While the core side sees the reset, the CAN-FD egress unit drops the PDUs
+that it has taken (at most two) and flushes every PDU queued for CAN-FD,
+including those that pass verify in that time. Each is counted in
+``CAN_TIMEOUT_DROPS``, and its slot is returned at once. A PDU already whole
+in the CAN-FD egress FIFO is lost and stays counted in ``CAN_SENT``.
+``sw_in_`` and the Ethernet buses go on at full rate, at every ``BUS_LIMIT``
+and ``EGRESS_TIMEOUT``.
 
 6.3 AHB reset
 -------------
@@ -417,12 +430,13 @@ core side has acknowledged.
 ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
 requires of the system's reset controller, so the slave takes it from the
 pin without a synchroniser and accepts a transfer in the first cycle after
-the release. ``hresetn`` resets the AHB side of the bridge. A request already
-passed to the core domain completes there, and its response is discarded.
-The core domain is not otherwise disturbed. The first transfer after the
-release is served once any request cut off by the reset has completed in
-the core. A table access that waits for the sweep (section 6.1) completes
-when the sweep ends.
+the release. ``hresetn`` resets the AHB side of the bridge. A request that
+it cuts off reaches the core domain whole, with the address and data of its
+transfer, or not at all. A request that has reached the core completes
+there, and its response is discarded. The core domain is not otherwise
+disturbed. The first transfer after the release is served once any request
+cut off by the reset has completed in the core. A table access that waits
+for the sweep (section 6.1) completes when the sweep ends.
 
 6.4 Slots
 ---------
@@ -445,7 +459,9 @@ address or resource.
 ============================================================ =================================================================
 Case                                                         Outcome
 ============================================================ =================================================================
-AHB write of a routing entry while verify reads it           Verify uses either the old or the new entry, never a mix
+AHB write of a routing entry while verify reads it           The write waits while verify reads the same entry at that core edge, so verify
+                                                             uses the old entry when both meet and the new one afterwards. The AHB write is
+                                                             held one core cycle for each such meeting
 AHB counter write and an egress update of the same entry     Both take effect in some order: the result is the AHB value, or the AHB value advanced once
 AHB counter write and a receive-counter update               As above, the order is free
 Segment ends from both streams in one cycle                  Both are taken; ``sw_in_`` goes first at the context stage

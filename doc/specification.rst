@@ -91,7 +91,10 @@ Only three kinds of crossing exist.
   FIFO (core_clk to can_clk), ``FIFO_DEPTH`` entries, Gray pointers through
   two-flop synchronisers, storage written in the writer's domain.
 * The AHB bridge: one request at a time by a toggle handshake, with address
-  and data held stable while the toggle crosses.
+  and data held stable while the toggle crosses. The request fields are
+  loaded at one ``hclk`` edge and the toggle moves at the next, never both
+  at one edge, so an ``hresetn`` assertion at any edge sends a request whole
+  or not at all.
 * ``zgw_reset_sync``: ``core_rst_n`` and ``can_rst_n`` have their own
   synchronisers, whose outputs select the raw reset pin while ``test_mode``
   is 1. ``hresetn`` is released synchronously to ``hclk`` by the system, as
@@ -105,11 +108,21 @@ through a synchroniser. The running side then clears its own pointer
 synchronously and acknowledges. The resetting side clears the Gray pointer
 that crosses only after that acknowledgement, so the running side never
 samples a pointer while several of its bits change. The writer's ready and
-the reader's valid are 0 from the start of either side's reset until both
-pointers are clear and both sides are out of reset. The AHB bridge answers
-ERROR while the core side is in reset, and the core side, when it leaves
-reset, takes the synchronised request toggle as its last seen value, so no
-request is replayed.
+the reader's valid are 0 until both pointers are clear and both sides are
+out of reset. The AHB bridge answers ERROR while the core side is in reset,
+and the core side, when it leaves reset, takes the synchronised request
+toggle as its last seen value, so no request is replayed.
+
+The CAN-FD side's flops behind the ports (the ingress FIFO's write ready,
+which is ``can_in_ready``, and the egress FIFO's read valid, which feeds
+``can_out_valid``) are also cleared at once by the core reset, so both port
+signals are 0 from the start of either reset. The core side's read valid of
+the ingress FIFO and write ready of the egress FIFO are cleared only by the
+core reset. They fall through the handshake synchronisers when the CAN-FD
+side resets, so a CAN-FD reset changes no core-domain flop at once. The
+core side sees that reset from the handshake's synchroniser until the
+handshake ends, and in that time the CAN-FD egress unit drops what it holds
+and flushes its queue.
 
 3. Data path
 ============
@@ -283,6 +296,16 @@ wrapper registers it at the next rising edge, and also passes the raw data
 for the context loop. Every SRAM timing figure rests on the kit's
 typical-only Liberty view with a 10% derate, so it is an estimate.
 
+The read data of port 1 is undefined when port 0 writes the same word at
+the same edge. A routing-table write on port 0 (``zgw_regfile``) therefore
+waits while verify reads the same entry on port 1 at that edge, one core
+cycle for each such meeting, so verify takes the old entry then and the new
+one afterwards. On the other macros the meeting is avoided or its read data
+is not used. The context loop and the counter port forward every write
+still in flight, the counter port starts no AHB access beside a verify or
+egress read, the ring is read only behind its write pointer, and a buffer
+slot is read only after it is complete.
+
 An egress unit reads a row of four words, one from each bank at the same
 address, in a turn of port 1. Turns go round robin among the units with
 words pending, so two Ethernet units get a turn at least every second cycle.
@@ -407,7 +430,7 @@ D11   On ``u_counter`` port 1, verify reads before the egress units, which go ba
 D12   An AHB counter access runs when no update is between its read and its write-back. After 8 cycles of waiting it holds new verify and egress reads until the pipeline drains, so an AHB write falls wholly before or after each update of the same entry, and the access ends within about 18 core cycles.
 D13   A PDU that ages out leaves its later segments to start a new PDU with that ID. If those meet the next PDU with the same ID, the mixed PDU fails its CRC and is counted in ``CRC_ERRORS``, not ``AGED``.
 D14   A PDU ID that moves to the other stream while its previous PDU is still open on the first stream has its new segments discarded until the old PDU completes, is dropped or ages out.
-D15   The egress counter is advanced when it is read, so a PDU dropped later by a CAN-FD reset still consumed a counter value.
+D15   The egress counter is advanced when it is read, so a PDU that the egress unit has taken and a CAN-FD reset then drops still consumed a counter value. A PDU flushed from the queue consumed none.
 D16   ``sw_in_`` takes the lowest free slot and ``can_in_`` the highest. When one slot is free and both need it, ``can_in_`` gets ``NO_SLOT``. A slot released by verify in the cycle of the decision is taken only when no other slot is free, and then by ``sw_in_`` first.
 D17   While 24 or more complete slots wait for release, ``sw_in_ready`` falls, and the core stops reading the CAN-FD ingress FIFO, so ``can_in_ready`` falls once that FIFO is full. This paces short PDUs by back-pressure instead of ``NO_SLOT`` losses. The completed slots are counted in groups of eight one cycle ahead of the sum, so the hold follows the slot flags by two cycles.
 D18   The age tick runs only while the context region is clocked, and one slot per cycle is compared with the limit. The stamp read, the subtraction and the compare take one cycle each, so a drop lands up to 34 cycles after its tick.
