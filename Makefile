@@ -27,7 +27,7 @@ lint:
 	  $(shell $(PYTHON) scripts/design_files.py rtl)
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # ---------------------------------------------------------------- sign-off
 # Every result from a clean checkout to GDS, the sign-off command in both

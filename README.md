@@ -164,7 +164,7 @@ The test command, which CI runs, is
     make test
 
 It runs the reference model's tests, lints the RTL, runs `signoff run
---only lock,design,bench,mutants`, takes the design through synthesis,
+--only lock,design,bench,coverage,mutants`, takes the design through synthesis,
 floorplan and placement, checks the placed design's constraints, macros,
 supplies, floorplan and scan targets, and runs `signoff run --early` on the
 placed database. Other targets:
