@@ -232,8 +232,12 @@ Run              Content                                                 Figures
 ``reset_core``   core reset in mid-traffic, access after the sweep, core  pass
                  reset at 8 points of a CAN-FD release handshake
 ``reset_can``    CAN-FD reset in mid-traffic, release held 8 edges, then  **fail**, see 3.3
-                 a CAN-FD reset on an idle block
-``reset_ahb``    ``hresetn`` during a write, read in the first cycle      pass
+                 a CAN-FD reset on an idle block, long resets with
+                 ``sw_in_`` at full rate and resets in mid core cycle
+                 (3.8)
+``reset_ahb``    ``hresetn`` during a write, read in the first cycle,     pass
+                 ``hresetn`` swept over the data phase of a route write
+                 (3.8)
 ``can_block``    ``can_out_ready`` low, bus limit and time-outs, the      pass, 0 PDUs flushed after
                  time-out edge on both Ethernet buses                     16T-1 cycles, 5 after 16T
 ``short``        8-byte PDUs back to back, then 16-byte PDUs at full      0.46 words per cycle at 8 bytes,
@@ -246,8 +250,9 @@ Run              Content                                                 Figures
 ``same_id``      same ID back to back, ends of both streams in one        pass
                  cycle, a replay two cycles behind
 ``ahb``          registers, tables, counter accesses under 8-byte and     worst counter access 17 ``hclk``
-                 16-byte floods, ERROR responses, ``BUS_LIMIT`` above     cycles against 33, fewest wait
-                 32, ``SEG_ERRORS`` across its wrap                       states 5
+                 16-byte floods, route writes against lookups of the      cycles against 33, fewest wait
+                 same entry (3.8), ERROR responses, ``BUS_LIMIT`` above   states 5
+                 32, ``SEG_ERRORS`` across its wrap
 ``murphi_cases`` the model-checking cases of ``doc/model_checking.rst``   pass
 ================ ======================================================= ====================================
 
@@ -319,12 +324,13 @@ statistics are not.
 3.3 CAN-FD reset on an idle block
 ---------------------------------
 
-``reset_can`` ends with a CAN-FD reset while the block is idle. Its release
-is followed by 300 idle core cycles and then four PDUs from ``sw_in_`` to
-``can_out_`` only, 100 cycles apart. Section 6.2 of the manual drops only
-the PDU being sent at the reset, and none was. The RTL drops the first of
-the four and counts it in ``CAN_TIMEOUT_DROPS``. The run of 3.1 reports
-the following lines, and the errors after them follow from the first.
+After its mid-traffic case, ``reset_can`` makes a CAN-FD reset while the
+block is idle. Its release is followed by 300 idle core cycles and then
+four PDUs from ``sw_in_`` to ``can_out_`` only, 100 cycles apart. Section
+6.2 of the manual drops only the PDU being sent at the reset, and none was.
+The RTL drops the first of the four and counts it in ``CAN_TIMEOUT_DROPS``.
+The run of 3.1 reports the following lines, and the errors after them
+follow from the first.
 
 ::
 
@@ -741,3 +747,119 @@ the one before. The ``_sop`` cases whose new segment covers the open words
 passed on both ``_sop`` faults, so only the cases beside them show these
 two faults. Three of the five faults fail no run but ``same_id``. The
 mutant and coverage checks were not run with these cases.
+
+3.8 Route writes against lookups, and resets at awkward points
+--------------------------------------------------------------
+
+Three runs carry cases for a routing-table write that meets verify's read
+of the same entry (manual section 7), a CAN-FD reset held while the switch
+core runs at full rate (manual 6.2), and ``hresetn`` or ``can_rst_n`` falling
+at a point where an asynchronous clear could reach running logic (manual
+6.2 and 6.3). They were written from the interface manual. The following
+table lists them.
+
+================== ============= ================================================ ================================================
+Case               Run           Stimulus                                         Pass condition
+================== ============= ================================================ ================================================
+Route rewritten    ``ahb``       Entry 77 is 0x80000001 and ``BUS_LIMIT``         Every PDU leaves on ``eth_bb`` alone with a
+during lookups                   0x00202020. 100 single-segment 8-byte PDUs of    CRC-32 trailer, all 100 are counted there, and
+                                 ID 77 go back to back while the entry is         ``NO_ROUTE`` and the other statistics follow the
+                                 written again and again by single NONSEQ         model. Entry 0xFF00FFF1 gives the same outcome
+                                 writes, each address phase in the last cycle     (backbone profile 3 is CRC-32), and a mix of
+                                 of the write before. Three rounds: ``sw_in_``    the two entries' profile bits would give a
+                                 and ``can_in_`` with 0x80000001, and             CRC-16 or CRC-8 trailer.
+                                 ``sw_in_`` with 0x80000001 and 0xFF00FFF1 in
+                                 turn.
+CAN-FD reset held  ``reset_can`` Entries 0 to 63 route to ``eth_bb`` and          From cycle 100 of the reset to 100 cycles before
+                                 ``can_out_`` with window 0. ``can_rst_n`` is     its release, ``sw_in_`` and ``eth_bb`` carry one
+                                 held for 20,000 core cycles (CAN-FD limit 32,    word in every cycle. After the drain, every PDU
+                                 ``EGRESS_TIMEOUT`` 8), then for 4,000 cycles     routed to CAN-FD is counted once, ``CAN_SENT``
+                                 with the limit 20 or 32 and ``EGRESS_TIMEOUT``   equals the PDUs seen on ``can_out_``, the rest
+                                 8, 0 or 0x400, while ``sw_in_`` offers 16-byte   are counted in ``CAN_LIMIT_DROPS`` and
+                                 PDUs of IDs 0 to 63 at one word per cycle and    ``CAN_TIMEOUT_DROPS``, and ``STATUS`` shows 32
+                                 ``eth_bb_ready`` is 1.                           free slots.
+CAN-FD reset in    ``reset_can`` ``can_out_ready`` 0, a 32-byte PDU to            After each reset and drain ``STATUS`` shows 32
+mid core cycle                   ``can_out_`` alone (as long as the egress        free slots, and every PDU is counted once, as
+                                 FIFO) and a 16-byte one behind it.               sent or dropped. At most the 32-byte PDU is
+                                 ``can_rst_n`` falls 18 to 29 core cycles after   counted as sent without leaving, since its words
+                                 the last word of the first, in each cycle once   may all be in the FIFO when it is emptied.
+                                 0.3, 2.9 or 6.1 ns after the rising
+                                 ``core_clk`` edge and once 6.7, 9.4 or 12.5 ns
+                                 after it (24 resets).
+``hresetn`` in the ``reset_ahb`` A single write to entry 77 (0x0534) after a      The first read, in the first cycle after the
+data phase                       write to entry 178, with ``sw_in_`` traffic      release, returns the old or the new entry.
+                                 running. ``hresetn`` falls 0.2, 5.1, 10.3,       Entry 178, ``AGE_LIMIT``, ``BUS_LIMIT`` and
+                                 15.6, 19.6 or 19.9 ns after the edge that        ``EGRESS_TIMEOUT`` are unchanged, a later write
+                                 starts data-phase cycle 1, 2, 3 or 4 (24         and read of entry 77 agree, and the statistics
+                                 trials) and is released at a falling ``hclk``    follow the model.
+                                 edge 3 cycles later.
+================== ============= ================================================ ================================================
+
+The sweep of the ``reset_can`` resets in mid core cycle covers the
+decision of the 32-byte PDU, the writes of its words to the egress FIFO and
+the FIFO full with a word of the next PDU waiting. A zero-delay simulation
+cannot show a flop cleared between two edges, nor a request torn by
+``hresetn`` inside a setup window. These two cases drive the scenarios for
+the assertions of the RTL, in ``zgw_cdc_fifo`` (no core-facing flop cleared
+by the CAN-FD reset) and in ``zgw_ahb`` (no edge that both loads the
+request fields and moves the toggle), and catch slots that leak as the
+resets add up. In the ``hresetn`` sweep the entry holds the new value from
+data-phase cycle 2 on with the RTL of commit bc718c3 and from cycle 3 on
+with that of f5a0622, so the edge that issues the request to the core lies
+inside the sweep for both, with resets 0.4 and 0.1 ns before it.
+
+The following table gives the bench runs, each ``signoff run
+signoff/sukhona_zgw.toml --only design,bench -j 4`` with this testbench on
+the RTL of bc718c3 and on that of f5a0622 (merged from ``main`` at
+73b8b77).
+
+========= ========================= =========================== ============== ============================ ==================
+RTL       ``ahb``                   ``reset_can``               ``reset_ahb``  Bench check                  Twelve runs
+========= ========================= =========================== ============== ============================ ==================
+bc718c3   fail, 14 errors           fail, 12 errors             pass           fail, 15 of 17 items, 103 s  25.2 s
+f5a0622   pass                      pass                        pass           pass, 17 of 17 items, 101 s  23.1 s
+========= ========================= =========================== ============== ============================ ==================
+
+The first message of each failing run on bc718c3 was the following.
+
+::
+
+   ahb        ERROR  104473.6 ns [ahb]: routing entry 77 rewritten during lookups, 100 PDUs on sw_in_, entries 80000001 and 80000001: 88 PDUs left on eth_bb, expected 100
+   reset_can  ERROR  452736.0 ns [reset_can]: CAN-FD reset held 20000 cycles, CAN-FD limit 32, EGRESS_TIMEOUT 8: sw_in_ carried 0.0003 words per cycle from cycle 100 to 19900 of the reset (sw_in_ready 0 in 19795 cycles), expected 1.0
+
+On bc718c3 the other two route rounds also lose PDUs (94 of 100 on
+``can_in_``, 88 with two entries), and every held reset stalls
+``sw_in_``: 0.0013 words per cycle with a CAN-FD limit of 32 at
+``EGRESS_TIMEOUT`` 0 and 0x400, and 0.6445 with a limit of 20 at each
+time-out. With f5a0622 both rates are 1.0000 in every held reset, every
+PDU routed to CAN-FD during the reset is counted as dropped (4,979 in the
+long reset, 979 in each short one), and the 24 resets in mid core cycle
+drop 34 PDUs. The resets in mid core
+cycle and the ``hresetn`` sweep pass on both, as a zero-delay simulation
+must. A copy of f5a0622 whose egress FIFO write ready takes the CAN-FD
+reset again (not committed) fails ``reset_can`` on the assertion of
+``zgw_cdc_fifo`` at its first CAN-FD reset. The assertion of ``zgw_ahb``
+holds by the state codes, so no bench case can make it fail.
+
+The following table gives the simulated and run time of each run with
+f5a0622, from the sign-off bench run.
+
+================ =============== ==========
+Run              Simulated time  Run time
+================ =============== ==========
+``workload``     135 us          0.61 s
+``latency``      363 us          0.74 s
+``reset_core``   256 us          1.44 s
+``reset_can``    1,023 us        5.68 s
+``reset_ahb``    203 us          0.99 s
+``can_block``    243 us          0.93 s
+``short``        167 us          1.07 s
+``random_ready`` 148 us          0.75 s
+``errors``       1,315 us        4.75 s
+``same_id``      402 us          1.06 s
+``ahb``          841 us          4.92 s
+``murphi_cases`` 44 us           0.17 s
+================ =============== ==========
+
+On bc718c3 the new cases add 820 us of simulated time to ``reset_can``
+(176 to 996 us), 47 us to ``reset_ahb`` and 23 us to ``ahb``.
