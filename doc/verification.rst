@@ -269,7 +269,7 @@ in a copy of the RTL (``tests/cases/bench_faults/README.rst``).
 ============================== ====================================================== ============= ===============================
 Rule (manual section)          Check                                                  Runs          Outcome
 ============================== ====================================================== ============= ===============================
-At least 4 wait states (2.4)   Every transfer answered OKAY has at least 4 wait       all           pass, fewest 5
+At least 6 wait states (2.4)   Every transfer answered OKAY has at least 6 wait       all           pass, fewest 6
                                states.
 Decision to first word,        An isolated ``sw_in_`` PDU starts on each routed idle  ``latency``   pass on 3137e09
 exactly 6 cycles (4.1)         Ethernet bus exactly 19 cycles after its last word.
@@ -304,12 +304,11 @@ export of commit 3137e09 with this testbench (``signoff run --only bench -j
 items in 107 s, with ``verify_latency_cycles`` 15 (13 ``sw_in_``, 15
 ``can_in_``).
 
-The minimum of 4 wait states is applied to OKAY responses only. A transfer
-with a bad size or alignment gets its ERROR after 1 wait state (figure
-``ahb_error_fewest_wait_states``). The manual gives the crossing into
-``core_clk`` as the reason for the minimum and does not say whether a
-rejected transfer crosses, so it should state which transfers the minimum
-covers.
+The minimum of 6 wait states is applied to OKAY responses only, and not to
+the ERROR response to an unmapped address, which the manual also counts as
+reaching the core. A transfer with a bad size or alignment gets its ERROR
+after 1 wait state (figure ``ahb_error_fewest_wait_states``), as section 2.4
+states.
 
 Both streams are held not ready while 24 or more complete slots wait for
 release (specification rule D17), so a stopped bus cannot be given more
@@ -486,7 +485,7 @@ because ``record_dropped`` was not in it. With every other region stopped in tha
 the host once more than the mutant. Every statistics flop is 0 by then, so
 that edge adds and registers nothing. Its only possible effect is to start
 an AHB transfer whose request reaches the core domain in that cycle one
-core cycle earlier. The manual asks for at least 4 wait states and bounds
+core cycle earlier. The manual asks for at least 6 wait states and bounds
 only the counter accesses (32 core cycles), so both outcomes are allowed
 and no test can fail on the mutant without going beyond the manual. A copy
 of the RTL with trace prints (not committed) counted, over all twelve runs,

@@ -868,7 +868,7 @@ module sukhona_zgw_tb;
 
   // Every transfer crosses into core_clk and back, so one that the slave
   // completes with OKAY has at least this many wait states.
-  localparam int AHB_MIN_WAITS = 4;
+  localparam int AHB_MIN_WAITS = 6;
 
   bit ahb_busy = 1'b0;
   int ahb_last_cycles;
