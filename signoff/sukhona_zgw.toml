@@ -245,3 +245,23 @@ release = true
 patch   = "tests/cases/bench_faults/word_map_bit.patch"
 fails   = "bench"
 release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/ahb_toggle_with_fields.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/can_queue_kept_in_reset.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/cdc_ready_cleared_by_peer.patch"
+fails   = "bench"
+release = true
+
+[[fault]]
+patch   = "tests/cases/bench_faults/route_write_over_read.patch"
+fails   = "bench"
+release = true
