@@ -838,7 +838,10 @@ cycle and the ``hresetn`` sweep pass on both, as a zero-delay simulation
 must. A copy of f5a0622 whose egress FIFO write ready takes the CAN-FD
 reset again (not committed) fails ``reset_can`` on the assertion of
 ``zgw_cdc_fifo`` at its first CAN-FD reset. The assertion of ``zgw_ahb``
-holds by the state codes, so no bench case can make it fail.
+holds by the state codes, so no bench case can make it fail on the RTL as
+it stands. Four fault cases in ``tests/cases/bench_faults`` undo the mends
+of f5a0622 one at a time, and each makes the bench fail, the last two on
+these assertions.
 
 The following table gives the simulated and run time of each run with
 f5a0622, from the sign-off bench run.
