@@ -653,6 +653,16 @@ by a stale stamp. Catching it needs an allocation in that one cycle of the
 scan, which runs only while the context region is clocked (rule D18), so
 no bench case aims at it yet.
 
+The function target that CI runs (``make function``, ``--only
+lock,design,bench,coverage,mutants``) was run in a clean clone of commit
+5eea833, on the RTL of f5a0622 with the cases of 3.8: line coverage 98.8%
+(1,800 of 1,822), branch coverage 97.6% (733 of 751), 27 of 30 mutants of
+all modules (90%) and 19 of 20 control mutants (95%) caught, with the same
+survivors 9, 11, 25 and 91. Among the lines not reached are those of the
+bridge's ERROR answer when the core goes into reset in the one ``hclk``
+cycle between loading a request and moving its toggle
+(``zgw_ahb.sv:171`` to ``173``).
+
 3.7 Cases of the slot-table pipeline review
 -------------------------------------------
 
