@@ -43,26 +43,37 @@ $(FLOW_VIEWS)/%.lib: $(SRAM_KIT)/lib/%.lib
 flow-views: $(VIEW_FILES)
 
 # ---------------------------------------------------------------- stages
+# Each stage runs through scripts/stage.py, which keeps its result when the
+# content of what it reads (the files below, the tools' versions and the
+# command line) is that of its last run, whatever the files' dates. A fresh
+# checkout at the same path beside a kept build folder therefore goes on
+# from the first stage whose inputs changed. make's own date checks only
+# decide when stage.py is asked.
 ZGW_RTL   ?= rtl/zgw_pkg.sv $(filter-out rtl/zgw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC   = $(wildcard flow/constraints/*.sdc)
+STAGE       = $(PYTHON) scripts/stage.py
+STAGE_TOOLS = --tool 'openroad -version' --tool 'yosys -V'
+FLOW_KEYED  = flow/config.mk $(FLOW_SDC) $(VIEW_FILES)
+flow_stage  = $(STAGE) --out $@ --in $(filter-out $(FLOW_KEYED),$^) $(FLOW_KEYED) $(STAGE_TOOLS) --
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(ZGW_RTL) flow/config.mk flow/scripts/synth.tcl | $(VIEW_FILES)
-	$(ORFS) do-yosys-canonicalize do-yosys
+$(FLOW_RESULTS)/1_2_yosys.v: $(ZGW_RTL) flow/scripts/synth.tcl $(FLOW_KEYED)
+	$(flow_stage) $(ORFS) do-yosys-canonicalize do-yosys
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SDC)
-	$(ORFS) do-1_synth
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_KEYED)
+	$(flow_stage) $(ORFS) do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/scripts/floorplan.tcl \
 		flow/scripts/post_floorplan.tcl flow/scripts/macros.tcl flow/scripts/scan_swap.tcl \
-		flow/scripts/pins.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
-	$(ORFS) do-floorplan
+		flow/scripts/pins.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl $(FLOW_KEYED)
+	$(flow_stage) $(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
-	$(ORFS) ZGW_STOCK_WIRE_RC=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl \
+		flow/scripts/supplies.tcl flow/scripts/wire_rc.tcl $(FLOW_KEYED)
+	$(flow_stage) $(ORFS) ZGW_STOCK_WIRE_RC=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl \
-		flow/scripts/sram_capture.tcl flow/scripts/cell_padding.tcl
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+		flow/scripts/sram_capture.tcl flow/scripts/cell_padding.tcl flow/scripts/wire_rc.tcl $(FLOW_KEYED)
+	$(flow_stage) $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-place
 flow-synth:        $(FLOW_RESULTS)/1_synth.odb

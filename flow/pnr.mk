@@ -34,35 +34,40 @@ pnr-input:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(PNR_RESULTS)/3_place.odb
 
 # ---------------------------------------------------------------- stages
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/pnr_config.mk \
-		flow/scripts/cts_stem.tcl flow/scripts/cts_stem_balance.tcl flow/scripts/cts_repair.tcl \
-		flow/scripts/clock_sinks.tcl
-	$(PNR_ORFS_4) do-4_1_cts do-4_cts
+# As in flow.mk, scripts/stage.py runs a stage only when the content of what
+# it reads has changed since its result was written.
+PNR_KEYED = flow/config.mk flow/pnr_config.mk $(FLOW_SDC) $(VIEW_FILES)
+pnr_stage = $(STAGE) --out $@ --in $(filter-out $(PNR_KEYED),$^) $(PNR_KEYED) $(STAGE_TOOLS) --
 
-$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/scripts/grt_layers.tcl flow/scripts/grt_antennas.tcl
-	$(PNR_ORFS_8) do-5_1_grt
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/scripts/cts_stem.tcl \
+		flow/scripts/cts_stem_balance.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_sinks.tcl \
+		flow/scripts/cell_padding.tcl flow/scripts/wire_rc.tcl $(PNR_KEYED)
+	$(pnr_stage) $(PNR_ORFS_4) do-4_1_cts do-4_cts
 
-$(PNR_RESULTS)/5_3_fillcell.odb: $(PNR_RESULTS)/5_1_grt.odb
-	$(PNR_ORFS_12) do-5_2_route do-5_3_fillcell
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/scripts/grt_layers.tcl flow/scripts/grt_antennas.tcl \
+		flow/scripts/cell_padding.tcl flow/scripts/wire_rc.tcl $(PNR_KEYED)
+	$(pnr_stage) $(PNR_ORFS_8) do-5_1_grt
+
+$(PNR_RESULTS)/5_3_fillcell.odb: $(PNR_RESULTS)/5_1_grt.odb $(PNR_KEYED)
+	$(pnr_stage) $(PNR_ORFS_12) do-5_2_route do-5_3_fillcell
 
 # Repair on the routed database with extracted parasitics, antenna diodes
 # and a new detailed route (eco.tcl). It writes 5_4_eco.odb only when that
 # route ends with no violation, and its result is the routed design.
 $(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/eco_chains.tcl \
-		flow/scripts/cts_stem_balance.tcl flow/scripts/clock_sinks.tcl
-	$(PNR_ORFS_12) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+		flow/scripts/cts_stem_balance.tcl flow/scripts/clock_sinks.tcl flow/scripts/cell_padding.tcl $(PNR_KEYED)
+	$(pnr_stage) $(PNR_ORFS_12) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_4_eco.odb
-	cp $< $@
-	$(PNR_ORFS_12) do-5_route.sdc
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_4_eco.odb $(PNR_KEYED)
+	$(pnr_stage) bash -c 'cp $< $@ && $(PNR_ORFS_12) do-5_route.sdc'
 
 # Final report, netlist and DEF (6_final), then the GDS with the SRAMs'
 # own layouts merged by KLayout.
-$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb
-	$(PNR_ORFS_8) do-finish
+$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb $(PNR_KEYED)
+	$(pnr_stage) $(PNR_ORFS_8) do-finish
 
-$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.odb
-	$(PNR_ORFS_4) do-gds
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.odb $(PNR_KEYED)
+	$(pnr_stage) $(PNR_ORFS_4) do-gds
 
 .PHONY: pnr-cts pnr-grt pnr-drt pnr-eco pnr-route pnr-final pnr-gds
 pnr-cts:   $(PNR_RESULTS)/4_cts.odb

@@ -184,7 +184,13 @@ placed database. Other targets:
 | `make views-check`, `views-check-cases` | Reads each view back with a tool that uses it, and shows each check rejecting a damaged copy |
 | `make signoff` | Every result from a clean checkout to GDS, `signoff run` in full (both modes, every corner), then the project's own checks, each beside its bad-input case; takes several hours |
 
-Build output goes to `build/`, which may be a link to a cache folder.
+Build output goes to `build/`, which may be a link to a cache folder. Each
+flow stage runs through `scripts/stage.py`, which keeps the stage's result
+while the content of what it reads (its scripts, configuration, constraints,
+the SRAM views, the previous stage's database, the tools' versions and the
+command line) is unchanged, whatever the files' dates: a fresh checkout at
+the same path beside a kept build folder goes on from the first stage whose
+inputs changed. `tests/test_stage.py` holds its checks.
 
 ## Tools
 
