@@ -117,7 +117,7 @@ closed.
 | The enable flops also feed the units as clock enables, so they stay with the units and their paths to the gates at the south pin cross the die (about 7 ns of slack left by reasoning, not yet read from a report) | run R9a |
 | Without leaf gates every enable is a multiplexer, which took synthesis from 78,336 to 95,125 cells. Trial R19d put leaf gates (226, on enables of 8 flops or more) under the stem trees: 85,737 cells against 104,371 and a die of 6,705,000 um2 within the goal, but core_clk spread over 2.327 to 5.279 ns nominal at ss (skew 3.332 ns), because each gate's own tree lies below a group root that the stem balance cannot see into | runs R9, R19d |
 | `hresetn` has no synchroniser in the block, because AHB-Lite releases it synchronously and a synchroniser would drop a transfer started in the first cycle | specification 2.3 |
-| CI takes about 40 minutes from a clean clone against the 20 it aims at: 26 of them in timing-driven global placement (33.5 minutes for the CI flow on the tree of commit e936150, beside other runs), and about 2.5 in the coverage check (140 s at 8 threads); a clean-clone rehearsal of commit 5eea833 at the lowest priority beside a layout run passed in 50 minutes. Placement without the timing-driven mode missed the utilization band (44.26%), and repair after it took 93 minutes (R16b), so CI places as the flow does | CI flow run, runs R6, R15a and R16b |
+| CI takes about 40 minutes from a clean clone against the 20 it aims at: 26 of them in timing-driven global placement (33.5 minutes for the CI flow on the tree of commit e936150, beside other runs), and about 2.5 in the coverage check (140 s at 8 threads); a clean-clone rehearsal of commit 5eea833 at the lowest priority beside a layout run passed in 50 minutes, and one of commit f92edeb with an empty HOME, on a machine of 2.0 GHz cores beside the clock-tree and global-route stages of run R22, in 69 minutes (4,145 s). Placement without the timing-driven mode missed the utilization band (44.26%), and repair after it took 93 minutes (R16b), so CI places as the flow does | CI flow run, runs R6, R15a and R16b |
 | The core clock misses the late bound of its window in the context and egress regions on R21's routed stem tree: 3.394 to 3.681 ns nominal at ss on sign-off's SPEF, late 3.865 ns, skew 0.641 ns (R20: late 4.199 ns, skew 0.910 ns). The sinks of each of the 1,154 groups lie within 0.026 ns; the spread is between groups. The routed repair balances the groups on its extraction to 3.382 to 3.622 ns, and its full reroute then moves them by -0.021 to +0.129 ns. Four of the eight late groups lie below stem stretches that run straight over an SRAM bank and are routed round it (one repeater drove 0.350 pF against 0.15 planned); the stems round the macros after the release (trials R21s, R21c) have not been routed to the end | R21 clock report, `runs/r21_release.rst` 4, 6 and 7 |
 | Setup at ss misses on the read data of SRAM bank 3 (R21: -4.239 ns, `dout1[18]` to `rdata1[18]`; R17: -1.162 ns): the global route lays the top-edge `dout1` nets of banks 2 and 3 round the SRAM, and the repair at global route puts up to 19 wire buffers along each loop, which every later route keeps, although the capture registers stand 9 to 30 um from their pins. The routed repair after the release takes such chains out (trial R21a: the read data left the misses); the global route that lays the loops is unchanged | R21 sign-off, `runs/r21_release.rst` 5 |
 | Placement repair uses wire values fitted to R15's extraction, but global placement keeps the platform's values, because its timing-driven repair did not end in 23 minutes with the fitted ones. Short nets are estimated 15 to 18% too heavy and nets over 1,000 um 15% too light. R17's repair estimate (-1.302 ns) lay 0.14 ns from sign-off (R15: 1.14 ns) | `runs/r15_correlation.rst`, `runs/r17_full_pass.rst` |
