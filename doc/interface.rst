@@ -459,9 +459,8 @@ address or resource.
 ============================================================ =================================================================
 Case                                                         Outcome
 ============================================================ =================================================================
-AHB write of a routing entry while verify reads it           The write waits while verify reads the same entry at that core edge, so verify
-                                                             uses the old entry when both meet and the new one afterwards. The AHB write is
-                                                             held one core cycle for each such meeting
+AHB write of a routing entry while verify reads it           Verify uses the new entry when its read and the write meet at one core edge,
+                                                             and the old one when its read comes first. The write is not held
 AHB counter write and an egress update of the same entry     Both take effect in some order: the result is the AHB value, or the AHB value advanced once
 AHB counter write and a receive-counter update               As above, the order is free
 Segment ends from both streams in one cycle                  Both are taken; ``sw_in_`` goes first at the context stage

@@ -297,14 +297,17 @@ for the context loop. Every SRAM timing figure rests on the kit's
 typical-only Liberty view with a 10% derate, so it is an estimate.
 
 The read data of port 1 is undefined when port 0 writes the same word at
-the same edge. A routing-table write on port 0 (``zgw_regfile``) therefore
-waits while verify reads the same entry on port 1 at that edge, one core
-cycle for each such meeting, so verify takes the old entry then and the new
-one afterwards. On the other macros the meeting is avoided or its read data
-is not used. The context loop and the counter port forward every write
-still in flight, the counter port starts no AHB access beside a verify or
-egress read, the ring is read only behind its write pointer, and a buffer
-slot is read only after it is complete.
+the same edge. The routing table's wrapper (``zgw_sram_32x256`` with
+``FORWARD_WRITE``) therefore registers port 0's write and port 1's address
+at each port-1 edge and, when they name the same word, loads the word
+written into port 1's read register in place of the macro's data, so verify
+takes the new entry at the meeting edge and the old one before it. The
+compare lies in the cycle after the edge, beside the macro's read, and no
+path into the macro depends on it. On the other macros the meeting is
+avoided or its read data is not used. The context loop and the counter port
+forward every write still in flight, the counter port starts no AHB access
+beside a verify or egress read, the ring is read only behind its write
+pointer, and a buffer slot is read only after it is complete.
 
 An egress unit reads a row of four words, one from each bank at the same
 address, in a turn of port 1. Turns go round robin among the units with

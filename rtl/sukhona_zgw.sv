@@ -271,7 +271,9 @@ module sukhona_zgw
   logic [7:0]  route_rd_addr;
   logic [31:0] route_rd_data;
 
-  zgw_sram_32x256 u_route_table (
+  zgw_sram_32x256 #(
+    .FORWARD_WRITE (1'b1)
+  ) u_route_table (
     .clk0       (gclk_host),
     .en0        (route_en),
     .we0        (route_we),
@@ -1122,8 +1124,6 @@ module sukhona_zgw
     .route_addr        (route_addr),
     .route_wdata       (route_wdata),
     .route_rdata       (route_rdata),
-    .route_rd_en       (route_rd_en),
-    .route_rd_addr     (route_rd_addr),
     .ctr_ahb_req       (ctr_ahb_req),
     .ctr_ahb_write     (ctr_ahb_write),
     .ctr_ahb_addr      (ctr_ahb_addr),

@@ -52,8 +52,6 @@ module zgw_regfile (
   output logic [7:0]  route_addr,
   output logic [31:0] route_wdata,
   input  logic [31:0] route_rdata,
-  input  logic        route_rd_en,
-  input  logic [7:0]  route_rd_addr,
 
   // zgw_counter_port
   output logic        ctr_ahb_req,
@@ -88,7 +86,6 @@ module zgw_regfile (
   logic        request_sync_q;
   logic        request_new;
   logic        request_valid;
-  logic        route_collide;
   logic        ctr_request;
 
   logic        space_control;
@@ -196,9 +193,7 @@ module zgw_regfile (
         end
 
         ROUTE_ACCESS: begin
-          if (!route_collide) begin
-            state <= ROUTE_WAIT;
-          end
+          state <= ROUTE_WAIT;
         end
 
         ROUTE_WAIT: begin
@@ -230,11 +225,10 @@ module zgw_regfile (
 
   // ---------------------------------------------------------------- table ports
   // The sweep owns port 0 of u_route_table while init_active is 1, and the
-  // bridge starts no table access until it falls. A write waits while
-  // verify reads the same entry through port 1 at this edge, because the
-  // macro's read data is undefined when a write meets a read of its word.
-  assign route_collide = req_write && route_rd_en && (route_rd_addr == req_addr[9:2]);
-  assign route_en    = init_active ? (init_addr[9:8] == 2'b00) : ((state == ROUTE_ACCESS) && !route_collide);
+  // bridge starts no table access until it falls. A write that meets
+  // verify's port-1 read of the same entry at one edge is forwarded to
+  // verify by u_route_table (FORWARD_WRITE).
+  assign route_en    = init_active ? (init_addr[9:8] == 2'b00) : (state == ROUTE_ACCESS);
   assign route_we    = init_active || req_write;
   assign route_addr  = init_active ? init_addr[7:0] : req_addr[9:2];
   assign route_wdata = init_active ? '0 : req_wdata;
