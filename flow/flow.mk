@@ -54,7 +54,13 @@ FLOW_SDC   = $(wildcard flow/constraints/*.sdc)
 STAGE       = $(PYTHON) scripts/stage.py
 STAGE_TOOLS = --tool 'openroad -version' --tool 'yosys -V'
 FLOW_KEYED  = flow/config.mk $(FLOW_SDC) $(VIEW_FILES)
-flow_stage  = $(STAGE) --out $@ --in $(filter-out $(FLOW_KEYED),$^) $(FLOW_KEYED) $(STAGE_TOOLS) --
+# A flow setting given on make's command line or in the environment reaches
+# ORFS without showing in the stage's command, so it enters the key as a note.
+FLOW_SETTINGS   := FIFO_DEPTH $(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' flow/config.mk flow/pnr_config.mk) \
+                   $(shell grep -oh 'env(ZGW_[A-Z_0-9]*)' flow/scripts/*.tcl | sed 's/env(\(.*\))/\1/')
+STAGE_OVERRIDES  = $(strip $(foreach v,$(sort $(FLOW_SETTINGS)),$(if $(filter command line environment override,$(origin $(v))),$(v)=$($(v)))))
+flow_stage  = $(STAGE) --out $@ --in $(filter-out $(FLOW_KEYED),$^) $(FLOW_KEYED) $(STAGE_TOOLS) \
+              --note '$(STAGE_OVERRIDES)' --
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(ZGW_RTL) flow/scripts/synth.tcl $(FLOW_KEYED)
 	$(flow_stage) $(ORFS) do-yosys-canonicalize do-yosys

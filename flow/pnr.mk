@@ -37,7 +37,8 @@ pnr-input:
 # As in flow.mk, scripts/stage.py runs a stage only when the content of what
 # it reads has changed since its result was written.
 PNR_KEYED = flow/config.mk flow/pnr_config.mk $(FLOW_SDC) $(VIEW_FILES)
-pnr_stage = $(STAGE) --out $@ --in $(filter-out $(PNR_KEYED),$^) $(PNR_KEYED) $(STAGE_TOOLS) --
+pnr_stage = $(STAGE) --out $@ --in $(filter-out $(PNR_KEYED),$^) $(PNR_KEYED) $(STAGE_TOOLS) \
+            --note '$(STAGE_OVERRIDES)' --
 
 $(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/scripts/cts_stem.tcl \
 		flow/scripts/cts_stem_balance.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_sinks.tcl \

@@ -8,8 +8,10 @@
 
 A stage's key is a SHA-256 digest over the content of each input file, the
 stage's command line (with the project's root written as '.', so that two
-checkouts of one commit give one key) and the version line of each named
-tool. The key is written beside the stage's result as RESULT.key once the
+checkouts of one commit give one key), the version line of each named
+tool and each note that is not empty (the flow passes the flow settings
+given on make's command line or in the environment, which reach the stage
+without showing in its command). The key is written beside the stage's result as RESULT.key once the
 command has ended well and the result exists. When the result and its key
 file exist and the key is unchanged, the command does not run and the
 result is touched, so that make's date checks after it see it as new.
@@ -25,7 +27,7 @@ The kits, the flow scripts in FLOW_HOME and the environment are not read:
 the tools' version lines and FLOW_HOME's path stand for them.
 
 Usage:
-    stage.py --out RESULT --in FILE... [--tool 'CMD ARGS'...] -- COMMAND...
+    stage.py --out RESULT --in FILE... [--tool 'CMD ARGS'...] [--note TEXT...] -- COMMAND...
 """
 
 import argparse
@@ -51,7 +53,7 @@ def tool_version(command):
     return text.splitlines()[0]
 
 
-def stage_key(inputs, tools, command, root):
+def stage_key(inputs, tools, command, root, notes=()):
     lines = []
     for path in sorted(set(inputs)):
         if not os.path.isfile(path):
@@ -60,6 +62,9 @@ def stage_key(inputs, tools, command, root):
     for tool in tools:
         lines.append(f"tool {tool}: {tool_version(tool)}")
     lines.append("command " + " ".join(command).replace(root, "."))
+    for note in notes:
+        if note.strip():
+            lines.append("note " + note.strip().replace(root, "."))
     return hashlib.sha256("\n".join(lines).encode()).hexdigest(), lines
 
 
@@ -72,6 +77,8 @@ def main(argv):
     parser.add_argument("--out", required=True, help="the stage's result")
     parser.add_argument("--in", dest="inputs", nargs="+", required=True, help="files the stage reads")
     parser.add_argument("--tool", action="append", default=[], help="a command that prints a tool's version")
+    parser.add_argument("--note", action="append", default=[],
+                        help="text that enters the key when not empty, such as settings given on make's command line")
     args = parser.parse_args(argv[:split])
     command = argv[split + 1:]
     if not command:
@@ -82,7 +89,7 @@ def main(argv):
     name = os.path.basename(args.out)
     key_file = args.out + ".key"
     try:
-        key, lines = stage_key(args.inputs, args.tool, command, root)
+        key, lines = stage_key(args.inputs, args.tool, command, root, args.note)
     except (OSError, RuntimeError) as error:
         print(f"stage {name}: FAIL: {error}", file=sys.stderr)
         return 1

@@ -114,3 +114,14 @@ def test_same_key_in_two_checkouts(tmp_path):
         assert run_stage(folder, command=command).returncode == 0
     keys = [(tmp_path / name / "out.txt.key").read_text().splitlines()[0] for name in ("one", "two")]
     assert keys[0] == keys[1]
+
+
+def test_note_enters_key_only_when_not_empty(tmp_path):
+    (tmp_path / "in.txt").write_text("a\n")
+    assert run_stage(tmp_path).returncode == 0
+    assert run_stage(tmp_path, "--note", "").returncode == 0
+    assert runs(tmp_path) == 1
+    assert run_stage(tmp_path, "--note", "ZGW_STEM_MERGE_UM=300").returncode == 0
+    assert runs(tmp_path) == 2
+    assert run_stage(tmp_path, "--note", "ZGW_STEM_MERGE_UM=300").returncode == 0
+    assert runs(tmp_path) == 2
