@@ -771,12 +771,13 @@ register clock pins over.
 
 The following also limit what the views can be used for.
 
-* The views are built from the RTL of commit 029d1ff. The RTL of commit
-  f5a0622 adds one ``hclk`` cycle to every AHB transfer that reaches the
-  core and sets the outcomes of a CAN-FD reset, an ``hresetn`` assertion and
-  a routing-table write that meets verify's read as section 5.1 and the
-  interface manual (sections 2.4, 6.2, 6.3 and 7) give them. The views show
-  those outcomes only once the block has been laid out again from it.
+* The views are built from the RTL of commit 029d1ff. The RTL of commits
+  f5a0622 and 233618a adds one ``hclk`` cycle to every AHB transfer that
+  reaches the core and sets the outcomes of a CAN-FD reset, an ``hresetn``
+  assertion and a routing-table write that meets verify's read as section
+  5.1 and the interface manual (sections 2.4, 6.2, 6.3 and 7) give them.
+  The views show those outcomes only once the block has been laid out
+  again from it.
 * The IR drop was analysed with every met5 strap held at the supply over its
   length. The drop along the straps from the die edges is a hand estimate
   (section 3.3).

@@ -88,7 +88,10 @@ round the macros on R21's placement, taken to global route and judged by
 its latencies alone, and R21c that tree carried through the detailed
 route into the routed repair with the chains out, which the
 out-of-memory handler stopped in its reroute (WNS, TNS and hold the
-repair's own estimate before it). The following table lists the runs.
+repair's own estimate before it). R22 is ``make signoff`` on a clean
+clone of commit 318cca8 (RTL of f5a0622), stopped in its detailed route
+(``r22_relayout``); its WNS and TNS are the global-route repair's own
+figures at its end. The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -134,6 +137,7 @@ R21   029d1ff   GDS           -4.24      -8.41      +0.04      36          0    
 R21a  029d1ff   GDS           -0.27      -1.50      +0.05      36          0         not measured     ``r21_release``
 R21s  029d1ff   global route  not timed  not timed  not timed  35          not run   not measured     ``r21_release``
 R21c  029d1ff   ECO route     +0.17      0.00       +0.05      35          stopped   not measured     ``r21_release``
+R22   f5a0622   global route  -2.32      -113.5     not read   88          stopped   not measured     ``r22_relayout``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by

@@ -47,8 +47,27 @@ out-of-memory handler stopped trial R21c beside it), so the failure is
 taken to come from that and not from the netlist. The release's verdict
 stays that of the whole run.
 
+The RTL on `main` is no longer R21's. Commits f5a0622 and 233618a mend
+four defects found after the release: a routing-table write that meets
+verify's read of the same entry (the table's wrapper now forwards the word
+written), a CAN-FD reset that stopped `sw_in_` (the CAN-FD queue is now
+flushed through it), an `hresetn` assertion that could send a torn AHB
+request into the core (the fields now load one `hclk` edge before the
+toggle, so a transfer that reaches the core takes one more `hclk` cycle),
+and a CAN-FD reset that cleared core-side FIFO flops in mid cycle (now
+seen through synchronisers only). Each has a bench case or an RTL
+assertion, and a fault case that undoes it (`doc/verification.rst` 3.8).
+This RTL has not been laid out to the end or signed off. Run R22 (RTL of
+f5a0622) was stopped in its detailed route: f5a0622 held the write while
+verify read the entry, and that hold put verify's lookup in front of the
+routing table's port-0 enable, -3.329 ns at ss on a global route of R22
+(`runs/r22_relayout.rst`). Run R23 (`make signoff` on a clean clone of
+233618a) is under way; its stages are kept by content, so it goes on from
+its last finished stage. Every figure below is R21's, of the release RTL.
+
 Two flow changes follow the release commit. Each was tried on R21's
-databases, and neither has run in a full pass or a sign-off run:
+databases; R22 took both through the clock tree and global route before it
+was stopped, and neither has run to the end or in a sign-off run:
 
 * The routed repair takes out wire-buffer chains laid along a
   global-route detour. Trial R21a, on R21's routed database and carried
@@ -119,6 +138,7 @@ closed.
 | `hresetn` has no synchroniser in the block, because AHB-Lite releases it synchronously and a synchroniser would drop a transfer started in the first cycle | specification 2.3 |
 | CI takes about 40 minutes from a clean clone against the 20 it aims at: 26 of them in timing-driven global placement (33.5 minutes for the CI flow on the tree of commit e936150, beside other runs), and about 2.5 in the coverage check (140 s at 8 threads); a clean-clone rehearsal of commit 5eea833 at the lowest priority beside a layout run passed in 50 minutes, and one of commit f92edeb with an empty HOME, on a machine of 2.0 GHz cores beside the clock-tree and global-route stages of run R22, in 69 minutes (4,145 s). Placement without the timing-driven mode missed the utilization band (44.26%), and repair after it took 93 minutes (R16b), so CI places as the flow does | CI flow run, runs R6, R15a and R16b |
 | The core clock misses the late bound of its window in the context and egress regions on R21's routed stem tree: 3.394 to 3.681 ns nominal at ss on sign-off's SPEF, late 3.865 ns, skew 0.641 ns (R20: late 4.199 ns, skew 0.910 ns). The sinks of each of the 1,154 groups lie within 0.026 ns; the spread is between groups. The routed repair balances the groups on its extraction to 3.382 to 3.622 ns, and its full reroute then moves them by -0.021 to +0.129 ns. Four of the eight late groups lie below stem stretches that run straight over an SRAM bank and are routed round it (one repeater drove 0.350 pF against 0.15 planned); the stems round the macros after the release (trials R21s, R21c) have not been routed to the end | R21 clock report, `runs/r21_release.rst` 4, 6 and 7 |
+| On R22's placement the tree step left 37 of 1,097 groups over the ceiling of 3.62 ns nominal at ss, 36 of them in the egress region, up to 4.035 ns on placement estimates (R21: none over, 3.579 ns at most). Every regional gate stands at the south edge beside the clock pin, and the egress groups lie up to 2.9 mm from it; the latest sit nine branch levels and 15 `inv_16` stages below the egress gate, and groups of 49 to 60 sinks get two tree-builder levels under their root (0.53 ns, against about 0.25 ns for a root that drives its sinks alone). The balance only adds delay, so such groups stay late | run R22, `runs/r22_relayout.rst` 2 |
 | Setup at ss misses on the read data of SRAM bank 3 (R21: -4.239 ns, `dout1[18]` to `rdata1[18]`; R17: -1.162 ns): the global route lays the top-edge `dout1` nets of banks 2 and 3 round the SRAM, and the repair at global route puts up to 19 wire buffers along each loop, which every later route keeps, although the capture registers stand 9 to 30 um from their pins. The routed repair after the release takes such chains out (trial R21a: the read data left the misses); the global route that lays the loops is unchanged | R21 sign-off, `runs/r21_release.rst` 5 |
 | Placement repair uses wire values fitted to R15's extraction, but global placement keeps the platform's values, because its timing-driven repair did not end in 23 minutes with the fitted ones. Short nets are estimated 15 to 18% too heavy and nets over 1,000 um 15% too light. R17's repair estimate (-1.302 ns) lay 0.14 ns from sign-off (R15: 1.14 ns) | `runs/r15_correlation.rst`, `runs/r17_full_pass.rst` |
 | The routed-database repair's estimate does not hold through its full reroute: -0.511 ns before it in R21, -4.239 ns at sign-off (R20: -0.092 and -3.913 ns; R15: -1.192 and -2.331 ns). Every signal net is routed again, so wires that the repair sized its buffers for change (R14c, R15b: the router could not keep the unchanged nets), and the nets it changes keep their extracted parasitics, so that it cannot buffer a net that it has joined (RSZ-0075) | runs R14f, R15, R15b, R20, R21 |
@@ -126,6 +146,7 @@ closed.
 | The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,547 in each of the eight `core_clk` chains (R21), because each chain keeps one clock | runs R13, R20, `make scan-shift` |
 | The die of R17, R20 and R21 (6,915,182 um2) is 1.1% over the outline goal, which was set from R15's netlist; the slot-table pipeline grew synthesis by 10.5% in cells and 2.0% in area, and the goal would put the new netlist at about 47.1% placed | sign-off goals, R17, R20, R21 |
 | The sign-off command's own process holds 30 to 32 GB in a whole run, and on this 47 GB machine a whole run completed at `-j 2` with little beside it (106 minutes on R14), while runs at `-j 3` and `-j 8` were stopped by the out-of-memory handler | runs R13, R14 |
+| A whole `make signoff` from a clean clone takes about 6 h 20 min on the machine of R21 and longer than a working session of 8 h on 2.0 GHz cores (R22, beside a CI rehearsal and timing analyses: 1 h 15 min to the end of placement, 36 min for the clock tree and 63 min for the global route, against 44, 27 and 28 min in R21). Each flow stage is kept by the content of its inputs, so a run goes on from its last finished stage in a kept build folder; a build folder that is lost costs the whole run | runs R21, R22 |
 | The rtl check failed in R21's whole run (4,207 of 13,006 registers and 87 of 498 macro inputs not shown equal to the RTL) and passed, 7 of 7, when run alone on the same build. The machine had run out of memory during the whole run because a trial ran beside it; the sign-off command reported a failure, not an error, for a check that could not run in full | sign-off rtl, R21, `runs/r21_release.rst` 3 |
 | The `u_verify` queue registers miss setup at ss by up to 0.214 ns on R21 and 0.265 ns on trial R21a: their paths have 30 logic levels and about 2.3 ns in four long nets (0.25 to 0.38 pF each) | R21 sign-off, trial R21a |
 | Slew over 1 ns at ss on 213 pins (R21) hangs on a few long nets driven by wire buffers, most of the pins antenna diodes on them; three `clkbuf_1` wire buffers of long detour chains drive 0.12 to 0.21 pF, and the routed repair neither takes out nor rebuffers chains that span over 150 um | R21 sign-off, trial R21a |
