@@ -663,6 +663,15 @@ bridge's ERROR answer when the core goes into reset in the one ``hclk``
 cycle between loading a request and moving its toggle
 (``zgw_ahb.sv:171`` to ``173``).
 
+The same run (``signoff run --only lock,design,bench,coverage,mutants -j
+4``) on the RTL of commit 233618a, beside a layout run: line coverage
+98.8% (1,804 of 1,826), branch coverage 97.6% (733 of 751), 27 of 30
+mutants of all modules (90%) and 19 of 20 control mutants (95%) caught
+(bench 272 s, coverage 291 s, mutants 1,160 s). The forward in the
+routing table's wrapper moves the draw by one: the survivors are numbered
+10, 12, 25 and 91, and they are the changes listed above as 9, 11, 25 and
+91.
+
 3.7 Cases of the slot-table pipeline review
 -------------------------------------------
 
@@ -852,6 +861,14 @@ holds by the state codes, so no bench case can make it fail on the RTL as
 it stands. Four fault cases in ``tests/cases/bench_faults`` undo the mends
 of f5a0622 one at a time, and each makes the bench fail, the last two on
 these assertions.
+
+Commit 233618a replaces f5a0622's hold of the routing-table write, which
+put verify's lookup in front of the table's port-0 enable (run R22), by a
+forward of the word written in the table's wrapper. On its RTL the bench
+passes 17 of 17 items (``signoff run --only lock,design,bench -j 4``,
+142 s), the three route rounds of ``ahb`` among them, and the fault case
+that turns the forward off fails ``ahb`` with 94 of the 100 PDUs on
+``eth_bb``.
 
 The following table gives the simulated and run time of each run with
 f5a0622, from the sign-off bench run.
