@@ -60,6 +60,15 @@ base; the egress groups reach 2,876 um. Groups of 49 to 60 sinks within
 150 um go to the tree builder whole; groups of up to 48 are split into
 groups that their root drives alone (about 0.25 to 0.3 ns).
 
+Trial R22m ran the tree step again on R22's ``3_place.odb`` with
+``ZGW_STEM_MERGE_UM=300`` (against 150), so that a branch takes over the
+halves of a sub-branch within 300 um while its net stays within 0.15 pF,
+which removes branch levels that lie close together (4 threads, beside
+R23's placement). It left 34 of 1,097 groups over the ceiling, between
+3.351 and 3.958 ns (``clk_egress_root_78`` to ``81`` still 3.826 to 3.958
+ns), with 1,511 ``inv_16`` stem cells and 1,242 delay cells: the latest
+groups are not much earlier, and the setting stays at 150.
+
 3. Global route
 ===============
 
