@@ -62,8 +62,12 @@ f5a0622) was stopped in its detailed route: f5a0622 held the write while
 verify read the entry, and that hold put verify's lookup in front of the
 routing table's port-0 enable, -3.329 ns at ss on a global route of R22
 (`runs/r22_relayout.rst`). Run R23 (`make signoff` on a clean clone of
-233618a) is under way; its stages are kept by content, so it goes on from
-its last finished stage. Every figure below is R21's, of the release RTL.
+233618a) has reached its global route (`runs/r23_relayout.rst`): 104,885
+cells, +0.64 ns at ss after detailed placement with ideal clocks, and a
+clock tree whose groups lie between 3.349 and 3.700 ns nominal at ss on
+placement estimates, two of 1,155 over the ceiling of 3.62 ns. Its stages
+are kept by content, so it goes on from its last finished stage. Every
+figure below is R21's, of the release RTL.
 
 Two flow changes follow the release commit. Each was tried on R21's
 databases; R22 took both through the clock tree and global route before it
@@ -138,7 +142,7 @@ closed.
 | `hresetn` has no synchroniser in the block, because AHB-Lite releases it synchronously and a synchroniser would drop a transfer started in the first cycle | specification 2.3 |
 | CI takes about 40 minutes from a clean clone against the 20 it aims at: 26 of them in timing-driven global placement (33.5 minutes for the CI flow on the tree of commit e936150, beside other runs), and about 2.5 in the coverage check (140 s at 8 threads); a clean-clone rehearsal of commit 5eea833 at the lowest priority beside a layout run passed in 50 minutes, and one of commit f92edeb with an empty HOME, on a machine of 2.0 GHz cores beside the clock-tree and global-route stages of run R22, in 69 minutes (4,145 s). Placement without the timing-driven mode missed the utilization band (44.26%), and repair after it took 93 minutes (R16b), so CI places as the flow does | CI flow run, runs R6, R15a and R16b |
 | The core clock misses the late bound of its window in the context and egress regions on R21's routed stem tree: 3.394 to 3.681 ns nominal at ss on sign-off's SPEF, late 3.865 ns, skew 0.641 ns (R20: late 4.199 ns, skew 0.910 ns). The sinks of each of the 1,154 groups lie within 0.026 ns; the spread is between groups. The routed repair balances the groups on its extraction to 3.382 to 3.622 ns, and its full reroute then moves them by -0.021 to +0.129 ns. Four of the eight late groups lie below stem stretches that run straight over an SRAM bank and are routed round it (one repeater drove 0.350 pF against 0.15 planned); the stems round the macros after the release (trials R21s, R21c) have not been routed to the end | R21 clock report, `runs/r21_release.rst` 4, 6 and 7 |
-| On R22's placement the tree step left 37 of 1,097 groups over the ceiling of 3.62 ns nominal at ss, 36 of them in the egress region, up to 4.035 ns on placement estimates (R21: none over, 3.579 ns at most). Every regional gate stands at the south edge beside the clock pin, and the egress groups lie up to 2.9 mm from it; the latest sit nine branch levels and 15 `inv_16` stages below the egress gate, and groups of 49 to 60 sinks get two tree-builder levels under their root (0.53 ns, against about 0.25 ns for a root that drives its sinks alone). The balance only adds delay, so such groups stay late; a wider branch merge (300 um against 150) left 34 over, up to 3.958 ns (trial R22m) | run R22, `runs/r22_relayout.rst` 2 |
+| On R22's placement the tree step left 37 of 1,097 groups over the ceiling of 3.62 ns nominal at ss, 36 of them in the egress region, up to 4.035 ns on placement estimates (R21: none over, 3.579 ns at most). Every regional gate stands at the south edge beside the clock pin, and the egress groups lie up to 2.9 mm from it; the latest sit nine branch levels and 15 `inv_16` stages below the egress gate, and groups of 49 to 60 sinks get two tree-builder levels under their root (0.53 ns, against about 0.25 ns for a root that drives its sinks alone). The balance only adds delay, so such groups stay late; a wider branch merge (300 um against 150) left 34 over, up to 3.958 ns (trial R22m). On R23's placement the same scripts left 2 of 1,155 over, up to 3.700 ns, so the lateness follows where the egress registers are placed | runs R22, R23 |
 | Setup at ss misses on the read data of SRAM bank 3 (R21: -4.239 ns, `dout1[18]` to `rdata1[18]`; R17: -1.162 ns): the global route lays the top-edge `dout1` nets of banks 2 and 3 round the SRAM, and the repair at global route puts up to 19 wire buffers along each loop, which every later route keeps, although the capture registers stand 9 to 30 um from their pins. The routed repair after the release takes such chains out (trial R21a: the read data left the misses); the global route that lays the loops is unchanged | R21 sign-off, `runs/r21_release.rst` 5 |
 | Placement repair uses wire values fitted to R15's extraction, but global placement keeps the platform's values, because its timing-driven repair did not end in 23 minutes with the fitted ones. Short nets are estimated 15 to 18% too heavy and nets over 1,000 um 15% too light. R17's repair estimate (-1.302 ns) lay 0.14 ns from sign-off (R15: 1.14 ns) | `runs/r15_correlation.rst`, `runs/r17_full_pass.rst` |
 | The routed-database repair's estimate does not hold through its full reroute: -0.511 ns before it in R21, -4.239 ns at sign-off (R20: -0.092 and -3.913 ns; R15: -1.192 and -2.331 ns). Every signal net is routed again, so wires that the repair sized its buffers for change (R14c, R15b: the router could not keep the unchanged nets), and the nets it changes keep their extracted parasitics, so that it cannot buffer a net that it has joined (RSZ-0075) | runs R14f, R15, R15b, R20, R21 |
