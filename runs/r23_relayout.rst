@@ -10,8 +10,7 @@ register in the table's wrapper instead of held (R22, section 3). Its
 flow is R22's, with each stage kept by the content of its inputs
 (``scripts/stage.py``), so that ``make signoff`` in the same clone goes on
 from its last finished stage. This record gives the stages that had ended
-when the working session that started it closed; the run goes on from
-there.
+by 07:53 on 2026-12-26; the run goes on from there.
 
 1. Stages
 =========

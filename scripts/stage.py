@@ -17,7 +17,7 @@ file exist and the key is unchanged, the command does not run and the
 result is touched, so that make's date checks after it see it as new.
 
 File dates play no part: a fresh checkout beside a build folder from an
-earlier session keeps every stage whose inputs are the same, and a stage
+earlier run keeps every stage whose inputs are the same, and a stage
 whose input changed runs again even when its result is newer. The
 synthesised netlist names the RTL files by path, so a checkout at another
 path keeps the synthesis stages' inputs but gets a new netlist and new keys
