@@ -150,7 +150,7 @@ closed.
 | The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,547 in each of the eight `core_clk` chains (R21), because each chain keeps one clock | runs R13, R20, `make scan-shift` |
 | The die of R17, R20 and R21 (6,915,182 um2) is 1.1% over the outline goal, which was set from R15's netlist; the slot-table pipeline grew synthesis by 10.5% in cells and 2.0% in area, and the goal would put the new netlist at about 47.1% placed | sign-off goals, R17, R20, R21 |
 | The sign-off command's own process holds 30 to 32 GB in a whole run, and on this 47 GB machine a whole run completed at `-j 2` with little beside it (106 minutes on R14), while runs at `-j 3` and `-j 8` were stopped by the out-of-memory handler | runs R13, R14 |
-| A whole `make signoff` from a clean clone takes about 6 h 20 min on the machine of R21 and an estimated 9 h on 2.0 GHz cores, from the stage times of R22 and those of R21 for the stages that R22 did not reach (R22, beside a CI rehearsal and timing analyses: 1 h 15 min to the end of placement, 36 min for the clock tree and 63 min for the global route, against 44, 27 and 28 min in R21). Each flow stage is kept by the content of its inputs, so a run goes on from its last finished stage in a kept build folder; a build folder that is lost costs the whole run | runs R21, R22 |
+| A whole `make signoff` from a clean clone takes about 6 h 20 min on the machine of R21 and about 8 h 45 min on 2.0 GHz cores by estimate: R22, beside a CI rehearsal and timing analyses, took 1 h 15 min to the end of placement, 36 min for the clock tree and 63 min for the global route (2 h 54 min against R21's 1 h 39 min), and the later stages, 3 h 19 min in R21, scale to about 5 h 50 min at that ratio. Each flow stage is kept by the content of its inputs, so a run goes on from its last finished stage in a kept build folder; a build folder that is lost costs the whole run | runs R21, R22 |
 | The rtl check failed in R21's whole run (4,207 of 13,006 registers and 87 of 498 macro inputs not shown equal to the RTL) and passed, 7 of 7, when run alone on the same build. The machine had run out of memory during the whole run because a trial ran beside it; the sign-off command reported a failure, not an error, for a check that could not run in full | sign-off rtl, R21, `runs/r21_release.rst` 3 |
 | The `u_verify` queue registers miss setup at ss by up to 0.214 ns on R21 and 0.265 ns on trial R21a: their paths have 30 logic levels and about 2.3 ns in four long nets (0.25 to 0.38 pF each) | R21 sign-off, trial R21a |
 | Slew over 1 ns at ss on 213 pins (R21) hangs on a few long nets driven by wire buffers, most of the pins antenna diodes on them; three `clkbuf_1` wire buffers of long detour chains drive 0.12 to 0.21 pF, and the routed repair neither takes out nor rebuffers chains that span over 150 um | R21 sign-off, trial R21a |
