@@ -92,8 +92,10 @@ repair's own estimate before it). R22 is ``make signoff`` on a clean
 clone of commit 318cca8 (RTL of f5a0622), stopped in its detailed route
 (``r22_relayout``); its WNS and TNS are the global-route repair's own
 figures at its end. R23 is ``make signoff`` on a clean clone of commit
-233618a, under way (``r23_relayout``); its WNS, TNS and hold are the
-clock-tree repair's own figures on placement estimates. The following table lists the runs.
+233618a, stopped in the antenna rounds of its routed repair
+(``r23_relayout``); its WNS, TNS and hold are the routed repair's own
+figures on its extraction before the reroute, and its DRC the reroute's
+result before the antenna rounds. The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -140,7 +142,7 @@ R21a  029d1ff   GDS           -0.27      -1.50      +0.05      36          0    
 R21s  029d1ff   global route  not timed  not timed  not timed  35          not run   not measured     ``r21_release``
 R21c  029d1ff   ECO route     +0.17      0.00       +0.05      35          stopped   not measured     ``r21_release``
 R22   f5a0622   global route  -2.32      -113.5     not read   88          stopped   not measured     ``r22_relayout``
-R23   233618a   clock tree    0.00       0.00       +0.03      not run     not run   not measured     ``r23_relayout``
+R23   233618a   ECO route     +0.05      0.00       +0.05      51          0         not measured     ``r23_relayout``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by

@@ -1,6 +1,6 @@
-=====================================================
-R23: layout of the RTL of 233618a, under way
-=====================================================
+===============================================================
+R23: layout of the RTL of 233618a, stopped in the routed repair
+===============================================================
 
 Run R23 is ``make signoff`` on a clean clone of commit 233618a with an
 empty build folder in ``/var/cache``, started on 2026-12-26 at 05:47 on the
@@ -9,14 +9,25 @@ f5a0622 mended, with the routing-table write forwarded to verify's read
 register in the table's wrapper instead of held (R22, section 3). Its
 flow is R22's, with each stage kept by the content of its inputs
 (``scripts/stage.py``), so that ``make signoff`` in the same clone goes on
-from its last finished stage. This record gives the stages that had ended
-by 07:53 on 2026-12-26; the run goes on from there.
+from its last finished stage.
+
+The first ``make signoff`` was stopped at 07:54 in its global route.
+``make signoff`` in the same clone, started at 09:03, kept every stage up
+to ``4_cts.odb`` by its key (the placed database is copied again, the
+clock-tree result is kept) and ran the global route, the detailed route
+and the routed repair. It was stopped at 14:40 in the first antenna
+round of the routed repair, which had then run for 3 h 10 min, so R23 has
+no routed-repair result, no final database and no GDS, and neither the
+sign-off run nor the project's own checks ran on it. The stages up to
+``5_3_fillcell.odb`` have their keys in the build folder.
 
 1. Stages
 =========
 
 Times from the stage logs. The function checks of 233618a and trial R22m
-(``r22_relayout.rst`` 2) ran beside synthesis and global placement.
+(``r22_relayout.rst`` 2) ran beside synthesis and global placement, and
+the partial sign-off runs of section 5 beside the global and detailed
+route.
 
 .. code-block:: text
 
@@ -28,7 +39,13 @@ Times from the stage logs. The function checks of 233618a and trial R22m
     detailed placement          5 min 59    worst slack +0.64 ns at ss (ideal clocks); 3_place.odb at 07:07
     clock tree                  39 min 42   35 stems round a macro; 1,573 inv_16, 1,180 buf_16 stem
                                             cells, 1,246 delay cells; repair to 0.000 ns, 16 hold buffers
-    global route                started at 07:47
+    global route                40 min      09:03 to 09:43; overflow 51 (R21: 36, R22: 88);
+                                            995, 542 and 442 diodes in three antenna rounds
+    detailed route              1 h 45      09:43 to 11:28; 17 passes to 0 violations,
+                                            9,272,045 um of wire, 1,091,205 vias
+    routed repair               11:29 to 14:40, stopped (section 4): repair 35 min,
+                                            reroute 2 h (17 passes to 0 violations), antenna
+                                            round 1 still in its detailed route
 
 2. Clock tree
 =============
@@ -41,10 +58,107 @@ scripts left 37 over, up to 4.035 ns (``r22_relayout.rst`` 2), so the
 late egress groups follow the placement of the egress registers, not the
 tree step alone.
 
-3. Not run yet
+3. Global route
+===============
+
+The global route ended with an overflow of 51 (met2 12, met3 11, met4
+28), accepted with ``-allow_congestion`` as in every run since R13. Its
+repair (``5_1_grt.log``) found 334 slew and 85 capacitance misses and
+put 614 buffers on 222 nets and resized 284 cells (22 min). Setup at ss then failed on 4 endpoints only, all read-data
+registers of SRAM bank 3: ``repair_timing`` took the worst from -9.589 to
+-2.304 ns (``g_bank[3].u_buf_bank.rdata1[21]``) by removing 59 buffers and
+sizing 34 cells, and stopped there, as the flow allows down to -1.5 ns of
+margin at this stage. Hold needed 6 buffers. The antenna repair then added 995, 542 and 442
+diodes in three rounds and left 13 nets over the ratio for the routed
+repair. The verify lookup of the
+routing table, which limited R22 at this stage (-2.321 ns), is not among
+the misses: the table's wrapper of 233618a forwards the written word into
+the read register instead of holding the write.
+
+4. Routed repair
+================
+
+``eco.txt`` of R23 (``flow/scripts/eco.tcl`` with the detour chains taken
+out, ``eco_chains.tcl``), beside R21's:
+
+.. code-block:: text
+
+    step                                          R21                        R23
+    setup at ss, routed database                  -2.057 ns, TNS -121.223    -1.949 ns, TNS -223.636
+    hold at ff, routed database                   not in the table           +0.015 ns
+    slew, capacitance violations                  859, 24                    711, 25
+    detour chains                                 not taken out              86 (64 up to 150 um, 22 longer);
+                                                                             408 buffers and 627 diodes out,
+                                                                             22 buffers laid straight,
+                                                                             11 chain heads given a delay cell
+    SRAM outputs buffered                         15                         16
+    clock delay cells added by the balance        not in the table           306
+    after the balance                             not in the table           -1.336 ns at ss
+    after repair_design                           not in the table           -1.311 ns; 245 slew, 15 capacitance
+    after setup repair                            -0.511 ns (with hold)      +0.047 ns at ss, TNS 0
+    after hold repair                                                        +0.047 ns at ss, hold +0.051 ns at ff
+    slew, capacitance violations left             not in the table           225, 15 (SRAM banks 2 and 3 dout1)
+    cells new, resized or moved                   not in the table           1,634; 2,448 nets touched
+    signal wires removed for the reroute          not in the table           119,303
+    detailed route                                13 passes to 0 violations  17 passes to 0 violations (7,186 s)
+    antenna rounds (nets over the ratio)          245, 13, 6, 0              282, then stopped in round 1
+
+The repair part (extraction of three corners, chains, balance, repairs,
+antenna diodes) wrote ``5_4_eco_unrouted.odb`` at 12:04, 35 minutes in.
+The reroute took 2 h and 17 passes (R21: 13 passes). After it, 282
+nets were over the antenna ratio (R21: 245); the first round's repair
+took 38 s and its detailed route started from 11,224 violations, down
+to 885 after seven passes at 14:31. The stage writes its result only at
+its end, so the stop lost all 3 h 10 min of it.
+
+The 15 capacitance misses left are ``dout1`` pins of SRAM banks 2 and 3,
+on read-data nets that leave the macro's top edge. As in R21, the reroute
+removes every signal wire (119,303), not only the 2,448 nets that the
+repair touched, so the repair's own estimate (+0.047 ns) holds only as far
+as the new route resembles the old one (R21: -0.511 ns before the reroute,
+-4.239 ns at sign-off).
+
+5. Partial sign-off runs on the clock-tree database
+===================================================
+
+While the global and detailed route ran, ``signoff run --only ... -D
+stage=4_cts`` judged the post-tree database of R23 with its own
+``--out`` folder. These runs are no sign-off (SIGNOFF PARTIAL); the final
+netlist differs from this one by the routing stages' repairs, so they
+show only that nothing found before routing stands in the way.
+
+.. code-block:: text
+
+    check        result on 4_cts.odb                               time
+    crossings    pass, 10 of 10                                    71 s
+    structure    pass, 7 of 7                                      50 s
+    equiv        pass, 6 of 6 (scan_en = 0, test_mode = 0)         81 s
+    placement    pass, 4 of 4                                      79 s
+    macros       pass, 15 of 15                                    82 s
+    size         pass, 2 of 2 (figure synth_cells 1.0488e+05)       30 s
+    gatesim      pass, 24 of 24                                    709 s
+    rtl          pass, 7 of 7; 5 of 40,083 compare points rest     2,470 s at -j 4
+                 on 20,000 random cycles
+    grid         fail: 12,264 supply pins of cells added by the    58 s
+                 repairs on no supply net (the final step's
+                 global_connect ties them; not a finding)
+    sdc, constrained, exceptions
+                 error: no routed net to extract (not a finding
+                 before routing)
+
+The crossings check covers the new ``g_wr_peer_clear`` and
+``g_rd_peer_clear`` entries of the reset crossing on this netlist; it
+has still to pass on the final netlist in the whole run.
+
+6. Not run yet
 ==============
 
-The global route, the detailed route, the routed repair, the final steps,
-the GDS, the sign-off run and the project's own checks. ``make signoff``
-in the same clone goes on from ``4_cts.odb``, whose key and those of the
-stages before it are in the build folder.
+The end of the routed repair (antenna rounds, fill), the final steps,
+the GDS, the whole sign-off run and the project's own checks. ``make
+signoff`` in the same clone goes on from ``5_3_fillcell.odb``. On this
+machine kind the remaining stages take about 3 h 45 min or more to the GDS
+(the routed repair over 3 h 10 min, its end unknown) and the sign-off run
+about 2 h 30 min to 3 h (R21: 1 h 40 on faster cores), so the two do
+not fit together in a six-hour window on this machine kind. A routed
+repair split into stages that each keep their database would lose less
+to a stop, but would not shorten it.
