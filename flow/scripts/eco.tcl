@@ -4,7 +4,8 @@
 # ============================================================================
 #
 # Input:  5_3_fillcell.odb (detailed route and filler cells)
-# Output: 5_4_eco.odb, and the report eco.txt in the reports folder
+# Output: 5_4_1_eco_repair.odb (repaired, global route and antenna diodes,
+#         no signal wire), and the report eco.txt in the reports folder
 #
 # The flow repairs setup only down to -1.5 ns at global route
 # (grt_layers.tcl), because global-route parasitics read about 1 ns better
@@ -12,8 +13,10 @@
 # final SPEF). This stage extracts the routed wires, reads them for every
 # corner, and then repairs slew, capacitance, setup and hold where the
 # extracted layout shows them. Cells that the repair does not touch keep
-# their place. The wires are then routed again from the updated global
-# route, with antenna diodes on it.
+# their place. Every signal wire is then removed, the global route is
+# brought up to date and given antenna diodes; eco_route.tcl lays the
+# wires again and repairs the antennas that the new wires leave, and
+# eco_fill.tcl puts the filler cells back.
 #
 # The typical corner is loaded here as well as the slow and the fast one,
 # since sign-off found hold misses at the typical corner alone (run R13:
@@ -23,7 +26,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set zgw_dir [file dirname [info script]]
 
 set eco_in   $::env(RESULTS_DIR)/5_3_fillcell.odb
-set eco_out  $::env(RESULTS_DIR)/5_4_eco.odb
+set eco_out  $::env(RESULTS_DIR)/5_4_1_eco_repair.odb
 set eco_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 set eco_rpt  $::env(REPORTS_DIR)/eco.txt
 set eco_corners {slow typ fast}
@@ -350,98 +353,16 @@ puts $rpt "signal wires removed: $removed"
 # added 11,338 diodes to R14's 9,217, and its detailed route ended with 65
 # shorts, every one on seven long nets that cross u_ctx_state.u_sram and
 # carry up to 30 diodes each (runs/r14_routed_eco.rst).
-# repair_antennas legalises its diodes with a detailed placement of every
-# cell that is not fixed. In R19 its five iterations moved 499 logic cells
-# (up to 16.5 um) and 2,796 diodes of the earlier repair, mostly in the band
-# under SRAM banks 0 and 1, while their nets kept the global route of the
-# old places; the detailed route then took 64 passes to 47 violations
-# there (the first route of the same placement: 17 passes to 0). Every
-# placed cell is therefore locked while diodes are added, so that only the
-# new diodes are placed, and is released afterwards.
-proc eco_lock_cells {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-proc eco_release_cells {locked} {
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-proc eco_repair_antennas {args} {
-  set locked [eco_lock_cells]
-  set places {}
-  foreach inst $locked { lappend places [$inst getLocation] }
-  uplevel 1 [list log_cmd repair_antennas {*}$args]
-  set moved 0
-  foreach inst $locked place $places {
-    if {[$inst getLocation] ne $place} { incr moved }
-  }
-  eco_release_cells $locked
-  puts $::rpt "repair_antennas $args: earlier cells moved $moved"
-  flush $::rpt
-}
+source [file join $zgw_dir eco_antennas.tcl]
 eco_repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log
 puts $rpt "instances after the antenna repair [llength [$block getInsts]]"
 flush $rpt
 
-# ---------------------------------------------------------------- route
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
-# A route that ends with violations is no result: the stage fails, and
-# its database is not written under the name that the GDS reads.
-proc eco_detailed_route {rpt drc_file} {
-  log_cmd detailed_route -output_drc $drc_file \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -drc_report_iter_step 5 -verbose 1
-  if {![design_is_routed]} {
-    error "eco: nets left unrouted"
-  }
-  set drc_count 0
-  set f [open $drc_file]
-  foreach line [split [read $f] "\n"] {
-    if {[string match "violation type:*" $line]} { incr drc_count }
-  }
-  close $f
-  puts $rpt "detailed-route violations: $drc_count ([file tail $drc_file])"
-  flush $rpt
-  if {$drc_count > 0} {
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
-    error "eco: detailed route ended with $drc_count violations"
-  }
-}
-eco_detailed_route $rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-
-# ---------------------------------------------------------------- antennas on the route
-# The repair on the global route leaves nets over the ratio once the
-# detailed router has chosen its layers: 252 nets in R17's sign-off. In
-# trial R19a, one round of repair_antennas on R17's routed database
-# (10% under the limit) added 481 diodes to 8,317, the detailed router
-# took the changed nets in 466 s on 6 threads with no violation, and 18
-# nets stayed over the ratio. Up to three rounds run here; each ends
-# with a detailed route that must be clean. (In R13 such a round after a
-# congested first route restarted at 101,043 violations; that placement
-# is gone, and R19a's route was clean.)
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_drt_antennas_0.log]
-puts $rpt "nets over the antenna ratio after the detailed route: $antenna_nets"
-for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
-  eco_repair_antennas -iterations 1 -ratio_margin 10
-  eco_detailed_route $rpt $::env(REPORTS_DIR)/5_4_eco_drc_antenna_$round.rpt
-  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_drt_antennas_$round.log]
-  puts $rpt "antenna round $round: [llength [$block getInsts]] instances, $antenna_nets nets over the ratio"
-  flush $rpt
-}
-
-# ---------------------------------------------------------------- fill
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-puts $rpt "instances at the end [llength [$block getInsts]]"
+# ---------------------------------------------------------------- result
+# The repaired design with its global route and antenna diodes, and no
+# signal wire. eco_route.tcl routes it; each later step is a stage of its
+# own with a database of its own, so that a stop loses one step only.
 close $rpt
 orfs_write_db $eco_out
