@@ -48,9 +48,6 @@ set eco_out [eco_round_db $round]
 
 source_env_var_if_exists PLATFORM_TCL
 log_cmd read_db $eco_in
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
 # As in eco.tcl: the global route and the router's layers
 set_routing_layers -signal met1-met4 -clock met3-met4
 if {![grt::have_routes]} {
