@@ -362,7 +362,7 @@ repair       the detailed route                    over the ratio in run R17 (tr
 routed       wire-buffer chains laid along a       bank 3's read data ran round its SRAM through
 repair       global-route detour taken out         up to 19 buffers to registers 9 to 30 um from
              (``eco_chains.tcl``)                  their pins (run R21; trial R21a)
-routed       six stages with a database each:     run R23 lost 3 h 10 min of its routed repair
+routed       six stages with a database each:      run R23 lost 3 h 10 min of its routed repair
 repair       repair (``eco.tcl``), detailed route  when a stop came inside it, as the repair, the
              and three antenna rounds              reroute and the antenna rounds were one stage
              (``eco_route.tcl``), filler cells     that wrote only at its end

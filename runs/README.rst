@@ -92,8 +92,10 @@ repair's own estimate before it). R22 is ``make signoff`` on a clean
 clone of commit 318cca8 (RTL of f5a0622), stopped in its detailed route
 (``r22_relayout``); its WNS and TNS are the global-route repair's own
 figures at its end. R23 is ``make signoff`` on a clean clone of commit
-233618a, stopped in the antenna rounds of its routed repair
-(``r23_relayout``); its WNS, TNS and hold are the routed repair's own
+233618a, whose routed repair was stopped twice in its first antenna
+round and which goes on, in the same clone pulled to 9d600d9, from the
+repair stage of the split routed repair (``r23_relayout``); its WNS, TNS
+and hold are the routed repair's own
 figures on its extraction before the reroute, and its DRC the reroute's
 result before the antenna rounds. The following table lists the runs.
 

@@ -18,8 +18,18 @@ clock-tree result is kept) and ran the global route, the detailed route
 and the routed repair. It was stopped at 14:40 in the first antenna
 round of the routed repair, which had then run for 3 h 10 min, so R23 has
 no routed-repair result, no final database and no GDS, and neither the
-sign-off run nor the project's own checks ran on it. The stages up to
-``5_3_fillcell.odb`` have their keys in the build folder.
+sign-off run nor the project's own checks ran on it.
+
+``make signoff`` in the same clone, started again at 16:10, kept every
+stage up to ``5_3_fillcell.odb`` by its key and ran the routed repair a
+second time (section 4.1). At 19:53, 3 h 45 min in and still in the
+first antenna round, it was stopped for commit cf45ef9 (with 9d600d9),
+which makes the routed repair six stages that each keep a database. The
+clone was then pulled to 9d600d9, which changes the flow and documents
+only; the stages up to ``5_3_fillcell.odb`` kept their keys, the new
+repair stage wrote ``5_4_1_eco_repair.odb`` with its key at 20:22, and
+the route stage that follows it was stopped at the end of the session
+(section 6).
 
 1. Stages
 =========
@@ -46,6 +56,12 @@ route.
     routed repair               11:29 to 14:40, stopped (section 4): repair 35 min,
                                             reroute 2 h (17 passes to 0 violations), antenna
                                             round 1 still in its detailed route
+    routed repair, again        16:10 to 19:53, stopped (section 4.1): repair 36 min,
+                                            reroute 1 h 59 min (17 passes to 0 violations),
+                                            antenna round 1 at 217 violations after 13 passes
+    repair stage (cf45ef9)      27 min      19:55 to 20:22; 5_4_1_eco_repair.odb, eco.txt as before
+    route stage (round 0)       from 20:22  stopped at the end of the session in its sixth pass
+                                            (section 6)
 
 2. Clock tree
 =============
@@ -101,7 +117,7 @@ out, ``eco_chains.tcl``), beside R21's:
     cells new, resized or moved                   not in the table           1,634; 2,448 nets touched
     signal wires removed for the reroute          not in the table           119,303
     detailed route                                13 passes to 0 violations  17 passes to 0 violations (7,186 s)
-    antenna rounds (nets over the ratio)          245, 13, 6, 0              282, then stopped in round 1
+    antenna rounds (nets over the ratio)          245, 13, 6, 0              282, then stopped in round 1 (twice)
 
 The repair part (extraction of three corners, chains, balance, repairs,
 antenna diodes) wrote ``5_4_eco_unrouted.odb`` at 12:04, 35 minutes in.
@@ -110,6 +126,33 @@ nets were over the antenna ratio (R21: 245); the first round's repair
 took 38 s and its detailed route started from 11,224 violations, down
 to 885 after seven passes at 14:31. The stage writes its result only at
 its end, so the stop lost all 3 h 10 min of it.
+
+4.1 Second attempt and the split
+--------------------------------
+
+The second attempt repeated the first: its ``eco.txt`` is identical line
+for line up to the reroute, and the reroute again ended after 17 passes
+with 0 violations (1 h 58 min 31 s; 9,171,766 um of wire, 1,087,818
+vias) and left 282 nets over the antenna ratio. The repair on the global
+route before it had added 31 diodes and found no net over the ratio on
+the global route (30% margin). The 282 nets are over the ratio on met3
+(190 layer entries), met1 (102), met2 (60) and met4 (6), at a median of
+1.35 times the limit and up to 10.5 times (``eco_drt_antennas_0.log``),
+so the global route's estimate misses what the detailed route lays.
+Round 1 added 563 diodes in 44 s, and its detailed route went from
+11,224 violations after its first pass to 4,334, 1,730, 949, 782, 621,
+247, 243 and 217 after its thirteenth; the last five passes took 6 to 8
+minutes each with CPU time about equal to elapsed time, so one thread
+worked at a time. The first route of the repaired design took 17 passes
+to 0 in 2 h; round 1 had used 1 h 5 min when it was stopped.
+
+The repair stage of cf45ef9 is the code of the repair part unchanged. It
+took 27 minutes (the first and second attempts' repair parts: 35 and 36
+minutes), and its ``eco.txt`` is again identical to the
+first attempt's. The route stage reads the global route and the routing
+layers that the repair stage stores in its database: on the first
+attempt's unrouted database, 121,816 of 122,080 nets carry guides, and
+the block keeps met1 to met4 as its routing layers.
 
 The 15 capacitance misses left are ``dout1`` pins of SRAM banks 2 and 3,
 on read-data nets that leave the macro's top edge. As in R21, the reroute
@@ -153,12 +196,26 @@ has still to pass on the final netlist in the whole run.
 6. Not run yet
 ==============
 
-The end of the routed repair (antenna rounds, fill), the final steps,
-the GDS, the whole sign-off run and the project's own checks. ``make
-signoff`` in the same clone goes on from ``5_3_fillcell.odb``. On this
-machine kind the remaining stages take about 3 h 45 min or more to the GDS
-(the routed repair over 3 h 10 min, its end unknown) and the sign-off run
-about 2 h 30 min to 3 h (R21: 1 h 40 on faster cores), so the two do
-not fit together in a six-hour window on this machine kind. A routed
-repair split into stages that each keep their database would lose less
-to a stop, but would not shorten it.
+The route stage was stopped at the end of the session in its sixth pass.
+Its first five passes left the same violation counts as the second
+attempt's reroute (136,938, 98,570, 92,823, 20,732 and 7,188): in
+these passes the route of the stored database repeats the route that
+followed the repair in one process.
+
+Not run: the rest of the route stage, the antenna rounds, the filler
+cells, the final steps, the GDS, the whole sign-off run and the project's
+own checks. ``make signoff`` in the same clone goes on from
+``5_4_1_eco_repair.odb``. On this machine kind the route stage takes
+about 2 h, and each antenna round an hour or more (section 4.1); the
+final steps and the GDS about 15 min, the sign-off run 2 h 30 min to 3 h
+(R21: 1 h 40 on faster cores). A stop now loses only the stage under
+way.
+
+A scratch run tried ``eco_route.tcl`` rounds 1 to 3 and ``eco_fill.tcl``
+on a copy of R23's ``5_2_route.odb`` in a folder of its own, on 3
+threads. It was a test of the scripts, not a stage of R23, and its
+databases are not used. Round 1 found 275 nets over the ratio, added its
+diodes, routed them to 0 violations in 1 h 14 min and left 19 nets over
+the ratio; round 2's route was at 17 violations when it was stopped with
+the session, so rounds 2 and 3 and ``eco_fill.tcl`` have not been seen to
+end.

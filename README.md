@@ -62,20 +62,24 @@ f5a0622) was stopped in its detailed route: f5a0622 held the write while
 verify read the entry, and that hold put verify's lookup in front of the
 routing table's port-0 enable, -3.329 ns at ss on a global route of R22
 (`runs/r22_relayout.rst`). Run R23 (`make signoff` on a clean clone of
-233618a, `runs/r23_relayout.rst`) took this RTL through the detailed route
-and was stopped in the antenna rounds of its routed repair, so it has no
-GDS and no sign-off run yet: 104,885 cells; clock groups between 3.349 and
+233618a, `runs/r23_relayout.rst`) took this RTL through the detailed route;
+its routed repair was stopped twice in its first antenna round (after
+3 h 10 min and 3 h 45 min), so it has no GDS and no sign-off run yet: 104,885 cells; clock groups between 3.349 and
 3.700 ns nominal at ss on placement estimates, two of 1,155 over the
 ceiling of 3.62 ns; global-route overflow 51, with setup at ss failing
 there only on SRAM bank 3's read data (-2.304 ns after repair; the
 routing-table path that stopped R22 is gone); detailed route 17 passes to
 0 violations; the routed repair's own estimate +0.047 ns at ss and +0.051
 ns of hold at ff before its reroute, with 225 slew and 15 capacitance
-misses left (SRAM banks 2 and 3 `dout1`). Partial sign-off runs on its
-clock-tree database passed crossings, structure, equiv, rtl (7 of 7) and
-gatesim (24 of 24). Its stages up to `5_3_fillcell.odb` are kept by
-content, so `make signoff` in the same clone goes on from the routed
-repair. Every figure below is R21's, of the release RTL.
+misses left (SRAM banks 2 and 3 `dout1`); after the reroute 282 nets
+were over the antenna ratio. Partial sign-off runs on its clock-tree
+database passed crossings, structure, equiv, rtl (7 of 7) and gatesim
+(24 of 24). The routed repair is now six stages that each keep a
+database (repair, detailed route, three antenna rounds, filler cells);
+R23's clone, pulled to commit 9d600d9, holds the repair stage's result
+(`5_4_1_eco_repair.odb`, 27 min), so `make signoff` in it goes on from
+the detailed route of the repaired design. Every figure below is R21's,
+of the release RTL.
 
 Two flow changes follow the release commit. Each was tried on R21's
 databases; R22 took both through the clock tree and global route before it
@@ -158,7 +162,8 @@ closed.
 | The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,547 in each of the eight `core_clk` chains (R21), because each chain keeps one clock | runs R13, R20, `make scan-shift` |
 | The die of R17, R20 and R21 (6,915,182 um2) is 1.1% over the outline goal, which was set from R15's netlist; the slot-table pipeline grew synthesis by 10.5% in cells and 2.0% in area, and the goal would put the new netlist at about 47.1% placed | sign-off goals, R17, R20, R21 |
 | The sign-off command's own process holds 30 to 32 GB in a whole run, and on this 47 GB machine a whole run completed at `-j 2` with little beside it (106 minutes on R14), while runs at `-j 3` and `-j 8` were stopped by the out-of-memory handler | runs R13, R14 |
-| A whole `make signoff` from a clean clone takes about 6 h 20 min on the machine of R21 and more than 10 h on 2.0 GHz cores: R23 took 1 h 18 min to the end of placement, 40 min for the clock tree, 40 min for the global route and 1 h 45 min for the detailed route (4 h 23 min), and its routed repair (repair 35 min, full reroute 2 h, then antenna rounds each with a detailed route) had not ended after 3 h 10 min; the final steps, the sign-off run (1 h 40 min on R21's machine) and the own checks come on top. Each flow stage is kept by the content of its inputs, so a run goes on from its last finished stage in a kept build folder, but the routed repair is one stage that writes its result only at its end, so a stop inside it loses all of it (R23), and a build folder that is lost costs the whole run | runs R21, R22, R23 |
+| A whole `make signoff` from a clean clone takes about 6 h 20 min on the machine of R21 and more than 10 h on 2.0 GHz cores: R23 took 1 h 18 min to the end of placement, 40 min for the clock tree, 40 min for the global route and 1 h 45 min for the detailed route (4 h 23 min), and its routed repair (repair 35 min, full reroute 2 h, then antenna rounds each with a detailed route) had not ended after 3 h 10 min, nor after 3 h 45 min in a second attempt; the final steps, the sign-off run (1 h 40 min on R21's machine) and the own checks come on top. Each flow stage is kept by the content of its inputs, so a run goes on from its last finished stage in a kept build folder; the routed repair is split into six such stages since commit cf45ef9, so a stop loses the stage under way (the route of the repaired design alone takes about 2 h), and a build folder that is lost costs the whole run | runs R21, R22, R23 |
+| The antenna repair on the global route leaves nets over the ratio once the detailed router lays the wires: in R23's routed repair it added 31 diodes and found no net over the ratio on the global route (30% margin), and the reroute left 282 nets over it (met3, met1, met2 and met4; median 1.35 times the limit, up to 10.5). The first antenna round's 563 diodes then cost a detailed route that went from 11,224 violations to 217 in 13 passes (1 h 5 min, the last passes on one thread at a time) and had not ended when it was stopped | run R23, `runs/r23_relayout.rst` 4.1 |
 | The rtl check failed in R21's whole run (4,207 of 13,006 registers and 87 of 498 macro inputs not shown equal to the RTL) and passed, 7 of 7, when run alone on the same build. The machine had run out of memory during the whole run because a trial ran beside it; the sign-off command reported a failure, not an error, for a check that could not run in full | sign-off rtl, R21, `runs/r21_release.rst` 3 |
 | The `u_verify` queue registers miss setup at ss by up to 0.214 ns on R21 and 0.265 ns on trial R21a: their paths have 30 logic levels and about 2.3 ns in four long nets (0.25 to 0.38 pF each) | R21 sign-off, trial R21a |
 | Slew over 1 ns at ss on 213 pins (R21) hangs on a few long nets driven by wire buffers, most of the pins antenna diodes on them; three `clkbuf_1` wire buffers of long detour chains drive 0.12 to 0.21 pF, and the routed repair neither takes out nor rebuffers chains that span over 150 um | R21 sign-off, trial R21a |
