@@ -216,6 +216,7 @@ on a copy of R23's ``5_2_route.odb`` in a folder of its own, on 3
 threads. It was a test of the scripts, not a stage of R23, and its
 databases are not used. Round 1 found 275 nets over the ratio, added its
 diodes, routed them to 0 violations in 1 h 14 min and left 19 nets over
-the ratio; round 2's route was at 17 violations when it was stopped with
-the session, so rounds 2 and 3 and ``eco_fill.tcl`` have not been seen to
-end.
+the ratio; round 2 (93 diodes) routed to 0 violations in 37 min and left
+5 nets over the ratio. Round 3's route was in its first passes when it
+was stopped with the session, so round 3 and ``eco_fill.tcl`` have not
+been seen to end.
