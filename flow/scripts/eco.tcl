@@ -173,10 +173,35 @@ foreach layer {met1 met2 met3 met4} value {0.20 0.20 0.10 0.10} {
 }
 log_cmd global_route -start_incremental -allow_congestion
 
+
 lassign [eco_remove_chain_buffers $chains_short] chain_removed chain_left
 puts $rpt "chain buffers removed: $chain_removed (chains left for a port: $chain_left)"
 puts $rpt "chain buffers laid on a straight line: [eco_straighten_chains $chains_long]"
 flush $rpt
+
+# insert_buffer legalises its cell once the resizer estimates on the
+# global route, and stopped on SIGFPE (dpl::Opendp::pointOffMacro) while
+# the detailed placer had no grid (trial R15b): one detailed placement
+# with every cell locked builds the grid and moves nothing.
+source [file join $zgw_dir eco_antennas.tcl]
+set grid_locked [eco_lock_cells]
+log_cmd detailed_placement
+eco_release_cells $grid_locked
+
+# Nets that the repair creates or changes have no extracted parasitics.
+# Without an estimate of its own the resizer times them with the Liberty
+# wire load (EST-0027), about 0.3 fF for a two-pin net, so that it sized
+# new buffers for bare pins: in R23 a clkbuf_1 (load_slew47625) came to
+# drive 15 loads over 663 um, 236.5 fF, and sign-off's extraction of the
+# rerouted design read -3.353 ns at ss where this stage had estimated
+# +0.047 ns. The global route gives the estimate for changed nets; the
+# extracted wires are read again for every net that keeps its route.
+# The estimate follows the chain edits above, since the resizer refuses
+# to work while nets changed after an estimate wait for one (EST-0104).
+log_cmd estimate_parasitics -global_routing
+foreach corner $eco_corners {
+  log_cmd read_spef -corner $corner [file rootname $eco_spef]_$corner.spef
+}
 
 # insert_buffer crashes (odb makeNewName) unless the new cell and net are
 # named, so every call below names them.
