@@ -367,6 +367,12 @@ repair       repair (``eco.tcl``), detailed route  when a stop came inside it, a
              and three antenna rounds              reroute and the antenna rounds were one stage
              (``eco_route.tcl``), filler cells     that wrote only at its end
              (``eco_fill.tcl``)
+routed       nets that the repair makes or         with the extraction alone they were timed with
+repair       changes timed on the global route     the Liberty wire load: a ``clkbuf_1`` came to
+             (``estimate_parasitics                drive 236.5 fF and sign-off read -3.353 ns where
+             -global_routing``, then the SPEF      the repair had estimated +0.047 ns (run R23);
+             of each corner again)                 -0.318 against -2.569 ns on the global-route
+                                                   estimate (trial R23e, not routed)
 ============ ===================================== ====================================================
 
 6.3 Targets

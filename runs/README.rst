@@ -93,11 +93,12 @@ clone of commit 318cca8 (RTL of f5a0622), stopped in its detailed route
 (``r22_relayout``); its WNS and TNS are the global-route repair's own
 figures at its end. R23 is ``make signoff`` on a clean clone of commit
 233618a, whose routed repair was stopped twice in its first antenna
-round and which goes on, in the same clone pulled to 9d600d9, from the
-repair stage of the split routed repair (``r23_relayout``); its WNS, TNS
-and hold are the routed repair's own
-figures on its extraction before the reroute, and its DRC the reroute's
-result before the antenna rounds. The following table lists the runs.
+round and which went on, in the same clone pulled to 9d600d9 and then
+fb7cb13, through the split routed repair to GDS (``r23_relayout``); its
+WNS, TNS and hold are sign-off's timing checks (``signoff run --only``) on the rerouted database before the antenna rounds, and its DRC the detailed
+route's result. R23e is a trial of the routed repair stage with ee97d85
+on a copy of R23's routed database, not routed; its WNS and TNS are the
+global-route estimate of the whole repaired database. The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -144,7 +145,8 @@ R21a  029d1ff   GDS           -0.27      -1.50      +0.05      36          0    
 R21s  029d1ff   global route  not timed  not timed  not timed  35          not run   not measured     ``r21_release``
 R21c  029d1ff   ECO route     +0.17      0.00       +0.05      35          stopped   not measured     ``r21_release``
 R22   f5a0622   global route  -2.32      -113.5     not read   88          stopped   not measured     ``r22_relayout``
-R23   233618a   ECO route     +0.05      0.00       +0.05      51          0         not measured     ``r23_relayout``
+R23   233618a   GDS           -3.35      -442.1     +0.01      51          0         not measured     ``r23_relayout``
+R23e  233618a   ECO repair    -0.32      -2.5       not read   not run     not run   not measured     ``r23_relayout``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by

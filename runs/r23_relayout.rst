@@ -1,6 +1,6 @@
-===============================================================
-R23: layout of the RTL of 233618a, stopped in the routed repair
-===============================================================
+=====================================================================
+R23: layout of the RTL of 233618a, to GDS, before its sign-off run
+=====================================================================
 
 Run R23 is ``make signoff`` on a clean clone of commit 233618a with an
 empty build folder in ``/var/cache``, started on 2026-12-26 at 05:47 on the
@@ -30,6 +30,13 @@ only; the stages up to ``5_3_fillcell.odb`` kept their keys, the new
 repair stage wrote ``5_4_1_eco_repair.odb`` with its key at 20:22, and
 the route stage that follows it was stopped at the end of the session
 (section 6).
+
+``make signoff`` in the same clone, started again on 2026-12-27 at 00:04,
+kept every stage up to ``5_4_1_eco_repair.odb`` and ran the route stage,
+the three antenna rounds, the filler cells, the final steps and the GDS
+(``6_final.gds`` at 05:00, section 6). Its sign-off run, which follows the
+GDS, was stopped at once, since it could not end within the session; the
+whole sign-off run and the project's own checks have not run on R23.
 
 1. Stages
 =========
@@ -62,6 +69,15 @@ route.
     repair stage (cf45ef9)      27 min      19:55 to 20:22; 5_4_1_eco_repair.odb, eco.txt as before
     route stage (round 0)       from 20:22  stopped at the end of the session in its sixth pass
                                             (section 6)
+    route stage (round 0),      2 h 32 min  2026-12-27, 00:04 to 02:36; 17 passes to 0 violations,
+    again                                   9,171,766 um of wire, 1,087,818 vias; 282 nets over
+                                            the antenna ratio (section 6)
+    antenna round 1             1 h 37 min  02:36 to 04:13; 563 diodes, 22 passes to 0, 18 nets left
+    antenna round 2             29 min      04:13 to 04:42; 51 diodes, 11 passes to 0, 1 net left
+    antenna round 3             8 min       04:42 to 04:51; 4 passes to 0, 2 nets left (section 6)
+    filler cells                1 min       5_4_eco.odb at 04:52; 542,632 filler cells, 737,607
+                                            instances
+    final steps, GDS            9 min       6_final.odb at 05:00, 6_final.gds at 05:00:42
 
 2. Clock tree
 =============
@@ -193,30 +209,173 @@ The crossings check covers the new ``g_wr_peer_clear`` and
 ``g_rd_peer_clear`` entries of the reset crossing on this netlist; it
 has still to pass on the final netlist in the whole run.
 
-6. Not run yet
-==============
+6. Route stage and antenna round 1
+==================================
 
-The route stage was stopped at the end of the session in its sixth pass.
-Its first five passes left the same violation counts as the second
-attempt's reroute (136,938, 98,570, 92,823, 20,732 and 7,188): in
-these passes the route of the stored database repeats the route that
-followed the repair in one process.
+On 2026-12-27 at 00:04, ``make signoff`` in the same clone (pulled to
+fb7cb13, documents only) kept every stage up to
+``5_4_1_eco_repair.odb`` by its key and ran the route stage again from
+its start. It wrote ``5_4_2_eco_route.odb`` at 02:36: 17 passes to 0
+violations (``detailed_route`` 9,161 s on 12 threads), 9,171,766 um of
+wire and 1,087,818 vias, the same totals as the second attempt's reroute,
+pass for pass (136,938, 98,570, 92,823, 20,732, 7,188, 3,831, 2,592,
+1,836, 1,385, 1,167, 492, 146, 70, 11, 8, 8, 0). ``eco_route_0.txt``:
+282 nets over the antenna ratio.
 
-Not run: the rest of the route stage, the antenna rounds, the filler
-cells, the final steps, the GDS, the whole sign-off run and the project's
-own checks. ``make signoff`` in the same clone goes on from
-``5_4_1_eco_repair.odb``. On this machine kind the route stage takes
-about 2 h, and each antenna round an hour or more (section 4.1); the
-final steps and the GDS about 15 min, the sign-off run 2 h 30 min to 3 h
-(R21: 1 h 40 on faster cores). A stop now loses only the stage under
-way.
+Antenna round 1 started at 02:36 (``5_4_eco_route_1.log``): 282 nets,
+367 antenna violations on the global route's view, 563 diodes, and a
+detailed route that went from 10,388 violations after its first pass to
+2,948, 2,602, 1,362, 1,052, 784, 691, 572, 524 and 458 after its tenth
+(03:40), and to 0 after its twenty-second; the stage wrote
+``5_4_3_eco_antenna_1.odb`` at 04:13 (``detailed_route`` 5,664 s) and left
+18 nets over the ratio. Round 2 (18 nets, 51 diodes) routed to 0 in 11
+passes (1,600 s) and left 1 net, at 04:42. Round 3 gave that net,
+``net45922`` at ``_181897_/A2`` (ratio 5,373.7 against 2,947.8 on met3),
+its diodes and routed to 0 in 4 passes (369 s), and left 2 nets over the
+ratio (``eco_drt_antennas_3.log``): ``net45922`` still (5,214.0 against
+4,860.4) and ``net38122`` at ``u_ctx_state.u_sram/addr0[0]`` on met4
+(10,996.9 against 7,477.3), which the reroute of round 3 made. No round
+follows round 3, so these 2 nets go to sign-off's antenna check.
+
+7. Timing of the route stage's database
+=======================================
+
+While round 1 ran, ``signoff run --only
+parasitics,corners,slack,clocks,electrical -D stage=5_4_2_eco_route -j 2``
+judged the route stage's database with its own ``--out`` folder (30 min).
+It is no sign-off (SIGNOFF PARTIAL), and the antenna rounds still add
+diodes and reroute the nets they touch, but it is the first extraction of
+the repaired and rerouted design:
+
+.. code-block:: text
+
+    check        result on 5_4_2_eco_route.odb
+    parasitics   pass, 3 of 3
+    corners      pass, 12 of 12
+    clocks       pass, 22 of 22 (clock skew 0.715 ns, port skew 0.589 ns
+                 by the check's own measure)
+    slack        setup func at ss -3.353 ns, 195 of 26,556 endpoints,
+                 -442.1 ns in all; setup at tt +2.916, ff +3.918; shift
+                 mode at ss +0.201; hold +0.009 ns (ff) and met everywhere
+    electrical   slew over the limit on 298 pins at ss, 102 at tt, 95 at
+                 ff; capacitance on 5, 4 and 2 pins
+
+The routed repair had estimated +0.047 ns at ss for the same netlist
+(section 4). OpenSTA on the check's own database and SPEF (slow corner,
+one path for each failing endpoint) puts the misses in four groups:
+
+.. code-block:: text
+
+    endpoints  worst      through
+    164        -3.353 ns  load_slew47625 (clkbuf_1 added by the repair's
+                          repair_design): u_slot_table.record_valid[1] to 15
+                          loads over 663 um, 236.5 fF, slew 4.3 ns
+    19         -2.353 ns  split47633 and the wire buffers behind
+                          u_verify.stage_2_bypass: the u_verify queue registers
+    8          -0.536 ns  wire47017 and place44087: u_counter_port read data
+    4          -0.136 ns  u_slot_table.c_column, no single net
+
+The capacitance misses are ``load_slew47625/X`` and ``wire47619/X``, the
+second a ``clkbuf_1`` that the repair put on bank 3's ``dout1`` loop
+(208.4 fF).
+
+8. The routed repair's estimate for the nets it makes
+=====================================================
+
+``5_4_eco.log`` of R23 holds ``[WARNING EST-0027] no estimated
+parasitics. Using wire load models.`` three times. The repair reads the
+extracted SPEF of each corner, which covers the nets that exist before it;
+a net that ``repair_design`` or ``repair_timing`` makes or changes has no
+entry there, and the resizer then times it with the Liberty wire load,
+about 0.3 fF for two pins. It therefore sized ``load_slew47625`` for bare
+pins and reported +0.047 ns. The same cause fits the earlier gaps between
+the repair's estimate and sign-off (R21: -0.511 against -4.239 ns; R20:
+-0.092 against -3.913 ns).
+
+A check of the diagnosis, not a stage: the repaired database
+(``5_4_1_eco_repair.odb``, global route and no wires) read with
+``estimate_parasitics -global_routing`` (OpenROAD, 2 threads, slow and
+fast corners) gives -2.569 ns at ss and -308.6 ns in all, with the worst
+path through ``load_slew47625`` (205 fF, slew 3.75 ns), against sign-off's
+-3.353 and -442.1 ns after the reroute. The global route's estimate sees
+the miss that the repair's wire load hid.
+
+Trial R23e ran the repair stage with that estimate, on a copy of R23's
+``5_3_fillcell.odb`` in a folder of its own (3 threads, 52 min; not a
+stage of R23). After the chain edits and before the first
+``insert_buffer`` it runs ``estimate_parasitics -global_routing`` and
+then reads the extracted SPEF of each corner again, so that nets that
+keep their route keep their extraction and every net that the repair
+makes or changes is estimated on the updated global route; one detailed
+placement with every cell locked comes first, as the placer needs its
+grid once ``insert_buffer`` legalises (R15b). A first try with the
+estimate before the chain edits stopped on ``EST-0104 inconsistent
+parasitics state`` at the first ``insert_buffer``. The 91 nets that the
+chain edits changed get ``EST-0026`` (no route to the new pin) from that
+estimate, and their SPEF entries (the nets keep their names) are read back
+over it.
+
+.. code-block:: text
+
+    eco.txt                             R23 (wire load)       R23e (global route)
+    after repair_design, ss             -1.311 ns             -1.271 ns, TNS -70.2
+    slew, capacitance violations left   245, 15               20, 0
+    after setup and hold repair, ss     +0.047 ns, TNS 0      +0.047 ns, TNS 0
+    hold at ff                          +0.051 ns             +0.050 ns
+    cells new, resized or moved         1,634                 1,623
+    diodes on the global route          31                    37
+
+    whole database, estimate_parasitics -global_routing on every net
+    setup at ss                         -2.569 ns, TNS -308.6 -0.318 ns, TNS -2.5
+    slew and capacitance report lines   157                   64
+
+With every net on the same global-route estimate, R23e's repaired
+database reads 2.25 ns better at ss than R23's, and it no longer holds
+the bare-pin buffers. Whether the gain holds through the reroute is not
+known: R23e was not routed. Commit ee97d85 puts the change into
+``flow/scripts/eco.tcl``; R23's clone stays on the commit before it, so
+that its stages keep their keys.
+
+9. Scratch runs of the last stages
+==================================
 
 A scratch run tried ``eco_route.tcl`` rounds 1 to 3 and ``eco_fill.tcl``
-on a copy of R23's ``5_2_route.odb`` in a folder of its own, on 3
-threads. It was a test of the scripts, not a stage of R23, and its
-databases are not used. Round 1 found 275 nets over the ratio, added its
-diodes, routed them to 0 violations in 1 h 14 min and left 19 nets over
-the ratio; round 2 (93 diodes) routed to 0 violations in 37 min and left
-5 nets over the ratio. Round 3's route was in its first passes when it
-was stopped with the session, so round 3 and ``eco_fill.tcl`` have not
-been seen to end.
+on a copy of R23's ``5_2_route.odb`` (the first detailed route, before the
+routed repair) in a folder of its own, on 3 threads, on 2026-12-26. It was
+a test of the scripts, not a stage of R23, and its databases are not used.
+Round 1 found 275 nets over the ratio, added its diodes, routed them to 0
+violations in 1 h 14 min and left 19 nets over the ratio; round 2 (93
+diodes) routed to 0 violations in 37 min and left 5. Round 3 was stopped
+with that session. On 2026-12-27 the same folder took the last stages,
+again on 3 threads:
+``eco_fill.tcl`` on the round-2 database (copied as the round-3 input)
+in 3 min (542,917 filler cells, 5 nets over the ratio), the final steps in
+9 min 28 s and the GDS in 54 s. ``signoff run --only
+grid,routing,antenna,drc,lvs -j 2`` on a clone whose build folder points at
+that scratch result gave grid 7 of 7, routing 6 of 6 (0 opens of 122,095
+nets, 0 violations), drc 3 of 3 (236 rules), lvs 12 of 12 (738,109
+instances, 122,237 nets, 368 ports) and antenna fail on the 5 nets left
+after two rounds, among them ``u_ctx_state.u_sram/addr0[5]`` and ``csb0``
+on met4 (ratio 9,309.6 against 8,694.4 and 25,218.9 against 17,058.0). It
+is no result of R23; it shows that the filler, final and GDS steps run as
+written and that their output passes those checks apart from the
+antennas.
+
+10. Not run yet
+===============
+
+Not run on R23: the whole sign-off run (``signoff run --record``), the
+project's own checks (``SIGNOFF_CHECKS`` in the ``Makefile``), the views
+and the clock report. R23's build folder holds every stage up to
+``6_final.gds`` with its key, so ``make signoff`` in the same clone goes
+straight to the sign-off run; on this machine kind that run takes about
+2 h 30 min to 3 h. The clone stays on fb7cb13: pulled to ee97d85 or
+later, the changed ``eco.tcl`` would run the routed repair and every stage
+after it again.
+
+Expected from sections 6 and 7, not yet seen in a whole run: slack fails
+(setup at ss about -3.35 ns on the slot-table and ``u_verify`` paths),
+electrical fails (about 300 slew pins at ss), antenna fails on 2 nets.
+
+The layout picture of R23's final database is ``r23_routed.png``
+(``make pnr-image`` in R23's clone, 05:01).

@@ -57,29 +57,32 @@ toggle, so a transfer that reaches the core takes one more `hclk` cycle),
 and a CAN-FD reset that cleared core-side FIFO flops in mid cycle (now
 seen through synchronisers only). Each has a bench case or an RTL
 assertion, and a fault case that undoes it (`doc/verification.rst` 3.8).
-This RTL has not been laid out to the end or signed off. Run R22 (RTL of
+This RTL has been laid out to GDS but not signed off. Run R22 (RTL of
 f5a0622) was stopped in its detailed route: f5a0622 held the write while
 verify read the entry, and that hold put verify's lookup in front of the
 routing table's port-0 enable, -3.329 ns at ss on a global route of R22
 (`runs/r22_relayout.rst`). Run R23 (`make signoff` on a clean clone of
-233618a, `runs/r23_relayout.rst`) took this RTL through the detailed route;
-its routed repair was stopped twice in its first antenna round (after
-3 h 10 min and 3 h 45 min), so it has no GDS and no sign-off run yet: 104,885 cells; clock groups between 3.349 and
-3.700 ns nominal at ss on placement estimates, two of 1,155 over the
-ceiling of 3.62 ns; global-route overflow 51, with setup at ss failing
-there only on SRAM bank 3's read data (-2.304 ns after repair; the
-routing-table path that stopped R22 is gone); detailed route 17 passes to
-0 violations; the routed repair's own estimate +0.047 ns at ss and +0.051
-ns of hold at ff before its reroute, with 225 slew and 15 capacitance
-misses left (SRAM banks 2 and 3 `dout1`); after the reroute 282 nets
-were over the antenna ratio. Partial sign-off runs on its clock-tree
-database passed crossings, structure, equiv, rtl (7 of 7) and gatesim
-(24 of 24). The routed repair is now six stages that each keep a
-database (repair, detailed route, three antenna rounds, filler cells);
-R23's clone, pulled to commit 9d600d9, holds the repair stage's result
-(`5_4_1_eco_repair.odb`, 27 min), so `make signoff` in it goes on from
-the detailed route of the repaired design. Every figure below is R21's,
-of the release RTL.
+233618a, `runs/r23_relayout.rst`) took this RTL to GDS (2026-12-27),
+but its sign-off run has not run: 104,885 cells; clock groups between
+3.349 and 3.700 ns nominal at ss on placement estimates, two of 1,155
+over the ceiling of 3.62 ns; global-route overflow 51, with setup at ss
+failing there only on SRAM bank 3's read data (-2.304 ns after repair;
+the routing-table path that stopped R22 is gone); detailed route 17
+passes to 0 violations; routed repair and reroute 17 passes to 0
+violations; three antenna rounds left 18, 1 and then 2 nets over the
+ratio. Sign-off's timing checks on the rerouted database before
+the antenna rounds (`signoff run --only ... -D stage=5_4_2_eco_route`,
+SIGNOFF PARTIAL) read setup at ss -3.353 ns on 195 of 26,556 endpoints
+(-442.1 ns in all), 164 of them behind one `clkbuf_1` that the routed
+repair added, hold met (+0.009 ns at ff), clocks 22 of 22, and slew over
+the limit on 298 pins at ss. The routed repair had estimated +0.047 ns:
+it timed the nets it made with the Liberty wire load. Commit ee97d85
+times them on the global route; with it, trial R23e's repaired database
+reads -0.318 ns at ss on the global-route estimate against R23's -2.569
+ns, but R23e has not been routed, and R23's layout is made without it.
+Partial sign-off runs on R23's clock-tree database passed crossings,
+structure, equiv, rtl (7 of 7) and gatesim (24 of 24). Every figure
+below is R21's, of the release RTL.
 
 Two flow changes follow the release commit. Each was tried on R21's
 databases; R22 took both through the clock tree and global route before it
@@ -157,13 +160,13 @@ closed.
 | On R22's placement the tree step left 37 of 1,097 groups over the ceiling of 3.62 ns nominal at ss, 36 of them in the egress region, up to 4.035 ns on placement estimates (R21: none over, 3.579 ns at most). Every regional gate stands at the south edge beside the clock pin, and the egress groups lie up to 2.9 mm from it; the latest sit nine branch levels and 15 `inv_16` stages below the egress gate, and groups of 49 to 60 sinks get two tree-builder levels under their root (0.53 ns, against about 0.25 ns for a root that drives its sinks alone). The balance only adds delay, so such groups stay late; a wider branch merge (300 um against 150) left 34 over, up to 3.958 ns (trial R22m). On R23's placement the same scripts left 2 of 1,155 over, up to 3.700 ns, so the lateness follows where the egress registers are placed | runs R22, R23 |
 | Setup at ss misses on the read data of SRAM bank 3 (R21: -4.239 ns, `dout1[18]` to `rdata1[18]`; R17: -1.162 ns): the global route lays the top-edge `dout1` nets of banks 2 and 3 round the SRAM, and the repair at global route puts up to 19 wire buffers along each loop, which every later route keeps, although the capture registers stand 9 to 30 um from their pins. The routed repair after the release takes such chains out (trial R21a: the read data left the misses); the global route that lays the loops is unchanged | R21 sign-off, `runs/r21_release.rst` 5 |
 | Placement repair uses wire values fitted to R15's extraction, but global placement keeps the platform's values, because its timing-driven repair did not end in 23 minutes with the fitted ones. Short nets are estimated 15 to 18% too heavy and nets over 1,000 um 15% too light. R17's repair estimate (-1.302 ns) lay 0.14 ns from sign-off (R15: 1.14 ns) | `runs/r15_correlation.rst`, `runs/r17_full_pass.rst` |
-| The routed-database repair's estimate does not hold through its full reroute: -0.511 ns before it in R21, -4.239 ns at sign-off (R20: -0.092 and -3.913 ns; R15: -1.192 and -2.331 ns). Every signal net is routed again, so wires that the repair sized its buffers for change (R14c, R15b: the router could not keep the unchanged nets), and the nets it changes keep their extracted parasitics, so that it cannot buffer a net that it has joined (RSZ-0075) | runs R14f, R15, R15b, R20, R21 |
+| The routed-database repair's estimate does not hold through its full reroute: -0.511 ns before it in R21, -4.239 ns at sign-off (R20: -0.092 and -3.913 ns; R15: -1.192 and -2.331 ns; R23: +0.047 ns, and -3.353 ns from sign-off's timing checks on the rerouted database). The repair read only the extracted SPEF, so each net it made was timed with the Liberty wire load (EST-0027) and its new buffers were sized for bare pins: in R23 one `clkbuf_1` drives 236.5 fF over 663 um and carries 164 of the 195 misses. Commit ee97d85 times those nets on the global route (trial R23e: -0.318 ns at ss against -2.569 ns for R23's repair, both on the global-route estimate of the whole database), not yet routed or signed off. Every signal net is still routed again, so wires that the repair sized its buffers for change (R14c, R15b: the router could not keep the unchanged nets), and a net that it joins keeps its old extraction, so that it cannot buffer it (RSZ-0075) | runs R14f, R15, R15b, R20, R21, R23, `runs/r23_relayout.rst` 7 and 8 |
 | Global route kept an overflow of 199 at the context SRAMs' top-edge pins in R13 to R14f, accepted with `-allow_congestion`; R15's new placement routed globally without overflow, and the flag stays | runs R13, R15 |
 | The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,547 in each of the eight `core_clk` chains (R21), because each chain keeps one clock | runs R13, R20, `make scan-shift` |
 | The die of R17, R20 and R21 (6,915,182 um2) is 1.1% over the outline goal, which was set from R15's netlist; the slot-table pipeline grew synthesis by 10.5% in cells and 2.0% in area, and the goal would put the new netlist at about 47.1% placed | sign-off goals, R17, R20, R21 |
 | The sign-off command's own process holds 30 to 32 GB in a whole run, and on this 47 GB machine a whole run completed at `-j 2` with little beside it (106 minutes on R14), while runs at `-j 3` and `-j 8` were stopped by the out-of-memory handler | runs R13, R14 |
-| A whole `make signoff` from a clean clone takes about 6 h 20 min on the machine of R21 and more than 10 h on 2.0 GHz cores: R23 took 1 h 18 min to the end of placement, 40 min for the clock tree, 40 min for the global route and 1 h 45 min for the detailed route (4 h 23 min), and its routed repair (repair 35 min, full reroute 2 h, then antenna rounds each with a detailed route) had not ended after 3 h 10 min, nor after 3 h 45 min in a second attempt; the final steps, the sign-off run (1 h 40 min on R21's machine) and the own checks come on top. Each flow stage is kept by the content of its inputs, so a run goes on from its last finished stage in a kept build folder; the routed repair is split into six such stages since commit cf45ef9, so a stop loses the stage under way (the route of the repaired design alone takes about 2 h), and a build folder that is lost costs the whole run | runs R21, R22, R23 |
-| The antenna repair on the global route leaves nets over the ratio once the detailed router lays the wires: in R23's routed repair it added 31 diodes and found no net over the ratio on the global route (30% margin), and the reroute left 282 nets over it (met3, met1, met2 and met4; median 1.35 times the limit, up to 10.5). The first antenna round's 563 diodes then cost a detailed route that went from 11,224 violations to 217 in 13 passes (1 h 5 min, the last passes on one thread at a time) and had not ended when it was stopped | run R23, `runs/r23_relayout.rst` 4.1 |
+| A whole `make signoff` from a clean clone takes about 6 h 20 min on the machine of R21 and more than 10 h on 2.0 GHz cores: R23 took 1 h 18 min to the end of placement, 40 min for the clock tree, 40 min for the global route and 1 h 45 min for the detailed route (4 h 23 min), and its routed repair as six kept stages took 27 min for the repair, 2 h 32 min for the reroute and 1 h 37 min and 29 min for the first two antenna rounds (the one-stage version before it was stopped after 3 h 10 min and 3 h 45 min); the final steps, the sign-off run (1 h 40 min on R21's machine) and the own checks come on top. Each flow stage is kept by the content of its inputs, so a run goes on from its last finished stage in a kept build folder; the routed repair is split into six such stages since commit cf45ef9, so a stop loses the stage under way (the route of the repaired design alone took 2 h 32 min), and a build folder that is lost costs the whole run | runs R21, R22, R23 |
+| The antenna repair on the global route leaves nets over the ratio once the detailed router lays the wires: in R23's routed repair it added 31 diodes and found no net over the ratio on the global route (30% margin), and the reroute left 282 nets over it (met3, met1, met2 and met4; median 1.35 times the limit, up to 10.5). Each antenna round costs a detailed route: round 1 (563 diodes) took 1 h 34 min and 22 passes from 10,388 violations to 0 and left 18 nets, round 2 (51 diodes) 27 min and left 1, and round 3 (one net) 8 min, after which 2 nets were over the ratio: one that two rounds' diodes left 7% over, and an SRAM address net on met4 that round 3's reroute put 47% over. Nets on SRAM address and select pins on met4 needed more than one diode (scratch run on the first detailed route: 5 nets left after two rounds) | run R23, `runs/r23_relayout.rst` 4.1, 6 and 9 |
 | The rtl check failed in R21's whole run (4,207 of 13,006 registers and 87 of 498 macro inputs not shown equal to the RTL) and passed, 7 of 7, when run alone on the same build. The machine had run out of memory during the whole run because a trial ran beside it; the sign-off command reported a failure, not an error, for a check that could not run in full | sign-off rtl, R21, `runs/r21_release.rst` 3 |
 | The `u_verify` queue registers miss setup at ss by up to 0.214 ns on R21 and 0.265 ns on trial R21a: their paths have 30 logic levels and about 2.3 ns in four long nets (0.25 to 0.38 pF each) | R21 sign-off, trial R21a |
 | Slew over 1 ns at ss on 213 pins (R21) hangs on a few long nets driven by wire buffers, most of the pins antenna diodes on them; three `clkbuf_1` wire buffers of long detour chains drive 0.12 to 0.21 pF, and the routed repair neither takes out nor rebuffers chains that span over 150 um | R21 sign-off, trial R21a |
