@@ -361,21 +361,79 @@ is no result of R23; it shows that the filler, final and GDS steps run as
 written and that their output passes those checks apart from the
 antennas.
 
-10. Not run yet
+10. Own checks and clock report on the final database
+=====================================================
+
+After the GDS, the project's own checks ran in R23's clone on
+``6_final`` (``make CHECK PNR_STAGE=6_final FLOW_STAGE=3_place
+SCAN_NETLIST=.../6_final.v``, one after another, beside the partial
+sign-off run below):
+
+.. code-block:: text
+
+    check             result                                              time
+    four-state        pass                                                10 s
+    four-state-bad    pass (the damaged case fails as it must)            10 s
+    floorplan-check   pass                                                8 s
+    routed-check      fail: utilization 48.52% outside 46.0 +- 1.0 over a  30 s
+                      core of 3,191.48 x 2,127.04 um; 142,913 passed, 1
+                      failed; chains of 1,550 and 1,551 core_clk flops,
+                      523 can_clk, 113 hclk
+    scan-shift        pass                                                128 s
+    scan-shift-bad    pass                                                109 s
+    idle-ratio        pass                                                1,132 s
+    idle-ratio-bad    pass                                                161 s
+    clock-report      fail: 20 passed, 4 failed (below)                   169 s
+
+``make clock-report`` read the final database with the SPEF of the slow
+and fast corners that the partial sign-off run below extracted
+(``SIGNOFF_PARASITICS`` pointed at its folder): ``core_clk`` early 3.214
+ns (met, against 3.2), late 3.893 ns in the context region and 3.878 ns
+in egress against 3.8, skew 0.679 ns at ss against 0.6 (0.334 ns at ff,
+met); ``can_clk`` 1.941 ns and ``hclk`` 0.960 ns late at ss (met); 11,923
+of 12,415 ``core_clk`` flops behind a regional gate, 96.0% (met). R21:
+3.224 to 3.865 ns, skew 0.641 ns. ``clock-report-case`` did not run.
+
+The partial sign-off run on the final database (``signoff run --only
+parasitics,corners,slack,clocks,electrical,antenna -j 4``, its own
+``--out`` folder, started at 05:04) is no sign-off either; at 05:43 it had
+given:
+
+.. code-block:: text
+
+    check        result on 6_final.odb                                   time
+    parasitics   pass, 3 of 3                                            1,989 s
+    corners      pass, 12 of 12                                          1,992 s
+    slack        setup func at ss -3.351 ns, 199 of 26,556 endpoints,    1,991 s
+                 -442.3 ns in all (the same worst path as on the route
+                 stage's database); hold +0.008 ns at ff in the reports
+    electrical   slew over the limit on 330 pins at ss (worst _143431_/B1 1,985 s
+                 4.311 ns), 101 at tt, 95 at ff; capacitance on 5, 4 and
+                 2 pins (worst load_slew47625/X 236.7 fF)
+    clocks       not ended when the session closed
+    antenna      fail: 2 nets, net38122 on met4 at u_ctx_state.u_sram/    2,344 s
+                 addr0[0] (10,996.93 against 7,477.28) and net45922 on
+                 met3 at _181897_/A2 (5,214.04 against 4,860.44), as
+                 eco_fill.tcl's check_antennas had found
+
+The three antenna rounds, the filler cells and the final steps changed
+setup at ss by +0.002 ns and the misses by 4 endpoints against the route
+stage's database (section 7).
+
+11. Not run yet
 ===============
 
-Not run on R23: the whole sign-off run (``signoff run --record``), the
-project's own checks (``SIGNOFF_CHECKS`` in the ``Makefile``), the views
-and the clock report. R23's build folder holds every stage up to
+Not run on R23: the whole sign-off run (``signoff run --record``),
+``clock-report-case`` and the views. R23's build folder holds every stage up to
 ``6_final.gds`` with its key, so ``make signoff`` in the same clone goes
 straight to the sign-off run; on this machine kind that run takes about
 2 h 30 min to 3 h. The clone stays on fb7cb13: pulled to ee97d85 or
 later, the changed ``eco.tcl`` would run the routed repair and every stage
 after it again.
 
-Expected from sections 6 and 7, not yet seen in a whole run: slack fails
-(setup at ss about -3.35 ns on the slot-table and ``u_verify`` paths),
-electrical fails (about 300 slew pins at ss), antenna fails on 2 nets.
+Expected from sections 7 and 10, not yet seen in a whole run: slack,
+electrical and antenna fail as the partial run on the final database
+shows, and the goals check fails on the die area as in R21.
 
 The layout picture of R23's final database is ``r23_routed.png``
 (``make pnr-image`` in R23's clone, 05:01).

@@ -70,7 +70,7 @@ failing there only on SRAM bank 3's read data (-2.304 ns after repair;
 the routing-table path that stopped R22 is gone); detailed route 17
 passes to 0 violations; routed repair and reroute 17 passes to 0
 violations; three antenna rounds left 18, 1 and then 2 nets over the
-ratio. Sign-off's timing checks on the rerouted database before
+ratio. A partial sign-off run on the final database (SIGNOFF PARTIAL, `runs/r23_relayout.rst` 10) read setup at ss -3.351 ns on 199 endpoints, hold met (+0.008 ns at ff), slew over the limit on 330 pins at ss, and antenna fail on those 2 nets. Sign-off's timing checks on the rerouted database before
 the antenna rounds (`signoff run --only ... -D stage=5_4_2_eco_route`,
 SIGNOFF PARTIAL) read setup at ss -3.353 ns on 195 of 26,556 endpoints
 (-442.1 ns in all), 164 of them behind one `clkbuf_1` that the routed
@@ -80,7 +80,7 @@ it timed the nets it made with the Liberty wire load. Commit ee97d85
 times them on the global route; with it, trial R23e's repaired database
 reads -0.318 ns at ss on the global-route estimate against R23's -2.569
 ns, but R23e has not been routed, and R23's layout is made without it.
-Partial sign-off runs on R23's clock-tree database passed crossings,
+On R23's final database the project's own checks passed but for two misses, as in R21: routed utilization 48.52% against 46% +- 1, and the clock report's `core_clk` late latency 3.893 ns against 3.8 with skew 0.679 ns at ss (early 3.214 ns, `can_clk` 1.941 ns, `hclk` 0.960 ns, 96.0% behind a regional gate). Partial sign-off runs on R23's clock-tree database passed crossings,
 structure, equiv, rtl (7 of 7) and gatesim (24 of 24). Every figure
 below is R21's, of the release RTL.
 
