@@ -357,16 +357,20 @@ repair       ``repair_antennas`` adds diodes       diodes off their global route
 routed       each corner extracted with the kit's  the platform's rules gave 5.65% less wire
 repair       rules for it and the LEF's cut        capacitance at ss than sign-off's (run R20); the
              resistances                           SPEF now equals sign-off's (trial R20c)
-routed       up to three antenna rounds after      the repair on the global route left 252 nets
-repair       the detailed route                    over the ratio in run R17 (trial R19a)
+routed       up to five antenna rounds after       the repair on the global route left 252 nets
+repair       the detailed route                    over the ratio in run R17 (trial R19a); R23's
+                                                   three rounds left 2 nets, one made by the third
 routed       wire-buffer chains laid along a       bank 3's read data ran round its SRAM through
 repair       global-route detour taken out         up to 19 buffers to registers 9 to 30 um from
              (``eco_chains.tcl``)                  their pins (run R21; trial R21a)
-routed       six stages with a database each:      run R23 lost 3 h 10 min of its routed repair
+routed       eight stages with a database each:    run R23 lost 3 h 10 min of its routed repair
 repair       repair (``eco.tcl``), detailed route  when a stop came inside it, as the repair, the
-             and three antenna rounds              reroute and the antenna rounds were one stage
+             and five antenna rounds               reroute and the antenna rounds were one stage
              (``eco_route.tcl``), filler cells     that wrote only at its end
              (``eco_fill.tcl``)
+routed       only the nets that the repair         R23's reroute of every signal wire took 2 h 32
+repair       touched lose their wires and are      min, and sign-off timed wires that the repair
+             routed again                          had not seen
 routed       nets that the repair makes or         with the extraction alone they were timed with
 repair       changes timed on the global route     the Liberty wire load: a ``clkbuf_1`` came to
              (``estimate_parasitics                drive 236.5 fF and sign-off read -3.353 ns where

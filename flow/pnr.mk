@@ -53,8 +53,8 @@ $(PNR_RESULTS)/5_3_fillcell.odb: $(PNR_RESULTS)/5_1_grt.odb $(PNR_KEYED)
 	$(pnr_stage) $(PNR_ORFS_12) do-5_2_route do-5_3_fillcell
 
 # Repair on the routed database with extracted parasitics and antenna
-# diodes on the updated global route (eco.tcl), a new detailed route and
-# up to three antenna rounds, each with a detailed route (eco_route.tcl),
+# diodes on the updated global route (eco.tcl), a detailed route of the
+# nets that it touched and up to five antenna rounds, each with a detailed route (eco_route.tcl),
 # then the filler cells (eco_fill.tcl). Each step is a stage with its own
 # database, so that a stop inside one loses that step only. A route that
 # ends with violations fails its stage, and 5_4_eco.odb is the routed design.
@@ -79,7 +79,13 @@ $(PNR_RESULTS)/5_4_4_eco_antenna_2.odb: $(PNR_RESULTS)/5_4_3_eco_antenna_1.odb $
 $(PNR_RESULTS)/5_4_5_eco_antenna_3.odb: $(PNR_RESULTS)/5_4_4_eco_antenna_2.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
 	$(call eco_round,3)
 
-$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_4_5_eco_antenna_3.odb flow/scripts/eco_fill.tcl $(PNR_KEYED)
+$(PNR_RESULTS)/5_4_6_eco_antenna_4.odb: $(PNR_RESULTS)/5_4_5_eco_antenna_3.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
+	$(call eco_round,4)
+
+$(PNR_RESULTS)/5_4_7_eco_antenna_5.odb: $(PNR_RESULTS)/5_4_6_eco_antenna_4.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
+	$(call eco_round,5)
+
+$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_4_7_eco_antenna_5.odb flow/scripts/eco_fill.tcl $(PNR_KEYED)
 	$(pnr_stage) $(PNR_ORFS_8) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_fill.tcl RUN_LOG_NAME_STEM=5_4_eco_fill
 
 $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_4_eco.odb $(PNR_KEYED)

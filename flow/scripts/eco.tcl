@@ -5,7 +5,7 @@
 #
 # Input:  5_3_fillcell.odb (detailed route and filler cells)
 # Output: 5_4_1_eco_repair.odb (repaired, global route and antenna diodes,
-#         no signal wire), and the report eco.txt in the reports folder
+#         no wire on the nets that the repair touched), and the report eco.txt in the reports folder
 #
 # The flow repairs setup only down to -1.5 ns at global route
 # (grt_layers.tcl), because global-route parasitics read about 1 ns better
@@ -13,10 +13,10 @@
 # final SPEF). This stage extracts the routed wires, reads them for every
 # corner, and then repairs slew, capacitance, setup and hold where the
 # extracted layout shows them. Cells that the repair does not touch keep
-# their place. Every signal wire is then removed, the global route is
-# brought up to date and given antenna diodes; eco_route.tcl lays the
-# wires again and repairs the antennas that the new wires leave, and
-# eco_fill.tcl puts the filler cells back.
+# their place. The wires of the nets that the repair touched are removed,
+# the global route is brought up to date and given antenna diodes;
+# eco_route.tcl lays those nets again and repairs the antennas that the
+# wires leave, and eco_fill.tcl puts the filler cells back.
 #
 # The typical corner is loaded here as well as the slow and the fast one,
 # since sign-off found hold misses at the typical corner alone (run R13:
@@ -354,23 +354,28 @@ flush $rpt
 log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 10
 
 # ---------------------------------------------------------------- wires
-# The detailed router can't take up a routed database where it stands: in
-# trial run R14c it laid every net again beside the wires it had read
-# (1,847,978 violations after the first pass, 8.6 m of wire), and in R14b
-# it stopped on wire extension points that it had written itself
-# (DRT-1010). Every signal wire is therefore removed, and the whole design
-# is routed again on the global route, which the incremental route above
-# brought up to date.
+# The wires of the nets that the repair touched are removed, and
+# eco_route.tcl lays those nets again on the global route that the
+# incremental route above brought up to date, among the wires that every
+# other net keeps from the detailed route. The antenna rounds route so as
+# well (R23's first round: 563 diodes, 22 passes to 0 violations, 1 h 37).
+# Removing every signal wire instead cost R23 a reroute of 2 h 32 min and
+# timed the whole design on wires that the repair had not seen.
 set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+dict for {name one} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr removed
   }
 }
-puts $rpt "signal wires removed: $removed"
+set kept 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr kept }
+}
+puts $rpt "signal wires removed: $removed (nets that keep their wires: $kept)"
 
 # ---------------------------------------------------------------- antennas
 # As in grt_antennas.tcl, with the same margin (30% under the limit), for

@@ -3,7 +3,7 @@
 # Filler cells and supply connections after the routed repair
 # ============================================================================
 #
-# Input:  5_4_5_eco_antenna_3.odb (eco_route.tcl, last antenna round)
+# Input:  5_4_7_eco_antenna_5.odb (eco_route.tcl, last antenna round)
 # Output: 5_4_eco.odb, the routed design; report eco_fill.txt
 #
 # eco.tcl took the filler cells out before it repaired. They go back here,
@@ -15,7 +15,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 source_env_var_if_exists PLATFORM_TCL
-log_cmd read_db $::env(RESULTS_DIR)/5_4_5_eco_antenna_3.odb
+log_cmd read_db $::env(RESULTS_DIR)/5_4_7_eco_antenna_5.odb
 set block [ord::get_db_block]
 set rpt [open $::env(REPORTS_DIR)/eco_fill.txt w]
 

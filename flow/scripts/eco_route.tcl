@@ -4,8 +4,8 @@
 # ============================================================================
 #
 # ZGW_ECO_ROUND = 0:  5_4_1_eco_repair.odb -> 5_4_2_eco_route.odb
-#   detailed route of every signal net on the global route of eco.tcl
-# ZGW_ECO_ROUND = N (1 to 3):  the database of round N-1 -> 5_4_(N+2)_eco_antenna_N.odb
+#   detailed route of the nets without wires on the global route of eco.tcl
+# ZGW_ECO_ROUND = N (1 to 5):  the database of round N-1 -> 5_4_(N+2)_eco_antenna_N.odb
 #   when nets are over the antenna ratio, one round of repair_antennas on
 #   the detailed wires and a detailed route; otherwise the database is
 #   written unchanged
@@ -22,7 +22,8 @@
 # trial R19a, one round of repair_antennas on R17's routed database (10%
 # under the limit) added 481 diodes to 8,317, the detailed router took the
 # changed nets in 466 s on 6 threads with no violation, and 18 nets stayed
-# over the ratio. Up to three rounds run; each ends with a detailed route
+# over the ratio. Up to five rounds run (R23's three left 282, 18, 1 and
+# then 2 nets: the third round's route made a new one); each ends with a detailed route
 # that must be clean. (In R13 such a round after a congested first route
 # restarted at 101,043 violations; that placement is gone, and R19a's route
 # was clean.)
@@ -31,8 +32,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set zgw_dir [file dirname [info script]]
 
 if {![info exists ::env(ZGW_ECO_ROUND)] || ![string is integer -strict $::env(ZGW_ECO_ROUND)]
-    || $::env(ZGW_ECO_ROUND) < 0 || $::env(ZGW_ECO_ROUND) > 3} {
-  error "eco_route: ZGW_ECO_ROUND must be 0 to 3"
+    || $::env(ZGW_ECO_ROUND) < 0 || $::env(ZGW_ECO_ROUND) > 5} {
+  error "eco_route: ZGW_ECO_ROUND must be 0 to 5"
 }
 set round $::env(ZGW_ECO_ROUND)
 proc eco_round_db {round} {
