@@ -52,20 +52,22 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/scripts/grt_layers.tcl
 $(PNR_RESULTS)/5_3_fillcell.odb: $(PNR_RESULTS)/5_1_grt.odb $(PNR_KEYED)
 	$(pnr_stage) $(PNR_ORFS_12) do-5_2_route do-5_3_fillcell
 
-# Repair on the routed database with extracted parasitics and antenna
-# diodes on the updated global route (eco.tcl), a detailed route of the
-# nets that it touched and up to five antenna rounds, each with a detailed route (eco_route.tcl),
-# then the filler cells (eco_fill.tcl). Each step is a stage with its own
+# Repair on the routed database with parasitics extracted in a process of
+# its own (eco_extract.tcl) and antenna diodes on the updated global route
+# (eco.tcl), a detailed route of the nets that it touched and up to five
+# antenna rounds, each with a detailed route (eco_route.tcl), then the
+# filler cells (eco_fill.tcl). Each step is a stage with its own
 # database, so that a stop inside one loses that step only. A route that
 # ends with violations fails its stage, and 5_4_eco.odb is the routed design.
 ECO_ROUND_SCRIPTS = flow/scripts/eco_route.tcl flow/scripts/eco_antennas.tcl
 eco_round = $(pnr_stage) env ZGW_ECO_ROUND=$(1) $(PNR_ORFS_12) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_route.tcl \
             RUN_LOG_NAME_STEM=5_4_eco_route_$(1)
 
-$(PNR_RESULTS)/5_4_1_eco_repair.odb: $(PNR_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/eco_chains.tcl \
-		flow/scripts/eco_antennas.tcl flow/scripts/cts_stem_balance.tcl flow/scripts/clock_sinks.tcl \
-		flow/scripts/cell_padding.tcl $(PNR_KEYED)
-	$(pnr_stage) $(PNR_ORFS_12) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(PNR_RESULTS)/5_4_1_eco_repair.odb: $(PNR_RESULTS)/5_3_fillcell.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl \
+		flow/scripts/eco_chains.tcl flow/scripts/eco_antennas.tcl flow/scripts/cts_stem_balance.tcl \
+		flow/scripts/clock_sinks.tcl flow/scripts/cell_padding.tcl $(PNR_KEYED)
+	$(pnr_stage) bash -c '$(PNR_ORFS_4) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  && $(PNR_ORFS_12) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
 
 $(PNR_RESULTS)/5_4_2_eco_route.odb: $(PNR_RESULTS)/5_4_1_eco_repair.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
 	$(call eco_round,0)

@@ -3,14 +3,15 @@
 # Repair on the routed database, timed with extracted parasitics
 # ============================================================================
 #
-# Input:  5_3_fillcell.odb (detailed route and filler cells)
+# Input:  5_3_fillcell.odb (detailed route and filler cells), and its
+#         extraction at each corner (eco_extract.tcl)
 # Output: 5_4_1_eco_repair.odb (repaired, global route and antenna diodes,
 #         no wire on the nets that the repair touched), and the report eco.txt in the reports folder
 #
 # The flow repairs setup only down to -1.5 ns at global route
 # (grt_layers.tcl), because global-route parasitics read about 1 ns better
 # than the extracted layout (run R13: -1.497 ns there, -2.454 ns on the
-# final SPEF). This stage extracts the routed wires, reads them for every
+# final SPEF). This stage reads the extracted routed wires for every
 # corner, and then repairs slew, capacitance, setup and hold where the
 # extracted layout shows them. Cells that the repair does not touch keep
 # their place. The wires of the nets that the repair touched are removed,
@@ -46,47 +47,19 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- parasitics
-# OpenRCX once for each corner with the kit's rules for it (max, nom, min)
-# and the cut resistances of the kit's technology LEF, as sign-off
-# extracts. Until R20 one extraction with the platform's rules served every
-# corner: on R20's final database sign-off's slow-corner SPEF held 5.65%
-# more capacitance (1,766.3 against 1,671.8 pF over the 121,218 nets), and
-# sign-off read 301 setup misses where the repair had left one. The
-# database's own cut resistances are put back afterwards.
-set eco_kit_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-set eco_rules [dict create slow $eco_kit_rules.max.calibre typ $eco_kit_rules.nom.calibre \
-  fast $eco_kit_rules.min.calibre]
-set eco_tech_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set eco_cuts [dict create]
-set lef [open $eco_tech_lef]
-set layer ""
-while {[gets $lef line] >= 0} {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name; set cut 0 }
-  if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
-  if {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-    dict set eco_cuts $layer $ohms
-  }
-}
-close $lef
-if {[dict size $eco_cuts] < 5} { error "eco: [dict size $eco_cuts] cut resistances in $eco_tech_lef" }
-set eco_cuts_before [dict create]
-dict for {layer ohms} $eco_cuts {
-  set tech_layer [[ord::get_db_tech] findLayer $layer]
-  if {$tech_layer eq "NULL"} { error "eco: no layer $layer" }
-  dict set eco_cuts_before $layer [$tech_layer getResistance]
-  $tech_layer setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
+# eco_extract.tcl, run in a process of its own before this one, extracted
+# each corner from the same database as sign-off extracts. The extraction
+# stays out of this session, so that the wires that the detailed router
+# reads again are those it wrote: the routed repairs of R14b and R15b,
+# which extracted in the session that then routed on kept wires, stopped
+# on DRT-1010 at wires the router had written and laid new wires against
+# wires it did not track (1.7 million violations after the first pass),
+# while R23's antenna rounds, with no extraction in their session, routed
+# changed nets among kept wires to 0 violations.
 foreach corner $eco_corners {
-  set rules [dict get $eco_rules $corner]
-  if {![file exists $rules]} { error "eco: no extraction rules $rules" }
   set spef [file rootname $eco_spef]_$corner.spef
-  log_cmd extract_parasitics -ext_model_file $rules
-  log_cmd write_spef $spef
+  if {![file exists $spef]} { error "eco: no extraction $spef (eco_extract.tcl)" }
   log_cmd read_spef -corner $corner $spef
-}
-dict for {layer ohms} $eco_cuts_before {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
 # ---------------------------------------------------------------- constraints

@@ -83,8 +83,26 @@ proc eco_detailed_route {rpt drc_file} {
   }
 }
 
+# The router stops with DRT-1010 (a wire it reads as non-orthogonal) at
+# wires that it wrote itself (R14b, R15b): the net that it names loses its
+# wires and the route starts again, up to eight times.
+proc eco_route_kept_wires {rpt drc_file} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {eco_detailed_route $rpt $drc_file} msg opts]} { return }
+    if {$attempt >= 8 || ![string match *DRT-1010* $msg]
+        || ![regexp {on net (\S+)} $msg -> name]} {
+      return -options $opts $msg
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { return -options $opts $msg }
+    odb::dbWire_destroy [$net getWire]
+    puts $rpt "detailed route attempt $attempt stopped on DRT-1010: wires of $name removed"
+    flush $rpt
+  }
+}
+
 if {$round == 0} {
-  eco_detailed_route $rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  eco_route_kept_wires $rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 } else {
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_drt_antennas_[expr {$round - 1}].log]
   puts $rpt "nets over the antenna ratio before round $round: $antenna_nets"
