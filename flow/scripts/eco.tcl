@@ -351,15 +351,39 @@ foreach net [$block getNets] {
 puts $rpt "signal wires removed: $removed (nets that keep their wires: $kept)"
 
 # ---------------------------------------------------------------- antennas
-# As in grt_antennas.tcl, with the same margin (30% under the limit), for
-# the nets that the repair above changed. In trial R14e a margin of 50%
-# added 11,338 diodes to R14's 9,217, and its detailed route ended with 65
-# shorts, every one on seven long nets that cross u_ctx_state.u_sram and
-# carry up to 30 diodes each (runs/r14_routed_eco.rst).
+# As in grt_antennas.tcl, with the same margin (30% under the limit). In
+# trial R14e a margin of 50% added 11,338 diodes to R14's 9,217, and its
+# detailed route ended with 65 shorts, every one on seven long nets that
+# cross u_ctx_state.u_sram and carry up to 30 diodes each
+# (runs/r14_routed_eco.rst). With other nets' wires in the database, the
+# repair judges the nets without wires on wires made from their global
+# route and leaves those wires in the database; the detailed router then
+# reads them as routing and stops (DRT-1231 on a routed copy of the stock
+# gcd design, runs/r24_relayout.rst 2). Those wires are removed again.
 source [file join $zgw_dir eco_antennas.tcl]
-eco_repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+set bare {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} { lappend bare $net }
+}
+# One iteration: a later one would judge the nets that the first gave a
+# diode (and whose wires it removed) on wires made from the global route
+# as well, which the loop below does not know.
+eco_repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log
+set guide_wires 0
+foreach net $bare {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr guide_wires
+  }
+}
+set bare_after 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} { incr bare_after }
+}
+puts $rpt "wires that the antenna repair made from the global route, removed: $guide_wires"
+puts $rpt "nets without wires for the detailed route: $bare_after"
 puts $rpt "instances after the antenna repair [llength [$block getInsts]]"
 flush $rpt
 
