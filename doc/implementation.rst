@@ -371,6 +371,11 @@ repair       repair (``eco.tcl``), detailed route  when a stop came inside it, a
 routed       only the nets that the repair         R23's reroute of every signal wire took 2 h 32
 repair       touched lose their wires and are      min, and sign-off timed wires that the repair
              routed again                          had not seen
+routed       extraction in a process of its own    an extraction in the session that then routes
+repair       (``eco_extract.tcl``)                 on kept wires stopped the router with DRT-1010
+                                                   (runs R14b, R15b; gcd trial, run R24)
+routed       wires that ``repair_antennas`` makes  left in place they stopped the router with
+repair       from the global route removed again   DRT-1231 (gcd trial, run R24)
 routed       nets that the repair makes or         with the extraction alone they were timed with
 repair       changes timed on the global route     the Liberty wire load: a ``clkbuf_1`` came to
              (``estimate_parasitics                drive 236.5 fF and sign-off read -3.353 ns where
