@@ -54,12 +54,14 @@ $(PNR_RESULTS)/5_3_fillcell.odb: $(PNR_RESULTS)/5_1_grt.odb $(PNR_KEYED)
 
 # Repair on the routed database with parasitics extracted in a process of
 # its own (eco_extract.tcl) and antenna diodes on the updated global route
-# (eco.tcl), a detailed route of the nets that it touched and up to five
-# antenna rounds, each with a detailed route (eco_route.tcl), then the
-# filler cells (eco_fill.tcl). Each step is a stage with its own
-# database, so that a stop inside one loses that step only. A route that
-# ends with violations fails its stage, and 5_4_eco.odb is the routed design.
+# (eco.tcl), then a detailed route of the nets that it touched
+# (eco_route.tcl, round 0). Each step is a stage with its own database,
+# so that a stop inside one loses that step only. A route that ends with
+# violations fails its stage.
 ECO_ROUND_SCRIPTS = flow/scripts/eco_route.tcl flow/scripts/eco_antennas.tcl
+ECO_REPAIR_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_chains.tcl \
+                     flow/scripts/eco_antennas.tcl flow/scripts/cts_stem_balance.tcl \
+                     flow/scripts/clock_sinks.tcl flow/scripts/cell_padding.tcl
 eco_round = $(pnr_stage) env ZGW_ECO_ROUND=$(1) $(PNR_ORFS_12) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_route.tcl \
             RUN_LOG_NAME_STEM=5_4_eco_route_$(1)
 
@@ -72,25 +74,51 @@ $(PNR_RESULTS)/5_4_1_eco_repair.odb: $(PNR_RESULTS)/5_3_fillcell.odb flow/script
 $(PNR_RESULTS)/5_4_2_eco_route.odb: $(PNR_RESULTS)/5_4_1_eco_repair.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
 	$(call eco_round,0)
 
-$(PNR_RESULTS)/5_4_3_eco_antenna_1.odb: $(PNR_RESULTS)/5_4_2_eco_route.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
-	$(call eco_round,1)
+# The second pass of the routed repair runs the same scripts on the first
+# pass's routed database, in a work folder of its own (eco2): the first
+# pass's repair estimated +0.047 ns at ss, and sign-off's timing checks on
+# its route read -0.484 ns on 158 endpoints (R24), so the second pass
+# repairs what the new wires show. eco_pass.tcl renames the first pass's
+# named cells and puts its database where eco.tcl reads one. Then up to
+# five antenna rounds, each with a detailed route, and the filler cells
+# (eco_fill.tcl) follow in the same folder; its 5_4_eco.odb is the routed
+# design.
+ECO2_WORK    = $(PNR_WORK)/eco2
+ECO2_RESULTS = $(ECO2_WORK)/results/sky130hd/sukhona_zgw/base
+ECO2_ORFS    = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(ECO2_WORK)
+eco2_round = $(pnr_stage) env ZGW_ECO_ROUND=$(1) $(ECO2_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_route.tcl \
+             RUN_LOG_NAME_STEM=5_4_eco_route_$(1)
 
-$(PNR_RESULTS)/5_4_4_eco_antenna_2.odb: $(PNR_RESULTS)/5_4_3_eco_antenna_1.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
-	$(call eco_round,2)
+$(ECO2_RESULTS)/5_4_1_eco_repair.odb: $(PNR_RESULTS)/5_4_2_eco_route.odb flow/scripts/eco_pass.tcl \
+		$(ECO_REPAIR_SCRIPTS) $(PNR_KEYED)
+	mkdir -p $(@D)
+	$(pnr_stage) bash -c 'env ZGW_ECO_PASS_IN=$< ZGW_ECO_PASS_PREVIOUS=1 $(ECO2_ORFS) NUM_CORES=4 run \
+	    RUN_SCRIPT=$(PNR_SCRIPTS)/eco_pass.tcl RUN_LOG_NAME_STEM=5_4_eco_pass \
+	  && $(ECO2_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  && $(ECO2_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
 
-$(PNR_RESULTS)/5_4_5_eco_antenna_3.odb: $(PNR_RESULTS)/5_4_4_eco_antenna_2.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
-	$(call eco_round,3)
+$(ECO2_RESULTS)/5_4_2_eco_route.odb: $(ECO2_RESULTS)/5_4_1_eco_repair.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
+	$(call eco2_round,0)
 
-$(PNR_RESULTS)/5_4_6_eco_antenna_4.odb: $(PNR_RESULTS)/5_4_5_eco_antenna_3.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
-	$(call eco_round,4)
+$(ECO2_RESULTS)/5_4_3_eco_antenna_1.odb: $(ECO2_RESULTS)/5_4_2_eco_route.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
+	$(call eco2_round,1)
 
-$(PNR_RESULTS)/5_4_7_eco_antenna_5.odb: $(PNR_RESULTS)/5_4_6_eco_antenna_4.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
-	$(call eco_round,5)
+$(ECO2_RESULTS)/5_4_4_eco_antenna_2.odb: $(ECO2_RESULTS)/5_4_3_eco_antenna_1.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
+	$(call eco2_round,2)
 
-$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_4_7_eco_antenna_5.odb flow/scripts/eco_fill.tcl $(PNR_KEYED)
-	$(pnr_stage) $(PNR_ORFS_8) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_fill.tcl RUN_LOG_NAME_STEM=5_4_eco_fill
+$(ECO2_RESULTS)/5_4_5_eco_antenna_3.odb: $(ECO2_RESULTS)/5_4_4_eco_antenna_2.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
+	$(call eco2_round,3)
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_4_eco.odb $(PNR_KEYED)
+$(ECO2_RESULTS)/5_4_6_eco_antenna_4.odb: $(ECO2_RESULTS)/5_4_5_eco_antenna_3.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
+	$(call eco2_round,4)
+
+$(ECO2_RESULTS)/5_4_7_eco_antenna_5.odb: $(ECO2_RESULTS)/5_4_6_eco_antenna_4.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
+	$(call eco2_round,5)
+
+$(ECO2_RESULTS)/5_4_eco.odb: $(ECO2_RESULTS)/5_4_7_eco_antenna_5.odb flow/scripts/eco_fill.tcl $(PNR_KEYED)
+	$(pnr_stage) $(ECO2_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_fill.tcl RUN_LOG_NAME_STEM=5_4_eco_fill
+
+$(PNR_RESULTS)/5_route.odb: $(ECO2_RESULTS)/5_4_eco.odb $(PNR_KEYED)
 	$(pnr_stage) bash -c 'cp $< $@ && $(PNR_ORFS_12) do-5_route.sdc'
 
 # Final report, netlist and DEF (6_final), then the GDS with the SRAMs'
@@ -105,7 +133,7 @@ $(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.odb $(PNR_KEYED)
 pnr-cts:   $(PNR_RESULTS)/4_cts.odb
 pnr-grt:   $(PNR_RESULTS)/5_1_grt.odb
 pnr-drt:   $(PNR_RESULTS)/5_3_fillcell.odb
-pnr-eco:   $(PNR_RESULTS)/5_4_eco.odb
+pnr-eco:   $(ECO2_RESULTS)/5_4_eco.odb
 pnr-route: $(PNR_RESULTS)/5_route.odb
 pnr-final: $(PNR_RESULTS)/6_final.odb
 pnr-gds:   $(PNR_RESULTS)/6_final.gds
