@@ -164,12 +164,92 @@ and y 300 to 600 um, and 140 within x 2,100 to 2,300 and y 300 to 500. The whole
 route of every signal net: 2 h 32 min, 17 passes). After it, 75 nets
 were over the antenna ratio (R23: 282).
 
-6. Antenna rounds
+6. Timing of the first pass's route
+===================================
+
+While the first antenna round ran, ``signoff run --only
+parasitics,corners,slack,clocks,electrical -D stage=5_4_2_eco_route -j 2``
+judged the route stage's database with its own ``--out`` folder (11 min,
+18:42 to 18:53). It is no sign-off (SIGNOFF PARTIAL): the antenna rounds
+and the filler cells were still to come.
+
+.. code-block:: text
+
+    check        result on 5_4_2_eco_route.odb (R24)          R23, same stage          R21, whole run
+    parasitics   pass, 3 of 3                                pass                     pass
+    corners      pass, 12 of 12                              pass                     pass
+    clocks       pass, 22 of 22                              pass, 22 of 22           pass
+    slack        setup func at ss -0.484 ns, 158 of 26,559   -3.353 ns, 195 of        -4.239 ns, 14 of
+                 endpoints, -20.46 ns in all (worst          26,556, -442.1 ns        26,536, -8.414 ns
+                 u_slot_table.p_index[1][2] to c_column[1][6]);
+                 setup tt +2.750 ns, shift at ss +0.245 ns;
+                 hold met, worst +0.0016 ns at ff (func and
+                 shift, u_ingress_can queue to u_slot_table
+                 word_map scan input)
+    electrical   slew over the limit on 74 pins at ss, 35 at   298 at ss                213 at ss, 144 at
+                 tt, 34 at ff (worst u_route_table.u_sram/                             tt, 107 at ff
+                 addr0[6], 3.826 ns at ss); capacitance over
+                 the limit on 1 pin at ss and tt (bank 3
+                 dout1[7], 31.51 fF against 27.56), 0 at ff   5 at ss                  8, 4, 1
+
+The first pass's own estimate after its repair was +0.047 ns at ss, and
+the second pass's extraction of this database (``eco.txt`` of the second
+pass) reads the same -0.484 ns, TNS -20.460 ns, 74 slew and 1
+capacitance misses as sign-off. So the extraction and the timing agree;
+what moved the slack is the route of the 3,420 nets (1,338 antenna diodes among
+them), which the repair
+had timed on the global route.
+
+The project's clock report on the same database with that run's SPEF of
+each corner (``flow/scripts/clock_report.tcl``, 20 passed, 4 failed):
+
+.. code-block:: text
+
+    figure                        R24, 5_4_2_eco_route   R23, 6_final   R21, 6_final   target
+    core_clk early, ss            3.224 ns               3.214 ns       3.224 ns       at least 3.2
+    core_clk late, ss             3.926 ns (context;     3.893 ns       3.865 ns       at most 3.8
+                                  egress 3.873)
+    core_clk skew, ss / ff        0.702 / 0.332 ns       0.679 / 0.334  0.641 / 0.286  at most 0.6
+    can_clk, hclk late, ss        1.940, 0.956 ns        1.941, 0.960   1.909, 1.238   at most 3.0
+    flops behind a regional gate  96.0% (11,923 of       96.0%          96.0%          at least 85%
+                                  12,415)
+
+The context region's nominal latencies run from 3.494 to 3.739 ns at ss
+against the balance's ceiling of 3.62 ns. The balance only adds delay in
+front of early stems, so it cannot pull a late group in.
+
+7. Second pass of the routed repair
+===================================
+
+Commit a791c62 adds a second pass of the repair and route on the first
+pass's routed database, before the antenna rounds (``flow/pnr.mk``, work
+folder ``build/pnr/eco2``). The first pass's scripts and commands did
+not change, so ``make signoff`` in the clone, restarted at 19:01 after
+the first pass's antenna round 1 was stopped, kept every stage up to
+``5_4_2_eco_route.odb`` by its key. ``eco_pass.tcl`` renamed the first
+pass's 11 chain-head delay cells and 16 SRAM output buffers and their
+nets (54 objects) in 5 s.
+
+The second pass's ``eco.txt`` so far:
+
+.. code-block:: text
+
+    routed database, extracted parasitics    setup ss -0.484 ns, TNS -20.460; hold ff +0.002 ns;
+                                             74 slew, 1 capacitance violations
+    detour chains                            20 (all longer than 150 um), 132 diodes off their nets,
+                                             5 buffers laid on a straight line
+
+8. Antenna rounds
 =================
 
-Round 1 started at 18:30.
+The first pass's antenna round 1 (75 nets over the ratio, 18:30 to
+19:00) was stopped in its detailed route at 1 violation after 26 passes,
+when the second pass took its place; the antenna rounds now follow the
+second pass.
 
-7. Not run yet
+9. Not run yet
 ==============
 
-Everything after the stages listed in section 3.
+The rest of the second pass, the antenna rounds, the filler cells, the
+final steps, the GDS, the whole sign-off run, the project's own checks,
+``clock-report-case`` and the hand-off views.
