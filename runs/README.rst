@@ -98,7 +98,13 @@ fb7cb13, through the split routed repair to GDS (``r23_relayout``); its
 WNS, TNS and hold are sign-off's timing checks (``signoff run --only``) on the rerouted database before the antenna rounds, and its DRC the detailed
 route's result. R23e is a trial of the routed repair stage with ee97d85
 on a copy of R23's routed database, not routed; its WNS and TNS are the
-global-route estimate of the whole repaired database. The following table lists the runs.
+global-route estimate of the whole repaired database. R24 is ``make
+signoff`` on a clean clone of commit 461dfa6 (RTL of 233618a), pulled to
+a791c62 before the stages that those commits change, with the routed
+repair on kept wires (``r24_relayout``); its WNS, TNS and hold are
+sign-off's timing checks (``signoff run --only``) on the first pass's
+route stage database, and its DRC that route's result. The following
+table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -147,6 +153,7 @@ R21c  029d1ff   ECO route     +0.17      0.00       +0.05      35          stopp
 R22   f5a0622   global route  -2.32      -113.5     not read   88          stopped   not measured     ``r22_relayout``
 R23   233618a   GDS           -3.35      -442.1     +0.01      51          0         not measured     ``r23_relayout``
 R23e  233618a   ECO repair    -0.32      -2.5       not read   not run     not run   not measured     ``r23_relayout``
+R24   233618a   ECO route     -0.48      -20.5      +0.00      51          0         not measured     ``r24_relayout``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by

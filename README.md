@@ -17,90 +17,44 @@ through regional clock gates.
 
 ## Status
 
-The block is **not signed off**. Run R21 is the release run of version
-1.0 (`runs/r21_release.rst`): `make signoff` on a clean clone of commit
-fae7d5c with an empty build folder, from the RTL of commit 029d1ff. Its
-whole sign-off run gave SIGNOFF FAIL: 24 checks passed, rtl failed, and
-slack, electrical and goals stay open (figures in `runs/signoff.csv`).
-R21's stages up to the detailed route reproduced R20's databases byte
-for byte, and its final netlist and DEF are those of trial R20b.
+The block is **not signed off**, and no layout of the RTL on `main` has
+finished. The last layout that finished, with its whole sign-off run, is
+run R21 (`runs/r21_release.rst`), release 1.0: `make signoff` on a clean
+clone of commit fae7d5c, with the RTL of commit 029d1ff. Its whole
+sign-off run gave SIGNOFF FAIL: 24 checks passed, rtl failed (it passed,
+7 of 7, when run alone on the same build), and slack, electrical and
+goals stay open; the targets table below gives its figures, and
+`runs/signoff.csv` its record.
 
-Setup at ss is -4.239 ns on 14 endpoints (R20: -3.913 ns on 301). Six
-are read-data registers of SRAM bank 3, whose nets the global route laid
-round the SRAM and the repair at global route buffered along that loop;
-eight are `u_verify` queue registers within -0.214 ns. Hold is met in
-both modes at every corner (+0.043 ns). 213 pins are over 1 ns of slew
-at ss and 8 over their capacitance limit. The core clock meets its early
-bound in every region (3.224 ns at least) and misses the late bound of
-3.8 ns in the context and egress regions (3.865 ns at most); skew is
-0.641 ns at ss against 0.6, and 0.286 ns at ff. Clock slew (142.49 ps)
-and antenna (0 nets) pass. Routed utilization is 48.43% and the die
-6,915,182 um2, 1.1% over the outline goal set from R15's smaller netlist.
+R21's RTL lacks four mends, so its GDS, netlist and views carry four
+serious defects, which stay open until a layout of the RTL on `main`
+signs off:
 
-The rtl check failed in R21's whole run although it passed on R20 with
-the same RTL and synthesised netlist: 4,207 of 13,006 registers were not
-shown equal to the RTL (4,204 of them unmatched) and 87 of 498 macro
-inputs. Run alone on R21's build afterwards (`signoff run --only rtl
--j 1`), it passed, 7 of 7 items, as on R20. In the whole run the machine
-had run out of memory while it worked (48.2 GB used, 98 MB free, when the
-out-of-memory handler stopped trial R21c beside it), so the failure is
-taken to come from that and not from the netlist. The release's verdict
-stays that of the whole run.
+1. A routing-table write in the cycle in which verify reads that entry
+   gives verify an undefined word (mend 233618a: the table's wrapper
+   forwards the written word to the read register).
+2. A CAN-FD reset held for a while stops `sw_in_` and the Ethernet buses
+   (mend f5a0622: the CAN-FD queue is flushed through the reset).
+3. An `hresetn` assertion at the `hclk` edge that issues an AHB request
+   can send a torn request into the core (mend f5a0622: the fields load
+   one `hclk` edge before the toggle, so a transfer that reaches the core
+   takes one more `hclk` cycle).
+4. A CAN-FD reset clears core-side FIFO flops asynchronously in mid core
+   cycle (mend f5a0622: those flops see the reset through synchronisers
+   only).
 
-The RTL on `main` is no longer R21's. Commits f5a0622 and 233618a mend
-four defects found after the release: a routing-table write that meets
-verify's read of the same entry (the table's wrapper now forwards the word
-written), a CAN-FD reset that stopped `sw_in_` (the CAN-FD queue is now
-flushed through it), an `hresetn` assertion that could send a torn AHB
-request into the core (the fields now load one `hclk` edge before the
-toggle, so a transfer that reaches the core takes one more `hclk` cycle),
-and a CAN-FD reset that cleared core-side FIFO flops in mid cycle (now
-seen through synchronisers only). Each has a bench case or an RTL
-assertion, and a fault case that undoes it (`doc/verification.rst` 3.8).
-This RTL has been laid out to GDS but not signed off. Run R22 (RTL of
-f5a0622) was stopped in its detailed route: f5a0622 held the write while
-verify read the entry, and that hold put verify's lookup in front of the
-routing table's port-0 enable, -3.329 ns at ss on a global route of R22
-(`runs/r22_relayout.rst`). Run R23 (`make signoff` on a clean clone of
-233618a, `runs/r23_relayout.rst`) took this RTL to GDS (2026-12-27),
-but its sign-off run has not run: 104,885 cells; clock groups between
-3.349 and 3.700 ns nominal at ss on placement estimates, two of 1,155
-over the ceiling of 3.62 ns; global-route overflow 51, with setup at ss
-failing there only on SRAM bank 3's read data (-2.304 ns after repair;
-the routing-table path that stopped R22 is gone); detailed route 17
-passes to 0 violations; routed repair and reroute 17 passes to 0
-violations; three antenna rounds left 18, 1 and then 2 nets over the
-ratio. A partial sign-off run on the final database (SIGNOFF PARTIAL, `runs/r23_relayout.rst` 10) read setup at ss -3.351 ns on 199 endpoints, hold met (+0.008 ns at ff), slew over the limit on 330 pins at ss, and antenna fail on those 2 nets. Sign-off's timing checks on the rerouted database before
-the antenna rounds (`signoff run --only ... -D stage=5_4_2_eco_route`,
-SIGNOFF PARTIAL) read setup at ss -3.353 ns on 195 of 26,556 endpoints
-(-442.1 ns in all), 164 of them behind one `clkbuf_1` that the routed
-repair added, hold met (+0.009 ns at ff), clocks 22 of 22, and slew over
-the limit on 298 pins at ss. The routed repair had estimated +0.047 ns:
-it timed the nets it made with the Liberty wire load. Commit ee97d85
-times them on the global route; with it, trial R23e's repaired database
-reads -0.318 ns at ss on the global-route estimate against R23's -2.569
-ns, but R23e has not been routed, and R23's layout is made without it.
-On R23's final database the project's own checks passed but for two misses, as in R21: routed utilization 48.52% against 46% +- 1, and the clock report's `core_clk` late latency 3.893 ns against 3.8 with skew 0.679 ns at ss (early 3.214 ns, `can_clk` 1.941 ns, `hclk` 0.960 ns, 96.0% behind a regional gate). Partial sign-off runs on R23's clock-tree database passed crossings,
-structure, equiv, rtl (7 of 7) and gatesim (24 of 24). Every figure
-below is R21's, of the release RTL.
-
-Two flow changes follow the release commit. Each was tried on R21's
-databases; R22 took both through the clock tree and global route before it
-was stopped, and neither has run to the end or in a sign-off run:
-
-* The routed repair takes out wire-buffer chains laid along a
-  global-route detour. Trial R21a, on R21's routed database and carried
-  to GDS, read setup at ss of -0.265 ns on 8 `u_verify` endpoints (TNS
-  -1.50 ns) by OpenSTA on its views, with bank 3's read data no longer
-  among the misses.
-* The stem trees run round the SRAMs instead of over them (trial R21s).
-  With both changes, trial R21c reached +0.174 ns at ss in the routed
-  repair's own estimate, before the out-of-memory handler stopped its
-  reroute beside R21's sign-off run.
-
-Runs R1 to R7 were made at `FIFO_DEPTH` 16, before the default moved to 8
-(the depth nearest the planned cell count, run R1). Runs R8 and later and
-CI place the design at 8.
+Each mend has a bench case or an RTL assertion, and a fault case that
+undoes it (`doc/verification.rst` 3.8); the function checks of the
+sign-off command pass on this RTL. Its layout, run R24 (`make signoff`
+on a clean clone of `main`, `runs/r24_relayout.rst`), has not finished:
+it stopped in the second pass of the routed repair on 2026-12-27, so it
+has no GDS, no whole sign-off run, no own checks and no views. The
+last figures of its layout are those of its first routed repair, by
+sign-off's timing checks (SIGNOFF PARTIAL) and the project's clock
+report: setup at ss -0.484 ns on 158 endpoints, -20.46 ns in all (R21:
+-4.239 ns on 14, -8.414 ns); hold met; slew over the limit on 74 pins
+at ss and capacitance on 1 (R21: 213 and 8); `core_clk` late insertion
+3.926 ns and skew 0.702 ns at ss (R21: 3.865 and 0.641 ns).
 
 ## Targets and results
 
@@ -156,17 +110,17 @@ closed.
 | Without leaf gates every enable is a multiplexer, which took synthesis from 78,336 to 95,125 cells. Trial R19d put leaf gates (226, on enables of 8 flops or more) under the stem trees: 85,737 cells against 104,371 and a die of 6,705,000 um2 within the goal, but core_clk spread over 2.327 to 5.279 ns nominal at ss (skew 3.332 ns), because each gate's own tree lies below a group root that the stem balance cannot see into | runs R9, R19d |
 | `hresetn` has no synchroniser in the block, because AHB-Lite releases it synchronously and a synchroniser would drop a transfer started in the first cycle | specification 2.3 |
 | CI takes about 40 minutes from a clean clone against the 20 it aims at: 26 of them in timing-driven global placement (33.5 minutes for the CI flow on the tree of commit e936150, beside other runs), and about 2.5 in the coverage check (140 s at 8 threads); a clean-clone rehearsal of commit 5eea833 at the lowest priority beside a layout run passed in 50 minutes, and one of commit f92edeb with an empty HOME, on a machine of 2.0 GHz cores beside the clock-tree and global-route stages of run R22, in 69 minutes (4,145 s). Placement without the timing-driven mode missed the utilization band (44.26%), and repair after it took 93 minutes (R16b), so CI places as the flow does | CI flow run, runs R6, R15a and R16b |
-| The core clock misses the late bound of its window in the context and egress regions on R21's routed stem tree: 3.394 to 3.681 ns nominal at ss on sign-off's SPEF, late 3.865 ns, skew 0.641 ns (R20: late 4.199 ns, skew 0.910 ns). The sinks of each of the 1,154 groups lie within 0.026 ns; the spread is between groups. The routed repair balances the groups on its extraction to 3.382 to 3.622 ns, and its full reroute then moves them by -0.021 to +0.129 ns. Four of the eight late groups lie below stem stretches that run straight over an SRAM bank and are routed round it (one repeater drove 0.350 pF against 0.15 planned); the stems round the macros after the release (trials R21s, R21c) have not been routed to the end | R21 clock report, `runs/r21_release.rst` 4, 6 and 7 |
+| The core clock misses the late bound of its window in the context and egress regions on R21's routed stem tree: 3.394 to 3.681 ns nominal at ss on sign-off's SPEF, late 3.865 ns, skew 0.641 ns (R20: late 4.199 ns, skew 0.910 ns). The sinks of each of the 1,154 groups lie within 0.026 ns; the spread is between groups. The routed repair balances the groups on its extraction to 3.382 to 3.622 ns, and its full reroute then moves them by -0.021 to +0.129 ns. Four of the eight late groups lie below stem stretches that run straight over an SRAM bank and are routed round it (one repeater drove 0.350 pF against 0.15 planned); the stems round the macros after the release (trials R21s, R21c) have not been routed to the end. On R24's first routed repair it missed by more: context late 3.926 ns (nominal 3.494 to 3.739 ns at ss against the ceiling of 3.62), egress 3.873 ns, skew 0.702 ns; the balance only adds delay, so it cannot pull a late group in | R21 clock report, R24 clock report on 5_4_2_eco_route, `runs/r21_release.rst` 4, 6 and 7 |
 | On R22's placement the tree step left 37 of 1,097 groups over the ceiling of 3.62 ns nominal at ss, 36 of them in the egress region, up to 4.035 ns on placement estimates (R21: none over, 3.579 ns at most). Every regional gate stands at the south edge beside the clock pin, and the egress groups lie up to 2.9 mm from it; the latest sit nine branch levels and 15 `inv_16` stages below the egress gate, and groups of 49 to 60 sinks get two tree-builder levels under their root (0.53 ns, against about 0.25 ns for a root that drives its sinks alone). The balance only adds delay, so such groups stay late; a wider branch merge (300 um against 150) left 34 over, up to 3.958 ns (trial R22m). On R23's placement the same scripts left 2 of 1,155 over, up to 3.700 ns, so the lateness follows where the egress registers are placed | runs R22, R23 |
 | Setup at ss misses on the read data of SRAM bank 3 (R21: -4.239 ns, `dout1[18]` to `rdata1[18]`; R17: -1.162 ns): the global route lays the top-edge `dout1` nets of banks 2 and 3 round the SRAM, and the repair at global route puts up to 19 wire buffers along each loop, which every later route keeps, although the capture registers stand 9 to 30 um from their pins. The routed repair after the release takes such chains out (trial R21a: the read data left the misses); the global route that lays the loops is unchanged | R21 sign-off, `runs/r21_release.rst` 5 |
 | Placement repair uses wire values fitted to R15's extraction, but global placement keeps the platform's values, because its timing-driven repair did not end in 23 minutes with the fitted ones. Short nets are estimated 15 to 18% too heavy and nets over 1,000 um 15% too light. R17's repair estimate (-1.302 ns) lay 0.14 ns from sign-off (R15: 1.14 ns) | `runs/r15_correlation.rst`, `runs/r17_full_pass.rst` |
-| The routed-database repair's estimate does not hold through its full reroute: -0.511 ns before it in R21, -4.239 ns at sign-off (R20: -0.092 and -3.913 ns; R15: -1.192 and -2.331 ns; R23: +0.047 ns, and -3.353 ns from sign-off's timing checks on the rerouted database). The repair read only the extracted SPEF, so each net it made was timed with the Liberty wire load (EST-0027) and its new buffers were sized for bare pins: in R23 one `clkbuf_1` drives 236.5 fF over 663 um and carries 164 of the 195 misses. Commit ee97d85 times those nets on the global route (trial R23e: -0.318 ns at ss against -2.569 ns for R23's repair, both on the global-route estimate of the whole database), not yet routed or signed off. Every signal net is still routed again, so wires that the repair sized its buffers for change (R14c, R15b: the router could not keep the unchanged nets), and a net that it joins keeps its old extraction, so that it cannot buffer it (RSZ-0075) | runs R14f, R15, R15b, R20, R21, R23, `runs/r23_relayout.rst` 7 and 8 |
+| The routed-database repair's estimate held only as far as its full reroute resembled the old route: -0.511 ns before the reroute in R21 and -4.239 ns at sign-off (R20: -0.092 and -3.913 ns; R23: +0.047 ns, and -3.353 ns from sign-off's timing checks on the rerouted database, where the repair had timed its new nets on the Liberty wire load). Since commits ee97d85, 781eff2, a17a217 and 85a9f19 the repair times new nets on the global route and only the nets it touched are routed again among the kept wires (R24: 3,420 nets, 29 passes to 0 violations in 1 h 32 min); R24's repair estimated +0.047 ns and sign-off's timing checks on its route read -0.484 ns on 158 endpoints, so a second pass (a791c62) repairs what the new wires show, which has not yet run to the end. A net that the repair joins keeps its old extraction, so that it cannot buffer it (RSZ-0075) | runs R14f, R15, R15b, R20, R21, R23, R24 |
 | Global route kept an overflow of 199 at the context SRAMs' top-edge pins in R13 to R14f, accepted with `-allow_congestion`; R15's new placement routed globally without overflow, and the flag stays | runs R13, R15 |
 | The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,547 in each of the eight `core_clk` chains (R21), because each chain keeps one clock | runs R13, R20, `make scan-shift` |
 | The die of R17, R20 and R21 (6,915,182 um2) is 1.1% over the outline goal, which was set from R15's netlist; the slot-table pipeline grew synthesis by 10.5% in cells and 2.0% in area, and the goal would put the new netlist at about 47.1% placed | sign-off goals, R17, R20, R21 |
 | The sign-off command's own process holds 30 to 32 GB in a whole run, and on this 47 GB machine a whole run completed at `-j 2` with little beside it (106 minutes on R14), while runs at `-j 3` and `-j 8` were stopped by the out-of-memory handler | runs R13, R14 |
-| A whole `make signoff` from a clean clone takes about 6 h 20 min on the machine of R21 and more than 10 h on 2.0 GHz cores: R23 took 1 h 18 min to the end of placement, 40 min for the clock tree, 40 min for the global route and 1 h 45 min for the detailed route (4 h 23 min), and its routed repair as six kept stages took 27 min for the repair, 2 h 32 min for the reroute and 1 h 37 min and 29 min for the first two antenna rounds (the one-stage version before it was stopped after 3 h 10 min and 3 h 45 min); the final steps, the sign-off run (1 h 40 min on R21's machine) and the own checks come on top. Each flow stage is kept by the content of its inputs, so a run goes on from its last finished stage in a kept build folder; the routed repair is split into six such stages since commit cf45ef9, so a stop loses the stage under way (the route of the repaired design alone took 2 h 32 min), and a build folder that is lost costs the whole run | runs R21, R22, R23 |
-| The antenna repair on the global route leaves nets over the ratio once the detailed router lays the wires: in R23's routed repair it added 31 diodes and found no net over the ratio on the global route (30% margin), and the reroute left 282 nets over it (met3, met1, met2 and met4; median 1.35 times the limit, up to 10.5). Each antenna round costs a detailed route: round 1 (563 diodes) took 1 h 34 min and 22 passes from 10,388 violations to 0 and left 18 nets, round 2 (51 diodes) 27 min and left 1, and round 3 (one net) 8 min, after which 2 nets were over the ratio: one that two rounds' diodes left 7% over, and an SRAM address net on met4 that round 3's reroute put 47% over. Nets on SRAM address and select pins on met4 needed more than one diode (scratch run on the first detailed route: 5 nets left after two rounds) | run R23, `runs/r23_relayout.rst` 4.1, 6 and 9 |
+| A whole `make signoff` from a clean clone takes longer than a session: on 15 cores at 2.45 GHz, R24 took 39 min to the end of placement, 21 min for the clock tree, 22 min for the global route, 44 min for the detailed route, 20 min for the routed repair and 1 h 33 min for the route of the 3,420 nets it touched (4 h in all), and a second repair pass, the antenna rounds, the final steps and the sign-off run (1 h 40 min on R21's machine) come on top; on 2.0 GHz cores R23 took 4 h 23 min to the end of the detailed route. Each flow stage is kept by the content of its inputs, so a run goes on from its last finished stage in a kept build folder, but a build folder that is lost costs the whole run: R23's, with every stage to GDS, was lost before its sign-off run, and R24 started again from synthesis | runs R21, R22, R23, R24 |
+| The antenna repair on the global route leaves nets over the ratio once the detailed router lays the wires: in R23's routed repair it added 31 diodes and found no net over the ratio on the global route (30% margin), and the reroute left 282 nets over it (met3, met1, met2 and met4; median 1.35 times the limit, up to 10.5). Each antenna round costs a detailed route: round 1 (563 diodes) took 1 h 34 min and 22 passes from 10,388 violations to 0 and left 18 nets, round 2 (51 diodes) 27 min and left 1, and round 3 (one net) 8 min, after which 2 nets were over the ratio: one that two rounds' diodes left 7% over, and an SRAM address net on met4 that round 3's reroute put 47% over. Nets on SRAM address and select pins on met4 needed more than one diode (scratch run on the first detailed route: 5 nets left after two rounds). Up to five rounds run since commit 781eff2 | run R23, `runs/r23_relayout.rst` 4.1, 6 and 9 |
 | The rtl check failed in R21's whole run (4,207 of 13,006 registers and 87 of 498 macro inputs not shown equal to the RTL) and passed, 7 of 7, when run alone on the same build. The machine had run out of memory during the whole run because a trial ran beside it; the sign-off command reported a failure, not an error, for a check that could not run in full | sign-off rtl, R21, `runs/r21_release.rst` 3 |
 | The `u_verify` queue registers miss setup at ss by up to 0.214 ns on R21 and 0.265 ns on trial R21a: their paths have 30 logic levels and about 2.3 ns in four long nets (0.25 to 0.38 pF each) | R21 sign-off, trial R21a |
 | Slew over 1 ns at ss on 213 pins (R21) hangs on a few long nets driven by wire buffers, most of the pins antenna diodes on them; three `clkbuf_1` wire buffers of long detour chains drive 0.12 to 0.21 pF, and the routed repair neither takes out nor rebuffers chains that span over 150 um | R21 sign-off, trial R21a |
