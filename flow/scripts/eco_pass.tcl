@@ -10,8 +10,15 @@
 # eco.tcl names the delay cells of the scan chain heads eco_head_N and the
 # SRAM output buffers eco_sram_N, with their nets, counting from 0. Those
 # of the previous pass are renamed eco_head_pP_N and eco_sram_pP_N (P the
-# number of that pass), so that the next pass's names are free. Nothing
-# else changes; the wires stay as the router wrote them.
+# number of that pass), so that the next pass's names are free.
+#
+# The global route is then laid again for the whole design. The guides
+# that the database holds follow the pins only as far as the previous
+# pass's incremental global routes kept them up to date: R24's second
+# pass stopped in repair_design on RSZ-0074 at net47751, whose global
+# route reached 3 of its 4 pins. A global route leaves the detailed wires
+# as the router wrote them (gcd trial, runs/r24_relayout.rst 7); the
+# script checks that every wired net keeps its wire.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -47,4 +54,23 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_pass: $renamed cells and nets of pass $previous renamed"
+
+proc eco_pass_wired {} {
+  set wired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr wired }
+  }
+  return $wired
+}
+set wired_before [eco_pass_wired]
+set_routing_layers -signal met1-met4 -clock met3-met4
+foreach layer {met1 met2 met3 met4} value {0.20 0.20 0.10 0.10} {
+  set_global_routing_layer_adjustment $layer $value
+}
+log_cmd global_route -allow_congestion -congestion_iterations 30
+set wired_after [eco_pass_wired]
+if {$wired_after != $wired_before} {
+  error "eco_pass: $wired_before nets had wires before the global route, $wired_after after"
+}
+puts "eco_pass: global route laid again; $wired_after nets keep their wires"
 orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
