@@ -275,13 +275,34 @@ eco_report $rpt "after the clock balance on extracted latencies"
 puts $rpt "clock delay cells added: [expr {[eco_clock_pads] - $pads_before}]"
 
 # ---------------------------------------------------------------- repair
-log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+# A net whose pins the edits above moved keeps the global route of its
+# old pins until the incremental route ends, and the resizer stops with
+# RSZ-0074 when it estimates such a net (R24's second pass: net47751,
+# route to 3 of its 4 pins). On that error the incremental route is ended
+# and started again, which lays those nets anew, the estimate and the
+# extraction are read again, and the repair runs once more. Where the
+# error does not come, nothing differs.
+proc eco_repair {args} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {uplevel 1 [list log_cmd {*}$args]} msg opts]} { return }
+    if {$attempt >= 3 || ![string match *RSZ-0074* $msg]} { return -options $opts $msg }
+    puts $::rpt "[lindex $args 0] stopped on RSZ-0074 (attempt $attempt): global route brought up to date"
+    flush $::rpt
+    log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 10
+    log_cmd global_route -start_incremental -allow_congestion
+    log_cmd estimate_parasitics -global_routing
+    foreach corner $::eco_corners {
+      log_cmd read_spef -corner $corner [file rootname $::eco_spef]_$corner.spef
+    }
+  }
+}
+eco_repair repair_design -slew_margin 10 -cap_margin 10 -verbose
 eco_report $rpt "after repair_design"
 
-log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns 50 -verbose
+eco_repair repair_timing -setup -setup_margin 0.2 -repair_tns 50 -verbose
 eco_report $rpt "after setup repair"
 
-log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+eco_repair repair_timing -hold -hold_margin 0.05 -verbose
 eco_report $rpt "after hold repair"
 
 # ---------------------------------------------------------------- legalise
