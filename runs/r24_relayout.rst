@@ -10,10 +10,9 @@ stage up to ``6_final.gds``, did not survive to this session, so R24
 starts again from synthesis.
 
 The clone was made at 461dfa6 and pulled to each of the commits below
-while its flow was still in synthesis or placement; none of them changes
-an input of a stage before the routed repair, so the stages up to
-``5_3_fillcell.odb`` are those of 461dfa6 (and of R23, whose inputs
-were the same). The first command was ``make flow-place FLOW_CORES=7 &&
+(the last, 6a15908, at 19:45); none of them changes an input of a stage
+before the routed repair, so the stages up to ``5_3_fillcell.odb`` are
+those of 461dfa6 (and of R23, whose inputs were the same). The first command was ``make flow-place FLOW_CORES=7 &&
 make pnr-input && make pnr-drt``, and ``make signoff`` follows it in the
 same clone.
 
@@ -33,7 +32,14 @@ The routed repair (``flow/scripts/eco.tcl``, ``eco_route.tcl``):
 - 85a9f19: wires that ``repair_antennas`` makes from the global route
   for nets without wires are removed again before the detailed route.
 
-The last two follow from the trials of section 2.
+The last two follow from the trials of section 2. Later, during the run:
+
+- a791c62: a second pass of the repair and route on the first pass's
+  routed database, before the antenna rounds (section 7).
+- 7106548: ``eco_pass.tcl`` lays the global route again before the
+  second pass.
+- 6a15908: ``eco.tcl`` ends and starts the incremental route again on
+  RSZ-0074 and runs the repair once more.
 
 2. Trials on the stock gcd design
 =================================
@@ -230,7 +236,7 @@ the first pass's antenna round 1 was stopped, kept every stage up to
 pass's 11 chain-head delay cells and 16 SRAM output buffers and their
 nets (54 objects) in 5 s.
 
-The second pass's ``eco.txt`` so far:
+The second pass's ``eco.txt`` up to its stop:
 
 .. code-block:: text
 
@@ -238,6 +244,62 @@ The second pass's ``eco.txt`` so far:
                                              74 slew, 1 capacitance violations
     detour chains                            20 (all longer than 150 um), 132 diodes off their nets,
                                              5 buffers laid on a straight line
+    chain heads, SRAM outputs                11 delay cells, 1 buffer (bank 3 dout1[7])
+    clock balance                            relief took out 109 delay cells, the balance added 283;
+                                             after it -0.490 ns at ss, TNS -20.246; 74 slew, 0
+                                             capacitance
+
+At 19:13 ``repair_design`` stopped the stage:
+
+.. code-block:: text
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'split/X' and
+                     net 'net47751' at grid (2618550, 1825050): found route to 3 pins, expected 4
+
+``net47751`` is driven by a ``buf_6`` named ``split`` that the first
+pass's repair made, and drives four loads, among them the ``buf_6``
+``place27245`` beside it. The resizer estimates a net it changes from the
+global route in memory, and a net whose pins moved keeps the route of
+its old pins until the incremental route ends.
+
+- Commit 7106548 made ``eco_pass.tcl`` lay the global route again for the
+  whole design (6 s; every one of 121,936 wired nets kept its wire, as a
+  gcd trial, ``global_route_again.tcl``, had shown). The second pass,
+  started again at 19:27, stopped at 19:44 on the same error at the same
+  net, so the route in memory, not the guides of the database, is what
+  the resizer reads.
+- Commit 6a15908 makes ``eco.tcl`` end and start the incremental route
+  again on RSZ-0074, read the estimate and the extraction again, and run
+  the repair once more. Since ``eco.tcl`` is an input of the first pass's
+  repair stage, ``make signoff``, started again at 19:45, runs that stage
+  again; its database before was
+  ``1d2d912411be647fc210b6a2f4080b1ae55cf18acf444d6889569955dc603562``
+  (sha256), and the first pass's route stage is kept only if the new one
+  is the same. Beside it, ``eco.tcl`` of 6a15908 ran in a scratch work
+  folder on a copy of the second pass's prepared database and SPEF
+  (4 threads).
+
+Results at 20:07:
+
+- The scratch run of the second pass stopped on RSZ-0074 three times:
+  at ``net47751`` (attempt 1), then twice at ``net46948``, driven by the
+  wire buffer ``wire46960`` (``found route to 1 pins, expected 2``),
+  after which the script gave up as written. Ending the incremental route
+  lays again only the nets whose pins changed, and ``net46948``'s did not,
+  so the global route in memory of some unchanged nets does not reach
+  their pins. The second pass therefore has no result yet; a global route
+  in memory that reaches every pin of every net it estimates is still to
+  be found (the guides' own coverage of the pins was the same before and
+  after ``eco_pass.tcl``'s global route, by a check of every pin's centre
+  against the net's guide boxes: 15,103 of 121,936 nets with a pin
+  outside every box on both, so that test does not decide it either).
+- The first pass's repair stage, run again with the eco.tcl of 6a15908
+  (16 min), wrote an ``eco.txt`` equal line for line to the first one,
+  but a database that differs in its bytes
+  (``2583db25456d57f94a475edf3dc8bfcc92201bee6b6972230aa2edbb0e3959f8``),
+  so its route stage started again at 20:01. The stages' keys follow the
+  content of a database, and this stage's database is not reproduced byte
+  for byte; a change to ``eco.tcl`` therefore costs the route stage too.
 
 8. Antenna rounds
 =================
@@ -250,6 +312,9 @@ second pass.
 9. Not run yet
 ==============
 
-The rest of the second pass, the antenna rounds, the filler cells, the
-final steps, the GDS, the whole sign-off run, the project's own checks,
-``clock-report-case`` and the hand-off views.
+The route of the first pass's repair again (started at 20:01, stopped
+unfinished), the second pass (which stops on RSZ-0074),
+the antenna rounds, the filler cells, the final steps, the GDS, the
+whole sign-off run, the project's own checks, ``clock-report-case`` and
+the hand-off views. ``make signoff`` in the same clone goes on from the
+first pass's route stage while the build folder is kept.

@@ -9,4 +9,5 @@ work folder outside the repository, each as
       openroad -no_init -no_splash -threads 2 -exit <script>
 
 with EXTRACT=0 or 1 for ``extract_in_session.tcl``. Results are in
-``../r24_relayout.rst`` section 2. They are no part of the build or CI.
+``../r24_relayout.rst`` section 2, and for ``global_route_again.tcl``
+in section 7. They are no part of the build or CI.

@@ -47,9 +47,10 @@ Each mend has a bench case or an RTL assertion, and a fault case that
 undoes it (`doc/verification.rst` 3.8); the function checks of the
 sign-off command pass on this RTL. Its layout, run R24 (`make signoff`
 on a clean clone of `main`, `runs/r24_relayout.rst`), has not finished:
-it stopped in the second pass of the routed repair on 2026-12-27, so it
-has no GDS, no whole sign-off run, no own checks and no views. The
-last figures of its layout are those of its first routed repair, by
+the second pass of its routed repair stops in `repair_design` on
+RSZ-0074 (a global route that does not reach a net's pins, open), so it
+has no GDS, no whole sign-off run, no own checks and no views. The last
+figures of its layout are those of its first routed repair, by
 sign-off's timing checks (SIGNOFF PARTIAL) and the project's clock
 report: setup at ss -0.484 ns on 158 endpoints, -20.46 ns in all (R21:
 -4.239 ns on 14, -8.414 ns); hold met; slew over the limit on 74 pins
@@ -114,7 +115,7 @@ closed.
 | On R22's placement the tree step left 37 of 1,097 groups over the ceiling of 3.62 ns nominal at ss, 36 of them in the egress region, up to 4.035 ns on placement estimates (R21: none over, 3.579 ns at most). Every regional gate stands at the south edge beside the clock pin, and the egress groups lie up to 2.9 mm from it; the latest sit nine branch levels and 15 `inv_16` stages below the egress gate, and groups of 49 to 60 sinks get two tree-builder levels under their root (0.53 ns, against about 0.25 ns for a root that drives its sinks alone). The balance only adds delay, so such groups stay late; a wider branch merge (300 um against 150) left 34 over, up to 3.958 ns (trial R22m). On R23's placement the same scripts left 2 of 1,155 over, up to 3.700 ns, so the lateness follows where the egress registers are placed | runs R22, R23 |
 | Setup at ss misses on the read data of SRAM bank 3 (R21: -4.239 ns, `dout1[18]` to `rdata1[18]`; R17: -1.162 ns): the global route lays the top-edge `dout1` nets of banks 2 and 3 round the SRAM, and the repair at global route puts up to 19 wire buffers along each loop, which every later route keeps, although the capture registers stand 9 to 30 um from their pins. The routed repair after the release takes such chains out (trial R21a: the read data left the misses); the global route that lays the loops is unchanged | R21 sign-off, `runs/r21_release.rst` 5 |
 | Placement repair uses wire values fitted to R15's extraction, but global placement keeps the platform's values, because its timing-driven repair did not end in 23 minutes with the fitted ones. Short nets are estimated 15 to 18% too heavy and nets over 1,000 um 15% too light. R17's repair estimate (-1.302 ns) lay 0.14 ns from sign-off (R15: 1.14 ns) | `runs/r15_correlation.rst`, `runs/r17_full_pass.rst` |
-| The routed-database repair's estimate held only as far as its full reroute resembled the old route: -0.511 ns before the reroute in R21 and -4.239 ns at sign-off (R20: -0.092 and -3.913 ns; R23: +0.047 ns, and -3.353 ns from sign-off's timing checks on the rerouted database, where the repair had timed its new nets on the Liberty wire load). Since commits ee97d85, 781eff2, a17a217 and 85a9f19 the repair times new nets on the global route and only the nets it touched are routed again among the kept wires (R24: 3,420 nets, 29 passes to 0 violations in 1 h 32 min); R24's repair estimated +0.047 ns and sign-off's timing checks on its route read -0.484 ns on 158 endpoints, so a second pass (a791c62) repairs what the new wires show, which has not yet run to the end. A net that the repair joins keeps its old extraction, so that it cannot buffer it (RSZ-0075) | runs R14f, R15, R15b, R20, R21, R23, R24 |
+| The routed-database repair's estimate held only as far as its full reroute resembled the old route: -0.511 ns before the reroute in R21 and -4.239 ns at sign-off (R20: -0.092 and -3.913 ns; R23: +0.047 ns, and -3.353 ns from sign-off's timing checks on the rerouted database, where the repair had timed its new nets on the Liberty wire load). Since commits ee97d85, 781eff2, a17a217 and 85a9f19 the repair times new nets on the global route and only the nets it touched are routed again among the kept wires (R24: 3,420 nets, 29 passes to 0 violations in 1 h 32 min); R24's repair estimated +0.047 ns and sign-off's timing checks on its route read -0.484 ns on 158 endpoints, so a second pass (a791c62) repairs what the new wires show; it stops in `repair_design` on RSZ-0074 at nets whose global route in memory does not reach their pins, which neither a fresh global route nor ending the incremental route mended (`runs/r24_relayout.rst` 7). The repair stage's database is not reproduced byte for byte (its report is), so a change to `eco.tcl` also costs the route stage after it (1 h 33 min). A net that the repair joins keeps its old extraction, so that it cannot buffer it (RSZ-0075) | runs R14f, R15, R15b, R20, R21, R23, R24 |
 | Global route kept an overflow of 199 at the context SRAMs' top-edge pins in R13 to R14f, accepted with `-allow_congestion`; R15's new placement routed globally without overflow, and the flag stays | runs R13, R15 |
 | The `can_clk` and `hclk` scan chains hold 523 and 115 flops against 1,547 in each of the eight `core_clk` chains (R21), because each chain keeps one clock | runs R13, R20, `make scan-shift` |
 | The die of R17, R20 and R21 (6,915,182 um2) is 1.1% over the outline goal, which was set from R15's netlist; the slot-table pipeline grew synthesis by 10.5% in cells and 2.0% in area, and the goal would put the new netlist at about 47.1% placed | sign-off goals, R17, R20, R21 |
