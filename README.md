@@ -209,4 +209,4 @@ sky130_sram_macros). `make model` also needs Rumur.
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `scripts/` | The project's own checks and helpers |
 | `doc/` | Specification, interface manual, implementation, verification, review record |
-| `runs/` | Run table, run records and layout pictures |
+| `runs/` | Run table, run records and layout pictures; `runs/r24_trials/` holds the OpenROAD trial scripts of run R24 on the stock gcd design (run at commits 85a9f19 and 7106548), outside the build and CI |
