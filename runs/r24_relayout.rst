@@ -293,6 +293,13 @@ Results at 20:07:
   after ``eco_pass.tcl``'s global route, by a check of every pin's centre
   against the net's guide boxes: 15,103 of 121,936 nets with a pin
   outside every box on both, so that test does not decide it either).
+  The guides that the database holds for both nets include li1 boxes
+  and met1 spans beside the pins (``net46948``: 12 boxes, 3 of them on
+  li1, for a ``buf_16`` driving a ``buf_12`` and a diode 430 um away),
+  the shapes of guides that the detailed router has patched for pin
+  access, not those of a global route on met1 to met4. Whether clearing
+  every guide before ``eco_pass.tcl``'s global route gives every net a
+  global route that reaches its pins has not been tried.
 - The first pass's repair stage, run again with the eco.tcl of 6a15908
   (16 min), wrote an ``eco.txt`` equal line for line to the first one,
   but a database that differs in its bytes
