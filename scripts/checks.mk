@@ -14,15 +14,27 @@ CHECKS_THREADS ?= 4
 four-state:
 	$(PYTHON) scripts/four_state.py --out $(CHECKS_WORK)/four_state --timeout 300
 
-# The AHB slave without the reset of hreadyout must fail on that output.
-FOUR_STATE_BAD = tests/cases/four_state_ahb_no_reset.patch
+# Each case is a patch and the output that must be reported unknown: the
+# AHB slave without the reset of hreadyout, and the verify unit without the
+# reset of its limit-drop events, which leaves the LIMIT_DROPS statistics
+# unknown on hrdata.
+FOUR_STATE_BAD = four_state_ahb_no_reset:hreadyout \
+                 four_state_verify_limit_drop_no_reset:hrdata
 
 four-state-bad:
 	mkdir -p $(CHECKS_WORK)
-	! $(PYTHON) scripts/four_state.py --patch $(FOUR_STATE_BAD) --out $(CHECKS_WORK)/four_state_bad \
-	  --timeout 300 > $(CHECKS_WORK)/four_state_bad.log 2>&1
-	grep -q "^four-state: FAIL: hreadyout unknown" $(CHECKS_WORK)/four_state_bad.log
-	@echo "four-state-bad: $(FOUR_STATE_BAD) rejected"
+	@for case in $(FOUR_STATE_BAD); do \
+	  name=$${case%%:*}; output=$${case##*:}; \
+	  log=$(CHECKS_WORK)/$$name.log; \
+	  if $(PYTHON) scripts/four_state.py --patch tests/cases/$$name.patch --out $(CHECKS_WORK)/$$name \
+	       --timeout 300 > $$log 2>&1; then \
+	    echo "four-state-bad: $$name passed, see $$log"; exit 1; \
+	  fi; \
+	  if ! grep -q "^four-state: FAIL: $$output unknown" $$log; then \
+	    echo "four-state-bad: $$name did not fail on $$output, see $$log"; exit 1; \
+	  fi; \
+	  echo "four-state-bad: tests/cases/$$name.patch rejected ($$output unknown)"; \
+	done
 
 # ---------------------------------------------------------------- scan shift
 # The final netlist once the flow has written it, else one written here

@@ -204,11 +204,52 @@ module four_state_tb;
   end
 
   // ==========================================================================
-  // STATUS read after the sweep
+  // Register reads after the sweep
   // ==========================================================================
 
-  logic [31:0] status;
+  // Every control register, the unused offsets and every statistic, with
+  // the value it must hold after core_rst_n and the sweep.
+  localparam int REGISTERS = 33;
+
+  logic [15:0] addresses      [REGISTERS];
+  logic [31:0] expected       [REGISTERS];
+  string       register_names [REGISTERS];
   bit          read_done = 1'b0;
+
+  task automatic expect_register(input int index, input logic [15:0] address,
+                                 input logic [31:0] value, input string name);
+    addresses[index]      = address;
+    expected[index]       = value;
+    register_names[index] = name;
+  endtask
+
+  initial begin
+    expect_register(0,  16'h0000, 32'h5A47_5701, "ID");
+    expect_register(1,  16'h0004, 32'h0000_2001, "STATUS");
+    expect_register(2,  16'h0008, 32'h0000_0040, "AGE_LIMIT");
+    expect_register(3,  16'h000C, 32'h0010_2020, "BUS_LIMIT");
+    expect_register(4,  16'h0010, 32'h0000_0400, "EGRESS_TIMEOUT");
+    for (int index = 5; index < 16; index++) begin
+      expect_register(index, 16'h0014 + 16'(4 * (index - 5)), 32'h0, "unused");
+    end
+    expect_register(16, 16'h0040, 32'h0, "SW_PDUS");
+    expect_register(17, 16'h0044, 32'h0, "CAN_PDUS");
+    expect_register(18, 16'h0048, 32'h0, "CRC_ERRORS");
+    expect_register(19, 16'h004C, 32'h0, "NO_ROUTE");
+    expect_register(20, 16'h0050, 32'h0, "CTR_ERRORS");
+    expect_register(21, 16'h0054, 32'h0, "SEG_ERRORS");
+    expect_register(22, 16'h0058, 32'h0, "NO_SLOT");
+    expect_register(23, 16'h005C, 32'h0, "AGED");
+    expect_register(24, 16'h0060, 32'h0, "BB_SENT");
+    expect_register(25, 16'h0064, 32'h0, "LOC_SENT");
+    expect_register(26, 16'h0068, 32'h0, "CAN_SENT");
+    expect_register(27, 16'h006C, 32'h0, "BB_LIMIT_DROPS");
+    expect_register(28, 16'h0070, 32'h0, "LOC_LIMIT_DROPS");
+    expect_register(29, 16'h0074, 32'h0, "CAN_LIMIT_DROPS");
+    expect_register(30, 16'h0078, 32'h0, "BB_TIMEOUT_DROPS");
+    expect_register(31, 16'h007C, 32'h0, "LOC_TIMEOUT_DROPS");
+    expect_register(32, 16'h0080, 32'h0, "CAN_TIMEOUT_DROPS");
+  end
 
   task automatic before_hclk_edge();
     @(negedge hclk);
@@ -224,25 +265,27 @@ module four_state_tb;
     end
   endtask
 
-  initial begin
-    int waited;
+  // One single NONSEQ read, address phase then data phase.
+  task automatic read_register(input int index);
+    logic [15:0] address;
+    string       name;
+    int          waited;
 
-    wait (checking);
-    repeat (SWEEP_CYCLES + SWEEP_MARGIN) @(posedge core_clk);
-
-    // address phase of a single NONSEQ read
+    address = addresses[index];
+    name    = register_names[index];
     wait_hreadyout(waited);
     @(posedge hclk);
     #1.0;
-    haddr  = 16'h0004;
+    haddr  = address;
     hsel   = 1'b1;
     htrans = 2'b10;
     hwrite = 1'b0;
     hsize  = 3'd2;
     before_hclk_edge();
     if (hreadyout !== 1'b1) begin
-      $display("FOUR-STATE FAIL STATUS read not started (hreadyout = %b)", hreadyout);
+      $display("FOUR-STATE FAIL %s read not started (hreadyout = %b)", name, hreadyout);
       errors += 1;
+      return;
     end
     @(posedge hclk);
     #1.0;
@@ -250,23 +293,32 @@ module four_state_tb;
     htrans = 2'b00;
     haddr  = '0;
 
-    // data phase
     wait_hreadyout(waited);
     if (hreadyout !== 1'b1) begin
-      $display("FOUR-STATE FAIL STATUS read not done after %0d hclk cycles (hreadyout = %b)", waited, hreadyout);
+      $display("FOUR-STATE FAIL %s read not done after %0d hclk cycles (hreadyout = %b)",
+               name, waited, hreadyout);
       errors += 1;
-    end else begin
-      status = hrdata;
-      check(HRDATA, hrdata, 32, "hclk");
-      if (hresp !== 1'b0) begin
-        $display("FOUR-STATE FAIL STATUS read answered with hresp = %b", hresp);
-        errors += 1;
-      end
-      if (status !== 32'h0000_2001) begin
-        $display("FOUR-STATE FAIL STATUS = %h, expected 00002001 (sweep done, 32 free slots)", status);
-        errors += 1;
-      end
-      $display("FOUR-STATE STATUS = %h after %0d wait states at %0.1f ns", status, waited, $realtime);
+      return;
+    end
+    check(HRDATA, hrdata, 32, "hclk");
+    if (hresp !== 1'b0) begin
+      $display("FOUR-STATE FAIL %s read answered with hresp = %b", name, hresp);
+      errors += 1;
+    end
+    if (hrdata !== expected[index]) begin
+      $display("FOUR-STATE FAIL %s (0x%h) = %h, expected %h", name, address,
+               hrdata, expected[index]);
+      errors += 1;
+    end
+    $display("FOUR-STATE %s (0x%h) = %h after %0d wait states at %0.1f ns", name,
+             address, hrdata, waited, $realtime);
+  endtask
+
+  initial begin
+    wait (checking);
+    repeat (SWEEP_CYCLES + SWEEP_MARGIN) @(posedge core_clk);
+    for (int index = 0; index < REGISTERS; index++) begin
+      read_register(index);
     end
     read_done = 1'b1;
   end
