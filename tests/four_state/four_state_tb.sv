@@ -270,6 +270,7 @@ module four_state_tb;
     logic [15:0] address;
     string       name;
     int          waited;
+    bit          started;
 
     address = addresses[index];
     name    = register_names[index];
@@ -282,16 +283,17 @@ module four_state_tb;
     hwrite = 1'b0;
     hsize  = 3'd2;
     before_hclk_edge();
-    if (hreadyout !== 1'b1) begin
-      $display("FOUR-STATE FAIL %s read not started (hreadyout = %b)", name, hreadyout);
-      errors += 1;
-      return;
-    end
+    started = (hreadyout === 1'b1);
     @(posedge hclk);
     #1.0;
     hsel   = 1'b0;
     htrans = 2'b00;
     haddr  = '0;
+    if (!started) begin
+      $display("FOUR-STATE FAIL %s read not started (hreadyout = %b)", name, hreadyout);
+      errors += 1;
+      return;
+    end
 
     wait_hreadyout(waited);
     if (hreadyout !== 1'b1) begin
