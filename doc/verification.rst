@@ -30,21 +30,29 @@ Resets asserted                             from time 0, all three together
 Stream and AHB inputs                       0, with ``hready`` 1 and ``hsize`` 2
 Egress readies                              0
 Initialisation sweep                        1,024 core cycles, then 64 more
-AHB transfer                                one single read of ``STATUS`` (0x0004)
-End of run                                  64 ``can_clk`` cycles after the read
+AHB transfers                               33 single reads, offsets 0x000 to 0x080 in order
+End of run                                  64 ``can_clk`` cycles after the last read
 =========================================== ================================================
 
 Each output is sampled 0.1 ns before every rising edge of its own clock,
 from the first edge after ``hresetn`` is released. The control outputs are
 ``sw_in_ready``, ``can_in_ready``, every egress ``_valid``, ``hreadyout``,
 ``hresp`` and ``scan_out``. The data and tag of an egress stream are checked
-in every sample where its ``_valid`` is 1, and ``hrdata`` at the end of the
+in every sample where its ``_valid`` is 1, and ``hrdata`` at the end of each
 read.
 
 The resets are held for 250 ns. Note that ``u_ahb.req_toggle`` has no reset
 and is defined only once the AHB slave has seen the core in reset for six
 ``hclk`` cycles. With both resets released before about 160 ns the toggle
-stays unknown in this simulation and the ``STATUS`` read never completes.
+stays unknown in this simulation and the first read never completes.
+
+The reads cover every control register, the unused offsets 0x014 to 0x03C
+and every statistic of manual sections 5.2 and 5.3. Each must return its
+reset value: 0x5A475701 for ``ID``, 0x00002001 for ``STATUS`` (sweep
+done, 32 free slots), the reset values of ``AGE_LIMIT``, ``BUS_LIMIT``
+and ``EGRESS_TIMEOUT``, and 0 for the unused offsets and the statistics.
+A statistics event register without its reset is counted into its
+statistic as an unknown value, so it shows on ``hrdata``.
 
 1.2 Failure
 -----------
@@ -53,9 +61,8 @@ The run fails on any of the following:
 
 * a control output, or a data output with its valid at 1, that is X or Z in
   any sample;
-* a ``STATUS`` read that does not start or end within 64 ``hclk`` cycles,
-  answers ERROR, or returns other than 0x00002001 (sweep done, 32 free
-  slots);
+* a register read that does not start or end within 64 ``hclk`` cycles,
+  answers ERROR, or returns other than its reset value;
 * an assertion of the RTL that fails after the resets are released;
 * a compile error, a missing tool or source file, no verdict from the
   testbench, or a run longer than 300 s (compile and simulation each).
@@ -63,34 +70,46 @@ The run fails on any of the following:
 Assertions that read unknown state while the resets are still asserted are
 counted in a note and not judged.
 
-``make four-state-bad`` applies ``tests/cases/four_state_ahb_no_reset.patch``
-to a copy of the RTL, which removes the reset of ``hreadyout`` in
-``zgw_ahb``, and passes only when the check fails on that output.
+``make four-state-bad`` applies each of the following patches to a copy of
+the RTL and passes only when the check fails on the output named.
+
+========================================================= ========================================== ==============
+Patch in ``tests/cases``                                  Fault                                      Output
+========================================================= ========================================== ==============
+``four_state_ahb_no_reset.patch``                         ``hreadyout`` of ``zgw_ahb`` without reset ``hreadyout``
+``four_state_verify_limit_drop_no_reset.patch``           ``stat_limit_drop`` of ``zgw_verify``      ``hrdata``
+                                                          without reset
+========================================================= ========================================== ==============
 
 1.3 Results
 -----------
 
-The following table gives the run on the RTL of commit 931368a, with Icarus
-Verilog 13.0.
+The following table gives ``make four-state`` and ``make four-state-bad``
+at commit cb841c1 (RTL of commit 233618a), with Icarus Verilog 13.0.
 
-================================= ============================ ==============================
-Figure                            RTL                          ``four_state_ahb_no_reset``
-================================= ============================ ==============================
-Verdict                           pass                         fail, as required
-Samples of ``core_clk`` outputs   1,226 each                   1,416 each
-Samples of ``can_clk`` outputs    628 each                     725 each
-Samples of ``hclk`` outputs       784 each                     905 each
-Unknown samples                   0                            905 (``hreadyout``, every one)
-``STATUS`` read                   0x00002001, 6 wait states    not started
-Assertions during reset           2, not judged                2, not judged
-Compile, simulation               1.9 s, 3.2 s                 1.2 s, 3.3 s
-Make target                       5.3 s                        4.7 s
-================================= ============================ ==============================
+================================= ===================== ========================= ===============================
+Figure                            RTL                   ``four_state_ahb_``       ``four_state_verify_``
+                                                        ``no_reset``              ``limit_drop_no_reset``
+================================= ===================== ========================= ===============================
+Verdict                           pass                  fail, as required         fail, as required
+Samples of ``core_clk`` outputs   1,759 each            4,615 each                1,759 each
+Samples of ``can_clk`` outputs    901 each              2,363 each                901 each
+Samples of ``hclk`` outputs       1,125 each            2,953 each                1,125 each
+Unknown samples                   0                     2,953 (``hreadyout``,     3 of 33 (``hrdata``, the
+                                                        every one)                three ``LIMIT_DROPS`` reads)
+Register reads                    33 of 33 at reset     none started              30 of 33 at reset value
+                                  value, 7 or 8 wait
+                                  states
+Assertions during reset           7, not judged         7, not judged             7, not judged
+Compile, simulation               1.5 s, 3.9 s          1.0 s, 3.3 s              1.4 s, 3.4 s
+================================= ===================== ========================= ===============================
 
 No stream carries traffic in this run, so no egress ``_valid`` rises and
-the egress data and tags were never sampled. The two assertions during
-reset are in ``zgw_complete`` and ``zgw_context``, at the first
-``core_clk`` edge (6.4 ns), before the synchronised core reset has acted.
+the egress data and tags were never sampled. The seven assertions during
+reset fire at the first ``core_clk`` edge (6.4 ns) in ``zgw_cdc_fifo``
+(both CAN-FD FIFOs), ``zgw_complete`` and ``zgw_context`` (three), and at
+the first ``hclk`` edge (10 ns) in ``zgw_ahb``, before the synchronised
+resets have acted.
 
 2. Scan shift simulation
 ========================

@@ -159,7 +159,8 @@ The test command, which CI runs, is
 
     make test
 
-It runs the reference model's tests, lints the RTL, runs `signoff run
+It runs the reference model's tests, lints the RTL, runs the four-state
+reset simulation and its two bad cases, runs `signoff run
 --only lock,design,bench,coverage,mutants`, takes the design through synthesis,
 floorplan and placement, checks the placed design's constraints, macros,
 supplies, floorplan and scan targets, and runs `signoff run --early` on the
@@ -168,7 +169,7 @@ placed database. Other targets:
 | Target | What it does |
 |---|---|
 | `make model` | Murphi models of the slot messages and the context pipeline (needs the Debian package `rumur`; about six minutes, outside CI) |
-| `make four-state` | Icarus four-state simulation: no control output unknown after reset |
+| `make four-state` | Icarus four-state simulation: no control output unknown after reset, and every control register and statistic read back at its reset value |
 | `make scan-shift` | Shift simulation of every scan chain on the stitched netlist |
 | `make flow-place` | The physical flow through placement into `build/flow/` |
 | `make pnr-cts`, `pnr-grt`, `pnr-route`, `pnr-final`, `pnr-gds` | Clock trees, global route, detailed route with antenna repair and fill, final report and GDS, into `build/pnr/` |
