@@ -391,8 +391,9 @@ late. The first word offered then is taken.
 The AHB slave answers every transfer with ERROR while the core domain is in
 reset. It sees the release through a two-flop synchroniser on ``hclk``, so a
 transfer whose address phase ends at one of the first two ``hclk`` edges
-after ``core_rst_n`` rises may still get ERROR. Transfers to the registers
-are served during the sweep, and transfers to the tables wait until it ends.
+after the core domain leaves reset may still get ERROR. Transfers to the
+registers are served during the sweep, and transfers to the tables wait until
+it ends.
 
 6.2 CAN-FD reset
 ----------------
