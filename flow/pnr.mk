@@ -61,13 +61,11 @@ $(PNR_RESULTS)/5_3_fillcell.odb: $(PNR_RESULTS)/5_1_grt.odb $(PNR_KEYED)
 ECO_ROUND_SCRIPTS = flow/scripts/eco_route.tcl flow/scripts/eco_antennas.tcl
 ECO_REPAIR_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_chains.tcl \
                      flow/scripts/eco_antennas.tcl flow/scripts/cts_stem_balance.tcl \
-                     flow/scripts/clock_sinks.tcl flow/scripts/cell_padding.tcl
+                     flow/scripts/clock_sinks.tcl flow/scripts/cell_padding.tcl flow/scripts/wire_rc.tcl
 eco_round = $(pnr_stage) env ZGW_ECO_ROUND=$(1) $(PNR_ORFS_12) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_route.tcl \
             RUN_LOG_NAME_STEM=5_4_eco_route_$(1)
 
-$(PNR_RESULTS)/5_4_1_eco_repair.odb: $(PNR_RESULTS)/5_3_fillcell.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl \
-		flow/scripts/eco_chains.tcl flow/scripts/eco_antennas.tcl flow/scripts/cts_stem_balance.tcl \
-		flow/scripts/clock_sinks.tcl flow/scripts/cell_padding.tcl $(PNR_KEYED)
+$(PNR_RESULTS)/5_4_1_eco_repair.odb: $(PNR_RESULTS)/5_3_fillcell.odb $(ECO_REPAIR_SCRIPTS) $(PNR_KEYED)
 	$(pnr_stage) bash -c '$(PNR_ORFS_4) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  && $(PNR_ORFS_12) run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
 
@@ -79,7 +77,10 @@ $(PNR_RESULTS)/5_4_2_eco_route.odb: $(PNR_RESULTS)/5_4_1_eco_repair.odb $(ECO_RO
 # pass's repair estimated +0.047 ns at ss, and sign-off's timing checks on
 # its route read -0.484 ns on 158 endpoints (R24), so the second pass
 # repairs what the new wires show. eco_pass.tcl renames the first pass's
-# named cells and puts its database where eco.tcl reads one. Then up to
+# named cells and puts its database where eco.tcl reads one. This pass
+# times the nets that it makes or changes on placement estimates
+# (ZGW_ECO_ESTIMATE, eco.tcl), since the global route that it could read
+# back from the routed guides stopped the resizer (RSZ-0074). Then up to
 # five antenna rounds, each with a detailed route, and the filler cells
 # (eco_fill.tcl) follow in the same folder; its 5_4_eco.odb is the routed
 # design.
@@ -95,7 +96,8 @@ $(ECO2_RESULTS)/5_4_1_eco_repair.odb: $(PNR_RESULTS)/5_4_2_eco_route.odb flow/sc
 	$(pnr_stage) bash -c 'env ZGW_ECO_PASS_IN=$< ZGW_ECO_PASS_PREVIOUS=1 $(ECO2_ORFS) NUM_CORES=4 run \
 	    RUN_SCRIPT=$(PNR_SCRIPTS)/eco_pass.tcl RUN_LOG_NAME_STEM=5_4_eco_pass \
 	  && $(ECO2_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	  && $(ECO2_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
+	  && env ZGW_ECO_ESTIMATE=placement $(ECO2_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco'
 
 $(ECO2_RESULTS)/5_4_2_eco_route.odb: $(ECO2_RESULTS)/5_4_1_eco_repair.odb $(ECO_ROUND_SCRIPTS) $(PNR_KEYED)
 	$(call eco2_round,0)

@@ -171,7 +171,30 @@ eco_release_cells $grid_locked
 # extracted wires are read again for every net that keeps its route.
 # The estimate follows the chain edits above, since the resizer refuses
 # to work while nets changed after an estimate wait for one (EST-0104).
-log_cmd estimate_parasitics -global_routing
+#
+# A later pass (ZGW_ECO_ESTIMATE=placement, flow/pnr.mk) reads a database
+# that the detailed router wrote after an earlier pass, whose guides it
+# has patched for pin access (li1 boxes, met1 spans beside the pins). The
+# resizer's estimate from the global route read back from such guides
+# stopped R24's second pass on RSZ-0074 at nets whose route reached 3 of
+# 4 pins (net47751) and 1 of 2 (net46948), and neither a global route of
+# the whole design nor ending the incremental route mended it. That pass
+# therefore times the nets that it makes or changes on placement
+# estimates with the wire values fitted to extraction (wire_rc.tcl),
+# which need no global route; the incremental global route still lays
+# the guides of the nets that the repair touched.
+set eco_estimate global_routing
+if {[info exists ::env(ZGW_ECO_ESTIMATE)] && $::env(ZGW_ECO_ESTIMATE) ne ""} {
+  set eco_estimate $::env(ZGW_ECO_ESTIMATE)
+}
+if {$eco_estimate ni {global_routing placement}} {
+  error "eco: ZGW_ECO_ESTIMATE must be global_routing or placement, not $eco_estimate"
+}
+if {$eco_estimate eq "placement"} {
+  source [file join $zgw_dir wire_rc.tcl]
+}
+puts $rpt "nets that the repair makes or changes are timed on the estimate: $eco_estimate"
+log_cmd estimate_parasitics -$eco_estimate
 foreach corner $eco_corners {
   log_cmd read_spef -corner $corner [file rootname $eco_spef]_$corner.spef
 }
@@ -290,7 +313,7 @@ proc eco_repair {args} {
     flush $::rpt
     log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 10
     log_cmd global_route -start_incremental -allow_congestion
-    log_cmd estimate_parasitics -global_routing
+    log_cmd estimate_parasitics -$::eco_estimate
     foreach corner $::eco_corners {
       log_cmd read_spef -corner $corner [file rootname $::eco_spef]_$corner.spef
     }

@@ -12,13 +12,12 @@
 # of the previous pass are renamed eco_head_pP_N and eco_sram_pP_N (P the
 # number of that pass), so that the next pass's names are free.
 #
-# The global route is then laid again for the whole design. The guides
-# that the database holds follow the pins only as far as the previous
-# pass's incremental global routes kept them up to date: R24's second
-# pass stopped in repair_design on RSZ-0074 at net47751, whose global
-# route reached 3 of its 4 pins. A global route leaves the detailed wires
-# as the router wrote them (gcd trial, runs/r24_relayout.rst 7); the
-# script checks that every wired net keeps its wire.
+# The global route is then laid again for the whole design, and the
+# script checks that every wired net keeps its wire (gcd trial,
+# runs/r24_relayout.rst 7). That route did not mend the resizer's stop
+# on RSZ-0074 in R24's second pass (net47751, whose route read back from
+# the routed guides reached 3 of its 4 pins); the later pass's eco.tcl
+# therefore times the nets that it changes on placement estimates.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
