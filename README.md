@@ -48,8 +48,12 @@ undoes it (`doc/verification.rst` 3.8); the function checks of the
 sign-off command pass on this RTL. Its layout, run R24 (`make signoff`
 on a clean clone of `main`, `runs/r24_relayout.rst`), has not finished:
 the second pass of its routed repair stops in `repair_design` on
-RSZ-0074 (a global route that does not reach a net's pins, open), so it
-has no GDS, no whole sign-off run, no own checks and no views. The last
+RSZ-0074 (a global route that does not reach a net's pins), so it
+has no GDS, no whole sign-off run, no own checks and no views. Since
+commit 238b3d2 that pass times the nets it changes on placement
+estimates, which need no global route; run R25
+(`runs/r25_relayout.rst`), which repeats R24's first pass figure for
+figure, stopped in the route of that pass, so the change has not run. The last
 figures of its layout are those of its first routed repair, by
 sign-off's timing checks (SIGNOFF PARTIAL) and the project's clock
 report: setup at ss -0.484 ns on 158 endpoints, -20.46 ns in all (R21:
