@@ -80,7 +80,10 @@ $(PNR_RESULTS)/5_4_2_eco_route.odb: $(PNR_RESULTS)/5_4_1_eco_repair.odb $(ECO_RO
 # named cells and puts its database where eco.tcl reads one. This pass
 # times the nets that it makes or changes on placement estimates
 # (ZGW_ECO_ESTIMATE, eco.tcl), since the global route that it could read
-# back from the routed guides stopped the resizer (RSZ-0074). Then up to
+# back from the routed guides stopped the resizer (RSZ-0074). Before the
+# repair, inverter pairs come out of the stem paths of clock groups that
+# are late on the extraction (eco_clock_pairs.tcl), since the balance in
+# eco.tcl only adds delay. Then up to
 # five antenna rounds, each with a detailed route, and the filler cells
 # (eco_fill.tcl) follow in the same folder; its 5_4_eco.odb is the routed
 # design.
@@ -91,11 +94,12 @@ eco2_round = $(pnr_stage) env ZGW_ECO_ROUND=$(1) $(ECO2_ORFS) NUM_CORES=12 run R
              RUN_LOG_NAME_STEM=5_4_eco_route_$(1)
 
 $(ECO2_RESULTS)/5_4_1_eco_repair.odb: $(PNR_RESULTS)/5_4_2_eco_route.odb flow/scripts/eco_pass.tcl \
-		$(ECO_REPAIR_SCRIPTS) $(PNR_KEYED)
+		flow/scripts/eco_clock_pairs.tcl $(ECO_REPAIR_SCRIPTS) $(PNR_KEYED)
 	mkdir -p $(@D)
 	$(pnr_stage) bash -c 'env ZGW_ECO_PASS_IN=$< ZGW_ECO_PASS_PREVIOUS=1 $(ECO2_ORFS) NUM_CORES=4 run \
 	    RUN_SCRIPT=$(PNR_SCRIPTS)/eco_pass.tcl RUN_LOG_NAME_STEM=5_4_eco_pass \
 	  && $(ECO2_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  && $(ECO2_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(PNR_SCRIPTS)/eco_clock_pairs.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_pairs \
 	  && env ZGW_ECO_ESTIMATE=placement $(ECO2_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(PNR_SCRIPTS)/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco'
 

@@ -4,8 +4,9 @@
 # ============================================================================
 #
 # openroad -exit clock_wires.tcl with PROBE_ODB (database) and PROBE_OUT
-# (text file). One line a net: net, driver instance, driver master, wire
-# length in um (0 for a net without wire), number of loads. Two such files,
+# (text file). One line a net: net, driver instance, driver master, number
+# of loads; the wire length in um of each net with a wire is in the run's
+# log (GRT-0240, "detailed route wire length"). Two such runs,
 # of the databases before and after a route, show which clock nets the
 # route laid again and by how much their length changed.
 
@@ -19,6 +20,10 @@ set dbu [$block getDbUnitsPerMicron]
 set port [$block findBTerm core_clk]
 if {$port eq "NULL"} { error "clock_wires: no port core_clk" }
 
+# The log keeps 1,000 messages of one ID, so one run reports the lengths
+# of 900 nets from number PROBE_FIRST (0 when unset) in the list's order.
+set first 0
+if {[info exists ::env(PROBE_FIRST)]} { set first $::env(PROBE_FIRST) }
 set out [open $::env(PROBE_OUT) w]
 set count 0
 set todo [list [$port getNet]]
@@ -39,9 +44,13 @@ while {[llength $todo]} {
     set output [clock_passing_output $inst]
     if {$output ne "" && [$output getNet] ne "NULL"} { lappend todo [$output getNet] }
   }
-  set wire [$net getWire]
-  set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
-  puts $out [format "%s %s %s %.2f %d" [$net getName] $driver $master $length $loads]
+  # dbWire getLength returns a pointer in this Tcl binding (first try on
+  # 5_3_fillcell.odb stopped on it), so the length comes from
+  # report_wire_length, whose GRT-0240 line in the log gives it.
+  if {[$net getWire] ne "NULL" && $count >= $first && $count < $first + 900} {
+    report_wire_length -net [$net getName] -detailed_route
+  }
+  puts $out [format "%s %s %s %d" [$net getName] $driver $master $loads]
   incr count
 }
 close $out
