@@ -166,8 +166,9 @@ core_clk late 3.926 ns (context) and 3.873 ns (egress), early 3.224 ns,
 skew 0.702 ns at ss; nominal 3.393 to 3.739 ns. The second pass's
 ``eco.txt`` reads the same database at -0.484 ns and -20.460 ns at ss,
 74 slew and 1 capacitance violation, which are the figures of sign-off's
-timing checks on R24's. So the repair's extraction agrees with
-sign-off's.
+timing checks on R24's; ``r25_probes/routed_timing.tcl`` (func mode, the
+same extraction) also counts sign-off's 158 setup endpoints and no hold
+miss. So the repair's extraction agrees with sign-off's.
 
 The balance of the first pass left the groups at 3.384 to 3.718 ns by
 its own summary (``5_4_eco.log``). Against that, the route moved the
