@@ -104,9 +104,10 @@ a791c62 before the stages that those commits change, with the routed
 repair on kept wires (``r24_relayout``); its WNS, TNS and hold are
 sign-off's timing checks (``signoff run --only``) on the first pass's
 route stage database, and its DRC that route's result. R25 is the flow
-of 238b3d2 from an empty build folder (``r25_relayout``), stopped in the
-route of its first routed repair; its WNS, TNS and hold are that
-repair's own estimate at ss and ff. The following table lists the runs.
+of 238b3d2 from an empty build folder, continued from its kept first
+routed repair with the second pass of 9640f2a (``r25_relayout``); its
+WNS, TNS and hold are the second repair's own estimate at ss and ff, and
+its DRC the result of the first repair's route. The following table lists the runs.
 
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 Run   RTL       Stage         WNS (ns)   TNS (ns)   Hold (ns)  GR overflow DRC       Cell area (um2)  Record
@@ -156,7 +157,7 @@ R22   f5a0622   global route  -2.32      -113.5     not read   88          stopp
 R23   233618a   GDS           -3.35      -442.1     +0.01      51          0         not measured     ``r23_relayout``
 R23e  233618a   ECO repair    -0.32      -2.5       not read   not run     not run   not measured     ``r23_relayout``
 R24   233618a   ECO route     -0.48      -20.5      +0.00      51          0         not measured     ``r24_relayout``
-R25   233618a   ECO repair    +0.05      0.00       +0.05      not read    not run   not measured     ``r25_relayout``
+R25   233618a   ECO repair    +0.07      0.00       +0.05      not read    0         not measured     ``r25_relayout``
 ===== ========= ============= ========== ========== ========== =========== ========= ================ ======================
 
 The placed layout of the latest run is in ``placed.png``, made by

@@ -45,21 +45,18 @@ signs off:
 
 Each mend has a bench case or an RTL assertion, and a fault case that
 undoes it (`doc/verification.rst` 3.8); the function checks of the
-sign-off command pass on this RTL. Its layout, run R24 (`make signoff`
-on a clean clone of `main`, `runs/r24_relayout.rst`), has not finished:
-the second pass of its routed repair stops in `repair_design` on
-RSZ-0074 (a global route that does not reach a net's pins), so it
-has no GDS, no whole sign-off run, no own checks and no views. Since
-commit 238b3d2 that pass times the nets it changes on placement
-estimates, which need no global route; run R25
-(`runs/r25_relayout.rst`), which repeats R24's first pass figure for
-figure, stopped in the route of that pass, so the change has not run. The last
-figures of its layout are those of its first routed repair, by
-sign-off's timing checks (SIGNOFF PARTIAL) and the project's clock
-report: setup at ss -0.484 ns on 158 endpoints, -20.46 ns in all (R21:
--4.239 ns on 14, -8.414 ns); hold met; slew over the limit on 74 pins
-at ss and capacitance on 1 (R21: 213 and 8); `core_clk` late insertion
-3.926 ns and skew 0.702 ns at ss (R21: 3.865 and 0.641 ns).
+sign-off command pass on this RTL. Its layout, run R25
+(`runs/r25_relayout.rst`, flow of 9640f2a), has not finished: it has
+every stage up to the route of the second routed-repair pass, and no
+GDS, whole sign-off run, own checks or views. The last figures of its
+layout are those of the first pass's route, the same as R24's
+(`runs/r24_relayout.rst`: sign-off's timing checks, SIGNOFF PARTIAL,
+and the project's clock report): setup at ss -0.484 ns on 158
+endpoints, -20.46 ns in all (R21: -4.239 ns on 14, -8.414 ns); hold
+met; slew over the limit on 74 pins at ss and capacitance on 1 (R21:
+213 and 8); `core_clk` late insertion 3.926 ns and skew 0.702 ns at ss
+(R21: 3.865 and 0.641 ns). The second pass's repair estimates +0.073 ns
+at ss; its route has not ended.
 
 ## Targets and results
 
