@@ -228,16 +228,28 @@ stale extraction.
     cells new, resized or moved       732
     nets without wires for the route  2,114 (pass 1: 3,420)
 
-Its route started at 18:45. Given section 5, its clock is expected to
-move again on the context region when routed; that has not been
-measured.
+Its route started at 18:45 and kept the first route's pace (580
+violations after pass 11, at 1 h 13 min; the first route: 486 at
+1 h 19 min). The violation report after pass 5 puts 2,231 shorts and
+538 spacing violations, 1,718 of them on met1 and 945 on met2, in the
+same south cluster as the first route and R24's: 2,246 of 2,771 lie in
+x 1,700 to 2,300 um, y 300 to 600 um. The cells there fill 0.25 to 0.41
+of each 100 um bin (cell area over bin area, on the second pass's
+repaired database), no more than elsewhere (up to 0.42), so the shorts
+there come from wire demand rather than from cell density; what drives
+that demand has not been analysed. Given section 5, the clock is
+expected to move again on the context region once this route ends; that
+has not been measured.
 
 7. Not run yet
 ==============
 
-The end of the second pass's route, the antenna rounds, the filler
-cells, the final steps, the GDS, the whole sign-off run, the project's
-own checks, ``clock-report-case`` and the hand-off views. The build
-folder holds every stage up to the second pass's
-``5_4_1_eco_repair.odb``; ``make pnr-gds`` goes on from there while it
-is kept.
+The end of the second pass's route (403 violations after pass 12 at
+20:18, 1 h 33 min in), the antenna rounds, the filler cells, the final
+steps, the GDS, the whole sign-off run, the project's own checks,
+``clock-report-case`` and the hand-off views; and the measurement of the
+second pass's route: its extraction (``eco_extract.tcl``), then
+``routed_timing.tcl``, the clock report and ``group_latency.tcl`` on it,
+as in section 5. The build folder holds every stage up to the second
+pass's ``5_4_1_eco_repair.odb``; ``make pnr-gds`` goes on from there
+while it is kept.
