@@ -143,7 +143,7 @@ Changes since the first full pass (R15, RTL of commit 82bff47):
 | Verify | `busy` covers `record_dropped`, so the verify region keeps its clock in the cycle after a drop (8b2f6ca), with a simulation assertion (7e42fa2) |
 | Synthesis | Register arrays keep their RTL names (no `opt_mem_widen`), so the sign-off rtl check compares them (4a40e73) |
 | Placement | Wire values fitted to extraction for placement estimates (e936150); SRAM read-data capture registers beside their pins (f8383ea) |
-| Clock tree | Branching stem trees of `inv_16` from each regional gate, balanced on placement estimates and again on the routed wires, with relief of late branches (a3a7686, c9b5d3f, 7a79943) |
+| Clock tree | Branching stem trees of `inv_16` from each regional gate, balanced on placement estimates and again on the routed wires, with relief of late branches (a3a7686, c9b5d3f, 7a79943); the second routed repair first takes inverter pairs out of the stem paths of late groups that have no delay cell (9640f2a, not yet routed to the end) |
 | Routing | Antenna repair on the global route and up to three rounds on the detailed route, with every placed cell locked while diodes go in (21752bf, e49cf50, 6a49d7e) |
 | Routed repair | Repair of slew, capacitance, setup and hold on the extracted routed design, each corner extracted with the kit's rules as sign-off does (7fe46dd, 5e63aae) |
 | Hand-off | `make views` with read-back checks and damaged-view cases (4f0396f); clock report per corner on sign-off's SPEF (c7c5ab9) |
